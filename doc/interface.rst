@@ -1,0 +1,373 @@
+Epidote-RIP interface
+=====================
+
+Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers, fully enough to verify the block from it.
+
+``LANES`` is a parameter, 4 or 8. A band is ``4 * LANES`` lines, a frame is up to 256 bands, and every frame line is 8,192 pixels wide.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` except the register port, the power control and ``reg_rst_n``, which belong to ``reg_clk``. The two clocks come from one source, ``reg_clk`` is ``clk`` divided by two, and their rising edges are aligned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 155 MHz core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - reset of the clk domain, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - 77.5 MHz register clock
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - reset of the reg_clk domain, active low
+   * - ``obj_tdata``, ``obj_tvalid``, ``obj_tready``, ``obj_tlast``, ``obj_tuser``
+     - in, in, out, in, in
+     - 64, 1, 1, 1, 1
+     - clk
+     - object stream (records)
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tready``, ``pix_tlast``, ``pix_tuser``
+     - out, out, in, out, out
+     - 128, 1, 1, 1, 1
+     - clk
+     - bitmap stream
+   * - ``bus_in_data``, ``bus_in_valid``
+     - in
+     - 256, 1
+     - clk
+     - neighbor bus from the west
+   * - ``bus_out_data``, ``bus_out_valid``
+     - out
+     - 256, 1
+     - clk
+     - neighbor bus to the east, two cycles later
+   * - ``reg_aw*``, ``reg_w*``, ``reg_b*``, ``reg_ar*``, ``reg_r*``
+     - 
+     - 
+     - reg_clk
+     - AXI4-Lite slave, 12-bit address, 32-bit data
+   * - ``reg_irq``
+     - out
+     - 1
+     - reg_clk
+     - interrupt, active high, from a register
+   * - ``pwr_rail_on``
+     - out
+     - 1
+     - reg_clk
+     - request for the switched rail
+   * - ``pwr_rail_good``
+     - in
+     - 1
+     - reg_clk
+     - switched rail within tolerance
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - shift clock
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18, 18
+     - shift clock
+     - scan chains
+
+In functional use ``test_mode`` and ``scan_en`` are 0. ``scan_out`` is 0 while ``test_mode`` is 0.
+
+Object stream
+-------------
+
+A frame is a sequence of records, each of two 64-bit beats. ``obj_tuser`` is set on the first beat of a frame and ``obj_tlast`` on the second beat of its last record. Records are applied in the order in which they arrive (file order).
+
+Record layout
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+     - Format
+   * - 0
+     - 12:0
+     - ``first_line``
+     - unsigned
+   * - 0
+     - 25:13
+     - ``last_line``
+     - unsigned
+   * - 0
+     - 26
+     - ``dark``
+     - 1 dark, 0 clear
+   * - 0
+     - 48:27
+     - ``slope_left``
+     - signed, see below
+   * - 0
+     - 63:49
+     - reserved
+     - ignored
+   * - 1
+     - 20:0
+     - ``x_left``
+     - unsigned 13.8, at ``first_line``
+   * - 1
+     - 41:21
+     - ``x_right``
+     - unsigned 13.8, at ``first_line``
+   * - 1
+     - 63:42
+     - ``slope_right``
+     - signed, see below
+
+The slopes are signed 22-bit numbers in pixels per line with ``8 + s`` fraction bits, where ``s = floor(log2(last_line - first_line))``, and ``s = 0`` when the record is one line high. Scaling the slope by the record's height keeps the error of a long edge below 0.01 pixel, where a fixed 8-bit fraction would put an edge of 8,000 lines up to 16 pixels off. The host chooses the slope of an edge from its two end points with that scale.
+
+Pixel rule
+~~~~~~~~~~
+
+On line ``y``, for ``first_line <= y <= last_line``, with ``d = y - first_line`` and all values in units of 1/256 pixel:
+
+- ``XL = x_left + ((slope_left * d) >>> s)`` and ``XR = x_right + ((slope_right * d) >>> s)``, where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and the product is exact.
+- Pixel ``p`` is inside the record when its center lies in ``[XL, XR)``, that is ``XL <= 256 * p + 128 < XR``.
+- The span is therefore ``start = (XL + 127) >>> 8`` and ``end = (XR + 127) >>> 8``, each clamped to 0 to 8,192. The span is empty when ``start >= end``.
+
+A dark record adds its span to the line (union), and a clear record removes it (subtraction). A record whose ``last_line`` is below its ``first_line`` draws nothing. A record whose ``first_line`` lies at or beyond the frame's last line is dropped at intake and is not stored. Lines beyond the frame are not drawn.
+
+Frames and errors
+~~~~~~~~~~~~~~~~~
+
+- After any reset of the core the intake drops beats until one with ``obj_tuser`` set, and counts each dropped beat in ``DROPPED_BEATS``.
+- A beat with ``obj_tuser`` set always starts a new frame. If it arrives while a frame is open (before its ``obj_tlast``), the open frame is dropped, nothing of it is drawn, and ``FRAME_ABORT`` is set.
+- ``obj_tlast`` on the first beat of a record ends the frame. The half record is dropped and ``FRAME_ABORT`` is set.
+- The record store holds 512 records. Beyond that, ``RECORD_OVERFLOW`` is set and further records of the frame are taken and dropped, so the stream never stalls for good. The frame is drawn from its first 512 stored records.
+- A frame starts rendering once its last record has arrived. The next frame's first beat is accepted once the previous frame's last band has been read out of the record store, which is before that band has finished streaming.
+
+``obj_tready`` is 0 while the core is in reset or clamped, while ``CTRL.ENABLE`` is 0, while a complete frame waits for the record store, during a drain for power-down, and for up to two cycles after each record while the intake links it into its band.
+
+Bitmap stream
+-------------
+
+Every frame sends all its lines in order, ``FRAME_BANDS * 4 * LANES`` lines, including blank ones. Each line is 64 beats. Pixel ``128 * k + i`` of a line is bit ``i`` of beat ``k``, and a lit pixel is 1. ``pix_tlast`` is set on the last beat of every line and ``pix_tuser`` on the first beat of a frame. The stream keeps to AXI4-Stream: once ``pix_tvalid`` is 1 it stays 1, with the same data, until ``pix_tready`` is 1.
+
+Line order and spans
+~~~~~~~~~~~~~~~~~~~~
+
+Within a line, the stored list is kept sorted by start, with no two spans overlapping or touching, so a union joins spans that touch. A line holds 64 spans. When a merge would leave 65, the span with the highest start is dropped and ``SPAN_OVERFLOW`` is set. ``OVERFLOW_LINE`` holds the lowest line of the frame on which that happened.
+
+Throughput
+~~~~~~~~~~
+
+With ``pix_tready`` held high, every line of every frame takes exactly 64 cycles from its first beat to its last, whatever its span list, and there is no idle cycle between the lines of a band. Between bands there is no idle cycle when every lane has finished building the next band, which holds for a light frame.
+
+Building is the slower side on a dense frame. A record costs a lane ``n + 4`` cycles on each of its lines that it covers, where ``n`` is the number of spans stored on that line before the merge, and one cycle on a line that it doesn't cover. A lane builds its four lines of a band in the sum of those costs over the records active in the band. When that exceeds 2,048 cycles (32 lines of 64), the stream pauses between bands until the slowest lane is done. The bench reports ``line_cycles`` (the most cycles from the first to the last beat of any line with ``pix_tready`` high) and ``band_cycles`` (the mean cycles per band over the workload).
+
+Neighbor bus
+------------
+
+``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The bus stages are always on: power-down, power-up and ``reg_rst_n`` don't disturb them. ``rst_n`` clears the two valid bits (so ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls, and for two cycles after it is released) and leaves the data bits unchanged.
+
+Register port
+-------------
+
+The register port is an AXI4-Lite slave on ``reg_clk`` with one transfer of each kind outstanding. The slave accepts a write when both ``reg_awvalid`` and ``reg_wvalid`` are 1, in one cycle, with ``reg_awready`` and ``reg_wready`` both 1. It answers on B in the next cycle and accepts no write while a response waits. Reads are accepted when no read response waits, and answered in the next cycle. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Writes honour ``reg_wstrb`` byte by byte.
+
+A read of an unmapped address returns 0 with SLVERR (2'b10). A write to an unmapped address or to a read-only register has no effect and returns SLVERR. Every other response is OKAY.
+
+A write and a read accepted in the same cycle are independent. If they hit the same register, the read returns the value from before the write.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5249_01LL
+     - 31:16 0x5249, 15:8 version 1, 7:0 ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``POWER`` (1 requests the switched domain on), 1 ``ENABLE`` (1 accepts frames)
+   * - 0x008
+     - ``FRAME_BANDS``
+     - RW
+     - 0xFF
+     - 7:0 bands per frame minus one
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - 2:0 power state, 4 core idle, 5 rendering, 6 ``pwr_rail_good`` as sampled
+   * - 0x010
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - 0 ``FRAME_DONE``, 1 ``RECORD_OVERFLOW``, 2 ``SPAN_OVERFLOW``, 3 ``FRAME_ABORT``, 4 ``SUPPLY_FAULT``
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x018
+     - ``OVERFLOW_LINE``
+     - RO
+     - 0
+     - 12:0 first line of the frame with a span overflow, 31 valid
+   * - 0x01C
+     - ``DROPPED_BEATS``
+     - RO
+     - 0
+     - 15:0 beats dropped while waiting for ``obj_tuser``, saturating
+   * - 0x020
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - 15:0 frames whose last line has been sent, wrapping
+   * - 0x024
+     - ``RECORD_COUNT``
+     - RO
+     - 0
+     - 9:0 records stored for the frame being received or rendered
+
+``FRAME_BANDS`` and ``LANES`` fix the frame height. A change of ``FRAME_BANDS`` takes effect at the next frame's first beat.
+
+The read-only values that come from the switched domain (``STATUS`` bits 4 and 5, ``OVERFLOW_LINE``, ``DROPPED_BEATS``, ``FRAME_COUNT``, ``RECORD_COUNT``) read 0 while the domain is clamped or in reset. The core's flags are levels. Record overflow and frame abort hold until the next frame's first beat is accepted. Span overflow and ``OVERFLOW_LINE`` hold until the lanes start the next frame's first band. An ``IRQ_STATUS`` bit is set on a rising edge of the flag as seen by the register port, ``FRAME_DONE`` whenever ``FRAME_COUNT`` changes to a value other than 0, and ``SUPPLY_FAULT`` by the sequencer. Writing 1 clears a bit, and a set in the same cycle wins over the clear. ``reg_irq`` is 1 one cycle after ``IRQ_STATUS & IRQ_ENABLE`` is non-zero.
+
+Power sequencing
+----------------
+
+The sequencer runs on ``reg_clk`` and every output it drives comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - ``pwr_rail_on``
+     - Clamps
+     - Core clock
+     - Core reset
+     - Leaves when
+   * - OFF
+     - 0
+     - 0
+     - closed
+     - stopped
+     - asserted
+     - ``POWER`` is 1 and ``pwr_rail_good`` has been seen 0 since the rail was last on
+   * - RAIL_UP
+     - 1
+     - 1
+     - closed
+     - stopped
+     - asserted
+     - ``pwr_rail_good`` is 1 (to RESET), or ``POWER`` is 0 (to OFF)
+   * - RESET
+     - 2
+     - 1
+     - closed
+     - running
+     - asserted
+     - after 8 cycles
+   * - UNCLAMP
+     - 3
+     - 1
+     - open
+     - running
+     - asserted
+     - after 1 cycle
+   * - RUN
+     - 4
+     - 1
+     - open
+     - running
+     - released
+     - ``POWER`` is 0 (to DRAIN)
+   * - DRAIN
+     - 5
+     - 1
+     - open
+     - running
+     - released
+     - the core reports idle (to DOWN), or ``POWER`` is 1 again (to RUN)
+   * - DOWN
+     - 6
+     - 1
+     - closed
+     - running
+     - asserted
+     - after 4 cycles, to OFF
+
+- In DRAIN the core stops taking records, finishes the line it is sending through its ``pix_tlast``, and then reports idle with ``pix_tvalid`` at 0. A transfer in progress is therefore never withdrawn by a commanded power-down. If ``pix_tready`` stays 0, the drain waits.
+- A fall of ``pwr_rail_good`` in RESET, UNCLAMP, RUN, DRAIN or DOWN is a supply fault. The clamps close at the next ``reg_clk`` edge, ``SUPPLY_FAULT`` is set and the sequencer goes to OFF. Switched outputs are not defined between the fall and that edge.
+- OFF waits for ``pwr_rail_good`` to be seen at 0 before it raises ``pwr_rail_on`` again, so a quick power cycle cannot take a stale good from the previous power-on.
+- The core's frame state does not survive a power cycle. After power-up the intake waits for ``obj_tuser`` again.
+
+Resets
+------
+
+Each reset is synchronized on both edges by two registers of its own clock, so it takes effect, and ends, at clock edges. In ``test_mode`` the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Takes effect
+     - Minimum length
+   * - ``rst_n``
+     - the core (intake, dispatch, lanes, expander) and the valid bits of the bus stages
+     - at the second rising ``clk`` edge after the fall
+     - 8 ``clk`` cycles
+   * - ``reg_rst_n``
+     - registers, interrupt, sequencer, which goes to OFF and closes the clamps at once
+     - at the second rising ``reg_clk`` edge after the fall
+     - 4 ``reg_clk`` cycles
+   * - core reset (sequencer)
+     - the core, as ``rst_n`` does, but not the bus stages
+     - at the second rising ``clk`` edge after the sequencer asserts it
+     - 8 ``reg_clk`` cycles (RESET state)
+
+While its reset acts, no port takes a transfer: ``obj_tready``, ``pix_tvalid`` and ``bus_out_valid`` are 0 while the clk domain is in reset, and ``reg_awready``, ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are 0 while the reg_clk domain is. A transfer in the first cycle after a reset ends is taken normally. The minimum lengths cover the two synchronizer stages and the longest handshake behind each reset with margin: a register access in flight is two ``reg_clk`` cycles, and a line in flight through the expander is flushed by the core reset in one cycle.
+
+A reset of one domain alone leaves the other running. After ``rst_n`` alone, the register values and the power state stay as they were, and the core restarts from reset when ``rst_n`` ends, waiting for ``obj_tuser``. After ``reg_rst_n`` alone, ``CTRL.POWER`` is 0 and the sequencer is in OFF, so the switched domain is clamped and then loses its rail. Control from the register port to the core is a level (``ENABLE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), so no command crosses as an event and neither reset can make the core act on one twice.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, taken from the port, the clamps are held open, ``pwr_rail_on`` is held at 1, both synchronizers pass their reset ports straight through, and the core clock gate passes the clock. Scan shifting therefore never reaches the rail or a reset pin. There are 18 chains: 16 in the switched domain on ``clk``, one always-on on ``clk`` and one always-on on ``reg_clk``.
+
+Order where requests meet
+-------------------------
+
+- Intake and dispatch share the record store and the band table, but never at once: a frame's records are written before it renders, and the next frame waits until the dispatcher has read the last band.
+- A lane's building span buffer is read on port A and written on port B. The write address trails the read address by the pipeline depth, so the two ports never meet on one address. The expander reads only the other buffer.
+- A register write and read in the same cycle: the read sees the old value. A flag set and its clear in the same cycle: the set wins.
+- A register access during a reset of ``reg_rst_n`` is not accepted. A change of ``CTRL.POWER`` in a transition is taken at the state's exit condition shown in the table.
