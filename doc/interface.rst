@@ -8,7 +8,7 @@ Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bit
 Ports
 -----
 
-All ports are synchronous to ``clk`` except the register port, the power control and ``reg_rst_n``, which belong to ``reg_clk``. The two clocks come from one source, ``reg_clk`` is ``clk`` divided by two, and their rising edges are aligned.
+The object, bitmap and bus ports and ``rst_n`` belong to ``clk``. The register port, the power control and ``reg_rst_n`` belong to ``reg_clk``. The scan ports belong to the shift clock, which is ``clk`` and ``reg_clk`` run at 25 MHz. The two clocks come from one source, ``reg_clk`` is ``clk`` divided by two, and their rising edges are aligned.
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +150,14 @@ On line ``y``, for ``first_line <= y <= last_line``, with ``d = y - first_line``
 - Pixel ``p`` is inside the record when its center lies in ``[XL, XR)``, that is ``XL <= 256 * p + 128 < XR``.
 - The span is therefore ``start = (XL + 127) >>> 8`` and ``end = (XR + 127) >>> 8``, each clamped to 0 to 8,192. The span is empty when ``start >= end``.
 
-A dark record adds its span to the line (union), and a clear record removes it (subtraction). A record whose ``last_line`` is below its ``first_line`` draws nothing. A record whose ``first_line`` lies at or beyond the frame's last line is dropped at intake and is not stored. Lines beyond the frame are not drawn.
+A dark record adds its span to the line (union), and a clear record removes it (subtraction). A record whose ``last_line`` is below its ``first_line`` draws nothing. A record whose ``last_line`` is below its ``first_line``, or whose ``first_line`` lies beyond the frame's last line, is dropped at intake. It is not stored and not counted in ``RECORD_COUNT``. Lines beyond the frame are not drawn.
 
 Frames and errors
 ~~~~~~~~~~~~~~~~~
 
 - After any reset of the core the intake drops beats until one with ``obj_tuser`` set, and counts each dropped beat in ``DROPPED_BEATS``.
 - A beat with ``obj_tuser`` set always starts a new frame. If it arrives while a frame is open (before its ``obj_tlast``), the open frame is dropped, nothing of it is drawn, and ``FRAME_ABORT`` is set.
-- ``obj_tlast`` on the first beat of a record ends the frame. The half record is dropped and ``FRAME_ABORT`` is set.
+- ``obj_tlast`` on the first beat of a record ends the frame. The half record is dropped, ``FRAME_ABORT`` is set, and the frame's complete records are drawn.
 - The record store holds 512 records. Beyond that, ``RECORD_OVERFLOW`` is set and further records of the frame are taken and dropped, so the stream never stalls for good. The frame is drawn from its first 512 stored records.
 - A frame starts rendering once its last record has arrived. The next frame's first beat is accepted once the previous frame's last band has been read out of the record store, which is before that band has finished streaming.
 
@@ -166,7 +166,7 @@ Frames and errors
 Bitmap stream
 -------------
 
-Every frame sends all its lines in order, ``FRAME_BANDS * 4 * LANES`` lines, including blank ones. Each line is 64 beats. Pixel ``128 * k + i`` of a line is bit ``i`` of beat ``k``, and a lit pixel is 1. ``pix_tlast`` is set on the last beat of every line and ``pix_tuser`` on the first beat of a frame. The stream keeps to AXI4-Stream: once ``pix_tvalid`` is 1 it stays 1, with the same data, until ``pix_tready`` is 1.
+Every frame sends all its lines in order, ``(FRAME_BANDS + 1) * 4 * LANES`` lines, including blank ones. Each line is 64 beats. Pixel ``128 * k + i`` of a line is bit ``i`` of beat ``k``, and a lit pixel is 1. ``pix_tlast`` is set on the last beat of every line and ``pix_tuser`` on the first beat of a frame. The stream keeps to AXI4-Stream: once ``pix_tvalid`` is 1 it stays 1, with the same data, until ``pix_tready`` is 1.
 
 Line order and spans
 ~~~~~~~~~~~~~~~~~~~~
@@ -183,7 +183,7 @@ Building is the slower side on a dense frame. A record costs a lane ``n + 4`` cy
 Neighbor bus
 ------------
 
-``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The bus stages are always on: power-down, power-up and ``reg_rst_n`` don't disturb them. ``rst_n`` clears the two valid bits (so ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls, and for two cycles after it is released) and leaves the data bits unchanged.
+``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The bus stages are always on: power-down, power-up and ``reg_rst_n`` don't disturb them. ``rst_n`` clears the two valid bits and leaves the data bits unchanged. ``bus_out_valid`` is therefore 0 from the second rising ``clk`` edge after ``rst_n`` falls until the fourth rising edge after it rises, when the first beat taken after the reset comes out.
 
 Register port
 -------------
@@ -239,7 +239,7 @@ Registers
      - ``OVERFLOW_LINE``
      - RO
      - 0
-     - 12:0 first line of the frame with a span overflow, 31 valid
+     - 12:0 lowest line of the frame with a span overflow, 31 valid
    * - 0x01C
      - ``DROPPED_BEATS``
      - RO
@@ -355,7 +355,7 @@ Each reset is synchronized on both edges by two registers of its own clock, so i
      - at the second rising ``clk`` edge after the sequencer asserts it
      - 8 ``reg_clk`` cycles (RESET state)
 
-While its reset acts, no port takes a transfer: ``obj_tready``, ``pix_tvalid`` and ``bus_out_valid`` are 0 while the clk domain is in reset, and ``reg_awready``, ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are 0 while the reg_clk domain is. A transfer in the first cycle after a reset ends is taken normally. The minimum lengths cover the two synchronizer stages and the longest handshake behind each reset with margin: a register access in flight is two ``reg_clk`` cycles, and a line in flight through the expander is flushed by the core reset in one cycle.
+While its reset acts, no port takes a transfer: ``obj_tready``, ``pix_tvalid`` and ``bus_out_valid`` are 0 while the clk domain is in reset, and ``reg_awready``, ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are 0 while the reg_clk domain is. A transfer in the first cycle after a reset ends is taken normally. The minimum lengths cover the two synchronizer stages and the longest handshake behind each reset: a register access in flight is two ``reg_clk`` cycles, and a line in flight through the expander is flushed by the core reset in one cycle.
 
 A reset of one domain alone leaves the other running. After ``rst_n`` alone, the register values and the power state stay as they were, and the core restarts from reset when ``rst_n`` ends, waiting for ``obj_tuser``. After ``reg_rst_n`` alone, ``CTRL.POWER`` is 0 and the sequencer is in OFF, so the switched domain is clamped and then loses its rail. Control from the register port to the core is a level (``ENABLE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), so no command crosses as an event and neither reset can make the core act on one twice.
 

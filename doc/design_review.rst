@@ -1,0 +1,101 @@
+Epidote-RIP design review
+=========================
+
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes.
+
+Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A dark record with a right edge at 8191.996 lights pixel 8191 (center 8191.5), so its span is [0, 8192). With 13-bit span fields the end wraps to 0, the span is stored as empty and the line comes out blank. A clear cutout that reaches the right edge is not cut.
+     - high
+     - Span start and end are 14 bits with the end exclusive, and the edges are clamped to 0 to 8,192.
+     - ``+test=edges``
+   * - DR-2
+     - The DMA holds a beat with ``obj_tvalid`` at 1 across a power-up. The core reset was released one ``reg_clk`` cycle before the clamps opened, so the intake took the beat while the port still showed ``obj_tready`` at 0, and the DMA sent it again. All later records of the frame are shifted by one beat.
+     - high
+     - UNCLAMP comes before RUN, so the clamps open while the core is still in reset and the ports first show reset values. The intake also resynchronizes on ``obj_tuser``.
+     - ``+test=power``, clamp simulation
+   * - DR-3
+     - In scan shift the sequencer's registers are in a chain. A 0 shifted into the rail request drops ``pwr_rail_on`` and the board cuts the switched rail, and a shifted reset value clears the switched chains in mid-shift.
+     - high
+     - ``test_mode``, taken from the port, holds ``pwr_rail_on`` at 1 and the clamps open, and bypasses the reset synchronizers.
+     - scan shift simulation, which also checks that ``pwr_rail_on`` and the resets stay constant
+   * - DR-4
+     - A toggle command flop in ``rip_regs`` and its copy in the core are cleared by different resets. After either reset alone, or a power cycle, the two disagree and the core runs a command that was not written, in the first cycle after the reset.
+     - high
+     - Control from the register port to the core is a level. No toggle or pulse crosses between the clocks.
+     - ``+test=commands``
+   * - DR-5
+     - Closing the clamps combinationally on a fall of ``pwr_rail_good`` needs a path from a ``reg_clk`` input with 6.4 ns of external delay to ``clk`` outputs with 2.6 ns, which misses by 2.75 ns. A registered clamp lets undefined values out for up to one ``reg_clk`` period.
+     - high
+     - A fall of ``pwr_rail_good`` while the rail should be on is treated as a supply fault. The clamps close at the next ``reg_clk`` edge from a register and ``SUPPLY_FAULT`` is set. No combinational path runs from ``pwr_rail_good`` to a port. The window itself has no fix, because the combinational path cannot meet timing, so it is stated as a known limitation for integration.
+     - clamp simulation, with a rail fault that checks the clamps close within one ``reg_clk`` period, the flag is set and the bus is undisturbed
+   * - DR-6
+     - If the span buffers swap only when all lanes and the expander are done, the fetch of a band's first line cannot start before the last line of the previous band has ended. A light frame then loses ``n + 3`` cycles at each band boundary, where ``n`` is the span count of the first line.
+     - high
+     - Each lane swaps alone, once its build is closed and the expander has released that lane's lines of the previous band, so the next fetch overlaps the streaming of the last line.
+     - ``+test=light``
+   * - DR-7
+     - With records freed one by one and record ``i`` at address ``i``, an address that the next frame reuses is linked into a band list that the current frame is still walking. Frame N then draws part of frame N+1, or loses a record. After power-up the band table holds unknown data.
+     - high
+     - Records are not freed singly. The next frame is taken once the dispatcher has read the last band of the current one, and its addresses restart at 0. Band-valid flags in registers, cleared at reset and at each frame start, mark the current table entries.
+     - ``+test=frames``, clamp simulation (no unknown from the band table after power-up)
+   * - DR-8
+     - On the peak workload, a pour with about 62 clear cutouts per line, a lane needs about 8,800 cycles to build its four lines of a band, while the band streams in 2,048. A sustained 64 cycles per line cannot hold across bands.
+     - high
+     - None to the rate, because one stored span per cycle is the required merge rate. The pause between bands is specified with the build-time formula. ``line_cycles`` holds the rate within a line at 64, and ``band_cycles`` records the mean band time.
+     - ``+test=workload``
+   * - DR-9
+     - A clock trunk from the north-east pins along always-on rows to a gate at the center, and out to the far corners, gives 2 to 3 ns of insertion. ``reg_clk`` registers in the corner then clock far earlier than the switched ``clk`` registers they exchange data with, and hold fails.
+     - medium
+     - The switched clock gate sits in the north-east box, the three trees are balanced to one insertion target, and port registers stay within the window around the mean arrival that sign-off measures.
+     - clock tree run
+   * - DR-10
+     - Four span buffers in one row take 2,811 um of the 3,030 um width. That leaves about 100 um for the expander, the always-on strip and 320 gather wires, at the same mid-east spot as the 389 bus and bitmap pins.
+     - high
+     - The span buffers stand in columns of facing pairs with lane channels open toward the expander. The record store and intake are in the north-east quadrant, and the expander is at mid-height in the east half.
+     - floorplan and placement run
+   * - DR-11
+     - A record was counted as 115 bits where it has 113 (1 + 2 x 13 + 2 x 21 + 2 x 22). Below 8 lanes a band table of 256 entries covers only ``1,024 * LANES`` lines. After a reset in mid-frame the intake had no way to find the next frame's start, and the effect of ``rst_n`` alone on the bus stages was not stated.
+     - low
+     - The record size is corrected, a frame is up to 256 bands, ``obj_tuser`` marks the first beat of a frame, and the interface states what ``rst_n`` does to the bus.
+     - specification text, ``+test=reset_core`` (reset in mid-frame, then a new frame)
+   * - DR-12
+     - An edge that moves 11 pixels over 6,000 lines has a slope of 0.47/256 pixel per line, which rounds to 0 with a fixed 8-bit fraction. It is drawn vertical and ends 11 pixels off. In general an edge of ``H`` lines can be ``H / 512`` pixel off.
+     - high
+     - The slope has ``8 + s`` fraction bits with ``s = floor(log2(last_line - first_line))``, derived by the hardware from the record's height. An edge then stays within 0.008 pixel.
+     - ``+test=edges``
+   * - DR-13
+     - Resets were asserted asynchronously. ``rst_n`` falling within a ``reg_clk`` setup window changed the core's status levels as ``rip_regs`` sampled them, which can set a false interrupt bit, and ``obj_tready`` or ``pix_tvalid`` could change inside a neighbor's setup window. None of these paths was timed.
+     - high
+     - Both edges of each reset are synchronized by two registers of its clock, and the synchronized reset drives the clear pins, so assertion and release happen at clock edges and are timed as recovery and removal. ``test_mode`` bypasses the synchronizers.
+     - ``+test=reset_min``, ``+test=reset_core``, ``+test=reset_reg``, recovery and removal in sign-off timing
+   * - DR-14
+     - ``CTRL.POWER`` is cleared while the expander holds beat 20 of a line with ``pix_tready`` at 0. The clamps closed at once, so ``pix_tvalid`` fell before the beat was taken, which AXI4-Stream forbids, and the modulator received a line of 20 beats.
+     - high
+     - A commanded power-down drains. The sequencer raises a drain request, the intake stops, the expander finishes its line through ``pix_tlast`` and reports idle, and only then do the clamps close (RUN, DRAIN, DOWN, OFF). Only a supply fault or ``reg_rst_n`` clamps at once.
+     - ``+test=power``, ``+test=backpressure``
+   * - DR-15
+     - ``CTRL.POWER`` is cleared and set again a few cycles later. The sequencer passes through OFF and leaves it at once on the ``pwr_rail_good`` that is still high from the previous power-on, before the board has cut the rail, so the core is reset and released on a rail that then falls.
+     - high
+     - OFF is left only after ``pwr_rail_good`` has been seen low since the rail was last on.
+     - ``+test=power``
+   * - DR-16
+     - 64 one-pixel spans at x = 0, 2, ..., 126 all fall in beat 0. A decoder that handles one span per cycle in the beat it lights needs 127 cycles for that line, where 64 are required for any line.
+     - high
+     - Each line is fetched a line ahead and set as start and end toggles into a double-buffered line bitmap of toggles (2 x 64 words of 128 bits). Each beat is the prefix XOR of its word, seeded by the running parity, so any legal list takes 64 cycles.
+     - ``+test=workload``, which includes the dense line
+   * - DR-17
+     - 1.9 mm2 over 105,000 cells is 18.1 um2 per cell, so a lane of 10,700 cells needs 0.19 mm2. Two stacked columns of span buffers leave each lane about 231 um by 703 um (0.16 mm2) between its SRAMs, which is over full before routing.
+     - high
+     - The span-buffer columns are spread across the core with open rows beside each lane, so each lane has at least 0.26 mm2 next to its SRAM pins.
+     - floorplan and placement run

@@ -1,0 +1,296 @@
+Epidote-RIP specification
+=========================
+
+Epidote-RIP is the run-length rasterizer for one head of the laser direct imager. It takes trapezoid records from the host, sorts them into bands of lines, merges each record into sorted span lists per line, and streams the bitmap at 128 pixels per cycle. It is a single flat block in IHP SG13G2 at 155 MHz. An always-on rail feeds the register port, the power sequencer, the clamps and the neighbor's bus stages, and a switched rail feeds the rest, all 21 SRAMs included.
+
+Everything seen at the ports and registers is specified in *Epidote-RIP interface*, which is the authority for behaviour. These notes describe how the block is built and derive its main sizes and margins.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Name
+   * - Level
+     - ``epidote_rip``, flat
+   * - Clocks
+     - ``clk`` (6.451 ns, 155 MHz) and ``reg_clk`` (12.903 ns, 77.5 MHz), from one source with aligned rising edges
+   * - Resets
+     - ``rst_n`` for ``clk`` and ``reg_rst_n`` for ``reg_clk``, active low
+   * - Modes
+     - ``func``, ``standby`` (switched domain off and clamped), ``shift`` (scan shift at 25 MHz with both domains on)
+   * - Supplies
+     - ``VDD_AON``, ``VDD_SW`` and ``VSS``, all at 1.2 V
+   * - Hierarchy
+     - ``u_aon`` (always-on) and ``u_core`` (switched) under the top
+   * - Sizing parameter
+     - ``LANES``, 4 or 8
+
+``LANES`` is kept to powers of two so that the lane of a line is a bit select of the line number. It is set at the first synthesis to the value whose placed cell count comes nearest 105,000 (see Budgets).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Domain, clock
+     - Function
+   * - ``rip_regs``
+     - always-on, reg_clk
+     - AXI4-Lite slave with the setup, status and interrupt registers
+   * - ``rip_power_seq``
+     - always-on, reg_clk
+     - rail request, clamps, core clock enable, core reset and drain request
+   * - ``rip_bus_pipe``
+     - always-on, clk
+     - the neighbor's two pipeline stages of 257 bits
+   * - ``rip_clamp``
+     - always-on
+     - one AND gate per bit on the signals that leave ``u_core``
+   * - ``rip_intake``
+     - switched, clk
+     - takes records, stores them and links each into the list of its start band
+   * - ``rip_store``
+     - switched, clk
+     - record store and band table SRAMs
+   * - ``rip_dispatch``
+     - switched, clk
+     - walks the records active in each band in file order and sends them to the lanes
+   * - ``rip_lane`` (``LANES`` copies)
+     - switched, clk
+     - edges of a record on the lane's lines and the span merge
+   * - ``rip_expander``
+     - switched, clk
+     - fetches span lists and streams 128-pixel beats
+
+Intake and record store
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is 113 bits (1 + 2 x 13 + 2 x 21 + 2 x 22). It is stored as two 64-bit words at the same address of two different 256x64 SRAMs, so that one record is read per cycle. Four such macros give 512 records, and the spare 15 bits of each record hold the 9-bit pointer to the next record of its band list. Record ``i`` of a frame sits at address ``i``, so the address gives file order.
+
+The band table is one 256x32 SRAM with a head and a tail pointer (9 bits each) for each of the 256 bands. Because the macro holds unknown data after power-up and stale entries after a frame, 256 band-valid flags in registers mark the current entries. They are cleared at reset and at each frame start.
+
+Records are not freed one by one. The next frame is taken only once the dispatcher has read the last band of the current one, and its addresses start again at 0. The intake spends up to two cycles after each record linking it, so a record takes two to four cycles. With the host streaming at full rate, a full store of 512 records is taken in at most 2,048 cycles (13.2 us).
+
+Dispatch
+~~~~~~~~
+
+For band ``b`` the dispatcher merges the list of the band with the carry list left by band ``b - 1``, comparing addresses, so that records reach the lanes in file order. Records that reach below band ``b`` join the carry list for ``b + 1``, and records that end in ``b`` leave it. A band is closed by a marker message, which also tells the lanes when the band is the last of its frame.
+
+For each record the dispatcher computes the slope shift ``s`` from the record's height and the two base offsets ``slope * (band_first_line - first_line)`` (36 bits, signed). A lane then only adds ``slope`` times the offset of its line in the band. Each message goes to all lanes through a short FIFO, and the dispatcher waits while any FIFO is full.
+
+Lanes
+~~~~~
+
+Lane ``i`` owns lines ``band_base + i + LANES * k`` for ``k`` = 0 to 3, so a band is ``4 * LANES`` lines. For each record that covers one of its lines, the lane computes the edges and the span by the pixel rule of the interface, and merges the span into that line's list (union for dark, subtraction for clear).
+
+The merge streams the stored list through one compare-and-select stage at one stored span per cycle. Port A of the building SRAM reads the list, the read data is registered at the macro, the stage decides, and port B writes at an index that trails the read index by the pipeline depth. An insertion therefore cannot overwrite an unread span, and the two ports do not meet on one address.
+
+A stored span is 32 bits, with start and end of 14 bits each and the end exclusive. A span that reaches the last pixel ends at 8,192, which needs the 14th bit. A line holds 64 spans, so the four lines of a lane fill 256 words, which is one 256x32 macro. The span counts (7 bits per line) are registers, and a buffer is emptied by clearing them.
+
+Each lane has two span buffers. One builds band ``b`` while the expander reads the other for band ``b - 1``. A lane swaps independently of the others, once its build of band ``b`` is closed (last write included) and the expander has released its lines of band ``b - 1``. The fetch of band ``b``'s first line then overlaps the streaming of band ``b - 1``'s last line, and a light frame streams without a gap between bands.
+
+Slope precision
+~~~~~~~~~~~~~~~
+
+We scale the slope by the record's height. It has ``8 + s`` fraction bits, with ``s = floor(log2(last_line - first_line))`` (0 for a record one line high), and the hardware derives ``s`` from the two line fields.
+
+Let ``H = last_line - first_line``. With a fixed 8-bit fraction, a slope rounded by the host is off by up to 1/512 pixel per line, so an edge ends up to ``H / 512`` pixel off. For 6,000 lines that is 11.7 pixels. With ``8 + s`` bits, and the host rounding the slope to the nearest step, the slope error is at most ``2^-(9+s)`` pixel per line, and since ``H < 2^(s+1)`` the accumulated error stays below 1/256 pixel. The arithmetic shift adds less than another 1/256 pixel, so an edge is always within 0.008 pixel of its exact position.
+
+The 22-bit signed slope keeps ``13 - s`` integer bits. Since ``H >= 2^s``, an edge can move by almost 8,192 pixels across its record whatever its height, which covers any edge that the host has clipped to the line. The product ``slope * d`` needs 35 bits, and the base offsets carry 36.
+
+Build time
+~~~~~~~~~~
+
+A record costs a lane ``n + 4`` cycles on each of its lines that it covers, where ``n`` is the number of spans stored on that line before the merge, and about one cycle on a line that it does not cover. The constant 4 is the expected pipeline overhead and will be confirmed against the lane's RTL.
+
+A band of 32 lines streams in 2,048 cycles at ``LANES`` = 8, and each lane builds its four lines in that time, so it has 512 cycles per line. A dark pour followed by ``c`` clear cutouts on a line costs ``4 + c(c + 1)/2 + 4c`` cycles, since the ``j``-th cutout finds ``j`` spans. That fits 512 cycles up to ``c`` = 27 (490 cycles). A pour with more than about 27 cutouts per line therefore builds slower than it streams, and the stream pauses between bands until the slowest lane is done. At ``LANES`` = 4 a band streams in 1,024 cycles, and the limit is 18 cutouts.
+
+The merge rate of one stored span per cycle is required, so we keep it and accept the pause. ``line_cycles`` stays at 64, and the workload run records ``band_cycles``. On the peak workload (about 62 cutouts per line) a lane needs about 8,800 cycles per band.
+
+Expander
+~~~~~~~~
+
+The expander streams the lines of a band in order, so line ``l`` of a band comes from lane ``l mod LANES``. It must hold 64 cycles per line for any legal span list. A decoder that lights one span per cycle in the beat it falls in does not, because 64 one-pixel spans at x = 0, 2, ..., 126 all fall in beat 0 and take 127 cycles.
+
+We therefore decouple the fetch from the beats. Each line's spans are fetched from its lane a line ahead, one span per cycle, and set as start and end toggles into a line bitmap of toggles, 64 words of 128 bits. A toggle at 8,192 is not stored. Each output beat is the prefix XOR of its word, seeded with the running parity of the words before it in the line, and the word is cleared as it is read. The prefix XOR over 128 bits is seven levels deep and is pipelined, and ``pix_tdata`` comes from a register.
+
+The bitmap is double-buffered (2 x 64 x 128 = 16,384 flops), so line ``L`` is read out of one half while line ``L + 1`` is written into the other. A line of 64 spans takes 64 fetch cycles plus the two-cycle read latency, which is more than one line time. The fetch therefore starts while its half is still being read out for line ``L - 1``. Spans are sorted, so the writes follow the read-out word by word, and a write waits only until its target word has been read. A write and the clear of one word in the same cycle leave the new toggle.
+
+The read data of all lanes is gathered at the east edge, next to the expander. Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 16 16
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - record store
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 784.5 x 118.8
+     - 0.373
+   * - band table
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - 416.6 x 118.8
+     - 0.049
+   * - span buffers
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2 per lane
+     - 702.8 x 137.0
+     - 1.541 at 8 lanes
+
+At 8 lanes that is 21 macros and 1.96 mm2 as drawn, above the requirement's estimate of 1.5 mm2. At 4 lanes it is 13 macros and 1.19 mm2.
+
+Each macro sits behind a wrapper (``rip_sram_*``) with the BIST inputs tied off and the delay inputs tied to 1. All pins are on the bottom edge. The slowest access at the slow corner is 5.5 ns. After 5% derate and 0.2 ns uncertainty, 0.48 ns of the 6.451 ns period are left for the wire to the capture register and its setup. Read data is therefore captured by a register placed at the macro pins, with no logic in between, and is valid two cycles after the address. Address hold into the macros is about 0.9 ns at the slow corner, and we expect hold repair there to cost on the order of 2,000 delay cells (estimate).
+
+Clocks and resets
+-----------------
+
+``clk`` and ``reg_clk`` are created on their ports and timed together, with no clock groups. Every ``reg_clk`` edge coincides with a ``clk`` edge, so a path from ``clk`` to ``reg_clk`` is launched at most one ``clk`` period before its capture, and a path from ``reg_clk`` to ``clk`` is captured at the next ``clk`` edge. Both directions are ordinary paths of one ``clk`` period (6.451 ns), and hold is checked at the shared edge.
+
+Control from the register port to the core is a level (``ENABLE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), and status returns as levels that ``reg_clk`` samples. No toggle or pulse crosses, so a reset of either side alone cannot make the other act on a command twice.
+
+The switched clock is gated by ``sg13g2_slgcp_1`` behind ``rip_clock_gate``. Its enable is the sequencer's register or ``test_mode``, and its test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+There are three reset synchronizers (``rip_reset_sync``). They take ``rst_n`` on ``clk``, ``reg_rst_n`` on ``reg_clk``, and the core reset, which either ``rst_n`` or the sequencer's core reset register asserts, on the free-running ``clk``. Each has two registers of its clock with the raw reset on the first D input, so both edges of the reset are synchronized. The synchronized reset drives the clear pins of the domain's flops. Assertion and release therefore both happen at clock edges and are timed as recovery and removal. Asynchronous assertion would change the core's status levels and handshake outputs at any time in the cycle, on paths into ``reg_clk`` flops and port neighbors that no timing check covers. In ``test_mode`` a mux passes the reset port straight through.
+
+The minimum lengths in the interface (Resets) are derived as follows. A raw reset must be low for two cycles to be sampled low cleanly at least once, whatever its phase. The synchronized reset then clears the flops behind it at the next edge, and the longest handshake behind it must have ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 34 14 14
+
+   * - Reset
+     - Capture
+     - Longest handshake
+     - Needed
+     - Margin
+   * - ``rst_n``
+     - 2 clk cycles
+     - line in flight, flushed in 1 clk cycle
+     - 3 clk cycles
+     - 5 clk cycles
+   * - ``reg_rst_n``
+     - 2 reg_clk cycles
+     - register access, 2 reg_clk cycles
+     - 4 reg_clk cycles
+     - none
+   * - core reset
+     - 1 reg_clk cycle (2 clk)
+     - line in flight, flushed in 1 clk cycle
+     - 1.5 reg_clk cycles
+     - 6.5 reg_clk cycles
+
+``rst_n`` also clears the two valid bits of the bus stages. The core reset does not reach them, so power cycling leaves the bus undisturbed.
+
+Power domains and sequencing
+----------------------------
+
+``u_aon`` holds ``rip_regs``, ``rip_power_seq``, ``rip_bus_pipe``, the reset synchronizers, the switched clock gate and the clamps. ``u_core`` and all SRAMs are switched. ``VSS`` is shared and joined in metal.
+
+Every signal that leaves ``u_core``, to ``u_aon`` or to a port, passes a clamp. A clamp is one ``sg13g2_and2_1`` per bit, which holds the signal low while ``iso_n`` is low, and ``iso_n`` is the sequencer's register or ``test_mode``. Signals into ``u_core`` need no clamp. The UPF states ``PD_AON`` at the top and ``PD_SW`` for ``u_core``, the supplies, and the isolation that the clamps implement.
+
+The sequencer runs on ``reg_clk`` with the states of the interface (Power sequencing), and each output it drives comes from a register. Its design points are these:
+
+- Power-up opens the clamps one cycle before it releases the core reset (UNCLAMP before RUN), so the ports first show the core's reset values.
+- A commanded power-down drains. In DRAIN the sequencer holds a drain request (a level), the intake stops, and the expander finishes the line it is sending through ``pix_tlast`` and then reports idle. Only then are the clamps closed (RUN, DRAIN, DOWN, OFF). DOWN keeps the clock running with the core in reset for four cycles before OFF stops the clock and drops ``pwr_rail_on``.
+- A supply fault or ``reg_rst_n`` closes the clamps at once, without a drain.
+- OFF is left only after ``pwr_rail_good`` has been seen low since the rail was last on, so a quick power cycle cannot start from a stale good.
+- No combinational path runs from ``pwr_rail_good`` to a port.
+- In ``test_mode``, which is taken from the port and not from a scanned register, ``pwr_rail_on`` is forced to 1 after its register, the clamps are held open, the clock gate passes the clock and the core reset follows the ``rst_n`` bypass.
+
+The core leaves reset about 10 ``reg_clk`` cycles (129 ns) after the edge that samples ``pwr_rail_good`` high. That is 8 cycles in RESET, one in UNCLAMP and one for the core reset synchronizer. With ``pix_tready`` high a drain lasts at most one line (64 ``clk`` or 32 ``reg_clk`` cycles), so ``pwr_rail_on`` falls at most about 40 ``reg_clk`` cycles (0.5 us) after ``CTRL.POWER`` is cleared. These two figures come from the state table and have not yet been measured in simulation.
+
+Test
+----
+
+- Full scan with ``sg13g2_sdfrbp``. The flops are swapped after the floorplan and stitched by location after the first global placement.
+- There are 18 chains: 16 in the switched domain on ``clk``, balanced within 2%, one always-on on ``clk`` and one always-on on ``reg_clk``. No chain crosses a domain or a clock, so no lockup latches are needed.
+- A chain does not end on the first stage of a synchronizer.
+- The switched chains' outputs pass the clamps, which ``test_mode`` holds open.
+- ``scan_en`` has a separate buffer tree and drives the test enable of the clock gates.
+- The SRAMs are not tested through scan, and their BIST ports are tied off.
+
+Floorplan and clocking
+----------------------
+
+The floorplan and the clock trees are derived in *Epidote-RIP floorplan*, and only their structure is summarized here.
+
+- The core is a 3:2 rectangle, long west to east, sized at RTL freeze from the synthesized area at 63% utilization (standard-cell plus macro area over core area).
+- The always-on region is one connected shape. A bus channel runs west to east at mid-height, with ``bus_in`` pins mid-west and ``bus_out`` pins mid-east in the same order and the two stages in the middle third. An east strip holds the bitmap output clamps and joins the channel to a north-east box, which holds ``rip_regs``, ``rip_power_seq``, the switched clock gate, the clock roots and the register, power, scan and clock pins.
+- The span-buffer columns are spread across the core with open rows beside each lane, so each lane has at least 0.26 mm2 next to its SRAM pins. Each lane is a facing pair of its two SRAMs around its logic channel, and the channels open toward the expander.
+- The record store pairs, with intake and dispatch between them, and the band table are in the north-east quadrant, below the object-stream pins. The expander is at mid-height in the east half, with the bitmap pins beside ``bus_out``.
+- The switched clock gate roots the switched tree in the north-east box. An always-on ``clk`` branch runs down the east strip and along the bus channel. The three trees (always-on ``clk``, switched ``clk`` and ``reg_clk``) are balanced to one insertion target, and port registers stay within the sign-off window around the mean arrival, from which the port budgets count.
+- The grid uses Metal1 rails, Metal5 and TopMetal1 straps for each rail, and TopMetal2 taps (four on ``VDD_AON``, six on ``VDD_SW``, with a ``VSS`` tap beside each). Signals use Metal1 to Metal5.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Cells at 8 lanes
+     - about 105,000 placed (estimate)
+     - about 19,000 fixed and 10,700 per lane, from the requirement's 62,000 at 4 lanes
+   * - Line bitmap
+     - 16,384 flops
+     - 2 x 64 x 128, not in the cell estimate above
+   * - Cell area
+     - 1.9 mm2 (estimate)
+     - 18.1 um2 per cell
+   * - Macro area
+     - 1.96 mm2
+     - see Memories
+   * - Core
+     - about 3,030 x 2,020 um (estimate)
+     - (1.9 + 1.96) mm2 / 0.63 = 6.13 mm2 at 3:2
+   * - Lane area
+     - at least 0.26 mm2 per lane
+     - a lane needs 10,700 x 18.1 um2 = 0.19 mm2, so about 75% locally
+   * - SRAM read
+     - 0.48 ns
+     - 6.451 - 1.05 x 5.5 - 0.2 ns, before wire and setup
+   * - Port paths, bus and bitmap
+     - 3.65 ns inside the block
+     - 6.451 - 2.6 - 0.2 ns
+   * - Port paths, object stream
+     - 3.05 ns inside the block
+     - 6.451 - 3.2 - 0.2 ns
+   * - Port paths, register and power
+     - 6.30 ns inside the block
+     - 12.903 - 6.4 - 0.2 ns
+   * - IR drop per rail
+     - grid designed for 1.2%
+     - the 2% limit at 1.25 times the workload's power is 1.6% at the workload's power
+   * - Line time
+     - 64 cycles (412.9 ns)
+     - 8,192 pixels at 128 per cycle
+   * - Band time, light frame
+     - 2,048 cycles (13.2 us) at 8 lanes
+     - 32 lines of 64 cycles with no gap
+   * - Band time, dense frame
+     - recorded as ``band_cycles``
+     - see Build time
+
+The cell estimate predates the line bitmap, which adds 16,384 flops with their toggle, clear and read logic. The first synthesis therefore decides whether 8 or 4 lanes comes nearer 105,000 placed cells, and the outline follows from the synthesized area.
