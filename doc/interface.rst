@@ -89,7 +89,7 @@ The object, bitmap and bus ports and ``rst_n`` belong to ``clk``. The register p
      - shift clock
      - scan chains
 
-In functional use ``test_mode`` and ``scan_en`` are 0. ``scan_out`` is 0 while ``test_mode`` is 0.
+In functional use ``test_mode`` and ``scan_en`` are 0. ``scan_out`` then shows the last register of each chain and carries no meaning.
 
 Object stream
 -------------

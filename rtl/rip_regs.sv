@@ -1,0 +1,263 @@
+// AXI4-Lite register file with the interrupt sources.
+module rip_regs #(
+  parameter int LANES = 8
+) (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+
+  // REGISTER PORT
+  input  logic [11:0] reg_awaddr,
+  input  logic        reg_awvalid,
+  output logic        reg_awready,
+  input  logic [31:0] reg_wdata,
+  input  logic [3:0]  reg_wstrb,
+  input  logic        reg_wvalid,
+  output logic        reg_wready,
+  output logic [1:0]  reg_bresp,
+  output logic        reg_bvalid,
+  input  logic        reg_bready,
+  input  logic [11:0] reg_araddr,
+  input  logic        reg_arvalid,
+  output logic        reg_arready,
+  output logic [31:0] reg_rdata,
+  output logic [1:0]  reg_rresp,
+  output logic        reg_rvalid,
+  input  logic        reg_rready,
+  output logic        reg_irq,
+
+  // CONTROL
+  output logic        ctrl_power,
+  output logic        ctrl_enable,
+  output logic [7:0]  frame_bands_m1,
+
+  // SEQUENCER
+  input  logic [2:0]  power_state,
+  input  logic        rail_good,
+  input  logic        supply_fault,
+
+  // CORE STATUS
+  input  logic        core_running,                 // synchronized core reset, high when released
+  input  logic        core_idle,
+  input  logic        rendering,
+  input  logic        record_overflow,
+  input  logic        span_overflow,
+  input  logic        frame_abort,
+  input  logic [12:0] overflow_line,
+  input  logic [15:0] dropped_beats,
+  input  logic [15:0] frame_count,
+  input  logic [9:0]  record_count
+);
+
+  // WORD ADDRESSES
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_FRAME_BANDS = 10'h002;
+  localparam logic [9:0] ADDR_STATUS = 10'h003;
+  localparam logic [9:0] ADDR_IRQ_STATUS = 10'h004;
+  localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h005;
+  localparam logic [9:0] ADDR_OVERFLOW_LINE = 10'h006;
+  localparam logic [9:0] ADDR_DROPPED_BEATS = 10'h007;
+  localparam logic [9:0] ADDR_FRAME_COUNT = 10'h008;
+  localparam logic [9:0] ADDR_RECORD_COUNT = 10'h009;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h01, 8'(LANES)};
+
+  // INTERRUPT BITS
+  localparam int IRQ_FRAME_DONE = 0;
+  localparam int IRQ_RECORD_OVERFLOW = 1;
+  localparam int IRQ_SPAN_OVERFLOW = 2;
+  localparam int IRQ_FRAME_ABORT = 3;
+  localparam int IRQ_SUPPLY_FAULT = 4;
+
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_set;
+  logic [4:0]  irq_clear;
+
+  logic        write_accept;
+  logic [9:0]  write_index;
+  logic        write_mapped;
+  logic        read_accept;
+  logic [31:0] read_value;
+  logic        read_mapped;
+
+  logic        live_idle;
+  logic        live_rendering;
+  logic        live_record_overflow;
+  logic        live_span_overflow;
+  logic        live_frame_abort;
+  logic [12:0] live_overflow_line;
+  logic [15:0] live_dropped_beats;
+  logic [15:0] live_frame_count;
+  logic [9:0]  live_record_count;
+
+  logic        previous_record_overflow;
+  logic        previous_span_overflow;
+  logic        previous_frame_abort;
+  logic [15:0] previous_frame_count;
+  logic        frame_count_primed;
+
+  // CORE VALUES
+  // The clamps give 0 while the domain is isolated. Masking with the core
+  // reset also gives 0 while the core is held in reset behind open clamps.
+  assign live_idle = core_idle & core_running;
+  assign live_rendering = rendering & core_running;
+  assign live_record_overflow = record_overflow & core_running;
+  assign live_span_overflow = span_overflow & core_running;
+  assign live_frame_abort = frame_abort & core_running;
+  assign live_overflow_line = overflow_line & {13{core_running}};
+  assign live_dropped_beats = dropped_beats & {16{core_running}};
+  assign live_frame_count = frame_count & {16{core_running}};
+  assign live_record_count = record_count & {10{core_running}};
+
+  // WRITE CHANNEL
+  assign reg_awready = reg_rst_n & ~reg_bvalid;
+  assign reg_wready = reg_rst_n & ~reg_bvalid;
+  assign write_accept = reg_awvalid & reg_wvalid & reg_awready;
+  assign write_index = reg_awaddr[11:2];
+  assign write_mapped = (write_index == ADDR_CTRL)
+                      | (write_index == ADDR_FRAME_BANDS)
+                      | (write_index == ADDR_IRQ_STATUS)
+                      | (write_index == ADDR_IRQ_ENABLE);
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_bvalid <= 1'b0;
+      reg_bresp <= RESP_OKAY;
+    end else if (write_accept) begin
+      reg_bvalid <= 1'b1;
+      reg_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+    end else if (reg_bready) begin
+      reg_bvalid <= 1'b0;
+    end
+  end
+
+  // CONTROL REGISTERS
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      ctrl_power <= 1'b0;
+      ctrl_enable <= 1'b0;
+      frame_bands_m1 <= 8'hFF;
+      irq_enable <= 5'd0;
+    end else if (write_accept && reg_wstrb[0]) begin
+      if (write_index == ADDR_CTRL) begin
+        ctrl_power <= reg_wdata[0];
+        ctrl_enable <= reg_wdata[1];
+      end
+      if (write_index == ADDR_FRAME_BANDS) begin
+        frame_bands_m1 <= reg_wdata[7:0];
+      end
+      if (write_index == ADDR_IRQ_ENABLE) begin
+        irq_enable <= reg_wdata[4:0];
+      end
+    end
+  end
+
+  // EDGE DETECTION
+  // The previous samples reset to 1, so that a flag still high across a
+  // reset of the register domain alone does not look like a new rising edge.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      previous_record_overflow <= 1'b1;
+      previous_span_overflow <= 1'b1;
+      previous_frame_abort <= 1'b1;
+      previous_frame_count <= 16'd0;
+      frame_count_primed <= 1'b0;
+    end else begin
+      previous_record_overflow <= live_record_overflow;
+      previous_span_overflow <= live_span_overflow;
+      previous_frame_abort <= live_frame_abort;
+      previous_frame_count <= live_frame_count;
+      frame_count_primed <= 1'b1;
+    end
+  end
+
+  assign irq_set[IRQ_FRAME_DONE] = frame_count_primed
+                                 & (live_frame_count != previous_frame_count)
+                                 & (live_frame_count != 16'd0);
+  assign irq_set[IRQ_RECORD_OVERFLOW] = live_record_overflow & ~previous_record_overflow;
+  assign irq_set[IRQ_SPAN_OVERFLOW] = live_span_overflow & ~previous_span_overflow;
+  assign irq_set[IRQ_FRAME_ABORT] = live_frame_abort & ~previous_frame_abort;
+  assign irq_set[IRQ_SUPPLY_FAULT] = supply_fault;
+
+  // INTERRUPT STATUS
+  // A set and a clear in the same cycle leave the bit set.
+  assign irq_clear = (write_accept && reg_wstrb[0] && write_index == ADDR_IRQ_STATUS) ? reg_wdata[4:0] : 5'd0;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      irq_status <= 5'd0;
+      reg_irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      reg_irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // READ CHANNEL
+  assign reg_arready = reg_rst_n & ~reg_rvalid;
+  assign read_accept = reg_arvalid & reg_arready;
+
+  always_comb begin
+    read_value = 32'd0;
+    read_mapped = 1'b1;
+    case (reg_araddr[11:2])
+      ADDR_ID: begin
+        read_value = ID_VALUE;
+      end
+      ADDR_CTRL: begin
+        read_value[0] = ctrl_power;
+        read_value[1] = ctrl_enable;
+      end
+      ADDR_FRAME_BANDS: begin
+        read_value[7:0] = frame_bands_m1;
+      end
+      ADDR_STATUS: begin
+        read_value[2:0] = power_state;
+        read_value[4] = live_idle;
+        read_value[5] = live_rendering;
+        read_value[6] = rail_good;
+      end
+      ADDR_IRQ_STATUS: begin
+        read_value[4:0] = irq_status;
+      end
+      ADDR_IRQ_ENABLE: begin
+        read_value[4:0] = irq_enable;
+      end
+      ADDR_OVERFLOW_LINE: begin
+        read_value[12:0] = live_overflow_line;
+        read_value[31] = live_span_overflow;
+      end
+      ADDR_DROPPED_BEATS: begin
+        read_value[15:0] = live_dropped_beats;
+      end
+      ADDR_FRAME_COUNT: begin
+        read_value[15:0] = live_frame_count;
+      end
+      ADDR_RECORD_COUNT: begin
+        read_value[9:0] = live_record_count;
+      end
+      default: begin
+        read_mapped = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_rvalid <= 1'b0;
+      reg_rresp <= RESP_OKAY;
+      reg_rdata <= 32'd0;
+    end else if (read_accept) begin
+      reg_rvalid <= 1'b1;
+      reg_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      reg_rdata <= read_value;
+    end else if (reg_rready) begin
+      reg_rvalid <= 1'b0;
+    end
+  end
+
+endmodule
