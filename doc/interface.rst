@@ -178,7 +178,7 @@ Throughput
 
 With ``pix_tready`` held high, every line of every frame takes exactly 64 cycles from its first beat to its last, whatever its span list, and there is no idle cycle between the lines of a band. Between bands there is no idle cycle when every lane has finished building the next band, which holds for a light frame.
 
-Building is the slower side on a dense frame. A record costs a lane ``n + 4`` cycles on each of its lines that it covers, where ``n`` is the number of spans stored on that line before the merge, and one cycle on a line that it doesn't cover. A lane builds its four lines of a band in the sum of those costs over the records active in the band. When that exceeds 2,048 cycles (32 lines of 64), the stream pauses between bands until the slowest lane is done. The bench reports ``line_cycles`` (the most cycles from the first to the last beat of any line with ``pix_tready`` high) and ``band_cycles`` (the mean cycles per band over the workload).
+Building is the slower side on a dense frame. A record costs a lane ``n + 4`` cycles on each of its lines on which it has a non-empty span, where ``n`` is the number of spans stored on that line before the merge, and one cycle on each of its other lines. The band's closing marker costs two cycles. A lane builds its four lines of a band in the sum of those costs over the records active in the band. When that exceeds 2,048 cycles (32 lines of 64), the stream pauses between bands until the slowest lane is done. The bench reports ``line_cycles`` (the most cycles from the first to the last beat of any line with ``pix_tready`` high) and ``band_cycles`` (the mean cycles per band over the workload).
 
 Neighbor bus
 ------------

@@ -108,7 +108,7 @@ The 22-bit signed slope keeps ``13 - s`` integer bits. Since ``H >= 2^s``, an ed
 Build time
 ~~~~~~~~~~
 
-A record costs a lane ``n + 4`` cycles on each of its lines that it covers, where ``n`` is the number of spans stored on that line before the merge, and about one cycle on a line that it does not cover. The constant 4 is the expected pipeline overhead and will be confirmed against the lane's RTL.
+A record costs a lane ``n + 4`` cycles on each of its lines on which it has a non-empty span, where ``n`` is the number of spans stored on that line before the merge, and one cycle on each of its other lines. The band's closing marker costs two cycles more. The lane's unit testbench checks this cost for every band it builds.
 
 A band of 32 lines streams in 2,048 cycles at ``LANES`` = 8, and each lane builds its four lines in that time, so it has 512 cycles per line. A dark pour followed by ``c`` clear cutouts on a line costs ``4 + c(c + 1)/2 + 4c`` cycles, since the ``j``-th cutout finds ``j`` spans. That fits 512 cycles up to ``c`` = 27 (490 cycles). A pour with more than about 27 cutouts per line therefore builds slower than it streams, and the stream pauses between bands until the slowest lane is done. At ``LANES`` = 4 a band streams in 1,024 cycles, and the limit is 18 cutouts.
 
