@@ -1,6 +1,6 @@
 // Run-length rasterizer block of the laser direct imager controller.
 module epidote_rip #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -145,6 +145,7 @@ module epidote_rip #(
   ) u_core (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .obj_tdata       (obj_tdata),
     .obj_tvalid      (obj_tvalid),
     .obj_tready      (core_obj_tready),

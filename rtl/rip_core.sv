@@ -4,6 +4,7 @@ module rip_core #(
 ) (
   input  logic         clk,                         // gated
   input  logic         rst_n,                       // core reset, synchronized
+  input  logic         scan_en,
 
   // OBJECT STREAM
   input  logic [63:0]  obj_tdata,
@@ -225,6 +226,7 @@ module rip_core #(
   ) u_expander (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .lane_ready      (lane_ready),
     .lane_band       (lane_band),
     .lane_frame_last (lane_frame_last),

@@ -1,0 +1,262 @@
+// Expands each band's span lists into 128-pixel beats of the bitmap stream.
+module rip_expander #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // LANES
+  input  logic [LANES-1:0]       lane_ready,
+  input  logic [LANES-1:0][7:0]  lane_band,
+  input  logic [LANES-1:0]       lane_frame_last,
+  input  logic [LANES-1:0][27:0] lane_count,
+  output logic [LANES-1:0]       lane_ren,
+  output logic [7:0]             lane_addr,
+  input  logic [LANES-1:0][31:0] lane_rdata,
+  output logic [LANES-1:0]       lane_release,
+
+  // BITMAP STREAM
+  output logic [127:0]           pix_tdata,
+  output logic                   pix_tvalid,
+  input  logic                   pix_tready,
+  output logic                   pix_tlast,
+  output logic                   pix_tuser,
+
+  // CONTROL AND STATUS
+  input  logic                   drain_req,
+  output logic                   idle,
+  output logic [15:0]            frame_count,
+  output logic                   streaming
+);
+
+  // FETCH
+  logic        open_allowed;
+  logic [1:0]  fetch_line;
+  logic        line_opened;
+  logic        open_frame_first;
+  logic        open_frame_end;
+  logic        item_valid;
+  logic        item_marker;
+  logic        item_last;
+  logic        item_buffer;
+  logic [12:0] item_start;
+  logic [13:0] item_end;
+  logic [5:0]  item_word;
+  logic        item_pop;
+
+  rip_expander_fetch #(
+    .LANES (LANES)
+  ) u_fetch (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .lane_ready       (lane_ready),
+    .lane_band        (lane_band),
+    .lane_frame_last  (lane_frame_last),
+    .lane_count       (lane_count),
+    .lane_ren         (lane_ren),
+    .lane_addr        (lane_addr),
+    .lane_rdata       (lane_rdata),
+    .lane_release     (lane_release),
+    .open_allowed     (open_allowed),
+    .fetch_line       (fetch_line),
+    .line_opened      (line_opened),
+    .open_frame_first (open_frame_first),
+    .open_frame_end   (open_frame_end),
+    .item_valid       (item_valid),
+    .item_marker      (item_marker),
+    .item_last        (item_last),
+    .item_buffer      (item_buffer),
+    .item_start       (item_start),
+    .item_end         (item_end),
+    .item_word        (item_word),
+    .item_pop         (item_pop)
+  );
+
+  // LINE ORDER
+  // Lines are counted modulo 4. Line n uses buffer n % 2, and its fetch may
+  // open once the readout has started line n - 2, the buffer's last occupant.
+  logic [1:0] write_line;                               // lines with every toggle written
+  logic [1:0] read_line;                                // line being read, or the next one
+  logic       read_active;
+  logic [5:0] read_word;
+  logic [1:0] lines_ahead;
+  logic [3:0] line_frame_first;
+  logic [3:0] line_frame_end;
+
+  assign lines_ahead = fetch_line - read_line;
+  assign open_allowed = (lines_ahead <= 2'd1) || ((lines_ahead == 2'd2) && read_active);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_frame_first <= '0;
+      line_frame_end <= '0;
+    end else if (line_opened) begin
+      line_frame_first[fetch_line] <= open_frame_first;
+      line_frame_end[fetch_line] <= open_frame_end;
+    end
+  end
+
+  // TOGGLE WRITE
+  // A toggle may go into a word of the buffer being read only once the line
+  // two back has read that word. The same cycle is allowed, since the new
+  // toggle survives the clear.
+  logic       pipe_ready;
+  logic       advance;
+  logic       word_shared;
+  logic       word_free;
+  logic       write_valid;
+
+  assign word_shared = read_active && (read_line[0] == item_buffer);
+  assign word_free = !word_shared || (item_word < read_word) || ((item_word == read_word) && advance);
+  assign item_pop = item_valid && (item_marker || word_free);
+  assign write_valid = item_valid && !item_marker && word_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_line <= 2'd0;
+    end else if (item_pop && item_last) begin
+      write_line <= write_line + 2'd1;
+    end
+  end
+
+  // READOUT
+  logic line_end;
+  logic line_waiting;
+  logic next_waiting;
+
+  assign advance = read_active && pipe_ready;
+  assign line_end = advance && (read_word == 6'd63);
+  assign line_waiting = (write_line != read_line);
+  assign next_waiting = (write_line != read_line + 2'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_line <= 2'd0;
+      read_word <= 6'd0;
+    end else begin
+      if (!read_active) begin
+        read_active <= line_waiting && !drain_req;
+      end else if (line_end) begin
+        read_active <= next_waiting && !drain_req;
+        read_line <= read_line + 2'd1;
+      end
+      if (advance) begin
+        read_word <= read_word + 6'd1;
+      end
+    end
+  end
+
+  // CLEAR AFTER RESET
+  logic clearing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+    end else begin
+      clearing <= 1'b0;
+    end
+  end
+
+  // BITMAP
+  logic [127:0] read_toggles;
+
+  rip_expander_bitmap u_bitmap (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clear_all    (clearing),
+    .write_valid  (write_valid),
+    .write_buffer (item_buffer),
+    .write_start  (item_start),
+    .write_end    (item_end),
+    .read_enable  (advance),
+    .read_buffer  (read_line[0]),
+    .read_word    (read_word),
+    .read_toggles (read_toggles)
+  );
+
+  // BEAT FLAGS
+  logic beat_valid;
+  logic beat_first;
+  logic beat_last;
+  logic beat_frame_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_first <= 1'b0;
+      beat_last <= 1'b0;
+      beat_frame_end <= 1'b0;
+    end else if (pipe_ready) begin
+      beat_valid <= advance;
+      beat_first <= line_frame_first[read_line] && (read_word == 6'd0);
+      beat_last <= (read_word == 6'd63);
+      beat_frame_end <= line_frame_end[read_line] && (read_word == 6'd63);
+    end
+  end
+
+  // PREFIX XOR
+  logic         prefix_valid;
+  logic [127:0] prefix_pixels;
+  logic         prefix_first;
+  logic         prefix_last;
+  logic         prefix_frame_end;
+
+  rip_expander_prefix u_prefix (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (pipe_ready),
+    .in_valid      (beat_valid),
+    .in_toggles    (read_toggles),
+    .in_first      (beat_first),
+    .in_last       (beat_last),
+    .in_frame_end  (beat_frame_end),
+    .out_valid     (prefix_valid),
+    .out_pixels    (prefix_pixels),
+    .out_first     (prefix_first),
+    .out_last      (prefix_last),
+    .out_frame_end (prefix_frame_end)
+  );
+
+  // OUTPUT
+  logic frame_done;
+  logic output_busy;
+
+  rip_expander_output u_output (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (prefix_valid),
+    .in_ready     (pipe_ready),
+    .in_pixels    (prefix_pixels),
+    .in_first     (prefix_first),
+    .in_last      (prefix_last),
+    .in_frame_end (prefix_frame_end),
+    .pix_tdata    (pix_tdata),
+    .pix_tvalid   (pix_tvalid),
+    .pix_tready   (pix_tready),
+    .pix_tlast    (pix_tlast),
+    .pix_tuser    (pix_tuser),
+    .frame_done   (frame_done),
+    .busy         (output_busy)
+  );
+
+  // STATUS
+  logic [1:0] frames_open;                              // frames fetched and not yet sent
+
+  assign streaming = (frames_open != 2'd0);
+  assign idle = !read_active && !beat_valid && !prefix_valid && !output_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_open <= 2'd0;
+      frame_count <= 16'd0;
+    end else begin
+      frames_open <= frames_open + 2'(line_opened && open_frame_first) - 2'(frame_done);
+      if (frame_done) begin
+        frame_count <= frame_count + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,263 @@
+// Lane walk, span reads and toggle queue of the expander.
+module rip_expander_fetch #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // LANES
+  input  logic [LANES-1:0]       lane_ready,
+  input  logic [LANES-1:0][7:0]  lane_band,
+  input  logic [LANES-1:0]       lane_frame_last,
+  input  logic [LANES-1:0][27:0] lane_count,
+  output logic [LANES-1:0]       lane_ren,
+  output logic [7:0]             lane_addr,
+  input  logic [LANES-1:0][31:0] lane_rdata,
+  output logic [LANES-1:0]       lane_release,
+
+  // LINE ORDER
+  input  logic                   open_allowed,          // the line two back has started its readout
+  output logic [1:0]             fetch_line,            // line being fetched, modulo 4
+  output logic                   line_opened,
+  output logic                   open_frame_first,
+  output logic                   open_frame_end,
+
+  // TOGGLE QUEUE
+  output logic                   item_valid,
+  output logic                   item_marker,           // a line without spans
+  output logic                   item_last,
+  output logic                   item_buffer,
+  output logic [12:0]            item_start,
+  output logic [13:0]            item_end,
+  output logic [5:0]             item_word,             // highest word the item writes
+  input  logic                   item_pop
+);
+
+  import rip_pkg::*;
+
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int QUEUE_DEPTH = 8;                       // items issued and not yet written, head included
+  localparam int STAGES = 3;                            // issue to read data at the lane ports
+
+  // LANE STATUS
+  logic [LANES-1:0]       ready_q;
+  logic [LANES-1:0][7:0]  band_q;
+  logic [LANES-1:0]       frame_last_q;
+  logic [LANES-1:0][27:0] count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= lane_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_q <= lane_band;
+    frame_last_q <= lane_frame_last;
+    count_q <= lane_count;
+  end
+
+  // LINE WALK
+  logic [LANE_BITS-1:0] lane;
+  logic [1:0]           lane_line;                      // the lane's line k within the band
+  logic [7:0]           band;
+  logic                 line_open;                      // spans of the current line remain
+  logic [6:0]           span_index;
+  logic [6:0]           span_count;
+  logic                 line_frame_last;
+  logic [3:0]           outstanding;                    // issued items not yet popped
+
+  logic                 lane_present;
+  logic [6:0]           count_now;
+  logic                 credit;
+  logic                 open_fire;
+  logic                 next_fire;
+  logic                 issue;
+  logic                 issue_marker;
+  logic                 issue_last;
+  logic [5:0]           issue_index;
+  logic                 issue_frame_last;
+  logic                 line_done;
+  logic                 band_done;
+
+  assign lane_present = ready_q[lane] && (band_q[lane] == band);
+  assign count_now = count_q[lane][7*lane_line +: 7];
+  assign credit = (outstanding < 4'(QUEUE_DEPTH));
+  assign open_fire = !line_open && open_allowed && lane_present && credit;
+  assign next_fire = line_open && credit;
+  assign issue = open_fire || next_fire;
+  assign issue_marker = open_fire && (count_now == 7'd0);
+  assign issue_last = open_fire ? (count_now <= 7'd1) : (span_index + 7'd1 == span_count);
+  assign issue_index = open_fire ? 6'd0 : span_index[5:0];
+  assign issue_frame_last = open_fire ? frame_last_q[lane] : line_frame_last;
+  assign line_done = issue && issue_last;
+  assign band_done = (lane == LANE_BITS'(LANES - 1)) && (lane_line == 2'd3);
+
+  assign line_opened = open_fire;
+  assign open_frame_first = (band == 8'd0) && (lane == '0) && (lane_line == 2'd0);
+  assign open_frame_end = frame_last_q[lane] && band_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane <= '0;
+      lane_line <= 2'd0;
+      band <= 8'd0;
+      line_open <= 1'b0;
+      span_index <= 7'd0;
+      span_count <= 7'd0;
+      line_frame_last <= 1'b0;
+      fetch_line <= 2'd0;
+    end else begin
+      if (open_fire) begin
+        line_open <= (count_now > 7'd1);
+        span_index <= 7'd1;
+        span_count <= count_now;
+        line_frame_last <= frame_last_q[lane];
+      end else if (next_fire) begin
+        line_open <= !issue_last;
+        span_index <= span_index + 7'd1;
+      end
+
+      if (line_done) begin
+        fetch_line <= fetch_line + 2'd1;
+        if (lane == LANE_BITS'(LANES - 1)) begin
+          lane <= '0;
+          lane_line <= lane_line + 2'd1;
+        end else begin
+          lane <= lane + 1'b1;
+        end
+        if (band_done) begin
+          band <= issue_frame_last ? 8'd0 : band + 8'd1;
+        end
+      end
+    end
+  end
+
+  // READ ISSUE
+  logic [LANES-1:0] lane_select;
+
+  assign lane_select = LANES'(1) << lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_ren <= '0;
+      lane_addr <= 8'd0;
+    end else begin
+      lane_ren <= (issue && !issue_marker) ? lane_select : '0;
+      if (issue) begin
+        lane_addr <= {lane_line, issue_index};
+      end
+    end
+  end
+
+  // READ LATENCY
+  logic [STAGES-1:0]                stage_valid;
+  logic [STAGES-1:0]                stage_marker;
+  logic [STAGES-1:0]                stage_last;
+  logic [STAGES-1:0]                stage_buffer;
+  logic [STAGES-1:0]                stage_release;
+  logic [STAGES-1:0][LANE_BITS-1:0] stage_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_marker <= '0;
+      stage_last <= '0;
+      stage_buffer <= '0;
+      stage_release <= '0;
+      stage_lane <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], issue};
+      stage_marker <= {stage_marker[STAGES-2:0], issue_marker};
+      stage_last <= {stage_last[STAGES-2:0], issue_last};
+      stage_buffer <= {stage_buffer[STAGES-2:0], fetch_line[0]};
+      stage_release <= {stage_release[STAGES-2:0], line_done && (lane_line == 2'd3)};
+      stage_lane <= {stage_lane[STAGES-2:0], lane};
+    end
+  end
+
+  // RELEASE
+  // The pulse follows the capture of the lane's last read data, so the lane
+  // may swap its buffers at once.
+  logic                 arrive;
+  logic [LANE_BITS-1:0] arrive_lane;
+
+  assign arrive = stage_valid[STAGES-1];
+  assign arrive_lane = stage_lane[STAGES-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_release <= '0;
+    end else begin
+      lane_release <= (arrive && stage_release[STAGES-1]) ? (LANES'(1) << arrive_lane) : '0;
+    end
+  end
+
+  // TOGGLE QUEUE
+  span_t       arrive_span;
+  logic        queue_marker [QUEUE_DEPTH];
+  logic        queue_last [QUEUE_DEPTH];
+  logic        queue_buffer [QUEUE_DEPTH];
+  logic [12:0] queue_start [QUEUE_DEPTH];
+  logic [13:0] queue_end [QUEUE_DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic        queue_valid;
+  logic        head_take;
+
+  assign arrive_span = lane_rdata[arrive_lane];
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      queue_marker[write_pointer[2:0]] <= stage_marker[STAGES-1];
+      queue_last[write_pointer[2:0]] <= stage_last[STAGES-1];
+      queue_buffer[write_pointer[2:0]] <= stage_buffer[STAGES-1];
+      queue_start[write_pointer[2:0]] <= arrive_span.span_start[12:0];
+      queue_end[write_pointer[2:0]] <= arrive_span.span_end;
+    end
+  end
+
+  assign queue_valid = (write_pointer != read_pointer);
+  assign head_take = !item_valid || item_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      outstanding <= 4'd0;
+    end else begin
+      if (arrive) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (head_take && queue_valid) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      outstanding <= outstanding + 4'(issue) - 4'(item_pop);
+    end
+  end
+
+  // QUEUE HEAD
+  // The head is a register of its own, so the bitmap's write decode starts
+  // from flops and not from the queue's read multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+    end else if (head_take) begin
+      item_valid <= queue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take && queue_valid) begin
+      item_marker <= queue_marker[read_pointer[2:0]];
+      item_last <= queue_last[read_pointer[2:0]];
+      item_buffer <= queue_buffer[read_pointer[2:0]];
+      item_start <= queue_start[read_pointer[2:0]];
+      item_end <= queue_end[read_pointer[2:0]];
+      item_word <= queue_end[read_pointer[2:0]][13] ? queue_start[read_pointer[2:0]][12:7] : queue_end[read_pointer[2:0]][12:7];
+    end
+  end
+
+endmodule
