@@ -118,6 +118,7 @@ module epidote_rip #(
     .pix_tvalid           (pix_tvalid),
     .pix_tlast            (pix_tlast),
     .pix_tuser            (pix_tuser),
+    .scan_out             (scan_out),
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_n),
     .core_enable          (core_enable),
@@ -169,9 +170,5 @@ module epidote_rip #(
     .frame_count     (core_frame_count),
     .record_count    (core_record_count)
   );
-
-  // SCAN
-  // The chains are stitched in the layout, which drives scan_out from then on.
-  assign scan_out = 18'd0;
 
 endmodule

@@ -45,6 +45,7 @@ module rip_aon #(
   output logic         pix_tvalid,
   output logic         pix_tlast,
   output logic         pix_tuser,
+  output logic [17:0]  scan_out,
 
   // TO THE CORE
   output logic         core_clk,
@@ -218,6 +219,20 @@ module rip_aon #(
     .iso_n      (iso_n),
     .signal_out ({pix_tuser, pix_tlast, pix_tvalid, pix_tdata})
   );
+
+  // SCAN OUTPUT CLAMPS
+  // The switched chains are stitched in the layout, which connects each
+  // chain's last flop to its clamp input; until then the inputs are tied low.
+  rip_clamp #(
+    .WIDTH (16)
+  ) u_clamp_scan (
+    .signal_in  (16'd0),
+    .iso_n      (iso_n),
+    .signal_out (scan_out[15:0])
+  );
+
+  // The always-on chains end on ports directly once stitched.
+  assign scan_out[17:16] = 2'd0;
 
   // STATUS CLAMPS
   assign status_raw = {core_idle,

@@ -101,6 +101,7 @@ module tb_aon;
   logic [15:0]  core_dropped_beats = 16'h0042;
   logic [15:0]  core_frame_count = 16'h0000;
   logic [9:0]   core_record_count = 10'h155;
+  logic [17:0]  scan_out;
 
   rip_aon #(
     .LANES (LANES)
