@@ -1,0 +1,417 @@
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# Instance names keep the escapes of the netlist, such as u_core.u_lane\[3\].u_merge.
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc find_macros {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# AREA BY UNIT
+
+set area(aon) 0.0
+set area(bus) 0.0
+set area(lanes) 0.0
+set area(expander) 0.0
+set area(core) 0.0
+set area(macros) 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set name [plain_name $inst]
+    if {[$master isBlock]} {
+        set area(macros) [expr {$area(macros) + $size}]
+    } elseif {![regexp {^u_core[./]} $name]} {
+        set area(aon) [expr {$area(aon) + $size}]
+        if {[regexp {^u_aon[./]u_bus_pipe[./]} $name]} {
+            set area(bus) [expr {$area(bus) + $size}]
+        }
+    } elseif {[regexp {lane\[\d+\]} $name]} {
+        set area(lanes) [expr {$area(lanes) + $size}]
+    } elseif {[regexp {^u_core[./]u_expander[./]} $name]} {
+        set area(expander) [expr {$area(expander) + $size}]
+    } else {
+        set area(core) [expr {$area(core) + $size}]
+    }
+}
+set cell_area [expr {$area(aon) + $area(lanes) + $area(expander) + $area(core)}]
+puts [format "floorplan: cells %.0f um2 (lanes %.0f, expander %.0f, other switched %.0f, always-on %.0f), macros %.0f um2" \
+    $cell_area $area(lanes) $area(expander) $area(core) $area(aon) $area(macros)]
+
+# CORE AND DIE
+# The core holds the synthesized cells and the macros at 63%, three wide by two high. It needs no
+# margin for a ring, because the grid is fed by taps on TopMetal2 inside the core.
+
+set utilization 0.63
+set core_height [snap_up [expr {sqrt(($cell_area + $area(macros)) / $utilization / 1.5)}] [expr {2 * $row_height}]]
+set core_width [snap_up [expr {1.5 * $core_height}] $site_width]
+set x0 [expr {10 * $site_width}]
+set y0 $row_height
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site [$site getName] \
+    -die_area [list 0 0 [expr {$x1 + $x0}] [expr {$y1 + $y0}]] \
+    -core_area [list $x0 $y0 $x1 $y1]
+puts [format "floorplan: core %.2f x %.2f um, %.3f mm2" $core_width $core_height [expr {$core_width * $core_height / 1e6}]]
+
+# TRACKS
+# The cells' pins sit on a 0.48 by 0.42 grid, and tracks on it route faster than the layers' own pitches.
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ALWAYS-ON CHANNEL
+# The neighbor bus enters and leaves on Metal3 at every second track, one bit per track pair, so the
+# channel is as high as the 257 pins of one side. Its edges lie on even rows, where the rail is VSS.
+
+set bus_pitch 0.84
+set bus_in_pins {}
+set bus_out_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^bus_in_data\[(\d+)\]$} $name -> bit]} {
+        lappend bus_in_pins [list $bit $name]
+    } elseif {[regexp {^bus_out_data\[(\d+)\]$} $name -> bit]} {
+        lappend bus_out_pins [list $bit $name]
+    }
+}
+set bus_in_pins [concat [lmap pin [lsort -integer -index 0 $bus_in_pins] {lindex $pin 1}] bus_in_valid]
+set bus_out_pins [concat [lmap pin [lsort -integer -index 0 $bus_out_pins] {lindex $pin 1}] bus_out_valid]
+set bus_span [expr {[llength $bus_in_pins] * $bus_pitch}]
+
+set channel_height [snap_up [expr {$bus_span + 10.0}] [expr {2 * $row_height}]]
+set channel_y0 [expr {$y0 + [snap_down [expr {($core_height - $channel_height) / 2}] [expr {2 * $row_height}]]}]
+set channel_y1 [expr {$channel_y0 + $channel_height}]
+
+# NORTH-EAST BOX AND EAST STRIP
+# The box is as wide as its north pins at three Metal2 tracks each, and high enough to hold the
+# register port and sequencer at half density. The strip holds the bitmap clamps.
+
+set north_pitch 1.44
+set object_pins {}
+set box_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match obj_* $name]} {
+        lappend object_pins $name
+    } elseif {[regexp {^(reg_|pwr_|scan_|test_mode|clk|rst_n)} $name]} {
+        lappend box_pins $name
+    }
+}
+set object_pins [lsort -dictionary $object_pins]
+set box_pins [lsort -dictionary $box_pins]
+
+set box_width [snap_up [expr {max(200.0, [llength $box_pins] * $north_pitch + 20.0)}] $site_width]
+set box_cells [expr {$area(aon) - $area(bus)}]
+set box_height [snap_up [expr {max(40 * $row_height, $box_cells / 0.5 / $box_width)}] [expr {2 * $row_height}]]
+set strip_width [snap_up 40.0 $site_width]
+
+set aon_boxes [list \
+    [list $x0 $channel_y0 $x1 $channel_y1] \
+    [list [expr {$x1 - $strip_width}] $channel_y1 $x1 [expr {$y1 - $box_height}]] \
+    [list [expr {$x1 - $box_width}] [expr {$y1 - $box_height}] $x1 $y1]]
+
+# MACROS
+
+lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] buffer_width buffer_height
+lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] store_width store_height
+lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] table_width table_height
+
+set buffers {}
+foreach inst [find_macros RM_IHPSG13_2P_256x32*] {
+    if {![regexp {lane\[(\d+)\].*u_buffer_([01])} [plain_name $inst] -> lane side]} {
+        error "floorplan: span buffer [$inst getName] has no lane and buffer index"
+    }
+    set buffer($lane,$side) $inst
+    lappend buffers $inst
+}
+set lanes [expr {[llength $buffers] / 2}]
+set stores [find_macros RM_IHPSG13_1P_256x64*]
+set tables [find_macros RM_IHPSG13_1P_256x32*]
+if {$lanes != 8 || [llength $stores] != 4 || [llength $tables] != 1} {
+    error "floorplan: expected 16 span buffers, 4 record stores and 1 band table, found [llength $buffers], [llength $stores] and [llength $tables]"
+}
+
+# LANE COLUMNS
+# Each half holds two columns of two lanes. A lane is a facing pair around its logic channel, the upper
+# macro with pins down and the lower one with pins up, and the pairs of a column meet back to back.
+# The columns stand apart, and the open rows east of each column belong to its lanes. Their pitch
+# gives the lanes the same density as the rest of the switched domain, within two bounds: every lane
+# gets at least 0.26 mm2 beside its macros, and the east region keeps room for the record store, the
+# band table, the box and the strip.
+
+set back_gap [expr {2 * $row_height}]
+set macro_gap 40.0
+set south_height [expr {$channel_y0 - $y0}]
+set north_height [expr {$y1 - $channel_y1}]
+set half_height [expr {min($south_height, $north_height)}]
+set buffer_area [expr {$buffer_width * $buffer_height}]
+
+# Rows of one half, outward from the always-on channel: gap, lower macro, lane channel, upper macro,
+# back-to-back gap, lower macro, lane channel, upper macro. The outer macro is flush with the core edge.
+set buffer_rows [expr {int(ceil($buffer_height / $row_height - 1e-6))}]
+set half_rows [expr {int(round($half_height / $row_height))}]
+set channel_rows [expr {($half_rows - 4 * $buffer_rows - 4) / 2}]
+set pair_height [expr {($buffer_rows + $channel_rows) * $row_height}]
+set lane_height [expr {$pair_height + $buffer_height}]
+
+set east_width [expr {$strip_width + 20.0 + $table_width + $macro_gap + $store_width}]
+set east_width [expr {max($east_width, $box_width + 20.0 + $store_width)}]
+set pitch_max [snap_down [expr {($core_width - $east_width) / 2}] $site_width]
+set pitch_min [snap_up [expr {max($buffer_width + $macro_gap, (0.26e6 + 2 * $buffer_area) / $lane_height)}] $site_width]
+if {$pitch_min > $pitch_max} {
+    error [format "floorplan: lanes need a column pitch of %.1f um, the core leaves %.1f" $pitch_min $pitch_max]
+}
+
+set rest_fixed [expr {[llength $stores] * $store_width * $store_height + $table_width * $table_height \
+    + $box_width * $box_height + $strip_width * ($north_height - $box_height)}]
+set lane_fixed [expr {2 * $lanes * $buffer_area}]
+set rest_cells [expr {$area(expander) + $area(core)}]
+set pitch [expr {(2 * $area(lanes) * $core_width * $half_height - $area(lanes) * $rest_fixed + $rest_cells * $lane_fixed) \
+    / (4 * $half_height * ($area(lanes) + $rest_cells))}]
+set pitch [snap_down [expr {min($pitch_max, max($pitch_min, $pitch))}] $site_width]
+set lane_area [expr {$pitch * $lane_height - 2 * $buffer_area}]
+puts [format "floorplan: lane column pitch %.2f um (%.2f to %.2f), %.3f mm2 beside each lane's macros" \
+    $pitch $pitch_min $pitch_max [expr {$lane_area / 1e6}]]
+
+set keepouts {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x [expr {$x0 + (($lane / 2) % 2) * $pitch}]
+    set inner [expr {$lane % 2 == 0}]
+    if {$lane < 4 && $inner} {
+        set lower_y [expr {$channel_y1 + $back_gap}]
+        set upper_y [expr {$lower_y + $pair_height}]
+        lappend keepouts [list $x $channel_y1 [expr {$x + $buffer_width}] $lower_y]
+    } elseif {$lane < 4} {
+        set lower_y [expr {$channel_y1 + 2 * $back_gap + $pair_height + $buffer_rows * $row_height}]
+        set upper_y [expr {$y1 - $buffer_height}]
+        set inner_upper_y [expr {$channel_y1 + $back_gap + $pair_height}]
+        lappend keepouts [list $x [expr {$inner_upper_y + $buffer_height}] [expr {$x + $buffer_width}] $lower_y]
+    } elseif {$inner} {
+        set upper_y [expr {$channel_y0 - $back_gap - $buffer_rows * $row_height}]
+        set lower_y [expr {$upper_y - $pair_height}]
+        lappend keepouts [list $x [expr {$upper_y + $buffer_height}] [expr {$x + $buffer_width}] $channel_y0]
+    } else {
+        set lower_y $y0
+        set upper_y [expr {$lower_y + $pair_height}]
+        set inner_lower_y [expr {$channel_y0 - $back_gap - $buffer_rows * $row_height - $pair_height}]
+        lappend keepouts [list $x [expr {$upper_y + $buffer_height}] [expr {$x + $buffer_width}] $inner_lower_y]
+    }
+    place_macro -macro_name [$buffer($lane,1) getName] -location [list $x $lower_y] -orientation MX -exact
+    place_macro -macro_name [$buffer($lane,0) getName] -location [list $x $upper_y] -orientation R0 -exact
+}
+
+# RECORD STORE AND BAND TABLE
+# Two facing pairs stand flush with the north edge west of the box, intake between the upper pair and
+# dispatch between the lower one. The band table faces the dispatch channel beside the lower pair.
+
+set store_x [snap_down [expr {$x1 - $strip_width - 20.0 - $table_width - $macro_gap - $store_width}] $site_width]
+set store_channel [expr {40 * $row_height}]
+set store_y(0) [expr {$y1 - $store_height}]
+set store_y(1) [snap_down [expr {$store_y(0) - $store_channel - $store_height - $y0}] $row_height]
+set store_y(1) [expr {$store_y(1) + $y0}]
+set store_y(2) [expr {$store_y(1) - $back_gap - $store_height}]
+set store_y(3) [snap_down [expr {$store_y(2) - $store_channel - $store_height - $y0}] $row_height]
+set store_y(3) [expr {$store_y(3) + $y0}]
+foreach index {0 1 2 3} orient {R0 MX R0 MX} {
+    place_macro -macro_name [[lindex $stores $index] getName] -location [list $store_x $store_y($index)] -orientation $orient -exact
+}
+lappend keepouts [list $store_x [expr {$store_y(2) + $store_height}] [expr {$store_x + $store_width}] $store_y(1)]
+set table_x [expr {$store_x + $store_width + $macro_gap}]
+place_macro -macro_name [[lindex $tables 0] getName] -location [list $table_x $store_y(2)] -orientation R0 -exact
+
+foreach inst [concat $buffers $stores $tables] {
+    $inst setPlacementStatus FIRM
+}
+
+# ROWS
+# Rows are cut around the macros, also a row that only ends on a macro edge, since its rail would
+# reach into the macro's Metal1 blockage. Rows are split where they cross the edge of the strip or
+# the box, so that no cell straddles two supplies, and the gap keeps the two rails of a row apart.
+
+cut_rows -halo_width_x 4.8 -halo_width_y 1.0
+
+set domain_gap [expr {10 * $site_width}]
+set rows {}
+foreach row [$block getRows] {
+    lappend rows $row
+}
+foreach row $rows {
+    set box [$row getBBox]
+    set row_y [microns [$box yMin]]
+    set row_x0 [microns [$box xMin]]
+    set row_x1 [microns [$box xMax]]
+    set edge {}
+    foreach aon_box [lrange $aon_boxes 1 2] {
+        lassign $aon_box bx0 by0 bx1 by1
+        if {$row_y >= $by0 - 1e-3 && $row_y < $by1 - 1e-3 && $row_x0 < $bx0 && $row_x1 > $bx0} {
+            set edge $bx0
+        }
+    }
+    if {$edge eq ""} {
+        continue
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left_sites [expr {int(round(($edge - $domain_gap - $row_x0) / $site_width))}]
+    set right_sites [expr {int(round(($row_x1 - $edge) / $site_width))}]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_sw $site [to_dbu $row_x0] [to_dbu $row_y] $orient HORIZONTAL $left_sites [$site getWidth]
+    }
+    odb::dbRow_create $block ${name}_aon $site [to_dbu $edge] [to_dbu $row_y] $orient HORIZONTAL $right_sites [$site getWidth]
+}
+
+# KEEP-OUTS
+# The gaps between macro backs, and between a back and the always-on channel, are closed to cells,
+# which could reach their pins only from the ends. Their rows go too, so that no stray rail is left.
+
+foreach keepout $keepouts {
+    create_blockage -region $keepout
+    lassign $keepout kx0 ky0 kx1 ky1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[microns [$box yMin]] < $ky1 - 1e-3 && [microns [$box yMax]] > $ky0 + 1e-3 &&
+            [microns [$box xMin]] < $kx1 && [microns [$box xMax]] > $kx0} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
+
+# POWER DOMAINS
+# The always-on cells are fenced into the channel, the strip and the box. Everything of u_core is
+# switched, and so is any other cell whose loads are all switched.
+
+set aon_region [odb::dbRegion_create $block PD_AON]
+$aon_region setRegionType EXCLUSIVE
+foreach aon_box $aon_boxes {
+    lassign $aon_box bx0 by0 bx1 by1
+    odb::dbBox_create $aon_region [to_dbu $bx0] [to_dbu $by0] [to_dbu $bx1] [to_dbu $by1]
+}
+set aon_group [odb::dbGroup_create $aon_region PD_AON]
+
+set aon_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [plain_name $inst]
+    if {[regexp {^u_core[./]} $name]} {
+        continue
+    }
+    if {![regexp {^u_aon[./]} $name]} {
+        set switched_loads 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]]} {
+                set switched_loads 0
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![regexp {^u_core[./]} [plain_name [$load getInst]]]} {
+                    set switched_loads 0
+                }
+            }
+        }
+        if {$switched_loads} {
+            continue
+        }
+    }
+    $aon_group addInst $inst
+    incr aon_count
+}
+puts "floorplan: $aon_count cells in the always-on domain"
+
+# PINS
+# bus_in and bus_out take the same tracks, so that each bit runs straight through the channel and
+# on into the next head's block. The bitmap pins follow just north of bus_out.
+
+proc place_pin_line {pins layer side start pitch} {
+    set position $start
+    foreach pin $pins {
+        switch $side {
+            west  { set location [list 0 $position] }
+            east  { set location [list [microns [[$::block getDieArea] xMax]] $position] }
+            north { set location [list $position [microns [[$::block getDieArea] yMax]]] }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+}
+
+set bus_start [expr {($channel_y0 + $channel_y1 - $bus_span) / 2}]
+place_pin_line $bus_in_pins Metal3 west $bus_start $bus_pitch
+place_pin_line $bus_out_pins Metal3 east $bus_start $bus_pitch
+
+set bitmap_pins {}
+foreach bterm [$block getBTerms] {
+    if {[string match pix_* [$bterm getName]]} {
+        lappend bitmap_pins [$bterm getName]
+    }
+}
+set bitmap_pins [lsort -dictionary $bitmap_pins]
+place_pin_line $bitmap_pins Metal3 east [expr {$channel_y1 + 10.0}] $bus_pitch
+
+set box_start [expr {$x1 - $box_width + 10.0}]
+place_pin_line $box_pins Metal2 north $box_start $north_pitch
+place_pin_line $object_pins Metal2 north [expr {$x1 - $box_width - 20.0 - [llength $object_pins] * $north_pitch}] $north_pitch
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ne "NONE"} {
+            set placed 1
+        }
+    }
+    if {!$placed} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "floorplan: ports without a side: [join $unplaced]"
+}
+
+# SCAN FLOPS
+# The swap comes before the grid, because replacing masters fails once the grid is built.
+
+source flow/scan.tcl
+replace_scan_flops

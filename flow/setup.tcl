@@ -1,0 +1,44 @@
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+set_thread_count $::env(FLOW_THREADS)
+
+# LEFS
+
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters {
+    lappend cell_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+}
+
+# CORNERS
+# The derates stand in the SDC, so that every stage and sign-off read the same ones.
+
+define_corners slow fast
+
+read_liberty -corner slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+foreach master $sram_masters {
+    read_liberty -corner slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# CELLS
+
+set dont_use_cells {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# RC
+
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# ROUTING LAYERS
+# Signals route on Metal2 to Metal5 and reach the cells' pins on Metal1. TopMetal1 and TopMetal2 carry
+# only the grid.
+
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Global routing holds back these shares of each layer. Metal2 is the most crowded, at the cells' pins.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,643 @@
+#!/usr/bin/env python3
+import os
+import re
+import sys
+from collections import defaultdict
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LEFS = [
+    os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
+    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
+]
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# TARGETS
+
+UTILIZATION = 0.63              # synthesized cells and macros over the core
+UTILIZATION_TOLERANCE = 0.02
+PLACED_UTILIZATION_MAX = 0.80   # after scan, repair and buffers
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.01
+LANE_AREA_MIN = 0.26e6          # um2 beside each lane's macros
+MACRO_GAP = 40.0                # between macros where signals pass
+BACK_GAP_MAX = 12.0             # between macro backs
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CHAINS = 18
+SWITCHED_CHAINS = 16
+CHAIN_BALANCE = 0.02
+FIRST_STAGE = re.compile(r"reset_sync[./]stage_first")
+WIDE_METAL = 5.0                # TopMetal2: lines wider than this ...
+WIDE_RUN = 50.0                 # ... running side by side longer than this ...
+WIDE_SPACE = 5.0                # ... keep this far apart
+
+failures = []
+notes = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# LIBRARY
+
+def read_lefs():
+    masters = {}
+    for path in LEFS:
+        if not os.path.exists(path):
+            sys.exit(f"check_floorplan: missing {path}")
+        master = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = {"size": (0.0, 0.0), "pins": {}, "block": False}
+                    masters[words[1]] = master
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and words[1] == "BLOCK" and pin is None:
+                    master["block"] = True
+                elif words[0] == "SIZE" and pin is None:
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    master["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                elif words[0] == "DIRECTION" and pin:
+                    master["pins"][pin]["direction"] = words[1]
+                elif words[0] == "USE" and pin:
+                    master["pins"][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return masters
+
+
+# LAYOUT
+
+def statements(text):
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if statement:
+            yield statement
+
+
+def read_def(path):
+    layout = {
+        "components": {}, "pins": {}, "nets": {}, "supply": {}, "regions": {}, "groups": {},
+        "blockages": [], "rows": [], "wide_shapes": [], "signal_layers": set(),
+    }
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    layout["die"] = die
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY \d+ STEP (\S+)", text, re.M):
+        x, y, count, step = (float(v) for v in match.groups())
+        layout["rows"].append((x / units, y / units, (x + count * step) / units))
+
+    for statement in statements(section("COMPONENTS")):
+        match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", match.group(3))
+        layout["components"][plain(match.group(1))] = {
+            "master": match.group(2),
+            "at": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for statement in statements(section("PINS")):
+        name = plain(re.match(r"- (\S+)", statement).group(1))
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", statement)
+        net = re.search(r"\+ NET (\S+)", statement)
+        layout["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "at": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "net": plain(net.group(1)) if net else None,
+        }
+
+    for statement in statements(section("REGIONS")):
+        name = re.match(r"- (\S+)", statement).group(1)
+        points = [float(value) / units for pair in re.findall(r"\( (\S+) (\S+) \)", statement) for value in pair]
+        layout["regions"][name] = [tuple(points[i:i + 4]) for i in range(0, len(points), 4)]
+
+    for statement in statements(section("GROUPS")):
+        words = statement.split()
+        members = []
+        for word in words[2:]:
+            if word == "+":
+                break
+            members.append(plain(word))
+        layout["groups"][words[1]] = set(members)
+
+    for statement in statements(section("BLOCKAGES")):
+        match = re.search(r"PLACEMENT.*RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)
+        if match:
+            layout["blockages"].append(tuple(float(v) / units for v in match.groups()))
+
+    for statement in statements(section("SPECIALNETS")):
+        name = plain(re.match(r"- (\S+)", statement).group(1))
+        head = statement.split("+", 1)[0]
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+            if inst != "PIN":
+                layout["supply"][(plain(inst), pin)] = name
+        for layer, width, points in re.findall(r"(TopMetal2) (\d+) \+ SHAPE \S+ ((?:\( \S+ \S+(?: \S+)? \) ?)+)", statement):
+            coordinates = re.findall(r"\( (\S+) (\S+)", points)
+            (ax, ay), (bx, by) = coordinates[0], coordinates[-1]
+            ax, ay = float(ax), float(ay)
+            bx = ax if bx == "*" else float(bx)
+            by = ay if by == "*" else float(by)
+            half = float(width) / 2
+            if ay == by:
+                box = (min(ax, bx), ay - half, max(ax, bx), ay + half)
+            else:
+                box = (ax - half, min(ay, by), ax + half, max(ay, by))
+            layout["wide_shapes"].append((name, tuple(v / units for v in box)))
+        for box in re.findall(r"RECT TopMetal2 \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
+            layout["wide_shapes"].append((name, tuple(float(v) / units for v in box)))
+
+    for statement in statements(section("NETS")):
+        name = plain(re.match(r"- (\S+)", statement).group(1))
+        head = statement.split("+", 1)[0]
+        layout["nets"][name] = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
+            layout["signal_layers"].add(layer)
+    return layout
+
+
+# CONNECTIVITY
+
+class Netlist:
+    def __init__(self, layout, masters):
+        self.layout = layout
+        self.masters = masters
+        self.net_of = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for net, terms in layout["nets"].items():
+            for inst, pin in terms:
+                if inst == "PIN":
+                    self.net_of[("PIN", pin)] = net
+                    if layout["port_directions"].get(pin) == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads[net].append(("PIN", pin))
+                    continue
+                self.net_of[(inst, pin)] = net
+                if self.direction(inst, pin) == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.layout["components"][inst]["master"]
+
+    def direction(self, inst, pin):
+        return self.masters[self.master(inst)]["pins"].get(pin, {}).get("direction", "INPUT")
+
+    def is_buffer(self, inst):
+        return re.match(r"sg13g2_(buf|dlygate)", self.master(inst)) is not None
+
+    def through_buffers_back(self, net):
+        for _ in range(200):
+            source = self.driver.get(net)
+            if source is None or source[0] == "PIN" or not self.is_buffer(source[0]):
+                return source
+            net = self.net_of.get((source[0], "A"))
+        return None
+
+    def through_buffers_forward(self, net):
+        found = []
+        pending = [net]
+        while pending:
+            for inst, pin in self.loads.get(pending.pop(), []):
+                if inst != "PIN" and self.is_buffer(inst):
+                    output = self.net_of.get((inst, "X"))
+                    if output:
+                        pending.append(output)
+                else:
+                    found.append((inst, pin))
+        return found
+
+    def clock_root(self, inst):
+        net = self.net_of.get((inst, "CLK"))
+        for _ in range(50):
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = self.master(source[0])
+            pin = "CLK" if "gcp" in master else "A"
+            net = self.net_of.get((source[0], pin))
+        return None
+
+
+# CHECKS
+
+def overlap(a0, a1, b0, b1):
+    return min(a1, b1) - max(a0, b0)
+
+
+def inside(box, x, y):
+    return box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
+
+
+def check_settings():
+    with open(os.path.join(ROOT, "flow", "setup.tcl")) as setup:
+        text = setup.read()
+    for name in ("signal_layers", "clock_layers"):
+        match = re.search(rf"set {name} (Metal\d)-(Metal\d)", text)
+        if check(match is not None, f"settings: no {name} range in flow/setup.tcl"):
+            low, high = match.groups()
+            check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS,
+                  f"settings: {name} {low}-{high} leave Metal1 to Metal5")
+            notes.append(f"settings: {name} {low}-{high}")
+    with open(os.path.join(ROOT, "flow", "floorplan.tcl")) as floorplan:
+        match = re.search(r"set utilization (\S+)", floorplan.read())
+    if check(match is not None, "settings: no utilization in flow/floorplan.tcl"):
+        check(abs(float(match.group(1)) - UTILIZATION) < 1e-6,
+              f"settings: floorplan utilization {match.group(1)}, target {UTILIZATION}")
+
+
+def core_box(layout):
+    rows = layout["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+            max(r[1] for r in rows) + 3.78)
+
+
+def area(masters, master):
+    width, height = masters[master]["size"]
+    return width * height
+
+
+def synthesized_area(masters, netlist_path):
+    total = 0.0
+    with open(netlist_path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s", line)
+            if match and match.group(1) in masters:
+                total += area(masters, match.group(1))
+    return total
+
+
+def check_outline(layout, masters, core, netlist_path):
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    core_area = width * height
+    check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+          f"outline: core {width:.1f} x {height:.1f} um is not 3:2")
+    placed = macros = 0.0
+    for component in layout["components"].values():
+        master = component["master"]
+        if masters[master]["block"]:
+            macros += area(masters, master)
+        elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            placed += area(masters, master)
+    synthesized = synthesized_area(masters, netlist_path) / core_area
+    placed_share = (placed + macros) / core_area
+    notes.append(f"outline: core {width:.2f} x {height:.2f} um, {core_area / 1e6:.3f} mm2")
+    notes.append(f"utilization: {100 * synthesized:.1f}% as synthesized, {100 * placed_share:.1f}% as placed")
+    check(abs(synthesized - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization: {100 * synthesized:.1f}% as synthesized, target {100 * UTILIZATION:.0f}%")
+    check(placed_share <= PLACED_UTILIZATION_MAX,
+          f"utilization: {100 * placed_share:.1f}% as placed, over {100 * PLACED_UTILIZATION_MAX:.0f}%")
+
+
+def macro_boxes(layout, masters):
+    boxes = {}
+    for name, component in layout["components"].items():
+        master = component["master"]
+        if masters[master]["block"] and component["at"]:
+            width, height = masters[master]["size"]
+            x, y = component["at"]
+            boxes[name] = (x, y, x + width, y + height, component["orient"], master)
+    return boxes
+
+
+def check_macros(layout, masters, core):
+    boxes = macro_boxes(layout, masters)
+    check(len(boxes) == 21, f"macros: {len(boxes)} placed, expected 21")
+    for name, (x0, y0, x1, y1, orient, master) in boxes.items():
+        check(orient in ("N", "FS"), f"macros: {name} is {orient}, pins must face up or down")
+        pins_down = orient == "N"
+        edge = y0 if pins_down else y1
+        check(abs(edge - (core[1] if pins_down else core[3])) > 1.0, f"macros: {name} faces its pins to the core edge")
+        back = y1 if pins_down else y0
+        for other, (ox0, oy0, ox1, oy1, other_orient, _) in boxes.items():
+            if other == name:
+                continue
+            if overlap(x0, x1, ox0, ox1) > 0:
+                if pins_down and oy1 <= y0:
+                    gap = y0 - oy1
+                    check(gap >= MACRO_GAP, f"macros: {name} faces {other} across {gap:.1f} um")
+                if not pins_down and oy0 >= y1:
+                    gap = oy0 - y1
+                    check(gap >= MACRO_GAP, f"macros: {name} faces {other} across {gap:.1f} um")
+                if pins_down and oy0 >= back:
+                    gap = oy0 - back
+                    check(gap <= BACK_GAP_MAX or gap >= MACRO_GAP, f"macros: {name} and {other} {gap:.1f} um apart")
+                if not pins_down and oy1 <= back:
+                    gap = back - oy1
+                    check(gap <= BACK_GAP_MAX or gap >= MACRO_GAP, f"macros: {name} and {other} {gap:.1f} um apart")
+            if overlap(y0, y1, oy0, oy1) > 0 and ox0 >= x1:
+                gap = ox0 - x1
+                check(gap >= MACRO_GAP, f"macros: {name} and {other} side by side {gap:.1f} um apart")
+    return boxes
+
+
+def check_lanes(layout, boxes, core):
+    lanes = defaultdict(dict)
+    for name, box in boxes.items():
+        match = re.search(r"lane\[(\d+)\].*u_buffer_([01])", name)
+        if match:
+            lanes[int(match.group(1))][int(match.group(2))] = box
+    check(len(lanes) == 8, f"lanes: {len(lanes)} lanes with span buffers, expected 8")
+    fences = layout["regions"].get("PD_AON", [])
+    # A lane owns the open rows east of its pair up to the next macro, at most one column pitch.
+    rectangles = []
+    columns = sorted({pair[1][0] for pair in lanes.values() if 1 in pair})
+    pitch = columns[1] - columns[0] if len(columns) > 1 else core[2] - core[0]
+    for lane in sorted(lanes):
+        pair = lanes[lane]
+        if not check(0 in pair and 1 in pair, f"lanes: lane {lane} lacks a span buffer"):
+            continue
+        upper, lower = pair[0], pair[1]
+        check(upper[4] == "N" and lower[4] == "FS" and upper[1] >= lower[3] and upper[0] == lower[0],
+              f"lanes: lane {lane} is not a facing pair, upper pins down over lower pins up")
+        x0, y0, y1 = lower[0], lower[1], upper[3]
+        x1 = min(core[2], x0 + pitch)
+        for box in list(boxes.values()) + fences:
+            if box[0] >= lower[2] - 1e-3 and overlap(y0, y1, box[1], box[3]) > 1.0:
+                x1 = min(x1, box[0])
+        free = (x1 - x0) * (y1 - y0) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in (upper, lower))
+        rectangles.append((f"lane {lane}", (x0, y0, x1, y1), free))
+        notes.append(f"lanes: lane {lane} has {free / 1e6:.3f} mm2 beside its macros")
+        check(free >= LANE_AREA_MIN, f"lanes: lane {lane} has {free / 1e6:.3f} mm2, under {LANE_AREA_MIN / 1e6:.2f}")
+    return rectangles
+
+
+def check_keepouts(layout, masters, boxes):
+    blockages = layout["blockages"]
+    for name, (x0, y0, x1, y1, orient, _) in boxes.items():
+        back = y1 if orient == "N" else y0
+        for other, (ox0, oy0, ox1, oy1, _, _) in boxes.items():
+            if other == name or overlap(x0, x1, ox0, ox1) <= 0:
+                continue
+            gap = (oy0 - back) if orient == "N" else (back - oy1)
+            if 0 < gap <= BACK_GAP_MAX:
+                low, high = (back, oy0) if orient == "N" else (oy1, back)
+                covered = any(b[0] <= x0 + 1e-3 and b[2] >= x1 - 1e-3 and b[1] <= low + 1e-3 and b[3] >= high - 1e-3
+                              for b in blockages)
+                check(covered, f"keep-outs: gap between {name} and {other} is open to cells")
+    intruders = 0
+    for name, component in layout["components"].items():
+        master = component["master"]
+        if masters[master]["block"] or component["at"] is None:
+            continue
+        width, height = masters[master]["size"]
+        x, y = component["at"]
+        for b in blockages:
+            if overlap(x, x + width, b[0], b[2]) > 1e-3 and overlap(y, y + height, b[1], b[3]) > 1e-3:
+                intruders += 1
+    notes.append(f"keep-outs: {len(blockages)} placement blockages")
+    check(intruders == 0, f"keep-outs: {intruders} cells inside placement blockages")
+
+
+def report_regions(layout, masters, boxes, lane_rectangles, core):
+    aon = layout["regions"].get("PD_AON", [])
+    cell_area = defaultdict(float)
+    for name, component in layout["components"].items():
+        master = masters[component["master"]]
+        if master["block"] or component["at"] is None:
+            continue
+        width, height = master["size"]
+        x, y = component["at"][0] + width / 2, component["at"][1] + height / 2
+        if any(inside(box, x, y) for box in aon):
+            cell_area["always-on"] += width * height
+            continue
+        for label, box, _ in lane_rectangles:
+            if inside(box, x, y):
+                cell_area[label] += width * height
+                break
+        else:
+            cell_area["rest of the switched domain"] += width * height
+    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
+    aon_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in aon)
+    lane_free = sum(free for _, _, free in lane_rectangles)
+    rest_free = (core[2] - core[0]) * (core[3] - core[1]) - aon_area - lane_free - macro_area
+    free_area = {"always-on": aon_area, "rest of the switched domain": rest_free}
+    free_area.update({label: free for label, _, free in lane_rectangles})
+    for label in ["always-on"] + [label for label, _, _ in lane_rectangles] + ["rest of the switched domain"]:
+        notes.append(f"region: {label} {cell_area[label] / 1e6:.3f} of {free_area[label] / 1e6:.3f} mm2, "
+                     f"{100 * cell_area[label] / free_area[label]:.1f}% as placed")
+
+
+def check_pins(layout, core):
+    die = layout["die"]
+    pins = layout["pins"]
+    region = layout["regions"].get("PD_AON", [])
+    if not check(len(region) == 3, "pins: the always-on region is not a channel, a strip and a box"):
+        return
+    channel, strip, box = sorted(region, key=lambda b: (b[2] - b[0]) * -1)[0], None, None
+    others = [b for b in region if b != channel]
+    strip, box = sorted(others, key=lambda b: b[2] - b[0])
+    sides = {"west": [], "east": [], "north": [], "south": []}
+    for name, pin in pins.items():
+        if pin["layer"] and pin["layer"].startswith("Top"):
+            continue
+        if not check(pin["at"] is not None, f"pins: {name} is not placed"):
+            continue
+        x, y = pin["at"]
+        side = min((abs(x - die[0]), "west"), (abs(x - die[2]), "east"), (abs(y - die[1]), "south"),
+                   (abs(y - die[3]), "north"))[1]
+        sides[side].append(name)
+
+        def expect(condition, where):
+            check(condition, f"pins: {name} at ({x:.2f}, {y:.2f}) is not {where}")
+
+        check(pin["layer"] in SIGNAL_LAYERS, f"pins: {name} on {pin['layer']}")
+        if name.startswith("bus_in_"):
+            expect(side == "west" and channel[1] <= y <= channel[3], "on the west edge of the channel")
+            mate = pins.get(name.replace("bus_in_", "bus_out_"))
+            check(mate and mate["at"] and abs(mate["at"][1] - y) < 1e-3, f"pins: {name} and its bus_out differ in y")
+        elif name.startswith("bus_out_"):
+            expect(side == "east" and channel[1] <= y <= channel[3], "on the east edge of the channel")
+        elif name.startswith("pix_"):
+            expect(side == "east" and strip[1] <= y <= strip[3], "on the east edge beside the strip")
+        elif name.startswith("obj_"):
+            expect(side == "north" and x >= (core[0] + core[2]) / 2, "on the north edge, east half")
+        else:
+            expect(side == "north" and box[0] <= x <= box[2], "on the north edge over the always-on box")
+    notes.append("pins: " + ", ".join(f"{side} {len(names)}" for side, names in sides.items()))
+
+
+def check_domains(layout, masters, netlist):
+    region = layout["regions"].get("PD_AON", [])
+    members = layout["groups"].get("PD_AON", set())
+    supply = layout["supply"]
+    counts = defaultdict(int)
+    misplaced = wrong_supply = 0
+    for name, component in layout["components"].items():
+        master = masters[component["master"]]
+        aon = name in members
+        counts["always-on" if aon else "switched"] += 1
+        if component["at"] and not master["block"]:
+            width, height = master["size"]
+            x, y = component["at"]
+            within = any(inside(b, x, y) and inside(b, x + width, y + height) for b in region)
+            if within != aon:
+                misplaced += 1
+                if misplaced <= 3:
+                    failures.append(f"domains: {name} stands in the wrong domain")
+        for pin, info in master["pins"].items():
+            if info["use"] not in ("POWER", "GROUND"):
+                continue
+            expected = "VSS" if info["use"] == "GROUND" else ("VDD_AON" if aon else "VDD_SW")
+            # A wildcard connection, ( * VSS ), stands for every instance with that pin.
+            actual = supply.get((name, pin), supply.get(("*", pin)))
+            if actual != expected:
+                wrong_supply += 1
+                if wrong_supply <= 3:
+                    failures.append(f"domains: {name}/{pin} is on {actual}, not {expected}")
+    notes.append(f"domains: {counts['always-on']} always-on and {counts['switched']} switched instances")
+    core = core_box(layout)
+    third = (core[2] - core[0]) / 3
+    stages = [c for name, c in layout["components"].items() if re.match(r"u_aon[./]u_bus_pipe[./]", name)]
+    outside = [c for c in stages if not core[0] + third - 1e-3 <= c["at"][0] <= core[2] - third + 1e-3]
+    notes.append(f"domains: {len(stages)} bus stage cells, {len(outside)} outside the middle third")
+    check(stages and not outside, f"domains: {len(outside)} of {len(stages)} bus stage cells outside the middle third")
+    check(misplaced == 0, f"domains: {misplaced} cells stand outside their domain")
+    check(wrong_supply == 0, f"domains: {wrong_supply} supply pins are not on their domain's rail")
+
+
+def check_scan(layout, netlist):
+    members = layout["groups"].get("PD_AON", set())
+    flops = {name for name, c in layout["components"].items() if c["master"].startswith("sg13g2_sdfrbp")}
+    plain_flops = [name for name, c in layout["components"].items() if re.match(r"sg13g2_dfrbp", c["master"])]
+    check(not plain_flops, f"scan: {len(plain_flops)} flops without scan, such as {plain_flops[:1]}")
+    seen = set()
+    lengths = []
+    for index in range(CHAINS):
+        start = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
+        if not check(start is not None, f"scan: scan_in[{index}] drives nothing"):
+            lengths.append(0)
+            continue
+        chain = []
+        net = start
+        while True:
+            following = [(i, p) for i, p in netlist.through_buffers_forward(net) if p == "SCD" and i in flops]
+            if not following:
+                break
+            check(len(following) == 1, f"scan: chain {index} forks after {chain[-1] if chain else 'its input'}")
+            flop = following[0][0]
+            if not check(flop not in seen, f"scan: {flop} is in a chain twice"):
+                break
+            seen.add(flop)
+            chain.append(flop)
+            net = netlist.net_of.get((flop, "Q"))
+        lengths.append(len(chain))
+        if not chain:
+            continue
+        domains = {flop in members for flop in chain}
+        clocks = {netlist.clock_root(flop) for flop in chain}
+        check(len(domains) == 1, f"scan: chain {index} crosses the domain boundary")
+        check(len(clocks) == 1, f"scan: chain {index} runs on clocks {sorted(map(str, clocks))}")
+        expected = ({False} if index < SWITCHED_CHAINS else {True},
+                    {"clk"} if index < CHAINS - 1 else {"reg_clk"})
+        check(domains == expected[0] and clocks == expected[1],
+              f"scan: chain {index} is {'always-on' if True in domains else 'switched'} on {sorted(map(str, clocks))}")
+        check(not FIRST_STAGE.search(chain[-1]), f"scan: chain {index} ends on a synchronizer's first stage")
+        ends = netlist.through_buffers_forward(net)
+        port = f"scan_out[{index}]"
+        if index < SWITCHED_CHAINS:
+            clamps = [i for i, p in ends if i != "PIN" and "clamp" in i]
+            passed = any(netlist.through_buffers_forward(netlist.net_of.get((c, "X"))) == [("PIN", port)]
+                         for c in clamps)
+            check(passed, f"scan: chain {index} does not reach {port} through a clamp")
+        else:
+            check(("PIN", port) in ends, f"scan: chain {index} does not reach {port}")
+    check(len(seen) == len(flops), f"scan: {len(flops) - len(seen)} scan flops in no chain")
+    switched = lengths[:SWITCHED_CHAINS]
+    if switched and max(switched):
+        spread = (max(switched) - min(switched)) / max(switched)
+        check(spread <= CHAIN_BALANCE, f"scan: switched chains differ by {100 * spread:.1f}%")
+    notes.append("scan: chain lengths " + " ".join(str(n) for n in lengths))
+    enable = netlist.net_of.get(("PIN", "scan_en"))
+    reached = {i for i, p in netlist.through_buffers_forward(enable) if p == "SCE"} if enable else set()
+    check(flops <= reached, f"scan: {len(flops - reached)} scan flops miss scan_en")
+
+
+def check_wide_metal(layout):
+    shapes = layout["wide_shapes"]
+    conflicts = 0
+    for i, (net_a, a) in enumerate(shapes):
+        for net_b, b in shapes[i + 1:]:
+            width_a = min(a[2] - a[0], a[3] - a[1])
+            width_b = min(b[2] - b[0], b[3] - b[1])
+            if max(width_a, width_b) <= WIDE_METAL:
+                continue
+            run_x = overlap(a[0], a[2], b[0], b[2])
+            run_y = overlap(a[1], a[3], b[1], b[3])
+            space = max(-run_x, -run_y)
+            run = max(run_x, run_y)
+            if 0 < space < WIDE_SPACE and run > WIDE_RUN:
+                conflicts += 1
+                failures.append(f"TopMetal2: {net_a} and {net_b} lines {space:.2f} um apart over {run:.1f} um")
+    notes.append(f"TopMetal2: {len(shapes)} shapes checked for the wide-metal spacing")
+    check(conflicts == 0, f"TopMetal2: {conflicts} pairs of wide lines closer than {WIDE_SPACE} um")
+
+
+def check_routing(layout):
+    stray = sorted(layout["signal_layers"] - set(SIGNAL_LAYERS) - {"*"})
+    check(not stray, f"routing: signal wires on {', '.join(stray)}")
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: check_floorplan.py PLACED.def SYNTHESIZED.v")
+    masters = read_lefs()
+    layout = read_def(sys.argv[1])
+    with open(sys.argv[1]) as handle:
+        pins_text = re.search(r"^PINS \d+ ;(.*?)^END PINS", handle.read(), re.M | re.S).group(1)
+    layout["port_directions"] = {
+        plain(name): direction for name, direction in re.findall(r"- (\S+) \+ NET \S+ \+ DIRECTION (\S+)", pins_text)
+    }
+    netlist = Netlist(layout, masters)
+    core = core_box(layout)
+
+    check_settings()
+    check_outline(layout, masters, core, sys.argv[2])
+    boxes = check_macros(layout, masters, core)
+    lane_rectangles = check_lanes(layout, boxes, core)
+    report_regions(layout, masters, boxes, lane_rectangles, core)
+    check_keepouts(layout, masters, boxes)
+    check_pins(layout, core)
+    check_domains(layout, masters, netlist)
+    check_scan(layout, netlist)
+    check_wide_metal(layout)
+    check_routing(layout)
+
+    for note in notes:
+        print(note)
+    for failure in failures:
+        print("FAIL " + failure)
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} faults")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
