@@ -1,11 +1,10 @@
 DESIGN := epidote_rip
-LANES ?= 8
 THREADS ?= 6
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -42,12 +41,12 @@ endef
 synth: $(BUILD)/1_synth.v
 
 $(STAMPS)/1_synth.sha: FORCE
-	$(call stamp,$(RTL) $(SDC_FILES) $(SYNTHESIS_FILES),LANES=$(LANES) $(UNITS) $(SRAM_MASTERS))
+	$(call stamp,$(RTL) $(SDC_FILES) $(SYNTHESIS_FILES),$(UNITS) $(SRAM_MASTERS))
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="LANES=$(LANES)" \
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="" \
 	SYNTH_UNITS="$(UNITS)" SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/flow.sdc \
 	    $(call synthesize,$(BUILD)/synth)
 	cp $(BUILD)/synth/netlist.v $@
