@@ -1,6 +1,4 @@
 # SIMULATION
-# make sim TEST=NAME [SEED=N] runs one testbench run in Poppy, sim-all runs every run, model-check runs the
-# reference model's own cases. Logs go to SIM_DIR.
 
 SIM_DIR ?= build/sim
 SIM_SEED ?= 1
@@ -30,6 +28,7 @@ $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_BENCH) tools/sim.mk
 	printf '%s\n' $(SIM_RTL) -v $(SIM_CELLS)/sg13g2_stdcell.v -v $(SIM_CELLS)/sg13g2_udp.v $(SIM_SRAM_MODELS) \
 	    $(SIM_BENCH) > $@
 
+# make sim TEST=reset_core SEED=2
 sim: $(SIM_DIR)/files.f
 	@$(call sim_run,$(TEST))
 
@@ -40,6 +39,8 @@ sim-all: $(SIM_DIR)/files.f
 	done; \
 	echo "$$failed of $(words $(SIM_TESTS)) runs failed"; \
 	test $$failed -eq 0
+
+# REFERENCE MODEL
 
 model-check:
 	mkdir -p $(SIM_DIR)
