@@ -326,7 +326,7 @@ The sequencer runs on ``reg_clk`` and every output it drives comes from a regist
      - after 4 cycles, to OFF
 
 - In DRAIN the core stops taking records, finishes the line it is sending through its ``pix_tlast``, and then reports idle with ``pix_tvalid`` at 0. A transfer in progress is therefore never withdrawn by a commanded power-down. If ``pix_tready`` stays 0, the drain waits.
-- A fall of ``pwr_rail_good`` in RESET, UNCLAMP, RUN, DRAIN or DOWN is a supply fault. The clamps close at the next ``reg_clk`` edge, ``SUPPLY_FAULT`` is set and the sequencer goes to OFF. Switched outputs are not defined between the fall and that edge.
+- A fall of ``pwr_rail_good`` in RESET, UNCLAMP, RUN, DRAIN or DOWN is a supply fault. The clamps close and the sequencer goes to OFF at the next ``reg_clk`` edge, and ``SUPPLY_FAULT`` is set in ``IRQ_STATUS`` at the edge after. Switched outputs are not defined between the fall and the first edge. If ``POWER`` is still 1, the sequencer starts the power-up again once ``pwr_rail_good`` has been seen at 0.
 - OFF waits for ``pwr_rail_good`` to be seen at 0 before it raises ``pwr_rail_on`` again, so a quick power cycle cannot take a stale good from the previous power-on.
 - The core's frame state does not survive a power cycle. After power-up the intake waits for ``obj_tuser`` again.
 
@@ -355,7 +355,7 @@ Each reset is synchronized on both edges by two registers of its own clock, so i
      - at the second rising ``clk`` edge after the sequencer asserts it
      - 8 ``reg_clk`` cycles (RESET state)
 
-While its reset acts, no port takes a transfer: ``obj_tready``, ``pix_tvalid`` and ``bus_out_valid`` are 0 while the clk domain is in reset, and ``reg_awready``, ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are 0 while the reg_clk domain is. A transfer in the first cycle after a reset ends is taken normally. The minimum lengths cover the two synchronizer stages and the longest handshake behind each reset: a register access in flight is two ``reg_clk`` cycles, and a line in flight through the expander is flushed by the core reset in one cycle.
+While its reset acts, no port takes a transfer: ``obj_tready``, ``pix_tvalid`` and ``bus_out_valid`` are 0 while the clk domain is in reset, and ``reg_awready``, ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are 0 while the reg_clk domain is. The register port takes a transfer offered in the first cycle after its reset ends. ``obj_tready`` rises at the first rising ``clk`` edge after the core's reset ends, so an object beat offered in the first cycle is taken in the second. The minimum lengths cover the two synchronizer stages and the longest handshake behind each reset: a register access in flight is two ``reg_clk`` cycles, and a line in flight through the expander is flushed by the core reset in one cycle.
 
 A reset of one domain alone leaves the other running. After ``rst_n`` alone, the register values and the power state stay as they were, and the core restarts from reset when ``rst_n`` ends, waiting for ``obj_tuser``. After ``reg_rst_n`` alone, ``CTRL.POWER`` is 0 and the sequencer is in OFF, so the switched domain is clamped and then loses its rail. Control from the register port to the core is a level (``ENABLE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), so no command crosses as an event and neither reset can make the core act on one twice.
 
