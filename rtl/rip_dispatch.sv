@@ -211,18 +211,15 @@ module rip_dispatch #(parameter int LANES = 8) (
   assign dispatch_link_pointer = pick_pointer;
 
   // MESSAGE PIPELINE
+  // Stage 1 takes the record, stage 2 finds the line offset, stages 3 and 4 reduce the partial
+  // products to two rows, stage 5 adds them.
   logic                stage1_valid;
   logic                stage1_band_end;
   logic                stage1_frame_last;
   logic [7:0]          stage1_band;
   rip_pkg::record_t    stage1_record;
   logic [3:0]          stage1_shift;
-  logic signed [13:0]  stage1_offset;              // band_first_line - first_line
-  logic [12:0]         band_first_line;
-  logic signed [21:0]  slope_left;
-  logic signed [21:0]  slope_right;
 
-  assign band_first_line = 13'({band, {BAND_SHIFT{1'b0}}});
   assign queue_enter = dispatch_record_read | ((state == BAND_END) & queue_room);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,35 +243,25 @@ module rip_dispatch #(parameter int LANES = 8) (
       stage1_record.x_right <= record_beat1[41:21];
       stage1_record.slope_right <= record_beat1[63:42];
       stage1_shift <= record_beat0[52:49];
-      stage1_offset <= $signed({1'b0, band_first_line}) - $signed({1'b0, record_beat0[12:0]});
     end else begin
       stage1_record <= '0;
       stage1_shift <= '0;
-      stage1_offset <= '0;
     end
   end
 
-  assign slope_left = stage1_record.slope_left;
-  assign slope_right = stage1_record.slope_right;
-
-  // Partial products
-  // Split the 22 x 14 products at offset bit 7 and sum the halves in a stage of their own, so that
-  // each stage holds one carry chain at the slow corner.
+  // Line offset
+  // Each edge has its own copy of the offset, which selects 22 bits in every row of its products.
   logic               stage2_valid;
   logic               stage2_band_end;
   logic               stage2_frame_last;
   logic [7:0]         stage2_band;
   rip_pkg::record_t   stage2_record;
   logic [3:0]         stage2_shift;
-  logic signed [29:0] left_low;
-  logic signed [28:0] left_high;
-  logic signed [29:0] right_low;
-  logic signed [28:0] right_high;
-  logic signed [7:0]  offset_low;
-  logic signed [6:0]  offset_high;
+  logic [12:0]        band_first_line;
+  logic [13:0]        offset_left;                 // band_first_line - first_line
+  logic [13:0]        offset_right;
 
-  assign offset_low = $signed({1'b0, stage1_offset[6:0]});
-  assign offset_high = stage1_offset[13:7];
+  assign band_first_line = 13'({stage1_band, {BAND_SHIFT{1'b0}}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,15 +277,103 @@ module rip_dispatch #(parameter int LANES = 8) (
     stage2_band <= stage1_band;
     stage2_record <= stage1_record;
     stage2_shift <= stage1_shift;
-    left_low <= slope_left * offset_low;
-    left_high <= slope_left * offset_high;
-    right_low <= slope_right * offset_low;
-    right_high <= slope_right * offset_high;
+    offset_left <= {1'b0, band_first_line} - {1'b0, stage1_record.first_line};
+    offset_right <= {1'b0, band_first_line} - {1'b0, stage1_record.first_line};
   end
 
-  // Products
-  logic               stage3_valid;
-  rip_pkg::lane_msg_t result;
+  // Partial products
+  // A row for each offset bit. The sign bit's row is inverted and its +1 is a row of its own, so
+  // that no row needs a carry chain.
+  localparam int PRODUCT_BITS = 36;
+  localparam int PRODUCT_ROWS = 15;
+  localparam int SAVED_ROWS = 7;                     // after two levels of carry-save adders
+
+  function automatic logic [PRODUCT_BITS-1:0] save_sum(input logic [PRODUCT_BITS-1:0] a, b, c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [PRODUCT_BITS-1:0] save_carry(input logic [PRODUCT_BITS-1:0] a, b, c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Slope times offset as seven rows, by two levels of carry-save adders
+  function automatic logic [SAVED_ROWS-1:0][PRODUCT_BITS-1:0] save_product(input logic [21:0] slope,
+                                                                            input logic [13:0] offset);
+    logic [PRODUCT_BITS-1:0] rows [PRODUCT_ROWS];
+    logic [PRODUCT_BITS-1:0] slope_wide;
+    logic [PRODUCT_BITS-1:0] first;
+    logic [PRODUCT_BITS-1:0] second;
+    logic [PRODUCT_BITS-1:0] third;
+    int count;
+    int next;
+
+    slope_wide = PRODUCT_BITS'($signed(slope));
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
+      rows[bit_index] = offset[bit_index] ? slope_wide << bit_index : '0;
+    end
+    rows[13] = offset[13] ? ~slope_wide << 13 : '0;
+    rows[14] = PRODUCT_BITS'(offset[13]) << 13;
+
+    count = PRODUCT_ROWS;
+    for (int level = 0; level < 2; level++) begin
+      next = 0;
+      for (int group = 0; group < PRODUCT_ROWS / 3; group++) begin
+        if (3 * group + 2 < count) begin
+          first = rows[3 * group];
+          second = rows[3 * group + 1];
+          third = rows[3 * group + 2];
+          rows[next] = save_sum(first, second, third);
+          rows[next + 1] = save_carry(first, second, third);
+          next = next + 2;
+        end
+      end
+      for (int row = 0; row < PRODUCT_ROWS; row++) begin
+        if (row >= count - count % 3 && row < count) begin
+          rows[next] = rows[row];
+          next = next + 1;
+        end
+      end
+      count = next;
+    end
+
+    return {rows[6], rows[5], rows[4], rows[3], rows[2], rows[1], rows[0]};
+  endfunction
+
+  // Seven rows to two, in four levels
+  function automatic logic [1:0][PRODUCT_BITS-1:0] save_rows(
+    input logic [SAVED_ROWS-1:0][PRODUCT_BITS-1:0] rows
+  );
+    logic [PRODUCT_BITS-1:0] sum_1;
+    logic [PRODUCT_BITS-1:0] carry_1;
+    logic [PRODUCT_BITS-1:0] sum_2;
+    logic [PRODUCT_BITS-1:0] carry_2;
+    logic [PRODUCT_BITS-1:0] sum_3;
+    logic [PRODUCT_BITS-1:0] carry_3;
+    logic [PRODUCT_BITS-1:0] sum_4;
+    logic [PRODUCT_BITS-1:0] carry_4;
+
+    sum_1 = save_sum(rows[0], rows[1], rows[2]);
+    carry_1 = save_carry(rows[0], rows[1], rows[2]);
+    sum_2 = save_sum(rows[3], rows[4], rows[5]);
+    carry_2 = save_carry(rows[3], rows[4], rows[5]);
+
+    sum_3 = save_sum(sum_1, carry_1, sum_2);
+    carry_3 = save_carry(sum_1, carry_1, sum_2);
+
+    sum_4 = save_sum(sum_3, carry_3, carry_2);
+    carry_4 = save_carry(sum_3, carry_3, carry_2);
+
+    return {save_carry(sum_4, carry_4, rows[6]), save_sum(sum_4, carry_4, rows[6])};
+  endfunction
+
+  logic                                   stage3_valid;
+  logic                                   stage3_band_end;
+  logic                                   stage3_frame_last;
+  logic [7:0]                             stage3_band;
+  rip_pkg::record_t                       stage3_record;
+  logic [3:0]                             stage3_shift;
+  logic [SAVED_ROWS-1:0][PRODUCT_BITS-1:0] rows_left;
+  logic [SAVED_ROWS-1:0][PRODUCT_BITS-1:0] rows_right;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,13 +384,98 @@ module rip_dispatch #(parameter int LANES = 8) (
   end
 
   always_ff @(posedge clk) begin
-    result.band_end <= stage2_band_end;
-    result.frame_last <= stage2_frame_last;
-    result.band <= stage2_band;
-    result.record <= stage2_record;
-    result.shift <= stage2_shift;
-    result.base_left <= (36'(left_high) <<< 7) + 36'(left_low);
-    result.base_right <= (36'(right_high) <<< 7) + 36'(right_low);
+    stage3_band_end <= stage2_band_end;
+    stage3_frame_last <= stage2_frame_last;
+    stage3_band <= stage2_band;
+    stage3_record <= stage2_record;
+    stage3_shift <= stage2_shift;
+    rows_left <= save_product(stage2_record.slope_left, offset_left);
+    rows_right <= save_product(stage2_record.slope_right, offset_right);
+  end
+
+  logic                         stage4_valid;
+  logic                         stage4_band_end;
+  logic                         stage4_frame_last;
+  logic [7:0]                   stage4_band;
+  rip_pkg::record_t             stage4_record;
+  logic [3:0]                   stage4_shift;
+  logic [1:0][PRODUCT_BITS-1:0] saved_left;
+  logic [1:0][PRODUCT_BITS-1:0] saved_right;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_band_end <= stage3_band_end;
+    stage4_frame_last <= stage3_frame_last;
+    stage4_band <= stage3_band;
+    stage4_record <= stage3_record;
+    stage4_shift <= stage3_shift;
+    saved_left <= save_rows(rows_left);
+    saved_right <= save_rows(rows_right);
+  end
+
+  // Products
+  // Parallel prefix adders with every level kept, because synthesis otherwise turns each sum into
+  // a ripple chain wherever its own estimate shows time, and that chain misses the clock once
+  // wires are counted.
+  localparam int LEVELS = $clog2(PRODUCT_BITS);
+
+  logic                    stage5_valid;
+  rip_pkg::lane_msg_t      result;
+  logic [PRODUCT_BITS-1:0] product [2];
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic [PRODUCT_BITS-1:0]                       sum_row;
+    logic [PRODUCT_BITS-1:0]                       carry_row;
+    logic [PRODUCT_BITS-1:0]                       generate_0;
+    logic [LEVELS-1:0][PRODUCT_BITS-1:0]           propagate;
+    (* keep *) logic [LEVELS:1][PRODUCT_BITS-1:0]  generates;
+
+    assign sum_row = (side == 0) ? saved_left[0] : saved_right[0];
+    assign carry_row = (side == 0) ? saved_left[1] : saved_right[1];
+    assign generate_0 = sum_row & carry_row;
+    assign propagate[0] = sum_row ^ carry_row;
+
+    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      if (level == 1) begin : g_first
+        assign generates[level] = generate_0 | (propagate[0] & (generate_0 << SPAN));
+      end else begin : g_next
+        assign generates[level] = generates[level-1] | (propagate[level-1] & (generates[level-1] << SPAN));
+      end
+
+      if (level < LEVELS) begin : g_propagate
+        assign propagate[level] = propagate[level-1]
+                                  & ((propagate[level-1] << SPAN) | PRODUCT_BITS'((1 << SPAN) - 1));
+      end
+    end
+
+    assign product[side] = propagate[0] ^ (generates[LEVELS] << 1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result.band_end <= stage4_band_end;
+    result.frame_last <= stage4_frame_last;
+    result.band <= stage4_band;
+    result.record <= stage4_record;
+    result.shift <= stage4_shift;
+    result.base_left <= product[0];
+    result.base_right <= product[1];
   end
 
   // MESSAGE QUEUE
@@ -328,7 +488,7 @@ module rip_dispatch #(parameter int LANES = 8) (
   assign msg_push = (stored != '0) & (&msg_ready);
 
   always_ff @(posedge clk) begin
-    if (stage3_valid) begin
+    if (stage5_valid) begin
       queue[write_index] <= result;
     end
   end
@@ -340,13 +500,13 @@ module rip_dispatch #(parameter int LANES = 8) (
       stored <= '0;
       queued <= '0;
     end else begin
-      if (stage3_valid) begin
+      if (stage5_valid) begin
         write_index <= write_index + 2'd1;
       end
       if (msg_push) begin
         read_index <= read_index + 2'd1;
       end
-      stored <= stored + 3'(stage3_valid) - 3'(msg_push);
+      stored <= stored + 3'(stage5_valid) - 3'(msg_push);
       queued <= queued + 3'(queue_enter) - 3'(msg_push);
     end
   end

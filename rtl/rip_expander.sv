@@ -242,19 +242,24 @@ module rip_expander #(
   );
 
   // STATUS
-  logic [1:0] frames_open;                              // frames fetched and not yet sent
+  logic [1:0]  frames_open;                             // frames fetched and not yet sent
+  logic [15:0] frame_count_next;                        // frame_count + 1
 
   assign streaming = (frames_open != 2'd0);
   assign idle = !read_active && !beat_valid && !prefix_valid && !output_busy;
 
+  // The count loads an increment made a cycle ahead, so that pix_tready, which arrives late in the
+  // cycle, only selects. Two frame ends are always more than a cycle apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_open <= 2'd0;
       frame_count <= 16'd0;
+      frame_count_next <= 16'd1;
     end else begin
       frames_open <= frames_open + 2'(line_opened && open_frame_first) - 2'(frame_done);
+      frame_count_next <= frame_count + 16'd1;
       if (frame_done) begin
-        frame_count <= frame_count + 16'd1;
+        frame_count <= frame_count_next;
       end
     end
   end

@@ -40,21 +40,10 @@ module rip_expander_fetch #(
   localparam int STAGES = 3;                            // issue to read data at the lane ports
 
   // LANE STATUS
-  logic [LANES-1:0]       ready_q;
-  logic [LANES-1:0][7:0]  band_q;
   logic [LANES-1:0]       frame_last_q;
   logic [LANES-1:0][27:0] count_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_q <= '0;
-    end else begin
-      ready_q <= lane_ready;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    band_q <= lane_band;
     frame_last_q <= lane_frame_last;
     count_q <= lane_count;
   end
@@ -63,6 +52,7 @@ module rip_expander_fetch #(
   logic [LANE_BITS-1:0] lane;
   logic [1:0]           lane_line;                      // the lane's line k within the band
   logic [7:0]           band;
+  logic [7:0]           band_next;                      // band + 1
   logic                 line_open;                      // spans of the current line remain
   logic [6:0]           span_index;
   logic [6:0]           span_count;
@@ -70,6 +60,8 @@ module rip_expander_fetch #(
   logic [3:0]           outstanding;                    // issued items not yet popped
 
   logic                 lane_present;
+  logic [LANES-1:0]     present_q;                      // the lane holds a closed band equal to band
+  logic                 band_advance;
   logic [6:0]           count_now;
   logic                 credit;
   logic                 open_fire;
@@ -82,7 +74,7 @@ module rip_expander_fetch #(
   logic                 line_done;
   logic                 band_done;
 
-  assign lane_present = ready_q[lane] && (band_q[lane] == band);
+  assign lane_present = present_q[lane];
   assign count_now = count_q[lane][7*lane_line +: 7];
   assign credit = (outstanding < 4'(QUEUE_DEPTH));
   assign open_fire = !line_open && open_allowed && lane_present && credit;
@@ -94,6 +86,8 @@ module rip_expander_fetch #(
   assign issue_frame_last = open_fire ? frame_last_q[lane] : line_frame_last;
   assign line_done = issue && issue_last;
   assign band_done = (lane == LANE_BITS'(LANES - 1)) && (lane_line == 2'd3);
+
+  assign band_advance = line_done && band_done;
 
   assign line_opened = open_fire;
   assign open_frame_first = (band == 8'd0) && (lane == '0) && (lane_line == 2'd0);
@@ -129,7 +123,35 @@ module rip_expander_fetch #(
           lane <= lane + 1'b1;
         end
         if (band_done) begin
-          band <= issue_frame_last ? 8'd0 : band + 8'd1;
+          band <= issue_frame_last ? 8'd0 : band_next;
+        end
+      end
+    end
+  end
+
+  // A band lasts four lines of every lane, so the increment made a cycle late is always ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_next <= 8'd1;
+    end else begin
+      band_next <= band + 8'd1;
+    end
+  end
+
+  // LANE PRESENT
+  // Each lane's band is compared with the current band and with both values that it can take
+  // next, and the walk's own update only selects, so that the lane choice starts from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_q <= '0;
+    end else begin
+      for (int index = 0; index < LANES; index++) begin
+        if (!band_advance) begin
+          present_q[index] <= lane_ready[index] && (lane_band[index] == band);
+        end else if (issue_frame_last) begin
+          present_q[index] <= lane_ready[index] && (lane_band[index] == 8'd0);
+        end else begin
+          present_q[index] <= lane_ready[index] && (lane_band[index] == band_next);
         end
       end
     end

@@ -67,8 +67,10 @@ module rip_expander_output (
     end
   end
 
+  // The skid loads whenever it is empty, and only a load under a stalled output marks it valid,
+  // so that pix_tready does not reach the enables of its 131 flops.
   always_ff @(posedge clk) begin
-    if (!take && accept) begin
+    if (!skid_valid) begin
       skid_pixels <= in_pixels;
       skid_first <= in_first;
       skid_last <= in_last;

@@ -50,6 +50,10 @@ module rip_intake #(parameter int LANES = 8) (
   logic expect_second;                             // the next frame beat is a record's beat 1
   logic store_busy;                                // frame complete, store not yet released
   logic store_busy_next;
+  logic ready_base;                                // ready terms that the port does not change
+  logic ready_open;
+  logic ready_second;
+  logic beat_closes;                               // the beat ends the frame or a record
 
   assign beat = obj_tvalid & obj_tready;
   assign beat_start = beat & obj_tuser;
@@ -59,6 +63,14 @@ module rip_intake #(parameter int LANES = 8) (
   assign beat_end = obj_tlast & (beat_start | beat_first | beat_second);
   assign beat_half = obj_tlast & (beat_start | beat_first);
   assign store_busy_next = beat_end | (store_busy & ~store_free);
+
+  // The next ready is written from the port inputs down, so that they pass as few gates as the
+  // function allows. It equals enable & ~drain & ~store_busy_next & ~beat_second.
+  assign ready_base = enable & ~drain & ~(store_busy & ~store_free);
+  assign ready_open = obj_tready & frame_open;
+  assign ready_second = ready_open & expect_second;
+  assign beat_closes = obj_tvalid & ((obj_tlast & ((obj_tuser & obj_tready) | ready_open))
+                                    | (~obj_tuser & ready_second));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,7 +96,7 @@ module rip_intake #(parameter int LANES = 8) (
 
       // Hold one idle cycle after every record, so that the next record's table read
       // cannot meet this record's link write.
-      obj_tready <= enable & ~drain & ~store_busy_next & ~beat_second;
+      obj_tready <= ready_base & ~beat_closes;
     end
   end
 
@@ -124,12 +136,22 @@ module rip_intake #(parameter int LANES = 8) (
   logic [63:0] beat0_data;
   logic        closing;                            // frame ended, links still in flight
   logic        record_keep;
-  logic        record_storable;
+  logic        record_storable;                    // first line in the frame, last not above it
+  logic [12:0] frame_last_line;
+  logic [12:0] clipped_last_line;
+  logic [12:0] height;
   logic        links_idle;
 
+  assign frame_last_line = 13'({frame_bands_m1_latched, {BAND_SHIFT{1'b1}}});
+
+  // The record checks are made as the first beat is taken, so that the count's enable and the
+  // stored beat start from flops. The latched band count is already that of the frame then.
   always_ff @(posedge clk) begin
     if (in_first) begin
       beat0_data <= in_data;
+      record_storable <= (in_data[12:0] <= frame_last_line) & (in_data[25:13] >= in_data[12:0]);
+      clipped_last_line <= (in_data[25:13] > frame_last_line) ? frame_last_line : in_data[25:13];
+      height <= in_data[25:13] - in_data[12:0];
     end
   end
 
@@ -180,18 +202,9 @@ module rip_intake #(parameter int LANES = 8) (
 
   // RECORD CHECKS
   logic [12:0] first_line;
-  logic [12:0] last_line;
-  logic [12:0] frame_last_line;
-  logic [12:0] clipped_last_line;
-  logic [12:0] height;
   logic [3:0]  shift;
 
   assign first_line = beat0_data[12:0];
-  assign last_line = beat0_data[25:13];
-  assign frame_last_line = 13'({frame_bands_m1_latched, {BAND_SHIFT{1'b1}}});
-  assign clipped_last_line = (last_line > frame_last_line) ? frame_last_line : last_line;
-  assign height = last_line - first_line;
-  assign record_storable = (first_line <= frame_last_line) & (last_line >= first_line);
   assign record_keep = record_storable & ~record_count[9];
 
   // The shift comes from the height as sent, before clipping, because the host scaled the slopes by it.

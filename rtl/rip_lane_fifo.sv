@@ -1,4 +1,4 @@
-// Message queue in front of a lane, with a registered ready.
+// Message queue in front of a lane, with a registered ready and a registered head.
 module rip_lane_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4                           // power of two
@@ -17,9 +17,10 @@ module rip_lane_fifo #(
 
   logic [WIDTH-1:0]      entries [DEPTH];
   logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] next_index;                // entry behind the head
   logic [INDEX_BITS:0]   count;
   logic [INDEX_BITS:0]   count_next;
+  logic [WIDTH-1:0]      following;
 
   // OCCUPANCY
   always_comb begin
@@ -36,7 +37,7 @@ module rip_lane_fifo #(
       count <= '0;
       ready <= 1'b0;
       write_index <= '0;
-      read_index <= '0;
+      next_index <= INDEX_BITS'(1);
     end else begin
       count <= count_next;
       ready <= (count_next < (INDEX_BITS + 1)'(DEPTH));
@@ -44,7 +45,7 @@ module rip_lane_fifo #(
         write_index <= write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= read_index + 1'b1;
+        next_index <= next_index + 1'b1;
       end
     end
   end
@@ -56,7 +57,19 @@ module rip_lane_fifo #(
     end
   end
 
+  // HEAD
+  // The head is a copy of the oldest entry, loaded one cycle ahead, so that the lane's
+  // first stage starts from flops and not from the storage multiplexer.
+  assign following = (push && count == (INDEX_BITS + 1)'(1)) ? push_data : entries[next_index];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_data <= following;
+    end else if (push && count == '0) begin
+      head_data <= push_data;
+    end
+  end
+
   assign head_valid = (count != '0);
-  assign head_data = entries[read_index];
 
 endmodule

@@ -36,6 +36,7 @@ module rip_lane_merge #(
 );
 
   logic        starts_merge;
+  logic        first_read;
   logic [6:0]  job_count;
 
   logic        merging;
@@ -43,8 +44,10 @@ module rip_lane_merge #(
   logic        reading;
   logic        issue_end;
   logic        data_valid_1;
-  logic        data_valid;                          // stored span on read_data
+  logic        compare_valid;                       // stored span on read_data
+  logic        data_valid;                          // its compare results registered
   logic        flush_1;
+  logic        flush_2;
   logic        flush;
   logic        final_step;
 
@@ -58,6 +61,8 @@ module rip_lane_merge #(
   logic [5:0]  read_index;
   logic [5:0]  last_index;
 
+  logic [13:0] read_start;
+  logic [13:0] read_end;
   logic [13:0] stored_start;
   logic [13:0] stored_end;
   logic        clear_left;
@@ -85,23 +90,34 @@ module rip_lane_merge #(
   assign job_count = line_counts[7 * job_line +: 7];
   assign starts_merge = job_take && !job_band_end && job_covered && (job_start < job_end);
 
+  // The first stored span is read in the cycle of the take, before the span is known to be
+  // non-empty, so that the compare can have a stage of its own at the same cost per record. A
+  // read for a job that does not merge is not marked valid and is never used.
+  assign first_read = job_take && !job_band_end && job_covered;
+
   // The count written in a final step is never the one read here for the next
   // job, because consecutive line jobs always differ in line.
+  // The job's values load on every take, so that the span compare stays off
+  // their enables. After a take that does not merge, nothing reads them.
   always_ff @(posedge clk) begin
-    if (starts_merge) begin
+    if (job_take) begin
       line <= job_line;
       line_number <= 13'(job_band) * 13'(4 * LANES) + 13'(LANE + LANES * job_line);
       dark <= job_dark;
       new_start <= job_start;
       new_end <= job_end;
-      left_limit <= job_dark ? job_start : job_start + 14'd1;
-      right_limit <= job_dark ? job_end : job_end - 14'd1;
       last_index <= 6'(job_count - 7'd1);
     end
   end
 
+  // The limits are first compared two cycles after the take.
+  always_ff @(posedge clk) begin
+    left_limit <= dark ? new_start : new_start + 14'd1;
+    right_limit <= dark ? new_end : new_end - 14'd1;
+  end
+
   // MERGE STEPS
-  assign issue_end = issuing && !reading;
+  assign issue_end = (starts_merge && job_count == 7'd0) || (issuing && !reading);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,8 +125,10 @@ module rip_lane_merge #(
       issuing <= 1'b0;
       reading <= 1'b0;
       data_valid_1 <= 1'b0;
+      compare_valid <= 1'b0;
       data_valid <= 1'b0;
       flush_1 <= 1'b0;
+      flush_2 <= 1'b0;
       flush <= 1'b0;
       final_step <= 1'b0;
     end else begin
@@ -120,41 +138,49 @@ module rip_lane_merge #(
         merging <= 1'b0;
       end
       if (starts_merge) begin
-        issuing <= 1'b1;
-        reading <= (job_count != 7'd0);
+        issuing <= (job_count != 7'd0);
+        reading <= (job_count > 7'd1);
       end else if (reading) begin
         reading <= (read_index != last_index);
       end else begin
         issuing <= 1'b0;
       end
-      data_valid_1 <= reading;
-      data_valid <= data_valid_1;
+      data_valid_1 <= (starts_merge && job_count != 7'd0) || reading;
+      compare_valid <= data_valid_1;
+      data_valid <= compare_valid;
       flush_1 <= issue_end;
-      flush <= flush_1;
+      flush_2 <= flush_1;
+      flush <= flush_2;
       final_step <= flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (starts_merge) begin
-      read_index <= 6'd0;
+    if (job_take) begin
+      read_index <= 6'd1;
     end else if (reading) begin
       read_index <= read_index + 6'd1;
     end
   end
 
-  assign read_enable = reading;
-  assign read_addr = {line, read_index};
+  assign read_enable = first_read || reading;
+  assign read_addr = reading ? {line, read_index} : {job_line, 6'd0};
 
   // COMPARE
   // The limits fold union and subtraction into one pair of compares: a union
   // keeps a stored span apart only if it does not touch the new one.
-  assign stored_start = read_data.span_start;
-  assign stored_end = read_data.span_end;
-  assign clear_left = stored_end < left_limit;
-  assign clear_right = stored_start > right_limit;
-  assign starts_before = stored_start < new_start;
-  assign ends_after = stored_end > new_end;
+  assign read_start = read_data.span_start;
+  assign read_end = read_data.span_end;
+
+  always_ff @(posedge clk) begin
+    stored_start <= read_start;
+    stored_end <= read_end;
+    clear_left <= read_end < left_limit;
+    clear_right <= read_start > right_limit;
+    starts_before <= read_start < new_start;
+    ends_after <= read_end > new_end;
+  end
+
   assign overlap = !clear_left && !clear_right;
 
   // SELECT
@@ -196,7 +222,7 @@ module rip_lane_merge #(
     end else begin
       hold_valid <= hold_valid ? first_valid : second_valid;
       out_valid <= hold_valid || first_valid;
-      if (starts_merge) begin
+      if (job_take) begin
         inserted <= 1'b0;
       end else if (data_valid && dark && clear_right) begin
         inserted <= 1'b1;
@@ -207,7 +233,7 @@ module rip_lane_merge #(
   always_ff @(posedge clk) begin
     hold_span <= hold_valid ? first_span : second_span;
     out_span <= hold_valid ? hold_span : first_span;
-    if (starts_merge) begin
+    if (job_take) begin
       merged_start <= job_start;
       merged_end <= job_end;
     end else if (data_valid && dark && overlap) begin
@@ -229,7 +255,7 @@ module rip_lane_merge #(
   assign write_data.span_start = out_span[13:0];
 
   always_ff @(posedge clk) begin
-    if (starts_merge) begin
+    if (job_take) begin
       write_index <= 7'd0;
     end else if (out_valid) begin
       write_index <= write_index + 7'd1;
