@@ -12,11 +12,12 @@ LOGS := $(BUILD)/logs
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route gds timing report-cts report-grt report-route early check-floorplan clean FORCE
 
 all: timing
 
 include tools/sim.mk
+include tools/equiv.mk tools/gatesim.mk
 
 # SOURCES
 
@@ -77,14 +78,77 @@ place: $(BUILD)/3_place.odb
 PLACE_SCRIPTS := flow/place.tcl
 
 $(STAMPS)/3_place.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) $(PLACE_SCRIPTS) flow/scan.tcl,)
+	$(call stamp,$< $(LAYOUT_SETUP) $(PLACE_SCRIPTS) flow/scan.tcl flow/domains.tcl flow/reset_tree.tcl,)
 
 $(BUILD)/3_place.odb: $(STAMPS)/3_place.sha
 	mkdir -p $(LOGS)
 	rm -f $@ $(@:.odb=.def)
-	FLOW_INPUT=$(BUILD)/2_floorplan.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/flow.sdc \
+	FLOW_INPUT=$(BUILD)/2_floorplan.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc \
 	FLOW_SCRIPTS="$(PLACE_SCRIPTS)" \
 	    $(call lay_out,$(LOGS)/3_place.log)
+
+cts: $(BUILD)/4_cts.odb
+
+CTS_SCRIPTS := flow/cts.tcl
+
+$(STAMPS)/4_1_cts.sha: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) $(CTS_SCRIPTS) flow/domains.tcl flow/reset_tree.tcl,)
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/4_1_cts.sha
+	mkdir -p $(LOGS)
+	rm -f $@ $(@:.odb=.def)
+	FLOW_INPUT=$(BUILD)/3_place.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc \
+	FLOW_SCRIPTS="$(CTS_SCRIPTS)" \
+	    $(call lay_out,$(LOGS)/4_1_cts.log)
+
+# The shift paths of the scan chains get their hold repair in a session that reads only the shift
+# constraints, since a second SDC read into the same session leaves the first one's port delays.
+$(STAMPS)/4_cts.sha: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/shift_hold.tcl flow/domains.tcl constraints/shift.sdc,)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha
+	mkdir -p $(LOGS)
+	rm -f $@ $(@:.odb=.def)
+	FLOW_INPUT=$(BUILD)/4_1_cts.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/shift.sdc FLOW_TREE=1 \
+	FLOW_SCRIPTS=flow/shift_hold.tcl \
+	    $(call lay_out,$(LOGS)/4_2_shift_hold.log)
+
+grt: $(BUILD)/5_grt.odb
+
+GRT_SCRIPTS := flow/grt.tcl
+
+$(STAMPS)/5_grt.sha: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) $(GRT_SCRIPTS) flow/domains.tcl flow/reset_tree.tcl,)
+
+$(BUILD)/5_grt.odb: $(STAMPS)/5_grt.sha
+	mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@ $(@:.odb=.def)
+	FLOW_INPUT=$(BUILD)/4_cts.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
+	FLOW_SCRIPTS="$(GRT_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/5_grt \
+	    $(call lay_out,$(LOGS)/5_grt.log)
+
+route: $(BUILD)/6_final.odb
+
+ROUTE_SCRIPTS := flow/route.tcl
+
+$(STAMPS)/6_final.sha: $(BUILD)/5_grt.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) $(ROUTE_SCRIPTS) flow/domains.tcl,)
+
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
+	mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@ $(@:.odb=.def)
+	FLOW_INPUT=$(BUILD)/5_grt.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
+	FLOW_SCRIPTS="$(ROUTE_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/6_final \
+	    $(call lay_out,$(LOGS)/6_route.log)
+
+# GDS
+# The routed DEF merged with the kit's drawn cells and SRAMs
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+	/usr/bin/python3 flow/merge_gds.py $(BUILD)/6_final.def $@ $(DESIGN) > $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
+	tail -n 1 $(LOGS)/6_gds.log
 
 # TIMING
 # Functional mode, with the scan flops and clock gates in
@@ -101,13 +165,41 @@ $(REPORTS)/3_place.setup.txt: $(STAMPS)/3_place_timing.sha
 	    $(call lay_out,$(LOGS)/3_place_timing.log)
 	head -n 2 $@
 
+# STAGE REPORTS
+# Functional mode at both corners on the propagated trees: $(call report_stage,STAGE,PARASITICS)
+
+define report_stage
+	mkdir -p $(LOGS) $(REPORTS)
+	FLOW_INPUT=$(BUILD)/$(1).odb FLOW_SDC=constraints/func.sdc FLOW_TREE=1 FLOW_PARASITICS=$(2) \
+	FLOW_SCRIPTS=flow/report.tcl FLOW_REPORTS=$(REPORTS)/$(1) \
+	    $(call lay_out,$(LOGS)/$(1)_report.log)
+	head -n 2 $(REPORTS)/$(1).setup.txt $(REPORTS)/$(1).hold.txt
+endef
+
+REPORT_FILES := flow/report.tcl flow/reset_tree.tcl $(LAYOUT_SETUP)
+
+report-cts: $(REPORTS)/4_cts.setup.txt
+
+$(REPORTS)/4_cts.setup.txt: $(BUILD)/4_cts.odb $(REPORT_FILES)
+	$(call report_stage,4_cts,placement)
+
+report-grt: $(REPORTS)/5_grt.setup.txt
+
+$(REPORTS)/5_grt.setup.txt: $(BUILD)/5_grt.odb $(REPORT_FILES)
+	$(call report_stage,5_grt,global_routing)
+
+report-route: $(REPORTS)/6_final.setup.txt
+
+$(REPORTS)/6_final.setup.txt: $(BUILD)/6_final.odb $(REPORT_FILES)
+	$(call report_stage,6_final,extraction)
+
 # CHECKS
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 check-floorplan: $(BUILD)/3_place.odb
-	/usr/bin/python3 scripts/check_floorplan.py $(BUILD)/3_place.def
+	/usr/bin/python3 scripts/check_floorplan.py $(BUILD)/3_place.def $(BUILD)/1_synth.v
 
 clean:
 	rm -rf $(BUILD)

@@ -164,17 +164,19 @@ foreach inst [find_macros RM_IHPSG13_2P_256x32*] {
 set lanes [expr {[llength $buffers] / 2}]
 set stores [find_macros RM_IHPSG13_1P_256x64*]
 set tables [find_macros RM_IHPSG13_1P_256x32*]
-if {$lanes != 8 || [llength $stores] != 4 || [llength $tables] != 1} {
-    error "floorplan: expected 16 span buffers, 4 record stores and 1 band table, found [llength $buffers], [llength $stores] and [llength $tables]"
+if {$lanes == 0 || $lanes % 4 || [llength $stores] != 4 || [llength $tables] != 1} {
+    error "floorplan: expected span buffers for a multiple of 4 lanes, 4 record stores and 1 band table, found [llength $buffers], [llength $stores] and [llength $tables]"
 }
+puts "floorplan: $lanes lanes, [llength $buffers] span buffers, [llength $stores] record stores, [llength $tables] band table"
 
 # LANE COLUMNS
-# Each half holds two columns of two lanes. A lane is a facing pair around its logic channel, the upper
-# macro with pins down and the lower one with pins up, and the pairs of a column meet back to back.
-# The columns stand apart, and the open rows east of each column belong to its lanes. Their pitch
-# gives the lanes the same density as the rest of the switched domain, within two bounds: every lane
-# gets at least 0.26 mm2 beside its macros, and the east region keeps room for the record store, the
-# band table, the box and the strip.
+# Each half holds columns of two lanes at the west edge, one column for every four lanes. A lane is a
+# facing pair around its logic channel, the upper macro with pins down and the lower one with pins
+# up, and the pairs of a column meet back to back. The lane channels open east, toward the expander.
+# The open rows east of a column belong to its lanes, up to the column pitch. The pitch gives the
+# lanes the same density as the rest of the switched domain, within two bounds: every lane gets at
+# least 0.26 mm2 beside its macros, and the east region keeps room for the record store, the band
+# table, the box and the strip.
 
 set back_gap [expr {2 * $row_height}]
 set macro_gap 40.0
@@ -182,6 +184,7 @@ set south_height [expr {$channel_y0 - $y0}]
 set north_height [expr {$y1 - $channel_y1}]
 set half_height [expr {min($south_height, $north_height)}]
 set buffer_area [expr {$buffer_width * $buffer_height}]
+set columns [expr {$lanes / 4}]
 
 # Rows of one half, outward from the always-on channel: gap, lower macro, lane channel, upper macro,
 # back-to-back gap, lower macro, lane channel, upper macro. The outer macro is flush with the core edge.
@@ -193,32 +196,44 @@ set lane_height [expr {$pair_height + $buffer_height}]
 
 set east_width [expr {$strip_width + 20.0 + $table_width + $macro_gap + $store_width}]
 set east_width [expr {max($east_width, $box_width + 20.0 + $store_width)}]
-set pitch_max [snap_down [expr {($core_width - $east_width) / 2}] $site_width]
+set pitch_max [snap_down [expr {($core_width - $east_width) / $columns}] $site_width]
 set pitch_min [snap_up [expr {max($buffer_width + $macro_gap, (0.26e6 + 2 * $buffer_area) / $lane_height)}] $site_width]
 if {$pitch_min > $pitch_max} {
     error [format "floorplan: lanes need a column pitch of %.1f um, the core leaves %.1f" $pitch_min $pitch_max]
 }
 
-set rest_fixed [expr {[llength $stores] * $store_width * $store_height + $table_width * $table_height \
-    + $box_width * $box_height + $strip_width * ($north_height - $box_height)}]
-set lane_fixed [expr {2 * $lanes * $buffer_area}]
+# The lanes' share of the free switched area follows their share of the switched cells.
+set aon_area 0.0
+foreach aon_box $aon_boxes {
+    lassign $aon_box bx0 by0 bx1 by1
+    set aon_area [expr {$aon_area + ($bx1 - $bx0) * ($by1 - $by0)}]
+}
+set switched_free [expr {$core_width * $core_height - $aon_area - $area(macros)}]
 set rest_cells [expr {$area(expander) + $area(core)}]
-set pitch [expr {(2 * $area(lanes) * $core_width * $half_height - $area(lanes) * $rest_fixed + $rest_cells * $lane_fixed) \
-    / (4 * $half_height * ($area(lanes) + $rest_cells))}]
+set lane_fixed [expr {2 * $lanes * $buffer_area}]
+set lane_share [expr {$switched_free * $area(lanes) / ($area(lanes) + $rest_cells)}]
+set pitch [expr {($lane_share + $lane_fixed) / ($lanes * $lane_height)}]
 set pitch [snap_down [expr {min($pitch_max, max($pitch_min, $pitch))}] $site_width]
 set lane_area [expr {$pitch * $lane_height - 2 * $buffer_area}]
-puts [format "floorplan: lane column pitch %.2f um (%.2f to %.2f), %.3f mm2 beside each lane's macros" \
-    $pitch $pitch_min $pitch_max [expr {$lane_area / 1e6}]]
+puts [format "floorplan: lane column pitch %.2f um (%.2f to %.2f), %.3f mm2 beside each lane's macros, %.0f%% of it for the lane's cells" \
+    $pitch $pitch_min $pitch_max [expr {$lane_area / 1e6}] [expr {100 * $area(lanes) / $lanes / $lane_area}]]
+
+set rest_free [expr {$switched_free - $lanes * $lane_area}]
+puts [format "floorplan: %.3f mm2 east of the lanes for %.3f mm2 of expander and other switched cells, %.0f%%" \
+    [expr {$rest_free / 1e6}] [expr {$rest_cells / 1e6}] [expr {100 * $rest_cells / $rest_free}]]
 
 set keepouts {}
+set lanes_per_half [expr {$lanes / 2}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set x [expr {$x0 + (($lane / 2) % 2) * $pitch}]
+    set north [expr {$lane < $lanes_per_half}]
+    set column [expr {($lane % $lanes_per_half) / 2}]
     set inner [expr {$lane % 2 == 0}]
-    if {$lane < 4 && $inner} {
+    set x [expr {$x0 + $column * $pitch}]
+    if {$north && $inner} {
         set lower_y [expr {$channel_y1 + $back_gap}]
         set upper_y [expr {$lower_y + $pair_height}]
         lappend keepouts [list $x $channel_y1 [expr {$x + $buffer_width}] $lower_y]
-    } elseif {$lane < 4} {
+    } elseif {$north} {
         set lower_y [expr {$channel_y1 + 2 * $back_gap + $pair_height + $buffer_rows * $row_height}]
         set upper_y [expr {$y1 - $buffer_height}]
         set inner_upper_y [expr {$channel_y1 + $back_gap + $pair_height}]

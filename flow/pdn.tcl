@@ -155,20 +155,23 @@ foreach name {VDD_SW VSS} {
     }
 }
 
-set spine_width [expr {round(6.0 * $dbu)}]
-set slot [expr {round(32.8 * $dbu)}]
-set core_x [$core xMin]
-set spine_x [expr {$core_x + (([$strip xMin] - $core_x + $slot - 1) / $slot) * $slot + $slot / 2}]
-if {$spine_x + $spine_width > [$strip xMax]} {
-    set spine_x [expr {$spine_x - $slot}]
+# Each spine continues the strip's own strap of its net, so it keeps the spacing that the grid gave
+# those straps.
+proc strip_strap {net layer strip} {
+    foreach shape [layer_boxes $net $layer] {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx0 >= [$strip xMin] && $sx1 <= [$strip xMax] && $sy0 < [$strip yMax] && $sy1 > [$strip yMin]} {
+            return [list $sx0 $sx1]
+        }
+    }
+    error "pdn: no [$net getName] strap on [$layer getName] in the strip"
 }
-set spines [list [add_shape $supply(VSS) $top_layer $spine_x [expr {[$channel yMin] + 10 * $dbu}] \
-    [expr {$spine_x + $spine_width}] [$box yMax]]]
-set spine_x [expr {$spine_x - $slot / 2}]
-if {$spine_x < [$strip xMin]} {
-    set spine_x [expr {$spine_x + $slot}]
+
+set spines {}
+foreach name {VSS VDD_AON} {
+    lassign [strip_strap $supply($name) $top_layer $strip] spine_x0 spine_x1
+    lappend spines $name [add_shape $supply($name) $top_layer $spine_x0 [expr {[$channel yMin] + 10 * $dbu}] $spine_x1 [$box yMax]]
 }
-add_shape $supply(VDD_AON) $top_layer $spine_x [expr {[$channel yMin] + 10 * $dbu}] [expr {$spine_x + $spine_width}] [$box yMax]
 puts "pdn: $bridges switched straps bridged across the channel, two spines up the strip"
 
 # TAPS
@@ -204,8 +207,8 @@ foreach name {VDD_SW VDD_AON VSS} {
 set tap_shapes {}
 foreach {net_name x y} $taps {
     foreach name [list $net_name VSS] offset [list 0 [expr {$tap_width + $tap_gap}]] {
-        set tap_x0 [expr {round(($x - $tap_length / 2) * $dbu)}]
-        set tap_y0 [expr {round(($y + $offset - $tap_width / 2) * $dbu)}]
+        set tap_x0 [expr {round(($x - $tap_length / 2) * $dbu / 10) * 10}]
+        set tap_y0 [expr {round(($y + $offset - $tap_width / 2) * $dbu / 10) * 10}]
         set tap_x1 [expr {$tap_x0 + round($tap_length * $dbu)}]
         set tap_y1 [expr {$tap_y0 + round($tap_width * $dbu)}]
         lappend tap_shapes $name [add_shape $supply($name) $tap_layer $tap_x0 $tap_y0 $tap_x1 $tap_y1]
@@ -246,9 +249,32 @@ proc via_array {lower upper cut_name cut pitch enclosure columns rows} {
     return $via
 }
 
+# A crossing that a via of the grid already serves is left alone, since two arrays on one crossing
+# break the cut spacing. Centres stay on a 10 nm grid, which keeps every edge on the kit's grid.
 proc drop_vias {net shapes lower upper cut_name cut pitch enclosure} {
+    set tech [[ord::get_db] getTech]
+    set cut_layer [$tech findLayer $cut_name]
+    set existing {}
+    foreach wire [$net getSWires] {
+        foreach sbox [$wire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getTechVia]
+            }
+            foreach via_box [$via getBoxes] {
+                if {[$via_box getTechLayer] eq $cut_layer} {
+                    set box [$sbox getBox]
+                    lappend existing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    break
+                }
+            }
+        }
+    }
     set count 0
-    foreach below [layer_boxes $net [[[ord::get_db] getTech] findLayer $lower]] {
+    foreach below [layer_boxes $net [$tech findLayer $lower]] {
         lassign $below bx0 by0 bx1 by1
         foreach shape $shapes {
             lassign $shape sx0 sy0 sx1 sy1
@@ -261,16 +287,31 @@ proc drop_vias {net shapes lower upper cut_name cut pitch enclosure} {
             if {$ox1 <= $ox0 || $oy1 <= $oy0 || $columns < 1 || $rows < 1} {
                 continue
             }
+            set taken 0
+            foreach box $existing {
+                lassign $box ex0 ey0 ex1 ey1
+                if {$ex0 < $ox1 && $ex1 > $ox0 && $ey0 < $oy1 && $ey1 > $oy0} {
+                    set taken 1
+                    break
+                }
+            }
+            if {$taken} {
+                continue
+            }
             set via [via_array $lower $upper $cut_name $cut $pitch $enclosure $columns $rows]
             set wire [odb::dbSWire_create $net ROUTED]
-            odb::dbSBox_create $wire $via [expr {($ox0 + $ox1) / 2}] [expr {($oy0 + $oy1) / 2}] STRIPE
+            odb::dbSBox_create $wire $via [expr {($ox0 + $ox1) / 20 * 10}] [expr {($oy0 + $oy1) / 20 * 10}] STRIPE
+            lappend existing [list $ox0 $oy0 $ox1 $oy1]
             incr count
         }
     }
     return $count
 }
 
-set spine_vias [drop_vias $supply(VSS) $spines Metal5 TopMetal1 TopVia1 420 840 420]
+set spine_vias 0
+foreach {name shape} $spines {
+    incr spine_vias [drop_vias $supply($name) [list $shape] Metal5 TopMetal1 TopVia1 420 840 420]
+}
 set tap_vias 0
 foreach {name shape} $tap_shapes {
     incr tap_vias [drop_vias $supply($name) [list $shape] TopMetal1 TopMetal2 TopVia2 900 1960 500]

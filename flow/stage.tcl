@@ -21,7 +21,15 @@ if {[file extension $input] eq ".v"} {
 
 source $rc_script
 set_dont_use $dont_use_cells
+
+# Once the clock trees stand, the constraints take the port budgets from the trees' mean arrival.
+if {[info exists ::env(FLOW_TREE)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(FLOW_TREE)]} {
+    set_propagated_clock [all_clocks]
+}
 
 # STAGE
 

@@ -366,6 +366,7 @@ module rip_dispatch #(parameter int LANES = 8) (
     return {save_carry(sum_4, carry_4, rows[6]), save_sum(sum_4, carry_4, rows[6])};
   endfunction
 
+  // Rows after two levels
   logic                                   stage3_valid;
   logic                                   stage3_band_end;
   logic                                   stage3_frame_last;
@@ -393,6 +394,7 @@ module rip_dispatch #(parameter int LANES = 8) (
     rows_right <= save_product(stage2_record.slope_right, offset_right);
   end
 
+  // Two rows
   logic                         stage4_valid;
   logic                         stage4_band_end;
   logic                         stage4_frame_last;
@@ -448,7 +450,8 @@ module rip_dispatch #(parameter int LANES = 8) (
       if (level == 1) begin : g_first
         assign generates[level] = generate_0 | (propagate[0] & (generate_0 << SPAN));
       end else begin : g_next
-        assign generates[level] = generates[level-1] | (propagate[level-1] & (generates[level-1] << SPAN));
+        assign generates[level] = generates[level-1]
+                                  | (propagate[level-1] & (generates[level-1] << SPAN));
       end
 
       if (level < LEVELS) begin : g_propagate

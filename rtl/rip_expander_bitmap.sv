@@ -13,14 +13,27 @@ module rip_expander_bitmap (
   output logic [127:0] read_toggles
 );
 
-  // WRITE MASKS
-  logic [127:0] start_mask;
-  logic [127:0] end_mask;
-  logic         end_inside;
+  // WRITE REGISTER
+  // A write is registered as word flags and bit masks, with a copy of the masks for each
+  // buffer, so that the decoders and their fan-out have a cycle of their own. The toggle lands
+  // a cycle after its item is taken. That is safe because the item is only taken once the line
+  // two back has passed its word, and the readout of its own line starts two cycles after the
+  // line's last item at the earliest.
+  logic [1:0][63:0]  set_start;
+  logic [1:0][63:0]  set_end;
+  logic [1:0][127:0] start_mask;
+  logic [1:0][127:0] end_mask;
 
-  assign start_mask = 128'd1 << write_start[6:0];
-  assign end_mask = 128'd1 << write_end[6:0];
-  assign end_inside = !write_end[13];
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int w = 0; w < 64; w++) begin
+        set_start[b][w] <= write_valid && (write_buffer == 1'(b)) && (write_start[12:7] == 6'(w));
+        set_end[b][w] <= write_valid && !write_end[13] && (write_buffer == 1'(b)) && (write_end[12:7] == 6'(w));
+      end
+      start_mask[b] <= 128'd1 << write_start[6:0];
+      end_mask[b] <= 128'd1 << write_end[6:0];
+    end
+  end
 
   // STORAGE
   // The words have no reset. clear_all empties them during and just after
@@ -30,26 +43,23 @@ module rip_expander_bitmap (
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar w = 0; w < 64; w++) begin : g_word
       logic         clear;
-      logic         set_start;
-      logic         set_end;
       logic [127:0] stored;
       logic         word_clock;
 
       assign clear = clear_all || (read_enable && (read_buffer == 1'(b)) && (read_word == 6'(w)));
-      assign set_start = write_valid && (write_buffer == 1'(b)) && (write_start[12:7] == 6'(w));
-      assign set_end = write_valid && end_inside && (write_buffer == 1'(b)) && (write_end[12:7] == 6'(w));
 
       // Each word has its own clock gate, so its flops need no hold mux.
       rip_clock_gate u_gate (
         .clk       (clk),
-        .enable    (clear || set_start || set_end),
+        .enable    (clear || set_start[b][w] || set_end[b][w]),
         .scan_en   (scan_en),
         .gated_clk (word_clock)
       );
 
       // A toggle written in the cycle that clears its word is kept.
       always_ff @(posedge word_clock) begin
-        stored <= (clear ? '0 : stored) | (set_start ? start_mask : '0) | (set_end ? end_mask : '0);
+        stored <= (clear ? '0 : stored) | (set_start[b][w] ? start_mask[b] : '0)
+                  | (set_end[b][w] ? end_mask[b] : '0);
       end
 
       assign toggles[b][w] = stored;

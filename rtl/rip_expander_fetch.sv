@@ -42,17 +42,29 @@ module rip_expander_fetch #(
   // LANE STATUS
   logic [LANES-1:0]       frame_last_q;
   logic [LANES-1:0][27:0] count_q;
+  logic [LANES-1:0][3:0]  empty_q;                      // line k of the lane has no span
+  logic [LANES-1:0][3:0]  single_q;                     // line k of the lane has one span at most
 
+  // The counts are tested as they are taken, so that the walk selects single bits.
   always_ff @(posedge clk) begin
     frame_last_q <= lane_frame_last;
     count_q <= lane_count;
+    for (int index = 0; index < LANES; index++) begin
+      for (int k = 0; k < 4; k++) begin
+        empty_q[index][k] <= (lane_count[index][7*k +: 7] == 7'd0);
+        single_q[index][k] <= (lane_count[index][7*k +: 7] <= 7'd1);
+      end
+    end
   end
 
   // LINE WALK
   logic [LANE_BITS-1:0] lane;
   logic [1:0]           lane_line;                      // the lane's line k within the band
   logic [7:0]           band;
+  logic [7:0]           band_held;                      // band, one cycle late after a change
   logic [7:0]           band_next;                      // band + 1
+  logic                 moved_q;                        // band changed in the last cycle
+  logic                 wrapped_q;                      // to band 0
   logic                 line_open;                      // spans of the current line remain
   logic [6:0]           span_index;
   logic [6:0]           span_count;
@@ -60,7 +72,7 @@ module rip_expander_fetch #(
   logic [3:0]           outstanding;                    // issued items not yet popped
 
   logic                 lane_present;
-  logic [LANES-1:0]     present_q;                      // the lane holds a closed band equal to band
+  logic [LANES-1:0]     present;                        // the lane holds a closed band equal to band
   logic                 band_advance;
   logic [6:0]           count_now;
   logic                 credit;
@@ -74,14 +86,14 @@ module rip_expander_fetch #(
   logic                 line_done;
   logic                 band_done;
 
-  assign lane_present = present_q[lane];
+  assign lane_present = present[lane];
   assign count_now = count_q[lane][7*lane_line +: 7];
   assign credit = (outstanding < 4'(QUEUE_DEPTH));
   assign open_fire = !line_open && open_allowed && lane_present && credit;
   assign next_fire = line_open && credit;
   assign issue = open_fire || next_fire;
-  assign issue_marker = open_fire && (count_now == 7'd0);
-  assign issue_last = open_fire ? (count_now <= 7'd1) : (span_index + 7'd1 == span_count);
+  assign issue_marker = open_fire && empty_q[lane][lane_line];
+  assign issue_last = open_fire ? single_q[lane][lane_line] : (span_index + 7'd1 == span_count);
   assign issue_index = open_fire ? 6'd0 : span_index[5:0];
   assign issue_frame_last = open_fire ? frame_last_q[lane] : line_frame_last;
   assign line_done = issue && issue_last;
@@ -97,7 +109,6 @@ module rip_expander_fetch #(
     if (!rst_n) begin
       lane <= '0;
       lane_line <= 2'd0;
-      band <= 8'd0;
       line_open <= 1'b0;
       span_index <= 7'd0;
       span_count <= 7'd0;
@@ -105,7 +116,7 @@ module rip_expander_fetch #(
       fetch_line <= 2'd0;
     end else begin
       if (open_fire) begin
-        line_open <= (count_now > 7'd1);
+        line_open <= !single_q[lane][lane_line];
         span_index <= 7'd1;
         span_count <= count_now;
         line_frame_last <= frame_last_q[lane];
@@ -122,38 +133,56 @@ module rip_expander_fetch #(
         end else begin
           lane <= lane + 1'b1;
         end
-        if (band_done) begin
-          band <= issue_frame_last ? 8'd0 : band_next;
-        end
       end
     end
   end
 
-  // A band lasts four lines of every lane, so the increment made a cycle late is always ready.
+  // BAND
+  // The band change is registered first and the band follows from these flops, so that the
+  // walk's late issue reaches two flops and not the band and its compares. A band lasts four
+  // lines of every lane, so the increment made a cycle late is always ready.
+  assign band = moved_q ? (wrapped_q ? 8'd0 : band_next) : band_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      moved_q <= 1'b0;
+      wrapped_q <= 1'b0;
+      band_held <= 8'd0;
       band_next <= 8'd1;
     end else begin
+      moved_q <= band_advance;
+      wrapped_q <= issue_frame_last;
+      band_held <= band;
       band_next <= band + 8'd1;
     end
   end
 
   // LANE PRESENT
-  // Each lane's band is compared with the current band and with both values that it can take
-  // next, and the walk's own update only selects, so that the lane choice starts from flops.
+  // Each lane's band is compared with the current band. A band change always leaves the walk
+  // at lane 0, so lane 0 alone is also compared with both values that the band can take next,
+  // and the registered change picks among them in the next cycle.
+  logic [LANES-1:0] same_q;                             // the lane holds band
+  logic             first_next_q;                       // lane 0 holds band + 1
+  logic             first_zero_q;                       // lane 0 holds band 0
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      present_q <= '0;
+      same_q <= '0;
+      first_next_q <= 1'b0;
+      first_zero_q <= 1'b0;
     end else begin
       for (int index = 0; index < LANES; index++) begin
-        if (!band_advance) begin
-          present_q[index] <= lane_ready[index] && (lane_band[index] == band);
-        end else if (issue_frame_last) begin
-          present_q[index] <= lane_ready[index] && (lane_band[index] == 8'd0);
-        end else begin
-          present_q[index] <= lane_ready[index] && (lane_band[index] == band_next);
-        end
+        same_q[index] <= lane_ready[index] && (lane_band[index] == band);
       end
+      first_next_q <= lane_ready[0] && (lane_band[0] == band_next);
+      first_zero_q <= lane_ready[0] && (lane_band[0] == 8'd0);
+    end
+  end
+
+  always_comb begin
+    present = same_q;
+    if (moved_q) begin
+      present[0] = wrapped_q ? first_zero_q : first_next_q;
     end
   end
 

@@ -33,26 +33,32 @@ module rip_expander_output (
   assign busy = pix_tvalid || skid_valid;
 
   // OUTPUT REGISTER
+  // Valid, frame end, first, last and pixels, as the register holds them, as it loads them and
+  // as it takes them while pix_tready is low. pix_tready is the last select, so that after its
+  // buffer tree it passes a single multiplexer.
+  logic [131:0] current;
+  logic [131:0] loaded;
+  logic [131:0] stalled;
+
+  assign current = {pix_tvalid, out_frame_end, pix_tuser, pix_tlast, pix_tdata};
+
+  always_comb begin
+    if (skid_valid) begin
+      loaded = {1'b1, skid_frame_end, skid_first, skid_last, skid_pixels};
+    end else if (accept) begin
+      loaded = {1'b1, in_frame_end, in_first, in_last, in_pixels};
+    end else begin
+      loaded = {1'b0, current[130:0]};
+    end
+  end
+
+  assign stalled = pix_tvalid ? current : loaded;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pix_tvalid <= 1'b0;
-      pix_tdata <= '0;
-      pix_tlast <= 1'b0;
-      pix_tuser <= 1'b0;
-      out_frame_end <= 1'b0;
-    end else if (take) begin
-      pix_tvalid <= skid_valid || accept;
-      if (skid_valid) begin
-        pix_tdata <= skid_pixels;
-        pix_tlast <= skid_last;
-        pix_tuser <= skid_first;
-        out_frame_end <= skid_frame_end;
-      end else if (accept) begin
-        pix_tdata <= in_pixels;
-        pix_tlast <= in_last;
-        pix_tuser <= in_first;
-        out_frame_end <= in_frame_end;
-      end
+      {pix_tvalid, out_frame_end, pix_tuser, pix_tlast, pix_tdata} <= '0;
+    end else begin
+      {pix_tvalid, out_frame_end, pix_tuser, pix_tlast, pix_tdata} <= pix_tready ? loaded : stalled;
     end
   end
 

@@ -70,6 +70,7 @@ module rip_lane_edge_path (
     end
   end
 
+  // Late rows
   logic [WIDTH-1:0] level_3 [2];
   logic [WIDTH-1:0] operand_sum;
   logic [WIDTH-1:0] operand_carry;
@@ -100,11 +101,13 @@ module rip_lane_edge_path (
     if (level == 1) begin : g_first
       assign generates[level] = generate_0 | (propagate[0] & (generate_0 << SPAN));
     end else begin : g_next
-      assign generates[level] = generates[level-1] | (propagate[level-1] & (generates[level-1] << SPAN));
+      assign generates[level] = generates[level-1]
+                                | (propagate[level-1] & (generates[level-1] << SPAN));
     end
 
     if (level < LEVELS) begin : g_propagate
-      assign propagate[level] = propagate[level-1] & ((propagate[level-1] << SPAN) | WIDTH'((1 << SPAN) - 1));
+      assign propagate[level] = propagate[level-1]
+                                & ((propagate[level-1] << SPAN) | WIDTH'((1 << SPAN) - 1));
     end
   end
 

@@ -135,19 +135,35 @@ module rip_store (
   );
 
   // BAND-VALID FLAGS
-  logic [255:0] band_valid;
+  // The clear is registered in eight copies, each for 32 flags, and takes the flags one cycle
+  // later, so that no net from the intake reaches all 256 of them. The flags read as clear in
+  // the cycle between, and a set in the clear's own cycle is wiped with the rest, so the flags
+  // behave as if cleared at once.
+  localparam int CLEAR_COPIES = 8;
+
+  logic [255:0]            band_valid;
+  logic [CLEAR_COPIES-1:0] clear_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= '0;
+    end else begin
+      clear_pending <= {CLEAR_COPIES{band_valid_clear}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_valid <= '0;
-    end else if (band_valid_clear) begin
-      band_valid <= '0;
-    end else if (band_valid_set) begin
-      band_valid[intake_table_band] <= 1'b1;
+    end else begin
+      for (int band = 0; band < 256; band++) begin
+        band_valid[band] <= (band_valid[band] && !clear_pending[band / 32])
+                            || (band_valid_set && intake_table_band == 8'(band));
+      end
     end
   end
 
-  assign intake_band_valid = band_valid[intake_table_band];
-  assign dispatch_band_valid = band_valid[dispatch_table_band];
+  assign intake_band_valid = band_valid[intake_table_band] && !clear_pending[0];
+  assign dispatch_band_valid = band_valid[dispatch_table_band] && !clear_pending[0];
 
 endmodule

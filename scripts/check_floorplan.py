@@ -21,6 +21,7 @@ PLACED_UTILIZATION_MAX = 0.80   # after scan, repair and buffers
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 LANE_AREA_MIN = 0.26e6          # um2 beside each lane's macros
+SPAN_BUFFER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 MACRO_GAP = 40.0                # between macros where signals pass
 BACK_GAP_MAX = 12.0             # between macro backs
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -211,6 +212,9 @@ class Netlist:
     def is_buffer(self, inst):
         return re.match(r"sg13g2_(buf|dlygate)", self.master(inst)) is not None
 
+    def is_inverter(self, inst):
+        return re.match(r"sg13g2_inv_", self.master(inst)) is not None
+
     def through_buffers_back(self, net):
         for _ in range(200):
             source = self.driver.get(net)
@@ -219,17 +223,20 @@ class Netlist:
             net = self.net_of.get((source[0], "A"))
         return None
 
+    # Repair buffers with buffers and with pairs of inverters. Loads behind an odd number of
+    # inverters are returned with the pin name marked, so that they never match a plain pin.
     def through_buffers_forward(self, net):
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         while pending:
-            for inst, pin in self.loads.get(pending.pop(), []):
-                if inst != "PIN" and self.is_buffer(inst):
-                    output = self.net_of.get((inst, "X"))
+            current, inverted = pending.pop()
+            for inst, pin in self.loads.get(current, []):
+                if inst != "PIN" and (self.is_buffer(inst) or self.is_inverter(inst)):
+                    output = self.net_of.get((inst, "X" if self.is_buffer(inst) else "Y"))
                     if output:
-                        pending.append(output)
+                        pending.append((output, inverted ^ self.is_inverter(inst)))
                 else:
-                    found.append((inst, pin))
+                    found.append((inst, pin + "~" if inverted else pin))
         return found
 
     def clock_root(self, inst):
@@ -284,17 +291,17 @@ def area(masters, master):
     return width * height
 
 
-def synthesized_area(masters, netlist_path):
-    total = 0.0
+def synthesized_cells(masters, netlist_path):
+    counts = defaultdict(int)
     with open(netlist_path) as netlist:
         for line in netlist:
             match = re.match(r"\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s", line)
             if match and match.group(1) in masters:
-                total += area(masters, match.group(1))
-    return total
+                counts[match.group(1)] += 1
+    return counts
 
 
-def check_outline(layout, masters, core, netlist_path):
+def check_outline(layout, masters, core, synthesized_counts):
     width = core[2] - core[0]
     height = core[3] - core[1]
     core_area = width * height
@@ -307,7 +314,7 @@ def check_outline(layout, masters, core, netlist_path):
             macros += area(masters, master)
         elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             placed += area(masters, master)
-    synthesized = synthesized_area(masters, netlist_path) / core_area
+    synthesized = sum(area(masters, master) * count for master, count in synthesized_counts.items()) / core_area
     placed_share = (placed + macros) / core_area
     notes.append(f"outline: core {width:.2f} x {height:.2f} um, {core_area / 1e6:.3f} mm2")
     notes.append(f"utilization: {100 * synthesized:.1f}% as synthesized, {100 * placed_share:.1f}% as placed")
@@ -328,9 +335,9 @@ def macro_boxes(layout, masters):
     return boxes
 
 
-def check_macros(layout, masters, core):
+def check_macros(layout, masters, core, expected):
     boxes = macro_boxes(layout, masters)
-    check(len(boxes) == 21, f"macros: {len(boxes)} placed, expected 21")
+    check(len(boxes) == expected, f"macros: {len(boxes)} placed, expected {expected}")
     for name, (x0, y0, x1, y1, orient, master) in boxes.items():
         check(orient in ("N", "FS"), f"macros: {name} is {orient}, pins must face up or down")
         pins_down = orient == "N"
@@ -343,10 +350,10 @@ def check_macros(layout, masters, core):
             if overlap(x0, x1, ox0, ox1) > 0:
                 if pins_down and oy1 <= y0:
                     gap = y0 - oy1
-                    check(gap >= MACRO_GAP, f"macros: {name} faces {other} across {gap:.1f} um")
+                    check(gap >= MACRO_GAP - 1e-3, f"macros: {name} faces {other} across {gap:.1f} um")
                 if not pins_down and oy0 >= y1:
                     gap = oy0 - y1
-                    check(gap >= MACRO_GAP, f"macros: {name} faces {other} across {gap:.1f} um")
+                    check(gap >= MACRO_GAP - 1e-3, f"macros: {name} faces {other} across {gap:.1f} um")
                 if pins_down and oy0 >= back:
                     gap = oy0 - back
                     check(gap <= BACK_GAP_MAX or gap >= MACRO_GAP, f"macros: {name} and {other} {gap:.1f} um apart")
@@ -355,22 +362,22 @@ def check_macros(layout, masters, core):
                     check(gap <= BACK_GAP_MAX or gap >= MACRO_GAP, f"macros: {name} and {other} {gap:.1f} um apart")
             if overlap(y0, y1, oy0, oy1) > 0 and ox0 >= x1:
                 gap = ox0 - x1
-                check(gap >= MACRO_GAP, f"macros: {name} and {other} side by side {gap:.1f} um apart")
+                check(gap >= MACRO_GAP - 1e-3, f"macros: {name} and {other} side by side {gap:.1f} um apart")
     return boxes
 
 
-def check_lanes(layout, boxes, core):
+def check_lanes(layout, boxes, expected):
     lanes = defaultdict(dict)
     for name, box in boxes.items():
         match = re.search(r"lane\[(\d+)\].*u_buffer_([01])", name)
         if match:
             lanes[int(match.group(1))][int(match.group(2))] = box
-    check(len(lanes) == 8, f"lanes: {len(lanes)} lanes with span buffers, expected 8")
-    fences = layout["regions"].get("PD_AON", [])
-    # A lane owns the open rows east of its pair up to the next macro, at most one column pitch.
+    check(len(lanes) == expected, f"lanes: {len(lanes)} lanes with span buffers, expected {expected}")
+    # A lane owns the open rows east of its pair, as far as LANE_AREA_MIN needs. No macro, fence or
+    # blockage may stand there.
+    obstacles = list(boxes.items()) + [("PD_AON", box) for box in layout["regions"].get("PD_AON", [])] \
+        + [("a blockage", box) for box in layout["blockages"]]
     rectangles = []
-    columns = sorted({pair[1][0] for pair in lanes.values() if 1 in pair})
-    pitch = columns[1] - columns[0] if len(columns) > 1 else core[2] - core[0]
     for lane in sorted(lanes):
         pair = lanes[lane]
         if not check(0 in pair and 1 in pair, f"lanes: lane {lane} lacks a span buffer"):
@@ -379,14 +386,18 @@ def check_lanes(layout, boxes, core):
         check(upper[4] == "N" and lower[4] == "FS" and upper[1] >= lower[3] and upper[0] == lower[0],
               f"lanes: lane {lane} is not a facing pair, upper pins down over lower pins up")
         x0, y0, y1 = lower[0], lower[1], upper[3]
-        x1 = min(core[2], x0 + pitch)
-        for box in list(boxes.values()) + fences:
-            if box[0] >= lower[2] - 1e-3 and overlap(y0, y1, box[1], box[3]) > 1.0:
-                x1 = min(x1, box[0])
-        free = (x1 - x0) * (y1 - y0) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in (upper, lower))
-        rectangles.append((f"lane {lane}", (x0, y0, x1, y1), free))
-        notes.append(f"lanes: lane {lane} has {free / 1e6:.3f} mm2 beside its macros")
-        check(free >= LANE_AREA_MIN, f"lanes: lane {lane} has {free / 1e6:.3f} mm2, under {LANE_AREA_MIN / 1e6:.2f}")
+        macros = sum((b[2] - b[0]) * (b[3] - b[1]) for b in (upper, lower))
+        x1 = x0 + (LANE_AREA_MIN + macros) / (y1 - y0)
+        for name, box in obstacles:
+            if box in (upper, lower):
+                continue
+            if overlap(x0, x1, box[0], box[2]) > 1e-3 and overlap(y0, y1, box[1], box[3]) > 1e-3:
+                failures.append(f"lanes: {name} stands in the {LANE_AREA_MIN / 1e6:.2f} mm2 east of lane {lane}")
+        width = min([box[0] for _, box in obstacles if box[0] >= lower[2] - 1e-3
+                     and overlap(y0, y1, box[1], box[3]) > 1e-3] + [layout["die"][2]]) - x0
+        rectangles.append((f"lane {lane}", (x0, y0, x1, y1), (x1 - x0) * (y1 - y0) - macros))
+        notes.append(f"lanes: lane {lane} keeps {x1 - x0:.1f} um clear for {LANE_AREA_MIN / 1e6:.2f} mm2, "
+                     f"open for {width:.1f} um east")
     return rectangles
 
 
@@ -619,10 +630,14 @@ def main():
     netlist = Netlist(layout, masters)
     core = core_box(layout)
 
+    synthesized = synthesized_cells(masters, sys.argv[2])
+    macros = sum(count for master, count in synthesized.items() if masters[master]["block"])
+    lanes = synthesized.get(SPAN_BUFFER, 0) // 2
+
     check_settings()
-    check_outline(layout, masters, core, sys.argv[2])
-    boxes = check_macros(layout, masters, core)
-    lane_rectangles = check_lanes(layout, boxes, core)
+    check_outline(layout, masters, core, synthesized)
+    boxes = check_macros(layout, masters, core, macros)
+    lane_rectangles = check_lanes(layout, boxes, lanes)
     report_regions(layout, masters, boxes, lane_rectangles, core)
     check_keepouts(layout, masters, boxes)
     check_pins(layout, core)

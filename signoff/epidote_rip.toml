@@ -1,4 +1,5 @@
 include = "signoff/epidote_rip.limits.toml"
+patience = 3
 design = "design.json"
 
 # reg_clk is clk divided by two at the source, with aligned rising edges.
@@ -55,3 +56,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
+
+# DECKS
+# The extra rules run on one core and take over an hour on this die; the release run keeps them.
+
+[decks]
+extra_rules = false

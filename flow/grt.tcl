@@ -1,0 +1,68 @@
+source flow/domains.tcl
+source flow/reset_tree.tcl
+
+set reports $::env(FLOW_REPORTS)
+
+# GLOBAL ROUTE
+# The layer adjustments of the setup hold back most of Metal2 and Metal3 at the cells' pins. The
+# route must end without overflow, since detailed routing of an overfull route does not close.
+
+global_route -congestion_report_file $reports.congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR ON GLOBAL ROUTES
+# Routed and extracted, the expander's bitmap read came out up to 0.6 ns worse than on the global
+# routes, so setup repair here keeps a margin of 0.3 ns.
+
+repair_design
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.03
+
+# ANTENNAS
+# The diodes keep a margin under the kit's ratios, because detailed routing lengthens some wires.
+
+repair_antennas sg13g2_antennanp -ratio_margin 20
+
+# DETAILED PLACEMENT
+
+join_domains
+gather_strays
+keep_bus_stages
+detailed_placement
+
+# GLOBAL ROUTE AGAIN
+# Legalization moved cells next to the diodes, and an incremental route keeps the overflow of
+# the routes it does not touch, so the whole design is routed again, and repaired once more on
+# the new routes.
+
+global_route -congestion_report_file $reports.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.03
+
+join_domains
+gather_strays
+keep_bus_stages
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# FILL
+# Fill cells alone: the kit's decap cells break its Metal1 rule M1.b once routed. Fill has no pins,
+# so the guides stand.
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+join_by_rows
+connect_supplies
+check_placement -verbose
+
+# REPORT
+
+estimate_parasitics -global_routing
+puts [report_reset_tree]
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,14 @@
+source flow/domains.tcl
+
+set reports $::env(FLOW_REPORTS)
+
+# DETAILED ROUTE
+# The router also cures the antenna violations that its own wires make, with bridges and diodes.
+
+detailed_route -output_drc $reports.drc.rpt -verbose 1
+
+# CHECKS
+
+check_antennas -report_file $reports.antenna.rpt
+check_placement -verbose
+connect_supplies
