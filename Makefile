@@ -55,7 +55,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 # LAYOUT STAGES
 # Each stage reads the database of the one before, runs its own scripts and saves it as .odb and .def.
 
-LAYOUT_SETUP := flow/setup.tcl flow/stage.tcl $(SDC_FILES) $(LAYOUT_FILES)
+LAYOUT_SETUP := flow/setup.tcl flow/stage.tcl tools/layout.tcl $(SDC_FILES) $(LAYOUT_FILES)
 
 export FLOW_THREADS := $(THREADS)
 

@@ -1,28 +1,28 @@
 Epidote-RIP floorplan
 =====================
 
-The block is one flat core in IHP SG13G2 with 21 SRAMs, an always-on region shaped as a channel, a strip and a box, and a switched domain that takes the rest. This note derives the outline, the macro and pin placement, the domains, the power grid and the scan chains, and records what the first full-size placement run gave. The scripts are ``flow/floorplan.tcl``, ``flow/scan.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl``. ``scripts/check_floorplan.py`` holds the placed design to the targets below, and ``flow/picture.tcl`` draws it.
+The block is one flat core in IHP SG13G2 with 13 SRAMs at four lanes, an always-on region shaped as a channel, a strip and a box, and a switched domain that takes the rest. This note derives the outline, the macro and pin placement, the domains, the power grid, the scan chains, the core reset tree and the clock trees, and records what the runs gave. The scripts are in ``flow/``, ``scripts/check_floorplan.py`` holds the placed design to the targets below, and ``flow/picture.tcl`` draws it. Runs are named as in "Layout runs" (L1 to L19). L19 is the layout in ``build/epidote_rip``, on a netlist of 141,506 instances after the floorplan. It routed again the floorplan, placement and trees of L18.
 
 Outline
 -------
 
-The core is sized from the synthesized netlist as read, before scan, at 63% utilization counted as standard-cell plus macro area over core area, three wide by two high. The plan's estimate was 3,030 by 2,020 um. The expander's line bitmap in flops makes the real block larger.
+The core is sized from the synthesized netlist as read, before scan, at 63% utilization counted as standard-cell plus macro area over core area, three wide by two high.
 
-.. list-table::
+.. list-table:: Outline of L19
    :header-rows: 1
 
    * - Item
      - Value
    * - standard cells, as synthesized
-     - 3.228 mm2 (lanes 1.127, expander 1.853, other switched 0.213, always-on 0.036)
+     - 2.506 mm2 (lanes 0.680, expander 1.526, other switched 0.264, always-on 0.036)
    * - macros
-     - 1.962 mm2
+     - 1.192 mm2 (8 span buffers, 4 record stores, 1 band table)
    * - core for 63%
-     - 8.24 mm2, rounded up to 622 rows and 7,348 sites
+     - 5.870 mm2, rounded up to 524 rows and 6,190 sites
    * - core
-     - 3,527.04 by 2,351.16 um, 8.293 mm2, 62.6% as synthesized
+     - 2,971.20 by 1,980.72 um, 5.885 mm2, 62.8% as synthesized
    * - die
-     - 3,536.64 by 2,358.72 um
+     - 2,980.80 by 1,988.28 um
 
 The grid is fed by taps on TopMetal2 inside the core, so the die needs no room for a ring. The margin is one row at the top and bottom and ten sites at each side, which keeps the tracks of every layer in step with the sites.
 
@@ -31,39 +31,47 @@ Always-on region
 
 The neighbor bus decides the channel. Its 257 bits enter on Metal3 at the west edge and leave at the east edge on the same tracks, one bit on every second track (0.84 um), so each bit runs straight through the block and on into the next head's block. The 257 pins span 215.9 um, and the channel is 60 rows (226.8 um) high, centered with both edges on even rows, where the rail is VSS. The two bus stages stay in the middle third of the channel. Their data bits settle there by themselves, between the two columns of pins, and the two valid bits, which their reset would pull east, are moved back before legalization.
 
-The box in the north-east corner holds the register port, the sequencer, the reset synchronizers and the switched clock gate. It is as wide as its 151 north pins at three Metal2 tracks each (237.6 um) and 40 rows (151.2 um) high, the least we allow, which leaves its cells at about 30% density. The strip is 40.32 um wide and joins the channel to the box along the east edge. It holds the 131 bitmap clamps, and the bitmap pins sit on the east edge just above ``bus_out``.
+The box in the north-east corner holds the register port, the sequencer, the reset synchronizers and the switched clock gate. It is as wide as its 151 north pins at three Metal2 tracks each (237.6 um) and 40 rows (151.2 um) high, the least we allow. The strip is 40.32 um wide and joins the channel to the box along the east edge. It holds the bitmap clamps, and the bitmap pins sit on the east edge just above ``bus_out``.
 
 Rows that cross the west edge of the strip or the box are split with a gap of ten sites, so that no cell straddles the two rails. The edges between the channel, the strip and the box are horizontal, so their rows meet only on VSS rails.
 
 Macros
 ------
 
-Every macro has its pins on the bottom edge in R0. A lane is a facing pair around its logic channel, ``u_buffer_0`` above in R0 (pins down) and ``u_buffer_1`` below in MX (pins up). The plan stacked four lanes in a 703 um column, which left each lane about 231 by 703 um (0.16 mm2) between its SRAMs, over full before routing. We spread the span buffers over four columns instead, two per half, and give each lane the open rows east of its pair up to the next column.
+Every macro has its pins on the bottom edge in R0. The data flow sets the order from west to east: records enter at the north edge into the store, the dispatcher sends each record west to every lane, and the expander gathers the lanes' spans toward the bitmap pins on the east edge.
 
-.. list-table::
+A lane is a facing pair around its logic channel, ``u_buffer_0`` above in R0 (pins down) and ``u_buffer_1`` below in MX (pins up). At four lanes the span buffers form one column at the west edge, two lanes above the channel and two below, with neighboring pairs back to back. The lane channels are horizontal and open east, toward the expander, so neither the records nor the spans cross a macro. Each lane owns the open rows east of its pair up to the column pitch.
+
+.. list-table:: Lane column of L19
    :header-rows: 1
 
    * - Item
      - Value
-   * - lane pair height, lower bottom to upper top
-     - 518.75 um (two macros of 136.97 um and a lane channel of 244.8 um)
-   * - column pitch for 0.26 mm2 beside each pair
-     - (0.26 + 2 x 0.0963) mm2 / 518.75 um = 872.3 um, 872.64 um on the site grid
-   * - column pitch that leaves room for the north-east group
-     - 1,112.64 um
-   * - column pitch used
-     - 872.64 um, columns at x = 4.8 and 877.44 um
+   * - lane cells, as synthesized
+     - 0.170 mm2 each
+   * - lane height, lower bottom to upper top
+     - 428.03 um (two macros of 136.97 um and a lane channel of about 40 rows)
+   * - pitch for 0.26 mm2 beside each pair
+     - (0.26 + 2 x 0.0963) mm2 / 428.03 um = 1,057.44 um on the site grid
+   * - pitch that leaves room for the store, the band table, the strip and the box
+     - 1,669.44 um
+   * - pitch for equal density of lanes and the rest
+     - 1,085.28 um, used
    * - area beside each pair
-     - 0.260 mm2 (0.269 mm2 for the outer north lanes)
+     - 0.272 mm2, 62% of it for the lane's cells
+   * - area east of the lanes
+     - 2.866 mm2 for 1.790 mm2 of expander and other switched cells, 62%
 
-The pitch is chosen to give the lanes the same density as the rest of the switched domain, between those two bounds. With this netlist the expander is far heavier than the plan assumed, so the pitch sits at the lower bound. The outer macro of each column is flush with the core edge, neighboring pairs meet back to back with two rows between them, and the inner pairs keep two rows from the always-on channel. These gaps are placement blockages without rows, since cells there could reach their pins only from the ends. All lane channels are horizontal and open east, toward the expander.
+The pitch gives the lanes the share of the free switched area that their cells have of all switched cells, within the two bounds. The outer macro of each half is flush with the core edge, the pairs meet back to back with two rows between them, and the inner pairs keep two rows from the always-on channel. These gaps are placement blockages without rows, since cells there could reach their pins only from the ends.
 
-The record store stands flush with the north edge, 1,301 um west of the east edge, as two facing pairs. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel for the intake and the dispatcher. The band table faces the lower channel from its east side, 40 um from the store, and the object-stream pins sit on the north edge just west of the box. The expander has no region of its own. A region around the east half made the legalizer move 15,000 cells by up to 2.4 mm, and without it the placer puts the line bitmap in the east half, mostly south of the channel, between the lane channels and the bitmap pins.
+The expander takes the rest of the switched area, between the lanes' channel mouths and the east edge. It has no region of its own. A region around the east half made the legalizer move 15,000 cells by up to 2.4 mm, and without it the placer puts the line bitmap in the south half between x = 1,000 and 2,000 um.
+
+The record store stands flush with the north edge at x = 1,674.24 um, as two facing pairs. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel for the intake and the dispatcher. The band table faces the lower channel from its east side, 40 um from the store and 20.3 um from the strip, and the object-stream pins sit on the north edge just west of the box.
 
 Power domains
 -------------
 
-The always-on cells are a group fenced into the three boxes of region ``PD_AON``. Everything of ``u_core`` is switched, and so is every other cell whose loads are all switched. Cells that repair adds are judged again before each detailed placement: one that drives an always-on pin, directly or through other added cells, joins the always-on group, and the rest are switched. A clamp's data input counts as switched, which is told by where its driver comes from, because repair may swap the inputs of an AND gate. A cell on the wrong side of the fence is moved to the nearest point of the right side before legalization. Every supply pin is then connected by script to ``VDD_AON`` or ``VDD_SW`` by its group and to ``VSS``, and the counts are printed.
+The always-on cells are a group fenced into the three boxes of region ``PD_AON``. Everything of ``u_core`` is switched, and so is every other cell whose loads are all switched. Cells that repair, the clock-tree builder and the reset tree add are judged again before each detailed placement: one that drives an always-on pin, directly or through other added cells, joins the always-on group, and the rest are switched. Fill cells and antenna diodes drive nothing, so they take the domain of the rows they stand in (48,412 fill cells in always-on rows in L19). A clamp's data input counts as switched, which is told by where its driver comes from, because repair may swap the inputs of an AND gate. A cell on the wrong side of the fence is moved to the nearest point of the right side before legalization. Every supply pin is then connected by script to ``VDD_AON`` or ``VDD_SW`` by its group and to ``VSS``, and the counts are printed.
 
 Power grid
 ----------
@@ -104,11 +112,11 @@ Power grid
      - 10.0 by 196.8 um
      -
 
-Metal1 and Metal5 run in parallel, so the narrow Metal4 straps join them. Each always-on area is a grid domain of its own, because a grid region has a single box. The switched grid stops at the edges of the always-on areas, and its TopMetal1 straps are bridged across the channel (107 bridges). That joins the two switched halves, and the bridges in line with the channel's VSS straps join the two grounds. A ``VDD_AON`` spine and a ``VSS`` spine run up the strip from the channel into the box. ``VDD_AON`` spines stand halfway between the switched straps, so every 32.8 um from the core edge, and even the 40 um strip holds one. Each VSS rail on an edge between two always-on areas belongs to the channel or the box, which reach 0.7 um past it, because a domain that ends exactly on a row edge loses the vias of that rail.
+Metal1 and Metal5 run in parallel, so the narrow Metal4 straps join them. Each always-on area is a grid domain of its own, because a grid region has a single box. The switched grid stops at the edges of the always-on areas, and its TopMetal1 straps are bridged across the channel (90 bridges in L19). That joins the two switched halves, and the bridges in line with the channel's VSS straps join the two grounds. A ``VDD_AON`` and a ``VSS`` spine run up the strip from the channel into the box. Each continues the strip's own strap of its net, so it keeps the spacing that the grid gave that strap. Each VSS rail on an edge between two always-on areas belongs to the channel or the box, which reach 0.7 um past it, because a domain that ends exactly on a row edge loses the vias of that rail.
 
-There are ten supply taps, each with a VSS tap 10 um above it. A tap spans three TopMetal1 straps of its net. The taps are 10 um wide, over the 5 um of the kit's wide-metal rule (TM2.bR), so a tap and its VSS tap keep 10 um apart. ``check_floorplan.py`` measures that rule on every TopMetal2 shape.
+There are ten supply taps, each with a VSS tap whose centre is 20 um above its own. A tap spans three TopMetal1 straps of its net, and its corners lie on a 10 nm grid, inside the kit's 5 nm grid. The taps are 10 um wide, over the 5 um of the kit's wide-metal rule (TM2.bR), so a tap and its VSS tap keep 10 um apart. ``check_floorplan.py`` measures that rule on every TopMetal2 shape. The script draws the vias of the taps and spines itself and leaves out any crossing that a via of the grid already serves, since two arrays on one crossing break the cut spacing.
 
-.. list-table::
+.. list-table:: Taps of L19
    :header-rows: 1
 
    * - Net
@@ -116,23 +124,23 @@ There are ten supply taps, each with a VSS tap 10 um above it. A tap spans three
      - Centre (um)
    * - ``VDD_AON``
      - channel west, middle, east
-     - (201.60, 1175.58), (1768.32, 1175.58), (3335.04, 1175.58)
+     - (201.60, 994.14), (1490.40, 994.14), (2779.20, 994.14)
    * - ``VDD_AON``
      - box
-     - (3413.04, 2269.34)
+     - (2857.20, 1898.90)
    * - ``VDD_SW``
      - north half
-     - (592.76, 1821.96), (1768.32, 1821.96), (2943.88, 1821.96)
+     - (500.10, 1546.02), (1490.40, 1546.02), (2480.70, 1546.02)
    * - ``VDD_SW``
      - south half
-     - (592.76, 532.98), (1768.32, 532.98), (2943.88, 532.98)
+     - (500.10, 442.26), (1490.40, 442.26), (2480.70, 442.26)
    * - ``VSS``
-     - 20 um above each tap above
+     - 20 um above each of the taps above
      -
 
-We sized the grid with a static drop analysis of the placed design at the slow corner (1.08 V), fed at the tap centres, with an activity of 0.2 on every net. That is 318 mW on ``VDD_SW`` and 22 mW on ``VDD_AON``, an estimate, since the workload's activity was not available. A first grid with 2 um Metal5 straps, 6 um TopMetal1 straps and taps over two straps dropped 2.5% on ``VDD_SW``, nearly all of it in spreading along Metal5 from the taps. The wider straps and longer taps brought it to the figures below.
+We sized the grid at eight lanes, on a placed design of 8.29 mm2, with a static drop analysis at the slow corner (1.08 V), fed at the tap centres, with an activity of 0.2 on every net. That is 318 mW on ``VDD_SW`` and 22 mW on ``VDD_AON``, an estimate, since the workload's activity was not available. A first grid with 2 um Metal5 straps, 6 um TopMetal1 straps and taps over two straps dropped 2.5% on ``VDD_SW``, nearly all of it in spreading along Metal5 from the taps. The wider straps and longer taps brought it to the figures below. They were not measured again at four lanes.
 
-.. list-table::
+.. list-table:: Static drop at eight lanes, placed, before the trees
    :header-rows: 1
 
    * - Net
@@ -152,63 +160,136 @@ We sized the grid with a static drop analysis of the placed design at the slow c
      - 161 mV
      - 10.7 mV
 
-The worst always-on and VSS pins are the switched clock gate and the drivers of the reset and ``scan_en`` nets, which have no tree before clock tree synthesis and carry the current of the whole net at one pin. The drop must be measured again once the trees are built and with the workload's activity. The design target is 1.2% and the specification's limit 1.6%.
+The worst always-on and VSS pins were the switched clock gate and the drivers of the reset and ``scan_en`` nets, which had no tree then and carried the current of the whole net at one pin. The design target is 1.2% and the specification's limit 1.6%.
 
 Scan
 ----
 
-Flops are replaced by their scan twins after the floorplan and before the grid, because replacing masters fails once the grid is built. ``sg13g2_dfrbpq_N`` becomes ``sg13g2_sdfrbpq_N`` and ``sg13g2_dfrbp_N`` becomes ``sg13g2_sdfrbp_N``, each rebuilt under its own name with its nets and group (33,436 flops). After the first global placement the chains are stitched by location:
+Flops are replaced by their scan twins after the floorplan and before the grid, because replacing masters fails once the grid is built. ``sg13g2_dfrbpq_N`` becomes ``sg13g2_sdfrbpq_N`` and ``sg13g2_dfrbp_N`` becomes ``sg13g2_sdfrbp_N``, each rebuilt under its own name with its nets and group (28,663 flops in L19). After the first global placement the chains are stitched by location:
 
 - chains 0 to 15 take the switched flops, cut into four columns of equal count and each column into four areas, and run through their area in rows of alternating direction;
 - chain 16 takes the always-on flops on ``clk`` and chain 17 those on ``reg_clk``;
 - a chain never ends on the first stage of a reset synchronizer;
-- the switched chains leave through clamps in ``u_aon``, whose data inputs are tied low in the RTL, and the always-on chains drive ``scan_out[16]`` and ``scan_out[17]`` directly.
+- the switched chains leave through the scan clamps in ``u_aon``, whose data inputs are tied low in the RTL, and the always-on chains drive ``scan_out[16]`` and ``scan_out[17]`` directly.
 
-The run had the sixteen scan clamps in ``u_aon``, which stitching requires. The chain lengths were 2,051 or 2,052 for the switched chains (within 0.05%), 518 and 95 for the always-on ones. ``scan_en`` reaches every scan flop through its own buffer tree, which repair builds.
+In L19 the switched chains hold 1,753 or 1,754 flops (within 0.06%), and the always-on ones 518 and 95. ``scan_en`` reaches every scan flop through its own buffer tree, which repair builds.
+
+Core reset tree
+---------------
+
+The synchronized core reset leaves ``u_core_reset_sync`` in the box and clears the resettable flops of the switched domain, 1,175 of them in L19, in every lane and in the expander. The tree is built after the scan stitch from the placed loads. Groups of at most eight loads, the Liberty fanout limit, span at most 150, 400 and 1,000 um at the lowest three levels, and their buffers are grouped the same way up to one root. Each buffer stands at the corner of its group nearest the source, so every path runs straight toward its load and no branch doubles back. A tree wire over 400 um gets ``sg13g2_buf_8`` repeaters along its way. Repair would size the tree's buffers down for the slack they have and string slow chains on its long wires, so its cells and nets are held from then on. The always-on loads stay on the synchronizer's output.
+
+.. list-table:: Core reset tree of L19
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - buffers
+     - 266 in five levels (``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8``, ``sg13g2_buf_16`` at the top), and 6 repeaters
+   * - arrival at the switched loads, placed, ideal clocks
+     - 2.54 to 4.21 ns
+   * - arrival at the switched loads, routed and extracted, propagated clocks
+     - 4.97 to 6.06 ns
+   * - recovery slack, routed
+     - +1.979 ns
+   * - removal slack, routed
+     - +0.737 ns
+
+Arrivals count from the clock edge at the synchronizer and include its clock-to-output and the bypass multiplexer.
 
 Placement
 ---------
 
-Placement runs timing-driven global placement at a target density of 0.65, the scan stitch, ``repair_design``, the domain upkeep, the bus stages' move into the middle third and detailed placement. The timing report is at the slow corner in mode ``func`` with ideal clocks, scan flops and the clock gate in.
+Synthesis's buffers are taken out before global placement, which is timing- and routability-driven at a target density of 0.65 that the placer raises to what the cells need. Then come the scan stitch, the reset tree, ``repair_design`` and ``repair_timing`` against the functional constraints, the domain upkeep, the bus stages' move into the middle third and detailed placement. Repair reads the functional constraints, where ``scan_en`` is 0, because its paths into every flop at the functional clock, which no mode asks for, took the repair's whole effort.
 
-.. list-table::
+.. list-table:: Placement of L19, slow corner, mode ``func``, ideal clocks
    :header-rows: 1
 
    * - Figure
      - Value
    * - utilization, core
-     - 62.6% as synthesized, 70.5% as placed
+     - 62.8% as synthesized, 71.2% as placed
    * - always-on region
-     - 0.053 of 0.873 mm2, 6.1%
-   * - each lane's area
-     - 70.8 to 71.4%
+     - 0.051 of 0.739 mm2, 6.9%
+   * - each lane's 0.26 mm2 beside its pair
+     - 74.2 to 75.2% full
    * - rest of the switched domain
-     - 2.339 of 3.358 mm2, 69.6%
+     - 2.170 of 2.914 mm2, 74.5%
    * - always-on instances
-     - 2,195, of which 825 from the netlist and the rest buffers from placement and repair
-   * - buffers inserted by repair
-     - 8,367
+     - 2,041
    * - largest legalization move
-     - 263.6 um
-   * - setup WNS and TNS, ``clk``
-     - -1.832 ns, -590 ns
-   * - setup WNS, ``reg_clk``
-     - +2.336 ns
-   * - recovery WNS
-     - -0.748 ns
-   * - hold WNS, fast corner, ideal clocks
-     - -0.637 ns
+     - 176.0 um
+   * - setup WNS and TNS
+     - +0.081 ns, 0.000 ns
+   * - hold WNS, fast corner
+     - -0.662 ns, repaired after the trees
 
-The worst setup path is inside a lane's edge unit (``u_edge.u_right``, from ``shift_2`` to ``position_3``). Synthesis already reported a worst slack of -1.44 ns with ideal wires. The recovery misses are the core reset from ``u_core_reset_sync`` to far flops, which has no tree yet. With global placement that ignores timing, setup WNS was -5.87 ns, mostly in the expander's read of the line bitmap.
+The placer fills the lanes' rows as full as the rest.
+
+Clock trees
+-----------
+
+Three trees start in the box: ``clk`` over the box, the strip and the channel to the always-on registers and the clock gate, the switched tree behind that gate over both halves, and ``reg_clk`` in the box. Leaf clusters hold at most eight sinks, because the Liberty fanout limit binds clock nets too, and the skew is bounded at 0.15 ns. The builder balances each clock on its own, which left ``reg_clk`` 2 ns ahead of ``clk``. Buffers of the kind the trees use are strung ahead of the ``reg_clk`` tree until the two mean arrivals meet at the slow corner, so both corners scale alike. The constraints are then read again with the trees built, and the port budgets count from the mean arrivals.
+
+Hold is repaired at both corners. The SRAMs' inputs need about 0.1 ns more than their views give, and that margin is laid on their clock pins as hold uncertainty for the repair session only, while every other endpoint keeps 0.03 ns. Hold repair keeps 0.3 ns of setup slack, so that no delay cell lands on a shared stretch of a long path. The shift paths get a hold repair of their own in a session that reads only the shift constraints.
+
+.. list-table:: Clock trees of L19
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``clk`` latency, slow corner, at the tree
+     - 2.28 to 2.39 ns, skew 0.111 ns
+   * - buffers ahead of the ``reg_clk`` tree
+     - 13 ``sg13g2_buf_4``
+   * - mean arrival, routed, slow corner
+     - ``clk`` 2.152 ns, ``reg_clk`` 2.270 ns
+   * - mean arrival, routed, fast corner
+     - ``clk`` 0.983 ns, ``reg_clk`` 0.963 ns
+   * - hold buffers
+     - 1,695 functional, 64 shift
+   * - setup WNS and TNS after the trees
+     - -0.062 ns, -0.209 ns
+   * - hold WNS after the trees
+     - +0.034 ns
+
+Routing and GDS
+---------------
+
+Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. Setup is repaired on the global routes with a margin of 0.5 ns, because extraction read up to 0.8 ns worse than the global routes. Antenna diodes are placed next, then the design is legalized, routed again in full and repaired once more, and the nets that this repair changed are routed again. Fill cells alone fill the rows, since the kit's decap cells break its Metal1 rule M1.b. Detailed routing uses Metal1 to Metal5 and also cures the antenna faults of its own wires. The GDS merges the routed DEF with the kit's drawn cells and SRAMs in KLayout (``flow/merge_gds.py``). The pins land on datatype 2, the pin purpose of the kit's layer map.
+
+.. list-table:: Routing of L19
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - global routes over the adjusted capacity
+     - 2,837 tracks on 1,855 gcell edges, all with free tracks
+   * - antenna diodes
+     - 14
+   * - fill cells
+     - 160,924
+   * - violations after detailed routing
+     - 0
+   * - antenna faults in the router's check
+     - 0
+   * - setup WNS and TNS, extracted
+     - -0.275 ns, -1.774 ns
+   * - hold WNS and TNS, extracted
+     - -0.039 ns, -0.405 ns
+   * - cells and macros
+     - 4.353 mm2, 74% of the core
+
+The worst setup paths are the expander's read of its line bitmap, a 128-word multiplexer across about 1 mm2, then the record store's read data and ``bus_in`` into the bus stages. The hold misses are ``bus_in`` bits into the bus stages at the fast corner. Three nets exceed their capacitance limit, by up to 0.012 pF.
 
 Check
 -----
 
-``check_floorplan.py PLACED.def SYNTHESIZED.v`` reads the placed DEF and the kit's LEFs and checks the outline and utilization, macro orientation and spacing, the lanes' facing pairs and their area, the keep-outs, the side and order of every pin, the domain and supply of every cell, the 18 chains (domain, clock, balance, ends, clamps, ``scan_en``), TopMetal2 spacing, and the flow's routing layers (Metal1 to Metal5) and utilization setting. It passes on the run above. With one span buffer turned to MX and one ``bus_out`` pin moved 10 um it fails with three faults:
+``check_floorplan.py PLACED.def SYNTHESIZED.v`` reads the placed DEF and the kit's LEFs and checks the outline and utilization, macro orientation and spacing, the lanes' facing pairs and the 0.26 mm2 clear of macros, fences and blockages east of each pair, the keep-outs, the side and order of every pin, the domain and supply of every cell, the 18 chains (domain, clock, balance, ends, clamps, ``scan_en``), TopMetal2 spacing, and the flow's routing layers (Metal1 to Metal5) and utilization setting. The counts of macros and lanes come from the synthesized netlist. Chains and ``scan_en`` are traced through buffers and pairs of inverters, which repair uses alike. The check passes on L19. With one span buffer turned to MX and one ``bus_out`` pin moved 10 um it fails with three faults:
 
 .. code-block:: text
 
-   FAIL macros: u_core.g_lane[0].u_lane.u_buffer_0.u_macro faces u_core.g_lane[1].u_lane.u_buffer_1.u_macro across 10.5 um
+   FAIL macros: u_core.g_lane[0].u_lane.u_buffer_0.u_macro faces u_core.g_lane[1].u_lane.u_buffer_1.u_macro across 10.4 um
    FAIL lanes: lane 0 is not a facing pair, upper pins down over lower pins up
    FAIL pins: bus_in_data[5] and its bus_out differ in y
    check_floorplan: FAIL, 3 faults
@@ -216,6 +297,6 @@ Check
 Not yet run
 -----------
 
-- The grid has not been through the router or the kit's DRC, and TopMetal1 and TopMetal2 are well under the kit's minimum density until fill.
-- The drop figures rest on an assumed activity and on trees that are not built.
-- The domain upkeep is written for placement. The clock tree and later repairs need the same upkeep before each detailed placement.
+- L19 misses setup by 0.275 ns and hold by 0.039 ns once routed, and no repair runs after detailed routing.
+- The routed layout has not been through sign-off, the kit's DRC and LVS, or a drop analysis. The drop figures above are from eight lanes, before the trees, with an assumed activity.
+- TopMetal1 and TopMetal2 are well under the kit's minimum density, since no metal fill is drawn.

@@ -4,11 +4,11 @@ source flow/reset_tree.tcl
 # CLOCK TREES
 # Three trees: clk from its pin over the box, the strip and the channel to the always-on registers
 # and the clock gate, the switched tree behind that gate, and reg_clk in the box. The builder
-# balances the gated tree and reg_clk against the always-on clk tree, so that all three meet at one
-# insertion at the registers. The Liberty fanout limit of 8 also binds the clock nets, so no leaf
-# cluster may be larger.
+# balances the gated tree against the always-on clk tree, and reg_clk is brought to the same
+# insertion below. The Liberty fanout limit of 8 also binds the clock nets, so no leaf cluster may
+# be larger. The tools' options bound the skew.
 
-clock_tree_synthesis -sink_clustering_size 8
+clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the constraints
@@ -90,7 +90,7 @@ set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
 
 # DETAILED PLACEMENT
 

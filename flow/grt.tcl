@@ -4,8 +4,7 @@ source flow/reset_tree.tcl
 set reports $::env(FLOW_REPORTS)
 
 # GLOBAL ROUTE
-# The layer adjustments of the setup hold back most of Metal2 and Metal3 at the cells' pins. The
-# route must end without overflow, since detailed routing of an overfull route does not close.
+# The layer adjustments of the setup hold back most of Metal2 and Metal3 at the cells' pins.
 
 global_route -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
@@ -14,12 +13,13 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR ON GLOBAL ROUTES
-# Routed and extracted, the expander's bitmap read came out up to 0.6 ns worse than on the global
-# routes, so setup repair here keeps a margin of 0.3 ns.
+# Routed and extracted, the expander's bitmap read came out up to 0.8 ns worse than on the global
+# routes, so setup repair here keeps a margin of 0.5 ns. Hold repair keeps 0.3 ns of setup slack,
+# because a delay cell on a shared stretch of that read cost it 0.77 ns once routed.
 
 repair_design
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
 
 # ANTENNAS
 # The diodes keep a margin under the kit's ratios, because detailed routing lengthens some wires.
@@ -35,19 +35,19 @@ detailed_placement
 
 # GLOBAL ROUTE AGAIN
 # Legalization moved cells next to the diodes, and an incremental route keeps the overflow of
-# the routes it does not touch, so the whole design is routed again, and repaired once more on
-# the new routes.
+# the routes it does not touch, so the whole design is routed again. The last repair on these
+# routes is followed by an incremental route of the nets it changed.
 
 global_route -congestion_report_file $reports.congestion.rpt
+global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
 
 join_domains
 gather_strays
 keep_bus_stages
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 # FILL

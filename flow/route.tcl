@@ -3,7 +3,6 @@ source flow/domains.tcl
 set reports $::env(FLOW_REPORTS)
 
 # DETAILED ROUTE
-# The router also cures the antenna violations that its own wires make, with bridges and diodes.
 
 detailed_route -output_drc $reports.drc.rpt -verbose 1
 

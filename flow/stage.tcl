@@ -1,5 +1,8 @@
 source flow/setup.tcl
 
+# Options that only the tools in use take
+source tools/layout.tcl
+
 # READ
 # Tracks come with the floorplan, so the routing settings apply from the next stage on.
 

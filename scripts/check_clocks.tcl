@@ -421,7 +421,7 @@ foreach {from to} {reg_clk clk clk reg_clk} {
         $from $to [llength $measured] [dict size $launches] [dict size $captures]]
     puts [format "clocks:   launch arrivals %.3f to %.3f ns, capture arrivals %.3f to %.3f ns" \
         [lindex $launch_times 0] [lindex $launch_times end] [lindex $capture_times 0] [lindex $capture_times end]]
-    set extremes [lindex $measured 0]
+    set extremes [list [lindex $measured 0]]
     if {[llength $measured] > 1} {
         lappend extremes [lindex $measured end]
     }

@@ -1,0 +1,221 @@
+Layout runs
+===========
+
+One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. All runs were made on 2026-12-24 with the flow as it stood in the working tree, uncommitted; the commit names the RTL. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date, commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - L1
+     - 2026-12-24, 8cee916
+     - placement
+     - -3.939
+     - -159.135
+     - -0.626
+     -
+     -
+     - 4.034
+   * - L2
+     - 2026-12-24, 8cee916
+     - placement
+     - +0.066
+     - 0.000
+     - -0.645
+     -
+     -
+     - 4.012
+   * - L3
+     - 2026-12-24, 8cee916
+     - placement
+     - -0.065
+     - -0.111
+     - not kept
+     -
+     -
+     - not kept
+   * - L4
+     - 2026-12-24, 8cee916
+     - placement
+     - +0.063
+     - 0.000
+     - -0.645
+     -
+     -
+     - 4.015
+   * - L5
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - placement
+     - -1.086
+     - -183.261
+     - -0.701
+     -
+     -
+     - 4.146
+   * - L6
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - placement
+     - -1.263
+     - -125.268
+     - -0.701
+     -
+     -
+     - 4.145
+   * - L7
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - placement
+     - -0.079
+     - -0.143
+     - -0.664
+     -
+     -
+     - 4.148
+   * - L8
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - clock trees
+     - not measured
+     - not measured
+     - not measured
+     -
+     -
+     - not kept
+   * - L9
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - clock trees
+     - -0.039 (in the stage)
+     - not kept
+     - +0.083 (in the stage)
+     -
+     -
+     - not kept
+   * - L10
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - clock trees
+     - -0.039
+     - -0.091
+     - +0.032
+     -
+     -
+     - 4.281
+   * - L11
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - global route, stopped before fill
+     - -0.607 (in the stage)
+     - not kept
+     - not kept
+     - 48,614
+     -
+     - not kept
+   * - L12
+     - 2026-12-24, 53c6e99 and lane RTL in the working tree
+     - global route
+     - -0.562
+     - -1.316
+     - -0.021
+     - 30,016
+     -
+     - 4.419
+   * - L13
+     - 2026-12-24, ce7a06e and RTL in the working tree
+     - global route
+     - -0.009
+     - -0.009
+     - +0.033
+     - 12,796
+     -
+     - 4.444
+   * - L14
+     - 2026-12-24, ce7a06e and RTL in the working tree
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 12,796
+     - 48
+     - not kept
+   * - L15
+     - 2026-12-24, ce7a06e and RTL in the working tree
+     - detailed route
+     - -0.123
+     - -0.576
+     - +0.003
+     - not kept
+     - not kept
+     - not kept
+   * - L16
+     - 2026-12-24, ce7a06e and RTL in the working tree
+     - GDS
+     - -0.626
+     - -15.224
+     - -0.035
+     - 7,947
+     - 0
+     - 4.350
+   * - L17
+     - 2026-12-24, ce7a06e and RTL in the working tree
+     - GDS
+     - -0.493
+     - -2.006
+     - +0.026
+     - 5,422
+     - 0
+     - 4.409
+   * - L18
+     - 2026-12-24, ce7a06e and RTL in the working tree
+     - GDS
+     - -0.308
+     - -1.554
+     - -0.038
+     - 2,792
+     - 0
+     - 4.353
+   * - L19
+     - 2026-12-24, ce7a06e and RTL in the working tree
+     - GDS
+     - -0.275
+     - -1.774
+     - -0.039
+     - 2,837
+     - 0
+     - 4.353
+
+L19 is the layout in ``build/epidote_rip``. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of L19
+     - WNS
+     - TNS
+     - Hold
+     - Area (mm2)
+   * - placement
+     - +0.081
+     - 0.000
+     - -0.662 (ideal clocks)
+     - 4.191
+   * - clock trees
+     - -0.062
+     - -0.209
+     - +0.034
+     - 4.297
+   * - global route
+     - -0.189
+     - -1.740
+     - +0.037
+     - 4.351
+   * - detailed route, extracted
+     - -0.275
+     - -1.774
+     - -0.039
+     - 4.353
+
+The runs that decided something have records of their own: "Floorplan at four lanes, and repair after the scan stitch" (L1 and L2), "Core reset tree" (L2 to L7), "Constraints for repair at placement" (L6 and L7), "Clock trees, reg_clk and the hold margins" (L8 to L10, L17 and L18) and "Global route, grid DRC and routed timing" (L11 to L19).
