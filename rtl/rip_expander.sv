@@ -159,42 +159,59 @@ module rip_expander #(
     end
   end
 
-  // BITMAP
-  logic [127:0] read_toggles;
-
-  rip_expander_bitmap u_bitmap (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .clear_all    (clearing),
-    .write_valid  (write_valid),
-    .write_buffer (item_buffer),
-    .write_start  (item_start),
-    .write_end    (item_end),
-    .read_enable  (advance),
-    .read_buffer  (read_line[0]),
-    .read_word    (read_word),
-    .read_toggles (read_toggles)
-  );
-
   // BEAT FLAGS
+  // The flags follow the word through the bitmap's two read stages.
+  logic select_valid;
+  logic select_first;
+  logic select_last;
+  logic select_frame_end;
+  logic select_advance;
   logic beat_valid;
   logic beat_first;
   logic beat_last;
   logic beat_frame_end;
 
+  assign select_advance = pipe_ready && select_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_first <= 1'b0;
+      select_last <= 1'b0;
+      select_frame_end <= 1'b0;
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
       beat_frame_end <= 1'b0;
     end else if (pipe_ready) begin
-      beat_valid <= advance;
-      beat_first <= line_frame_first[read_line] && (read_word == 6'd0);
-      beat_last <= (read_word == 6'd63);
-      beat_frame_end <= line_frame_end[read_line] && (read_word == 6'd63);
+      select_valid <= advance;
+      select_first <= line_frame_first[read_line] && (read_word == 6'd0);
+      select_last <= (read_word == 6'd63);
+      select_frame_end <= line_frame_end[read_line] && (read_word == 6'd63);
+      beat_valid <= select_valid;
+      beat_first <= select_first;
+      beat_last <= select_last;
+      beat_frame_end <= select_frame_end;
     end
   end
+
+  // BITMAP
+  logic [127:0] read_toggles;
+
+  rip_expander_bitmap u_bitmap (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .clear_all     (clearing),
+    .write_valid   (write_valid),
+    .write_buffer  (item_buffer),
+    .write_start   (item_start),
+    .write_end     (item_end),
+    .read_enable   (advance),
+    .read_buffer   (read_line[0]),
+    .read_word     (read_word),
+    .select_enable (select_advance),
+    .read_toggles  (read_toggles)
+  );
 
   // PREFIX XOR
   logic         prefix_valid;
@@ -246,7 +263,7 @@ module rip_expander #(
   logic [15:0] frame_count_next;                        // frame_count + 1
 
   assign streaming = (frames_open != 2'd0);
-  assign idle = !read_active && !beat_valid && !prefix_valid && !output_busy;
+  assign idle = !read_active && !select_valid && !beat_valid && !prefix_valid && !output_busy;
 
   // The count loads an increment made a cycle ahead, so that pix_tready, which arrives late in the
   // cycle, only selects. Two frame ends are always more than a cycle apart.

@@ -10,15 +10,16 @@ module rip_expander_bitmap (
   input  logic         read_enable,
   input  logic         read_buffer,
   input  logic [5:0]   read_word,
+  input  logic         select_enable,                   // the sampled word moves on
   output logic [127:0] read_toggles
 );
 
   // WRITE REGISTER
   // A write is registered as word flags and bit masks, with a copy of the masks for each
   // buffer, so that the decoders and their fan-out have a cycle of their own. The toggle lands
-  // a cycle after its item is taken. That is safe because the item is only taken once the line
-  // two back has passed its word, and the readout of its own line starts two cycles after the
-  // line's last item at the earliest.
+  // a cycle after its item is taken. That is safe because the item is taken no earlier than the
+  // cycle in which the line two back reads and clears its word, and the readout of its own line
+  // starts two cycles after the line's last item at the earliest.
   logic [1:0][63:0]  set_start;
   logic [1:0][63:0]  set_end;
   logic [1:0][127:0] start_mask;
@@ -66,10 +67,26 @@ module rip_expander_bitmap (
     end
   end
 
-  // READ REGISTER
+  // READ STAGE
+  // The read takes two stages so that neither select spans the whole bitmap. The first samples
+  // the word into its group's register in the cycle that clears it, and the write timing above
+  // depends on that stage alone. The second selects among the eight groups.
+  logic [7:0][127:0] group_toggles;
+  logic [2:0]        read_group;
+
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_toggles <= toggles[read_buffer][read_word];
+      for (int g = 0; g < 8; g++) begin
+        group_toggles[g] <= toggles[read_buffer][{3'(g), read_word[2:0]}];
+      end
+      read_group <= read_word[5:3];
+    end
+  end
+
+  // SELECT STAGE
+  always_ff @(posedge clk) begin
+    if (select_enable) begin
+      read_toggles <= group_toggles[read_group];
     end
   end
 
