@@ -2,7 +2,7 @@
 # make equiv proves the netlist of the last layout stage equal to the RTL, equiv-synth the synthesized
 # netlist. Each run has its own folder under build/epidote_rip/equiv.
 
-LAST_STAGE ?= 3_place
+LAST_STAGE ?= $(FINAL)
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_THREADS ?= $(THREADS)
 

@@ -3,11 +3,11 @@
 # gatesim-synth on the synthesized netlist and gatesim-rtl on the RTL, which checks the testbench itself.
 # A run passes only on a zero exit code with GATES PASS on the last line of its log.
 
-LAST_STAGE ?= 3_place
+LAST_STAGE ?= $(FINAL)
 GATESIM_DIR := $(BUILD)/gatesim
 
 GATESIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-GATESIM_MODELS := -v $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+GATESIM_MODELS = -v $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     -v $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(foreach master,$(SRAM_MASTERS),$(GATESIM_KIT)/sg13g2_sram/verilog/$(master).v) \
     $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

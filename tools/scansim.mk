@@ -1,0 +1,70 @@
+# SCAN AND CLAMP SIMULATION
+# make scan-shift traces the scan chains of the routed netlist and shifts a pattern through all of them
+# in test mode. make clamp-sim powers the switched domain down, forces its cells unknown and watches the
+# always-on outputs and registers. A run passes only on a zero exit code with SCAN PASS or CLAMP PASS on
+# the last line of its log.
+
+SCANSIM_STAGE ?= $(or $(FINAL),6_final)
+SCANSIM_DIR ?= $(BUILD)/scansim
+SCANSIM_THREADS ?= 4
+SCANSIM_NETLIST := $(SCANSIM_DIR)/$(SCANSIM_STAGE).v
+SCANSIM_SWITCHED := $(SCANSIM_DIR)/switched_cells.txt
+SCANSIM_OPTIONS := -nospecify --seed 1 --threads $(SCANSIM_THREADS)
+SCANSIM_READER := scripts/netlist_reader.py
+
+# Expanded when used, because the Makefile sets SRAM_MASTERS after its includes.
+SCANSIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCANSIM_MODELS = -v $(SCANSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    -v $(SCANSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(foreach master,$(SRAM_MASTERS),$(SCANSIM_KIT)/sg13g2_sram/verilog/$(master).v) \
+    $(SCANSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SCANSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: scan-shift clamp-sim
+
+# NETLIST AND SWITCHED CELLS
+# Both come from the routed database, the netlist without power pins and the list from the DEF beside it.
+
+$(SCANSIM_DIR)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUTPUT=$@ laypnr -no_splash -threads $(SCANSIM_THREADS) -exit scripts/write_netlist.tcl \
+	    > $(@D)/$*_netlist.log 2>&1 || { tail -n 30 $(@D)/$*_netlist.log; exit 1; }
+	tail -n 1 $(@D)/$*_netlist.log
+
+$(SCANSIM_SWITCHED): $(BUILD)/$(SCANSIM_STAGE).odb scripts/switched_cells.tcl
+	mkdir -p $(@D)
+	CHECK_DEF=$(BUILD)/$(SCANSIM_STAGE).def CHECK_OUTPUT=$@ \
+	    laypnr -no_splash -threads $(SCANSIM_THREADS) -exit scripts/switched_cells.tcl > $(@D)/switched_cells.log 2>&1 \
+	    || { tail -n 30 $(@D)/switched_cells.log; exit 1; }
+	tail -n 1 $(@D)/switched_cells.log
+
+# $(call scansim_run,FOLDER,TOP,PACKAGE,BENCH,WORD)
+
+define scansim_run
+	printf '%s\n' $(3) $(SCANSIM_NETLIST) $(SCANSIM_MODELS) $(4) > $(1)/files.f
+	poppy sim -f $(1)/files.f -I $(1) --top $(2) $(SCANSIM_OPTIONS) > $(1)/sim.log 2>&1; status=$$?; \
+	    grep -m 20 '$(5) FAIL' $(1)/sim.log; grep '^$(5) ' $(1)/sim.log; \
+	    test $$status -eq 0 && tail -n 1 $(1)/sim.log | grep -q '^$(5) PASS'
+endef
+
+# SCAN SHIFT
+
+$(SCANSIM_DIR)/chains/scan_chains_pkg.sv: $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED) scripts/scan_chains.py $(SCANSIM_READER)
+	mkdir -p $(@D)
+	/usr/bin/python3 scripts/scan_chains.py $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED) $(@D) > $(@D)/trace.log 2>&1 \
+	    || { cat $(@D)/trace.log; exit 1; }
+	tail -n 1 $(@D)/trace.log
+
+scan-shift: $(SCANSIM_DIR)/chains/scan_chains_pkg.sv
+	$(call scansim_run,$(<D),scan_shift_tb,$<,tests/scan/scan_shift_tb.sv,SCAN)
+
+# CLAMP SIMULATION
+
+$(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv: $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED) scripts/clamp_probes.py $(SCANSIM_READER)
+	mkdir -p $(@D)
+	/usr/bin/python3 scripts/clamp_probes.py $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED) $(@D) > $(@D)/probes.log 2>&1 \
+	    || { cat $(@D)/probes.log; exit 1; }
+	tail -n 1 $(@D)/probes.log
+
+clamp-sim: $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv
+	$(call scansim_run,$(<D),clamp_sim_tb,$<,tests/scan/clamp_sim_tb.sv,CLAMP)
