@@ -8,7 +8,113 @@ source flow/reset_tree.tcl
 # insertion below. The Liberty fanout limit of 8 also binds the clock nets, so no leaf cluster may
 # be larger. The tools' options bound the skew.
 
+# The builder gives the SRAMs a tree of their own, which clocked them about 0.5 ns after the registers
+# that take their read data. Their clock pins leave the net for the build and are hung on the
+# registers' tree afterwards.
+
+set macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+            lappend macro_clocks [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+
 clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
+
+# SRAM CLOCKS
+# Each SRAM port is clocked by a copy of the leaf buffer that clocks most of the registers taking
+# its read data, or, for a port that is only written, most of the registers that drive its address.
+# The copy hangs one level above the leaf, so the SRAM is clocked about one buffer earlier than those
+# registers. The read gains that time, and the SRAM's inputs have several nanoseconds to spare.
+
+proc register_clock_nets {net direction depth} {
+    set found {}
+    if {$net eq "NULL" || $depth > 4} {
+        return $found
+    }
+    set iterms [expr {$direction eq "forward" ? [$net getITerms] : [list [$net getFirstOutput]]}]
+    foreach iterm $iterms {
+        if {$iterm eq "NULL" || ($direction eq "forward" && ![$iterm isInputSignal])} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [string match *gcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getFirstOutput] ne "NULL"} {
+            lappend found [$clock getNet]
+            continue
+        }
+        foreach next [$inst getITerms] {
+            if {$direction eq "forward" && [$next isOutputSignal]} {
+                lappend found {*}[register_clock_nets [$next getNet] forward [expr {$depth + 1}]]
+            } elseif {$direction eq "backward" && [$next isInputSignal]} {
+                lappend found {*}[register_clock_nets [$next getNet] backward [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+foreach entry $macro_clocks {
+    lassign $entry clock_pin original_net
+    set macro [$clock_pin getInst]
+    set port [lindex [split [[$clock_pin getMTerm] getName] _] 0]
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]]} {
+            lappend nets {*}[register_clock_nets [$iterm getNet] forward 0]
+        }
+    }
+    if {![llength $nets]} {
+        foreach iterm [$macro getITerms] {
+            if {[string match ${port}_ADDR* [[$iterm getMTerm] getName]]} {
+                lappend nets {*}[register_clock_nets [$iterm getNet] backward 0]
+            }
+        }
+    }
+    if {![llength $nets]} {
+        error "cts: no register found for [$macro getName]/[[$clock_pin getMTerm] getName]"
+    }
+    set counts [dict create]
+    foreach net $nets {
+        dict incr counts $net
+    }
+    set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set leaf_input [[$leaf_buffer getFirstInput] getNet]
+    set parent [[$leaf_input getFirstOutput] getInst]
+    if {[string match sg13g2_buf* [[$parent getMaster] getName]]} {
+        set leaf_input [[$parent getFirstInput] getNet]
+    }
+    set name "[$macro getName]_${port}_clock"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer getFirstInput] connect $leaf_input
+    [$buffer getFirstOutput] connect $net
+    $clock_pin connect $net
+    lassign [$clock_pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$macro getName]/[[$clock_pin getMTerm] getName] beside leaf [$leaf_buffer getName] ([llength $nets] registers), [$leaf_input getITermCount] pins on its input net"
+}
+foreach entry $macro_clocks {
+    set net [lindex $entry 1]
+    if {$net ne "NULL" && [$net getITermCount] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the constraints

@@ -280,7 +280,10 @@ foreach inst [concat $buffers $stores $tables] {
 # reach into the macro's Metal1 blockage. Rows are split where they cross the edge of the strip or
 # the box, so that no cell straddles two supplies, and the gap keeps the two rails of a row apart.
 
-cut_rows -halo_width_x 4.8 -halo_width_y 1.0
+# Above and below a macro the rows keep 2 um away: the SRAMs' N-wells reach their corners, and the kit
+# wants 1.8 um of P-well between N-wells on different supplies (NW.b1).
+
+cut_rows -halo_width_x 4.8 -halo_width_y 2.0
 
 set domain_gap [expr {10 * $site_width}]
 set rows {}

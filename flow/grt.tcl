@@ -15,11 +15,12 @@ report_worst_slack -min -digits 3
 # REPAIR ON GLOBAL ROUTES
 # Routed and extracted, the expander's bitmap read came out up to 0.8 ns worse than on the global
 # routes, so setup repair here keeps a margin of 0.5 ns. Hold repair keeps 0.3 ns of setup slack,
-# because a delay cell on a shared stretch of that read cost it 0.77 ns once routed.
+# because a delay cell on a shared stretch of that read cost it 0.77 ns once routed. A hold margin
+# of 0.03 ns left four endpoints 0.034 ns short at sign-off, so it is 0.08 ns.
 
 repair_design
 repair_timing -setup -setup_margin 0.5
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.3
 
 # ANTENNAS
 # The diodes keep a margin under the kit's ratios, because detailed routing lengthens some wires.
@@ -42,7 +43,7 @@ global_route -congestion_report_file $reports.congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.5
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.3
 
 join_domains
 gather_strays

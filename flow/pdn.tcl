@@ -104,6 +104,12 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# The grid's own regions go once it stands. Placement checks read a cell in the top row of an
+# always-on area as standing in two regions, the fence and the grid's taller box.
+foreach name {AON_0 AON_2 AON_1} {
+    odb::dbRegion_destroy [$block findRegion $name]
+}
+
 # JOINTS
 # The switched grid stops at the edges of the always-on areas. Its TopMetal1 straps are bridged
 # across the channel, which joins the two switched halves and, in line with the channel's VSS

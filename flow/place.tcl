@@ -7,12 +7,105 @@ source flow/reset_tree.tcl
 
 remove_buffers
 
+# MACRO TIES
+# Synthesis shares one tie cell among up to eight loads, so an SRAM's tied pins hang on nets that also
+# reach flops across the die. Each SRAM gets ties of its own, one for every eight tied pins in the
+# order of the pins along its edge, placed beside them.
+
+set block [ord::get_db_block]
+set macro_ties 0
+set old_ties [dict create]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set tied {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend tied [list $x $y [[$driver getInst] getMaster] [[$driver getMTerm] getName] $iterm]
+            dict set old_ties [$driver getInst] $net
+        }
+    }
+    set tied [lsort -integer -index 0 $tied]
+    foreach master [lsort -unique [lmap entry $tied {lindex $entry 2}]] {
+        set pins [lsearch -all -inline -index 2 $tied $master]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set chunk [lrange $pins $first [expr {$first + 7}]]
+            set name "[$macro getName]_tie_$macro_ties"
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block "${name}_net"]
+            [$tie findITerm [lindex $chunk 0 3]] connect $net
+            foreach entry $chunk {
+                [lindex $entry 4] disconnect
+                [lindex $entry 4] connect $net
+            }
+            $tie setLocation [lindex $chunk 0 0] [lindex $chunk 0 1]
+            $tie setPlacementStatus PLACED
+            incr macro_ties
+        }
+    }
+}
+set removed_ties 0
+dict for {tie net} $old_ties {
+    if {[$net getITermCount] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed_ties
+    }
+}
+puts "place: $macro_ties tie cells beside the SRAMs, $removed_ties shared ones left without loads and removed"
+
 # GLOBAL PLACEMENT
 # Timing-driven placement also buffers and sizes on the way. Without it the placed slack of the
 # expander's line-buffer read was 4 ns worse. Routability-driven placement swells the cells where
 # global routes crowd, mostly around the expander's line bitmap.
 
+# SRAM READ REGISTERS
+# An SRAM's read takes 5.5 ns of the 6.45 ns period at the slow corner, so the register that takes
+# each read bit stands beside its pin through global placement, one row clear of the macro edge that
+# holds the pins. Legalization moves them only as far as their overlaps need.
+
+set read_registers {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {[$load isOutputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+                continue
+            }
+            set height [[$inst getMaster] getHeight]
+            if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+                set row_y [expr {[$macro_box yMin] - 3 * $height}]
+            } else {
+                set row_y [expr {[$macro_box yMax] + 2 * $height}]
+            }
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $row_y
+            $inst setPlacementStatus FIRM
+            lappend read_registers $inst
+        }
+    }
+}
+puts "place: [llength $read_registers] SRAM read registers held beside their pins"
+
 global_placement -density 0.65 -timing_driven -routability_driven
+
+foreach inst $read_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 

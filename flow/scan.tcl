@@ -194,6 +194,9 @@ proc stitch_scan_chains {} {
             set old_net [$port getNet]
             $port disconnect
             $port connect $previous
+            if {[$old_net getName] eq [$port getName]} {
+                $old_net rename "scan_tie_$index"
+            }
         }
         remove_unread $old_net
         lappend lengths [llength $chain]

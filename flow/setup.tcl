@@ -12,17 +12,30 @@ foreach master $sram_masters {
 }
 
 # CORNERS
-# The derates stand in the SDC, so that every stage and sign-off read the same ones.
+# The derates stand in the SDC, so that every stage and sign-off read the same ones. A session that writes
+# a timing view loads its own corner alone (FLOW_CORNERS), because a model written with several corners
+# loaded mixes them.
 
-define_corners slow fast
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
 
-read_liberty -corner slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Cell and SRAM views of each corner. The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
 
-# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+foreach corner $corners {
+    read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/[lindex [dict get $corner_views $corner] 0].lib
+}
 foreach master $sram_masters {
-    read_liberty -corner slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    foreach corner $corners {
+        read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_[lindex [dict get $corner_views $corner] 1].lib
+    }
 }
 
 # CELLS
@@ -31,7 +44,7 @@ set dont_use_cells {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_
 
 # RC
 
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script flow/rc.tcl
 
 # ROUTING LAYERS
 # Signals route on Metal2 to Metal5 and reach the cells' pins on Metal1. TopMetal1 and TopMetal2 carry
