@@ -9,6 +9,9 @@ STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 
+# The last stage of the layout, which the hand-off views, the netlist checks and sign-off read
+FINAL ?= 6_final
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -17,7 +20,7 @@ include tools/tools.mk
 all: timing
 
 include tools/sim.mk
-include tools/equiv.mk tools/gatesim.mk
+include tools/equiv.mk tools/gatesim.mk tools/checks.mk tools/scansim.mk
 
 # SOURCES
 
@@ -55,7 +58,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 # LAYOUT STAGES
 # Each stage reads the database of the one before, runs its own scripts and saves it as .odb and .def.
 
-LAYOUT_SETUP := flow/setup.tcl flow/stage.tcl tools/layout.tcl $(SDC_FILES) $(LAYOUT_FILES)
+LAYOUT_SETUP := flow/setup.tcl flow/rc.tcl flow/stage.tcl tools/layout.tcl $(SDC_FILES) $(LAYOUT_FILES)
 
 export FLOW_THREADS := $(THREADS)
 
@@ -150,6 +153,46 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 	/usr/bin/python3 flow/merge_gds.py $(BUILD)/6_final.def $@ $(DESIGN) > $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
 	tail -n 1 $(LOGS)/6_gds.log
 
+
+# HAND-OFF VIEWS
+# The abstract, both netlists and each mode's constraints, then each corner's parasitics and timing model
+# from a session that loads that corner alone. The models are written from a copy of the functional
+# constraints without driving cells, which the model would otherwise count into every arc.
+
+.PHONY: views
+
+VIEWS := $(BUILD)/views
+
+# $(call write_views,LOG_NAME,SDC,SETTINGS)
+define write_views
+	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_SDC=$(2) FLOW_TREE=1 FLOW_SCRIPTS=flow/views.tcl \
+	VIEWS_OUTPUT=$(VIEWS).new/$(DESIGN) $(3) \
+	    $(call lay_out,$(LOGS)/views_$(1).log)
+endef
+
+views: $(VIEWS)/$(DESIGN).lef
+
+$(STAMPS)/views.sha: $(BUILD)/$(FINAL).odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/views.tcl constraints/standby.sdc constraints/shift.sdc,$(FINAL))
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+	mkdir -p $(LOGS)
+	rm -rf $(VIEWS).new
+	mkdir -p $(VIEWS).new
+	sed -e '/^source constraints\/epidote_rip.sdc$$/{r constraints/epidote_rip.sdc' -e 'd;}' constraints/func.sdc \
+	    | grep -v '^set_driving_cell' > $(BUILD)/func_undriven.sdc
+	grep -q create_clock $(BUILD)/func_undriven.sdc
+	! grep -q -e set_driving_cell -e '^source constraints/' $(BUILD)/func_undriven.sdc
+	$(call write_views,func,constraints/func.sdc,VIEWS_MODE=func VIEWS_LAYOUT=1)
+	$(call write_views,standby,constraints/standby.sdc,VIEWS_MODE=standby)
+	$(call write_views,shift,constraints/shift.sdc,VIEWS_MODE=shift)
+	$(call write_views,slow,$(BUILD)/func_undriven.sdc,FLOW_CORNERS=slow VIEWS_CORNER=slow)
+	$(call write_views,typ,$(BUILD)/func_undriven.sdc,FLOW_CORNERS=typ VIEWS_CORNER=typ)
+	$(call write_views,fast,$(BUILD)/func_undriven.sdc,FLOW_CORNERS=fast VIEWS_CORNER=fast)
+	rm -rf $(VIEWS)
+	mv $(VIEWS).new $(VIEWS)
+	ls -l $(VIEWS)
+
 # TIMING
 # Functional mode, with the scan flops and clock gates in
 
@@ -200,6 +243,45 @@ early: $(BUILD)/3_place.odb
 
 check-floorplan: $(BUILD)/3_place.odb
 	/usr/bin/python3 scripts/check_floorplan.py $(BUILD)/3_place.def $(BUILD)/1_synth.v
+
+# OWN CHECKS ON THE ROUTED LAYOUT
+
+CHECKS := $(BUILD)/checks
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: check-domains check-clocks check-tm2 switched-cells own-checks signoff
+
+check-domains: $(BUILD)/$(FINAL).odb
+	CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BUILD)/1_synth.v \
+	    $(call layout_check,scripts/check_domains.tcl,$(CHECKS)/domains.log,check_domains)
+
+check-clocks: $(BUILD)/$(FINAL).odb
+	CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$(CHECKS)/clocks \
+	    $(call layout_check,scripts/check_clocks.tcl,$(CHECKS)/clocks.log,check_clocks)
+
+check-tm2: $(BUILD)/$(FINAL).gds
+	mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(BUILD)/$(FINAL).gds --top $(DESIGN) > $(CHECKS)/tm2.log 2>&1; status=$$?; \
+	    tail -n 1 $(CHECKS)/tm2.log; test $$status -eq 0
+
+switched-cells: $(CHECKS)/switched_cells.txt
+
+$(CHECKS)/switched_cells.txt: $(BUILD)/$(FINAL).odb scripts/switched_cells.tcl
+	CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$@.new \
+	    $(call layout_check,scripts/switched_cells.tcl,$(CHECKS)/switched_cells.log,switched_cells)
+	mv $@.new $@
+
+own-checks: check-floorplan check-domains check-clocks check-tm2 switched-cells gatesim equiv scan-shift clamp-sim
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the own checks, then the whole sign-off run. An own check
+# that fails does not stop the sign-off run, but fails the target.
+
+signoff:
+	$(MAKE) gds
+	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own_checks.status
+	signoff run signoff/$(DESIGN).toml; echo $$? > $(BUILD)/signoff.status
+	test "$$(cat $(BUILD)/own_checks.status)" = 0 && test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean:
 	rm -rf $(BUILD)

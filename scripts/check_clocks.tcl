@@ -32,7 +32,7 @@ if {$spef_files != 0 && $spef_files != [llength $corners] && ![info exists ::env
 # SCENES
 # A session holds one mode, since the timer keeps one set of clocks, and one corner, so that every
 # slew and arrival read below is that corner's. Up to four sessions run at once, each in a fresh
-# openroad that runs this script with CLOCK_MODE and CLOCK_CORNER set.
+# run of the same program with CLOCK_MODE and CLOCK_CORNER set.
 
 proc copy_output {channel log scene} {
     puts -nonewline $log [read $channel]
@@ -42,7 +42,7 @@ proc copy_output {channel log scene} {
     fconfigure $channel -blocking 1
     set ::scene_status($scene) [catch {close $channel} message]
     if {$::scene_status($scene)} {
-        puts $log "openroad ended with: $message"
+        puts $log "the session ended with: $message"
     }
     close $log
     incr ::running -1
@@ -60,7 +60,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
             set log [file join $::env(CHECK_OUTPUT) clocks_${mode}_$corner.log]
             set ::env(CLOCK_MODE) $mode
             set ::env(CLOCK_CORNER) $corner
-            set channel [open "|openroad -no_splash -threads 1 -exit $script 2>@1" r]
+            set channel [open "|[info nameofexecutable] -no_splash -threads 1 -exit $script 2>@1" r]
             unset ::env(CLOCK_MODE) ::env(CLOCK_CORNER)
             fconfigure $channel -blocking 0
             fileevent $channel readable [list copy_output $channel [open $log w] $mode,$corner]
@@ -347,7 +347,7 @@ foreach {tree clock} {aon_clk clk switched_clk clk reg_clk reg_clk} {
 # CROSSINGS
 # Where reg_clk and clk meet, each pair of a launching and a capturing register is found through the
 # logic cone between them, forward from the reg_clk registers and back from their data inputs. The
-# timer's path ends are not used, because reading their start points aborted openroad on a placed
+# timer's path ends are not used, because reading their start points aborted the session on a placed
 # database. The clock gate counts as a capturing register on the clk side.
 
 proc clock_pin {pin} {
