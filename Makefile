@@ -12,6 +12,13 @@ LOGS := $(BUILD)/logs
 # The last stage of the layout, which the hand-off views, the netlist checks and sign-off read
 FINAL ?= 6_final
 
+# SOURCES
+
+RTL := rtl/rip_pkg.sv $(filter-out rtl/rip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+UNITS := rip_core rip_intake rip_store rip_dispatch rip_lane rip_expander
+SDC_FILES := constraints/flow.sdc constraints/func.sdc constraints/epidote_rip.sdc
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -21,13 +28,6 @@ all: timing
 
 include tools/sim.mk
 include tools/equiv.mk tools/gatesim.mk tools/checks.mk tools/scansim.mk
-
-# SOURCES
-
-RTL := rtl/rip_pkg.sv $(filter-out rtl/rip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-UNITS := rip_core rip_intake rip_store rip_dispatch rip_lane rip_expander
-SDC_FILES := constraints/flow.sdc constraints/func.sdc constraints/epidote_rip.sdc
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and settings and is rewritten only when that changes, so a
@@ -252,12 +252,10 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 .PHONY: check-domains check-clocks check-tm2 switched-cells own-checks signoff
 
 check-domains: $(BUILD)/$(FINAL).odb
-	CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BUILD)/1_synth.v \
-	    $(call layout_check,scripts/check_domains.tcl,$(CHECKS)/domains.log,check_domains)
+	$(call layout_check,scripts/check_domains.tcl,$(CHECKS)/domains.log,check_domains,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BUILD)/1_synth.v)
 
 check-clocks: $(BUILD)/$(FINAL).odb
-	CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$(CHECKS)/clocks \
-	    $(call layout_check,scripts/check_clocks.tcl,$(CHECKS)/clocks.log,check_clocks)
+	$(call layout_check,scripts/check_clocks.tcl,$(CHECKS)/clocks.log,check_clocks,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$(CHECKS)/clocks)
 
 check-tm2: $(BUILD)/$(FINAL).gds
 	mkdir -p $(CHECKS)
@@ -267,8 +265,7 @@ check-tm2: $(BUILD)/$(FINAL).gds
 switched-cells: $(CHECKS)/switched_cells.txt
 
 $(CHECKS)/switched_cells.txt: $(BUILD)/$(FINAL).odb scripts/switched_cells.tcl
-	CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$@.new \
-	    $(call layout_check,scripts/switched_cells.tcl,$(CHECKS)/switched_cells.log,switched_cells)
+	$(call layout_check,scripts/switched_cells.tcl,$(CHECKS)/switched_cells.log,switched_cells,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$@.new)
 	mv $@.new $@
 
 own-checks: check-floorplan check-domains check-clocks check-tm2 switched-cells gatesim equiv scan-shift clamp-sim

@@ -160,10 +160,21 @@ proc switched_source {net} {
     return 0
 }
 
+# An antenna diode in an always-on row may sit on a switched net. It drives nothing, so it makes no
+# driver always-on.
 set clamp_data [dict create]
 set pending {}
 foreach inst [$block getInsts] {
     if {![dict exists $domain $inst] || [dict get $domain $inst] ne "aon"} {
+        continue
+    }
+    set drives 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set drives 1
+        }
+    }
+    if {!$drives} {
         continue
     }
     set data_pins {}
@@ -419,12 +430,21 @@ report "clamps on always-on rows" $faults $placed_clamps
 
 # CROSSINGS
 # An always-on input may be driven by a switched cell only at a clamp's data input. Output ports
-# count as always-on loads, since they must hold while the switched rail is off.
+# count as always-on loads, since they must hold while the switched rail is off. Antenna diodes have
+# no logic behind their pin and are counted apart.
 
 set faults {}
 set inputs 0
+set diodes 0
 foreach inst [$block getInsts] {
     if {[dict get $domain $inst] ne "aon"} {
+        continue
+    }
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [dict get $domain [[$net getFirstOutput] getInst]] eq "switched"} {
+            incr diodes
+        }
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -453,6 +473,7 @@ foreach bterm [$block getBTerms] {
         lappend faults "port [$bterm getName] is driven by switched [plain_name [$driver getInst]]"
     }
 }
+puts "domains: $diodes antenna diodes in always-on rows on switched nets"
 report "always-on inputs and output ports free of switched drivers" $faults $inputs
 
 if {$failures} {
