@@ -168,8 +168,10 @@ module rip_lane #(
         build_band <= job_band;
         build_frame_last <= job_frame_last;
       end
-      if (count_write) begin
-        build_count[7 * count_line +: 7] <= count_value;
+      for (int line = 0; line < 4; line++) begin
+        if (count_write && (count_line == 2'(line))) begin
+          build_count[7 * line +: 7] <= count_value;
+        end
       end
       if (swap) begin
         build_select <= !build_select;
