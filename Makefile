@@ -10,7 +10,7 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 
 # The last stage of the layout, which the hand-off views, the netlist checks and sign-off read
-FINAL ?= 6_final
+FINAL ?= 7_eco
 
 # SOURCES
 
@@ -22,7 +22,7 @@ SDC_FILES := constraints/flow.sdc constraints/func.sdc constraints/epidote_rip.s
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route gds timing report-cts report-grt report-route early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route eco gds picture timing report-cts report-grt report-route early check-floorplan clean FORCE
 
 all: timing
 
@@ -144,14 +144,41 @@ $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
 	FLOW_SCRIPTS="$(ROUTE_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/6_final \
 	    $(call lay_out,$(LOGS)/6_route.log)
 
+# ECO
+# Timing and electrical repair of the routed layout against sign-off's own extraction of it. The
+# extraction reads the routed DEF through the sign-off configuration with its stage set to 6_final.
+
+.PHONY: eco report-eco
+
+eco: $(BUILD)/7_eco.odb
+
+ECO_SCRIPTS := flow/eco.tcl
+EXTRACTION := $(BUILD)/extraction
+
+$(EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(BUILD)/6_final.odb
+	mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml -D stage=6_final --only parasitics --out $(EXTRACTION) > $(LOGS)/6_extraction.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/6_extraction.log; exit 1; }
+
+$(STAMPS)/7_eco.sha: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) $(ECO_SCRIPTS) flow/domains.tcl,)
+
+$(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha $(EXTRACTION)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@ $(@:.odb=.def)
+	FLOW_INPUT=$(BUILD)/6_final.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
+	FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_eco FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
+	    $(call lay_out,$(LOGS)/7_eco.log)
+	cat $(REPORTS)/7_eco.summary.txt
+
 # GDS
 # The routed DEF merged with the kit's drawn cells and SRAMs
 
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/$(FINAL).gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
-	/usr/bin/python3 flow/merge_gds.py $(BUILD)/6_final.def $@ $(DESIGN) > $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
-	tail -n 1 $(LOGS)/6_gds.log
+$(BUILD)/%.gds: $(BUILD)/%.odb flow/merge_gds.py
+	/usr/bin/python3 flow/merge_gds.py $(BUILD)/$*.def $@ $(DESIGN) > $(LOGS)/$*_gds.log 2>&1 || { tail -n 20 $(LOGS)/$*_gds.log; exit 1; }
+	tail -n 1 $(LOGS)/$*_gds.log
 
 
 # HAND-OFF VIEWS
@@ -192,6 +219,15 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
 	rm -rf $(VIEWS)
 	mv $(VIEWS).new $(VIEWS)
 	ls -l $(VIEWS)
+
+# LAYOUT PICTURE
+# doc/figures/layout.png is drawn by this rule from the last stage's DEF. The layout tool draws no
+# pictures, so an open layout viewer does.
+
+picture: $(BUILD)/$(FINAL).odb flow/picture.tcl
+	mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(BUILD)/$(FINAL).def FLOW_PICTURE=doc/figures/layout.png \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 
 # TIMING
 # Functional mode, with the scan flops and clock gates in
@@ -235,6 +271,11 @@ report-route: $(REPORTS)/6_final.setup.txt
 
 $(REPORTS)/6_final.setup.txt: $(BUILD)/6_final.odb $(REPORT_FILES)
 	$(call report_stage,6_final,extraction)
+
+report-eco: $(REPORTS)/7_eco.setup.txt
+
+$(REPORTS)/7_eco.setup.txt: $(BUILD)/7_eco.odb $(REPORT_FILES)
+	$(call report_stage,7_eco,extraction)
 
 # CHECKS
 

@@ -31,7 +31,9 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
 # Each SRAM port is clocked by a copy of the leaf buffer that clocks most of the registers taking
 # its read data, or, for a port that is only written, most of the registers that drive its address.
 # The copy hangs one level above the leaf, so the SRAM is clocked about one buffer earlier than those
-# registers. The read gains that time, and the SRAM's inputs have several nanoseconds to spare.
+# registers. The read gains that time, and the SRAM's inputs have several nanoseconds to spare. Where
+# that net already drives eight pins, the Liberty fanout limit, the copy shares the leaf's input, or
+# else hangs a level higher.
 
 proc register_clock_nets {net direction depth} {
     set found {}
@@ -94,9 +96,26 @@ foreach entry $macro_clocks {
     set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     set leaf_buffer [[$leaf getFirstOutput] getInst]
     set leaf_input [[$leaf_buffer getFirstInput] getNet]
-    set parent [[$leaf_input getFirstOutput] getInst]
-    if {[string match sg13g2_buf* [[$parent getMaster] getName]]} {
-        set leaf_input [[$parent getFirstInput] getNet]
+    set above {}
+    set net $leaf_input
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver getFirstInput] getNet]
+        lappend above $net
+    }
+    set candidates [list {*}[lrange $above 0 0] $leaf_input {*}[lrange $above 1 end]]
+    set leaf_input {}
+    foreach candidate $candidates {
+        if {[$candidate getITermCount] - 1 < 8} {
+            set leaf_input $candidate
+            break
+        }
+    }
+    if {$leaf_input eq ""} {
+        error "cts: every net above the leaf [$leaf_buffer getName] already drives eight pins"
     }
     set name "[$macro getName]_${port}_clock"
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]

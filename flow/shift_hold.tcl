@@ -7,6 +7,12 @@ source flow/domains.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03
 
+# SCAN ENABLE
+# The functional constraints hold scan_en at 0, so no other session sees its slew. Its tree reached
+# the bitmap's word clock gates with 3.0 ns of slew, over their 2.5 ns limit.
+
+repair_design
+
 # DETAILED PLACEMENT
 
 join_domains

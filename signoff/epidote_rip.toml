@@ -5,6 +5,10 @@ design = "design.json"
 # reg_clk is clk divided by two at the source, with aligned rising edges.
 related_clocks = [["clk", "reg_clk"]]
 
+# The last layout stage. The ECO stage reads sign-off's extraction of the routed stage (-D stage=6_final).
+[vars]
+stage = "7_eco"
+
 # MODES
 
 [[mode]]
@@ -64,8 +68,8 @@ reason = "every writable register field lies in bits 7:0, so the upper three byt
 
 [files]
 synth = "build/epidote_rip/1_synth.v"
-def = "build/epidote_rip/6_final.def"
-gds = "build/epidote_rip/6_final.gds"
+def = "build/epidote_rip/$stage.def"
+gds = "build/epidote_rip/$stage.gds"
 
 # SCAN
 

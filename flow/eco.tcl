@@ -1,0 +1,327 @@
+source flow/domains.tcl
+
+set reports $::env(FLOW_REPORTS)
+set extraction $::env(FLOW_EXTRACTION)
+
+# SUMMARY
+
+proc timing_summary {label} {
+    set line [format "%-34s setup %7.3f ns  tns %8.3f ns  hold %7.3f ns  hold ends %4d  slew %3d  cap %3d" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts "eco: $line"
+    set handle [open $::reports.summary.txt a]
+    puts $handle $line
+    close $handle
+}
+
+proc report_timing_files {suffix} {
+    report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+        > $::reports.$suffix.setup.txt
+    report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $::reports.$suffix.hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::reports.$suffix.electrical.txt
+}
+
+# CHANGE TRACKING
+# Each cell's master and place, and each signal net's pins, are taken before the repair. A net whose
+# pins differ afterwards, or that touches a new, resized or moved cell, loses its wires.
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc signal_nets {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names [lmap iterm [$net getITerms] {$iterm getName}]
+        lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+proc changed_nets {before cells} {
+    set block [ord::get_db_block]
+    set names {}
+    dict for {name pins} [signal_nets] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            dict set names $name 1
+        }
+    }
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    return [lmap name [dict keys $names] {$block findNet $name}]
+}
+
+# CONSTANT MACRO INPUTS
+# The timer gives a net that carries a tie cell's constant no transition, so repair never sees its
+# slew. Sign-off times it, and the shared tie nets that run hundreds of microns to the SRAMs' mask,
+# delay and test pins break the macros' slew limit there. Each SRAM on such a net gets a tie cell of its own
+# beside its pins, and the other loads keep the old net.
+
+proc constant_value {net} {
+    set invert 0
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tiehi* $master]} {
+            return [expr {1 ^ $invert}]
+        } elseif {[string match sg13g2_tielo* $master]} {
+            return [expr {0 ^ $invert}]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set invert [expr {!$invert}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[$inst getFirstInput] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc tie_macro_inputs {microns} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set length [expr {$microns * [$block getDbUnitsPerMicron]}]
+    set ties [dict create 0 [$db findMaster sg13g2_tielo] 1 [$db findMaster sg13g2_tiehi]]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [[$net getWire] getLength] < $length} {
+            continue
+        }
+        set macros {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                dict lappend macros [[$iterm getInst] getName] $iterm
+            }
+        }
+        if {![dict size $macros]} {
+            continue
+        }
+        set value [constant_value $net]
+        if {$value eq ""} {
+            continue
+        }
+        dict for {macro iterms} $macros {
+            set master [dict get $ties $value]
+            set tie [odb::dbInst_create $block $master eco_tie_$added]
+            set tied [odb::dbNet_create $block eco_tie_net_$added]
+            $tied setSigType SIGNAL
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $tied
+                }
+            }
+            set xs {}
+            set ys {}
+            foreach iterm $iterms {
+                set box [$iterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [$box yMin]
+                $iterm disconnect
+                $iterm connect $tied
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+            set y [expr {[tcl::mathfunc::min {*}$ys] - [$master getHeight]}]
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            puts "eco: $macro takes [llength $iterms] pins of [$net getName] ([expr {[[$net getWire] getLength] / [$block getDbUnitsPerMicron]}] um, constant $value) from eco_tie_$added"
+            incr added
+        }
+        drop_unloaded $net
+    }
+    return $added
+}
+
+# A tie chain left without loads goes, from its last net back to the tie cell.
+proc drop_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|tiehi|tielo)} [[$inst getMaster] getName]]} {
+            return
+        }
+        set input [$inst getFirstInput]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        puts "eco: [$inst getName] drives nothing now and goes, with [$net getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# SRAM CLOCKS
+# The tree gives each SRAM a leaf buffer of its own, which clocks it up to 0.5 ns after the registers
+# that capture its read data, and sizing cannot make that up. An SRAM whose read still misses after
+# repair is clocked from the net ahead of its leaf buffer, which then goes. Its inputs have setup
+# slack to spare, and their hold gains.
+
+proc worst_read_slack {inst} {
+    set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc advance_sram_clocks {margin} {
+    set block [ord::get_db_block]
+    set advanced 0
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    foreach inst $macros {
+        set slack [worst_read_slack $inst]
+        if {$slack eq "" || $slack >= $margin} {
+            continue
+        }
+        set leaves {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+                dict lappend leaves [$net getName] $iterm
+            }
+        }
+        dict for {name iterms} $leaves {
+            set net [$block findNet $name]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [llength [$net getITerms]] != [llength $iterms] + 1} {
+                continue
+            }
+            set buffer [$driver getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+                continue
+            }
+            set parent [[$buffer getFirstInput] getNet]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $parent
+            }
+            puts [format "eco: %s read slack %.3f ns, clocked from %s ahead of %s" [$inst getName] $slack \
+                [$parent getName] [$buffer getName]]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr advanced
+        }
+    }
+    return $advanced
+}
+
+# PARASITICS
+# Sign-off's extraction of this layout, one file per corner, is read over the global route
+# estimates. Nets that the repair changes lose the extracted values and are estimated again on their
+# global routes.
+
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef -corner slow $extraction/slow_1p08V_125C.spef
+read_spef -corner fast $extraction/fast_1p32V_m40C.spef
+
+file delete $reports.summary.txt
+timing_summary "before, sign-off extraction"
+report_timing_files before
+
+set cells_before [cell_states]
+set nets_before [signal_nets]
+
+# ELECTRICAL REPAIR
+
+puts "eco: [tie_macro_inputs 150] tie cells added at SRAM inputs"
+repair_design -cap_margin 5 -slew_margin 5
+
+# TIMING REPAIR
+# Setup keeps a margin for the detailed routes of the nets it changes. Hold keeps that setup slack,
+# and its margin covers the routes of the delay cells it adds.
+
+repair_timing -setup -setup_margin 0.1
+if {[advance_sram_clocks 0.1]} {
+    repair_timing -setup -setup_margin 0.1
+}
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1
+
+timing_summary "repaired, changed nets estimated"
+report_timing_files repaired
+
+# LEGALIZATION
+# Only new, resized and moved cells are legalized. All others are locked meanwhile, so that their
+# wires stay valid.
+
+join_domains
+set changed [changed_cells $cells_before]
+set changed_names {}
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+gather_strays
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Changed nets lose their wires and are routed again. The rest keep theirs.
+
+set changed [changed_cells $cells_before]
+set nets [changed_nets $nets_before $changed]
+set unwired 0
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+puts "eco: [llength $changed] cells and [llength $nets] nets changed, $unwired of these nets still had wires"
+
+global_route -end_incremental
+detailed_route -output_drc $reports.drc.rpt -verbose 1
+check_antennas -report_file $reports.antenna.rpt
+
+# FILL AND SUPPLIES
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+join_by_rows
+connect_supplies
+check_placement -verbose
