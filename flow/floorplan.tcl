@@ -72,12 +72,17 @@ puts [format "floorplan: cells %.0f um2 (lanes %.0f, expander %.0f, other switch
     $cell_area $area(lanes) $area(expander) $area(core) $area(aon) $area(macros)]
 
 # CORE AND DIE
-# The core holds the synthesized cells and the macros at 63%, three wide by two high. It needs no
-# margin for a ring, because the grid is fed by taps on TopMetal2 inside the core.
+# The outline is the one fixed at RTL freeze: the frozen netlist's 2.710 mm2 of cells and 1.192 mm2 of
+# macros at 63%, three wide by two high, in whole row pairs and sites. It needs no margin for a ring,
+# because the grid is fed by taps on TopMetal2 inside the core. The outline that this netlist would
+# give is printed beside it.
 
 set utilization 0.63
-set core_height [snap_up [expr {sqrt(($cell_area + $area(macros)) / $utilization / 1.5)}] [expr {2 * $row_height}]]
-set core_width [snap_up [expr {1.5 * $core_height}] $site_width]
+set core_width 3050.88
+set core_height 2033.64
+set netlist_height [snap_up [expr {sqrt(($cell_area + $area(macros)) / $utilization / 1.5)}] [expr {2 * $row_height}]]
+set netlist_width [snap_up [expr {1.5 * $netlist_height}] $site_width]
+puts [format "floorplan: this netlist at 63%% would give a core of %.2f x %.2f um" $netlist_width $netlist_height]
 set x0 [expr {10 * $site_width}]
 set y0 $row_height
 set x1 [expr {$x0 + $core_width}]
