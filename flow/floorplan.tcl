@@ -285,10 +285,11 @@ foreach inst [concat $buffers $stores $tables] {
 # reach into the macro's Metal1 blockage. Rows are split where they cross the edge of the strip or
 # the box, so that no cell straddles two supplies, and the gap keeps the two rails of a row apart.
 
-# Above and below a macro the rows keep 2 um away: the SRAMs' N-wells reach their corners, and the kit
-# wants 1.8 um of P-well between N-wells on different supplies (NW.b1).
+# Above and below a macro the rows keep 4 um away. The kit wants 1.8 um of P-well between N-wells on
+# different supplies (NW.b1), and the SRAMs' N-wells reach their edges: 1 um broke the rule at their
+# corners, and 2 um still did at the middle of three pin edges (run S3).
 
-cut_rows -halo_width_x 4.8 -halo_width_y 2.0
+cut_rows -halo_width_x 4.8 -halo_width_y 4.0
 
 set domain_gap [expr {10 * $site_width}]
 set rows {}

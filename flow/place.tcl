@@ -111,6 +111,11 @@ foreach inst $read_registers {
 
 stitch_scan_chains
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, not a clamp, a flop or a gate. Repair sizes them.
+
+buffer_ports -inputs -outputs
+
 # CORE RESET TREE
 
 build_reset_tree 8 {{sg13g2_buf_4 150} {sg13g2_buf_8 400} {sg13g2_buf_8 1000} {sg13g2_buf_16 1e6}} sg13g2_buf_8 400
