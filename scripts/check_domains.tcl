@@ -92,8 +92,9 @@ if {[dict size $synthesized] == 0} {
 # port, directly or through other such cells, and switched otherwise. A cell with no signal output
 # belongs to the area it stands in.
 
+# Repair may size a clamp up, so any AND cell under a clamp instance counts.
 proc is_clamp {inst} {
-    return [expr {[[$inst getMaster] getName] eq "sg13g2_and2_1" && [regexp {^u_aon[./].*clamp} [plain_name $inst]]}]
+    return [expr {[string match sg13g2_and2_* [[$inst getMaster] getName]] && [regexp {^u_aon[./].*clamp} [plain_name $inst]]}]
 }
 
 proc inside_aon {inst} {
