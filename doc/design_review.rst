@@ -58,7 +58,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - A clock trunk from the north-east pins along always-on rows to a gate at the center, and out to the far corners, gives 2 to 3 ns of insertion. ``reg_clk`` registers in the corner then clock far earlier than the switched ``clk`` registers they exchange data with, and hold fails.
      - medium
      - The switched clock gate sits in the north-east box, the three trees are balanced to one insertion target, and port registers stay within the window around the mean arrival that sign-off measures.
-     - clock tree run
+     - ``make check-clocks`` and sign-off's clocks check. In run L22 the mean arrivals at the slow corner are 2.99 ns (always-on ``clk``), 3.13 ns (switched ``clk``) and 2.61 ns (``reg_clk``), so ``reg_clk`` is still 0.4 to 0.5 ns early and the target is not met yet.
    * - DR-10
      - Four span buffers in one row take 2,811 um of the 3,030 um width. That leaves about 100 um for the expander, the always-on strip and 320 gather wires, at the same mid-east spot as the 389 bus and bitmap pins.
      - high

@@ -39,6 +39,14 @@ Results at ``LANES`` = 4:
      - 161,644
      - equivalent
      - 46 s, 2.2 GB
+   * - routed and repaired (run L23)
+     - 366,761, of them 151,382 fill cells
+     - equivalent
+     - not measured
+   * - routed and repaired (run L24)
+     - 361,667, of them 143,019 fill cells
+     - equivalent
+     - not measured
 
 An earlier synthesis at ``LANES`` = 8 (204,215 cells) was proved in 2 min 39 s.
 
@@ -111,6 +119,15 @@ Results at ``LANES`` = 4:
    * - placed netlist, scan stitched
      - pass, 2,048 beats
      - 1.8 s, 0.55 GB
+   * - routed netlist of run L22
+     - pass, 2,048 beats
+     - not measured
+   * - routed and repaired netlist of run L23
+     - pass, 2,048 beats
+     - not measured
+   * - routed and repaired netlist of run L24
+     - pass, 2,048 beats
+     - not measured
 
 The test fails on bad inputs:
 
@@ -138,3 +155,58 @@ Limits of this test:
 - The switched domain is not forced unknown while its rail is off, so the second power-up starts from the state that the core held. The first power-up starts from unknown everywhere.
 - Cells have no delays, so the test says nothing about glitches or timing.
 - A flop that lacks its reset is seen only while its input is still unknown. One whose input is known during the reset becomes known at the next clock edge and passes.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` writes the routed netlist without supply pins and traces every chain from ``scan_in`` through each flop's scan input to ``scan_out``. The trace passes through buffers, delay cells, inverters and the clamps, and fails on a cut link, a fork, a loop, a chain that ends on the wrong port, a flop in no chain or in two, a chain that mixes clocks or domains (read from the flops' supply in the layout), and a scan enable pin not fed from ``scan_en``. The testbench then holds ``test_mode`` and ``scan_en`` at 1, runs both clocks at the shift period of 40 ns with aligned edges, and shifts a different 15-bit pseudo-random sequence into each chain, 64 bits longer than the longest chain. Every chain's output must equal its input delayed by the traced length. ``pwr_rail_on`` and every reset-pin net of every flop must not change while shifting (DR-3).
+
+Results on the routed layout of run L22, and the same on the repaired layouts of runs L23 and L24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Result
+   * - 0 to 15, switched, ``clk``
+     - 1,865 or 1,866 each
+     - 1,930 bits compared in each, none wrong
+   * - 16, always-on, ``clk``
+     - 518
+     - 1,930 bits, none wrong
+   * - 17, always-on, ``reg_clk``
+     - 95
+     - 1,930 bits, none wrong
+
+The check fails on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - chain 5 cut at its 800th flop
+     - trace fails, 1,066 flops in no chain
+   * - one flop of chain 16 clocked from ``reg_clk``
+     - trace fails, chain 16 mixes clocks
+   * - the core reset synchronizer's bypass select tied to 0
+     - simulation fails, reset pins fall while shifting and 12 chains mismatch
+
+Only shifting is simulated, without delays. Capture and the shift timing are left to timing analysis in mode ``shift``.
+
+Clamp simulation
+----------------
+
+``make clamp-sim`` takes the list of switched cells from the routed layout and first checks that a switched net reaches the always-on domain only at a single clamp input. The testbench starts the design, powers the switched domain up and renders part of a frame. It then clears ``CTRL.POWER`` and lets the sequencer drain and clamp to OFF, forces every output net of the switched cells unknown, and confirms that all of them and every clamp input are unknown. For 400 ``reg_clk`` cycles every output port and every always-on register must stay known, the clamped outputs and ``pwr_rail_on`` must read 0, the neighbour bus must still pass its words two cycles late, and the register port must answer reads of ``ID``, ``CTRL``, ``STATUS`` and the core's status registers and a write and read-back of ``IRQ_ENABLE``.
+
+On the routed layout of run L22 it passed with 208,449 switched nets unknown and 208 clamp inputs unknown, with 218 register reads, on the repaired layout of run L23 with 213,414 switched nets unknown, and on that of run L24 with 216,118. It was seen to fail with the ``pix_tvalid`` clamp's enable tied to 1 (``pix_tvalid`` unknown in standby), with a flop that feeds a clamp left off the switched list (five switched nets reach an always-on cell outside a clamp), and with a switched tie cell left unforced (211,083 of 211,084 forced nets unknown).
+
+Only the commanded power-down into OFF is covered. The DOWN state, the supply-fault path and the power-up after standby are not run with the switched domain unknown. A flop left off the list is not found by the simulation, since its unknown clock and reset make it unknown anyway, but the count of forced nets finds any cell without switched inputs, such as a tie cell.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures coverage over the twelve bench runs and draws its mutants from the RTL as synthesis reads it. In run S3 the runs reached 99.4% of the lines (1,018 of 1,024) and 99.3% of the branches (442 of 445), and caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The lines not reached are listed in sign-off's ``coverage/uncovered.txt``; they are in the dispatcher's and the sequencer's rarely taken arms.
+
+The draw once failed before any mutant was on, because a variable part-select write in the lane (``build_count[7 * count_line +: 7]``) is written back by synthesis as a slice that starts at a negative index, which the simulator places wrongly. The RTL now writes the four slices through fixed offsets. The survivors of earlier draws each gave the bench a case: a held last beat of a frame, an overflow in each lane alone, a frame of all 256 bands after an aborted one, records in bands with each bit of the band number set, a 16-band frame of 400 one-line records, and a test-mode section at the end of the register run. The four survivors of S3, and why no short test reaches them, are in the record of that run.

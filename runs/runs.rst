@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. All runs were made on 2026-12-24 with the flow as it stood in the working tree, uncommitted; the commit names the RTL. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
+One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. All runs were made on 2026-12-24. Up to L21 the flow stood in the working tree, uncommitted, and the commit names the RTL; L22 is the commit's own flow. L20 and L21 give the global-route figures of the stage's own log, L23 and L24 give sign-off's own figures (runs S3 and S4), with the wire load scaled by corner as sign-off extracts it, and from L20 on the overflow is the count that the router gives against the adjusted capacity, which is not the measure of the earlier rows. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +186,53 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 2,837
      - 0
      - 4.353
+   * - L20
+     - 2026-12-24, 0f3f53a and flow in the working tree
+     - GDS
+     - -0.336 at global route
+     - -4.165 at global route
+     - +0.080 at global route
+     - not kept
+     - 0
+     - not kept
+   * - L21
+     - 2026-12-24, 0f3f53a and flow in the working tree
+     - global route
+     - -0.132
+     - -1.238
+     - +0.080
+     - not kept
+     -
+     - not kept
+   * - L22
+     - 2026-12-24, 521b7ab
+     - GDS
+     - -0.208
+     - -0.593
+     - -0.063
+     - 36,824
+     - 0
+     - 4.782
+   * - L23
+     - 2026-12-24, 135ba55
+     - ECO and GDS
+     - +0.228 (S3)
+     - 0.000 (S3)
+     - +0.057 (S3)
+     - 39,885
+     - 0
+     - 4.826
+   * - L24
+     - 2026-12-24, 03b21df
+     - ECO and GDS
+     - see S4
+     - see S4
+     - see S4
+     - 47,859
+     - 0
+     - 4.876
 
-L19 is the layout in ``build/epidote_rip``. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
+L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
 .. list-table::
    :header-rows: 1
