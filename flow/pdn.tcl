@@ -104,8 +104,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# The grid's own regions go once it stands. Placement checks read a cell in the top row of an
-# always-on area as standing in two regions, the fence and the grid's taller box.
+# The grid's own regions go once it stands, so that later stages and checks see one region, the fence.
 foreach name {AON_0 AON_2 AON_1} {
     odb::dbRegion_destroy [$block findRegion $name]
 }

@@ -225,9 +225,9 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
    * - L24
      - 2026-12-24, 03b21df
      - ECO and GDS
-     - see S4
-     - see S4
-     - see S4
+     - +0.045 (S4)
+     - 0.000 (S4)
+     - -0.099 (S4)
      - 47,859
      - 0
      - 4.876
@@ -264,3 +264,37 @@ L19 was the last layout with the one-stage bitmap read. It routed the trees of L
      - 4.353
 
 The runs that decided something have records of their own: "Floorplan at four lanes, and repair after the scan stitch" (L1 and L2), "Core reset tree" (L2 to L7), "Constraints for repair at placement" (L6 and L7), "Clock trees, reg_clk and the hold margins" (L8 to L10, L17 and L18) and "Global route, grid DRC and routed timing" (L11 to L19).
+
+Sign-off runs
+-------------
+
+Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Failed checks
+     - Setup, hold (ns)
+   * - S1
+     - routed, between L16 and L18
+     - FAIL
+     - 16, among them slack, drc, lvs, grid, gatesim and mutants
+     - -0.761, -0.034
+   * - S2
+     - L22
+     - stopped for lack of memory after 33 min
+     - slack, electrical, placement, of the checks that finished
+     - -0.626, -0.061
+   * - S3
+     - L23
+     - FAIL
+     - drc (3 NW.b1), electrical (port buffers); placement open
+     - +0.228, +0.057
+   * - S4
+     - L24
+     - FAIL
+     - slack (one hold endpoint)
+     - +0.045, -0.099

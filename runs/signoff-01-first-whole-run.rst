@@ -73,4 +73,4 @@ Failures, causes and fixes
      - The run was not recorded.
      - A later run records.
 
-The placement failure lists only cells in the top row of each always-on box. They lie inside the fence in the DEF, and the layout tool's own ``check_placement`` passes on the same database. Moving each box down by the core's y origin (3.78 um) predicts the 921 cells of a later run exactly (915 matched by name, the rest differ only in escaping), so the check in the sign-off program reads the region one row low. This stands in ``signoff/pending`` as a tool fault.
+The placement failure lists only cells in the top row of each always-on box. They lie inside the fence in the DEF, and the layout tool's own ``check_placement`` passes on the same database. Moving each box down by one row (3.78 um, which is also the core's y origin) predicts the 921 cells of a later run exactly (915 matched by name, the rest differ only in escaping), so the check read the region one row low on these layouts. It was kept open as a fault of the check. On layout L24, whose rows keep 4 um instead of 2 um from the SRAMs, the same check passes with 908, 13 and 79 cells in the top rows of the three boxes (run S4), so the one-row shift depends on the rows and not on the core's origin alone; its cause inside the check was not found.

@@ -53,8 +53,8 @@ Failures
      - Four SRAM clock copies (two ports of two facing span buffers) hung on one net.
      - A copy hangs only on a net with fewer than eight loads: one level above the leaf, else the leaf's input, else higher.
    * - placement
-     - The check reads each always-on box one row low (record of S1).
-     - None in the design. Kept open as a fault of the check.
+     - The check read each always-on box one row low (record of S1).
+     - Kept open as a fault of the check. It passed on L24 (run S4).
    * - mutants
      - The no-mutant run failed on the RTL as read back: a variable part-select in the lane is written back as a slice with a negative start, which the simulator places wrongly.
      - Fixed slices in the RTL (6eef601), and new bench cases for the survivors (79d1003).

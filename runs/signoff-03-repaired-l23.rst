@@ -68,8 +68,8 @@ Failures
      - The clamps, and some flops, drive the output ports directly.
      - A buffer at every port after the scan stitch (run L24).
    * - placement
-     - The check reads each always-on box one row low (record of S1).
-     - None in the design. Kept open as a fault of the check.
+     - The check read each always-on box one row low (record of S1).
+     - Kept open as a fault of the check. It passed on L24 (run S4), whose rows around the SRAMs differ.
 
 Mutants
 -------
