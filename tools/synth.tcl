@@ -8,7 +8,8 @@ set_thread_count $::env(SYNTH_THREADS)
 # Scan flops come in after the floorplan, and latches are barred so that an inferred one stops the run.
 
 set dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1}
-read_liberty -dont_use $dont_use $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells' views are the flow platform's copy, which sign-off and every layout stage read too.
+read_liberty -dont_use $dont_use $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(SYNTH_MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
