@@ -88,3 +88,11 @@ top_supply_layer = "TopMetal2"
 
 [decks]
 extra_rules = false
+
+# POWER
+# Power and drop are taken over the workload's peak phase, a band streamed while every lane builds the
+# next band, whose edges the testbench prints.
+
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
