@@ -28,6 +28,7 @@ all: timing
 
 include tools/sim.mk
 include tools/equiv.mk tools/gatesim.mk tools/checks.mk tools/scansim.mk
+include tools/area.mk
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and settings and is rewritten only when that changes, so a
@@ -58,7 +59,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 # LAYOUT STAGES
 # Each stage reads the database of the one before, runs its own scripts and saves it as .odb and .def.
 
-LAYOUT_SETUP := flow/setup.tcl flow/rc.tcl flow/stage.tcl tools/layout.tcl $(SDC_FILES) $(LAYOUT_FILES)
+LAYOUT_SETUP := flow/setup.tcl flow/rc.tcl flow/stage.tcl flow/clocks.tcl tools/layout.tcl $(SDC_FILES) $(LAYOUT_FILES)
 
 export FLOW_THREADS := $(THREADS)
 
@@ -157,7 +158,7 @@ EXTRACTION := $(BUILD)/extraction
 
 $(EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(BUILD)/6_final.odb
 	mkdir -p $(LOGS)
-	signoff run signoff/$(DESIGN).toml -D stage=6_final --only parasitics --out $(EXTRACTION) > $(LOGS)/6_extraction.log 2>&1 \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=6_final --only parasitics --out $(EXTRACTION) > $(LOGS)/6_extraction.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/6_extraction.log; exit 1; }
 
 $(STAMPS)/7_eco.sha: $(BUILD)/6_final.odb FORCE
@@ -295,8 +296,18 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 check-domains: $(BUILD)/$(FINAL).odb
 	$(call layout_check,scripts/check_domains.tcl,$(CHECKS)/domains.log,check_domains,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BUILD)/1_synth.v)
 
-check-clocks: $(BUILD)/$(FINAL).odb
-	$(call layout_check,scripts/check_clocks.tcl,$(CHECKS)/clocks.log,check_clocks,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$(CHECKS)/clocks)
+# The clock check reads sign-off's extraction of the last stage, as the repair stage reads that of the
+# routed one.
+FINAL_EXTRACTION := $(BUILD)/extraction_final
+
+$(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(BUILD)/$(FINAL).odb
+	mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=$(FINAL) --only parasitics --out $(FINAL_EXTRACTION) > $(LOGS)/$(FINAL)_extraction.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/$(FINAL)_extraction.log; exit 1; }
+
+check-clocks: $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef
+	$(call layout_check,scripts/check_clocks.tcl,$(CHECKS)/clocks.log,check_clocks,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$(CHECKS)/clocks \
+	    CHECK_SPEF_SLOW=$(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(FINAL_EXTRACTION)/parasitics/fast_1p32V_m40C.spef)
 
 check-tm2: $(BUILD)/$(FINAL).gds
 	mkdir -p $(CHECKS)
@@ -311,6 +322,28 @@ $(CHECKS)/switched_cells.txt: $(BUILD)/$(FINAL).odb scripts/switched_cells.tcl
 
 own-checks: check-floorplan check-domains check-clocks check-tm2 switched-cells gatesim equiv scan-shift clamp-sim
 
+# TIMER CORRELATION
+# The flow's timer on sign-off's extraction of the last stage, one mode and corner a session, beside
+# the slack of the last whole sign-off run. make -j runs the sessions side by side.
+
+.PHONY: correlate
+
+CORRELATION := $(REPORTS)/correlation
+CORRELATION_SCENES := $(foreach mode,func standby shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+
+$(CORRELATION)/%.txt: $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/correlate.tcl
+	mkdir -p $(@D) $(LOGS)
+	rm -f $(CORRELATION)/$*.correlation.txt
+	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc FLOW_TREE=1 \
+	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)) FLOW_SCRIPTS=flow/correlate.tcl \
+	FLOW_EXTRACTION=$(FINAL_EXTRACTION)/parasitics FLOW_REPORTS=$(CORRELATION)/$* \
+	    $(call lay_out,$(LOGS)/correlate_$*.log)
+	mv $(CORRELATION)/$*.correlation.txt $@
+
+correlate: $(foreach scene,$(CORRELATION_SCENES),$(CORRELATION)/$(scene).txt)
+	cat $^ > $(CORRELATION)/flow.txt
+	/usr/bin/python3 scripts/correlation_table.py $(CORRELATION)/flow.txt build/signoff/$(DESIGN)/report.json
+
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the own checks, then the whole sign-off run. An own check
 # that fails does not stop the sign-off run, but fails the target.
@@ -318,7 +351,7 @@ own-checks: check-floorplan check-domains check-clocks check-tm2 switched-cells 
 signoff:
 	$(MAKE) gds
 	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own_checks.status
-	signoff run signoff/$(DESIGN).toml; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=$(FINAL); echo $$? > $(BUILD)/signoff.status
 	test "$$(cat $(BUILD)/own_checks.status)" = 0 && test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean:

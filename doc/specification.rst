@@ -166,6 +166,28 @@ Control from the register port to the core is a level (``ENABLE``, ``FRAME_BANDS
 
 The switched clock is gated by ``sg13g2_slgcp_1`` behind ``rip_clock_gate``. Its enable is the sequencer's register or ``test_mode``, and its test enable is ``scan_en``.
 
+Clock trees
+~~~~~~~~~~~
+
+The always-on ``clk`` tree, the switched ``clk`` tree behind the gate and the ``reg_clk`` tree are balanced to one insertion target where ``reg_clk`` and ``clk`` registers exchange data. A difference ``d`` between the capturing and the launching register's clock arrival lowers a crossing path's hold slack by ``d`` and raises its setup slack by as much, and the reverse for a negative ``d``. With the arrivals taken out, the crossing paths of layout L25 kept these margins on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Hold at the fast corner
+     - Setup at the slow corner
+   * - ``reg_clk`` to ``clk``
+     - 0.48 ns
+     - 3.17 ns
+   * - ``clk`` to ``reg_clk``
+     - 0.30 ns
+     - 2.45 ns
+
+Hold binds, so the clock arrivals of every launching and capturing pair may differ by at most 0.30 ns at each corner. The crossing paths then meet hold without delay cells. ``make check-clocks`` holds every pair to this bound on sign-off's extraction of the last layout stage, at the slow and the fast corner. The switched domain's clock gate is the exception, because it stands at the root of the ``clk`` tree by design and its enable from the sequencer has a setup check of its own.
+
+The flow sets the ``reg_clk`` delay chain twice, after the tree is built and again in the repair of the routed layout on sign-off's extraction, because routing lengthens the ``clk`` tree across the die more than the ``reg_clk`` tree in the box.
+
 Resets
 ~~~~~~
 

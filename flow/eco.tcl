@@ -1,4 +1,5 @@
 source flow/domains.tcl
+source flow/clocks.tcl
 
 set reports $::env(FLOW_REPORTS)
 set extraction $::env(FLOW_EXTRACTION)
@@ -185,61 +186,6 @@ proc drop_unloaded {net} {
     }
 }
 
-# SRAM CLOCKS
-# The tree gives each SRAM a leaf buffer of its own, which clocks it up to 0.5 ns after the registers
-# that capture its read data, and sizing cannot make that up. An SRAM whose read still misses after
-# repair is clocked from the net ahead of its leaf buffer, which then goes. Its inputs have setup
-# slack to spare, and their hold gains.
-
-proc worst_read_slack {inst} {
-    set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1]
-    if {![llength $paths]} {
-        return ""
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-proc advance_sram_clocks {margin} {
-    set block [ord::get_db_block]
-    set advanced 0
-    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-    foreach inst $macros {
-        set slack [worst_read_slack $inst]
-        if {$slack eq "" || $slack >= $margin} {
-            continue
-        }
-        set leaves {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-                dict lappend leaves [$net getName] $iterm
-            }
-        }
-        dict for {name iterms} $leaves {
-            set net [$block findNet $name]
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [llength [$net getITerms]] != [llength $iterms] + 1} {
-                continue
-            }
-            set buffer [$driver getInst]
-            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-                continue
-            }
-            set parent [[$buffer getFirstInput] getNet]
-            foreach iterm $iterms {
-                $iterm disconnect
-                $iterm connect $parent
-            }
-            puts [format "eco: %s read slack %.3f ns, clocked from %s ahead of %s" [$inst getName] $slack \
-                [$parent getName] [$buffer getName]]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            incr advanced
-        }
-    }
-    return $advanced
-}
-
 # PARASITICS
 # Sign-off's extraction of this layout, one file per corner, is read over the global route
 # estimates. Nets that the repair changes lose the extracted values and are estimated again on their
@@ -258,6 +204,34 @@ report_timing_files before
 set cells_before [cell_states]
 set nets_before [signal_nets]
 
+# SRAM CLOCKS
+# The repairs since the tree stage can move an SRAM's read registers to another leaf.
+
+puts "eco: [rehang_sram_clocks] SRAM clock copies moved"
+
+# CLOCKS WHERE REG_CLK AND CLK MEET
+# The trees were balanced on estimates. Extracted, the clk tree across the die comes out slower than
+# the reg_clk tree in the box, so the reg_clk delay chain is set again on sign-off's extraction.
+
+set gap [balance_crossing_clocks [[ord::get_db] findMaster sg13g2_buf_4]]
+puts [format "eco: clk arrives %.3f ns after reg_clk where they meet" $gap]
+
+# SRAM HOLD MARGIN
+# As in the tree stage, the SRAMs' clock pins carry 0.15 ns of hold uncertainty through every repair
+# of this session.
+
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+                lappend macro_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+}
+set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
+
 # ELECTRICAL REPAIR
 
 puts "eco: [tie_macro_inputs 150] tie cells added at SRAM inputs"
@@ -265,13 +239,11 @@ repair_design -cap_margin 5 -slew_margin 5
 
 # TIMING REPAIR
 # Setup keeps a margin for the detailed routes of the nets it changes. Hold keeps that setup slack,
-# and its margin covers the routes of the delay cells it adds.
+# and its margin covers the routes of the delay cells it adds. Only ends under the hold margin are
+# repaired.
 
 repair_timing -setup -setup_margin 0.1
-if {[advance_sram_clocks 0.1]} {
-    repair_timing -setup -setup_margin 0.1
-}
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.01 -setup_margin 0.1 {*}$hold_repair_options
 
 timing_summary "repaired, changed nets estimated"
 report_timing_files repaired

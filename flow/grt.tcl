@@ -1,7 +1,14 @@
 source flow/domains.tcl
 source flow/reset_tree.tcl
+source flow/clocks.tcl
 
 set reports $::env(FLOW_REPORTS)
+
+# SRAM CLOCKS
+# The tree stage's repair moved registers between leaves, so each SRAM's clock copy is hung again
+# where its registers now are.
+
+puts "grt: [rehang_sram_clocks] SRAM clock copies moved"
 
 # GLOBAL ROUTE
 # The layer adjustments of the setup hold back most of Metal2 and Metal3 at the cells' pins.
@@ -15,12 +22,13 @@ report_worst_slack -min -digits 3
 # REPAIR ON GLOBAL ROUTES
 # Routed and extracted, the expander's bitmap read came out up to 0.8 ns worse than on the global
 # routes, so setup repair here keeps a margin of 0.5 ns. Hold repair keeps 0.3 ns of setup slack,
-# because a delay cell on a shared stretch of that read cost it 0.77 ns once routed. A hold margin
-# of 0.03 ns left four endpoints 0.034 ns short at sign-off, so it is 0.08 ns.
+# because a delay cell on a shared stretch of that read cost it 0.77 ns once routed. The hold margin
+# of 0.04 ns covers the estimates only, since the repair of the routed layout mends hold on sign-off's
+# own extraction and views.
 
 repair_design
 repair_timing -setup -setup_margin 0.5
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.3
+repair_timing -hold -hold_margin 0.04 -setup_margin 0.3 {*}$hold_repair_options
 
 # ANTENNAS
 # The diodes keep a margin under the kit's ratios, because detailed routing lengthens some wires.
@@ -36,14 +44,17 @@ detailed_placement
 
 # GLOBAL ROUTE AGAIN
 # Legalization moved cells next to the diodes, and an incremental route keeps the overflow of
-# the routes it does not touch, so the whole design is routed again. The last repair on these
-# routes is followed by an incremental route of the nets it changed.
+# the routes it does not touch, so the whole design is routed again. Some long nets take new
+# detours then (in L26 four nets between the lanes and the expander reached 3.6 to 4.6 ns of
+# slew), so the last repair on these routes begins with the electrical limits, and is followed by
+# an incremental route of the nets it changed.
 
 global_route -congestion_report_file $reports.congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin 0.5
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.3
+repair_timing -hold -hold_margin 0.04 -setup_margin 0.3 {*}$hold_repair_options
 
 join_domains
 gather_strays

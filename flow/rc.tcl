@@ -1,11 +1,12 @@
-# Sign-off extracts the slow corner at 1.12 times the kit's nominal wire load and the fast corner at
-# 0.88 times it. The estimates take the platform's per-layer figures and scale them the same way.
+# Sign-off reads the slow corner's wire capacitance at 1.12 times the nominal extraction and the fast
+# corner's at 0.88 times it, with resistance unscaled. The estimates take the platform's per-layer
+# figures and scale them the same way.
 
 proc scale_rc {command scale arguments} {
     set scaled {}
     set previous {}
     foreach word $arguments {
-        if {$previous in {-resistance -capacitance}} {
+        if {$previous eq "-capacitance"} {
             set word [expr {$word * $scale}]
         }
         lappend scaled $word

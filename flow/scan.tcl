@@ -108,6 +108,14 @@ proc remove_unread {net} {
     }
 }
 
+proc has_reset {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [expr {![string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]}]
+}
+
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
     set band [expr {4 * [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]}]
@@ -158,6 +166,19 @@ proc stitch_scan_chains {} {
             set spare [lsearch -regexp -not $names $first_stage]
             set chain [lreplace $chain $spare $spare]
             lappend chain [lindex [lindex $chains $index] $spare]
+        }
+
+        # A switched chain ends on a flop with a working reset, or its scan output would stay unknown
+        # in functional use after power-up until that flop is first written.
+        if {$index < 16 && ![has_reset [lindex $chain end]]} {
+            set last [llength $chain]
+            while {$last > 0 && ![has_reset [lindex $chain [incr last -1]]]} {}
+            if {![has_reset [lindex $chain $last]]} {
+                error "scan: chain $index holds no flop with a reset"
+            }
+            set flop [lindex $chain $last]
+            set chain [lreplace $chain $last $last]
+            lappend chain $flop
         }
 
         set previous [[$block findBTerm "scan_in\[$index\]"] getNet]

@@ -29,8 +29,12 @@ set corner_views {
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# Sign-off times the cells with the copy of their views that the flow platform carries, which is an
+# older release than the kit's and reads up to 0.135 ns apart on one path. Every stage reads the same
+# copy. The SRAM views are the kit's, which sign-off reads too.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 foreach corner $corners {
-    read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/[lindex [dict get $corner_views $corner] 0].lib
+    read_liberty -corner $corner $cell_lib_dir/[lindex [dict get $corner_views $corner] 0].lib
 }
 foreach master $sram_masters {
     foreach corner $corners {

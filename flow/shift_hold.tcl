@@ -5,7 +5,7 @@ source flow/domains.tcl
 # repair sees the paths between the flops of each chain.
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.03 {*}$hold_repair_options
 
 # SCAN ENABLE
 # The functional constraints hold scan_en at 0, so no other session sees its slew. Its tree reached

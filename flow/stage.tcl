@@ -23,6 +23,7 @@ if {[file extension $input] eq ".v"} {
 }
 
 source $rc_script
+forecast_extraction
 set_dont_use $dont_use_cells
 
 # Once the clock trees stand, the constraints take the port budgets from the trees' mean arrival.

@@ -100,7 +100,8 @@ set corner $::env(CLOCK_CORNER)
 cd $root
 
 # LAYOUT AND LIBRARIES
-# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+# The cells' views are the flow platform's copy, which sign-off reads. The SRAMs' fast view is
+# characterized at -55 C, the cells' at -40 C.
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -110,12 +111,12 @@ foreach master $srams {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 if {$corner eq "slow"} {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     foreach master $srams {
         read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     }
 } else {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     foreach master $srams {
         read_liberty $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
     }
@@ -345,6 +346,11 @@ foreach {tree clock} {aon_clk clk switched_clk clk reg_clk reg_clk} {
 }
 
 # CROSSINGS
+# The clock arrivals of each launching and capturing pair between reg_clk and clk may differ by at
+# most the bound that the specification derives from the crossing paths' setup and hold margins
+# (Epidote-RIP specification, Clock trees).
+set crossing_bound 0.30
+
 # Where reg_clk and clk meet, each pair of a launching and a capturing register is found through the
 # logic cone between them, forward from the reg_clk registers and back from their data inputs. The
 # timer's path ends are not used, because reading their start points aborted the session on a placed
@@ -428,6 +434,21 @@ foreach {from to} {reg_clk clk clk reg_clk} {
     foreach pair $extremes {
         puts [format "clocks:   capture minus launch %.3f ns, %s (%.3f) to %s (%.3f)" \
             [lindex $pair 0] [lindex $pair 3] [lindex $pair 1] [lindex $pair 4] [lindex $pair 2]]
+    }
+    # The switched domain's clock gate stands at the root of the clk tree by design, so its enable
+    # from the reg_clk sequencer is held to its own setup check and not to the bound.
+    set over {}
+    foreach pair $measured {
+        set ends [lmap name [lrange $pair 3 4] {get_property [get_cells -of_objects [get_pins $name]] ref_name}]
+        if {[lsearch -glob $ends *lgcp*] < 0 && abs([lindex $pair 0]) > $crossing_bound} {
+            lappend over $pair
+        }
+    }
+    if {[llength $over]} {
+        fail [format "%s to %s: %d pairs differ by more than %.3f ns, the worst by %.3f ns" $from $to \
+            [llength $over] $crossing_bound [tcl::mathfunc::max {*}[lmap pair $over {expr {abs([lindex $pair 0])}}]]]
+    } else {
+        puts [format "clocks:   every pair of registers within %.3f ns" $crossing_bound]
     }
 }
 

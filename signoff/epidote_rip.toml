@@ -5,9 +5,11 @@ design = "design.json"
 # reg_clk is clk divided by two at the source, with aligned rising edges.
 related_clocks = [["clk", "reg_clk"]]
 
-# The last layout stage. The ECO stage reads sign-off's extraction of the routed stage (-D stage=6_final).
+# The last layout stage and the flow's build folder. The ECO stage reads sign-off's extraction of the
+# routed stage (-D stage=6_final).
 [vars]
 stage = "7_eco"
+build = "build/epidote_rip"
 
 # MODES
 
@@ -67,9 +69,9 @@ reason = "every writable register field lies in bits 7:0, so the upper three byt
 # FILES
 
 [files]
-synth = "build/epidote_rip/1_synth.v"
-def = "build/epidote_rip/$stage.def"
-gds = "build/epidote_rip/$stage.gds"
+synth = "$build/1_synth.v"
+def = "$build/$stage.def"
+gds = "$build/$stage.gds"
 
 # SCAN
 
