@@ -181,6 +181,7 @@ module rip_aon #(
     .power_state     (power_state),
     .rail_good       (rail_good),
     .supply_fault    (supply_fault),
+    .rail_present    (pwr_rail_good),
     .core_running    (core_rst_n),
     .core_idle       (idle_clamped),
     .rendering       (rendering_clamped),

@@ -34,6 +34,7 @@ module rip_regs #(
   input  logic [2:0]  power_state,
   input  logic        rail_good,
   input  logic        supply_fault,
+  input  logic        rail_present,                 // pwr_rail_good at the port, not yet sampled
 
   // CORE STATUS
   input  logic        core_running,                 // synchronized core reset, high when released
@@ -84,6 +85,7 @@ module rip_regs #(
   logic [31:0] read_value;
   logic        read_mapped;
 
+  logic        core_valid;
   logic        live_idle;
   logic        live_rendering;
   logic        live_record_overflow;
@@ -103,15 +105,19 @@ module rip_regs #(
   // CORE VALUES
   // The clamps give 0 while the domain is isolated. Masking with the core
   // reset also gives 0 while the core is held in reset behind open clamps.
-  assign live_idle = core_idle & core_running;
-  assign live_rendering = rendering & core_running;
-  assign live_record_overflow = record_overflow & core_running;
-  assign live_span_overflow = span_overflow & core_running;
-  assign live_frame_abort = frame_abort & core_running;
-  assign live_overflow_line = overflow_line & {13{core_running}};
-  assign live_dropped_beats = dropped_beats & {16{core_running}};
-  assign live_frame_count = frame_count & {16{core_running}};
-  assign live_record_count = record_count & {10{core_running}};
+  // After a fall of pwr_rail_good the core's status is undefined until the
+  // clamps close at the next reg_clk edge, so the port's own level masks it
+  // at that edge.
+  assign core_valid = core_running & rail_present;
+  assign live_idle = core_idle & core_valid;
+  assign live_rendering = rendering & core_valid;
+  assign live_record_overflow = record_overflow & core_valid;
+  assign live_span_overflow = span_overflow & core_valid;
+  assign live_frame_abort = frame_abort & core_valid;
+  assign live_overflow_line = overflow_line & {13{core_valid}};
+  assign live_dropped_beats = dropped_beats & {16{core_valid}};
+  assign live_frame_count = frame_count & {16{core_valid}};
+  assign live_record_count = record_count & {10{core_valid}};
 
   // WRITE CHANNEL
   assign reg_awready = reg_rst_n & ~reg_bvalid;
