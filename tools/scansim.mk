@@ -1,8 +1,9 @@
 # SCAN AND CLAMP SIMULATION
 # make scan-shift traces the scan chains of the routed netlist and shifts a pattern through all of them
-# in test mode. make clamp-sim powers the switched domain down, forces its cells unknown and watches the
-# always-on outputs and registers. A run passes only on a zero exit code with SCAN PASS or CLAMP PASS on
-# the last line of its log.
+# in test mode. make clamp-sim powers the switched domain down, up and through a supply fault with its
+# cells unknown while the rail is down, and watches the ports, the always-on registers and the bitmap.
+# make clamp-sim-bad runs the same on a copy with one clamp bypassed and passes only if that fails. A
+# run passes only on a zero exit code with SCAN PASS or CLAMP PASS on the last line of its log.
 
 SCANSIM_STAGE ?= $(or $(FINAL),6_final)
 SCANSIM_DIR ?= $(BUILD)/scansim
@@ -20,7 +21,7 @@ SCANSIM_MODELS = -v $(SCANSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(SCANSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SCANSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-shift clamp-sim
+.PHONY: scan-shift clamp-sim clamp-sim-bad
 
 # NETLIST AND SWITCHED CELLS
 # Both come from the routed database, the netlist without power pins and the list from the DEF beside it.
@@ -60,6 +61,8 @@ scan-shift: $(SCANSIM_DIR)/chains/scan_chains_pkg.sv
 
 # CLAMP SIMULATION
 
+CLAMP_PACKAGES := rtl/rip_pkg.sv model/rip_model_pkg.sv tb/rip_bench_pkg.sv
+
 $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv: $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED) scripts/clamp_probes.py $(SCANSIM_READER)
 	mkdir -p $(@D)
 	/usr/bin/python3 scripts/clamp_probes.py $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED) $(@D) > $(@D)/probes.log 2>&1 \
@@ -67,4 +70,33 @@ $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv: $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED)
 	tail -n 1 $(@D)/probes.log
 
 clamp-sim: $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv
-	$(call scansim_run,$(<D),clamp_sim_tb,$<,tests/scan/clamp_sim_tb.sv,CLAMP)
+	$(call scansim_run,$(<D),clamp_sim_tb,$(CLAMP_PACKAGES) $<,tests/scan/clamp_sim_tb.sv,CLAMP)
+
+# BAD INPUT
+# The enable of the pix_tvalid clamp is tied high in a copy of the netlist. The run must fail and name
+# pix_tvalid, since a failure for another reason shows nothing about the clamps.
+
+CLAMP_BAD_DIR := $(SCANSIM_DIR)/clamp_bad
+CLAMP_BYPASSED := u_aon.u_clamp_pix.g_bit[128].u_and
+
+$(CLAMP_BAD_DIR)/netlist.v: $(SCANSIM_NETLIST) scripts/clamp_probes.py
+	mkdir -p $(@D)
+	/usr/bin/python3 scripts/clamp_probes.py --bypass $(SCANSIM_NETLIST) '$(CLAMP_BYPASSED)' $@ > $(@D)/bypass.log 2>&1 \
+	    || { cat $(@D)/bypass.log; exit 1; }
+	tail -n 1 $(@D)/bypass.log
+
+$(CLAMP_BAD_DIR)/clamp_probes_pkg.sv: $(CLAMP_BAD_DIR)/netlist.v $(SCANSIM_SWITCHED) scripts/clamp_probes.py $(SCANSIM_READER)
+	/usr/bin/python3 scripts/clamp_probes.py $< $(SCANSIM_SWITCHED) $(@D) > $(@D)/probes.log 2>&1 \
+	    || { cat $(@D)/probes.log; exit 1; }
+	tail -n 1 $(@D)/probes.log
+
+clamp-sim-bad: $(CLAMP_BAD_DIR)/clamp_probes_pkg.sv
+	printf '%s\n' $(CLAMP_PACKAGES) $< $(<D)/netlist.v $(SCANSIM_MODELS) tests/scan/clamp_sim_tb.sv > $(<D)/files.f
+	poppy sim -f $(<D)/files.f -I $(<D) --top clamp_sim_tb $(SCANSIM_OPTIONS) > $(<D)/sim.log 2>&1; status=$$?; \
+	    grep -m 5 'CLAMP FAIL' $(<D)/sim.log; \
+	    if test $$status -eq 0 && tail -n 1 $(<D)/sim.log | grep -q '^CLAMP PASS'; then \
+	        echo 'CLAMP FAIL the run passed with the clamp bypassed'; exit 1; fi; \
+	    grep -q 'CLAMP FAIL.*pix_tvalid is unknown' $(<D)/sim.log \
+	        || { echo 'CLAMP FAIL the run did not find the unknown pix_tvalid'; exit 1; }; \
+	    echo 'CLAMP PASS the run failed on the unknown pix_tvalid behind the bypassed clamp'
+
