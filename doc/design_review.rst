@@ -23,7 +23,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - The DMA holds a beat with ``obj_tvalid`` at 1 across a power-up. The core reset was released one ``reg_clk`` cycle before the clamps opened, so the intake took the beat while the port still showed ``obj_tready`` at 0, and the DMA sent it again. All later records of the frame are shifted by one beat.
      - high
      - UNCLAMP comes before RUN, so the clamps open while the core is still in reset and the ports first show reset values. The intake also resynchronizes on ``obj_tuser``.
-     - ``+test=power``, clamp simulation
+     - ``+test=power``, and the clamp simulation of the routed netlist, where a beat is held valid from the drain through standby and power-up with the switched domain unknown, and ``DROPPED_BEATS`` and the next frame match the model
    * - DR-3
      - In scan shift the sequencer's registers are in a chain. A 0 shifted into the rail request drops ``pwr_rail_on`` and the board cuts the switched rail, and a shifted reset value clears the switched chains in mid-shift.
      - high
@@ -37,8 +37,8 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-5
      - Closing the clamps combinationally on a fall of ``pwr_rail_good`` needs a path from a ``reg_clk`` input with 6.4 ns of external delay to ``clk`` outputs with 2.6 ns, which misses by 2.75 ns. A registered clamp lets undefined values out for up to one ``reg_clk`` period.
      - high
-     - A fall of ``pwr_rail_good`` while the rail should be on is treated as a supply fault. The clamps close at the next ``reg_clk`` edge from a register and ``SUPPLY_FAULT`` is set. No combinational path runs from ``pwr_rail_good`` to a port. The window itself has no fix, because the combinational path cannot meet timing, so it is stated as a known limitation for integration.
-     - clamp simulation, with a rail fault that checks the clamps close within one ``reg_clk`` period, the flag is set and the bus is undisturbed
+     - A fall of ``pwr_rail_good`` while the rail should be on is treated as a supply fault. The clamps close at the next ``reg_clk`` edge from a register and ``SUPPLY_FAULT`` is set. No combinational path runs from ``pwr_rail_good`` to a port. The window itself has no fix, because the combinational path cannot meet timing, so it is stated as a known limitation for integration. The clamp simulation on run L24 shows that the register port also samples the undefined core status at the edge that closes the clamps, so ``IRQ_STATUS`` bits 0 to 3 can be set falsely by a supply fault and stay so until they are cleared. This is still open.
+     - clamp simulation, with a rail fault 0.1 ns after a ``reg_clk`` edge. On run L24 the clamps closed 12.804 ns after the fall, ``SUPPLY_FAULT`` was set, the bus was undisturbed and the frame after the next power-up matched the model
    * - DR-6
      - If the span buffers swap only when all lanes and the expander are done, the fetch of a band's first line cannot start before the last line of the previous band has ended. A light frame then loses ``n + 3`` cycles at each band boundary, where ``n`` is the span count of the first line.
      - high
@@ -48,7 +48,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - With records freed one by one and record ``i`` at address ``i``, an address that the next frame reuses is linked into a band list that the current frame is still walking. Frame N then draws part of frame N+1, or loses a record. After power-up the band table holds unknown data.
      - high
      - Records are not freed singly. The next frame is taken once the dispatcher has read the last band of the current one, and its addresses restart at 0. Band-valid flags in registers, cleared at reset and at each frame start, mark the current table entries.
-     - ``+test=frames``, clamp simulation (no unknown from the band table after power-up)
+     - ``+test=frames``, and the clamp simulation of the routed netlist, whose frames after each power-up leave the second band's table entry unwritten and SRAM contents unknown, and match the model with no unknown at the always-on side
    * - DR-8
      - On the peak workload, a pour with about 62 clear cutouts per line, a lane needs about 8,800 cycles to build its four lines of a band, while the band streams in 2,048. A sustained 64 cycles per line cannot hold across bands.
      - high

@@ -198,11 +198,63 @@ Only shifting is simulated, without delays. Capture and the shift timing are lef
 Clamp simulation
 ----------------
 
-``make clamp-sim`` takes the list of switched cells from the routed layout and first checks that a switched net reaches the always-on domain only at a single clamp input. The testbench starts the design, powers the switched domain up and renders part of a frame. It then clears ``CTRL.POWER`` and lets the sequencer drain and clamp to OFF, forces every output net of the switched cells unknown, and confirms that all of them and every clamp input are unknown. For 400 ``reg_clk`` cycles every output port and every always-on register must stay known, the clamped outputs and ``pwr_rail_on`` must read 0, the neighbour bus must still pass its words two cycles late, and the register port must answer reads of ``ID``, ``CTRL``, ``STATUS`` and the core's status registers and a write and read-back of ``IRQ_ENABLE``.
+``make clamp-sim`` takes the list of switched cells from the last layout stage and first checks that a switched net reaches the always-on domain only at a single clamp input. The testbench ``tests/scan/clamp_sim_tb.sv`` then takes the netlist through three power-ups, a commanded power-down with standby, and a supply fault. While ``pwr_rail_good`` is low, every output net of a switched cell is forced unknown, and the testbench confirms that all of them and every clamp input are unknown. When ``pwr_rail_good`` rises, every switched flop, latch and SRAM word is set unknown and the forces are then released. The order matters, because a released net takes back the value that its driver last held. The flops and latches are set unknown through their notifiers, the SRAM words by writing the model's arrays.
 
-On the routed layout of run L22 it passed with 208,449 switched nets unknown and 208 clamp inputs unknown, with 218 register reads, on the repaired layout of run L23 with 213,414 switched nets unknown, and on that of run L24 with 216,118. It was seen to fail with the ``pix_tvalid`` clamp's enable tied to 1 (``pix_tvalid`` unknown in standby), with a flop that feeds a clamp left off the switched list (five switched nets reach an always-on cell outside a clamp), and with a switched tie cell left unforced (211,083 of 211,084 forced nets unknown).
+The testbench runs these steps, with ``FRAME_BANDS`` at 1 and every interrupt enabled:
 
-Only the commanded power-down into OFF is covered. The DOWN state, the supply-fault path and the power-up after standby are not run with the switched domain unknown. A flop left off the list is not found by the simulation, since its unknown clock and reset make it unknown anyway, but the count of forced nets finds any cell without switched inputs, such as a tie cell.
+#. Both resets, then a power-up from the unknown start.
+#. A frame of clear cutouts in a dark pour, with a second frame queued behind it. At beat 20 of line 3 ``pix_tready`` is held low, ``CTRL.POWER`` is cleared and ``pix_tready`` stays low for 100 ``reg_clk`` cycles. The drain must end the line, and the DMA is left holding a beat on the port.
+#. Standby for 400 ``reg_clk`` cycles with register reads and writes, as in the earlier version of the test.
+#. A power-up with the held beat still valid (DR-2). It must be taken only once ``obj_tready`` is 1, and ``DROPPED_BEATS`` must agree with the model. Then a frame of cutouts.
+#. A supply fault at line 3 of the next frame. ``pwr_rail_good`` falls 0.1 ns after a rising ``reg_clk`` edge, which gives the longest window, and the switched domain is forced unknown at that moment. After 40 ``reg_clk`` cycles the rail returns, the sequencer powers up on its own, and one more frame is sent.
+
+Every record of these frames starts in the first band, so the band table entry of the second band is never written after a power-up (DR-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - every output port, ``scan_out`` included, and every always-on register is known
+     - at every ``clk`` cycle from the end of the first reset, except the clamped outputs in the supply-fault window
+   * - the clamped outputs (``obj_tready``, ``pix_*``, ``scan_out[15:0]``) read 0
+     - while the switched domain is forced unknown, outside the supply-fault window
+   * - ``bus_out`` equals ``bus_in`` two ``clk`` cycles earlier
+     - every cycle
+   * - every bitmap beat equals the reference model, and a beat offered is held until taken
+     - every frame
+   * - the clamps close within one ``reg_clk`` period of the fault, ``pwr_rail_on`` falls and ``SUPPLY_FAULT`` and ``reg_irq`` are set
+     - supply fault
+   * - ``FRAME_COUNT`` and ``DROPPED_BEATS`` agree with the model
+     - after each frame
+
+Results on the repaired layout of run L24, with 216,118 switched nets forced, 29,977 switched flops and latches and 13 SRAMs set unknown at each power-up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - bitmap
+     - 4,545 beats compared over 2 whole frames and 2 cut ones, none wrong
+   * - held beat across the power-up (DR-2)
+     - kept valid until taken, ``DROPPED_BEATS`` as the model
+   * - supply-fault window
+     - 12.804 ns, within the ``reg_clk`` period of 12.903 ns
+   * - ``scan_out`` bits 2, 3, 6, 7, 11 and 15
+     - unknown for 125 to 135 ``clk`` cycles after the clamps open at each power-up
+   * - ``IRQ_STATUS`` bits 0 to 3
+     - unknown from the edge that closes the clamps after the fault until software clears them, and read back unknown
+   * - ``reg_irq``, the register port's edge registers (``previous_*``)
+     - unknown for one ``reg_clk`` cycle after that edge
+   * - verdict
+     - fail, on the two unknowns above, in 11 min with three threads
+
+Six switched chains end on data flops without a reset, such as lane queue entries, the dispatcher's queue and the intake's data register, which hold unknown data until they are first loaded. The scan stitching is being changed to end each switched chain on a flop with a reset. The fault window is a different matter. At the edge that closes the clamps, ``rip_regs`` still samples the core's status through the open clamps, so its edge detectors and ``IRQ_STATUS`` bits 0 to 3 take undefined values, which on silicon can raise false interrupts after a supply fault. *Epidote-RIP design review* records this under DR-5.
+
+``make clamp-sim-bad`` runs the same testbench on a copy of the netlist with the enable of the ``pix_tvalid`` clamp tied high, and passes only if the run fails on the unknown ``pix_tvalid``. On run L24 it did, at 117.7 ns, before the first power-up, and the clamped outputs were not low with the rail off. The earlier version of the test, which ran the standby alone, passed on the layouts of runs L22 to L24, and failed with a flop that feeds a clamp left off the switched list and with a switched tie cell left unforced.
+
+Cells have no delays, so the window is measured at zero delay and says nothing about glitches. The switched clock gates are transparent while their clock is stopped, so they follow their inputs after a power-up instead of staying unknown. A flop left off the switched list is not found by the simulation, since its unknown clock and reset make it unknown anyway, but the count of forced nets finds any cell without switched inputs, such as a tie cell.
 
 Coverage and mutants
 --------------------
