@@ -1,133 +1,465 @@
 Epidote-RIP integration notes
 =============================
 
-Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2. The chip supplies two clocks from one source, two resets, an always-on and a switched 1.2 V rail with a shared ground, and the board's control of the switched rail. The block sequences the switched domain itself, with a registered sequencer and clamps, and it passes a neighbor's 256-bit bus through two always-on stages.
+Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2, built with ``LANES`` = 4 and 13 SRAMs. The chip supplies two clocks from one source, two resets, an always-on and a switched 1.2 V rail with a shared ground, and the board's control of the switched rail. The block sequences its switched domain itself, with a registered sequencer and clamps, and it passes a neighbor's 256-bit bus through two always-on stages.
 
-Port behaviour and registers are specified in *Epidote-RIP interface*. The structure and the derivation of the budgets below are in *Epidote-RIP specification*. These notes cover what the chip and the board must provide.
+Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L24, the layout that sign-off run S4 judged.
 
-Ports and budgets
------------------
+The block and its outline
+-------------------------
 
-The external delays are the chip's share of each path. What remains inside the block is the period less the external delay and the 0.2 ns setup uncertainty. Minimum delays are 0, inputs are modelled as driven by ``sg13g2_buf_4``, and outputs drive the loads in the table. Ports on ``reg_clk`` are timed against ``reg_clk`` at the block boundary.
+.. image:: figures/layout.png
+   :width: 480
+
+The picture shows layout L24 with the signal wires hidden: the SRAMs, the cells, the always-on region, and the supply straps and taps.
+
+.. list-table:: Outline of layout L24
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Item
+     - Value
+     - Source
+   * - die
+     - 3,060.48 by 2,041.20 um (6.247 mm2), origin at the lower-left corner
+     - DEF of L24
+   * - core
+     - 3,050.88 by 2,033.64 um (6.204 mm2), 4.80 um inside the die at the west and east edges and 3.78 um (one row) at the south and north edges
+     - *Epidote-RIP floorplan*, Outline
+   * - SRAMs
+     - 8 span buffers in one column at the west edge, and the 4 record stores and the band table in the north-east quadrant
+     - *Epidote-RIP floorplan*, Macros
+   * - always-on region
+     - a channel of 60 rows (226.8 um) across the middle from west to east, a 40.32 um strip along the east edge and a box in the north-east corner
+     - *Epidote-RIP floorplan*, Always-on region
+   * - switched domain
+     - the rest of the core, with all 13 SRAMs
+     - *Epidote-RIP specification*, Power domains and sequencing
+
+Signals inside the block use Metal1 to Metal5. The grid adds Metal1 rails, Metal4 and Metal5 straps and TopMetal1 straps over the whole core, and its taps on TopMetal2 are the supply pins. Metal1 to TopMetal1 therefore belong to the block, and the chip reaches it from above on TopMetal2. The abstract view gives the routing blockages.
+
+Limits at the streams
+~~~~~~~~~~~~~~~~~~~~~
+
+Some limits of the design reach past the block's ports, and the host or the modulator must allow for them:
+
+- A line holds 64 spans and a frame 512 records. Beyond that, spans or records are dropped and flagged in ``IRQ_STATUS`` (``SPAN_OVERFLOW``, ``RECORD_OVERFLOW``).
+- A dense pour builds slower than it streams. At four lanes a band streams in 1,024 cycles, and beyond about 18 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 2,618 cycles on average (run S4). The modulator must buffer or accept the pauses, or the host must keep below that density.
+- ``FRAME_DONE`` is set when ``FRAME_COUNT`` changes to a value other than 0, so no interrupt is raised for the frame that wraps the count to 0 (one in 65,536).
+
+Pins
+----
+
+The tables below were made by ``scripts/pin_table.py`` from the PINS section of the final DEF of layout L24 (stage ``7_eco``). Positions are pin centres along the edge, in um from the die's lower-left corner, so they give y on the west and east edges and x on the north edge. A row holds a run of pins of one interface on one layer, in order along the edge. Clocks, resets and ``test_mode`` have rows of their own.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - Pins
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Pin size, along by across (um)
+   * - ``bus_in_data[255:0]``, ``bus_in_valid``
+     - Metal3
+     - 257
+     - 908.88
+     - 1,123.92
+     - 0.84
+     - 0.20 x 0.72
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - Pins
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Pin size, along by across (um)
+   * - ``obj_tdata[63:0]``, ``obj_tlast``, ``obj_tready``, ``obj_tuser``, ``obj_tvalid``
+     - Metal2
+     - 68
+     - 2,700.00
+     - 2,796.48
+     - 1.44
+     - 0.20 x 0.72
+   * - ``clk``
+     - Metal2
+     - 1
+     - 2,828.16
+     - 2,828.16
+     -
+     - 0.20 x 0.72
+   * - ``pwr_rail_good``, ``pwr_rail_on``
+     - Metal2
+     - 2
+     - 2,829.60
+     - 2,831.04
+     - 1.44
+     - 0.20 x 0.72
+   * - ``reg_araddr[11:0]`` to ``reg_bvalid`` (9 ports)
+     - Metal2
+     - 32
+     - 2,832.48
+     - 2,877.12
+     - 1.44
+     - 0.20 x 0.72
+   * - ``reg_clk``
+     - Metal2
+     - 1
+     - 2,878.56
+     - 2,878.56
+     -
+     - 0.20 x 0.72
+   * - ``reg_irq``, ``reg_rdata[31:0]``, ``reg_rready``, ``reg_rresp[1:0]``
+     - Metal2
+     - 36
+     - 2,880.00
+     - 2,930.40
+     - 1.44
+     - 0.20 x 0.72
+   * - ``reg_rst_n``
+     - Metal2
+     - 1
+     - 2,931.84
+     - 2,931.84
+     -
+     - 0.20 x 0.72
+   * - ``reg_rvalid``, ``reg_wdata[31:0]``, ``reg_wready``, ``reg_wstrb[3:0]``, ``reg_wvalid``
+     - Metal2
+     - 39
+     - 2,933.28
+     - 2,988.00
+     - 1.44
+     - 0.20 x 0.72
+   * - ``rst_n``
+     - Metal2
+     - 1
+     - 2,989.44
+     - 2,989.44
+     -
+     - 0.20 x 0.72
+   * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - Metal2
+     - 37
+     - 2,990.88
+     - 3,042.72
+     - 1.44
+     - 0.20 x 0.72
+   * - ``test_mode``
+     - Metal2
+     - 1
+     - 3,044.16
+     - 3,044.16
+     -
+     - 0.20 x 0.72
+
+.. list-table:: East edge
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - Pins
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Pin size, along by across (um)
+   * - ``bus_out_data[255:0]``, ``bus_out_valid``
+     - Metal3
+     - 257
+     - 908.88
+     - 1,123.92
+     - 0.84
+     - 0.20 x 0.72
+   * - ``pix_tdata[127:0]``, ``pix_tlast``, ``pix_tready``, ``pix_tuser``, ``pix_tvalid``
+     - Metal3
+     - 132
+     - 1,140.30
+     - 1,250.34
+     - 0.84
+     - 0.20 x 0.72
+
+No pins stand on the south edge.
+
+- ``bus_in`` and ``bus_out`` stand on the same Metal3 tracks at the same heights, one bit on every second track, so the neighbors on either side can route each bit straight across. Bit n of ``bus_in_data`` and of ``bus_out_data`` is at y = 908.88 + 0.84 n um, and the valid bits are at 1,123.92 um.
+- The bitmap pins follow on the east edge just above ``bus_out``.
+- On the north edge the object stream stands just west of the always-on box. The clock, reset, register, power and test pins stand over the box, sorted by name.
+- Every signal pin is 0.20 um wide along the edge and 0.72 um deep.
+
+Supplies
+--------
+
+The block has three supplies, all at 1.2 V (*Epidote-RIP specification*, Names). ``VDD_AON`` feeds the always-on region, ``VDD_SW`` feeds the switched domain with every SRAM, and ``VSS`` is shared by both and joined in metal inside the block. Its supply pins are 20 taps on TopMetal2 inside the core, each 196.80 by 10.00 um. The table comes from the same DEF and script as the pin tables.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Pins
+     - Size, x by y (um)
+     - Centres (um)
+   * - ``VDD_AON``
+     - TopMetal2
+     - 4
+     - 196.80 x 10.00
+     - (201.60, 1,016.82), (1,530.24, 1,016.82), (2,858.88, 1,016.82), (2,936.88, 1,951.82)
+   * - ``VDD_SW``
+     - TopMetal2
+     - 6
+     - 196.80 x 10.00
+     - (513.38, 453.60), (1,530.24, 453.60), (2,547.10, 453.60), (513.38, 1,583.82), (1,530.24, 1,583.82), (2,547.10, 1,583.82)
+   * - ``VSS``
+     - TopMetal2
+     - 10
+     - 196.80 x 10.00
+     - (513.38, 473.60), (1,530.24, 473.60), (2,547.10, 473.60), (201.60, 1,036.82), (1,530.24, 1,036.82), (2,858.88, 1,036.82), (513.38, 1,603.82), (1,530.24, 1,603.82), (2,547.10, 1,603.82), (2,936.88, 1,971.82)
+
+- ``VDD_AON`` has four taps: three in the always-on channel (y = 1,016.82 um) at its west end, middle and east end, and one in the north-east box.
+- ``VDD_SW`` has six taps, three over each switched half (y = 453.60 um in the south and 1,583.82 um in the north), at x = 513.38, 1,530.24 and 2,547.10 um.
+- A ``VSS`` tap stands with its centre 20 um above each supply tap, so the two keep 10 um apart.
+- Each tap spans three TopMetal1 straps of its net. Below the taps, ``VDD_SW`` and ``VSS`` have vertical TopMetal1 straps 10 um wide at a pitch of 65.6 um, ``VDD_AON`` has TopMetal1 spines 6 um wide at 32.8 um in the always-on region, and Metal5 straps run at 40.32 um (*Epidote-RIP floorplan*, Power grid).
+
+The chip must connect them as follows:
+
+- Every tap of each net is joined to its chip net: ``VDD_AON`` to the always-on 1.2 V supply, ``VDD_SW`` to the output of the board's switch, and ``VSS`` to ground. The block's drop is analysed with every tap fed as an ideal source (record of sign-off run S4), so a tap left open is not covered by that analysis.
+- ``VDD_AON`` and ``VDD_SW`` are not joined inside the block, and the chip must keep them apart.
+- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing, which is 5 um between lines wider than 5 um that run side by side for more than 50 um. The block's own TopMetal2 check holds L24 to that rule.
+- The clamps inside the block are its isolation. The UPF describes them, with ``PD_AON`` at the top, ``PD_SW`` for ``u_core`` and the power states run (both rails on) and standby (``VDD_SW`` off). The chip flow must not add isolation cells on the block's outputs.
+
+Static drop of each rail
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This paragraph is kept for the static drop of ``VDD_AON``, ``VDD_SW`` and ``VSS`` from the taps at the peak workload's power, which will be entered from a later run together with the run's name. The limit is 1.6% per rail (*Epidote-RIP specification*, Budgets), and the drop of the chip's grid up to the taps adds to it.
+
+Clocks
+------
+
+- ``clk`` runs at 155 MHz (6.451 ns) and ``reg_clk`` at 77.5 MHz (12.903 ns) (*Epidote-RIP specification*, Names). Both must come from one source, with ``reg_clk`` divided by two and the rising edges aligned at the block's pins. No other clock enters the block, and the two are not asynchronous to each other. At chip level ``reg_clk`` should be defined as a clock generated from the source of ``clk``, divided by two, so that the timer keeps the two related.
+- Every path between the two clocks is timed as a path of one ``clk`` period, with hold checked at the shared edge (*Epidote-RIP specification*, Clocks and resets). The block's constraints carry 0.2 ns of setup and 0.05 ns of hold uncertainty on each clock. Any skew that the chip adds between the two clock pins comes straight out of those paths, so the chip's tree must deliver both pins with the same insertion delay.
+- The port budgets below count from each clock's mean arrival at the block's registers once the trees are built (*Epidote-RIP floorplan*, Clock trees). The chip must therefore balance its clock to that arrival, using the insertion delay per clock pin in the timing views. In run S4 the port registers stayed within 0.126 ns (``clk``) and 0.008 ns (``reg_clk``) of the mean, against sign-off's window of 0.5 ns.
+- Inside the block ``reg_clk`` arrives 0.4 to 0.5 ns before ``clk`` once routed (*Epidote-RIP floorplan*, Clock trees), which is one of the open items below.
+- Both clocks must keep running in standby. The bus stages run on ``clk``, and the register port and the sequencer on ``reg_clk``. The block gates the switched domain's clock itself.
+- In scan shift both pins carry the 25 MHz shift clock (40 ns), with aligned rising edges.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are the chip's share of each path. What remains inside the block is the period less the external delay and the 0.2 ns setup uncertainty (*Epidote-RIP specification*, Budgets). Minimum delays are 0, inputs are modelled as driven by ``sg13g2_buf_4``, and outputs drive the loads in the table. The figures of the test ports and the bound on ``rst_n`` come from the block's constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 10 12 12 10
+   :widths: 30 14 22 18 10
 
    * - Interface
-     - Edge
      - Clock
      - External delay
      - Left inside
      - Load
    * - object stream (``obj_*``)
-     - north, east half
      - clk
      - 3.2 ns
      - 3.05 ns
      - 40 fF
    * - bitmap stream (``pix_*``)
-     - east, beside ``bus_out``
      - clk
      - 2.6 ns
      - 3.65 ns
      - 20 fF
    * - neighbor bus in (``bus_in_*``)
-     - west, middle
      - clk
      - 2.6 ns
      - 3.65 ns
      -
    * - neighbor bus out (``bus_out_*``)
-     - east, middle
      - clk
      - 2.6 ns
      - 3.65 ns
      - 20 fF
-   * - register port and ``reg_irq``
-     - north
+   * - register port, ``reg_irq`` and ``reg_rst_n``
      - reg_clk
      - 6.4 ns
      - 6.30 ns
      - 40 fF
    * - power control (``pwr_*``)
-     - north
      - reg_clk
      - 6.4 ns
      - 6.30 ns
      - 40 fF
-   * - test (``scan_*``, ``test_mode``)
-     - north
-     - shift clock
-     - 40% of the period
+   * - ``rst_n``
+     - none
+     - asynchronous, bounded to one ``clk`` period (6.451 ns) inside the block
+     -
+     -
+   * - test ports, chains 0 to 16, ``scan_en`` and ``test_mode``
+     - clk
+     - 40% of the period (2.581 ns, 16.0 ns in shift)
      - 23.8 ns in shift
      - 40 fF
-
-The ``bus_in`` and ``bus_out`` pins are placed in the same order at the same height, so the neighbors on either side can route each bit straight. The clock and reset pins are on the north edge, at the always-on box. The exact pin positions are in the LEF view.
-
-Clocks
-------
-
-- ``clk`` (6.451 ns) and ``reg_clk`` (12.903 ns) must come from one source, with ``reg_clk`` at half the frequency and the rising edges aligned at the block's pins. No other clock enters the block, and the two are not asynchronous to each other.
-- Each path between the two clocks is timed as a path of one ``clk`` period, and hold is checked at the shared edge. Skew between the two pins at chip level therefore comes straight out of those paths, and the chip's clock tree must deliver both with the same insertion delay. The block's insertion delay per clock pin is given in the timing views.
-- Both clocks must keep running in standby. The bus stages run on ``clk``, and the register port and the sequencer on ``reg_clk``. The block gates the switched domain's clock itself.
-- In scan shift both pins carry the 25 MHz shift clock (40 ns).
+   * - test ports of chain 17
+     - reg_clk
+     - 40% of the period (5.161 ns, 16.0 ns in shift)
+     - 23.8 ns in shift
+     - 40 fF
 
 Resets
 ------
 
-- ``rst_n`` and ``reg_rst_n`` may be asynchronous to their clocks. Each is synchronized in the block on both edges, so it takes effect at the second rising edge of its clock. The clock must run while the reset is low, because a reset with a stopped clock does not act.
-- The minimum lengths are in the interface (Resets). They count cycles of the running clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 34 20
+
+   * - Reset
+     - Clock
+     - Takes effect
+     - Minimum length
+   * - ``rst_n``
+     - clk
+     - at the second rising ``clk`` edge after the fall
+     - 8 ``clk`` cycles
+   * - ``reg_rst_n``
+     - reg_clk
+     - at the second rising ``reg_clk`` edge after the fall
+     - 4 ``reg_clk`` cycles
+
+The minimum lengths are those of *Epidote-RIP interface* (Resets). They count cycles of the running clock.
+
+- Each reset is synchronized on both edges by two registers of its own clock, so it takes effect, and ends, at clock edges. The clock must run while the reset is low, because a reset with a stopped clock does not act.
+- ``rst_n`` may be asynchronous at the port. The constraints time ``reg_rst_n`` as a ``reg_clk`` input with the register port's 6.4 ns budget, so the chip should drive it from ``reg_clk``.
+- While a reset acts, no port of its domain takes a transfer. The register port takes a transfer offered in the first cycle after its reset ends, and ``obj_tready`` rises at the first rising ``clk`` edge after the core's reset ends.
 - Before ``reg_rst_n`` has taken effect after chip power-on, the sequencer's registers, ``pwr_rail_on`` and the clamp control hold unknown values. The chip must keep the board's rail switch off until ``reg_rst_n`` has been applied for its minimum length with ``reg_clk`` running.
-- ``rst_n`` clears the valid bits of the neighbor bus stages, so a bus transfer in flight is lost. Assert ``rst_n`` only while the neighbor bus is idle or is being reset too.
-- ``reg_rst_n`` alone closes the clamps without a drain, so a bitmap line in flight is cut off and the modulator sees ``pix_tvalid`` fall before the transfer completes. Either reset the modulator with it, or power the block down through ``CTRL.POWER`` first.
+- ``rst_n`` alone clears the core and the valid bits of the neighbor bus stages, and leaves the registers and the power state as they were. A bus transfer in flight is lost, so ``rst_n`` should be asserted only while the neighbor bus is idle or is being reset too.
+- ``reg_rst_n`` alone sends the sequencer to OFF and closes the clamps at once, without a drain. A bitmap line in flight is cut off, and the modulator sees ``pix_tvalid`` fall before the transfer completes. Either reset the modulator with it, or power the block down through ``CTRL.POWER`` first.
+- In ``test_mode`` the synchronizers are bypassed, and both resets reach the clear pins straight from the ports.
 
-Power control
--------------
+Power sequence
+--------------
 
-The block asks for the switched rail with ``pwr_rail_on`` and watches it through ``pwr_rail_good``. It closes its clamps before it drops the request and stops the core clock with it, so the board may cut ``VDD_SW`` as soon as ``pwr_rail_on`` falls.
+The block asks for the switched rail with ``pwr_rail_on`` and watches it through ``pwr_rail_good``. Both belong to ``reg_clk`` with the 6.4 ns budget, and ``pwr_rail_on`` comes from a register of the sequencer. The board's power-good signal is asynchronous to ``reg_clk``, so the chip must synchronize it to ``reg_clk`` before the block's pin. The sequence below follows the state table of *Epidote-RIP interface* (Power sequencing), and the times are in ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 32 18
+
+   * - State
+     - Block
+     - Board and chip
+     - Time
+   * - OFF
+     - Leaves for RAIL_UP and raises ``pwr_rail_on`` once ``CTRL.POWER`` is 1 and ``pwr_rail_good`` has been seen at 0 since the rail was last on.
+     - Rail off, ``pwr_rail_good`` at 0.
+     -
+   * - RAIL_UP
+     - Clamps closed, core clock stopped, core in reset. Waits for ``pwr_rail_good``.
+     - Switch ``VDD_SW`` on, and raise ``pwr_rail_good`` once the rail is within tolerance.
+     - no limit and no time-out
+   * - RESET
+     - Entered at the edge that samples ``pwr_rail_good`` at 1. Core clock running, clamps closed.
+     - Hold ``pwr_rail_good`` at 1 from here until ``pwr_rail_on`` falls.
+     - 8
+   * - UNCLAMP
+     - Clamps open, core still in reset, so the ports show reset values first.
+     -
+     - 1
+   * - RUN
+     - Core released. Software sets ``CTRL.ENABLE`` and frames flow.
+     -
+     - about 10 after the sampling edge (129 ns)
+   * - DRAIN
+     - Entered when ``CTRL.POWER`` is cleared. Intake stops, and the expander finishes the line it is sending.
+     - Keep the rail on. ``pix_tready`` decides how long the drain takes.
+     - at most 32 with ``pix_tready`` high
+   * - DOWN
+     - Clamps closed, core clock running, core in reset.
+     - Keep the rail on.
+     - 4
+   * - OFF
+     - Core clock stopped, ``pwr_rail_on`` falls.
+     - Cut ``VDD_SW`` (allowed at once), and take ``pwr_rail_good`` to 0.
+     - about 40 after ``CTRL.POWER`` is cleared (0.5 us)
+
+The figures of 10 and 40 cycles come from the state table and have not yet been measured in simulation (*Epidote-RIP specification*, Power domains and sequencing). The four-state netlist simulation runs the sequence with ``pwr_rail_good`` following ``pwr_rail_on`` after 6 cycles (*Epidote-RIP verification*, Gate-level simulation).
 
 The board and the chip must provide the following:
 
 - ``VDD_AON`` stays on whenever the chip's clocks run.
-- ``VDD_SW`` is switched on while ``pwr_rail_on`` is 1 and off while it is 0.
-- ``pwr_rail_good`` is 1 only while ``VDD_SW`` is within tolerance. It must fall when the rail leaves tolerance and when the rail is cut, because OFF is not left until ``pwr_rail_good`` has been seen low since the rail was last on. A monitor that keeps ``pwr_rail_good`` high after the rail is cut leaves the block in OFF.
-- ``pwr_rail_good`` is a synchronous input of ``reg_clk`` with the 6.4 ns budget above. The chip must synchronize the board's signal to ``reg_clk`` before the block's pin.
-- The rail has no ramp-time requirement, because the sequencer waits for ``pwr_rail_good``. It also has no time-out, so software should watch ``STATUS`` and clear ``CTRL.POWER`` when the state stays in RAIL_UP.
+- ``VDD_SW`` is on while ``pwr_rail_on`` is 1. It may be cut as soon as ``pwr_rail_on`` falls, because the clamps closed and the core clock stopped before that.
+- ``pwr_rail_good`` is 1 only while ``VDD_SW`` is within tolerance. It must fall when the rail leaves tolerance and when the rail is cut, and it must be seen at 0 at a ``reg_clk`` edge before the next power-up, because OFF is not left until then. A monitor that keeps ``pwr_rail_good`` high after the rail is cut leaves the block in OFF.
+- A fall of ``pwr_rail_good`` from RESET up to the fall of ``pwr_rail_on`` is a supply fault (see below).
+- If ``CTRL.POWER`` is still 1 after a supply fault, the sequencer starts the power-up again once it has seen ``pwr_rail_good`` at 0. The state table gives no minimum off time, so ``pwr_rail_on`` may fall for as little as one cycle, and the board's switch must accept so short a low.
+- In ``test_mode`` the block holds ``pwr_rail_on`` at 1.
 
-To power up, software sets ``CTRL.POWER``, waits for the power state RUN (4) in ``STATUS``, and then sets ``CTRL.ENABLE``. To power down, it clears ``CTRL.POWER`` and waits for OFF (0). The frame being received or rendered is lost at power-down and must be sent again.
+RAIL_UP and DRAIN have no time-out. Software should watch ``STATUS`` and clear ``CTRL.POWER`` when the state stays in RAIL_UP, and a drain waits as long as ``pix_tready`` stays 0.
 
-Supply grid
-~~~~~~~~~~~
-
-- The block's taps are on TopMetal2: four on ``VDD_AON``, six on ``VDD_SW``, and a ``VSS`` tap beside each. The chip's grid must connect all of them.
-- Signals inside the block use Metal1 to Metal5, and the block's grid uses Metal5 and TopMetal1.
-- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing (5 um between lines wider than 5 um that run side by side for more than 50 um).
-- The block's static drop from its taps is held to 1.6% per rail at the peak workload's power (2% at 1.25 times that power). Drops of the chip and the block add, so the chip's grid up to the taps must fit within the chip's remaining share.
+To power up, software sets ``CTRL.POWER``, waits for the power state RUN (4) in ``STATUS``, and then sets ``CTRL.ENABLE``. To power down, it clears ``CTRL.POWER`` and waits for OFF (0). The frame being received or rendered is lost at power-down and must be sent again, and after power-up the intake waits for ``obj_tuser``.
 
 Supply-fault window
 -------------------
 
-A fall of ``pwr_rail_good`` while the rail should be on is a supply fault. The sequencer sees it at the next ``reg_clk`` edge, closes the clamps from a register, sets ``SUPPLY_FAULT`` and goes to OFF. There is no combinational path from ``pwr_rail_good`` to the clamps, because that path could not meet timing.
+A fall of ``pwr_rail_good`` in RESET, UNCLAMP, RUN, DRAIN or DOWN, while the rail should be on, is a supply fault. At the next ``reg_clk`` edge the sequencer closes the clamps from a register and goes to OFF, and at the edge after it sets ``SUPPLY_FAULT`` in ``IRQ_STATUS``. ``reg_irq`` follows one cycle later when the bit is enabled. There is no combinational path from ``pwr_rail_good`` to the clamps or to a port, because that path from a 6.4 ns ``reg_clk`` input to the 2.6 ns ``clk`` outputs misses timing by 2.75 ns (*Epidote-RIP design review*, DR-5).
 
-The switched outputs are undefined from the moment ``VDD_SW`` leaves tolerance until the clamps close. That window is the sum of these delays:
+The outputs of the switched domain are therefore undefined from the fall of ``pwr_rail_good`` at the block's pin until the clamps close. That is up to one ``reg_clk`` period (12.903 ns), plus the clock-to-output delay of the clamp register and one AND gate. Counted from the rail, the board's detection delay and the chip's synchronizer come before this, and the chip must add them to the window.
 
-- the board's detection delay, from the rail leaving tolerance to its power-good falling
-- the chip's synchronizer, two ``reg_clk`` cycles, plus up to one cycle for the phase of the fall
-- up to one ``reg_clk`` period (12.9 ns) to the sequencer's edge
-- the clamp register's clock-to-output delay and one AND gate
+During the window ``obj_tready``, the ``pix_*`` outputs and the status levels into the register port may take any value. The DMA may count a beat as taken, the modulator may receive a false beat, and ``IRQ_STATUS`` may show bits other than ``SUPPLY_FAULT``. The bitmap stream is cut without a drain. The neighbor bus stages are not affected. After ``SUPPLY_FAULT`` the chip must treat the current frame as lost on both streams, clear ``IRQ_STATUS`` and send the frame again after power-up.
 
-After the board's signal falls, that is up to four ``reg_clk`` periods (about 52 ns). During the window ``obj_tready``, the ``pix_*`` outputs and the status levels into the register port may take any value. The DMA may count a beat as taken, the modulator may receive a false beat, and ``IRQ_STATUS`` may show bits other than ``SUPPLY_FAULT``. The neighbor bus stages are not affected. After ``SUPPLY_FAULT`` the chip must treat the current frame as lost on both streams, clear ``IRQ_STATUS`` and send the frame again after power-up.
+The window follows from the state table. The clamp simulation covers only the commanded power-down into OFF, and the fault path has not been simulated with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
 
-Scan
-----
+Neighbor bus
+------------
 
-- There are 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``: 16 in the switched domain on ``clk``, balanced within 2%, one always-on on ``clk`` and one always-on on ``reg_clk``. No chain crosses a domain or a clock. The assignment of chains to port bits is set when the chains are stitched.
+- ``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The two stages of 257 bits are always-on and run on ``clk``.
+- Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L24 over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
+- ``rst_n`` clears the two valid bits and leaves the data bits unchanged. ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls until the fourth rising edge after it rises.
+- Each side has a budget of 2.6 ns, and ``bus_out`` drives 20 fF. The pins stand on the same Metal3 tracks on both edges (see Pins).
+- The bus stages are flops of scan chain 16, so the bus does not pass words while the block is under scan test.
+
+Scan and test_mode
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 38
+
+   * - Chains
+     - Domain and clock
+     - Flops (L22 to L24)
+     - Ports
+   * - 0 to 15
+     - switched, ``clk``
+     - 1,865 or 1,866 each
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` through the scan clamps
+   * - 16
+     - always-on, ``clk``
+     - 518
+     - ``scan_in[16]``, ``scan_out[16]``
+   * - 17
+     - always-on, ``reg_clk``
+     - 95
+     - ``scan_in[17]``, ``scan_out[17]``
+
+The flop counts come from the scan shift simulation (*Epidote-RIP verification*, Scan shift simulation), and the ports from *Epidote-RIP floorplan* (Scan). No chain crosses a domain or a clock, so no lockup latches are needed.
+
 - ``test_mode`` must come from a chip test port, not from a scanned register, and must stay at 1 for the whole test. It holds ``pwr_rail_on`` at 1 and the clamps open, enables the switched clock gate, and connects ``rst_n`` and ``reg_rst_n`` straight to the clear pins. Both rails must therefore be on, and the tester drives both resets.
-- ``scan_en`` drives the scan flops and the test enable of the clock gates.
-- Shift runs at 25 MHz on both clock pins. Test ports are budgeted at 40% of the period.
-- In functional use ``test_mode`` and ``scan_en`` must be 0. ``scan_out`` reads 0 while ``test_mode`` is 0.
+- ``scan_en`` drives the scan flops and the test enable of the clock gates through its own buffer tree.
+- Shift runs at 25 MHz on both clock pins, with aligned edges. The test ports are budgeted at 40% of the period (see Port budgets).
+- The scan shift simulation shifts through all 18 chains of L24 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
+- In functional use ``test_mode`` and ``scan_en`` must be 0. ``scan_out`` then shows the last register of each chain and carries no meaning.
 - The SRAMs have no test access. Their BIST ports are tied off in the block.
+
+What is open
+------------
+
+These items stand open at layout L24 and sign-off run S4. The list is brought up to date with each run.
+
+- One endpoint misses hold by 0.099 ns at the fast corner, the address input of a span buffer, so the whole sign-off run fails on slack alone. The repair stage times with the kit's cell views while sign-off reads an older copy, and it does not keep the hold margin of the SRAM clock pins.
+- The synthesized design has 161,256 cells at four lanes, the smallest setting, where the plan had 105,000. It passes the size check within the specification's ceiling.
+- ``reg_clk`` arrives 0.4 to 0.5 ns before ``clk`` after routing, so the trees do not yet meet one insertion target (DR-9). Sign-off's clock and port-skew checks pass.
+- The flow's own timer is more pessimistic than sign-off's, and the repair stage adds about 3,700 hold buffers that sign-off does not need.
+- CI now covers the whole flow, equivalence, coverage, mutants and the layout checks, but its steps have been run one by one and not yet as one CI run.
 
 Hand-off views
 --------------
@@ -156,15 +488,3 @@ Hand-off views
      - static drop of ``VDD_AON`` and ``VDD_SW`` at the peak workload
 
 The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs. The outline, cell count and timing results are not final and are not repeated here.
-
-Known limitations
------------------
-
-- Switched outputs are undefined during the supply-fault window.
-- ``reg_rst_n`` and a supply fault cut the bitmap stream without a drain.
-- A drain waits as long as ``pix_tready`` stays 0, and RAIL_UP waits as long as ``pwr_rail_good`` stays 0. Neither has a time-out.
-- A dense pour builds slower than it streams. Beyond about 27 clear cutouts per line at 8 lanes (18 at 4 lanes), ``pix_tvalid`` drops between bands until the lanes have finished. The modulator must buffer or slow down, or the host must keep below that density.
-- A line holds 64 spans and a frame 512 records. Beyond that, spans or records are dropped and flagged.
-- ``FRAME_DONE`` is set when ``FRAME_COUNT`` changes to a value other than 0, so no interrupt is raised for the frame that wraps the count to 0 (one in 65,536).
-- The frame in progress does not survive a power cycle.
-- The SRAMs are not covered by scan or BIST.
