@@ -183,13 +183,15 @@ $(BUILD)/%.gds: $(BUILD)/%.odb flow/merge_gds.py
 
 
 # HAND-OFF VIEWS
-# The abstract, both netlists and each mode's constraints, then each corner's parasitics and timing model
-# from a session that loads that corner alone. The models are written from a copy of the functional
-# constraints without driving cells, which the model would otherwise count into every arc.
+# The GDS, the abstract, both netlists, the UPF and each mode's constraints, then each corner's parasitics
+# and timing model from a session that loads that corner alone. The models are written from a copy of the
+# functional constraints without driving cells, which the model would otherwise count into every arc.
+# Every view is then read back in a fresh session, and the views replace the last ones only if all read.
 
 .PHONY: views
 
 VIEWS := $(BUILD)/views
+VIEWS_READ := $(BUILD)/views_read
 
 # $(call write_views,LOG_NAME,SDC,SETTINGS)
 define write_views
@@ -198,12 +200,17 @@ define write_views
 	    $(call lay_out,$(LOGS)/views_$(1).log)
 endef
 
+# $(call read_views,LOG_NAME,SETTINGS)
+define read_views
+	$(call layout_check,scripts/read_views.tcl,$(LOGS)/read_views_$(1).log,read_views,READ_VIEWS=$(VIEWS).new/$(DESIGN) READ_WORK=$(VIEWS_READ) $(2))
+endef
+
 views: $(VIEWS)/$(DESIGN).lef
 
 $(STAMPS)/views.sha: $(BUILD)/$(FINAL).odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) flow/views.tcl constraints/standby.sdc constraints/shift.sdc,$(FINAL))
+	$(call stamp,$< $(LAYOUT_SETUP) flow/views.tcl scripts/read_views.tcl scripts/read_gds.py constraints/standby.sdc constraints/shift.sdc constraints/$(DESIGN).upf,$(FINAL))
 
-$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(BUILD)/$(FINAL).gds
 	mkdir -p $(LOGS)
 	rm -rf $(VIEWS).new
 	mkdir -p $(VIEWS).new
@@ -211,12 +218,23 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
 	    | grep -v '^set_driving_cell' > $(BUILD)/func_undriven.sdc
 	grep -q create_clock $(BUILD)/func_undriven.sdc
 	! grep -q -e set_driving_cell -e '^source constraints/' $(BUILD)/func_undriven.sdc
-	$(call write_views,func,constraints/func.sdc,VIEWS_MODE=func VIEWS_LAYOUT=1)
+	cp $(BUILD)/$(FINAL).gds $(VIEWS).new/$(DESIGN).gds
+	$(call write_views,func,constraints/func.sdc,VIEWS_MODE=func VIEWS_LAYOUT=1 VIEWS_UPF=constraints/$(DESIGN).upf)
 	$(call write_views,standby,constraints/standby.sdc,VIEWS_MODE=standby)
 	$(call write_views,shift,constraints/shift.sdc,VIEWS_MODE=shift)
 	$(call write_views,slow,$(BUILD)/func_undriven.sdc,FLOW_CORNERS=slow VIEWS_CORNER=slow)
 	$(call write_views,typ,$(BUILD)/func_undriven.sdc,FLOW_CORNERS=typ VIEWS_CORNER=typ)
 	$(call write_views,fast,$(BUILD)/func_undriven.sdc,FLOW_CORNERS=fast VIEWS_CORNER=fast)
+	rm -rf $(VIEWS_READ)
+	mkdir -p $(VIEWS_READ)
+	$(call read_views,lef,READ_VIEW=lef)
+	$(call read_views,slow,READ_VIEW=model READ_CORNER=slow)
+	$(call read_views,typ,READ_VIEW=model READ_CORNER=typ)
+	$(call read_views,fast,READ_VIEW=model READ_CORNER=fast)
+	$(call read_views,netlist,READ_VIEW=netlist)
+	$(call read_views,power,READ_VIEW=power)
+	/usr/bin/python3 scripts/read_gds.py $(VIEWS).new/$(DESIGN).gds $(VIEWS).new/$(DESIGN).lef > $(LOGS)/read_views_gds.log 2>&1; \
+	    status=$$?; tail -n 1 $(LOGS)/read_views_gds.log; test $$status -eq 0
 	rm -rf $(VIEWS)
 	mv $(VIEWS).new $(VIEWS)
 	ls -l $(VIEWS)

@@ -464,27 +464,53 @@ These items stand open at layout L24 and sign-off run S4. The list is brought up
 Hand-off views
 --------------
 
+``make views`` writes the views from the final layout database into ``build/epidote_rip/views``. We then read every view back in a fresh session of the layout tool, or of KLayout for the GDS, as the chip flow would read it. The target fails on the first view that does not read, and the new views replace the old ones only when all of them read. Views are never committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 26 30 32
 
    * - View
+     - File
      - Contents
+     - Read back
    * - GDS
-     - final layout with the SRAMs merged
+     - ``epidote_rip.gds``
+     - final layout with the cells and SRAMs merged
+     - one top cell with the abstract's outline, and every supply pin of the abstract drawn on TopMetal2
    * - LEF
-     - outline, pins, routing blockages and the supply taps
-   * - Liberty
-     - timing abstract at the slow corner (1.08 V, 125 C) and the fast corner, with clock insertion per pin
+     - ``epidote_rip.lef``
+     - outline, pins, routing blockages, and the supply taps as the pins ``VDD_AON``, ``VDD_SW`` and ``VSS``
+     - over the kit's technology LEF, with a pin for every port of the netlist and no blockage over a supply pin
    * - Netlist
-     - final Verilog with scan inserted and the SRAMs as instances
+     - ``epidote_rip.v``, ``epidote_rip_pg.v`` (with supplies)
+     - final flat Verilog with scan inserted and the SRAMs as instances
+     - linked against the kit's cell and SRAM Liberty of every corner, and the one with supplies over the kit's LEF
    * - SPEF
+     - ``epidote_rip_slow.spef``, ``_typ``, ``_fast``
      - parasitics at each corner
+     - onto the linked netlist, where every driver with a load must be annotated
    * - SDC
-     - constraints for ``func``, ``standby`` and ``shift``
+     - ``epidote_rip_func.sdc``, ``_standby``, ``_shift``
+     - constraints of each mode, which source no other file
+     - each in a mode of its own without a warning, and timed at each corner with its SPEF
+   * - Liberty
+     - ``epidote_rip_slow.lib``, ``_typ``, ``_fast``
+     - timing model at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and -40 C (the SRAMs' view at -55 C), with clock insertion per pin
+     - in a top that instantiates the block, timed with the ``func`` constraints, with both clocks at the model's pins and a numeric slack
    * - UPF
+     - ``epidote_rip.upf``
      - ``PD_AON`` and ``PD_SW``, the three supplies, and the isolation that the clamps implement
+     - loaded onto the netlist with supplies, where every name it uses must exist and every cell's supply pins must be on its domain's supplies
    * - IR drop
+     -
      - static drop of ``VDD_AON`` and ``VDD_SW`` at the peak workload
+     - not written by ``make views``
 
-The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs. The outline, cell count and timing results are not final and are not repeated here.
+Each corner's SPEF is the nominal extraction with resistance and capacitance scaled as sign-off scales them (1.12 at the slow corner, 0.88 at the fast one), so it must not be scaled again. Drivers without a load have no parasitics. In layout L24 these are 318, of which 306 are unused SRAM outputs.
+
+The abstract blocks Metal1 to TopMetal1 over the whole die. TopMetal2 carries nothing of the block but the taps, so it has no blockage, and the chip's straps may cross the block there.
+
+The netlist is flat, so the UPF lists the instances of ``PD_SW`` by name and names as isolation signal the net from which every clamp's enable is buffered. The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs.
+
+The SDC files count each port budget from a register's clock pin inside the block (``-reference_pin``). A top that uses the timing model cannot name those pins. The read-back drops them, so its budgets count from the clock ports and its slack differs from the block's own by the clock insertion delay. The outline, cell count and timing results are not final and are not repeated here.
