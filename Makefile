@@ -162,12 +162,18 @@ $(EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(BUILD)/6_final.odb
 	    || { tail -n 20 $(LOGS)/6_extraction.log; exit 1; }
 
 $(STAMPS)/7_eco.sha: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) $(ECO_SCRIPTS) flow/domains.tcl,)
+	$(call stamp,$< $(LAYOUT_SETUP) $(ECO_SCRIPTS) flow/domains.tcl constraints/shift.sdc,)
 
+# The shift paths' hold first, then the functional repair, both on the routed layout's extraction.
 $(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha $(EXTRACTION)/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(LOGS) $(REPORTS)
-	rm -f $@ $(@:.odb=.def)
-	FLOW_INPUT=$(BUILD)/6_final.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
+	rm -f $@ $(@:.odb=.def) $(BUILD)/7_0_eco_shift.odb
+	FLOW_INPUT=$(BUILD)/6_final.odb FLOW_OUTPUT=$(BUILD)/7_0_eco_shift FLOW_SDC=constraints/shift.sdc FLOW_TREE=1 \
+	FLOW_ECO_MODE=shift FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_0_eco_shift \
+	FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
+	    $(call lay_out,$(LOGS)/7_0_eco_shift.log)
+	cat $(REPORTS)/7_0_eco_shift.summary.txt
+	FLOW_INPUT=$(BUILD)/7_0_eco_shift.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
 	FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_eco FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
 	    $(call lay_out,$(LOGS)/7_eco.log)
 	cat $(REPORTS)/7_eco.summary.txt

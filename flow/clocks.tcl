@@ -132,12 +132,12 @@ proc balance_crossing_clocks {master {refresh ""}} {
 }
 
 # SRAM CLOCKS
-# Each SRAM port is clocked by a buffer hung beside the leaf buffer that clocks most of the registers taking
-# its read data, or, for a port that is only written, most of the registers that drive its address.
-# The copy hangs one level above the leaf, so the SRAM is clocked about one buffer earlier than those
-# registers. The read gains that time, and the SRAM's inputs have several nanoseconds to spare. Where
-# that net already drives eight pins, the Liberty fanout limit, the copy shares the leaf's input, or
-# else hangs a level higher.
+# Each SRAM port is clocked by a copy, a buffer hung above the leaf that clocks most of the registers
+# taking its read data, or, for a port that is only written, most of the registers that drive its
+# address. Hung two levels above the registers' clock net, the SRAM is clocked about as early as those
+# registers or one buffer earlier, and the read gains that time, while the SRAM's inputs have several
+# nanoseconds to spare. Where that net already drives eight pins, the Liberty fanout limit, the copy
+# hangs one level above, or higher.
 
 proc register_clock_nets {net direction depth} {
     set found {}
@@ -172,9 +172,10 @@ proc register_clock_nets {net direction depth} {
     return $found
 }
 
-# Returns the net that the copy for PORT of MACRO hangs on, the leaf buffer of the registers and
-# their count. A copy that already hangs on a net does not count against that net's fanout.
-proc sram_clock_source {macro port {copy NULL}} {
+# Returns the net that the clock of PORT of MACRO hangs on, the leaf buffer of the registers, their
+# count and the nets that were tried. The net is empty where all of them already drive eight pins.
+# HANG, the buffer that already hangs on one of them, does not count against that net's fanout.
+proc sram_clock_source {macro port {hang NULL}} {
     set nets {}
     foreach iterm [$macro getITerms] {
         if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]]} {
@@ -197,59 +198,136 @@ proc sram_clock_source {macro port {copy NULL}} {
     }
     set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     set leaf_buffer [[$leaf getFirstOutput] getInst]
-    set leaf_input [[$leaf_buffer getFirstInput] getNet]
-    set above {}
-    set net $leaf_input
-    for {set level 0} {$level < 3} {incr level} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+
+    # The tree may be built of buffers or of inverters, so only nets of the registers' own clock
+    # polarity qualify, two levels above the registers' net first, then one, three and four.
+    set levels [dict create]
+    set net $leaf
+    set inverted 0
+    for {set level 1} {$level <= 4} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
             break
         }
-        set net [[$driver getFirstInput] getNet]
-        lappend above $net
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf* $master]} {
+            break
+        }
+        set net [[[$driver getInst] getFirstInput] getNet]
+        if {!$inverted} {
+            dict set levels $level $net
+        }
     }
-    foreach candidate [list {*}[lrange $above 0 0] $leaf_input {*}[lrange $above 1 end]] {
+    set candidates {}
+    foreach level {2 1 3 4} {
+        if {[dict exists $levels $level]} {
+            lappend candidates [dict get $levels $level]
+        }
+    }
+    foreach candidate $candidates {
         set loads [expr {[$candidate getITermCount] - 1}]
-        if {$copy ne "NULL" && [[$copy getFirstInput] getNet] eq $candidate} {
+        if {$hang ne "NULL" && [[$hang getFirstInput] getNet] eq $candidate} {
             incr loads -1
         }
         if {$loads < 8} {
-            return [list $candidate $leaf_buffer [llength $nets]]
+            return [list $candidate $leaf_buffer [llength $nets] $candidates]
         }
     }
-    error "clocks: every net above the leaf [$leaf_buffer getName] already drives eight pins"
+    return [list "" $leaf_buffer [llength $nets] $candidates]
 }
 
-# A copy stands beside the driver of the net it hangs on and drives the wire to its SRAM, so it is
-# the kit's strongest buffer. Placed at the SRAM, its input wire loaded a leaf-level buffer, and in
-# L25 one SRAM was clocked 1.0 ns after its read registers that way. A leaf-sized copy beside the
-# driver left 0.75 ns of slew at two SRAM clock pins (L26), over their 0.595 ns limit.
+# The copy stands at its SRAM's clock pin, so that the pin sees a short wire. Where the driver of the
+# net it hangs on stands further away, a feed buffer beside that driver carries the long wire, which
+# would otherwise load a tree buffer that may be as small as sg13g2_buf_2. In L25 such a wire clocked
+# one SRAM 1.0 ns after its read registers. A copy beside the driver, with the long wire after it,
+# left up to 0.63 ns of slew at an SRAM clock pin (L26), over its 0.595 ns limit, and 0.18 ns of wire
+# delay that cost hold at the SRAM's inputs.
 set sram_clock_master sg13g2_buf_16
+set sram_clock_reach 250.0
 
-proc place_sram_clock {copy} {
-    set changed 0
+proc wire_sram_clock {copy pin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $::sram_clock_master]
+    set changed 0
     if {[$copy getMaster] ne $master} {
         $copy swapMaster $master
         set changed 1
     }
-    set driver [[[$copy getFirstInput] getNet] getFirstOutput]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$copy getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > 20 * $units} {
+        $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+        $copy setPlacementStatus PLACED
+        set changed 1
+    }
+
+    set feed [$block findInst "[$copy getName]_feed"]
+    set source [[[expr {$feed eq "NULL" ? $copy : $feed}] getFirstInput] getNet]
+    set driver [$source getFirstOutput]
     if {$driver eq "NULL"} {
         error "clocks: the net ahead of [$copy getName] has no driver"
     }
-    lassign [[$driver getInst] getLocation] x y
-    lassign [$copy getLocation] copy_x copy_y
-    if {abs($x - $copy_x) + abs($y - $copy_y) <= 20 * [[ord::get_db_block] getDbUnitsPerMicron]} {
-        return $changed
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($units)}]
+    if {$distance > $::sram_clock_reach && $feed eq "NULL"} {
+        set feed [odb::dbInst_create $block $master "[$copy getName]_feed"]
+        set net [odb::dbNet_create $block "[$copy getName]_feed_net"]
+        [$feed getFirstInput] connect $source
+        [$feed getFirstOutput] connect $net
+        [$copy getFirstInput] disconnect
+        [$copy getFirstInput] connect $net
+        $feed setLocation $driver_x $driver_y
+        $feed setPlacementStatus PLACED
+        set changed 1
+    } elseif {$distance <= $::sram_clock_reach && $feed ne "NULL"} {
+        set net [[$feed getFirstOutput] getNet]
+        [$copy getFirstInput] disconnect
+        [$copy getFirstInput] connect $source
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $net
+        set changed 1
+    } elseif {$feed ne "NULL"} {
+        lassign [$feed getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $units} {
+            $feed setLocation $driver_x $driver_y
+            $feed setPlacementStatus PLACED
+            set changed 1
+        }
     }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    return 1
+    return $changed
+}
+
+# Hangs the clock pin of PORT of MACRO on the tree: a new copy above the leaf of its registers, or,
+# where every net there already drives eight pins, the copy of another SRAM on one of those nets.
+proc hang_sram_clock {macro port pin} {
+    set block [ord::get_db_block]
+    lassign [sram_clock_source $macro $port] source leaf_buffer registers candidates
+    if {$source eq ""} {
+        foreach inst [$block getInsts] {
+            if {[regexp {_[AB]_clock(_feed)?$} [$inst getName]] && [[$inst getFirstInput] getNet] in $candidates} {
+                set copy [$block findInst [regsub {_feed$} [$inst getName] {}]]
+                $pin connect [[$copy getFirstOutput] getNet]
+                puts "clocks: [$macro getName]/[[$pin getMTerm] getName] shares [$copy getName], beside leaf [$leaf_buffer getName]"
+                return
+            }
+        }
+        error "clocks: no net of the registers' clock polarity above the leaf [$leaf_buffer getName] has room for another pin"
+    }
+    set name "[$macro getName]_${port}_clock"
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$copy getFirstInput] connect $source
+    [$copy getFirstOutput] connect $net
+    $pin connect $net
+    wire_sram_clock $copy $pin
+    puts "clocks: [$macro getName]/[[$pin getMTerm] getName] beside leaf [$leaf_buffer getName] ($registers registers), [$source getITermCount] pins on its input net"
 }
 
 # Repairs after the tree move registers between leaves, and a copy can be left on a branch that no
-# longer clocks its SRAM's registers. Each copy is hung again where its registers now are, and
-# stands beside the new driver.
+# longer clocks its SRAM's registers. Each copy is hung again where its registers now are.
 proc rehang_sram_clocks {} {
     set block [ord::get_db_block]
     set moved 0
@@ -257,23 +335,29 @@ proc rehang_sram_clocks {} {
         if {![[$macro getMaster] isBlock]} {
             continue
         }
-        foreach iterm [$macro getITerms] {
-            if {![regexp {^([AB])_CLK$} [[$iterm getMTerm] getName] name port]} {
+        foreach pin [$macro getITerms] {
+            if {![regexp {^([AB])_CLK$} [[$pin getMTerm] getName] name port]} {
                 continue
             }
             set copy [$block findInst "[$macro getName]_${port}_clock"]
             if {$copy eq "NULL"} {
-                error "clocks: [$macro getName] has no clock copy for port $port"
+                set driver [[[$pin getNet] getFirstOutput] getInst]
+                if {![regexp {_[AB]_clock$} [$driver getName]]} {
+                    error "clocks: [$macro getName]/$name has no clock copy"
+                }
+                continue
             }
-            lassign [sram_clock_source $macro $port $copy] source leaf_buffer registers
-            set input [$copy getFirstInput]
+            set feed [$block findInst "[$copy getName]_feed"]
+            set hang [expr {$feed eq "NULL" ? $copy : $feed}]
+            lassign [sram_clock_source $macro $port $hang] source leaf_buffer
+            set input [$hang getFirstInput]
             set old [[$input getNet] getName]
-            if {[$input getNet] ne $source} {
+            if {$source ne "" && [$input getNet] ne $source} {
                 $input disconnect
                 $input connect $source
             }
-            if {[place_sram_clock $copy] || $old ne [$source getName]} {
-                puts "clocks: [$copy getName] hangs on [$source getName] (was $old), beside leaf [$leaf_buffer getName]"
+            if {[wire_sram_clock $copy $pin] || $old ne [[$input getNet] getName]} {
+                puts "clocks: [$copy getName] hangs on [[$input getNet] getName] (was $old), beside leaf [$leaf_buffer getName]"
                 incr moved
             }
         }

@@ -31,20 +31,10 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
 # SRAM CLOCKS
 # Each SRAM port is clocked by a buffer hung above the leaf of its registers.
 
-set block [ord::get_db_block]
 foreach entry $macro_clocks {
     lassign $entry clock_pin original_net
     set macro [$clock_pin getInst]
-    set port [lindex [split [[$clock_pin getMTerm] getName] _] 0]
-    lassign [sram_clock_source $macro $port] leaf_input leaf_buffer registers
-    set name "[$macro getName]_${port}_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$buffer getFirstInput] connect $leaf_input
-    [$buffer getFirstOutput] connect $net
-    $clock_pin connect $net
-    place_sram_clock $buffer
-    puts "cts: [$macro getName]/[[$clock_pin getMTerm] getName] beside leaf [$leaf_buffer getName] ($registers registers), [$leaf_input getITermCount] pins on its input net"
+    hang_sram_clock $macro [lindex [split [[$clock_pin getMTerm] getName] _] 0] $clock_pin
 }
 foreach entry $macro_clocks {
     set net [lindex $entry 1]

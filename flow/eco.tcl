@@ -4,6 +4,10 @@ source flow/clocks.tcl
 set reports $::env(FLOW_REPORTS)
 set extraction $::env(FLOW_EXTRACTION)
 
+# The shift session repairs only the hold of the shift paths, which the functional constraints hold
+# off. It runs first, on the routed layout that the extraction was made of.
+set shift_pass [expr {[info exists ::env(FLOW_ECO_MODE)] && $::env(FLOW_ECO_MODE) eq "shift"}]
+
 # SUMMARY
 
 proc timing_summary {label} {
@@ -207,14 +211,18 @@ set nets_before [signal_nets]
 # SRAM CLOCKS
 # The repairs since the tree stage can move an SRAM's read registers to another leaf.
 
-puts "eco: [rehang_sram_clocks] SRAM clock copies moved"
+if {!$shift_pass} {
+    puts "eco: [rehang_sram_clocks] SRAM clock copies moved"
+}
 
 # CLOCKS WHERE REG_CLK AND CLK MEET
 # The trees were balanced on estimates. Extracted, the clk tree across the die comes out slower than
 # the reg_clk tree in the box, so the reg_clk delay chain is set again on sign-off's extraction.
 
-set gap [balance_crossing_clocks [[ord::get_db] findMaster sg13g2_buf_4]]
-puts [format "eco: clk arrives %.3f ns after reg_clk where they meet" $gap]
+if {!$shift_pass} {
+    set gap [balance_crossing_clocks [[ord::get_db] findMaster sg13g2_buf_4]]
+    puts [format "eco: clk arrives %.3f ns after reg_clk where they meet" $gap]
+}
 
 # SRAM HOLD MARGIN
 # As in the tree stage, the SRAMs' clock pins carry 0.15 ns of hold uncertainty through every repair
@@ -234,15 +242,19 @@ set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
 
 # ELECTRICAL REPAIR
 
-puts "eco: [tie_macro_inputs 150] tie cells added at SRAM inputs"
-repair_design -cap_margin 5 -slew_margin 5
+if {!$shift_pass} {
+    puts "eco: [tie_macro_inputs 150] tie cells added at SRAM inputs"
+    repair_design -cap_margin 5 -slew_margin 5
+}
 
 # TIMING REPAIR
 # Setup keeps a margin for the detailed routes of the nets it changes. Hold keeps that setup slack,
 # and its margin covers the routes of the delay cells it adds. Only ends under the hold margin are
 # repaired.
 
-repair_timing -setup -setup_margin 0.1
+if {!$shift_pass} {
+    repair_timing -setup -setup_margin 0.1
+}
 repair_timing -hold -hold_margin 0.01 -setup_margin 0.1 {*}$hold_repair_options
 
 timing_summary "repaired, changed nets estimated"

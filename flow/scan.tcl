@@ -108,12 +108,24 @@ proc remove_unread {net} {
     }
 }
 
-proc has_reset {flop} {
-    set net [[$flop findITerm RESET_B] getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-        return 0
+# A switched chain's scan output passes an AND gate with test_mode ahead of its clamp, so that it is 0
+# in functional use. Its last flop holds data that may be unknown after power-up until first written:
+# in L28 five chains ended on flops with a working reset whose data still came from unwritten storage,
+# and scan_out showed unknown values for about 130 cycles after each power-up.
+proc gate_scan_output {index chain_net last_flop} {
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$index]
+    set output [odb::dbNet_create $block scan_out_gate_${index}_net]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    [$gate findITerm X] connect $output
+    lassign [$last_flop getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    if {[$last_flop getGroup] ne "NULL"} {
+        [$last_flop getGroup] addInst $gate
     }
-    return [expr {![string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]}]
+    return $output
 }
 
 proc stitch_scan_chains {} {
@@ -168,19 +180,6 @@ proc stitch_scan_chains {} {
             lappend chain [lindex [lindex $chains $index] $spare]
         }
 
-        # A switched chain ends on a flop with a working reset, or its scan output would stay unknown
-        # in functional use after power-up until that flop is first written.
-        if {$index < 16 && ![has_reset [lindex $chain end]]} {
-            set last [llength $chain]
-            while {$last > 0 && ![has_reset [lindex $chain [incr last -1]]]} {}
-            if {![has_reset [lindex $chain $last]]} {
-                error "scan: chain $index holds no flop with a reset"
-            }
-            set flop [lindex $chain $last]
-            set chain [lreplace $chain $last $last]
-            lappend chain $flop
-        }
-
         set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
         set position 0
         foreach flop $chain {
@@ -210,7 +209,7 @@ proc stitch_scan_chains {} {
             set input [[$driver getInst] findITerm A]
             set old_net [$input getNet]
             $input disconnect
-            $input connect $previous
+            $input connect [gate_scan_output $index $previous [lindex $chain end]]
         } else {
             set old_net [$port getNet]
             $port disconnect

@@ -58,4 +58,7 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
 # Global routing holds back these shares of each layer. Metal2 is the most crowded, at the cells' pins.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# With 0.65 on Metal2 and 0.5 on Metal3 the global router detoured round congestion that detailed
+# routing did not meet, and timing on the global routes read 1.1 to 1.6 ns worse than on the routed
+# layout (L26 to L28). With these shares it read 0.18 ns worse (L30).
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}

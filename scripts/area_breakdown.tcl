@@ -95,6 +95,7 @@ set rows {
     reg_clk_delay           cells  "reg_clk delay chain"
     reset_tree              cells  "core reset tree"
     port_buffers            cells  "port buffers"
+    scan_out_gates          cells  "scan output gates"
     setup_buffers           cells  "setup repair buffers"
     setup_logic             cells  "setup repair, rebuilt logic"
     sizing                  change "sizing of synthesized cells"
@@ -126,7 +127,7 @@ proc add_change {key delta} {
 
 # SRAM clock copies carry the name of their macro and port (flow/cts.tcl).
 proc is_sram_clock {name} {
-    return [expr {[regexp {^(.*)_[AB]_clock$} $name -> macro] && [$::block findInst $macro] ne "NULL"
+    return [expr {[regexp {^(.*)_[AB]_clock(?:_feed)?$} $name -> macro] && [$::block findInst $macro] ne "NULL"
         && [[[$::block findInst $macro] getMaster] isBlock]}]
 }
 
@@ -187,6 +188,8 @@ foreach inst [$block getInsts] {
         add reset_tree $inst_area
     } elseif {[regexp {^(input|output)\d+$} $name]} {
         add port_buffers $inst_area
+    } elseif {[regexp {^scan_out_gate_\d+$} $name]} {
+        add scan_out_gates $inst_area
     } elseif {[regexp {^rebuffer\d+(_\d+)?$} $name]} {
         add setup_buffers $inst_area
     } elseif {[regexp {^remap\d+$} $name]} {

@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 PASSING = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTING = re.compile(r"^sg13g2_inv_")
 CLAMP = re.compile(r"(^|\.)u_clamp_\w+\.")
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_")
 FIRST_LIMIT = 5
 
@@ -53,6 +54,8 @@ class Tracer:
                 elif pin == "A" and INVERTING.match(master):
                     pending.append((self.netlist.pin_net(instance, "Y"), parity ^ 1))
                 elif pin in ("A", "B") and CLAMP.search(instance) and master.startswith("sg13g2_and2"):
+                    pending.append((self.netlist.pin_net(instance, "X"), parity))
+                elif pin == "A" and SCAN_OUT_GATE.match(instance) and master.startswith("sg13g2_and2"):
                     pending.append((self.netlist.pin_net(instance, "X"), parity))
         return inputs, ports
 
