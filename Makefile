@@ -372,10 +372,13 @@ correlate: $(foreach scene,$(CORRELATION_SCENES),$(CORRELATION)/$(scene).txt)
 # From a clean checkout: the flow to GDS, the own checks, then the whole sign-off run. An own check
 # that fails does not stop the sign-off run, but fails the target.
 
+# RECORD=--record writes the run's figures to runs/signoff.csv.
+RECORD ?=
+
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k own-checks; echo $$? > $(BUILD)/own_checks.status
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=$(FINAL); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) -k -j4 own-checks; echo $$? > $(BUILD)/own_checks.status
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=$(FINAL) $(RECORD); echo $$? > $(BUILD)/signoff.status
 	test "$$(cat $(BUILD)/own_checks.status)" = 0 && test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean:

@@ -37,8 +37,8 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-5
      - Closing the clamps combinationally on a fall of ``pwr_rail_good`` needs a path from a ``reg_clk`` input with 6.4 ns of external delay to ``clk`` outputs with 2.6 ns, which misses by 2.75 ns. A registered clamp lets undefined values out for up to one ``reg_clk`` period.
      - high
-     - A fall of ``pwr_rail_good`` while the rail should be on is treated as a supply fault. The clamps close at the next ``reg_clk`` edge from a register and ``SUPPLY_FAULT`` is set. No combinational path runs from ``pwr_rail_good`` to a port. The window itself has no fix, because the combinational path cannot meet timing, so it is stated as a known limitation for integration. The clamp simulation on run L24 shows that the register port also samples the undefined core status at the edge that closes the clamps, so ``IRQ_STATUS`` bits 0 to 3 can be set falsely by a supply fault and stay so until they are cleared. This is still open.
-     - clamp simulation, with a rail fault 0.1 ns after a ``reg_clk`` edge. On run L24 the clamps closed 12.804 ns after the fall, ``SUPPLY_FAULT`` was set, the bus was undisturbed and the frame after the next power-up matched the model
+     - A fall of ``pwr_rail_good`` while the rail should be on is treated as a supply fault. The clamps close at the next ``reg_clk`` edge from a register and ``SUPPLY_FAULT`` is set. No combinational path runs from ``pwr_rail_good`` to a port. The window itself has no fix, because the combinational path cannot meet timing, so it is stated as a known limitation for integration. The clamp simulation of L24 showed that the register file also sampled the undefined core status at the edge that closes the clamps, so ``IRQ_STATUS`` bits 0 to 3 could be set falsely by a supply fault and stay unknown until cleared. The register file now masks the core's status with ``pwr_rail_good`` at the port (commit 6bc9522), and the clamp simulation of L28 showed no unknown there.
+     - clamp simulation, with a rail fault 0.1 ns after a ``reg_clk`` edge. On L24 and L28 the clamps closed 12.804 ns after the fall, ``SUPPLY_FAULT`` was set, the bus was undisturbed and the frame after the next power-up matched the model
    * - DR-6
      - If the span buffers swap only when all lanes and the expander are done, the fetch of a band's first line cannot start before the last line of the previous band has ended. A light frame then loses ``n + 3`` cycles at each band boundary, where ``n`` is the span count of the first line.
      - high
@@ -58,7 +58,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - A clock trunk from the north-east pins along always-on rows to a gate at the center, and out to the far corners, gives 2 to 3 ns of insertion. ``reg_clk`` registers in the corner then clock far earlier than the switched ``clk`` registers they exchange data with, and hold fails.
      - medium
      - The switched clock gate sits in the north-east box, the three trees are balanced to one insertion target, and port registers stay within the window around the mean arrival that sign-off measures.
-     - ``make check-clocks`` and sign-off's clocks check. In run L22 the mean arrivals at the slow corner are 2.99 ns (always-on ``clk``), 3.13 ns (switched ``clk``) and 2.61 ns (``reg_clk``), so ``reg_clk`` is still 0.4 to 0.5 ns early and the target is not met yet.
+     - ``make check-clocks`` on sign-off's extraction of the last stage, which holds every crossing pair within the 0.30 ns that the specification derives (Clocks and resets, Clock trees), and sign-off's clocks check. The check failed on the routed layout of L25 before its repair (pairs up to 0.71 ns apart) and passed on L27, where the mean arrivals at the slow corner are 2.542 ns (always-on ``clk``), 2.537 ns (switched ``clk``) and 2.542 ns (``reg_clk``).
    * - DR-10
      - Four span buffers in one row take 2,811 um of the 3,030 um width. That leaves about 100 um for the expander, the always-on strip and 320 gather wires, at the same mid-east spot as the 389 bus and bitmap pins.
      - high

@@ -447,7 +447,7 @@ The flop counts come from the scan shift simulation (*Epidote-RIP verification*,
 - ``scan_en`` drives the scan flops and the test enable of the clock gates through its own buffer tree.
 - Shift runs at 25 MHz on both clock pins, with aligned edges. The test ports are budgeted at 40% of the period (see Port budgets).
 - The scan shift simulation shifts through all 18 chains of L24 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
-- In functional use ``test_mode`` and ``scan_en`` must be 0. ``scan_out`` then shows the last register of each chain and carries no meaning.
+- In functional use ``test_mode`` and ``scan_en`` must be 0. ``scan_out[15:0]`` then read 0, and ``scan_out[16]`` and ``scan_out[17]`` show the last register of the always-on chains and carry no meaning.
 - The SRAMs have no test access. Their BIST ports are tied off in the block.
 
 What is open

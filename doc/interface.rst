@@ -89,7 +89,7 @@ The object, bitmap and bus ports and ``rst_n`` belong to ``clk``. The register p
      - shift clock
      - scan chains
 
-In functional use ``test_mode`` and ``scan_en`` are 0. ``scan_out`` then shows the last register of each chain and carries no meaning.
+In functional use ``test_mode`` and ``scan_en`` are 0. ``scan_out[15:0]`` then read 0, since each switched chain leaves through a gate with ``test_mode``, and ``scan_out[16]`` and ``scan_out[17]`` show the last register of the always-on chains and carry no meaning.
 
 Object stream
 -------------
