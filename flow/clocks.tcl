@@ -364,3 +364,58 @@ proc rehang_sram_clocks {} {
     }
     return $moved
 }
+
+# An SRAM whose read still misses after setup repair is clocked one level higher on its branch, a
+# buffer or two inverters earlier. Its inputs have nanoseconds of setup to spare, and their hold
+# gains. In L29 a record store's read kept -0.064 ns after repair.
+proc advance_sram_clocks {margin} {
+    set block [ord::get_db_block]
+    set advanced 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set paths [find_timing_paths -from [get_cells [$macro getName]] -path_delay max -group_path_count 1]
+        if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $margin} {
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        foreach port {A B} {
+            set copy [$block findInst "[$macro getName]_${port}_clock"]
+            if {$copy eq "NULL"} {
+                continue
+            }
+            set feed [$block findInst "[$copy getName]_feed"]
+            set hang [expr {$feed eq "NULL" ? $copy : $feed}]
+            set net [[$hang getFirstInput] getNet]
+            set inverted 0
+            set target ""
+            for {set level 0} {$level < 4 && $target eq ""} {incr level} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set master [[[$driver getInst] getMaster] getName]
+                if {[string match sg13g2_inv* $master]} {
+                    set inverted [expr {!$inverted}]
+                } elseif {![string match sg13g2_buf* $master]} {
+                    break
+                }
+                set net [[[$driver getInst] getFirstInput] getNet]
+                if {!$inverted && [$net getITermCount] - 1 < 8} {
+                    set target $net
+                }
+            }
+            if {$target eq ""} {
+                continue
+            }
+            set old [[[$hang getFirstInput] getNet] getName]
+            [$hang getFirstInput] disconnect
+            [$hang getFirstInput] connect $target
+            puts [format "clocks: %s read slack %.3f ns, %s moved from %s to %s" [$macro getName] $slack \
+                [$hang getName] $old [$target getName]]
+            incr advanced
+        }
+    }
+    return $advanced
+}

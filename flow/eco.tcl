@@ -254,6 +254,9 @@ if {!$shift_pass} {
 
 if {!$shift_pass} {
     repair_timing -setup -setup_margin 0.1
+    if {[advance_sram_clocks 0.05]} {
+        repair_timing -setup -setup_margin 0.1
+    }
 }
 repair_timing -hold -hold_margin 0.01 -setup_margin 0.1 {*}$hold_repair_options
 
@@ -300,6 +303,10 @@ foreach net $nets {
 puts "eco: [llength $changed] cells and [llength $nets] nets changed, $unwired of these nets still had wires"
 
 global_route -end_incremental
+# New cells take their domain's supply before routing, since the router reads their supply pins. In
+# L29 it left four shorts between VDD_SW and VDD_AON at new hold buffers beside the strip, whose
+# supply pins were joined only after routing.
+connect_supplies
 detailed_route -output_drc $reports.drc.rpt -verbose 1
 check_antennas -report_file $reports.antenna.rpt
 
