@@ -32,13 +32,13 @@ include tools/area.mk
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and settings and is rewritten only when that changes, so a
-# stage runs again when the content of its inputs changes, whatever their dates.
+# stage runs again when the content of its inputs changes, whatever their dates. The new sum goes to a
+# file of its own shell's, since CI runs two makes on one build folder at once.
 # $(call stamp,FILES,SETTINGS)
 
 define stamp
-	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 # SYNTHESIS
