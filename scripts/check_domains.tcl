@@ -119,6 +119,9 @@ foreach inst [$block getInsts] {
         dict set domain $inst switched
     } elseif {[dict exists $synthesized $name] && [regexp {^u_aon[./]} $name]} {
         dict set domain $inst aon
+    } elseif {[regexp {^scan_out_gate_\d+$} $name]} {
+        # The gate that scan adds ahead of a switched chain's clamp is switched, like the chain.
+        dict set domain $inst switched
     } else {
         set drives 0
         foreach iterm [$inst getITerms] {
