@@ -228,7 +228,7 @@ Every record of these frames starts in the first band, so the band table entry o
    * - ``FRAME_COUNT`` and ``DROPPED_BEATS`` agree with the model
      - after each frame
 
-Results on the repaired layout of run L24, with 216,118 switched nets forced, 29,977 switched flops and latches and 13 SRAMs set unknown at each power-up:
+Results on the repaired layout of run L29, the layout that the closing sign-off run rebuilds, with 191,866 switched nets forced and 29,977 switched flops and latches and 13 SRAMs set unknown at each power-up:
 
 .. list-table::
    :header-rows: 1
@@ -241,20 +241,23 @@ Results on the repaired layout of run L24, with 216,118 switched nets forced, 29
      - kept valid until taken, ``DROPPED_BEATS`` as the model
    * - supply-fault window
      - 12.804 ns, within the ``reg_clk`` period of 12.903 ns
-   * - ``scan_out`` bits 2, 3, 6, 7, 11 and 15
-     - unknown for 125 to 135 ``clk`` cycles after the clamps open at each power-up
-   * - ``IRQ_STATUS`` bits 0 to 3
-     - unknown from the edge that closes the clamps after the fault until software clears them, and read back unknown
-   * - ``reg_irq``, the register port's edge registers (``previous_*``)
-     - unknown for one ``reg_clk`` cycle after that edge
+   * - unknown ports and always-on registers
+     - none
    * - verdict
-     - fail, on the two unknowns above, in 11 min with three threads
+     - pass
 
-Six switched chains end on data flops without a reset, such as lane queue entries, the dispatcher's queue and the intake's data register, which hold unknown data until they are first loaded. The scan stitching is being changed to end each switched chain on a flop with a reset. The fault window is a different matter. At the edge that closes the clamps, ``rip_regs`` still samples the core's status through the open clamps, so its edge detectors and ``IRQ_STATUS`` bits 0 to 3 take undefined values, which on silicon can raise false interrupts after a supply fault. *Epidote-RIP design review* records this under DR-5.
+The first run of this test, on layout L24, failed on two findings. Six switched chains ended on data flops without a reset, such as lane queue entries, and ``scan_out`` showed their unknown data for 125 to 135 ``clk`` cycles after each power-up. Ending each chain on a flop with a working reset left five chains unknown in L28, since those flops load data from unwritten storage, so each switched chain now leaves through a gate with ``test_mode`` ahead of its clamp, and ``scan_out[15:0]`` read 0 in functional use. At the edge that closes the clamps after a supply fault, ``rip_regs`` sampled the core's status through the still open clamps, so ``IRQ_STATUS`` bits 0 to 3 took unknown values until software cleared them, which on silicon can raise false interrupts. The register file now masks the status with ``pwr_rail_good`` at the port (*Epidote-RIP design review*, DR-5), and L28 showed no unknown there.
 
-``make clamp-sim-bad`` runs the same testbench on a copy of the netlist with the enable of the ``pix_tvalid`` clamp tied high, and passes only if the run fails on the unknown ``pix_tvalid``. On run L24 it did, at 117.7 ns, before the first power-up, and the clamped outputs were not low with the rail off. The earlier version of the test, which ran the standby alone, passed on the layouts of runs L22 to L24, and failed with a flop that feeds a clamp left off the switched list and with a switched tie cell left unforced.
+``make clamp-sim-bad`` runs the same testbench on a copy of the netlist with the enable of the ``pix_tvalid`` clamp tied high, and passes only if the run fails on the unknown ``pix_tvalid``. On L24 and on L29 it did, before the first power-up, and the clamped outputs were not low with the rail off. The earlier version of the test, which ran the standby alone, passed on the layouts of runs L22 to L24, and failed with a flop that feeds a clamp left off the switched list and with a switched tie cell left unforced.
 
 Cells have no delays, so the window is measured at zero delay and says nothing about glitches. The switched clock gates are transparent while their clock is stopped, so they follow their inputs after a power-up instead of staying unknown. A flop left off the switched list is not found by the simulation, since its unknown clock and reset make it unknown anyway, but the count of forced nets finds any cell without switched inputs, such as a tie cell.
+
+Clock trees
+-----------
+
+``make check-clocks`` reads the last stage's DEF with sign-off's extraction of it (``signoff run ... --only parasitics``) and, in one session for each mode and each of the slow and fast corners, walks the always-on ``clk`` tree, the switched tree behind the clock gate and the ``reg_clk`` tree down to the register clock pins. It fails where a register hangs on none of the trees, a tree has no buffers, a clock-path slew is over its limit, or a pair of registers that exchange data across ``reg_clk`` and ``clk`` has clock arrivals more than 0.30 ns apart, the bound that *Epidote-RIP specification* derives (Clocks and resets, Clock trees). The switched domain's clock gate is reported but not held to the bound.
+
+On the routed layout of L25 before its repair, with ``clk`` 0.574 ns after ``reg_clk`` where they meet, the check failed in all six sessions (pairs up to 0.710 ns apart at the slow corner). On L27 it passed, with mean arrivals at the slow corner of 2.542 ns (always-on ``clk``), 2.537 ns (switched ``clk``) and 2.542 ns (``reg_clk``), and every pair within 0.15 ns.
 
 Coverage and mutants
 --------------------

@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. All runs were made on 2026-12-24. Up to L21 the flow stood in the working tree, uncommitted, and the commit names the RTL; L22 is the commit's own flow. L20 and L21 give the global-route figures of the stage's own log, L23 and L24 give sign-off's own figures (runs S3 and S4), with the wire load scaled by corner as sign-off extracts it, and from L20 on the overflow is the count that the router gives against the adjusted capacity, which is not the measure of the earlier rows. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
+One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. All runs were made on 2026-12-24. Up to L21 the flow stood in the working tree, uncommitted, and the commit names the RTL; L22 is the commit's own flow. L20 and L21 give the global-route figures of the stage's own log, L23 and L24 give sign-off's own figures (runs S3 and S4), L25 to L30 the routed repair's own figures after repair on sign-off's extraction, which sign-off's partial run on L28 matched within 1 ps, with the wire load scaled by corner as sign-off extracts it, and from L20 on the overflow is the count that the router gives against the adjusted capacity, which is not the measure of the earlier rows. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +231,60 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 47,859
      - 0
      - 4.876
+   * - L25
+     - 2026-12-24, working tree after 518b2ac
+     - ECO and GDS
+     - -0.462
+     - -10.158
+     - +0.011
+     - not kept
+     - 0
+     - not kept
+   * - L26
+     - 2026-12-24, working tree after f76e204
+     - ECO and GDS
+     - +0.107
+     - 0.000
+     - +0.010
+     - not kept
+     - 0
+     - not kept
+   * - L27
+     - 2026-12-24, working tree after f76e204
+     - ECO and GDS
+     - +0.100
+     - 0.000
+     - +0.012
+     - not kept
+     - 0
+     - not kept
+   * - L28
+     - 2026-12-24, working tree after 6bc9522
+     - ECO and GDS
+     - +0.099 (partial sign-off +0.100)
+     - 0.000
+     - +0.011 (partial sign-off +0.011)
+     - not kept
+     - 0
+     - not kept
+   * - L30
+     - 2026-12-24, working tree after 15e7837, Metal2 0.5 and Metal3 0.3
+     - ECO and GDS
+     - +0.124
+     - 0.000
+     - +0.011
+     - not kept
+     - 0
+     - not kept
+   * - L29
+     - 2026-12-24, e4768a3 (repair run again)
+     - ECO and GDS
+     - +0.072
+     - 0.000
+     - +0.011
+     - not kept
+     - 0
+     - not kept
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
