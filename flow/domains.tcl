@@ -219,15 +219,17 @@ proc connect_supplies {} {
 }
 
 # The bus stages stay in the middle third of the channel. The valid bits would drift east, toward
-# their reset synchronizer.
+# their reset synchronizer. They are held 20 um inside it, since legalization moved 26 stage flops
+# packed at its edge up to 8.5 um past it (commit 551c391).
 proc keep_bus_stages {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set third [expr {([$core xMax] - [$core xMin]) / 3}]
+    set margin [expr {20 * [$block getDbUnitsPerMicron]}]
     foreach inst [$block getInsts] {
         if {[regexp {^u_aon[./]u_bus_pipe[./]} [plain_name $inst]]} {
             lassign [$inst getLocation] x y
-            set x [expr {min(max($x, [$core xMin] + $third), [$core xMax] - $third - [[$inst getMaster] getWidth])}]
+            set x [expr {min(max($x, [$core xMin] + $third + $margin), [$core xMax] - $third - $margin - [[$inst getMaster] getWidth])}]
             $inst setLocation $x $y
         }
     }

@@ -575,6 +575,11 @@ def check_scan(layout, netlist):
         ends = netlist.through_buffers_forward(net)
         port = f"scan_out[{index}]"
         if index < SWITCHED_CHAINS:
+            # A switched chain passes its scan output gate (scan_out_gate_N, input A) ahead of the clamp.
+            gates = [i for i, p in ends if i == f"scan_out_gate_{index}" and p == "A"]
+            check(len(gates) == 1, f"scan: chain {index} does not pass scan_out_gate_{index}")
+            if gates:
+                ends = netlist.through_buffers_forward(netlist.net_of.get((gates[0], "X")))
             clamps = [i for i, p in ends if i != "PIN" and "clamp" in i]
             passed = any(netlist.through_buffers_forward(netlist.net_of.get((c, "X"))) == [("PIN", port)]
                          for c in clamps)
