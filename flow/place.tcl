@@ -116,6 +116,34 @@ stitch_scan_chains
 
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves out ports that are constant under the stage's case analysis: with test_mode at
+# 0 that is every scan_out, which a clamp drives straight. Sign-off's port check takes each port in
+# every mode, so each output that is still driven by anything but a buffer gets one here.
+
+proc buffer_driven_outputs {} {
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$bterm getNet]
+        set driver_masters [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+        }]
+        if {[llength $driver_masters] == 1 && [string match sg13g2_buf_* [lindex $driver_masters 0]]} {
+            continue
+        }
+        if {[llength $driver_masters] != 1} {
+            error "place: output [$bterm getName] has [llength $driver_masters] drivers"
+        }
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name output_port_buf \
+            -net_name output_port_net
+        incr added
+    }
+    return $added
+}
+puts "place: [buffer_driven_outputs] output ports buffered after buffer_ports"
+
 # CORE RESET TREE
 
 build_reset_tree 8 {{sg13g2_buf_4 150} {sg13g2_buf_8 400} {sg13g2_buf_8 1000} {sg13g2_buf_16 1e6}} sg13g2_buf_8 400
