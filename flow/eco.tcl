@@ -240,6 +240,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
 
+# INPUT HOLD MARGIN
+# The port budgets count from the register clock pin that lies nearest the mean arrival. This session
+# loads the slow and fast corners together and so picks one pin for both; sign-off loads one corner a
+# run and picks that corner's own. On L29's flow rebuilt from a clean checkout, sign-off read the
+# hold of the object stream's inputs 0.06 ns worse at the fast corner than this session did
+# (-0.076 ns against +0.011 ns). The data inputs' early budgets are taken 0.1 ns earlier here, so that
+# their hold repair covers either reference pin. Clock, reset and test control inputs keep theirs.
+
+set data_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk reg_clk rst_n reg_rst_n scan_en test_mode}} {
+        continue
+    }
+    set reference [expr {[string match reg_* $name] || $name in {pwr_rail_good scan_in[17]}
+        ? $::reg_clk_outside : $::clk_outside}]
+    set_input_delay {*}$reference -min -0.1 $port
+    lappend data_inputs $port
+}
+puts "eco: [llength $data_inputs] data inputs timed for hold with 0.1 ns of margin"
+
 # ELECTRICAL REPAIR
 
 if {!$shift_pass} {
