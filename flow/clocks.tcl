@@ -101,15 +101,38 @@ proc mean_arrival {pins} {
     return [expr {$count ? $sum / $count : 0.0}]
 }
 
+# The middle of the arrivals at the clk registers that meet reg_clk registers, clock gates left out:
+# each register pair across the crossing is held to a bound, so the reg_clk registers are best placed
+# midway between the earliest and the latest of them. The switched domain's clock gate stands at the
+# root of the clk tree and is timed by its own check.
+proc middle_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        return 0.0
+    }
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+}
+
 # The reg_clk delay chain is lengthened or shortened until the mean arrival at the reg_clk registers
-# lies within half a buffer stage of the mean arrival at the clk registers they meet. REFRESH, if
-# given, estimates the wires again after each change.
+# lies within half a buffer stage of the middle of the arrivals at the clk registers they meet. On
+# L31 the clk registers there spread from 2.386 to 2.839 ns (slow corner, extracted); balanced to
+# their mean, which the switched registers outnumber, reg_clk came 0.36 ns after the earliest, over
+# the bound of the clock-tree check. REFRESH, if given, estimates the wires again after each change.
 proc balance_crossing_clocks {master {refresh ""}} {
     lassign [crossing_clock_pins] reg_pins clk_pins
     set stage 0.0
     for {set round 0} {$round < 40} {incr round} {
-        set gap [expr {[mean_arrival $clk_pins] - [mean_arrival $reg_pins]}]
-        puts [format "clocks: %d reg_clk and %d clk registers meet, clk arrives %.3f ns after reg_clk" \
+        set gap [expr {[middle_arrival $clk_pins] - [mean_arrival $reg_pins]}]
+        puts [format "clocks: %d reg_clk and %d clk registers meet, the middle of clk arrives %.3f ns after reg_clk" \
             [llength $reg_pins] [llength $clk_pins] $gap]
         if {abs($gap) <= ($stage > 0.0 ? $stage / 2 : 0.05)} {
             break
