@@ -1,19 +1,28 @@
 # REG_CLK DELAY
 # Buffers of the kind the trees use, strung between the reg_clk pin and its tree, bring the reg_clk
-# registers to the insertion delay of the clk registers they exchange data with.
+# registers to the insertion delay of the clk registers they exchange data with. The same kind of
+# chain between the clk pin and the always-on clk tree, with the switched domain's clock gate left on
+# the pin, brings the always-on registers to the switched ones. PREFIX names the chain's buffers;
+# KEEP lists pins that stay on the port's net.
 
-proc delay_clock_root {port master} {
+proc delay_clock_root {port master {prefix ""} {keep {}}} {
+    if {$prefix eq ""} {
+        set prefix ${port}_delay
+    }
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     set index 0
-    while {[$block findInst ${port}_delay_$index] ne "NULL"} {
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
         incr index
     }
-    set name ${port}_delay_$index
+    set name ${prefix}_$index
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     foreach iterm [$net getITerms] {
+        if {$iterm in $keep} {
+            continue
+        }
         $iterm disconnect
         $iterm connect $output
     }
@@ -27,13 +36,16 @@ proc delay_clock_root {port master} {
     return $buffer
 }
 
-proc remove_clock_root_delay {port} {
+proc remove_clock_root_delay {port {prefix ""}} {
+    if {$prefix eq ""} {
+        set prefix ${port}_delay
+    }
     set block [ord::get_db_block]
     set index 0
-    while {[$block findInst ${port}_delay_[expr {$index + 1}]] ne "NULL"} {
+    while {[$block findInst ${prefix}_[expr {$index + 1}]] ne "NULL"} {
         incr index
     }
-    set buffer [$block findInst ${port}_delay_$index]
+    set buffer [$block findInst ${prefix}_$index]
     if {$buffer eq "NULL"} {
         return 0
     }
@@ -48,6 +60,76 @@ proc remove_clock_root_delay {port} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     return 1
+}
+
+# ALWAYS-ON CLK
+# The switched domain's clock gate stands at the clk pin, and the switched tree behind it is deeper
+# than the always-on tree beside it: on L31, extracted at the slow corner, the always-on registers'
+# mean arrival was 2.356 ns and the switched ones' 2.616 ns. The always-on tree gets a delay chain
+# of its own, after the pin and beside the gate, until the two means lie within half a buffer stage.
+
+proc switched_clock_gate_pin {} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm clk] getNet]
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] != 1} {
+        error "clocks: the clk pin's net holds [llength $found] clock gates, not the switched domain's one"
+    }
+    return [lindex $found 0]
+}
+
+# {always-on mean, switched mean} of the arrivals at the clk registers, SRAMs left out
+proc clk_domain_means {} {
+    set sums {0.0 0.0}
+    set counts {0 0}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match RM_* [get_property $cell ref_name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival) >= 1e6} {
+            continue
+        }
+        set side [expr {[string match u_core* [get_full_name $cell]] ? 1 : 0}]
+        lset sums $side [expr {[lindex $sums $side] + $arrival}]
+        lset counts $side [expr {[lindex $counts $side] + 1}]
+    }
+    if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+        error "clocks: no always-on or no switched clk registers found"
+    }
+    return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+
+proc balance_aon_clock {master {refresh ""}} {
+    set gate [switched_clock_gate_pin]
+    set stage 0.0
+    for {set round 0} {$round < 20} {incr round} {
+        lassign [clk_domain_means] aon switched
+        set gap [expr {$switched - $aon}]
+        puts [format "clocks: always-on clk mean %.3f ns, switched clk mean %.3f ns" $aon $switched]
+        if {abs($gap) <= ($stage > 0.0 ? $stage / 2 : 0.05)} {
+            break
+        }
+        if {$gap > 0} {
+            delay_clock_root clk $master clk_aon_delay [list $gate]
+        } elseif {![remove_clock_root_delay clk clk_aon_delay]} {
+            break
+        }
+        if {$refresh ne ""} {
+            uplevel #0 $refresh
+        }
+        set stage [expr {abs([lindex [clk_domain_means] 0] - $aon)}]
+        if {$stage == 0.0} {
+            error "clocks: the always-on clk delay chain did not change its arrival"
+        }
+    }
+    return $gap
 }
 
 # CROSSINGS

@@ -52,11 +52,15 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# REG_CLK DELAY
+# ALWAYS-ON CLK AND REG_CLK DELAY
 # The builder balances each clock on its own, and the reg_clk tree in the box is about 2 ns shorter
-# than the clk tree across the die. The reg_clk delay chain brings the registers where the two clocks
-# meet to one insertion delay.
+# than the clk tree across the die. The always-on clk delay chain brings the always-on registers to
+# the switched ones' mean arrival, and the reg_clk delay chain then brings the registers where the
+# two clocks meet to one insertion delay.
 
+set aon_gap [balance_aon_clock [[ord::get_db] findMaster sg13g2_buf_4] {estimate_parasitics -placement}]
+puts [format "cts: always-on clk delay chain of %d buffers, switched clk arrives %.3f ns after it" \
+    [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clk_aon_delay_*]] $aon_gap]
 set gap [balance_crossing_clocks [[ord::get_db] findMaster sg13g2_buf_4] {estimate_parasitics -placement}]
 puts [format "cts: reg_clk delay chain of %d buffers, clk arrives %.3f ns after reg_clk where they meet" \
     [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] reg_clk_delay_*]] $gap]

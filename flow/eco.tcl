@@ -217,9 +217,12 @@ if {!$shift_pass} {
 
 # CLOCKS WHERE REG_CLK AND CLK MEET
 # The trees were balanced on estimates. Extracted, the clk tree across the die comes out slower than
-# the reg_clk tree in the box, so the reg_clk delay chain is set again on sign-off's extraction.
+# the reg_clk tree in the box, and the switched tree slower than the always-on one, so both delay
+# chains are set again on sign-off's extraction.
 
 if {!$shift_pass} {
+    set aon_gap [balance_aon_clock [[ord::get_db] findMaster sg13g2_buf_4]]
+    puts [format "eco: switched clk arrives %.3f ns after always-on clk" $aon_gap]
     set gap [balance_crossing_clocks [[ord::get_db] findMaster sg13g2_buf_4]]
     puts [format "eco: clk arrives %.3f ns after reg_clk where they meet" $gap]
 }
