@@ -93,6 +93,7 @@ set rows {
     clock_buffers           cells  "clock tree buffers"
     clock_inverters         cells  "clock tree inverters"
     reg_clk_delay           cells  "reg_clk delay chain"
+    aon_clk_delay           cells  "always-on clk delay chain"
     reset_tree              cells  "core reset tree"
     port_buffers            cells  "port buffers"
     scan_out_gates          cells  "scan output gates"
@@ -184,9 +185,11 @@ foreach inst [$block getInsts] {
         add [expr {$inverter ? "clock_inverters" : "clock_buffers"}] $inst_area
     } elseif {[regexp {^reg_clk_delay_\d+$} $name]} {
         add reg_clk_delay $inst_area
+    } elseif {[regexp {^clk_aon_delay_\d+$} $name]} {
+        add aon_clk_delay $inst_area
     } elseif {[regexp {^core_reset_tree_\d+_\d+(_feed_\d+)?$} $name]} {
         add reset_tree $inst_area
-    } elseif {[regexp {^(input|output)\d+$} $name]} {
+    } elseif {[regexp {^(input|output)\d+$} $name] || [regexp {^output_port_buf\d*$} $name]} {
         add port_buffers $inst_area
     } elseif {[regexp {^scan_out_gate_\d+$} $name]} {
         add scan_out_gates $inst_area
