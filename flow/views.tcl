@@ -110,6 +110,7 @@ if {[info exists ::env(VIEWS_LAYOUT)]} {
 
     proc signal_source {net} {
         set inverted 0
+        set source $net
         for {set depth 0} {$depth < 100} {incr depth} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
@@ -122,8 +123,11 @@ if {[info exists ::env(VIEWS_LAYOUT)]} {
             }
             set inverted [expr {$inverted ^ [string match sg13g2_inv* $master]}]
             set net [[$inst getFirstInput] getNet]
+            if {!$inverted} {
+                set source $net
+            }
         }
-        return [list [plain_name $net] $inverted]
+        return [list [plain_name $source] 0]
     }
 
     set switched {}
