@@ -106,11 +106,11 @@ if {[info exists ::env(VIEWS_LAYOUT)]} {
 
     # POWER INTENT
     # The netlist is flat, so the switched domain lists its instances by name, as their groups in the
-    # layout place them, and the isolation signal is the net from which every clamp's enable is buffered.
+    # layout place them, and the isolation signal is the net from which every clamp's enable is buffered,
+    # through inverters too. Synthesis may drive the enables from the complement of iso_n, as in L32.
 
     proc signal_source {net} {
         set inverted 0
-        set source $net
         for {set depth 0} {$depth < 100} {incr depth} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
@@ -123,11 +123,8 @@ if {[info exists ::env(VIEWS_LAYOUT)]} {
             }
             set inverted [expr {$inverted ^ [string match sg13g2_inv* $master]}]
             set net [[$inst getFirstInput] getNet]
-            if {!$inverted} {
-                set source $net
-            }
         }
-        return [list [plain_name $source] 0]
+        return [list [plain_name $net] $inverted]
     }
 
     set switched {}
@@ -148,10 +145,7 @@ if {[info exists ::env(VIEWS_LAYOUT)]} {
             dict set clamp_cells [[$inst getMaster] getName] 1
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
-                    lassign [signal_source [$iterm getNet]] source inverted
-                    if {!$inverted} {
-                        dict lappend sources $source $name
-                    }
+                    dict lappend sources [signal_source [$iterm getNet]] $name
                 }
             }
         }
@@ -165,18 +159,21 @@ if {[info exists ::env(VIEWS_LAYOUT)]} {
     if {!$clamps || $enable eq ""} {
         error "views: the $clamps clamps share no enable net"
     }
+    lassign $enable enable inverted
+    set sense [expr {$inverted ? "high" : "low"}]
 
     set intent [read_file $::env(VIEWS_UPF)]
     foreach {pattern content} [list \
             {(create_power_domain PD_SW -elements )\{[^\}]*\}} "\{\n    [join $switched "\n    "]\n\}" \
             {(-isolation_signal )\S+} $enable \
+            {(-isolation_sense )\S+} $sense \
             {(-lib_cells )\{[^\}]*\}} "\{[lsort [dict keys $clamp_cells]]\}"] {
         if {[regsub $pattern $intent "\\1[string map {\\ \\\\ & \\&} $content]" intent] != 1} {
             error "views: $::env(VIEWS_UPF) has no match for $pattern"
         }
     }
     write_file $output.upf $intent
-    puts "views: UPF with [llength $switched] switched instances, $clamps clamps enabled by $enable"
+    puts "views: UPF with [llength $switched] switched instances, $clamps clamps enabled by $enable, active $sense"
 }
 
 # CONSTRAINTS
