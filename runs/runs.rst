@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. All runs were made on 2026-12-24. Up to L21 the flow stood in the working tree, uncommitted, and the commit names the RTL; L22 is the commit's own flow. L20 and L21 give the global-route figures of the stage's own log, L23 and L24 give sign-off's own figures (runs S3 and S4), L25 to L30 the routed repair's own figures after repair on sign-off's extraction, which sign-off's partial run on L28 matched within 1 ps, with the wire load scaled by corner as sign-off extracts it, and from L20 on the overflow is the count that the router gives against the adjusted capacity, which is not the measure of the earlier rows. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
+One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. Runs up to L30 were made on 2026-12-24, L31 and L32 on 2026-12-25. Up to L21 the flow stood in the working tree, uncommitted, and the commit names the RTL; L22 is the commit's own flow. L20 and L21 give the global-route figures of the stage's own log, L23 and L24 give sign-off's own figures (runs S3 and S4), L25 to L32 the routed repair's own figures after repair on sign-off's extraction, which sign-off's partial run on L28 matched within 1 ps, with the wire load scaled by corner as sign-off extracts it, and from L20 on the overflow is the count that the router gives against the adjusted capacity, which is not the measure of the earlier rows. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,24 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - not kept
      - 0
      - not kept
+   * - L31
+     - 2026-12-25, f8fe9d3
+     - ECO and GDS
+     - +0.110 (partial sign-off +0.110)
+     - 0.000
+     - +0.011 (partial sign-off +0.014)
+     - 874
+     - 0
+     - not kept
+   * - L32
+     - 2026-12-25, 21ee5cd, clean checkout
+     - ECO and GDS
+     - +0.110 (sign-off S5 +0.110)
+     - 0.000
+     - +0.012 (sign-off S5 +0.013)
+     - 874
+     - 0
+     - 4.650
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -352,3 +370,8 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - FAIL
      - slack (one hold endpoint)
      - +0.045, -0.099
+   * - S5
+     - L32, from a clean checkout of 21ee5cd
+     - PASS
+     - none
+     - +0.110, +0.013
