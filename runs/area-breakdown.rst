@@ -276,6 +276,63 @@ The hold cells are the one large candidate that a timing check alone can settle.
 
 We did not count the scan conversion, the clock trees, the port buffers or the reset tree as candidates, because checks of their own ask for them (the scan shift, the clock checks and sign-off's port check).
 
+L32 against L24
+---------------
+
+``make area AREA_STAGES="3_place 4_cts 5_grt 6_final 7_eco"`` on L32, the layout of sign-off run S5 (flow of commit 21ee5cd, RTL of 6bc9522), in the clean checkout of that run. Its standard cells take 3.458 mm2 in 197,015 cells, as sign-off's ``cell_area_um2`` gives. Area in um2 of the final stage, with the cell count in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Category
+     - L24
+     - L32
+     - Change
+   * - hold repair buffers
+     - 100,683 (13,665)
+     - 3,703 (449)
+     - -96,980
+   * - hold repair delay cells
+     - 115,726 (7,421)
+     - 31,690 (2,091)
+     - -84,036
+   * - setup repair buffers and rebuilt logic
+     - 308,423 (39,618)
+     - 280,345 (37,724)
+     - -28,078
+   * - slew, load and fanout buffers
+     - 54,405 (7,091)
+     - 59,091 (7,776)
+     - +4,686
+   * - clock tree buffers and inverters
+     - 149,171 (7,490)
+     - 135,142 (6,505)
+     - -14,029
+   * - delay chains (``reg_clk``, always-on ``clk``)
+     - 247 (17)
+     - 290 (20)
+     - +43
+   * - port buffers and scan output gates
+     - 6,098 (734)
+     - 7,358 (845)
+     - +1,260
+   * - tie cells
+     - 21,054 (2,901)
+     - 21,062 (2,902)
+     - +8
+   * - antenna diodes
+     - 441 (81)
+     - 82 (15)
+     - -359
+   * - standard cells without fill
+     - 3,684,012 (218,635)
+     - 3,458,148 (197,015)
+     - -225,864
+
+The hold cells fell from 21,086 (0.216 mm2) to 2,540 (0.035 mm2): 2 in placement, 759 in the tree stage, 1,730 on global routes and 49 in the two sessions of the routed repair, by the stage columns of the same table. Hold repair now mends only ends under its margin, and the routed repair adds 49 cells where L24's added 3,723. Utilization of the core, SRAMs included, is 75.0% against 79%.
+
+The other candidates of L24 were not taken up: the setup repair buffers on paths with time to spare, the oversized cells, the single-pin tie cells and the slew buffers. L32's tie cells are again one for nearly every tied SRAM pin (2,902 for 0.021 mm2).
+
 Not checked
 -----------
 
