@@ -58,7 +58,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - A clock trunk from the north-east pins along always-on rows to a gate at the center, and out to the far corners, gives 2 to 3 ns of insertion. ``reg_clk`` registers in the corner then clock far earlier than the switched ``clk`` registers they exchange data with, and hold fails.
      - medium
      - The switched clock gate sits in the north-east box, the three trees are balanced to one insertion target, and port registers stay within the window around the mean arrival that sign-off measures.
-     - ``make check-clocks`` on sign-off's extraction of the last stage, which holds every crossing pair within the 0.30 ns that the specification derives (Clocks and resets, Clock trees), and sign-off's clocks check. The check failed on the routed layout of L25 before its repair (pairs up to 0.71 ns apart) and passed on L27, where the mean arrivals at the slow corner are 2.542 ns (always-on ``clk``), 2.537 ns (switched ``clk``) and 2.542 ns (``reg_clk``).
+     - ``make check-clocks`` on sign-off's extraction of the last stage, which holds every crossing pair within the 0.30 ns that the specification derives (Clocks and resets, Clock trees), and sign-off's clocks check. The check failed on the routed layout of L25 before its repair (pairs up to 0.71 ns apart) and passed on L27, where the mean arrivals at the slow corner are 2.542 ns (always-on ``clk``), 2.537 ns (switched ``clk``) and 2.542 ns (``reg_clk``). It failed on L31 (0.366 ns), whose always-on tree came 0.26 ns ahead of the switched one once routed, and passed on L32 with an always-on delay chain (2.678, 2.621 and 2.874 ns, worst pair 0.193 ns). ``reg_clk`` in L32 sits about 0.2 ns after the ``clk`` means, within the bound but not at one target.
    * - DR-10
      - Four span buffers in one row take 2,811 um of the 3,030 um width. That leaves about 100 um for the expander, the always-on strip and 320 gather wires, at the same mid-east spot as the 389 bus and bitmap pins.
      - high

@@ -277,7 +277,23 @@ From L22 on, the SRAMs' clock pins leave their net while the trees are built. Ea
      - 2.614
      - 0.010
 
-At the tree the two means met (2.482 ns for ``clk`` and 2.428 ns for ``reg_clk``), but routing lengthened the large ``clk`` tree more, so ``reg_clk`` now arrives 0.4 to 0.5 ns early. That is not yet one insertion target.
+At the tree the two means met (2.482 ns for ``clk`` and 2.428 ns for ``reg_clk``), but routing lengthened the large ``clk`` tree more, so ``reg_clk`` arrived 0.4 to 0.5 ns early in L22.
+
+From L25 on, the routed repair sets the ``reg_clk`` chain again on sign-off's extraction. From L32 on, a second chain of the same buffers stands between the ``clk`` pin and the always-on tree, beside the switched clock gate. Routing makes the switched tree behind the gate slower than the always-on tree (0.26 ns at the slow corner in L31, where the tree stage had them within 0.03 ns), so the always-on chain is set first, to the switched registers' mean arrival. The ``reg_clk`` chain then targets the middle of the earliest and the latest ``clk`` register that it meets, because the clock check bounds each pair and not the means.
+
+.. list-table:: Clock arrivals of L32 at the slow corner (``make check-clocks``, sign-off's extraction)
+   :header-rows: 1
+
+   * - Tree
+     - Mean arrival (ns)
+   * - ``clk``, always-on, behind two chain buffers
+     - 2.678
+   * - ``clk``, switched
+     - 2.621
+   * - ``reg_clk``
+     - 2.874
+
+The repair times the new chain nets without their wires, so once extracted ``reg_clk`` came 0.13 ns later than the repair had set it. The worst crossing pair is 0.193 ns apart, within the 0.30 ns bound, but ``reg_clk`` is about 0.2 ns from the ``clk`` means rather than at one insertion target.
 
 Routing and GDS
 ---------------

@@ -186,7 +186,7 @@ The always-on ``clk`` tree, the switched ``clk`` tree behind the gate and the ``
 
 Hold binds, so the clock arrivals of every launching and capturing pair may differ by at most 0.30 ns at each corner. The crossing paths then meet hold without delay cells. ``make check-clocks`` holds every pair to this bound on sign-off's extraction of the last layout stage, at the slow and the fast corner. The switched domain's clock gate is the exception, because it stands at the root of the ``clk`` tree by design and its enable from the sequencer has a setup check of its own.
 
-The flow sets the ``reg_clk`` delay chain twice, after the tree is built and again in the repair of the routed layout on sign-off's extraction, because routing lengthens the ``clk`` tree across the die more than the ``reg_clk`` tree in the box.
+The flow sets two delay chains twice, after the tree is built and again in the repair of the routed layout on sign-off's extraction, because routing lengthens the trees unevenly. The always-on ``clk`` chain brings the always-on registers to the switched registers' mean arrival. The ``reg_clk`` chain then brings the ``reg_clk`` registers to the middle of the earliest and the latest ``clk`` register that they exchange data with, which keeps the worst pair smallest.
 
 Resets
 ~~~~~~

@@ -257,7 +257,7 @@ Clock trees
 
 ``make check-clocks`` reads the last stage's DEF with sign-off's extraction of it (``signoff run ... --only parasitics``) and, in one session for each mode and each of the slow and fast corners, walks the always-on ``clk`` tree, the switched tree behind the clock gate and the ``reg_clk`` tree down to the register clock pins. It fails where a register hangs on none of the trees, a tree has no buffers, a clock-path slew is over its limit, or a pair of registers that exchange data across ``reg_clk`` and ``clk`` has clock arrivals more than 0.30 ns apart, the bound that *Epidote-RIP specification* derives (Clocks and resets, Clock trees). The switched domain's clock gate is reported but not held to the bound.
 
-On the routed layout of L25 before its repair, with ``clk`` 0.574 ns after ``reg_clk`` where they meet, the check failed in all six sessions (pairs up to 0.710 ns apart at the slow corner). On L27 it passed, with mean arrivals at the slow corner of 2.542 ns (always-on ``clk``), 2.537 ns (switched ``clk``) and 2.542 ns (``reg_clk``), and every pair within 0.15 ns.
+On the routed layout of L25 before its repair, with ``clk`` 0.574 ns after ``reg_clk`` where they meet, the check failed in all six sessions (pairs up to 0.710 ns apart at the slow corner). On L27 it passed, with mean arrivals at the slow corner of 2.542 ns (always-on ``clk``), 2.537 ns (switched ``clk``) and 2.542 ns (``reg_clk``), and every pair within 0.15 ns. On L31 it failed again at the slow corner in ``func`` and ``standby``, with the always-on ``clk`` registers 0.26 ns ahead of the switched ones and pairs up to 0.366 ns apart. On L32, with the always-on chain, it passed in all six sessions (means of 2.678, 2.621 and 2.874 ns, worst pair 0.193 ns at the slow and 0.178 ns at the fast corner).
 
 Coverage and mutants
 --------------------
