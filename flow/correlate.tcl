@@ -11,3 +11,7 @@ puts "correlate: $line"
 set handle [open $::env(FLOW_REPORTS).correlation.txt a]
 puts $handle $line
 close $handle
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 1 -digits 3 > $::env(FLOW_REPORTS).setup.txt
+report_checks -path_delay min -group_path_count 1 -digits 3 > $::env(FLOW_REPORTS).hold.txt
