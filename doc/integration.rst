@@ -3,7 +3,7 @@ Epidote-RIP integration notes
 
 Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2, built with ``LANES`` = 4 and 13 SRAMs. The chip supplies two clocks from one source, two resets, an always-on and a switched 1.2 V rail with a shared ground, and the board's control of the switched rail. The block sequences its switched domain itself, with a registered sequencer and clamps, and it passes a neighbor's 256-bit bus through two always-on stages.
 
-Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L24, the layout that sign-off run S4 judged.
+Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L32, the layout that sign-off run S5 passed from a clean checkout of commit 21ee5cd. Its pins and supply taps stand where they stood in the earlier layouts L22 to L24.
 
 The block and its outline
 -------------------------
@@ -11,9 +11,9 @@ The block and its outline
 .. image:: figures/layout.png
    :width: 480
 
-The picture shows layout L24 with the signal wires hidden: the SRAMs, the cells, the always-on region, and the supply straps and taps.
+The picture shows layout L32 with the signal wires hidden: the SRAMs, the cells, the always-on region, and the supply straps and taps.
 
-.. list-table:: Outline of layout L24
+.. list-table:: Outline of layout L32
    :header-rows: 1
    :widths: 18 56 26
 
@@ -22,7 +22,7 @@ The picture shows layout L24 with the signal wires hidden: the SRAMs, the cells,
      - Source
    * - die
      - 3,060.48 by 2,041.20 um (6.247 mm2), origin at the lower-left corner
-     - DEF of L24
+     - DEF of L32
    * - core
      - 3,050.88 by 2,033.64 um (6.204 mm2), 4.80 um inside the die at the west and east edges and 3.78 um (one row) at the south and north edges
      - *Epidote-RIP floorplan*, Outline
@@ -44,13 +44,13 @@ Limits at the streams
 Some limits of the design reach past the block's ports, and the host or the modulator must allow for them:
 
 - A line holds 64 spans and a frame 512 records. Beyond that, spans or records are dropped and flagged in ``IRQ_STATUS`` (``SPAN_OVERFLOW``, ``RECORD_OVERFLOW``).
-- A dense pour builds slower than it streams. At four lanes a band streams in 1,024 cycles, and beyond about 18 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 2,618 cycles on average (run S4). The modulator must buffer or accept the pauses, or the host must keep below that density.
+- A dense pour builds slower than it streams. At four lanes a band streams in 1,024 cycles, and beyond about 18 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 2,618 cycles on average (run S5). The modulator must buffer or accept the pauses, or the host must keep below that density.
 - ``FRAME_DONE`` is set when ``FRAME_COUNT`` changes to a value other than 0, so no interrupt is raised for the frame that wraps the count to 0 (one in 65,536).
 
 Pins
 ----
 
-The tables below were made by ``scripts/pin_table.py`` from the PINS section of the final DEF of layout L24 (stage ``7_eco``). Positions are pin centres along the edge, in um from the die's lower-left corner, so they give y on the west and east edges and x on the north edge. A row holds a run of pins of one interface on one layer, in order along the edge. Clocks, resets and ``test_mode`` have rows of their own.
+The tables below were made by ``scripts/pin_table.py`` from the PINS section of the final DEF of layout L32 (stage ``7_eco``). Positions are pin centres along the edge, in um from the die's lower-left corner, so they give y on the west and east edges and x on the north edge. A row holds a run of pins of one interface on one layer, in order along the edge. Clocks, resets and ``test_mode`` have rows of their own.
 
 .. list-table:: West edge
    :header-rows: 1
@@ -226,23 +226,62 @@ The block has three supplies, all at 1.2 V (*Epidote-RIP specification*, Names).
 
 The chip must connect them as follows:
 
-- Every tap of each net is joined to its chip net: ``VDD_AON`` to the always-on 1.2 V supply, ``VDD_SW`` to the output of the board's switch, and ``VSS`` to ground. The block's drop is analysed with every tap fed as an ideal source (record of sign-off run S4), so a tap left open is not covered by that analysis.
+- Every tap of each net is joined to its chip net: ``VDD_AON`` to the always-on 1.2 V supply, ``VDD_SW`` to the output of the board's switch, and ``VSS`` to ground. The block's drop is analysed with every tap fed as an ideal source (record of sign-off run S5), so a tap left open is not covered by that analysis.
 - ``VDD_AON`` and ``VDD_SW`` are not joined inside the block, and the chip must keep them apart.
-- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing, which is 5 um between lines wider than 5 um that run side by side for more than 50 um. The block's own TopMetal2 check holds L24 to that rule.
+- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing, which is 5 um between lines wider than 5 um that run side by side for more than 50 um. The block's own TopMetal2 check held L32 to that rule.
 - The clamps inside the block are its isolation. The UPF describes them, with ``PD_AON`` at the top, ``PD_SW`` for ``u_core`` and the power states run (both rails on) and standby (``VDD_SW`` off). The chip flow must not add isolation cells on the block's outputs.
 
 Static drop of each rail
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-This paragraph is kept for the static drop of ``VDD_AON``, ``VDD_SW`` and ``VSS`` from the taps at the peak workload's power, which will be entered from a later run together with the run's name. The limit is 1.6% per rail (*Epidote-RIP specification*, Budgets), and the drop of the chip's grid up to the taps adds to it.
+Sign-off run S5 took the static drop of L32 from the taps, at the power of the workload's peak window (185.0 mW at the typical corner, from 277,015 to 283,622 ns of the workload run, see *Epidote-RIP specification*, Power domains and sequencing). The limit is 1.6% per rail at that power, which is the specification's 2% at 1.25 times it (*Epidote-RIP specification*, Budgets). Drop is linear in the current, so the scaled columns are 1.25 times the measured ones.
+
+.. list-table:: Worst static drop per rail, L32, run S5
+   :header-rows: 1
+
+   * - Rail
+     - Drop (mV)
+     - Drop (%)
+     - At 1.25 times (mV)
+     - At 1.25 times (%)
+     - Worst point (x, y in um)
+   * - ``VDD_AON``
+     - 9.17
+     - 0.764
+     - 11.46
+     - 0.955
+     - ``rebuffer5450`` in the always-on channel (1,979.97, 1,126.27)
+   * - ``VDD_SW``
+     - 5.30
+     - 0.442
+     - 6.63
+     - 0.552
+     - a cell of lane 0 (729.60, 1,662.78)
+   * - ``VSS``
+     - 8.16
+     - 0.680
+     - 10.20
+     - 0.850
+     - ``input51265`` at the west edge (7.86, 1,122.35)
+
+.. image:: figures/drop_VDD_AON.png
+   :width: 320
+
+.. image:: figures/drop_VDD_SW.png
+   :width: 320
+
+.. image:: figures/drop_VSS.png
+   :width: 320
+
+The worst ``VDD_AON`` point lies in the always-on channel between its middle and east taps, where the bus stages and the bitmap clamps draw current in every cycle. The drop of the chip's grid up to the taps adds to these figures.
 
 Clocks
 ------
 
 - ``clk`` runs at 155 MHz (6.451 ns) and ``reg_clk`` at 77.5 MHz (12.903 ns) (*Epidote-RIP specification*, Names). Both must come from one source, with ``reg_clk`` divided by two and the rising edges aligned at the block's pins. No other clock enters the block, and the two are not asynchronous to each other. At chip level ``reg_clk`` should be defined as a clock generated from the source of ``clk``, divided by two, so that the timer keeps the two related.
 - Every path between the two clocks is timed as a path of one ``clk`` period, with hold checked at the shared edge (*Epidote-RIP specification*, Clocks and resets). The block's constraints carry 0.2 ns of setup and 0.05 ns of hold uncertainty on each clock. Any skew that the chip adds between the two clock pins comes straight out of those paths, so the chip's tree must deliver both pins with the same insertion delay.
-- The port budgets below count from each clock's mean arrival at the block's registers once the trees are built (*Epidote-RIP floorplan*, Clock trees). The chip must therefore balance its clock to that arrival, using the insertion delay per clock pin in the timing views. In run S4 the port registers stayed within 0.126 ns (``clk``) and 0.008 ns (``reg_clk``) of the mean, against sign-off's window of 0.5 ns.
-- Inside the block ``reg_clk`` arrives 0.4 to 0.5 ns before ``clk`` once routed (*Epidote-RIP floorplan*, Clock trees), which is one of the open items below.
+- The port budgets below count from each clock's mean arrival at the block's registers once the trees are built (*Epidote-RIP floorplan*, Clock trees). The chip must therefore balance its clock to that arrival, using the insertion delay per clock pin in the timing views. In run S5 the port registers stayed within 0.213 ns (``clk``) and 0.005 ns (``reg_clk``) of the mean at the slow corner, against sign-off's window of 0.5 ns.
+- Inside the block the always-on and the switched ``clk`` registers arrive within 0.06 ns of each other once routed, and ``reg_clk`` about 0.2 ns after them (L32, slow corner: means of 2.678, 2.621 and 2.874 ns). Every register pair across the two clocks is within the 0.30 ns that the crossing paths allow (*Epidote-RIP floorplan*, Clock trees).
 - Both clocks must keep running in standby. The bus stages run on ``clk``, and the register port and the sequencer on ``reg_clk``. The block gates the switched domain's clock itself.
 - In scan shift both pins carry the 25 MHz shift clock (40 ns), with aligned rising edges.
 
@@ -406,13 +445,13 @@ The outputs of the switched domain are therefore undefined from the fall of ``pw
 
 During the window ``obj_tready``, the ``pix_*`` outputs and the status levels into the register port may take any value. The DMA may count a beat as taken, the modulator may receive a false beat, and ``IRQ_STATUS`` may show bits other than ``SUPPLY_FAULT``. The bitmap stream is cut without a drain. The neighbor bus stages are not affected. After ``SUPPLY_FAULT`` the chip must treat the current frame as lost on both streams, clear ``IRQ_STATUS`` and send the frame again after power-up.
 
-The window follows from the state table. The clamp simulation covers only the commanded power-down into OFF, and the fault path has not been simulated with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
+The window follows from the state table. The clamp simulation drops ``pwr_rail_good`` 0.1 ns after a rising ``reg_clk`` edge while a frame streams, forces the switched domain unknown at that moment, and on L32 saw the clamps close 12.804 ns later, within one ``reg_clk`` period. Outside that window no always-on flop or output port was unknown, and after the next power-up a frame again matched the reference model (*Epidote-RIP verification*, Clamp simulation).
 
 Neighbor bus
 ------------
 
 - ``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The two stages of 257 bits are always-on and run on ``clk``.
-- Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L24 over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
+- Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L32 over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
 - ``rst_n`` clears the two valid bits and leaves the data bits unchanged. ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls until the fourth rising edge after it rises.
 - Each side has a budget of 2.6 ns, and ``bus_out`` drives 20 fF. The pins stand on the same Metal3 tracks on both edges (see Pins).
 - The bus stages are flops of scan chain 16, so the bus does not pass words while the block is under scan test.
@@ -426,7 +465,7 @@ Scan and test_mode
 
    * - Chains
      - Domain and clock
-     - Flops (L22 to L24)
+     - Flops (L22 to L32)
      - Ports
    * - 0 to 15
      - switched, ``clk``
@@ -446,7 +485,7 @@ The flop counts come from the scan shift simulation (*Epidote-RIP verification*,
 - ``test_mode`` must come from a chip test port, not from a scanned register, and must stay at 1 for the whole test. It holds ``pwr_rail_on`` at 1 and the clamps open, enables the switched clock gate, and connects ``rst_n`` and ``reg_rst_n`` straight to the clear pins. Both rails must therefore be on, and the tester drives both resets.
 - ``scan_en`` drives the scan flops and the test enable of the clock gates through its own buffer tree.
 - Shift runs at 25 MHz on both clock pins, with aligned edges. The test ports are budgeted at 40% of the period (see Port budgets).
-- The scan shift simulation shifts through all 18 chains of L24 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
+- The scan shift simulation shifts through all 18 chains of L32 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
 - In functional use ``test_mode`` and ``scan_en`` must be 0. ``scan_out[15:0]`` then read 0, and ``scan_out[16]`` and ``scan_out[17]`` show the last register of the always-on chains and carry no meaning.
 - The SRAMs have no test access. Their BIST ports are tied off in the block.
 

@@ -86,7 +86,8 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # DECKS
-# The extra rules run on one core and take over an hour on this die; the release run keeps them.
+# The extra rules run on one core and take over an hour on this die. A release run of a design of
+# this size leaves them out as well.
 
 [decks]
 extra_rules = false
