@@ -26,18 +26,58 @@ proc need {path} {
     return $path
 }
 
-# Runs a reading command and fails on any warning or error that it prints
-proc quietly {command} {
+# Runs a reading command and fails on any warning or error that it prints, except warnings that match
+# one of ALLOWED
+proc quietly {command {allowed {}}} {
     set text ""
     set failed [catch {with_output_to_variable text $command} message]
     puts -nonewline $text
-    set complaints [regexp -all -inline -line {^\[(?:WARNING|ERROR)[^\n]*} $text]
+    set complaints {}
+    foreach complaint [regexp -all -inline -line {^\[(?:WARNING|ERROR)[^\n]*} $text] {
+        if {![string match {\[ERROR*} $complaint] && [lsearch -regexp $allowed $complaint] >= 0} {
+            puts "read_views: accepted: $complaint"
+            continue
+        }
+        lappend complaints $complaint
+    }
     if {$failed} {
         fail "[lindex $command 0] [lindex $command end] stopped with $message: [lindex $complaints end]"
     }
     if {[llength $complaints]} {
         fail "[lindex $command 0] [lindex $command end]: [llength $complaints] warnings, first: [lindex $complaints 0]"
     }
+}
+
+# Output pins of a Liberty file that have no timing group
+proc untimed_outputs {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set depth 0
+    set pin ""
+    set found {}
+    foreach line $lines {
+        if {$pin eq "" && [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+            set pin $name
+            set pin_depth $depth
+            set output 0
+            set timed 0
+        } elseif {$pin ne ""} {
+            if {[regexp {^\s*direction\s*:\s*output} $line]} {
+                set output 1
+            } elseif {[regexp {^\s*timing\s*\(} $line]} {
+                set timed 1
+            }
+        }
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$pin ne "" && $depth <= $pin_depth} {
+            if {$output && !$timed} {
+                lappend found $pin
+            }
+            set pin ""
+        }
+    }
+    return $found
 }
 
 proc cell_libraries {corner} {
@@ -193,7 +233,16 @@ switch $view {
 
         set corner $::env(READ_CORNER)
         read_liberty [need [lindex [cell_libraries $corner] 0]]
-        quietly [list read_liberty [need $views\_$corner.lib]]
+
+        # The switched chains' scan outputs are constant with test_mode at 0, so the model has no arc
+        # to them. Any other output without one fails.
+        set constant [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_out[%d]} $bit}]
+        set untimed [untimed_outputs [need $views\_$corner.lib]]
+        if {[lsort $untimed] ne [lsort $constant]} {
+            fail "outputs without a timing group in the $corner model: $untimed"
+        }
+        puts "read_views: [llength $untimed] outputs without a timing group, scan_out\[15:0\], constant with test_mode at 0"
+        quietly [list read_liberty $views\_$corner.lib] {STA-9716\].* pin scan_out\[([0-9]|1[0-5])\] of}
         if {[get_lib_cells -quiet $design\_$corner/$design] eq ""} {
             fail "no cell $design in library $design\_$corner"
         }
