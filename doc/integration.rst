@@ -492,13 +492,14 @@ The flop counts come from the scan shift simulation (*Epidote-RIP verification*,
 What is open
 ------------
 
-These items stand open at layout L24 and sign-off run S4. The list is brought up to date with each run.
+These items stand open at layout L32 and sign-off run S5, which passed.
 
-- One endpoint misses hold by 0.099 ns at the fast corner, the address input of a span buffer, so the whole sign-off run fails on slack alone. The repair stage times with the kit's cell views while sign-off reads an older copy, and it does not keep the hold margin of the SRAM clock pins.
-- The synthesized design has 161,256 cells at four lanes, the smallest setting, where the plan had 105,000. It passes the size check within the specification's ceiling.
-- ``reg_clk`` arrives 0.4 to 0.5 ns before ``clk`` after routing, so the trees do not yet meet one insertion target (DR-9). Sign-off's clock and port-skew checks pass.
-- The flow's own timer is more pessimistic than sign-off's, and the repair stage adds about 3,700 hold buffers that sign-off does not need.
-- CI now covers the whole flow, equivalence, coverage, mutants and the layout checks, but its steps have been run one by one and not yet as one CI run.
+- The synthesized design has 161,346 cells at four lanes, the smallest setting, where the plan had 105,000, and 13 SRAMs where it counted 21. It passes the size check within the specification's ceiling.
+- ``reg_clk`` arrives about 0.2 ns after the ``clk`` registers inside the block. Every crossing pair is within its 0.30 ns bound, but the three trees are not at one insertion target (DR-9).
+- The flow's timer reads setup on port paths with time to spare up to 0.27 ns apart from sign-off's, although hold and the binding setup figure agree within 1 ps. The port budgets in the views were checked only as the read-back describes.
+- The kit's extra DRC rules and its density rules were not run on the block, and the SRAMs are black boxes to DRC and LVS.
+- The drop figures take each tap as an ideal source. The chip's grid up to the taps is not in them.
+- Glitch power is not in the power figure, which comes from activity without cell delays.
 
 Hand-off views
 --------------

@@ -80,7 +80,47 @@ We read the worst pin of each rail from the drop check's voltage files. The scal
 
 Every rail stays below 0.75% at 1.25 times the peak power, against the 2% limit. The worst pins are the ones of S4. ``VSS`` is worst at the input buffer of ``bus_in_data[148]`` on the west edge, ``VDD_AON`` in the bus channel east of the middle, and ``VDD_SW`` in the north-west, at lane 1's message queue.
 
-The maps in ``doc/figures`` (``drop_VDD_AON.png``, ``drop_VDD_SW.png``, ``drop_VSS.png``) were drawn from the same voltage files by ``scripts/drop_map.py``, framed by the DEF's die area. Each bin shows its worst pin, and grey bins hold no pin of the rail, such as the SRAMs and the other domain.
+The maps in ``doc/figures`` (``drop_VDD_AON.png``, ``drop_VDD_SW.png``, ``drop_VSS.png``) were first drawn from these voltage files by ``scripts/drop_map.py``, framed by the DEF's die area, and are now drawn from those of L32 (below). Each bin shows its worst pin, and grey bins hold no pin of the rail, such as the SRAMs and the other domain.
+
+L32 in the peak window
+----------------------
+
+Sign-off run S5 on L32 takes power and drop over the same window (277,015 to 283,622 ns) as part of the whole run:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1014 s
+     total: 185 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  ir           3 of 3 items passed, 1542 s
+     drop/VDD_AON: 0.76425 % (at most 1.6), 9.17 mV at rebuffer5450 (1979.97, 1126.27)
+     drop/VDD_SW: 0.44167 % (at most 1.6), 5.3 mV at u_core.g_lane[0].u_lane._11819_ (729.601, 1662.78)
+     drop/VSS: 0.68025 % (at most 1.6), 8.16 mV at input51265 (7.856, 1122.35)
+
+.. list-table:: Peak window, L24 against L32
+   :header-rows: 1
+
+   * - Figure
+     - L24
+     - L32 (S5)
+     - L32 at 1.25 times
+   * - Power (mW)
+     - 189.8
+     - 185.0
+     - 231.3
+   * - ``VDD_AON`` drop (mV, %)
+     - 6.26, 0.521
+     - 9.17, 0.764
+     - 11.46, 0.955
+   * - ``VDD_SW`` drop (mV, %)
+     - 4.82, 0.402
+     - 5.30, 0.442
+     - 6.63, 0.552
+   * - ``VSS`` drop (mV, %)
+     - 7.13, 0.595
+     - 8.16, 0.680
+     - 10.20, 0.850
+
+Power fell with the 0.226 mm2 of cells that L32 no longer has, most of them hold cells. The ``VDD_AON`` drop rose by 2.9 mV although that rail's load hardly changed. Its worst pin moved from x = 1,945 um to 1,980 um along the always-on channel, between the middle and east taps, and the cause of the rise was not analysed. Every rail stays under 1% at 1.25 times the power, against the 2% limit.
 
 Not checked
 -----------
