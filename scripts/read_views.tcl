@@ -27,14 +27,20 @@ proc need {path} {
 }
 
 # Runs a reading command and fails on any warning or error that it prints, except warnings that match
-# one of ALLOWED
+# one of the patterns in the list ALLOWED
 proc quietly {command {allowed {}}} {
     set text ""
     set failed [catch {with_output_to_variable text $command} message]
     puts -nonewline $text
     set complaints {}
     foreach complaint [regexp -all -inline -line {^\[(?:WARNING|ERROR)[^\n]*} $text] {
-        if {![string match {\[ERROR*} $complaint] && [lsearch -regexp $allowed $complaint] >= 0} {
+        set accepted 0
+        foreach pattern $allowed {
+            if {![string match {\[ERROR*} $complaint] && [regexp -- $pattern $complaint]} {
+                set accepted 1
+            }
+        }
+        if {$accepted} {
             puts "read_views: accepted: $complaint"
             continue
         }
@@ -242,7 +248,7 @@ switch $view {
             fail "outputs without a timing group in the $corner model: $untimed"
         }
         puts "read_views: [llength $untimed] outputs without a timing group, scan_out\[15:0\], constant with test_mode at 0"
-        quietly [list read_liberty $views\_$corner.lib] {STA-9716\].* pin scan_out\[([0-9]|1[0-5])\] of}
+        quietly [list read_liberty $views\_$corner.lib] [list {STA-9716\].* pin scan_out\[([0-9]|1[0-5])\] of}]
         if {[get_lib_cells -quiet $design\_$corner/$design] eq ""} {
             fail "no cell $design in library $design\_$corner"
         }
