@@ -375,3 +375,13 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - PASS
      - none
      - +0.110, +0.013
+   * - S6
+     - L32, clean checkout of 28c6989 with S5's build
+     - PASS
+     - none
+     - +0.110, +0.013
+   * - R1
+     - L32, the same, ``--release``
+     - PASS
+     - none
+     - +0.110, +0.013
