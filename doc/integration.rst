@@ -547,10 +547,12 @@ Hand-off views
      - static drop of ``VDD_AON`` and ``VDD_SW`` at the peak workload
      - not written by ``make views``
 
-Each corner's SPEF is the nominal extraction with resistance and capacitance scaled as sign-off scales them (1.12 at the slow corner, 0.88 at the fast one), so it must not be scaled again. Drivers without a load have no parasitics. In layout L24 these are 318, of which 306 are unused SRAM outputs.
+Each corner's SPEF is the nominal extraction with resistance and capacitance scaled as sign-off scales them (1.12 at the slow corner, 0.88 at the fast one), so it must not be scaled again. Drivers without a load have no parasitics. In layout L32 these are 318, as in L24, of which 306 are unused SRAM outputs.
 
 The abstract blocks Metal1 to TopMetal1 over the whole die. TopMetal2 carries nothing of the block but the taps, so it has no blockage, and the chip's straps may cross the block there.
 
-The netlist is flat, so the UPF lists the instances of ``PD_SW`` by name and names as isolation signal the net from which every clamp's enable is buffered. The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs.
+The netlist is flat, so the UPF lists the instances of ``PD_SW`` by name and names as isolation signal the net from which every clamp's enable is buffered. In L32 synthesis drives the 208 enables through inverters from the complement of ``iso_n`` (net ``_0320_``), so the UPF gives that net with ``-isolation_sense high``. The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs.
 
-The SDC files count each port budget from a register's clock pin inside the block (``-reference_pin``). A top that uses the timing model cannot name those pins. The read-back drops them, so its budgets count from the clock ports and its slack differs from the block's own by the clock insertion delay. The outline, cell count and timing results are not final and are not repeated here.
+The SDC files count each port budget from a register's clock pin inside the block (``-reference_pin``). A top that uses the timing model cannot name those pins. The read-back drops them, so its budgets count from the clock ports and its slack differs from the block's own by the clock insertion delay. The functional timing models have no arc to ``scan_out[15:0]``, which are constant with ``test_mode`` at 0. The read-back accepts that for those 16 outputs alone.
+
+``make views`` passed on L32 in the checkout of release 1.0 at commit 77816da, whose changes after the release touch only the read-back. Every view read back. The read-back's timing figures are a reading test and not sign-off: the netlist, SPEF and SDC of all three modes and corners are loaded in one session, and there the clock latencies mix corners. A path into a bitmap word's clock gate read the gate's clock at 1.288 ns at the slow corner, about the fast corner's figure, and so missed setup by 0.048 ns where sign-off, one corner a run, passed. The chip flow should time the block's views one corner at a time.

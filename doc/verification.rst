@@ -228,7 +228,7 @@ Every record of these frames starts in the first band, so the band table entry o
    * - ``FRAME_COUNT`` and ``DROPPED_BEATS`` agree with the model
      - after each frame
 
-Results on the repaired layout of run L29, the layout that the closing sign-off run rebuilds, with 191,866 switched nets forced and 29,977 switched flops and latches and 13 SRAMs set unknown at each power-up:
+Results on the repaired layout of run L29, with 191,866 switched nets forced and 29,977 switched flops and latches and 13 SRAMs set unknown at each power-up, are below. On L32, the layout of sign-off runs S5 and S6 and of release 1.0, the test passed within ``make signoff`` with the same figures and 195,019 switched nets forced:
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ Results on the repaired layout of run L29, the layout that the closing sign-off 
 
 The first run of this test, on layout L24, failed on two findings. Six switched chains ended on data flops without a reset, such as lane queue entries, and ``scan_out`` showed their unknown data for 125 to 135 ``clk`` cycles after each power-up. Ending each chain on a flop with a working reset left five chains unknown in L28, since those flops load data from unwritten storage, so each switched chain now leaves through a gate with ``test_mode`` ahead of its clamp, and ``scan_out[15:0]`` read 0 in functional use. At the edge that closes the clamps after a supply fault, ``rip_regs`` sampled the core's status through the still open clamps, so ``IRQ_STATUS`` bits 0 to 3 took unknown values until software cleared them, which on silicon can raise false interrupts. The register file now masks the status with ``pwr_rail_good`` at the port (*Epidote-RIP design review*, DR-5), and L28 showed no unknown there.
 
-``make clamp-sim-bad`` runs the same testbench on a copy of the netlist with the enable of the ``pix_tvalid`` clamp tied high, and passes only if the run fails on the unknown ``pix_tvalid``. On L24 and on L29 it did, before the first power-up, and the clamped outputs were not low with the rail off. The earlier version of the test, which ran the standby alone, passed on the layouts of runs L22 to L24, and failed with a flop that feeds a clamp left off the switched list and with a switched tie cell left unforced.
+``make clamp-sim-bad`` runs the same testbench on a copy of the netlist with the enable of the ``pix_tvalid`` clamp tied high, and passes only if the run fails on the unknown ``pix_tvalid``. On L24, L29 and L32 it did, before the first power-up, and the clamped outputs were not low with the rail off. The earlier version of the test, which ran the standby alone, passed on the layouts of runs L22 to L24, and failed with a flop that feeds a clamp left off the switched list and with a switched tie cell left unforced.
 
 Cells have no delays, so the window is measured at zero delay and says nothing about glitches. The switched clock gates are transparent while their clock is stopped, so they follow their inputs after a power-up instead of staying unknown. A flop left off the switched list is not found by the simulation, since its unknown clock and reset make it unknown anyway, but the count of forced nets finds any cell without switched inputs, such as a tie cell.
 
