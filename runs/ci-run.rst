@@ -3,33 +3,32 @@ CI run from a clean checkout
 
 ``bash .ci/run`` ran once as a whole in a clean checkout of commit 77cac94 (the flow of release 1.0), with an empty build folder and an empty HOME, and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in the environment. It started at 04:24:55 on 2026-12-25, beside the hand-off views of the release checkout and nothing else heavy, and ended with exit 0 after 2,255 s (37.6 min).
 
+Each step's end is the time of its last output file:
+
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - From, to
+     - Ended
      - Result
-   * - packages
-     - 04:24:55, 04:25:00
-     - installed
+   * - packages and synthesis
+     - 04:25:14
+     - netlist written
    * - bench, coverage and mutants on the RTL, beside the flow
-     - 04:25:00, 04:29:19
+     - 04:29:19
      - 4 pass, lock not applicable
-   * - synthesis to the routed layout
-     - 04:25:00, 04:29:27
-     -
+   * - placement to the routed layout
+     - 04:29:27
+     - routed
    * - extraction of the routed layout, routed repair and GDS
-     - 04:29:27, 04:41:00
+     - 04:41:00
      - GDS written
    * - early sign-off, equivalence and floorplan targets, side by side
-     - 04:41:00, 04:42:57
+     - 04:42:57
      - pass
    * - layout checks (constrained, sdc, macros, placement, grid, routing, antenna, slack)
-     - 04:42:57, 05:02:30
+     - 05:02:30
      - 8 pass
-   * - whole run
-     - 04:24:55, 05:02:30
-     - exit 0
 
 The layout that CI built gave the same figures as S5 (setup +0.10975 ns, hold +0.012875 ns, 3.4581 mm2 of cells, 14.577 m of wire), so the flow repeats exactly from committed files with its thread count pinned.
 
