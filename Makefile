@@ -19,6 +19,9 @@ SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 UNITS := rip_core rip_intake rip_store rip_dispatch rip_lane rip_expander
 SDC_FILES := constraints/flow.sdc constraints/func.sdc constraints/epidote_rip.sdc
 
+# A trial synthesis may set the lane count (make synth LANES=8) without changing the RTL's default.
+LANES ?=
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -46,12 +49,12 @@ endef
 synth: $(BUILD)/1_synth.v
 
 $(STAMPS)/1_synth.sha: FORCE
-	$(call stamp,$(RTL) $(SDC_FILES) $(SYNTHESIS_FILES),$(UNITS) $(SRAM_MASTERS))
+	$(call stamp,$(RTL) $(SDC_FILES) $(SYNTHESIS_FILES),$(UNITS) $(SRAM_MASTERS) $(LANES))
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="" \
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(if $(LANES),LANES=$(LANES))" \
 	SYNTH_UNITS="$(UNITS)" SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/flow.sdc \
 	    $(call synthesize,$(BUILD)/synth)
 	cp $(BUILD)/synth/netlist.v $@
