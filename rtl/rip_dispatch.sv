@@ -487,8 +487,9 @@ module rip_dispatch #(parameter int LANES = 8) (
   logic [1:0]         read_index;
   logic [2:0]         stored;
 
-  assign msg = queue[read_index];
-  assign msg_push = (stored != '0) & (&msg_ready);
+  logic send;
+
+  assign send = (stored != '0) & (&msg_ready);
 
   always_ff @(posedge clk) begin
     if (stage5_valid) begin
@@ -506,14 +507,31 @@ module rip_dispatch #(parameter int LANES = 8) (
       if (stage5_valid) begin
         write_index <= write_index + 2'd1;
       end
-      if (msg_push) begin
+      if (send) begin
         read_index <= read_index + 2'd1;
       end
-      stored <= stored + 3'(stage5_valid) - 3'(msg_push);
-      queued <= queued + 3'(queue_enter) - 3'(msg_push);
+      stored <= stored + 3'(stage5_valid) - 3'(send);
+      queued <= queued + 3'(queue_enter) - 3'(send);
     end
   end
 
-  assign busy = (state != IDLE);
+  // BROADCAST STAGE
+  // The message is registered once more on its way to the lanes, since the far lane column is
+  // most of the die away. Each lane's queue keeps an entry free for the message in this stage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msg_push <= 1'b0;
+    end else begin
+      msg_push <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      msg <= queue[read_index];
+    end
+  end
+
+  assign busy = (state != IDLE) | msg_push;
 
 endmodule

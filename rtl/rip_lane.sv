@@ -6,7 +6,7 @@ module rip_lane #(
   input  logic clk,
   input  logic rst_n,                               // asynchronous clear, synchronized on both edges
   // MESSAGES FROM THE DISPATCHER
-  input  logic msg_push,                            // only when msg_ready is 1 in this cycle
+  input  logic msg_push,                            // only after msg_ready was 1 in the cycle before
   input  rip_pkg::lane_msg_t msg,
   output logic msg_ready,                           // from a register
   // EXPANDING BUFFER
@@ -74,8 +74,9 @@ module rip_lane #(
 
   // MESSAGE QUEUE
   rip_lane_fifo #(
-    .WIDTH (MSG_BITS),
-    .DEPTH (QUEUE_DEPTH)
+    .WIDTH   (MSG_BITS),
+    .DEPTH   (QUEUE_DEPTH),
+    .RESERVE (1)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -1,13 +1,14 @@
 // Message queue in front of a lane, with a registered ready and a registered head.
 module rip_lane_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4                           // power of two
+  parameter int DEPTH = 4,                          // power of two
+  parameter int RESERVE = 0                         // entries kept free for pushes in flight
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
-  output logic             ready,                   // room for a push in this cycle
+  output logic             ready,                   // room for a push in this cycle and RESERVE more
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data
@@ -40,7 +41,7 @@ module rip_lane_fifo #(
       next_index <= INDEX_BITS'(1);
     end else begin
       count <= count_next;
-      ready <= (count_next < (INDEX_BITS + 1)'(DEPTH));
+      ready <= (count_next < (INDEX_BITS + 1)'(DEPTH - RESERVE));
       if (push) begin
         write_index <= write_index + 1'b1;
       end
