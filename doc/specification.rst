@@ -117,13 +117,33 @@ The merge rate of one stored span per cycle is required, so we keep it and accep
 Expander
 ~~~~~~~~
 
-The expander streams the lines of a band in order, so line ``l`` of a band comes from lane ``l mod LANES``. It must hold 64 cycles per line for any legal span list. A decoder that lights one span per cycle in the beat it falls in does not, because 64 one-pixel spans at x = 0, 2, ..., 126 all fall in beat 0 and take 127 cycles.
+The expander streams the lines of a band in order, so line ``l`` of a band comes from lane ``l mod LANES``. It must hold 64 cycles per line for any legal span list. A decoder that lights one span per cycle in the beat it falls in does not, because 64 one-pixel spans at x = 0, 2, ..., 126 all fall in beat 0 and take 127 cycles. We therefore fetch each line a line ahead, one span per cycle, into a compact line store, and build each beat from the store as its word streams.
 
-We therefore decouple the fetch from the beats. Each line's spans are fetched from its lane a line ahead, one span per cycle, and set as start and end toggles into a line bitmap of toggles, 64 words of 128 bits. A toggle at 8,192 is not stored. Each output beat is the prefix XOR of its word, seeded with the running parity of the words before it in the line, and the word is cleared as it is read. The prefix XOR over 128 bits is seven levels deep and is pipelined, and ``pix_tdata`` comes from a register.
+Edges
+    A span [s, e) toggles the coverage at pixel ``s`` and at pixel ``e``, unless ``e`` is 8,192. An edge at pixel ``x`` lies in word ``x / 128`` at offset ``x mod 128``. The lane merge joins spans that touch, so the edges of a line are distinct and sorted, and a line holds at most 128.
 
-The bitmap is double-buffered (2 x 64 x 128 = 16,384 flops), so line ``L`` is read out of one half while line ``L + 1`` is written into the other. A line of 64 spans takes 64 fetch cycles plus the two-cycle read latency, which is more than one line time. The fetch therefore starts while its half is still being read out for line ``L - 1``. Spans are sorted, so the writes follow the read-out word by word, and a write waits only until its target word has been read. A write and the clear of one word in the same cycle leave the new toggle.
+Line store
+    The store has two halves, and line ``L`` uses half ``L mod 2``. Each half is a ring of 128 slots of 7 bits and a code of 5 bits for each of the 64 words. A code of 0 to 18 is the number of edges in the word, held as their offsets in that many consecutive slots, in order. A word of 19 or more edges is dense: its code is 19 and its 128-bit toggle mask fills the next 19 slots (slot ``k`` holds mask bits ``7k + 6`` to ``7k``, and the top 5 of the 133 bits are zero). A line's words follow each other in the ring from where the half's previous line ended. A dense word has at least 19 edges and takes 19 slots, so no line needs more than 128 slots.
 
-The read data of all lanes is gathered at the east edge, next to the expander. Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies.
+Writing
+    The writer takes one span a cycle, as the lane gives them. It keeps the word being filled, its edge count, its first slot and a 128-bit toggle accumulator. Each edge sets its bit in the accumulator, and its offset goes to the next slot while the word has fewer than 19 edges. A word is closed when an edge of a later word arrives, or with the line's last span. Its code is then written, and a word of 19 or more edges also writes its accumulator into its first 19 slots over the offsets. One span can close the current word, the start's word and, as the line's last span, the end's word, with at most one of them dense. A word without edges is never written. The reader clears each code as it reads it, and reset clears them all, so such a word reads 0.
+
+Release
+    The writer of line ``L + 2`` shares its half with the readout of line ``L``. Each half has a read and a write pointer, counted modulo 256. A slot may be written when it lies less than 128 slots ahead of the read pointer, and a code when the readout of line ``L`` has read that word or left the half. A span that would break either rule waits whole. The fetch of line ``L + 2`` opens only once the readout of line ``L`` has started. The store holds no reset, and a slot is only read after it has been written in the same line, so its value after power-up does not matter.
+
+Reading
+    A beat reads its word's code and a window of 19 slots from the half's read pointer, which then moves on by the code, or by 19 for a dense word. A sparse word's toggles are the OR of the one-hot decodes of its first ``code`` offsets, and a dense word's are the window's first 128 bits. Each beat is the prefix XOR of its toggles, seeded with the last pixel of the beat before it in the line. The prefix XOR over 128 bits is seven levels deep and is pipelined, and ``pix_tdata`` comes from a register.
+
+Gather
+    The read data of all lanes is registered at the east edge, next to the expander, before the lane is selected, so a whole cycle is left for the wire from the far lane column. A span therefore reaches the writer four cycles after its read is issued, and the fetch keeps up to eight reads in flight.
+
+Throughput
+    A line of 64 spans takes 64 cycles to write, so the writer and the readout run at the same rate. The worst case is a line ``L`` whose 128 slots lie in its last words: at most 18 edges to a sparse word means that 128 slots lie in at least 8 words, so the readout of ``L`` frees its first slot at its beat 56 at the latest, and a line ``L + 2`` of 64 spans from its first word is then written by beat 56 + 64 plus the pipeline, a few cycles before its readout starts at beat 128. A line whose slots are fewer leaves the rest of the ring free from the start. The unit bench measures this case and the others that bound the store.
+
+Size
+    2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the accumulator, the window, the beat pipeline, the output and skid registers and the gather, the expander holds about 3,600 flops, about 0.18 mm2 at the scan flop's 49 um2. The window's shifter, the placement of a dense mask, the 18 offset decoders and the prefix XOR add about 12,000 gates. The expander's budget is 0.40 mm2 of synthesized cells, and its aim 0.30 mm2.
+
+Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies. The drain lets the readout finish its line and start no other.
 
 Memories
 --------
