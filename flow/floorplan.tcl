@@ -72,17 +72,18 @@ puts [format "floorplan: cells %.0f um2 (lanes %.0f, expander %.0f, other switch
     $cell_area $area(lanes) $area(expander) $area(core) $area(aon) $area(macros)]
 
 # CORE AND DIE
-# The outline is the one fixed at RTL freeze: the frozen netlist's 2.710 mm2 of cells and 1.192 mm2 of
-# macros at 63%, three wide by two high, in whole row pairs and sites. It needs no margin for a ring,
-# because the grid is fed by taps on TopMetal2 inside the core. The outline that this netlist would
-# give is printed beside it.
+# The outline is set from an estimate of the eight-lane netlist with the rebuilt expander: 2.0 mm2 of
+# cells and 1.96 mm2 of macros at 63%, three wide by two high, in whole row pairs and sites. It needs
+# no margin for a ring, because the grid is fed by taps on TopMetal2 inside the core. The outline that
+# this netlist would give is printed beside it, and replaces the estimate when the outline is frozen.
 
 set utilization 0.63
-set core_width 3050.88
-set core_height 2033.64
+set core_width 3073.44
+set core_height 2048.76
 set netlist_height [snap_up [expr {sqrt(($cell_area + $area(macros)) / $utilization / 1.5)}] [expr {2 * $row_height}]]
 set netlist_width [snap_up [expr {1.5 * $netlist_height}] $site_width]
-puts [format "floorplan: this netlist at 63%% would give a core of %.2f x %.2f um" $netlist_width $netlist_height]
+puts [format "floorplan: this netlist at 63%% would give a core of %.2f x %.2f um, %.1f%% in the core used" \
+    $netlist_width $netlist_height [expr {100 * ($cell_area + $area(macros)) / ($core_width * $core_height)}]]
 set x0 [expr {10 * $site_width}]
 set y0 $row_height
 set x1 [expr {$x0 + $core_width}]
@@ -146,6 +147,7 @@ set box_width [snap_up [expr {max(200.0, [llength $box_pins] * $north_pitch + 20
 set box_cells [expr {$area(aon) - $area(bus)}]
 set box_height [snap_up [expr {max(40 * $row_height, $box_cells / 0.5 / $box_width)}] [expr {2 * $row_height}]]
 set strip_width [snap_up 40.0 $site_width]
+set object_x [expr {$x1 - $box_width - 20.0 - [llength $object_pins] * $north_pitch}]
 
 set aon_boxes [list \
     [list $x0 $channel_y0 $x1 $channel_y1] \
@@ -175,13 +177,14 @@ if {$lanes == 0 || $lanes % 4 || [llength $stores] != 4 || [llength $tables] != 
 puts "floorplan: $lanes lanes, [llength $buffers] span buffers, [llength $stores] record stores, [llength $tables] band table"
 
 # LANE COLUMNS
-# Each half holds columns of two lanes at the west edge, one column for every four lanes. A lane is a
-# facing pair around its logic channel, the upper macro with pins down and the lower one with pins
-# up, and the pairs of a column meet back to back. The lane channels open east, toward the expander.
-# The open rows east of a column belong to its lanes, up to the column pitch. The pitch gives the
-# lanes the same density as the rest of the switched domain, within two bounds: every lane gets at
-# least 0.26 mm2 beside its macros, and the east region keeps room for the record store, the band
-# table, the box and the strip.
+# A lane is a facing pair around its logic channel, the upper macro with pins down and the lower one
+# with pins up. Each column holds four lanes, two in each half, and the pairs of a half meet back to
+# back. The first column stands on the west edge and the others follow at the column pitch. The lane
+# channels open east, toward the expander. The open rows east of a pair belong to its lane, up to the
+# column pitch. The pitch gives the lanes the same density as the rest of the switched domain, within
+# two bounds: every lane gets at least 0.26 mm2 beside its macros, and the east region keeps room for
+# the record store with a channel mouth west of it in the south half, and for the band table, the
+# object pins and the box in the north half.
 
 set back_gap [expr {2 * $row_height}]
 set macro_gap 40.0
@@ -199,8 +202,7 @@ set channel_rows [expr {($half_rows - 4 * $buffer_rows - 4) / 2}]
 set pair_height [expr {($buffer_rows + $channel_rows) * $row_height}]
 set lane_height [expr {$pair_height + $buffer_height}]
 
-set east_width [expr {$strip_width + 20.0 + $table_width + $macro_gap + $store_width}]
-set east_width [expr {max($east_width, $box_width + 20.0 + $store_width)}]
+set east_width [expr {max($store_width + $macro_gap, $table_width + $macro_gap + $x1 - $object_x)}]
 set pitch_max [snap_down [expr {($core_width - $east_width) / $columns}] $site_width]
 set pitch_min [snap_up [expr {max($buffer_width + $macro_gap, (0.26e6 + 2 * $buffer_area) / $lane_height)}] $site_width]
 if {$pitch_min > $pitch_max} {
@@ -258,23 +260,35 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # RECORD STORE AND BAND TABLE
-# Two facing pairs stand flush with the north edge west of the box, intake between the upper pair and
-# dispatch between the lower one. The band table faces the dispatch channel beside the lower pair.
+# The east region is too narrow for the store and the table side by side with the strip and the box,
+# so the store moves south of the channel's east end. It stands as two facing pairs flush with the
+# south and east edges, the intake between the upper pair and the dispatcher between the lower one,
+# and both channels open west toward the lanes. The rows between the store and the always-on channel
+# take the object stream's register stage on its way from the north edge. The band table stands
+# flush with the north edge just west of the object pins, facing the expander.
 
-set store_x [snap_down [expr {$x1 - $strip_width - 20.0 - $table_width - $macro_gap - $store_width}] $site_width]
+set store_x [expr {$x1 - $store_width}]
 set store_channel [expr {40 * $row_height}]
-set store_y(0) [expr {$y1 - $store_height}]
-set store_y(1) [snap_down [expr {$store_y(0) - $store_channel - $store_height - $y0}] $row_height]
-set store_y(1) [expr {$store_y(1) + $y0}]
-set store_y(2) [expr {$store_y(1) - $back_gap - $store_height}]
-set store_y(3) [snap_down [expr {$store_y(2) - $store_channel - $store_height - $y0}] $row_height]
-set store_y(3) [expr {$store_y(3) + $y0}]
+set store_y(3) $y0
+set store_y(2) [expr {$y0 + [snap_up $store_height $row_height] + $store_channel}]
+set store_y(1) [expr {$store_y(2) + $store_height + $back_gap}]
+set store_y(0) [expr {$y0 + [snap_up [expr {$store_y(1) + $store_height - $y0}] $row_height] + $store_channel}]
+if {$store_y(0) + $store_height > $channel_y0 - $macro_gap} {
+    error [format "floorplan: the record store reaches %.1f um, the always-on channel starts at %.1f um" \
+        [expr {$store_y(0) + $store_height}] $channel_y0]
+}
 foreach index {0 1 2 3} orient {R0 MX R0 MX} {
     place_macro -macro_name [[lindex $stores $index] getName] -location [list $store_x $store_y($index)] -orientation $orient -exact
 }
 lappend keepouts [list $store_x [expr {$store_y(2) + $store_height}] [expr {$store_x + $store_width}] $store_y(1)]
-set table_x [expr {$store_x + $store_width + $macro_gap}]
-place_macro -macro_name [[lindex $tables 0] getName] -location [list $table_x $store_y(2)] -orientation R0 -exact
+
+# The table's east edge stands midway between two TopMetal1 straps. Where the edge fell on a strap,
+# the Metal5 strap beside the macro met it on a sliver too narrow for a via.
+set table_east [expr {$x0 + [snap_down [expr {$object_x - $macro_gap - $x0}] 32.8]}]
+set table_x [snap_down [expr {$table_east - $table_width}] $site_width]
+place_macro -macro_name [[lindex $tables 0] getName] -location [list $table_x [expr {$y1 - $table_height}]] -orientation R0 -exact
+puts [format "floorplan: record store at x = %.2f um, y = %.2f to %.2f um, band table at x = %.2f um" \
+    $store_x $store_y(3) [expr {$store_y(0) + $store_height}] $table_x]
 
 foreach inst [concat $buffers $stores $tables] {
     $inst setPlacementStatus FIRM
@@ -416,7 +430,7 @@ place_pin_line $bitmap_pins Metal3 east [expr {$channel_y1 + 10.0}] $bus_pitch
 
 set box_start [expr {$x1 - $box_width + 10.0}]
 place_pin_line $box_pins Metal2 north $box_start $north_pitch
-place_pin_line $object_pins Metal2 north [expr {$x1 - $box_width - 20.0 - [llength $object_pins] * $north_pitch}] $north_pitch
+place_pin_line $object_pins Metal2 north $object_x $north_pitch
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
