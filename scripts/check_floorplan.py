@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import re
 import sys
@@ -22,6 +23,13 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 LANE_AREA_MIN = 0.26e6          # um2 beside each lane's macros
 SPAN_BUFFER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+RECORD_STORE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+BAND_TABLE = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+LANES_PER_COLUMN = 4            # two facing pairs above the channel, two below
+BUS_PITCH = 0.84                # bus pins, one on every second Metal3 track
+ROW_PAIR = 7.56
+TAPS = {"VDD_AON": 4, "VDD_SW": 6}
+TAP_BESIDE = 30.0               # um between a VSS tap and its supply tap, centre to centre
 MACRO_GAP = 40.0                # between macros where signals pass
 BACK_GAP_MAX = 12.0             # between macro backs
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -119,8 +127,12 @@ def read_def(path):
             "orient": place.group(4) if place else None,
         }
 
+    layout["taps"] = defaultdict(list)
     for statement in statements(section("PINS")):
         name = plain(re.match(r"- (\S+)", statement).group(1))
+        if "USE POWER" in statement or "USE GROUND" in statement:
+            for x, y in re.findall(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", statement):
+                layout["taps"][name].append((float(x) / units, float(y) / units))
         layer = re.search(r"\+ LAYER (\S+)", statement)
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", statement)
         net = re.search(r"\+ NET (\S+)", statement)
@@ -301,7 +313,7 @@ def synthesized_cells(masters, netlist_path):
     return counts
 
 
-def check_outline(layout, masters, core, synthesized_counts):
+def check_outline(layout, masters, core, synthesized_counts, after_placement=True):
     width = core[2] - core[0]
     height = core[3] - core[1]
     core_area = width * height
@@ -317,10 +329,11 @@ def check_outline(layout, masters, core, synthesized_counts):
     synthesized = sum(area(masters, master) * count for master, count in synthesized_counts.items()) / core_area
     placed_share = (placed + macros) / core_area
     notes.append(f"outline: core {width:.2f} x {height:.2f} um, {core_area / 1e6:.3f} mm2")
-    notes.append(f"utilization: {100 * synthesized:.1f}% as synthesized, {100 * placed_share:.1f}% as placed")
+    notes.append(f"utilization: {100 * synthesized:.1f}% as synthesized" +
+                 (f", {100 * placed_share:.1f}% as placed" if after_placement else ""))
     check(abs(synthesized - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"utilization: {100 * synthesized:.1f}% as synthesized, target {100 * UTILIZATION:.0f}%")
-    check(placed_share <= PLACED_UTILIZATION_MAX,
+    check(not after_placement or placed_share <= PLACED_UTILIZATION_MAX,
           f"utilization: {100 * placed_share:.1f}% as placed, over {100 * PLACED_UTILIZATION_MAX:.0f}%")
 
 
@@ -428,8 +441,9 @@ def check_keepouts(layout, masters, boxes):
     check(intruders == 0, f"keep-outs: {intruders} cells inside placement blockages")
 
 
-def report_regions(layout, masters, boxes, lane_rectangles, core):
+def report_regions(layout, masters, boxes, lane_rectangles, core, parts):
     aon = layout["regions"].get("PD_AON", [])
+    middle = (parts[0][1] + parts[0][3]) / 2 if parts else (core[1] + core[3]) / 2
     cell_area = defaultdict(float)
     for name, component in layout["components"].items():
         master = masters[component["master"]]
@@ -445,27 +459,131 @@ def report_regions(layout, masters, boxes, lane_rectangles, core):
                 cell_area[label] += width * height
                 break
         else:
-            cell_area["rest of the switched domain"] += width * height
-    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
-    aon_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in aon)
-    lane_free = sum(free for _, _, free in lane_rectangles)
-    rest_free = (core[2] - core[0]) * (core[3] - core[1]) - aon_area - lane_free - macro_area
-    free_area = {"always-on": aon_area, "rest of the switched domain": rest_free}
+            cell_area["rest, north" if y > middle else "rest, south"] += width * height
+    # The rest of each half is its own half of the core less always-on boxes, lanes and macros there.
+    free_area = {"always-on": sum((b[2] - b[0]) * (b[3] - b[1]) for b in aon)}
     free_area.update({label: free for label, _, free in lane_rectangles})
-    for label in ["always-on"] + [label for label, _, _ in lane_rectangles] + ["rest of the switched domain"]:
+    for label, low, high in (("rest, north", middle, core[3]), ("rest, south", core[1], middle)):
+        taken = sum(max(0.0, overlap(b[1], b[3], low, high)) * (b[2] - b[0]) for b in list(boxes.values()) + aon)
+        taken += sum(free for _, box, free in lane_rectangles if low <= (box[1] + box[3]) / 2 <= high)
+        free_area[label] = (core[2] - core[0]) * (high - low) - taken
+    for label in ["always-on"] + [label for label, _, _ in lane_rectangles] + ["rest, north", "rest, south"]:
         notes.append(f"region: {label} {cell_area[label] / 1e6:.3f} of {free_area[label] / 1e6:.3f} mm2, "
                      f"{100 * cell_area[label] / free_area[label]:.1f}% as placed")
 
 
-def check_pins(layout, core):
+# The widest box of the always-on region is the channel, the narrowest the strip.
+def always_on_parts(layout):
+    region = layout["regions"].get("PD_AON", [])
+    if not check(len(region) == 3, f"regions: the always-on region has {len(region)} boxes, not a channel, a strip and a box"):
+        return None
+    channel, box, strip = sorted(region, key=lambda b: b[0] - b[2])
+    return channel, strip, box
+
+
+def check_regions(layout, core, parts):
+    if parts is None:
+        return
+    channel, strip, box = parts
+    bus_span = BUS_PITCH * sum(1 for name in layout["pins"] if name.startswith("bus_in_"))
+    middle = (channel[1] + channel[3]) / 2 - (core[1] + core[3]) / 2
+    check(abs(channel[0] - core[0]) < 1e-3 and abs(channel[2] - core[2]) < 1e-3,
+          "regions: the always-on channel does not run from the west edge to the east edge")
+    check(abs(middle) <= ROW_PAIR, f"regions: the always-on channel is {middle:.1f} um off mid-height")
+    check(channel[3] - channel[1] >= bus_span, f"regions: the always-on channel is lower than the {bus_span:.1f} um of bus pins")
+    check(abs(strip[2] - core[2]) < 1e-3 and abs(strip[1] - channel[3]) < 1e-3 and abs(strip[3] - box[1]) < 1e-3,
+          "regions: the strip does not join the channel to the box along the east edge")
+    check(abs(box[2] - core[2]) < 1e-3 and abs(box[3] - core[3]) < 1e-3, "regions: the box is not in the north-east corner")
+    notes.append(f"regions: channel y = {channel[1]:.2f} to {channel[3]:.2f} um, strip {strip[2] - strip[0]:.2f} um wide, "
+                 f"box {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um")
+
+
+# Span buffers in columns of four lanes from the west edge, each lane channel clear eastward to the end
+# of the lanes' area; the record store as two facing pairs south of the channel and east of the lanes,
+# flush with the south edge; the band table north of the channel and east of the lanes.
+def check_arrangement(layout, boxes, core, parts, lane_rectangles):
+    if parts is None or not lane_rectangles:
+        return
+    channel = parts[0]
+    lanes = defaultdict(dict)
+    for name, box in boxes.items():
+        match = re.search(r"lane\[(\d+)\].*u_buffer_([01])", name)
+        if match:
+            lanes[int(match.group(1))][int(match.group(2))] = box
+    pairs = {lane: pair for lane, pair in lanes.items() if 0 in pair and 1 in pair}
+    if not pairs:
+        return
+    columns = defaultdict(list)
+    for lane, pair in pairs.items():
+        columns[round(pair[1][0], 2)].append(lane)
+    check(len(columns) * LANES_PER_COLUMN == len(pairs),
+          f"lanes: {len(pairs)} lanes stand in {len(columns)} columns, not in columns of {LANES_PER_COLUMN}")
+    check(abs(min(columns) - core[0]) < 1e-3, "lanes: no lane column stands on the west edge")
+    for x, members in sorted(columns.items()):
+        north = sum(1 for lane in members if pairs[lane][1][1] >= channel[3])
+        south = sum(1 for lane in members if pairs[lane][0][3] <= channel[1])
+        check(north == south == LANES_PER_COLUMN // 2,
+              f"lanes: the column at x = {x:.2f} um has {north} lanes north of the channel and {south} south")
+        notes.append(f"lanes: column at x = {x:.2f} um holds lanes {', '.join(str(lane) for lane in sorted(members))}")
+
+    lanes_east = max(box[2] for _, box, _ in lane_rectangles)
+    obstacles = [(name, box) for name, box in boxes.items()] + [("PD_AON", box) for box in parts] \
+        + [("a blockage", box) for box in layout["blockages"]]
+    for lane, (upper, lower) in sorted((lane, (pair[0], pair[1])) for lane, pair in pairs.items()):
+        for name, box in obstacles:
+            if overlap(lower[2], lanes_east, box[0], box[2]) > 1e-3 and overlap(lower[3], upper[1], box[1], box[3]) > 1e-3:
+                failures.append(f"lanes: {name} closes the channel of lane {lane} east of its pair")
+
+    stores = sorted((box for box in boxes.values() if box[5] == RECORD_STORE), key=lambda b: b[1])
+    names = {box: name for name, box in boxes.items()}
+    if check(len(stores) == 4, f"store: {len(stores)} record store macros, expected 4"):
+        check([box[4] for box in stores] == ["FS", "N", "FS", "N"] and len({box[0] for box in stores}) == 1,
+              "store: not two facing pairs, upper pins down over lower pins up")
+        for lower, upper in (stores[0:2], stores[2:4]):
+            halves = {re.search(r"g_half\[(\d+)\]", names[box]).group(1) for box in (lower, upper)
+                      if re.search(r"g_half\[(\d+)\]", names[box])}
+            check(len(halves) == 1, f"store: {names[upper]} and {names[lower]} face each other but hold different records")
+        check(abs(stores[0][1] - core[1]) < 1e-3, "store: the lower pair is not flush with the south edge")
+        check(stores[-1][3] <= channel[1], "store: the record store is not south of the always-on channel")
+        check(stores[0][0] >= lanes_east, "store: the record store is not east of the lane columns")
+        notes.append(f"store: x = {stores[0][0]:.2f} um, y = {stores[0][1]:.2f} to {stores[-1][3]:.2f} um")
+    tables = [box for box in boxes.values() if box[5] == BAND_TABLE]
+    if check(len(tables) == 1, f"table: {len(tables)} band table macros, expected 1"):
+        table = tables[0]
+        check(table[1] >= channel[3] and table[0] >= lanes_east,
+              "table: the band table is not north of the channel and east of the lane columns")
+        notes.append(f"table: x = {table[0]:.2f} um, y = {table[1]:.2f} um, {table[4]}")
+
+
+def check_taps(layout, parts):
+    if parts is None:
+        return
+    channel, strip, box = parts
+    taps = layout["taps"]
+    for net, count in TAPS.items():
+        check(len(taps.get(net, [])) == count, f"taps: {len(taps.get(net, []))} {net} taps, expected {count}")
+    in_channel = sorted(x for x, y in taps.get("VDD_AON", []) if inside(channel, x, y))
+    width = channel[2] - channel[0]
+    thirds = sorted(int((x - channel[0]) // (width / 3)) for x in in_channel)
+    check(thirds == [0, 1, 2], "taps: VDD_AON has no tap in each third of the channel")
+    check(sum(1 for x, y in taps.get("VDD_AON", []) if inside(box, x, y)) == 1, "taps: VDD_AON has no tap in the box")
+    north = sum(1 for x, y in taps.get("VDD_SW", []) if y > channel[3])
+    south = sum(1 for x, y in taps.get("VDD_SW", []) if y < channel[1])
+    check(north == 3 and south == 3, f"taps: VDD_SW has {north} taps north of the channel and {south} south, expected 3 and 3")
+    supplies = taps.get("VDD_AON", []) + taps.get("VDD_SW", [])
+    ground = taps.get("VSS", [])
+    alone = [(x, y) for x, y in supplies if not any(abs(gx - x) + abs(gy - y) <= TAP_BESIDE for gx, gy in ground)]
+    check(len(ground) == len(supplies) and not alone,
+          f"taps: {len(ground)} VSS taps for {len(supplies)} supply taps, {len(alone)} without one beside them")
+    notes.append("taps: " + ", ".join(f"{net} {len(points)}" for net, points in sorted(taps.items())))
+
+
+def check_pins(layout, core, parts):
     die = layout["die"]
     pins = layout["pins"]
-    region = layout["regions"].get("PD_AON", [])
-    if not check(len(region) == 3, "pins: the always-on region is not a channel, a strip and a box"):
+    if parts is None:
         return
-    channel, strip, box = sorted(region, key=lambda b: (b[2] - b[0]) * -1)[0], None, None
-    others = [b for b in region if b != channel]
-    strip, box = sorted(others, key=lambda b: b[2] - b[0])
+    channel, strip, box = parts
     sides = {"west": [], "east": [], "north": [], "south": []}
     for name, pin in pins.items():
         if pin["layer"] and pin["layer"].startswith("Top"):
@@ -623,11 +741,15 @@ def check_routing(layout):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py PLACED.def SYNTHESIZED.v")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout", help="placed DEF, or the floorplan's DEF with --floorplan")
+    parser.add_argument("netlist", help="synthesized netlist")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="check a floorplan before placement, without the checks of placed cells")
+    arguments = parser.parse_args()
     masters = read_lefs()
-    layout = read_def(sys.argv[1])
-    with open(sys.argv[1]) as handle:
+    layout = read_def(arguments.layout)
+    with open(arguments.layout) as handle:
         pins_text = re.search(r"^PINS \d+ ;(.*?)^END PINS", handle.read(), re.M | re.S).group(1)
     layout["port_directions"] = {
         plain(name): direction for name, direction in re.findall(r"- (\S+) \+ NET \S+ \+ DIRECTION (\S+)", pins_text)
@@ -635,21 +757,28 @@ def main():
     netlist = Netlist(layout, masters)
     core = core_box(layout)
 
-    synthesized = synthesized_cells(masters, sys.argv[2])
+    synthesized = synthesized_cells(masters, arguments.netlist)
     macros = sum(count for master, count in synthesized.items() if masters[master]["block"])
     lanes = synthesized.get(SPAN_BUFFER, 0) // 2
 
     check_settings()
-    check_outline(layout, masters, core, synthesized)
+    check_outline(layout, masters, core, synthesized, after_placement=not arguments.floorplan)
+    parts = always_on_parts(layout)
+    check_regions(layout, core, parts)
     boxes = check_macros(layout, masters, core, macros)
     lane_rectangles = check_lanes(layout, boxes, lanes)
-    report_regions(layout, masters, boxes, lane_rectangles, core)
+    check_arrangement(layout, boxes, core, parts, lane_rectangles)
     check_keepouts(layout, masters, boxes)
-    check_pins(layout, core)
-    check_domains(layout, masters, netlist)
-    check_scan(layout, netlist)
+    check_pins(layout, core, parts)
+    check_taps(layout, parts)
     check_wide_metal(layout)
     check_routing(layout)
+    if arguments.floorplan:
+        notes.append("not checked before placement: placed utilization, cells per region, domains, scan chains")
+    else:
+        report_regions(layout, masters, boxes, lane_rectangles, core, parts)
+        check_domains(layout, masters, netlist)
+        check_scan(layout, netlist)
 
     for note in notes:
         print(note)
