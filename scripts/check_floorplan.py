@@ -471,6 +471,17 @@ def report_regions(layout, masters, boxes, lane_rectangles, core, parts):
         notes.append(f"region: {label} {cell_area[label] / 1e6:.3f} of {free_area[label] / 1e6:.3f} mm2, "
                      f"{100 * cell_area[label] / free_area[label]:.1f}% as placed")
 
+    lanes_east = max((box[2] for _, box, _ in lane_rectangles), default=core[0])
+    expander = [(masters[c["master"]]["size"], c["at"]) for name, c in layout["components"].items()
+                if name.startswith("u_core.u_expander.") and c["at"]]
+    total = sum(w * h for (w, h), _ in expander)
+    if total:
+        x = sum(w * h * (at[0] + w / 2) for (w, h), at in expander) / total
+        y = sum(w * h * (at[1] + h / 2) for (w, h), at in expander) / total
+        east = sum(w * h for (w, h), at in expander if at[0] >= lanes_east) / total
+        notes.append(f"region: expander {total / 1e6:.3f} mm2 centred at ({x:.0f}, {y:.0f}) um, "
+                     f"{100 * east:.0f}% of it east of the lanes")
+
 
 # The widest box of the always-on region is the channel, the narrowest the strip.
 def always_on_parts(layout):
