@@ -1,37 +1,39 @@
 Epidote-RIP floorplan
 =====================
 
-The block is one flat core in IHP SG13G2 with 13 SRAMs at four lanes, an always-on region shaped as a channel, a strip and a box, and a switched domain that takes the rest. This note derives the outline, the macro and pin placement, the domains, the power grid, the scan chains, the core reset tree and the clock trees, and records what the runs gave. The scripts are in ``flow/``, ``scripts/check_floorplan.py`` holds the placed design to the targets below, and ``flow/picture.tcl`` draws it. Runs are named as in "Layout runs" (L1 to L22). Figures below come from L19 unless a row names another run.
+The block is one flat core in IHP SG13G2 with 21 SRAMs at eight lanes, an always-on region shaped as a channel, a strip and a box, and a switched domain that takes the rest. This note derives the outline, the macro and pin placement, the domains, the power grid, the scan chains, the core reset tree and the clock trees, and records what the runs gave. The scripts are in ``flow/``, ``scripts/check_floorplan.py`` holds the layout to the targets below, and ``flow/picture.tcl`` draws it.
+
+Release 1.0 was laid out at four lanes with 13 SRAMs. The outline, the macros and the taps below are those of eight lanes, from run F1, the floorplan stage of a472c2d on a netlist synthesized at eight lanes with the four-lane expander (166,108 cells). From "Power domains" on, the methods hold for both, and the figures other than the taps and bridges are those of the four-lane layouts named as in "Layout runs" (L19 unless a row names another run).
 
 Outline
 -------
 
-The outline was fixed at RTL freeze from the frozen netlist as synthesized, before scan, at 63% utilization counted as standard-cell plus macro area over core area, three wide by two high. The flow uses these figures from then on, and prints the outline that its netlist would give beside them.
+The core is three wide by two high and sized at 63% utilization, counted as standard-cell plus macro area over core area, in whole row pairs and sites. The grid is fed by taps on TopMetal2 inside the core, so the die needs no room for a ring. The margin is one row at the top and bottom and ten sites at each side, which keeps the tracks of every layer in step with the sites.
 
-.. list-table:: Outline at RTL freeze
+Until the netlist with the rebuilt expander exists, the outline is set from an estimate. The eight-lane synthesis of F1 gives the lanes, the other switched units and the always-on cells, and the expander is taken at the specification's budget.
+
+.. list-table:: Outline at eight lanes, estimate
    :header-rows: 1
 
    * - Item
      - Value
-   * - standard cells, as synthesized
-     - 2.710 mm2 (lanes 0.681, expander 1.729, other switched 0.265, always-on 0.036)
+   * - standard cells
+     - about 2.0 mm2 (lanes 1.363, other switched 0.278 and always-on 0.036 from F1, expander 0.30 to 0.40)
    * - macros
-     - 1.192 mm2 (8 span buffers, 4 record stores, 1 band table)
+     - 1.962 mm2 (16 span buffers, 4 record stores, 1 band table)
    * - core for 63%
-     - 6.194 mm2, rounded up to 538 rows and 6,356 sites
+     - 6.286 mm2, rounded up to 542 rows and 6,403 sites
    * - core
-     - 3,050.88 by 2,033.64 um, 6.204 mm2, 62.9% as synthesized
+     - 3,073.44 by 2,048.76 um, 6.297 mm2
    * - die
-     - 3,060.48 by 2,041.20 um
+     - 3,083.04 by 2,056.32 um
 
-Before the bitmap read took two stages, L19 had 2.506 mm2 of cells in a core of 2,971.20 by 1,980.72 um.
-
-The grid is fed by taps on TopMetal2 inside the core, so the die needs no room for a ring. The margin is one row at the top and bottom and ten sites at each side, which keeps the tracks of every layer in step with the sites.
+The floorplan prints the outline that its own netlist would give at 63%. F1 printed 3,583.68 by 2,388.96 um, because its expander holds 1.74 mm2 of cells, and the outline is to be frozen from the first netlist with the rebuilt expander. The four-lane release had 2.710 mm2 of cells and 1.192 mm2 of macros in a core of 3,050.88 by 2,033.64 um.
 
 Always-on region
 ----------------
 
-The neighbor bus decides the channel. Its 257 bits enter on Metal3 at the west edge and leave at the east edge on the same tracks, one bit on every second track (0.84 um), so each bit runs straight through the block and on into the next head's block. The 257 pins span 215.9 um, and the channel is 60 rows (226.8 um) high, centered with both edges on even rows, where the rail is VSS. The two bus stages stay in the middle third of the channel. Their data bits settle there by themselves, between the two columns of pins, and the two valid bits, which their reset would pull east, are moved back before legalization.
+The neighbor bus decides the channel. Its 257 bits enter on Metal3 at the west edge and leave at the east edge on the same tracks, one bit on every second track (0.84 um), so each bit runs straight through the block and on into the next head's block. The 257 pins span 215.9 um, and the channel is 60 rows (226.8 um) high, centered with both edges on even rows, where the rail is VSS (y = 910.98 to 1,137.78 um in F1). The two bus stages stay in the middle third of the channel. Their data bits settle there by themselves, between the two columns of pins, and the two valid bits, which their reset would pull east, are moved back before legalization.
 
 The box in the north-east corner holds the register port, the sequencer, the reset synchronizers and the switched clock gate. It is as wide as its 151 north pins at three Metal2 tracks each (237.6 um) and 40 rows (151.2 um) high, the least we allow. The strip is 40.32 um wide and joins the channel to the box along the east edge. It holds the bitmap clamps, and the bitmap pins sit on the east edge just above ``bus_out``.
 
@@ -40,35 +42,49 @@ Rows that cross the west edge of the strip or the box are split with a gap of te
 Macros
 ------
 
-Every macro has its pins on the bottom edge in R0. The data flow sets the order from west to east: records enter at the north edge into the store, the dispatcher sends each record west to every lane, and the expander gathers the lanes' spans toward the bitmap pins on the east edge.
+Every macro has its pins on the bottom edge in R0, so each is placed in R0 (pins down) or MX (pins up), facing its logic. Macros stand flush with a core edge or at least 40 um from the next macro where signals pass, and rows keep 4 um from them. The data flow sets the arrangement. Records enter at the north edge and reach the intake, the dispatcher sends each record west to every lane, and the expander gathers the lanes' spans toward the bitmap pins on the east edge.
 
-A lane is a facing pair around its logic channel, ``u_buffer_0`` above in R0 (pins down) and ``u_buffer_1`` below in MX (pins up). At four lanes the span buffers form one column at the west edge, two lanes above the channel and two below, with neighboring pairs back to back. The lane channels are horizontal and open east, toward the expander, so neither the records nor the spans cross a macro. Each lane owns the open rows east of its pair up to the column pitch.
+A lane is a facing pair around its logic channel, ``u_buffer_0`` above in R0 and ``u_buffer_1`` below in MX. The span buffers form two columns of four lanes, one on the west edge and one east of it at the column pitch. Each column has two lanes above the always-on channel and two below, with neighboring pairs back to back. The lane channels are horizontal and open east, toward the expander, so neither the records nor the spans cross a macro. Each lane owns the open rows east of its pair up to the column pitch.
 
-.. list-table:: Lane column of L19
+.. list-table:: Lane columns of F1
    :header-rows: 1
 
    * - Item
      - Value
    * - lane cells, as synthesized
      - 0.170 mm2 each
+   * - rows of each half
+     - 240 south and 242 north of the channel
    * - lane height, lower bottom to upper top
-     - 428.03 um (two macros of 136.97 um and a lane channel of about 40 rows)
+     - 443.15 um (two macros of 136.97 um and a lane channel of 44 rows)
    * - pitch for 0.26 mm2 beside each pair
-     - (0.26 + 2 x 0.0963) mm2 / 428.03 um = 1,057.44 um on the site grid
-   * - pitch that leaves room for the store, the band table, the strip and the box
-     - 1,669.44 um
+     - (0.26 + 2 x 0.0963) mm2 / 443.15 um = 1,021.44 um on the site grid
+   * - pitch that leaves room east of the lanes
+     - (3,073.44 - 824.48) um / 2 = 1,124.16 um
    * - pitch for equal density of lanes and the rest
-     - 1,085.28 um, used
-   * - area beside each pair
-     - 0.272 mm2, 62% of it for the lane's cells
-   * - area east of the lanes
-     - 2.866 mm2 for 1.790 mm2 of expander and other switched cells, 62%
+     - about 1,140 um with the estimate, so 1,124.16 um, and 1,021.44 um in F1
 
-The pitch gives the lanes the share of the free switched area that their cells have of all switched cells, within the two bounds. The outer macro of each half is flush with the core edge, the pairs meet back to back with two rows between them, and the inner pairs keep two rows from the always-on channel. These gaps are placement blockages without rows, since cells there could reach their pins only from the ends.
+The room east of the lanes is the wider of the record store with a channel mouth of 40 um (824.48 um) and the band table with 40 um, the object pins and the box (812.16 um). The pitch gives the lanes the share of the free switched area that their cells have of all switched cells, within these two bounds. F1 took the lower bound, because its expander holds most of the switched cells. The outer macro of each half is flush with the core edge, the pairs meet back to back with two rows between them, and the inner pairs keep two rows from the always-on channel. These gaps are placement blockages without rows, since cells there could reach their pins only from the ends.
 
-The expander takes the rest of the switched area, between the lanes' channel mouths and the east edge. It has no region of its own. A region around the east half made the legalizer move 15,000 cells by up to 2.4 mm, and without it the placer puts the line bitmap in the south half between x = 1,000 and 2,000 um.
+The two lane columns leave 825 to 1,031 um east of them. The record store is 784.48 um wide, so it cannot stand beside the band table (416.64 um) there. Its four macros and the table, stacked with their channels, would need about 947 um of the 907 um of the south half. The store therefore stands south of the channel's east end, as two facing pairs flush with the south and east edges. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel, with the intake in the upper channel and the dispatcher in the lower one, and both channels open west toward the lanes. The 119 um of rows between the store and the always-on channel are left open for the object stream's register stage on its way from the north edge, and for the wires to the band table.
 
-The record store stands flush with the north edge at x = 1,674.24 um, as two facing pairs. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel for the intake and the dispatcher. The band table faces the lower channel from its east side, 40 um from the store and 20.3 um from the strip, and the object-stream pins sit on the north edge just west of the box.
+The band table stands flush with the north edge in R0, facing the expander, just west of the object pins, which sit on the north edge west of the box. Its east edge lies midway between two TopMetal1 straps, because on a strap the grid could not drop a via on the sliver left beside the macro. The expander has no region of its own. It is meant to settle toward the east edge at mid-height, beside the bitmap pins and between the lanes' channel mouths, and the check reports where its cells stand.
+
+.. list-table:: Store and table of F1
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+   * - ``g_half[1].u_beat1``, ``g_half[1].u_beat0``
+     - (2,293.76, 3.78), (2,293.76, 275.94)
+     - MX, R0
+   * - ``g_half[0].u_beat1``, ``g_half[0].u_beat0``
+     - (2,293.76, 402.28), (2,293.76, 672.84)
+     - MX, R0
+   * - ``u_table``
+     - (2,244.96, 1,933.76)
+     - R0
 
 Power domains
 -------------
@@ -114,11 +130,11 @@ Power grid
      - 10.0 by 196.8 um
      -
 
-Metal1 and Metal5 run in parallel, so the narrow Metal4 straps join them. Each always-on area is a grid domain of its own, because a grid region has a single box. The switched grid stops at the edges of the always-on areas, and its TopMetal1 straps are bridged across the channel (90 bridges in L19). That joins the two switched halves, and the bridges in line with the channel's VSS straps join the two grounds. A ``VDD_AON`` and a ``VSS`` spine run up the strip from the channel into the box. Each continues the strip's own strap of its net, so it keeps the spacing that the grid gave that strap. Each VSS rail on an edge between two always-on areas belongs to the channel or the box, which reach 0.7 um past it, because a domain that ends exactly on a row edge loses the vias of that rail.
+Metal1 and Metal5 run in parallel, so the narrow Metal4 straps join them. Each always-on area is a grid domain of its own, because a grid region has a single box. The switched grid stops at the edges of the always-on areas, and its TopMetal1 straps are bridged across the channel (93 bridges in F1). That joins the two switched halves, and the bridges in line with the channel's VSS straps join the two grounds. A ``VDD_AON`` and a ``VSS`` spine run up the strip from the channel into the box. Each continues the strip's own strap of its net, so it keeps the spacing that the grid gave that strap. Each VSS rail on an edge between two always-on areas belongs to the channel or the box, which reach 0.7 um past it, because a domain that ends exactly on a row edge loses the vias of that rail.
 
 There are ten supply taps, each with a VSS tap whose centre is 20 um above its own. A tap spans three TopMetal1 straps of its net, and its corners lie on a 10 nm grid, inside the kit's 5 nm grid. The taps are 10 um wide, over the 5 um of the kit's wide-metal rule (TM2.bR), so a tap and its VSS tap keep 10 um apart. ``check_floorplan.py`` measures that rule on every TopMetal2 shape. The script draws the vias of the taps and spines itself and leaves out any crossing that a via of the grid already serves, since two arrays on one crossing break the cut spacing.
 
-.. list-table:: Taps of L19
+.. list-table:: Taps of F1
    :header-rows: 1
 
    * - Net
@@ -126,19 +142,21 @@ There are ten supply taps, each with a VSS tap whose centre is 20 um above its o
      - Centre (um)
    * - ``VDD_AON``
      - channel west, middle, east
-     - (201.60, 994.14), (1490.40, 994.14), (2779.20, 994.14)
+     - (201.60, 1,024.38), (1,541.52, 1,024.38), (2,881.44, 1,024.38)
    * - ``VDD_AON``
      - box
-     - (2857.20, 1898.90)
+     - (2,959.44, 1,966.94)
    * - ``VDD_SW``
      - north half
-     - (500.10, 1546.02), (1490.40, 1546.02), (2480.70, 1546.02)
+     - (517.14, 1,595.16), (1,541.52, 1,595.16), (2,565.90, 1,595.16)
    * - ``VDD_SW``
      - south half
-     - (500.10, 442.26), (1490.40, 442.26), (2480.70, 442.26)
+     - (517.14, 457.38), (1,541.52, 457.38), (2,565.90, 457.38)
    * - ``VSS``
      - 20 um above each of the taps above
      -
+
+The ``VDD_SW`` taps stand at one sixth, one half and five sixths of the width, over the two lane columns and the east region, and at mid-height of each half. Each of the 20 taps meets three straps of its net, or more where a spine runs beneath. The grid script is the same for four and eight lanes and takes every position from the outline and the always-on boxes. The TopMetal2 check passes on F1 (``scripts/check_tm2.py`` on its DEF).
 
 We sized the grid at eight lanes, on a placed design of 8.29 mm2, with a static drop analysis at the slow corner (1.08 V), fed at the tap centres, with an activity of 0.2 on every net. That is 318 mW on ``VDD_SW`` and 22 mW on ``VDD_AON``, an estimate, since the workload's activity was not available. A first grid with 2 um Metal5 straps, 6 um TopMetal1 straps and taps over two straps dropped 2.5% on ``VDD_SW``, nearly all of it in spreading along Metal5 from the taps. The wider straps and longer taps brought it to the figures below. They were not measured again at four lanes.
 
@@ -327,17 +345,36 @@ The worst setup paths are the expander's read of its line bitmap, a 128-word mul
 Check
 -----
 
-``check_floorplan.py PLACED.def SYNTHESIZED.v`` reads the placed DEF and the kit's LEFs and checks the outline and utilization, macro orientation and spacing, the lanes' facing pairs and the 0.26 mm2 clear of macros, fences and blockages east of each pair, the keep-outs, the side and order of every pin, the domain and supply of every cell, the 18 chains (domain, clock, balance, ends, clamps, ``scan_en``), TopMetal2 spacing, and the flow's routing layers (Metal1 to Metal5) and utilization setting. The counts of macros and lanes come from the synthesized netlist. Chains and ``scan_en`` are traced through buffers and pairs of inverters, which repair uses alike. The check passes on L19. With one span buffer turned to MX and one ``bus_out`` pin moved 10 um it fails with three faults:
+``check_floorplan.py PLACED.def SYNTHESIZED.v`` reads the placed DEF and the kit's LEFs and checks the following:
+
+- the outline (3:2) and the utilization as synthesized (63%, within two points) and as placed (at most 80%);
+- the always-on channel across the core at mid-height and at least as high as the bus pins, the strip along the east edge and the box in the north-east corner;
+- macro orientation and spacing, the lanes' facing pairs and the 0.26 mm2 clear of macros, fences and blockages east of each pair;
+- lanes in columns of four from the west edge, two above and two below the channel, with each lane channel clear eastward to the end of the lanes' area;
+- the record store as two facing pairs, each of one half, flush with the south edge, south of the channel and east of the lanes, and the band table north of the channel and east of the lanes;
+- the keep-outs, the side and order of every pin, and the taps (four ``VDD_AON`` in the three thirds of the channel and the box, three ``VDD_SW`` over each half, and a ``VSS`` tap within 30 um of each);
+- the domain and supply of every cell, the 18 chains (domain, clock, balance, ends, clamps, ``scan_en``), TopMetal2 spacing, and the flow's routing layers (Metal1 to Metal5) and utilization setting.
+
+The counts of macros and lanes come from the synthesized netlist. Chains and ``scan_en`` are traced through buffers and pairs of inverters, which repair uses alike. The check also reports the placed cells of each region and where the expander's cells stand. With ``--floorplan`` it reads the floorplan's DEF and leaves out what needs placed cells (placed utilization, cells per region, domains and chains), and says so.
+
+On F1 the floorplan check finds one fault, the utilization of the old expander (85.4% as synthesized). On a copy of F1 with the band table moved into the south rows of lane 6 and ``g_half[1].u_beat0`` turned to MX it fails with six more:
 
 .. code-block:: text
 
-   FAIL macros: u_core.g_lane[0].u_lane.u_buffer_0.u_macro faces u_core.g_lane[1].u_lane.u_buffer_1.u_macro across 10.4 um
-   FAIL lanes: lane 0 is not a facing pair, upper pins down over lower pins up
-   FAIL pins: bus_in_data[5] and its bus_out differ in y
-   check_floorplan: FAIL, 3 faults
+   FAIL utilization: 85.4% as synthesized, target 63%
+   FAIL macros: u_core.u_store.g_half[1].u_beat0.u_macro faces u_core.u_store.g_half[0].u_beat1.u_macro across 7.6 um
+   FAIL lanes: u_core.u_store.u_table.u_macro stands in the 0.26 mm2 east of lane 6
+   FAIL lanes: u_core.u_store.u_table.u_macro closes the channel of lane 4 east of its pair
+   FAIL lanes: u_core.u_store.u_table.u_macro closes the channel of lane 6 east of its pair
+   FAIL store: not two facing pairs, upper pins down over lower pins up
+   FAIL table: the band table is not north of the channel and east of the lane columns
+   check_floorplan: FAIL, 7 faults
+
+On the placed four-lane layout of the CI run it fails only on the store's position, south of the channel and flush with the south edge.
 
 Not yet run
 -----------
 
 - The routed layouts up to L22 miss setup and hold by small margins. Their sign-off figures are in the run records.
 - TopMetal1 and TopMetal2 are well under the kit's minimum density, since no metal fill is drawn.
+- No eight-lane layout has been placed with the rebuilt expander yet, so the outline is the estimate and the lanes' density, the expander's position and the grid's drop at eight lanes are unmeasured.
