@@ -1,7 +1,7 @@
 Epidote-RIP design review
 =========================
 
-The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes.
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released.
 
 Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
@@ -99,3 +99,13 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - high
      - The span-buffer columns are spread across the core with open rows beside each lane, so each lane has at least 0.26 mm2 next to its SRAM pins.
      - floorplan and placement run
+   * - DR-18
+     - Two lane columns at the 1,057 um slot of release 1.0, with the record store, the band table, the east strip and the north-east box side by side in the north half (1,381 um in 1.0), need 3,496 um of width. A core at 63% and 3:2 is about 3,074 um wide, and keeping that arrangement needs an 8.15 mm2 core, about 49% utilization.
+     - high
+     - The record store, with intake and dispatch between its pairs, moves south of the always-on channel's east end. The band table stands north beside the expander, and the object stream reaches the intake from its north pins through a register stage.
+     - floorplan and placement run at eight lanes in the 63% outline, with the lanes' open area beside their pins, per-region utilization, global-route overflow and the committed picture
+   * - DR-19
+     - A compact line store with a separate buffer of dense masks (16 edges a word, two halves) is 4,436 bits, 0.29 mm2 of flops at 49 um2 before any logic. A third half, or 8 edges a word, takes the flops alone to 0.37 to 0.39 mm2, and the decoders put the expander over its 0.40 mm2 bound.
+     - high
+     - A word of more than 18 edges is dense, and its mask is packed into the 19 slots that its own offsets would fill, so one ring of 128 slots a half serves both kinds of word. Slots are released as the line two back streams, so no third half is needed.
+     - first synthesis of the new expander with its area, the expander's unit testbench (one-pixel spans in one beat, words of 18 and 19 edges, two edges in every word, dense beats back to back) and the workload run at 64 cycles per line
