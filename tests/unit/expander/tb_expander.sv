@@ -1,6 +1,7 @@
 module tb_expander;
 
   import rip_pkg::*;
+  import rip_model_pkg::*;
 
   parameter int LANES = 8;
 
@@ -8,20 +9,70 @@ module tb_expander;
   localparam int PLAN_BANDS = 96;
   localparam int MAX_LINES = PLAN_BANDS * BAND_LINES;
   localparam int SHOWN_ERRORS = 20;
+  localparam int LAST_WORD = LINE_BEATS - 1;
 
   // LINE KINDS
   localparam int EMPTY = 0;
-  localparam int DENSE_LOW = 1;                         // 64 one-pixel spans at x = 0, 2, ..., 126
-  localparam int DENSE_HIGH = 2;                        // the same in the last beat
-  localparam int FULL = 3;
-  localparam int EDGES = 4;
-  localparam int SPREAD = 5;                            // one span starting in every beat
-  localparam int WIDE = 6;                              // beat 0 to beat 63 in one span
-  localparam int RANDOM = 7;
-  localparam int CLUSTER = 8;
-  localparam int CROWDED = 9;                           // 64 spans at random
-  localparam int LIGHT = 10;
-  localparam int KINDS = 11;
+  localparam int FULL = 1;
+  localparam int EDGES = 2;                             // one-pixel spans at 0 and 8191, pairs across word ends
+  localparam int WIDE = 3;
+  localparam int SPREAD = 4;                            // one span in every word
+  localparam int RANDOM = 5;
+  localparam int CLUSTER = 6;
+  localparam int CROWDED = 7;                           // 127 or 128 edges anywhere
+  localparam int LIGHT = 8;
+  localparam int DENSE_FIRST = 9;                       // 64 one-pixel spans in word 0
+  localparam int DENSE_MIDDLE = 10;
+  localparam int DENSE_LAST = 11;
+  localparam int DENSE_OPEN = 12;                       // 64 one-pixel spans in word 63, the last ending at 8192
+  localparam int DENSE_TAIL_RUN = 13;                   // six dense words at the end
+  localparam int DENSE_HEAD_RUN = 14;                   // six dense words at the start
+  localparam int TWO_PER_WORD = 15;
+  localparam int EXACT_17 = 16;
+  localparam int EXACT_18 = 17;
+  localparam int EXACT_19 = 18;
+  localparam int EXACT_20 = 19;
+  localparam int BOUNDARY_MIX = 20;                     // adjacent words of 17 to 20 edges
+  localparam int SPARSE_TAIL = 21;                      // 128 edges in words 56 to 63, at most 18 each
+  localparam int DENSE_TAIL = 22;                       // six words of 18 and a dense word 63
+  localparam int SPARSE_HEAD = 23;                      // 128 edges in words 0 to 7, at most 18 each
+  localparam int ALIGNED = 24;                          // edges on word boundaries only
+  localparam int OPEN_END = 25;                         // odd edge count, last span ends at 8192
+  localparam int ANY_COUNTS = 26;
+  localparam int KINDS = 27;
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      EMPTY:          return "empty";
+      FULL:           return "full";
+      EDGES:          return "edges";
+      WIDE:           return "wide";
+      SPREAD:         return "spread";
+      RANDOM:         return "random";
+      CLUSTER:        return "cluster";
+      CROWDED:        return "crowded";
+      LIGHT:          return "light";
+      DENSE_FIRST:    return "dense_first";
+      DENSE_MIDDLE:   return "dense_middle";
+      DENSE_LAST:     return "dense_last";
+      DENSE_OPEN:     return "dense_open";
+      DENSE_TAIL_RUN: return "dense_tail_run";
+      DENSE_HEAD_RUN: return "dense_head_run";
+      TWO_PER_WORD:   return "two_per_word";
+      EXACT_17:       return "exact_17";
+      EXACT_18:       return "exact_18";
+      EXACT_19:       return "exact_19";
+      EXACT_20:       return "exact_20";
+      BOUNDARY_MIX:   return "boundary_mix";
+      SPARSE_TAIL:    return "sparse_tail";
+      DENSE_TAIL:     return "dense_tail";
+      SPARSE_HEAD:    return "sparse_head";
+      ALIGNED:        return "aligned";
+      OPEN_END:       return "open_end";
+      ANY_COUNTS:     return "any_counts";
+      default:        return "?";
+    endcase
+  endfunction
 
   // DESIGN UNDER TEST
   logic                   clk;
@@ -90,6 +141,10 @@ module tb_expander;
     end
   endfunction
 
+  function automatic int random_below(int limit);
+    return int'($urandom_range(limit - 1, 0));
+  endfunction
+
   // PLAN
   int unsigned  plan_bands;
   int unsigned  plan_lines;
@@ -99,114 +154,374 @@ module tb_expander;
   int unsigned  span_total [MAX_LINES];
   logic [31:0]  span_list [MAX_LINES][64];
   logic [127:0] expected [MAX_LINES][64];
-  bit           taken [8193];
+  int           line_kind [MAX_LINES];
 
-  function automatic int random_below(int limit);
-    return int'($urandom_range(limit - 1, 0));
-  endfunction
+  // Words of one line by edge count: 17, 18, 19, 20, dense, dense with bit 126 or 127 set.
+  localparam int WORD_CLASSES = 6;
+  int           line_words [MAX_LINES][WORD_CLASSES];
 
-  function automatic void add_span(int line, int start, int stop);
-    span_t span;
-    span.unused = 4'd0;
-    span.span_start = 14'(start);
-    span.span_end = 14'(stop);
-    span_list[line][span_total[line]] = span;
-    span_total[line]++;
-    for (int x = start; x < stop; x++) begin
-      expected[line][x / 128][x % 128] = 1'b1;
-    end
-  endfunction
+  // EDGES OF THE LINE BEING BUILT
+  bit taken [LINE_PIXELS];
 
-  // Picks 2 * count distinct edges in low..high and pairs them into spans.
-  function automatic void add_random_spans(int line, int count, int low, int high);
-    int picked;
-    int previous;
-    for (int x = 0; x <= 8192; x++) begin
+  function automatic void clear_edges();
+    for (int x = 0; x < LINE_PIXELS; x++) begin
       taken[x] = 1'b0;
     end
-    picked = 0;
-    while (picked < 2 * count) begin
-      int x;
-      x = low + random_below(high - low + 1);
-      if (!taken[x]) begin
-        taken[x] = 1'b1;
-        picked++;
-      end
+  endfunction
+
+  function automatic void add_span(int start, int stop);
+    taken[start] = 1'b1;
+    if (stop < LINE_PIXELS) begin
+      taken[stop] = 1'b1;
     end
-    previous = -1;
-    for (int x = low; x <= high; x++) begin
-      if (taken[x]) begin
-        if (previous < 0) begin
-          previous = x;
-        end else begin
-          add_span(line, previous, x);
-          previous = -1;
+  endfunction
+
+  function automatic int edges_in_word(int word);
+    int count = 0;
+    for (int offset = 0; offset < BEAT_PIXELS; offset++) begin
+      count += int'(taken[BEAT_PIXELS * word + offset]);
+    end
+    return count;
+  endfunction
+
+  // Sets count more edges in a word. The top two offsets are taken in half
+  // the words, because a window one slot short loses exactly those bits.
+  function automatic void add_word_edges(int word, int count);
+    int base = BEAT_PIXELS * word;
+    int placed = 0;
+    if (count >= 2 && random_below(2) == 0) begin
+      for (int offset = BEAT_PIXELS - 2; offset < BEAT_PIXELS; offset++) begin
+        if (!taken[base + offset]) begin
+          taken[base + offset] = 1'b1;
+          placed++;
         end
       end
     end
+    if (count >= 3 && random_below(3) == 0 && !taken[base]) begin
+      taken[base] = 1'b1;
+      placed++;
+    end
+    while (placed < count) begin
+      int x = base + random_below(BEAT_PIXELS);
+      if (!taken[x]) begin
+        taken[x] = 1'b1;
+        placed++;
+      end
+    end
+  endfunction
+
+  function automatic void add_random_edges(int count, int low, int high);
+    int placed = 0;
+    while (placed < count) begin
+      int x = low + random_below(high - low + 1);
+      if (!taken[x]) begin
+        taken[x] = 1'b1;
+        placed++;
+      end
+    end
+  endfunction
+
+  function automatic void shuffle_counts(ref int counts[$]);
+    for (int i = counts.size() - 1; i > 0; i--) begin
+      int j = random_below(i + 1);
+      int swap = counts[i];
+      counts[i] = counts[j];
+      counts[j] = swap;
+    end
+  endfunction
+
+  // Pairs the edges into spans. An odd edge count leaves the last span open to 8,192.
+  function automatic line_model spans_of_edges();
+    line_model   model = new();
+    pixel_span_t span;
+    int          start = -1;
+    for (int x = 0; x < LINE_PIXELS; x++) begin
+      if (taken[x]) begin
+        if (start < 0) begin
+          start = x;
+        end else begin
+          span.start = start;
+          span.stop = x;
+          model.merge(span, 1'b1);
+          start = -1;
+        end
+      end
+    end
+    if (start >= 0) begin
+      span.start = start;
+      span.stop = LINE_PIXELS;
+      model.merge(span, 1'b1);
+    end
+    return model;
+  endfunction
+
+  function automatic void store_line(int line, int kind);
+    line_model  model;
+    line_bits_t bits;
+    int         edge_count = 0;
+    model = spans_of_edges();
+    for (int x = 0; x < LINE_PIXELS; x++) begin
+      edge_count += int'(taken[x]);
+    end
+    if (model.overflow || model.spans.size() != (edge_count + 1) / 2) begin
+      $fatal(1, "line %0d of kind %s: %0d edges gave %s", line, kind_name(kind), edge_count, model.describe());
+    end
+
+    line_kind[line] = kind;
+    span_total[line] = model.spans.size();
+    foreach (model.spans[i]) begin
+      span_t span;
+      span.unused = 4'd0;
+      span.span_start = 14'(model.spans[i].start);
+      span.span_end = 14'(model.spans[i].stop);
+      span_list[line][i] = span;
+    end
+    bits = model.bits();
+    for (int beat = 0; beat < LINE_BEATS; beat++) begin
+      expected[line][beat] = bits[BEAT_PIXELS * beat +: BEAT_PIXELS];
+    end
+
+    // word classes
+    for (int c = 0; c < WORD_CLASSES; c++) begin
+      line_words[line][c] = 0;
+    end
+    for (int word = 0; word < LINE_BEATS; word++) begin
+      int count = edges_in_word(word);
+      if (count >= 17 && count <= 20) begin
+        line_words[line][count - 17]++;
+      end
+      if (count >= 19) begin
+        line_words[line][4]++;
+        if (taken[BEAT_PIXELS * word + 126] || taken[BEAT_PIXELS * word + 127]) begin
+          line_words[line][5]++;
+        end
+      end
+    end
+  endfunction
+
+  // Words of exactly count edges, as many as fit in 128 edges, at random
+  // positions. The rest go to one other word.
+  function automatic void exact_words(int count);
+    int words[$];
+    int rest;
+    for (int word = 0; word < LINE_BEATS; word++) begin
+      words.push_back(word);
+    end
+    shuffle_counts(words);
+    for (int i = 0; i < 128 / count; i++) begin
+      add_word_edges(words[i], count);
+    end
+    rest = random_below(128 % count + 1);
+    add_word_edges(words[128 / count], rest);
   endfunction
 
   function automatic void make_line(int line, int kind);
-    int count;
-    int width;
+    int counts[$];
+    int total;
+    int word;
     int low;
-    span_total[line] = 0;
-    for (int beat = 0; beat < 64; beat++) begin
-      expected[line][beat] = '0;
-    end
+    int width;
+    clear_edges();
     case (kind)
-      DENSE_LOW: begin
-        for (int i = 0; i < 64; i++) begin
-          add_span(line, 2 * i, 2 * i + 1);
-        end
-      end
-      DENSE_HIGH: begin
-        for (int i = 0; i < 64; i++) begin
-          add_span(line, 8064 + 2 * i, 8065 + 2 * i);
-        end
-      end
       FULL: begin
-        add_span(line, 0, 8192);
+        add_span(0, LINE_PIXELS);
       end
       EDGES: begin
-        add_span(line, 0, 1);
-        add_span(line, 127, 129);
-        add_span(line, 4095, 4097);
-        add_span(line, 8191, 8192);
-      end
-      SPREAD: begin
-        for (int i = 0; i < 64; i++) begin
-          add_span(line, 128 * i + random_below(64), 128 * i + 64 + random_below(64));
-        end
+        add_span(0, 1);
+        add_span(127, 129);
+        add_span(255, 256);
+        add_span(4095, 4097);
+        add_span(8191, LINE_PIXELS);
       end
       WIDE: begin
-        add_span(line, random_below(128), 8064 + random_below(128));
+        add_span(random_below(128), 8064 + random_below(129));
+      end
+      SPREAD: begin
+        for (int i = 0; i < LINE_BEATS; i++) begin
+          add_span(BEAT_PIXELS * i + random_below(64), BEAT_PIXELS * i + 64 + random_below(64));
+        end
       end
       RANDOM: begin
-        add_random_spans(line, random_below(65), 0, 8192);
+        add_random_edges(random_below(129), 0, LINE_PIXELS - 1);
       end
       CLUSTER: begin
-        count = 1 + random_below(64);
-        width = 2 * count + random_below(512);
-        low = random_below(8193 - width);
-        add_random_spans(line, count, low, low + width - 1);
+        total = 1 + random_below(128);
+        width = total + random_below(512);
+        low = random_below(LINE_PIXELS - width + 1);
+        add_random_edges(total, low, low + width - 1);
       end
       CROWDED: begin
-        add_random_spans(line, 64, 0, 8192);
+        add_random_edges(127 + random_below(2), 0, LINE_PIXELS - 1);
       end
       LIGHT: begin
-        add_random_spans(line, random_below(5), 0, 8192);
+        add_random_edges(random_below(9), 0, LINE_PIXELS - 1);
+      end
+      DENSE_FIRST: begin
+        add_word_edges(0, BEAT_PIXELS);
+      end
+      DENSE_MIDDLE: begin
+        add_word_edges(1 + random_below(LINE_BEATS - 2), BEAT_PIXELS);
+      end
+      DENSE_LAST: begin
+        add_word_edges(LAST_WORD, BEAT_PIXELS);
+      end
+      DENSE_OPEN: begin
+        for (int offset = 1; offset < BEAT_PIXELS; offset++) begin
+          taken[BEAT_PIXELS * LAST_WORD + offset] = 1'b1;
+        end
+      end
+      DENSE_TAIL_RUN, DENSE_HEAD_RUN: begin
+        counts = '{19, 19, 19, 19, 19, 33};
+        shuffle_counts(counts);
+        for (int i = 0; i < 6; i++) begin
+          add_word_edges((kind == DENSE_TAIL_RUN) ? LINE_BEATS - 6 + i : i, counts[i]);
+        end
+      end
+      TWO_PER_WORD: begin
+        for (int i = 0; i < LINE_BEATS; i++) begin
+          add_word_edges(i, 2);
+        end
+      end
+      EXACT_17: exact_words(17);
+      EXACT_18: exact_words(18);
+      EXACT_19: exact_words(19);
+      EXACT_20: exact_words(20);
+      BOUNDARY_MIX: begin
+        word = random_below(LINE_BEATS - 7);
+        total = 0;
+        for (int i = 0; i < 7; i++) begin
+          int count = (i % 2 == 0) ? 17 + random_below(2) : 19 + random_below(2);
+          if (total + count <= 128) begin
+            add_word_edges(word + i, count);
+            total += count;
+          end
+        end
+      end
+      SPARSE_TAIL: begin
+        counts = '{16, 16, 16, 16, 16, 16, 16, 16};
+        for (int move = 0; move < 12; move++) begin
+          int from = random_below(8);
+          int to = random_below(8);
+          if (counts[to] < 18 && counts[from] > 2) begin
+            counts[to]++;
+            counts[from]--;
+          end
+        end
+        for (int i = 0; i < 8; i++) begin
+          add_word_edges(LINE_BEATS - 8 + i, counts[i]);
+        end
+      end
+      DENSE_TAIL: begin
+        for (int i = 0; i < 6; i++) begin
+          add_word_edges(LINE_BEATS - 7 + i, 18);
+        end
+        add_word_edges(LAST_WORD, 20);
+      end
+      SPARSE_HEAD: begin
+        counts = '{18, 18, 18, 18, 18, 18, 18, 2};
+        shuffle_counts(counts);
+        for (int i = 0; i < 8; i++) begin
+          add_word_edges(i, counts[i]);
+        end
+      end
+      ALIGNED: begin
+        taken[0] = 1'b1;
+        total = 1 + random_below(40);
+        for (int i = 0; i < total; i++) begin
+          taken[BEAT_PIXELS * (1 + random_below(LINE_BEATS - 1))] = 1'b1;
+        end
+      end
+      OPEN_END: begin
+        add_random_edges(2 * random_below(64), 0, LINE_PIXELS - 4);
+        taken[LINE_PIXELS - 1 - random_below(3)] = 1'b1;
+      end
+      ANY_COUNTS: begin
+        total = 0;
+        for (int busy = 1 + random_below(10); busy > 0; busy--) begin
+          int pick = random_below(8);
+          int count = (pick < 3) ? 1 + random_below(5) :
+                      (pick < 6) ? 16 + random_below(6) :
+                      (pick < 7) ? 38 : 64;
+          word = random_below(LINE_BEATS);
+          if (edges_in_word(word) == 0 && total + count <= 128) begin
+            add_word_edges(word, count);
+            total += count;
+          end
+        end
       end
       default: begin
       end
     endcase
+    store_line(line, kind);
   endfunction
 
   int scale = 1;                                        // frames of every phase, times this
 
-  // Builds frames of 1 to max_bands bands. Every line takes the given kind,
-  // or with a kind below 0 the pattern in turn, or a random kind.
-  function automatic void make_plan(int frames, int max_bands, int kind, int pattern[$]);
+  // LINE SETS
+  localparam int MIXED = 0;
+  localparam int DENSE = 1;
+  localparam int BOUNDARY = 2;
+  localparam int RELEASE = 3;
+  localparam int EDGE = 4;
+
+  int dense_set[$];
+  int boundary_set[$];
+  int release_set[$];
+  int edge_set[$];
+
+  // Lines L and L + 2 share a half of the store, so the release orders are
+  // written as pairs of equal kinds: the pair after a pair is its successor
+  // in the same half. Random lines shift the ring start between the orders.
+  function automatic void add_order(int first, int second);
+    release_set.push_back(first);
+    release_set.push_back(first);
+    release_set.push_back(second);
+    release_set.push_back(second);
+  endfunction
+
+  function automatic void make_sets();
+    dense_set = '{DENSE_FIRST, DENSE_MIDDLE, DENSE_LAST, DENSE_FIRST, DENSE_OPEN, DENSE_HEAD_RUN,
+                  DENSE_TAIL_RUN, DENSE_HEAD_RUN, DENSE_TAIL_RUN, DENSE_TAIL_RUN, TWO_PER_WORD, DENSE_LAST,
+                  SPARSE_HEAD, DENSE_FIRST, DENSE_FIRST, CROWDED, DENSE_MIDDLE, EMPTY, DENSE_LAST, SPREAD};
+    boundary_set = '{EXACT_17, EXACT_18, EXACT_19, EXACT_20, BOUNDARY_MIX, EXACT_18, DENSE_FIRST, EXACT_19,
+                     TWO_PER_WORD, EXACT_20, EXACT_17, BOUNDARY_MIX, DENSE_TAIL, SPARSE_HEAD, EXACT_19, EXACT_18};
+    edge_set = '{ALIGNED, OPEN_END, FULL, EDGES, WIDE, EMPTY, ALIGNED, DENSE_OPEN, OPEN_END, LIGHT, SPREAD, FULL};
+
+    release_set.delete();
+    add_order(SPARSE_TAIL, SPARSE_HEAD);
+    add_order(SPARSE_TAIL, TWO_PER_WORD);
+    add_order(SPARSE_TAIL, DENSE_FIRST);
+    add_order(DENSE_TAIL, SPARSE_HEAD);
+    add_order(DENSE_TAIL, TWO_PER_WORD);
+    add_order(RANDOM, RANDOM);
+    add_order(SPARSE_HEAD, SPARSE_TAIL);
+    add_order(TWO_PER_WORD, TWO_PER_WORD);
+    add_order(SPARSE_TAIL, SPARSE_TAIL);
+    add_order(ANY_COUNTS, CROWDED);
+    add_order(SPARSE_TAIL, SPARSE_HEAD);
+    add_order(DENSE_TAIL_RUN, SPARSE_HEAD);
+    add_order(SPARSE_HEAD, SPARSE_HEAD);
+    add_order(LIGHT, SPARSE_TAIL);
+    add_order(EMPTY, SPARSE_HEAD);
+    add_order(SPARSE_TAIL, DENSE_HEAD_RUN);
+    release_set.push_back(SPARSE_TAIL);
+    release_set.push_back(SPARSE_HEAD);
+    release_set.push_back(SPARSE_TAIL);
+    release_set.push_back(SPARSE_HEAD);
+  endfunction
+
+  function automatic int kind_of(int set, int line);
+    case (set)
+      DENSE:    return dense_set[line % dense_set.size()];
+      BOUNDARY: return boundary_set[line % boundary_set.size()];
+      RELEASE:  return release_set[line % release_set.size()];
+      EDGE:     return edge_set[line % edge_set.size()];
+      default:  return random_below(KINDS);
+    endcase
+  endfunction
+
+  // Builds frames of 1 to max_bands bands, with the lines of a set in turn.
+  function automatic void make_plan(int frames, int max_bands, int set);
     int band;
     plan_bands = 0;
     plan_frames = frames * scale;
@@ -225,26 +540,22 @@ module tb_expander;
     end
     plan_lines = plan_bands * BAND_LINES;
     for (int line = 0; line < int'(plan_lines); line++) begin
-      if (kind >= 0) begin
-        make_line(line, kind);
-      end else if (pattern.size() > 0) begin
-        make_line(line, pattern[line % pattern.size()]);
-      end else begin
-        make_line(line, random_below(KINDS));
-      end
+      make_line(line, kind_of(set, line));
     end
   endfunction
 
   // PHASE SETTINGS
   int  ready_percent;                                   // pix_tready high in this share of cycles
+  bit  long_stalls;                                     // pix_tready also low for long stretches
   int  lane_delay;                                      // most cycles before a lane shows its next band
   bit  drain_mode;
-  bit  gapless;                                         // no idle cycle from first to last beat
 
   // LANE STAND-INS
+  // Reads may come in any order and may repeat. A read outside the line's
+  // list returns random data, which the design must not use.
   int          lane_band_index [LANES];
   int          lane_wait [LANES];
-  int          lane_next_read [LANES][4];
+  logic [63:0] lane_read_mask [LANES][4];
   logic [31:0] lane_stage [LANES];
 
   function automatic int lane_line_of(int lane, int band_index, int k);
@@ -270,10 +581,11 @@ module tb_expander;
         lane_count[lane] <= 28'($urandom);
         lane_rdata[lane] <= $urandom;
         for (int k = 0; k < 4; k++) begin
-          lane_next_read[lane][k] <= 0;
+          lane_read_mask[lane][k] <= '0;
         end
       end else if (reset_seen) begin
-        // read port
+        // read port, two cycles of latency
+        lane_stage[lane] <= $urandom;
         if (lane_ren[lane]) begin
           int k;
           int index;
@@ -283,13 +595,10 @@ module tb_expander;
           line = lane_line_of(lane, lane_band_index[lane], k);
           if (!lane_ready[lane]) begin
             fail($sformatf("lane %0d read while not ready", lane));
-          end else if (index != lane_next_read[lane][k] || index >= int'(span_total[line])) begin
-            fail($sformatf("lane %0d line %0d read index %0d, expected %0d of %0d", lane, k, index, lane_next_read[lane][k], span_total[line]));
+          end else if (index < int'(span_total[line])) begin
+            lane_read_mask[lane][k][index] <= 1'b1;
+            lane_stage[lane] <= span_list[line][index];
           end
-          lane_next_read[lane][k] <= index + 1;
-          lane_stage[lane] <= span_list[line][index];
-        end else begin
-          lane_stage[lane] <= $urandom;
         end
         lane_rdata[lane] <= lane_stage[lane];
 
@@ -299,10 +608,17 @@ module tb_expander;
             fail($sformatf("lane %0d released while not ready", lane));
           end
           for (int k = 0; k < 4; k++) begin
-            if (lane_next_read[lane][k] != int'(span_total[lane_line_of(lane, lane_band_index[lane], k)])) begin
-              fail($sformatf("lane %0d released with line %0d unread", lane, k));
+            int line;
+            int unread;
+            line = lane_line_of(lane, lane_band_index[lane], k);
+            unread = 0;
+            for (int index = 0; index < int'(span_total[line]); index++) begin
+              unread += int'(!lane_read_mask[lane][k][index]);
             end
-            lane_next_read[lane][k] <= 0;
+            if (unread != 0) begin
+              fail($sformatf("lane %0d released line %0d with %0d of %0d spans unread", lane, line, unread, span_total[line]));
+            end
+            lane_read_mask[lane][k] <= '0;
           end
           lane_band_index[lane] <= lane_band_index[lane] + 1;
           lane_wait[lane] <= random_below(lane_delay + 1);
@@ -331,43 +647,39 @@ module tb_expander;
     end
   end
 
-  // STREAM DRIVERS
-  int drain_timer;
-
-  always @(posedge clk) begin
-    pix_tready <= (random_below(100) < ready_percent);
-    if (!rst_n || !drain_mode) begin
-      drain_req <= 1'b0;
-      drain_timer <= 200 + random_below(400);
-    end else if (drain_timer == 0) begin
-      drain_req <= !drain_req;
-      drain_timer <= drain_req ? 100 + random_below(600) : random_below(300);
-    end else begin
-      drain_timer <= drain_timer - 1;
-    end
-  end
-
   // STREAM CHECKER
   longint       cycle = 0;
   int unsigned  out_line;
   int           out_beat;
   int unsigned  frames_done;
+  longint       frames_changed;
   longint       line_start;
   bit           line_ready_run;
+  bit           line_stalled;
   int           line_cycles_max;
   int           lines_timed;
   longint       first_transfer;
   longint       last_transfer;
   longint       idle_cycles;
+  int           bubbles;
   bit           held;
   logic [127:0] held_data;
   logic         held_last;
   logic         held_user;
-  logic         drain_before;
-  int           drain_high_cycles;
-  int           lines_in_drain;
-  bit           drained;
   bit           last_was_tlast;
+
+  // Every line kind must be seen at full rate and behind stalls.
+  int           kind_timed [KINDS] = '{default: 0};
+  int           kind_stalled [KINDS] = '{default: 0};
+  longint       words_checked [WORD_CLASSES] = '{default: 0};
+
+  // Drains are requested in mid-line, so the line in progress must end and no other start.
+  bit           drain_pending;
+  int           drain_cycles;
+  int           drain_hold;
+  int           drain_timer;
+  int           drains_done = 0;
+  bit           drain_idle;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -381,16 +693,14 @@ module tb_expander;
       out_line <= 0;
       out_beat <= 0;
       frames_done <= 0;
+      frames_changed <= 0;
       line_cycles_max <= 0;
       lines_timed <= 0;
       first_transfer <= -1;
       last_transfer <= -1;
       idle_cycles <= 0;
+      bubbles <= 0;
       held <= 1'b0;
-      drain_before <= 1'b0;
-      drain_high_cycles <= 0;
-      lines_in_drain <= 0;
-      drained <= 1'b0;
       last_was_tlast <= 1'b1;
     end else if (reset_seen) begin
       if ($isunknown({pix_tvalid, pix_tdata, pix_tlast, pix_tuser, idle, streaming, frame_count})) begin
@@ -406,15 +716,16 @@ module tb_expander;
       held_last <= pix_tlast;
       held_user <= pix_tuser;
 
-      // beats
+      // beats against the model
       if (pix_tvalid && pix_tready) begin
         if (out_line >= plan_lines) begin
           fail("beat beyond the plan");
         end else begin
           if (pix_tdata !== expected[out_line][out_beat]) begin
-            fail($sformatf("line %0d beat %0d: got %h expected %h", out_line, out_beat, pix_tdata, expected[out_line][out_beat]));
+            fail($sformatf("line %0d (%s) beat %0d: got %h expected %h", out_line, kind_name(line_kind[out_line]),
+                           out_beat, pix_tdata, expected[out_line][out_beat]));
           end
-          if (pix_tlast !== (out_beat == 63)) begin
+          if (pix_tlast !== (out_beat == LINE_BEATS - 1)) begin
             fail($sformatf("line %0d beat %0d: pix_tlast %b", out_line, out_beat, pix_tlast));
           end
           if (pix_tuser !== (out_beat == 0 && band_number[out_line / BAND_LINES] == 8'd0 && out_line % BAND_LINES == 0)) begin
@@ -430,25 +741,38 @@ module tb_expander;
         if (out_beat == 0) begin
           line_start <= cycle;
           line_ready_run <= 1'b1;
-          if (drain_req && drain_before) begin
-            lines_in_drain <= lines_in_drain + 1;
-            if (lines_in_drain >= 1) begin
-              fail("more than one line started during a drain");
-            end
+          line_stalled <= 1'b0;
+          if (drain_pending) begin
+            fail($sformatf("line %0d started during a drain requested in mid-line", out_line));
           end
         end
-        if (out_beat == 63) begin
+
+        // line timing
+        if (out_beat == LINE_BEATS - 1) begin
           if (line_ready_run) begin
             lines_timed <= lines_timed + 1;
             if (cycle - line_start + 1 > longint'(line_cycles_max)) begin
               line_cycles_max <= int'(cycle - line_start + 1);
             end
-            if (cycle - line_start + 1 != 64) begin
-              fail($sformatf("line %0d took %0d cycles with pix_tready high", out_line, cycle - line_start + 1));
+            if (cycle - line_start + 1 != LINE_BEATS) begin
+              fail($sformatf("line %0d (%s) took %0d cycles with pix_tready high", out_line,
+                             kind_name(line_kind[out_line]), cycle - line_start + 1));
+            end
+          end
+          if (out_line < plan_lines) begin
+            if (line_ready_run) begin
+              kind_timed[line_kind[out_line]]++;
+            end
+            if (line_stalled) begin
+              kind_stalled[line_kind[out_line]]++;
+            end
+            for (int c = 0; c < WORD_CLASSES; c++) begin
+              words_checked[c] += longint'(line_words[out_line][c]);
             end
           end
           if (out_line % BAND_LINES == BAND_LINES - 1 && band_frame_last[out_line / BAND_LINES]) begin
             frames_done <= frames_done + 1;
+            frames_changed <= cycle;
           end
           out_line <= out_line + 1;
           out_beat <= 0;
@@ -459,13 +783,22 @@ module tb_expander;
       end
       if (!pix_tready && out_beat != 0) begin
         line_ready_run <= 1'b0;
+        line_stalled <= 1'b1;
       end
 
-      // status
-      if (frame_count !== 16'(frames_done)) begin
+      // No bubble while the lanes keep up and the consumer takes every beat.
+      if (lane_delay == 0 && !drain_mode && first_transfer >= 0 && out_line < plan_lines && pix_tready && !pix_tvalid) begin
+        bubbles <= bubbles + 1;
+        if (bubbles < 3) begin
+          fail($sformatf("bubble before line %0d beat %0d with pix_tready high", out_line, out_beat));
+        end
+      end
+
+      // status, which may trail the last beat of a frame by two cycles
+      if (frame_count !== 16'(frames_done) && !(frame_count == 16'(frames_done - 1) && cycle - frames_changed <= 2)) begin
         fail($sformatf("frame_count %0d, expected %0d", frame_count, frames_done));
       end
-      if (streaming && out_line >= plan_lines) begin
+      if (streaming && out_line >= plan_lines && cycle - last_transfer > 2) begin
         fail("streaming after the last frame was sent");
       end
       if (!streaming && pix_tvalid) begin
@@ -476,32 +809,80 @@ module tb_expander;
       end
 
       // drain
-      drain_before <= drain_req;
-      if (!drain_req) begin
-        lines_in_drain <= 0;
-        drain_high_cycles <= 0;
-        drained <= 1'b0;
-      end else begin
-        drain_high_cycles <= drain_high_cycles + 1;
-        if (idle) begin
-          drained <= 1'b1;
-          if (!last_was_tlast) begin
-            fail("drain stopped inside a line");
-          end
+      if (drain_req) begin
+        if (idle && !last_was_tlast) begin
+          fail("drain reached idle inside a line");
         end
-        if (drained && pix_tvalid) begin
+        if (drain_idle && pix_tvalid) begin
           fail("beat sent after the drain reached idle");
         end
-        if (drain_high_cycles == 80 && !idle && ready_percent == 100) begin
+        if (drain_cycles == 80 && !idle && ready_percent == 100 && !long_stalls) begin
           fail("drain not idle 80 cycles after the request");
         end
       end
     end
   end
 
-  // PHASES
+  // STREAM DRIVERS
+  int  stall_timer;
+  bit  stall_low;
+
+  always @(posedge clk) begin
+    if (long_stalls) begin
+      if (stall_timer == 0) begin
+        stall_low <= !stall_low;
+        stall_timer <= stall_low ? 100 + random_below(1200) : 50 + random_below(1500);
+      end else begin
+        stall_timer <= stall_timer - 1;
+      end
+    end else begin
+      stall_low <= 1'b0;
+      stall_timer <= random_below(200);
+    end
+    pix_tready <= !stall_low && random_below(100) < ready_percent;
+  end
+
+  // A drain is requested in the first 40 beats of a line, so the readout
+  // cannot have started the next line yet, and is held until idle.
+  always @(posedge clk) begin
+    if (!rst_n || !drain_mode) begin
+      drain_req <= 1'b0;
+      drain_pending <= 1'b0;
+      drain_timer <= 200 + random_below(400);
+    end else if (!drain_req) begin
+      drain_cycles <= 0;
+      drain_idle <= 1'b0;
+      if (drain_timer > 0) begin
+        drain_timer <= drain_timer - 1;
+      end else if (pix_tvalid && pix_tready && out_beat >= 1 && out_beat <= 40 && out_line < plan_lines) begin
+        drain_req <= 1'b1;
+        drain_pending <= 1'b1;
+        drain_hold <= random_below(300);
+      end
+    end else if (drain_idle) begin
+      drain_cycles <= drain_cycles + 1;
+      if (drain_hold == 0) begin
+        drain_req <= 1'b0;
+        drain_pending <= 1'b0;
+        drains_done <= drains_done + 1;
+        drain_timer <= 100 + random_below(600);
+      end else begin
+        drain_hold <= drain_hold - 1;
+      end
+    end else if (drain_cycles > 40000) begin
+      fail("drain never reached idle");
+      drain_req <= 1'b0;
+      drain_pending <= 1'b0;
+    end else begin
+      drain_cycles <= drain_cycles + 1;
+      drain_idle <= idle;
+    end
+  end
+
+  // PHASE RUNNER
   int unsigned total_lines = 0;
   int          worst_line_cycles = 0;
+  int          mid_line_resets = 0;
 
   // The plan is rebuilt while the design is held in reset, so the checker
   // never compares a beat of the old plan against the new one.
@@ -516,19 +897,42 @@ module tb_expander;
     repeat (2) @(posedge clk);
   endtask
 
+  task automatic set_traffic(int percent, bit stalls, int delay, bit drains);
+    ready_percent = percent;
+    long_stalls = stalls;
+    lane_delay = delay;
+    drain_mode = drains;
+  endtask
+
+  // With abort_after set, the phase ends in mid-line after at least that many
+  // cycles and the next reset cuts the line.
   task automatic run_phase(string name, int abort_after);
     longint start;
     longint limit;
+    int     drains_before;
     repeat (8) @(posedge clk);
+    drains_before = drains_done;
     hold_reset = 1'b0;
     @(posedge clk);
     start = cycle;
     limit = longint'(plan_lines) * 64 * 400 / longint'(ready_percent) + 4000 + 4 * longint'(lane_delay) * longint'(plan_bands);
-    while (out_line < plan_lines && cycle - start < limit && (abort_after == 0 || cycle - start < longint'(abort_after))) begin
+    if (long_stalls) begin
+      limit = limit * 12;
+    end
+    if (drain_mode) begin
+      limit = limit * 3;
+    end
+    while (out_line < plan_lines && cycle - start < limit) begin
+      if (abort_after != 0 && cycle - start >= longint'(abort_after) && out_beat >= 1 && out_beat <= 62) begin
+        break;
+      end
       @(posedge clk);
     end
     if (abort_after != 0) begin
-      $display("%s: aborted after %0d cycles at line %0d beat %0d", name, cycle - start, out_line, out_beat);
+      if (out_line < plan_lines && out_beat >= 1 && out_beat <= 62) begin
+        mid_line_resets++;
+      end
+      $display("%s: reset after %0d cycles at line %0d beat %0d", name, cycle - start, out_line, out_beat);
       return;
     end
     if (out_line < plan_lines) begin
@@ -543,98 +947,112 @@ module tb_expander;
         fail($sformatf("%s: lane %0d released %0d of %0d bands", name, lane, lane_band_index[lane], plan_bands));
       end
     end
-    if (gapless && idle_cycles != 0) begin
-      fail($sformatf("%s: %0d idle cycles between first and last beat", name, idle_cycles));
+    if (drain_mode && drains_done == drains_before) begin
+      fail($sformatf("%s: no drain was completed", name));
     end
     if (line_cycles_max > worst_line_cycles) begin
       worst_line_cycles = line_cycles_max;
     end
     total_lines += plan_lines;
-    $display("%s: %0d frames, %0d bands, %0d lines, %0d timed, longest line %0d cycles, %0d idle cycles between beats",
-             name, plan_frames, plan_bands, plan_lines, lines_timed, line_cycles_max, idle_cycles);
+    $display("%-18s %3d frames %3d bands %5d lines, %5d timed, longest %2d cycles, %6d idle cycles, %0d drains",
+             name, plan_frames, plan_bands, plan_lines, lines_timed, line_cycles_max, idle_cycles, drains_done - drains_before);
   endtask
 
+  // PHASES
+  typedef struct {
+    string name;
+    int    set;
+    int    frames;
+    int    max_bands;
+    int    percent;
+    bit    stalls;
+    int    delay;
+    bit    drains;
+    int    abort_after;
+  } phase_t;
+
+  phase_t phases[$];
+
+  function automatic void add_phase(string name, int set, int frames, int max_bands, int percent, bit stalls,
+                                    int delay, bit drains, int abort_after);
+    phase_t phase;
+    phase.name = name;
+    phase.set = set;
+    phase.frames = frames;
+    phase.max_bands = max_bands;
+    phase.percent = percent;
+    phase.stalls = stalls;
+    phase.delay = delay;
+    phase.drains = drains;
+    phase.abort_after = abort_after;
+    phases.push_back(phase);
+  endfunction
+
+  function automatic void make_phases();
+    string modes[3] = '{"full", "random", "long"};
+    int    percents[3] = '{100, 70, 97};
+
+    // The first phase runs on the store as it powered up.
+    add_phase("powerup", RELEASE, 1, 3, 100, 1'b0, 0, 1'b0, 0);
+
+    for (int mode = 0; mode < 3; mode++) begin
+      add_phase({"dense/", modes[mode]}, DENSE, 2, 3, percents[mode], mode == 2, 0, 1'b0, 0);
+      add_phase({"boundary/", modes[mode]}, BOUNDARY, 2, 3, percents[mode], mode == 2, 0, 1'b0, 0);
+      add_phase({"release/", modes[mode]}, RELEASE, 2, 3, percents[mode], mode == 2, 0, 1'b0, 0);
+      add_phase({"edges/", modes[mode]}, EDGE, 2, 2, percents[mode], mode == 2, 0, 1'b0, 0);
+      add_phase({"mixed/", modes[mode]}, MIXED, 3, 3, percents[mode], mode == 2, 0, 1'b0, 0);
+    end
+
+    add_phase("late/random", MIXED, 4, 3, 80, 1'b0, 300, 1'b0, 0);
+    add_phase("late/release", RELEASE, 3, 3, 100, 1'b0, 60, 1'b0, 0);
+
+    add_phase("drain/full", DENSE, 3, 3, 100, 1'b0, 0, 1'b1, 0);
+    add_phase("drain/random", MIXED, 3, 3, 60, 1'b0, 0, 1'b1, 0);
+    add_phase("drain/long", RELEASE, 3, 3, 95, 1'b1, 40, 1'b1, 0);
+
+    // resets in mid-line, each followed by a full run from the state it leaves
+    for (int trial = 0; trial < 4; trial++) begin
+      add_phase("reset/abort", (trial % 2 == 0) ? RELEASE : MIXED, 2, 2, 50 + random_below(51), 1'b0,
+                random_below(50), 1'b0, 200 + random_below(4000));
+      add_phase("reset/after", (trial % 2 == 0) ? DENSE : RELEASE, 1, 2, 100, 1'b0, 0, 1'b0, 0);
+    end
+  endfunction
+
   initial begin
-    int dense[$];
-    int none[$];
     pix_tready = 1'b0;
     drain_req = 1'b0;
-    ready_percent = 100;
-    lane_delay = 0;
-    drain_mode = 1'b0;
-    gapless = 1'b0;
+    set_traffic(100, 1'b0, 0, 1'b0);
     plan_bands = 0;
     plan_lines = 0;
     void'($value$plusargs("scale=%d", scale));
-    dense = '{DENSE_LOW, DENSE_HIGH, DENSE_HIGH, DENSE_HIGH, DENSE_LOW, DENSE_LOW, FULL, WIDE,
-              SPREAD, DENSE_HIGH, DENSE_LOW, CROWDED, EMPTY, DENSE_LOW, EDGES, DENSE_HIGH};
+    make_sets();
+    make_phases();
 
-    // every band ready ahead, pix_tready high
-    enter_reset();
-    gapless = 1'b1;
-    make_plan(2, 3, -1, dense);
-    run_phase("dense", 0);
-
-    enter_reset();
-    make_plan(4, 3, CROWDED, none);
-    run_phase("crowded", 0);
-
-    enter_reset();
-    make_plan(4, 4, LIGHT, none);
-    run_phase("light", 0);
-
-    enter_reset();
-    make_plan(3, 1, -1, none);
-    run_phase("oneband", 0);
-
-    enter_reset();
-    make_plan(6, 3, -1, none);
-    run_phase("mixed", 0);
-
-    // back-pressure and late lanes
-    enter_reset();
-    gapless = 1'b0;
-    ready_percent = 70;
-    lane_delay = 300;
-    make_plan(6, 3, -1, none);
-    run_phase("random", 0);
-
-    enter_reset();
-    ready_percent = 95;
-    lane_delay = 40;
-    make_plan(6, 2, CLUSTER, none);
-    run_phase("cluster", 0);
-
-    // drain requests
-    enter_reset();
-    drain_mode = 1'b1;
-    ready_percent = 100;
-    lane_delay = 0;
-    make_plan(3, 3, -1, none);
-    run_phase("drain", 0);
-
-    enter_reset();
-    ready_percent = 60;
-    lane_delay = 100;
-    make_plan(3, 3, -1, none);
-    run_phase("drainwait", 0);
-
-    // reset in mid-traffic, then a full run from the state it leaves
-    for (int trial = 0; trial < 4; trial++) begin
+    foreach (phases[i]) begin
       enter_reset();
-      drain_mode = 1'b0;
-      ready_percent = 50 + random_below(51);
-      lane_delay = random_below(50);
-      make_plan(2, 2, -1, none);
-      run_phase("abort", 200 + random_below(4000));
+      set_traffic(phases[i].percent, phases[i].stalls, phases[i].delay, phases[i].drains);
+      make_plan(phases[i].frames, phases[i].max_bands, phases[i].set);
+      run_phase(phases[i].name, phases[i].abort_after);
     end
 
-    enter_reset();
-    ready_percent = 100;
-    lane_delay = 0;
-    gapless = 1'b1;
-    make_plan(2, 2, -1, dense);
-    run_phase("reset", 0);
+    // coverage of the cases
+    for (int kind = 0; kind < KINDS; kind++) begin
+      if (kind_timed[kind] == 0 || kind_stalled[kind] == 0) begin
+        fail($sformatf("line kind %s checked %0d times at full rate and %0d times behind stalls",
+                       kind_name(kind), kind_timed[kind], kind_stalled[kind]));
+      end
+    end
+    for (int c = 0; c < WORD_CLASSES; c++) begin
+      if (words_checked[c] == 0) begin
+        fail($sformatf("no word of class %0d was checked", c));
+      end
+    end
+    if (mid_line_resets == 0) begin
+      fail("no reset landed in mid-line");
+    end
+    $display("words checked: %0d of 17 edges, %0d of 18, %0d of 19, %0d of 20, %0d dense, %0d dense with bit 126 or 127",
+             words_checked[0], words_checked[1], words_checked[2], words_checked[3], words_checked[4], words_checked[5]);
+    $display("drains completed %0d, resets in mid-line %0d", drains_done, mid_line_resets);
 
     if (errors == 0) begin
       $display("PASS LANES=%0d: %0d lines checked, longest line %0d cycles", LANES, total_lines, worst_line_cycles);
