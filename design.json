@@ -10,10 +10,12 @@
     "rtl/rip_core.sv",
     "rtl/rip_dispatch.sv",
     "rtl/rip_expander.sv",
-    "rtl/rip_expander_bitmap.sv",
+    "rtl/rip_expander_decode.sv",
     "rtl/rip_expander_fetch.sv",
     "rtl/rip_expander_output.sv",
     "rtl/rip_expander_prefix.sv",
+    "rtl/rip_expander_store.sv",
+    "rtl/rip_expander_writer.sv",
     "rtl/rip_intake.sv",
     "rtl/rip_lane.sv",
     "rtl/rip_lane_edge.sv",

@@ -42,7 +42,8 @@ module rip_expander #(
   logic        item_buffer;
   logic [12:0] item_start;
   logic [13:0] item_end;
-  logic [5:0]  item_word;
+  logic        item_has_end;
+  logic        item_same_word;
   logic        item_pop;
 
   rip_expander_fetch #(
@@ -69,7 +70,8 @@ module rip_expander #(
     .item_buffer      (item_buffer),
     .item_start       (item_start),
     .item_end         (item_end),
-    .item_word        (item_word),
+    .item_has_end     (item_has_end),
+    .item_same_word   (item_same_word),
     .item_pop         (item_pop)
   );
 
@@ -97,21 +99,52 @@ module rip_expander #(
     end
   end
 
-  // TOGGLE WRITE
-  // A toggle may go into a word of the buffer being read only once the line
-  // two back has read that word. The same cycle is allowed, since the new
-  // toggle survives the clear.
-  logic       pipe_ready;
-  logic       advance;
-  logic       word_shared;
-  logic       word_free;
-  logic       write_valid;
+  // WRITER
+  // The writer of a line shares its half with the readout of the line two back.
+  logic             pipe_ready;
+  logic             advance;
+  logic             read_shared;
+  logic [1:0][7:0]  read_pointer;
+  logic             slot_write;
+  logic             slot_half;
+  logic [6:0]       slot_base;
+  logic [4:0]       slot_count;
+  logic [20:0][6:0] slot_data;
+  logic [2:0]       code_write;
+  logic             code_half;
+  logic [2:0][5:0]  code_word;
+  logic [2:0][4:0]  code_value;
 
-  assign word_shared = read_active && (read_line[0] == item_buffer);
-  assign word_free = !word_shared || (item_word < read_word) || ((item_word == read_word) && advance);
-  assign item_pop = item_valid && (item_marker || word_free);
-  assign write_valid = item_valid && !item_marker && word_free;
+  assign read_shared = read_active && (read_line[0] == item_buffer);
 
+  rip_expander_writer u_writer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .item_valid     (item_valid),
+    .item_marker    (item_marker),
+    .item_last      (item_last),
+    .item_buffer    (item_buffer),
+    .item_start     (item_start),
+    .item_end       (item_end),
+    .item_has_end   (item_has_end),
+    .item_same_word (item_same_word),
+    .item_pop       (item_pop),
+    .read_pointer   (read_pointer),
+    .read_shared    (read_shared),
+    .read_word      (read_word),
+    .slot_write     (slot_write),
+    .slot_half      (slot_half),
+    .slot_base      (slot_base),
+    .slot_count     (slot_count),
+    .slot_data      (slot_data),
+    .code_write     (code_write),
+    .code_half      (code_half),
+    .code_word      (code_word),
+    .code_value     (code_value)
+  );
+
+  // A line's last command lands in the store one cycle after its pop, and its readout reads the
+  // store two cycles after it at the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_line <= 2'd0;
@@ -148,19 +181,8 @@ module rip_expander #(
     end
   end
 
-  // CLEAR AFTER RESET
-  logic clearing;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clearing <= 1'b1;
-    end else begin
-      clearing <= 1'b0;
-    end
-  end
-
   // BEAT FLAGS
-  // The flags follow the word through the bitmap's two read stages.
+  // The flags follow the word through the code and window registers.
   logic select_valid;
   logic select_first;
   logic select_last;
@@ -195,22 +217,45 @@ module rip_expander #(
     end
   end
 
-  // BITMAP
+  // LINE STORE
+  logic             window_dense;
+  logic [17:0]      window_use;
+  logic [17:0][6:0] window_offsets;
+  logic [127:0]     window_mask;
+
+  rip_expander_store u_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .slot_write     (slot_write),
+    .slot_half      (slot_half),
+    .slot_base      (slot_base),
+    .slot_count     (slot_count),
+    .slot_data      (slot_data),
+    .code_write     (code_write),
+    .code_half      (code_half),
+    .code_word      (code_word),
+    .code_value     (code_value),
+    .read_enable    (advance),
+    .read_half      (read_line[0]),
+    .read_word      (read_word),
+    .window_enable  (select_advance),
+    .read_pointer   (read_pointer),
+    .window_dense   (window_dense),
+    .window_use     (window_use),
+    .window_offsets (window_offsets),
+    .window_mask    (window_mask)
+  );
+
+  // DECODE
   logic [127:0] read_toggles;
 
-  rip_expander_bitmap u_bitmap (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .clear_all     (clearing),
-    .write_valid   (write_valid),
-    .write_buffer  (item_buffer),
-    .write_start   (item_start),
-    .write_end     (item_end),
-    .read_enable   (advance),
-    .read_buffer   (read_line[0]),
-    .read_word     (read_word),
-    .select_enable (select_advance),
-    .read_toggles  (read_toggles)
+  rip_expander_decode u_decode (
+    .use_offset (window_use),
+    .offsets    (window_offsets),
+    .dense      (window_dense),
+    .mask       (window_mask),
+    .toggles    (read_toggles)
   );
 
   // PREFIX XOR

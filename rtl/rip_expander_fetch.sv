@@ -1,4 +1,4 @@
-// Lane walk, span reads and toggle queue of the expander.
+// Lane walk, span reads, gather and span queue of the expander.
 module rip_expander_fetch #(
   parameter int LANES = 8
 ) (
@@ -22,22 +22,21 @@ module rip_expander_fetch #(
   output logic                   open_frame_first,
   output logic                   open_frame_end,
 
-  // TOGGLE QUEUE
+  // SPAN QUEUE
   output logic                   item_valid,
   output logic                   item_marker,           // a line without spans
   output logic                   item_last,
   output logic                   item_buffer,
   output logic [12:0]            item_start,
   output logic [13:0]            item_end,
-  output logic [5:0]             item_word,             // highest word the item writes
+  output logic                   item_has_end,          // the end lies before 8192
+  output logic                   item_same_word,        // both edges in the start's word
   input  logic                   item_pop
 );
 
-  import rip_pkg::*;
-
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int QUEUE_DEPTH = 8;                       // items issued and not yet written, head included
-  localparam int STAGES = 3;                            // issue to read data at the lane ports
+  localparam int STAGES = 4;                            // issue to the gather register
 
   // LANE STATUS
   logic [LANES-1:0]       frame_last_q;
@@ -230,24 +229,42 @@ module rip_expander_fetch #(
   end
 
   // RELEASE
-  // The pulse follows the capture of the lane's last read data, so the lane
-  // may swap its buffers at once.
+  // The pulse follows the capture of the lane's last read data in the gather
+  // register, so the lane may swap its buffers at once.
+  logic                 port_valid;
+  logic [LANE_BITS-1:0] port_lane;
+
+  assign port_valid = stage_valid[STAGES-2];
+  assign port_lane = stage_lane[STAGES-2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_release <= '0;
+    end else begin
+      lane_release <= (port_valid && stage_release[STAGES-2]) ? (LANES'(1) << port_lane) : '0;
+    end
+  end
+
+  // GATHER
+  // Every lane's read data is registered here before the lane is selected, so
+  // the wire from the far lane column has a cycle of its own.
+  logic [LANES-1:0][12:0] gather_start;
+  logic [LANES-1:0][13:0] gather_end;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < LANES; index++) begin
+      gather_start[index] <= lane_rdata[index][12:0];
+      gather_end[index] <= lane_rdata[index][27:14];
+    end
+  end
+
   logic                 arrive;
   logic [LANE_BITS-1:0] arrive_lane;
 
   assign arrive = stage_valid[STAGES-1];
   assign arrive_lane = stage_lane[STAGES-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_release <= '0;
-    end else begin
-      lane_release <= (arrive && stage_release[STAGES-1]) ? (LANES'(1) << arrive_lane) : '0;
-    end
-  end
-
-  // TOGGLE QUEUE
-  span_t       arrive_span;
+  // SPAN QUEUE
   logic        queue_marker [QUEUE_DEPTH];
   logic        queue_last [QUEUE_DEPTH];
   logic        queue_buffer [QUEUE_DEPTH];
@@ -258,15 +275,13 @@ module rip_expander_fetch #(
   logic        queue_valid;
   logic        head_take;
 
-  assign arrive_span = lane_rdata[arrive_lane];
-
   always_ff @(posedge clk) begin
     if (arrive) begin
       queue_marker[write_pointer[2:0]] <= stage_marker[STAGES-1];
       queue_last[write_pointer[2:0]] <= stage_last[STAGES-1];
       queue_buffer[write_pointer[2:0]] <= stage_buffer[STAGES-1];
-      queue_start[write_pointer[2:0]] <= arrive_span.span_start[12:0];
-      queue_end[write_pointer[2:0]] <= arrive_span.span_end;
+      queue_start[write_pointer[2:0]] <= gather_start[arrive_lane];
+      queue_end[write_pointer[2:0]] <= gather_end[arrive_lane];
     end
   end
 
@@ -290,8 +305,8 @@ module rip_expander_fetch #(
   end
 
   // QUEUE HEAD
-  // The head is a register of its own, so the bitmap's write decode starts
-  // from flops and not from the queue's read multiplexer.
+  // The head is a register of its own, so the writer starts from flops and not
+  // from the queue's read multiplexer. The word compares are made on the way in.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
@@ -307,7 +322,8 @@ module rip_expander_fetch #(
       item_buffer <= queue_buffer[read_pointer[2:0]];
       item_start <= queue_start[read_pointer[2:0]];
       item_end <= queue_end[read_pointer[2:0]];
-      item_word <= queue_end[read_pointer[2:0]][13] ? queue_start[read_pointer[2:0]][12:7] : queue_end[read_pointer[2:0]][12:7];
+      item_has_end <= !queue_end[read_pointer[2:0]][13];
+      item_same_word <= (queue_end[read_pointer[2:0]][12:7] == queue_start[read_pointer[2:0]][12:7]);
     end
   end
 

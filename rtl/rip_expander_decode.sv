@@ -1,0 +1,33 @@
+// Toggles of one word from its read window.
+module rip_expander_decode (
+  input  logic [17:0]      use_offset,                  // offset k is one of the word's edges
+  input  logic [17:0][6:0] offsets,
+  input  logic             dense,
+  input  logic [127:0]     mask,
+  output logic [127:0]     toggles
+);
+
+  // PREDECODE
+  // Unused offsets and an unused mask are masked with AND, so a slot never written since power-up
+  // cannot reach the toggles.
+  logic [17:0][7:0]  high;
+  logic [17:0][15:0] low;
+
+  always_comb begin
+    for (int k = 0; k < 18; k++) begin
+      high[k] = {8{use_offset[k]}} & (8'd1 << offsets[k][6:4]);
+      low[k] = 16'd1 << offsets[k][3:0];
+    end
+  end
+
+  // SPARSE AND DENSE
+  always_comb begin
+    for (int b = 0; b < 128; b++) begin
+      toggles[b] = dense && mask[b];
+      for (int k = 0; k < 18; k++) begin
+        toggles[b] = toggles[b] | (high[k][b / 16] & low[k][b % 16]);
+      end
+    end
+  end
+
+endmodule
