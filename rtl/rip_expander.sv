@@ -182,18 +182,24 @@ module rip_expander #(
   end
 
   // BEAT FLAGS
-  // The flags follow the word through the code and window registers.
+  // The flags follow the word through the code, window and toggle registers.
   logic select_valid;
   logic select_first;
   logic select_last;
   logic select_frame_end;
   logic select_advance;
+  logic window_valid;
+  logic window_first;
+  logic window_last;
+  logic window_frame_end;
+  logic window_advance;
   logic beat_valid;
   logic beat_first;
   logic beat_last;
   logic beat_frame_end;
 
   assign select_advance = pipe_ready && select_valid;
+  assign window_advance = pipe_ready && window_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,6 +207,10 @@ module rip_expander #(
       select_first <= 1'b0;
       select_last <= 1'b0;
       select_frame_end <= 1'b0;
+      window_valid <= 1'b0;
+      window_first <= 1'b0;
+      window_last <= 1'b0;
+      window_frame_end <= 1'b0;
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
@@ -210,10 +220,14 @@ module rip_expander #(
       select_first <= line_frame_first[read_line] && (read_word == 6'd0);
       select_last <= (read_word == 6'd63);
       select_frame_end <= line_frame_end[read_line] && (read_word == 6'd63);
-      beat_valid <= select_valid;
-      beat_first <= select_first;
-      beat_last <= select_last;
-      beat_frame_end <= select_frame_end;
+      window_valid <= select_valid;
+      window_first <= select_first;
+      window_last <= select_last;
+      window_frame_end <= select_frame_end;
+      beat_valid <= window_valid;
+      beat_first <= window_first;
+      beat_last <= window_last;
+      beat_frame_end <= window_frame_end;
     end
   end
 
@@ -251,6 +265,8 @@ module rip_expander #(
   logic [127:0] read_toggles;
 
   rip_expander_decode u_decode (
+    .clk        (clk),
+    .enable     (window_advance),
     .use_offset (window_use),
     .offsets    (window_offsets),
     .dense      (window_dense),
@@ -308,7 +324,7 @@ module rip_expander #(
   logic [15:0] frame_count_next;                        // frame_count + 1
 
   assign streaming = (frames_open != 2'd0);
-  assign idle = !read_active && !select_valid && !beat_valid && !prefix_valid && !output_busy;
+  assign idle = !read_active && !select_valid && !window_valid && !beat_valid && !prefix_valid && !output_busy;
 
   // The count loads an increment made a cycle ahead, so that pix_tready, which arrives late in the
   // cycle, only selects. Two frame ends are always more than a cycle apart.

@@ -1,5 +1,7 @@
 // Toggles of one word from its read window.
 module rip_expander_decode (
+  input  logic             clk,
+  input  logic             enable,
   input  logic [17:0]      use_offset,                  // offset k is one of the word's edges
   input  logic [17:0][6:0] offsets,
   input  logic             dense,
@@ -21,12 +23,20 @@ module rip_expander_decode (
   end
 
   // SPARSE AND DENSE
+  logic [127:0] decoded;
+
   always_comb begin
     for (int b = 0; b < 128; b++) begin
-      toggles[b] = dense && mask[b];
+      decoded[b] = dense && mask[b];
       for (int k = 0; k < 18; k++) begin
-        toggles[b] = toggles[b] | (high[k][b / 16] & low[k][b % 16]);
+        decoded[b] = decoded[b] | (high[k][b / 16] & low[k][b % 16]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      toggles <= decoded;
     end
   end
 

@@ -15,13 +15,12 @@ module rip_expander_prefix (
   output logic         out_frame_end
 );
 
-  // LEVELS 1 TO 3
-  // The toggles arrive from the decoders without a register, so the first stage is kept short.
-  logic [3:0][127:0] lower;
+  // LEVELS 1 TO 4
+  logic [4:0][127:0] lower;
 
   assign lower[0] = in_toggles;
 
-  for (genvar level = 0; level < 3; level++) begin : g_lower
+  for (genvar level = 0; level < 4; level++) begin : g_lower
     assign lower[level+1] = lower[level] ^ (lower[level] << (1 << level));
   end
 
@@ -44,23 +43,23 @@ module rip_expander_prefix (
 
   always_ff @(posedge clk) begin
     if (enable && in_valid) begin
-      partial <= lower[3];
+      partial <= lower[4];
     end
   end
 
-  // LEVELS 4 TO 7
-  logic [4:0][127:0] upper;
+  // LEVELS 5 TO 7
+  logic [3:0][127:0] upper;
 
   assign upper[0] = partial;
 
-  for (genvar level = 0; level < 4; level++) begin : g_upper
-    assign upper[level+1] = upper[level] ^ (upper[level] << (8 << level));
+  for (genvar level = 0; level < 3; level++) begin : g_upper
+    assign upper[level+1] = upper[level] ^ (upper[level] << (16 << level));
   end
 
   // LINE PARITY
   logic parity;                                         // toggles so far in the line, modulo 2
 
-  assign out_pixels = upper[4] ^ {128{parity}};
+  assign out_pixels = upper[3] ^ {128{parity}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

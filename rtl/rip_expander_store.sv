@@ -107,9 +107,15 @@ module rip_expander_store (
 
   // CODE READ
   // The code is registered before it moves the read pointer, so the pointer's adder starts from
-  // flops and the window is taken a cycle after the code.
-  logic [4:0] read_code;
-  logic       read_code_half;
+  // flops and the window is taken a cycle after the code. The window's first slot is found with
+  // the code, from the pointer as it will stand once the word ahead has moved it.
+  logic [4:0]       read_code;
+  logic             read_code_half;
+  logic [7:0]       start_next;
+  logic [4:0]       start;                              // first slot of the window, modulo 32
+  logic [31:0][1:0] quarter;                            // quarter of the ring that holds residue m
+
+  assign start_next = read_pointer[read_half] + ((window_enable && (read_code_half == read_half)) ? 8'(read_code) : 8'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,6 +124,15 @@ module rip_expander_store (
     end else if (read_enable) begin
       read_code <= codes[read_half][read_word];
       read_code_half <= read_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      start <= start_next[4:0];
+      for (int m = 0; m < 32; m++) begin
+        quarter[m] <= start_next[6:5] + 2'(5'(m) < start_next[4:0]);
+      end
     end
   end
 
@@ -133,16 +148,11 @@ module rip_expander_store (
   // WINDOW
   // Slot rp + k of the half, for k below WINDOW_SLOTS. Each residue modulo 32 first picks its
   // slot from the quarter that holds it, and the 32 picks are then rotated by rp mod 32.
-  logic [7:0]       start;
   logic [31:0][6:0] bank;
-
-  assign start = read_pointer[read_code_half];
 
   always_comb begin
     for (int m = 0; m < 32; m++) begin
-      logic [1:0] quarter;
-      quarter = start[6:5] + 2'(m < 32'(start[4:0]));
-      bank[m] = slots[read_code_half][{quarter, 5'(m)}];
+      bank[m] = slots[read_code_half][{quarter[m], 5'(m)}];
     end
   end
 
