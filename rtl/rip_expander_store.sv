@@ -33,14 +33,24 @@ module rip_expander_store (
   localparam logic [4:0] DENSE = 5'd19;                 // code of a word held as a mask
 
   // SLOT ENABLES
-  // The command's slots are a run of slot_count from slot_base, rotated into the ring.
-  logic [20:0]  run;
-  logic [255:0] run_shifted;
+  // The command's slots run from slot_base up to, not including, slot_last, and may wrap.
+  logic [7:0]   slot_last;
+  logic         slot_wrap;
+  logic [127:0] from_base;
+  logic [127:0] below_last;
   logic [127:0] slot_enable;
 
-  assign run = (21'd1 << slot_count) - 21'd1;
-  assign run_shifted = {235'd0, run} << slot_base;
-  assign slot_enable = run_shifted[127:0] | run_shifted[255:128];
+  assign slot_last = {1'b0, slot_base} + {3'd0, slot_count};
+  assign slot_wrap = slot_last[7];
+
+  always_comb begin
+    for (int j = 0; j < 128; j++) begin
+      from_base[j] = (7'(j) >= slot_base);
+      below_last[j] = (7'(j) < slot_last[6:0]);
+    end
+  end
+
+  assign slot_enable = slot_wrap ? (from_base | below_last) : (from_base & below_last);
 
   // SLOT DATA
   // A run never exceeds 32 slots, so a slot takes entry (slot - slot_base) mod 32 of the command.
@@ -83,23 +93,33 @@ module rip_expander_store (
 
   // CODES
   // A code is cleared as it is read. A write never meets the read of its own word, because the
-  // writer waits until the readout has passed it.
+  // writer waits until the readout has passed it. Each code has a clock gate, so its flops need no
+  // hold multiplexer.
   logic [1:0][63:0][4:0] codes;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      codes <= '0;
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        for (int w = 0; w < 64; w++) begin
-          if (read_enable && (read_half == 1'(h)) && (read_word == 6'(w))) begin
-            codes[h][w] <= 5'd0;
-          end
-          for (int port = 0; port < 3; port++) begin
-            if (code_write[port] && (code_half == 1'(h)) && (code_word[port] == 6'(w))) begin
-              codes[h][w] <= code_value[port];
-            end
-          end
+  for (genvar h = 0; h < 2; h++) begin : g_code_half
+    for (genvar w = 0; w < 64; w++) begin : g_code
+      logic [2:0] hit;
+      logic       clear;
+      logic       code_clock;
+
+      for (genvar port = 0; port < 3; port++) begin : g_port
+        assign hit[port] = code_write[port] && (code_half == 1'(h)) && (code_word[port] == 6'(w));
+      end
+      assign clear = read_enable && (read_half == 1'(h)) && (read_word == 6'(w));
+
+      rip_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (clear || (hit != 3'b000)),
+        .scan_en   (scan_en),
+        .gated_clk (code_clock)
+      );
+
+      always_ff @(posedge code_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          codes[h][w] <= 5'd0;
+        end else begin
+          codes[h][w] <= ({5{hit[0]}} & code_value[0]) | ({5{hit[1]}} & code_value[1]) | ({5{hit[2]}} & code_value[2]);
         end
       end
     end
