@@ -76,7 +76,8 @@ module rip_expander_store (
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar j = 0; j < 128; j++) begin : g_slot
-      logic slot_clock;
+      logic       slot_clock;
+      logic [6:0] stored;
 
       rip_clock_gate u_gate (
         .clk       (clk),
@@ -86,8 +87,10 @@ module rip_expander_store (
       );
 
       always_ff @(posedge slot_clock) begin
-        slots[h][j] <= rotate[5][j % 32];
+        stored <= rotate[5][j % 32];
       end
+
+      assign slots[h][j] = stored;
     end
   end
 
@@ -102,6 +105,7 @@ module rip_expander_store (
       logic [2:0] hit;
       logic       clear;
       logic       code_clock;
+      logic [4:0] stored;
 
       for (genvar port = 0; port < 3; port++) begin : g_port
         assign hit[port] = code_write[port] && (code_half == 1'(h)) && (code_word[port] == 6'(w));
@@ -117,11 +121,13 @@ module rip_expander_store (
 
       always_ff @(posedge code_clock or negedge rst_n) begin
         if (!rst_n) begin
-          codes[h][w] <= 5'd0;
+          stored <= 5'd0;
         end else begin
-          codes[h][w] <= ({5{hit[0]}} & code_value[0]) | ({5{hit[1]}} & code_value[1]) | ({5{hit[2]}} & code_value[2]);
+          stored <= ({5{hit[0]}} & code_value[0]) | ({5{hit[1]}} & code_value[1]) | ({5{hit[2]}} & code_value[2]);
         end
       end
+
+      assign codes[h][w] = stored;
     end
   end
 
