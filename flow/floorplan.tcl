@@ -72,14 +72,14 @@ puts [format "floorplan: cells %.0f um2 (lanes %.0f, expander %.0f, other switch
     $cell_area $area(lanes) $area(expander) $area(core) $area(aon) $area(macros)]
 
 # CORE AND DIE
-# The outline is set from an estimate of the eight-lane netlist with the rebuilt expander: 2.0 mm2 of
-# cells and 1.96 mm2 of macros at 63%, three wide by two high, in whole row pairs and sites. It needs
+# The outline is the one set from the first eight-lane netlist with the rebuilt expander: 2.100 mm2 of
+# cells and 1.962 mm2 of macros at 63%, three wide by two high, in whole row pairs and sites. It needs
 # no margin for a ring, because the grid is fed by taps on TopMetal2 inside the core. The outline that
-# this netlist would give is printed beside it, and replaces the estimate when the outline is frozen.
+# this netlist would give is printed beside it.
 
 set utilization 0.63
-set core_width 3073.44
-set core_height 2048.76
+set core_width 3118.56
+set core_height 2079.00
 set netlist_height [snap_up [expr {sqrt(($cell_area + $area(macros)) / $utilization / 1.5)}] [expr {2 * $row_height}]]
 set netlist_width [snap_up [expr {1.5 * $netlist_height}] $site_width]
 puts [format "floorplan: this netlist at 63%% would give a core of %.2f x %.2f um, %.1f%% in the core used" \
@@ -220,7 +220,19 @@ set rest_cells [expr {$area(expander) + $area(core)}]
 set lane_fixed [expr {2 * $lanes * $buffer_area}]
 set lane_share [expr {$switched_free * $area(lanes) / ($area(lanes) + $rest_cells)}]
 set pitch [expr {($lane_share + $lane_fixed) / ($lanes * $lane_height)}]
-set pitch [snap_down [expr {min($pitch_max, max($pitch_min, $pitch))}] $site_width]
+set pitch [expr {min($pitch_max, max($pitch_min, $pitch))}]
+
+# The pitch is a whole number of TopMetal1 strap steps, so that every column meets the straps as the
+# first one does. Where a span buffer's edge ran 1.5 um into a strap, the Metal5 straps over the macro
+# found too little of it for their vias.
+set strap_step 32.8
+set steps [expr {round($pitch / $strap_step)}]
+if {$steps * $strap_step > $pitch_max} {
+    incr steps -1
+} elseif {$steps * $strap_step < $pitch_min} {
+    incr steps
+}
+set pitch [expr {round($steps * $strap_step / $site_width) * $site_width}]
 set lane_area [expr {$pitch * $lane_height - 2 * $buffer_area}]
 puts [format "floorplan: lane column pitch %.2f um (%.2f to %.2f), %.3f mm2 beside each lane's macros, %.0f%% of it for the lane's cells" \
     $pitch $pitch_min $pitch_max [expr {$lane_area / 1e6}] [expr {100 * $area(lanes) / $lanes / $lane_area}]]
