@@ -410,6 +410,26 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $aon_count cells in the always-on domain"
 
+# EXPANDER
+# The expander is guided into the switched rows east of the lanes and north of the channel, between
+# the lanes' channel mouths and the bitmap pins. Left free, global placement put it among the lane
+# columns' north rows, 2 mm from its pins. Other cells may use the region too.
+
+set lanes_east [expr {$x0 + $columns * $pitch}]
+set expander_box [list $lanes_east $channel_y1 [expr {$x1 - $strip_width}] [expr {$y1 - $box_height}]]
+set expander_region [odb::dbRegion_create $block EXPANDER]
+$expander_region setRegionType INCLUSIVE
+lassign $expander_box ex0 ey0 ex1 ey1
+odb::dbBox_create $expander_region [to_dbu $ex0] [to_dbu $ey0] [to_dbu $ex1] [to_dbu $ey1]
+set expander_group [odb::dbGroup_create $expander_region EXPANDER]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core[./]u_expander[./]} [plain_name $inst]]} {
+        $expander_group addInst $inst
+    }
+}
+puts [format "floorplan: %d expander cells guided into %.3f mm2 at x = %.2f to %.2f um, y = %.2f to %.2f um" \
+    [llength [$expander_group getInsts]] [expr {($ex1 - $ex0) * ($ey1 - $ey0) / 1e6}] $ex0 $ex1 $ey0 $ey1]
+
 # PINS
 # bus_in and bus_out take the same tracks, so that each bit runs straight through the channel and
 # on into the next head's block. The bitmap pins follow just north of bus_out.

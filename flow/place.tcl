@@ -101,7 +101,21 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $read_registers] SRAM read registers held beside their pins"
 
-global_placement -density 0.65 -timing_driven -routability_driven
+# The expander first settles in its region, east of the lanes, in a placement by wire length alone.
+# The region then goes, and timing-driven placement goes on from there. With the region kept, the
+# cells that timing-driven placement adds on the expander's nets were held outside its edge, and
+# setup missed by 9.3 ns.
+
+global_placement -density 0.65
+set expander_group [$block findGroup EXPANDER]
+set expander_region [$expander_group getRegion]
+foreach inst [$expander_group getInsts] {
+    $expander_group removeInst $inst
+}
+odb::dbGroup_destroy $expander_group
+odb::dbRegion_destroy $expander_region
+
+global_placement -incremental -density 0.65 -timing_driven -routability_driven
 
 foreach inst $read_registers {
     $inst setPlacementStatus PLACED
