@@ -274,12 +274,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # RECORD STORE AND BAND TABLE
 # The east region is too narrow for the store and the table side by side with the strip and the box,
 # so the store moves south of the channel's east end. It stands as two facing pairs flush with the
-# south and east edges, the intake between the upper pair and the dispatcher between the lower one,
-# and both channels open west toward the lanes. The rows between the store and the always-on channel
-# take the object stream's register stage on its way from the north edge. The band table stands
-# flush with the north edge just west of the object pins, facing the expander.
+# south edge, the intake between the upper pair and the dispatcher between the lower one. The store
+# is centred between the lanes and the east edge, so that both ends of its channels are open. Flush
+# with the east edge, all traffic between the two channels went round the west end, and global
+# routing overflowed there by 3,442 tracks against 981 centred. The rows between the store and the
+# always-on channel take the object stream's register stage on its way from the north edge. The
+# band table stands flush with the north edge just west of the object pins, facing the expander.
 
-set store_x [expr {$x1 - $store_width}]
+set store_x [snap_down [expr {($x0 + $columns * $pitch + $x1 - $store_width) / 2}] $site_width]
 set store_channel [expr {40 * $row_height}]
 set store_y(3) $y0
 set store_y(2) [expr {$y0 + [snap_up $store_height $row_height] + $store_channel}]
