@@ -155,6 +155,7 @@ module tb_expander;
   logic [31:0]  span_list [MAX_LINES][64];
   logic [127:0] expected [MAX_LINES][64];
   int           line_kind [MAX_LINES];
+  longint       line_last_read [MAX_LINES];
 
   // Words of one line by edge count: 17, 18, 19, 20, dense, dense with bit 126 or 127 set.
   localparam int WORD_CLASSES = 6;
@@ -268,6 +269,7 @@ module tb_expander;
     end
 
     line_kind[line] = kind;
+    line_last_read[line] = -1;
     span_total[line] = model.spans.size();
     foreach (model.spans[i]) begin
       span_t span;
@@ -479,6 +481,16 @@ module tb_expander;
     release_set.push_back(second);
   endfunction
 
+  // With a light line between them, the writer is free to start the second
+  // line as soon as the readout of the first begins, so only the release
+  // rules hold it back.
+  function automatic void add_through(int first, int between, int second);
+    release_set.push_back(first);
+    release_set.push_back(between);
+    release_set.push_back(second);
+    release_set.push_back(between);
+  endfunction
+
   function automatic void make_sets();
     dense_set = '{DENSE_FIRST, DENSE_MIDDLE, DENSE_LAST, DENSE_FIRST, DENSE_OPEN, DENSE_HEAD_RUN,
                   DENSE_TAIL_RUN, DENSE_HEAD_RUN, DENSE_TAIL_RUN, DENSE_TAIL_RUN, TWO_PER_WORD, DENSE_LAST,
@@ -504,6 +516,10 @@ module tb_expander;
     add_order(LIGHT, SPARSE_TAIL);
     add_order(EMPTY, SPARSE_HEAD);
     add_order(SPARSE_TAIL, DENSE_HEAD_RUN);
+    add_through(SPARSE_TAIL, EMPTY, SPARSE_HEAD);
+    add_through(SPARSE_TAIL, LIGHT, TWO_PER_WORD);
+    add_through(DENSE_TAIL, EMPTY, SPARSE_HEAD);
+    add_through(SPARSE_TAIL, EMPTY, DENSE_FIRST);
     release_set.push_back(SPARSE_TAIL);
     release_set.push_back(SPARSE_HEAD);
     release_set.push_back(SPARSE_TAIL);
@@ -598,6 +614,7 @@ module tb_expander;
           end else if (index < int'(span_total[line])) begin
             lane_read_mask[lane][k][index] <= 1'b1;
             lane_stage[lane] <= span_list[line][index];
+            line_last_read[line] <= cycle;
           end
         end
         lane_rdata[lane] <= lane_stage[lane];
@@ -671,6 +688,16 @@ module tb_expander;
   // Every line kind must be seen at full rate and behind stalls.
   int           kind_timed [KINDS] = '{default: 0};
   int           kind_stalled [KINDS] = '{default: 0};
+
+  // Fetch margin, from the last span read of a line to its first beat, in
+  // steady streaming at full rate. Reported, not checked.
+  int           kind_margin [KINDS] = '{default: 1 << 30};
+  int           release_margin [2] = '{default: 1 << 30};    // line between them heavy, light
+
+  function automatic bit release_order(int line);
+    return (line_kind[line - 2] == SPARSE_TAIL || line_kind[line - 2] == DENSE_TAIL)
+           && (line_kind[line] == SPARSE_HEAD || line_kind[line] == TWO_PER_WORD || line_kind[line] == DENSE_FIRST);
+  endfunction
   longint       words_checked [WORD_CLASSES] = '{default: 0};
 
   // Drains are requested in mid-line, so the line in progress must end and no other start.
@@ -740,6 +767,15 @@ module tb_expander;
         last_transfer <= cycle;
         if (out_beat == 0) begin
           line_start <= cycle;
+          if (out_line >= 2 && out_line < plan_lines && line_last_read[out_line] >= 0 && ready_percent == 100 && !long_stalls
+              && lane_delay == 0 && !drain_mode && cycle - first_transfer == longint'(out_line) * LINE_BEATS) begin
+            if (cycle - line_last_read[out_line] < longint'(kind_margin[line_kind[out_line]])) begin
+              kind_margin[line_kind[out_line]] = int'(cycle - line_last_read[out_line]);
+            end
+            if (release_order(out_line) && cycle - line_last_read[out_line] < longint'(release_margin[span_total[out_line - 1] <= 8])) begin
+              release_margin[span_total[out_line - 1] <= 8] = int'(cycle - line_last_read[out_line]);
+            end
+          end
           line_ready_run <= 1'b1;
           line_stalled <= 1'b0;
           if (drain_pending) begin
@@ -1053,6 +1089,13 @@ module tb_expander;
     $display("words checked: %0d of 17 edges, %0d of 18, %0d of 19, %0d of 20, %0d dense, %0d dense with bit 126 or 127",
              words_checked[0], words_checked[1], words_checked[2], words_checked[3], words_checked[4], words_checked[5]);
     $display("drains completed %0d, resets in mid-line %0d", drains_done, mid_line_resets);
+    $display("least fetch margin after a tail line, %0d cycles with a heavy line between, %0d with a light one",
+             release_margin[0], release_margin[1]);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      if (kind_margin[kind] < (1 << 30)) begin
+        $display("least fetch margin %-14s %4d cycles", kind_name(kind), kind_margin[kind]);
+      end
+    end
 
     if (errors == 0) begin
       $display("PASS LANES=%0d: %0d lines checked, longest line %0d cycles", LANES, total_lines, worst_line_cycles);
