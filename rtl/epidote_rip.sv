@@ -1,6 +1,6 @@
 // Run-length rasterizer block of the laser direct imager controller.
 module epidote_rip #(
-  parameter int LANES = 4
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
