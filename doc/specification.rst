@@ -143,7 +143,7 @@ Throughput
 Size
     2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the accumulator, the window, the beat pipeline, the output and skid registers and the gather, the expander holds about 3,600 flops, about 0.18 mm2 at the scan flop's 49 um2. The window's shifter, the placement of a dense mask, the 18 offset decoders and the prefix XOR add about 12,000 gates. The expander's budget is 0.40 mm2 of synthesized cells, and its aim 0.30 mm2.
 
-Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies. The drain lets the readout finish its line and start no other.
+Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies. The readout decides to start the next line at the end of its current one, six beats before that line's last beat reaches ``pix_tdata``, and a read word's code is cleared at once. A drain that arrives in those six beats therefore lets the next line go out whole, and it cannot be held back.
 
 Memories
 --------
@@ -258,7 +258,7 @@ The sequencer runs on ``reg_clk`` with the states of the interface (Power sequen
 - No combinational path runs from ``pwr_rail_good`` to a port.
 - In ``test_mode``, which is taken from the port and not from a scanned register, ``pwr_rail_on`` is forced to 1 after its register, the clamps are held open, the clock gate passes the clock and the core reset follows the ``rst_n`` bypass.
 
-The core leaves reset about 10 ``reg_clk`` cycles (129 ns) after the edge that samples ``pwr_rail_good`` high. That is 8 cycles in RESET, one in UNCLAMP and one for the core reset synchronizer. With ``pix_tready`` high a drain lasts at most one line (64 ``clk`` or 32 ``reg_clk`` cycles), so ``pwr_rail_on`` falls at most about 40 ``reg_clk`` cycles (0.5 us) after ``CTRL.POWER`` is cleared. These two figures come from the state table and have not yet been measured in simulation.
+The core leaves reset about 10 ``reg_clk`` cycles (129 ns) after the edge that samples ``pwr_rail_good`` high. That is 8 cycles in RESET, one in UNCLAMP and one for the core reset synchronizer. With ``pix_tready`` high a drain lasts at most the rest of one line and the whole of the next, about 70 ``clk`` or 35 ``reg_clk`` cycles, so ``pwr_rail_on`` falls at most about 43 ``reg_clk`` cycles (0.55 us) after ``CTRL.POWER`` is cleared. These two figures come from the state table and have not yet been measured in simulation.
 
 Power window
 ~~~~~~~~~~~~
