@@ -3,37 +3,37 @@ Epidote-RIP floorplan
 
 The block is one flat core in IHP SG13G2 with 21 SRAMs at eight lanes, an always-on region shaped as a channel, a strip and a box, and a switched domain that takes the rest. This note derives the outline, the macro and pin placement, the domains, the power grid, the scan chains, the core reset tree and the clock trees, and records what the runs gave. The scripts are in ``flow/``, ``scripts/check_floorplan.py`` holds the layout to the targets below, and ``flow/picture.tcl`` draws it.
 
-Release 1.0 was laid out at four lanes with 13 SRAMs. The outline, the macros and the taps below are those of eight lanes, from run F1, the floorplan stage of a472c2d on a netlist synthesized at eight lanes with the four-lane expander (166,108 cells). From "Power domains" on, the methods hold for both, and the figures other than the taps and bridges are those of the four-lane layouts named as in "Layout runs" (L19 unless a row names another run).
+Release 1.0 was laid out at four lanes with 13 SRAMs. The outline, the macros, the taps and the placed figures below are those of eight lanes, from run P1, the floorplan and placement of c3f238f on the first eight-lane netlist with the rebuilt expander (RTL of fbfce23, 127,652 cells as synthesized). Run F1 was the floorplan stage of a472c2d on an eight-lane netlist with the four-lane expander (166,108 cells), at the estimated outline. From "Power domains" on, the methods hold for both lane counts, and the figures other than the taps, the bridges and the placement at eight lanes are those of the four-lane layouts named as in "Layout runs" (L19 unless a row names another run).
 
 Outline
 -------
 
 The core is three wide by two high and sized at 63% utilization, counted as standard-cell plus macro area over core area, in whole row pairs and sites. The grid is fed by taps on TopMetal2 inside the core, so the die needs no room for a ring. The margin is one row at the top and bottom and ten sites at each side, which keeps the tracks of every layer in step with the sites.
 
-Until the netlist with the rebuilt expander exists, the outline is set from an estimate. The eight-lane synthesis of F1 gives the lanes, the other switched units and the always-on cells, and the expander is taken at the specification's budget.
+The outline was set from the first eight-lane netlist with the rebuilt expander, as synthesized before scan. The flow uses these figures from then on, and prints the outline that its netlist would give beside them.
 
-.. list-table:: Outline at eight lanes, estimate
+.. list-table:: Outline at eight lanes, P1
    :header-rows: 1
 
    * - Item
      - Value
-   * - standard cells
-     - about 2.0 mm2 (lanes 1.363, other switched 0.278 and always-on 0.036 from F1, expander 0.30 to 0.40)
+   * - standard cells, as synthesized
+     - 2.100 mm2 (lanes 1.365, expander 0.408, other switched 0.292, always-on 0.036)
    * - macros
      - 1.962 mm2 (16 span buffers, 4 record stores, 1 band table)
    * - core for 63%
-     - 6.286 mm2, rounded up to 542 rows and 6,403 sites
+     - 6.448 mm2, rounded up to 550 rows and 6,497 sites
    * - core
-     - 3,073.44 by 2,048.76 um, 6.297 mm2
+     - 3,118.56 by 2,079.00 um, 6.483 mm2, 62.7% as synthesized
    * - die
-     - 3,083.04 by 2,056.32 um
+     - 3,128.16 by 2,086.56 um
 
-The floorplan prints the outline that its own netlist would give at 63%. F1 printed 3,583.68 by 2,388.96 um, because its expander holds 1.74 mm2 of cells, and the outline is to be frozen from the first netlist with the rebuilt expander. The four-lane release had 2.710 mm2 of cells and 1.192 mm2 of macros in a core of 3,050.88 by 2,033.64 um.
+Before that netlist existed, F1 used an estimate of 2.0 mm2 of cells (its own lanes, other switched and always-on cells, with the expander at the specification's budget) for a core of 3,073.44 by 2,048.76 um. The four-lane release had 2.710 mm2 of cells and 1.192 mm2 of macros in a core of 3,050.88 by 2,033.64 um.
 
 Always-on region
 ----------------
 
-The neighbor bus decides the channel. Its 257 bits enter on Metal3 at the west edge and leave at the east edge on the same tracks, one bit on every second track (0.84 um), so each bit runs straight through the block and on into the next head's block. The 257 pins span 215.9 um, and the channel is 60 rows (226.8 um) high, centered with both edges on even rows, where the rail is VSS (y = 910.98 to 1,137.78 um in F1). The two bus stages stay in the middle third of the channel. Their data bits settle there by themselves, between the two columns of pins, and the two valid bits, which their reset would pull east, are moved back before legalization.
+The neighbor bus decides the channel. Its 257 bits enter on Metal3 at the west edge and leave at the east edge on the same tracks, one bit on every second track (0.84 um), so each bit runs straight through the block and on into the next head's block. The 257 pins span 215.9 um, and the channel is 60 rows (226.8 um) high, centered with both edges on even rows, where the rail is VSS (y = 926.10 to 1,152.90 um in P1). The two bus stages stay in the middle third of the channel. Their data bits settle there by themselves, between the two columns of pins, and the two valid bits, which their reset would pull east, are moved back before legalization.
 
 The box in the north-east corner holds the register port, the sequencer, the reset synchronizers and the switched clock gate. It is as wide as its 151 north pins at three Metal2 tracks each (237.6 um) and 40 rows (151.2 um) high, the least we allow. The strip is 40.32 um wide and joins the channel to the box along the east edge. It holds the bitmap clamps, and the bitmap pins sit on the east edge just above ``bus_out``.
 
@@ -46,44 +46,48 @@ Every macro has its pins on the bottom edge in R0, so each is placed in R0 (pins
 
 A lane is a facing pair around its logic channel, ``u_buffer_0`` above in R0 and ``u_buffer_1`` below in MX. The span buffers form two columns of four lanes, one on the west edge and one east of it at the column pitch. Each column has two lanes above the always-on channel and two below, with neighboring pairs back to back. The lane channels are horizontal and open east, toward the expander, so neither the records nor the spans cross a macro. Each lane owns the open rows east of its pair up to the column pitch.
 
-.. list-table:: Lane columns of F1
+.. list-table:: Lane columns of P1
    :header-rows: 1
 
    * - Item
      - Value
    * - lane cells, as synthesized
-     - 0.170 mm2 each
+     - 0.171 mm2 each
    * - rows of each half
-     - 240 south and 242 north of the channel
+     - 244 south and 246 north of the channel
    * - lane height, lower bottom to upper top
-     - 443.15 um (two macros of 136.97 um and a lane channel of 44 rows)
+     - 450.71 um (two macros of 136.97 um and a lane channel of 46 rows)
    * - pitch for 0.26 mm2 beside each pair
-     - (0.26 + 2 x 0.0963) mm2 / 443.15 um = 1,021.44 um on the site grid
+     - (0.26 + 2 x 0.0963) mm2 / 450.71 um = 1,004.16 um on the site grid
    * - pitch that leaves room east of the lanes
-     - (3,073.44 - 824.48) um / 2 = 1,124.16 um
+     - (3,118.56 - 824.48) um / 2 = 1,146.72 um
    * - pitch for equal density of lanes and the rest
-     - about 1,140 um with the estimate, so 1,124.16 um, and 1,021.44 um in F1
+     - 1,114.08 um, set to 34 TopMetal1 strap steps, 1,115.04 um
+   * - area beside each pair
+     - 0.310 mm2, 55% of it for the lane's cells as synthesized
+   * - area east of the lanes
+     - 1.266 mm2 for 0.700 mm2 of expander and other switched cells, 55%
 
-The room east of the lanes is the wider of the record store with a channel mouth of 40 um (824.48 um) and the band table with 40 um, the object pins and the box (812.16 um). The pitch gives the lanes the share of the free switched area that their cells have of all switched cells, within these two bounds. F1 took the lower bound, because its expander holds most of the switched cells. The outer macro of each half is flush with the core edge, the pairs meet back to back with two rows between them, and the inner pairs keep two rows from the always-on channel. These gaps are placement blockages without rows, since cells there could reach their pins only from the ends.
+The room east of the lanes is the wider of the record store with a channel mouth of 40 um (824.48 um) and the band table with 40 um, the object pins and the box (812.16 um). The pitch gives the lanes the share of the free switched area that their cells have of all switched cells, within these two bounds. It is then set to a whole number of TopMetal1 strap steps (32.8 um), so that each column meets the straps as the first does. With a pitch off that step, one span buffer edge ran 1.5 um into a strap and the Metal5 straps over the macro got no vias there. F1, at the estimated outline and with the four-lane expander, took the lower bound (1,021.44 um). The outer macro of each half is flush with the core edge, the pairs meet back to back with two rows between them, and the inner pairs keep two rows from the always-on channel. These gaps are placement blockages without rows, since cells there could reach their pins only from the ends.
 
-The two lane columns leave 825 to 1,031 um east of them. The record store is 784.48 um wide, so it cannot stand beside the band table (416.64 um) there. Its four macros and the table, stacked with their channels, would need about 947 um of the 907 um of the south half. The store therefore stands south of the channel's east end, as two facing pairs flush with the south and east edges. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel, with the intake in the upper channel and the dispatcher in the lower one, and both channels open west toward the lanes. The 119 um of rows between the store and the always-on channel are left open for the object stream's register stage on its way from the north edge, and for the wires to the band table.
+The two lane columns leave 888 um east of them. The record store is 784.48 um wide, so it cannot stand beside the band table (416.64 um) there. Its four macros and the table, stacked with their channels, would need about 947 um of the 922 um of the south half. The store therefore stands south of the channel's east end, as two facing pairs flush with the south edge. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel, with the intake in the upper channel and the dispatcher in the lower one. The store is centred between the lanes and the east edge, 52 um from each, so both ends of its channels are open. Flush with the east edge, as first drawn, all traffic between the two channels went round their west ends, and a global route of the placed design overflowed the adjusted capacity by 3,442 tracks on 1,669 gcell edges, 87% of it at that end. Centred, the same route overflows by 981 tracks on 560 edges. The 134 um of rows between the store and the always-on channel are left open for the object stream's register stage on its way from the north edge, and for the wires to the band table.
 
-The band table stands flush with the north edge in R0, facing the expander, just west of the object pins, which sit on the north edge west of the box. Its east edge lies midway between two TopMetal1 straps, because on a strap the grid could not drop a via on the sliver left beside the macro. The expander has no region of its own. It is meant to settle toward the east edge at mid-height, beside the bitmap pins and between the lanes' channel mouths, and the check reports where its cells stand.
+The band table stands flush with the north edge in R0, facing the expander, just west of the object pins, which sit on the north edge west of the box. Its east edge lies midway between two TopMetal1 straps, because on a strap the grid could not drop a via on the sliver left beside the macro. The expander stands east of the lanes and north of the channel, beside the bitmap pins and the lanes' channel mouths. Left free, global placement put it among the north rows of the first lane column, 2 mm from its pins. It is therefore guided by a region over the switched rows east of the lanes, from the channel up to the box (0.660 mm2), for a first global placement by wire length alone. The region is then removed and timing-driven placement goes on from there. Kept through timing-driven placement, the region held the cells that this placement adds on the expander's nets outside its edge, and setup missed by 9.3 ns. In P1, 96% of the expander stands east of the lanes, centred at (2,607, 1,531) um.
 
-.. list-table:: Store and table of F1
+.. list-table:: Store and table of P1
    :header-rows: 1
 
    * - Macro
      - Lower-left corner (um)
      - Orientation
    * - ``g_half[1].u_beat1``, ``g_half[1].u_beat0``
-     - (2,293.76, 3.78), (2,293.76, 275.94)
+     - (2,286.72, 3.78), (2,286.72, 275.94)
      - MX, R0
    * - ``g_half[0].u_beat1``, ``g_half[0].u_beat0``
-     - (2,293.76, 402.28), (2,293.76, 672.84)
+     - (2,286.72, 402.28), (2,286.72, 672.84)
      - MX, R0
    * - ``u_table``
-     - (2,244.96, 1,933.76)
+     - (2,310.24, 1,964.00)
      - R0
 
 Power domains
@@ -130,11 +134,11 @@ Power grid
      - 10.0 by 196.8 um
      -
 
-Metal1 and Metal5 run in parallel, so the narrow Metal4 straps join them. Each always-on area is a grid domain of its own, because a grid region has a single box. The switched grid stops at the edges of the always-on areas, and its TopMetal1 straps are bridged across the channel (93 bridges in F1). That joins the two switched halves, and the bridges in line with the channel's VSS straps join the two grounds. A ``VDD_AON`` and a ``VSS`` spine run up the strip from the channel into the box. Each continues the strip's own strap of its net, so it keeps the spacing that the grid gave that strap. Each VSS rail on an edge between two always-on areas belongs to the channel or the box, which reach 0.7 um past it, because a domain that ends exactly on a row edge loses the vias of that rail.
+Metal1 and Metal5 run in parallel, so the narrow Metal4 straps join them. Each always-on area is a grid domain of its own, because a grid region has a single box. The switched grid stops at the edges of the always-on areas, and its TopMetal1 straps are bridged across the channel (94 bridges in P1). That joins the two switched halves, and the bridges in line with the channel's VSS straps join the two grounds. A ``VDD_AON`` and a ``VSS`` spine run up the strip from the channel into the box. Each continues the strip's own strap of its net, so it keeps the spacing that the grid gave that strap. Each VSS rail on an edge between two always-on areas belongs to the channel or the box, which reach 0.7 um past it, because a domain that ends exactly on a row edge loses the vias of that rail.
 
 There are ten supply taps, each with a VSS tap whose centre is 20 um above its own. A tap spans three TopMetal1 straps of its net, and its corners lie on a 10 nm grid, inside the kit's 5 nm grid. The taps are 10 um wide, over the 5 um of the kit's wide-metal rule (TM2.bR), so a tap and its VSS tap keep 10 um apart. ``check_floorplan.py`` measures that rule on every TopMetal2 shape. The script draws the vias of the taps and spines itself and leaves out any crossing that a via of the grid already serves, since two arrays on one crossing break the cut spacing.
 
-.. list-table:: Taps of F1
+.. list-table:: Taps of P1
    :header-rows: 1
 
    * - Net
@@ -142,21 +146,21 @@ There are ten supply taps, each with a VSS tap whose centre is 20 um above its o
      - Centre (um)
    * - ``VDD_AON``
      - channel west, middle, east
-     - (201.60, 1,024.38), (1,541.52, 1,024.38), (2,881.44, 1,024.38)
+     - (201.60, 1,039.50), (1,564.08, 1,039.50), (2,926.56, 1,039.50)
    * - ``VDD_AON``
      - box
-     - (2,959.44, 1,966.94)
+     - (3,004.56, 1,997.18)
    * - ``VDD_SW``
      - north half
-     - (517.14, 1,595.16), (1,541.52, 1,595.16), (2,565.90, 1,595.16)
+     - (524.66, 1,617.84), (1,564.08, 1,617.84), (2,603.50, 1,617.84)
    * - ``VDD_SW``
      - south half
-     - (517.14, 457.38), (1,541.52, 457.38), (2,565.90, 457.38)
+     - (524.66, 464.94), (1,564.08, 464.94), (2,603.50, 464.94)
    * - ``VSS``
      - 20 um above each of the taps above
      -
 
-The ``VDD_SW`` taps stand at one sixth, one half and five sixths of the width, over the two lane columns and the east region, and at mid-height of each half. Each of the 20 taps meets three straps of its net, or more where a spine runs beneath. The grid script is the same for four and eight lanes and takes every position from the outline and the always-on boxes. The TopMetal2 check passes on F1 (``scripts/check_tm2.py`` on its DEF).
+The ``VDD_SW`` taps stand at one sixth, one half and five sixths of the width, over the two lane columns and the east region, and at mid-height of each half. Each of the 20 taps meets three straps of its net, or more where a spine runs beneath. The grid script is the same for four and eight lanes and takes every position from the outline and the always-on boxes. The TopMetal2 check passes on the floorplan and placement of P1 (``scripts/check_tm2.py`` on their DEFs). The drop has not been analysed again at this outline.
 
 We sized the grid at eight lanes, on a placed design of 8.29 mm2, with a static drop analysis at the slow corner (1.08 V), fed at the tap centres, with an activity of 0.2 on every net. That is 318 mW on ``VDD_SW`` and 22 mW on ``VDD_AON``, an estimate, since the workload's activity was not available. A first grid with 2 um Metal5 straps, 6 um TopMetal1 straps and taps over two straps dropped 2.5% on ``VDD_SW``, nearly all of it in spreading along Metal5 from the taps. The wider straps and longer taps brought it to the figures below. They were not measured again at four lanes.
 
@@ -220,7 +224,7 @@ Arrivals count from the clock edge at the synchronizer and include its clock-to-
 Placement
 ---------
 
-Synthesis's buffers are taken out before global placement, which is timing- and routability-driven at a target density of 0.65 that the placer raises to what the cells need. Then come the scan stitch, the reset tree, ``repair_design`` and ``repair_timing`` against the functional constraints, the domain upkeep, the bus stages' move into the middle third and detailed placement. Repair reads the functional constraints, where ``scan_en`` is 0, because its paths into every flop at the functional clock, which no mode asks for, took the repair's whole effort.
+Synthesis's buffers are taken out before global placement. A first pass by wire length alone places the expander in its region (see Macros), and the main pass, timing- and routability-driven, goes on from there at a target density of 0.65 that the placer raises to what the cells need. Then come the scan stitch, the reset tree, ``repair_design`` and ``repair_timing`` against the functional constraints, the domain upkeep, the bus stages' move into the middle third and detailed placement. Repair reads the functional constraints, where ``scan_en`` is 0, because its paths into every flop at the functional clock, which no mode asks for, took the repair's whole effort.
 
 .. list-table:: Placement of L19, slow corner, mode ``func``, ideal clocks
    :header-rows: 1
@@ -245,6 +249,36 @@ Synthesis's buffers are taken out before global placement, which is timing- and 
      - -0.662 ns, repaired after the trees
 
 The placer fills the lanes' rows as full as the rest.
+
+.. list-table:: Placement of P1, slow corner, mode ``func``, ideal clocks
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - utilization, core
+     - 62.7% as synthesized, 69.3% as placed
+   * - always-on region
+     - 0.055 of 0.775 mm2, 7.0%
+   * - each lane's 0.26 mm2 beside its pair
+     - 67.4 to 68.2% full
+   * - rest, north of the channel
+     - 0.641 of 0.973 mm2, 65.9%
+   * - rest, south of the channel
+     - 0.427 of 0.693 mm2, 61.6%
+   * - expander
+     - 0.455 mm2, centred at (2,607, 1,531) um, 96% east of the lanes
+   * - always-on instances
+     - 2,554
+   * - largest legalization move
+     - 161.1 um
+   * - setup WNS and TNS
+     - +0.071 ns, 0.000 ns (inside the expander's fetch)
+   * - hold WNS, fast corner
+     - -0.690 ns, to be repaired after the trees
+   * - global route of the placed design
+     - 981 tracks over the adjusted capacity on 560 gcell edges, all with free tracks, 0.5% of the die above 100%
+
+The global route was run by hand on the placed design, without the repairs of the routing stage. Its tightest spot, 109% of what detailed routing can fill, is at the east end of the dispatcher's channel. The object stream had no register stage yet in P1, and its ports met their budget with 1.29 ns to spare. The bitmap ports kept 0.86 ns and ``bus_in`` 1.90 ns.
 
 Clock trees
 -----------
@@ -357,24 +391,25 @@ Check
 
 The counts of macros and lanes come from the synthesized netlist. Chains and ``scan_en`` are traced through buffers and pairs of inverters, which repair uses alike. The check also reports the placed cells of each region and where the expander's cells stand. With ``--floorplan`` it reads the floorplan's DEF and leaves out what needs placed cells (placed utilization, cells per region, domains and chains), and says so.
 
-On F1 the floorplan check finds one fault, the utilization of the old expander (85.4% as synthesized). On a copy of F1 with the band table moved into the south rows of lane 6 and ``g_half[1].u_beat0`` turned to MX it fails with six more:
+On P1 the check finds one fault, one flop of the bus stages 4 um east of the middle third (see Not yet run). With ``--floorplan`` on the floorplan of P1 it passes. On a copy of the placed P1 with the band table moved into the south rows of lane 6 and ``u_buffer_0`` of lane 6 turned to MX it fails with five more:
 
 .. code-block:: text
 
-   FAIL utilization: 85.4% as synthesized, target 63%
-   FAIL macros: u_core.u_store.g_half[1].u_beat0.u_macro faces u_core.u_store.g_half[0].u_beat1.u_macro across 7.6 um
+   FAIL lanes: lane 6 is not a facing pair, upper pins down over lower pins up
    FAIL lanes: u_core.u_store.u_table.u_macro stands in the 0.26 mm2 east of lane 6
    FAIL lanes: u_core.u_store.u_table.u_macro closes the channel of lane 4 east of its pair
    FAIL lanes: u_core.u_store.u_table.u_macro closes the channel of lane 6 east of its pair
-   FAIL store: not two facing pairs, upper pins down over lower pins up
    FAIL table: the band table is not north of the channel and east of the lane columns
-   check_floorplan: FAIL, 7 faults
+   FAIL domains: 1 of 514 bus stage cells outside the middle third
+   check_floorplan: FAIL, 6 faults
 
-On the placed four-lane layout of the CI run it fails only on the store's position, south of the channel and flush with the south edge.
+On F1, with the four-lane expander, the floorplan check failed only on the utilization (85.4% as synthesized), and with the table moved and one store macro turned it also found the store's pairs broken. On the placed four-lane layout of the CI run it fails only on the store's position, south of the channel and flush with the south edge.
 
 Not yet run
 -----------
 
 - The routed layouts up to L22 miss setup and hold by small margins. Their sign-off figures are in the run records.
 - TopMetal1 and TopMetal2 are well under the kit's minimum density, since no metal fill is drawn.
-- No eight-lane layout has been placed with the rebuilt expander yet, so the outline is the estimate and the lanes' density, the expander's position and the grid's drop at eight lanes are unmeasured.
+- The eight-lane layout has been placed (P1) but has no clock trees or routing yet, and the grid's drop at this outline is unmeasured.
+- The bus stages are held 20 um inside the middle third before legalization. In P1 the 514 stage cells piled against that line, and legalization pushed one flop 4 um past the third, so the check fails. The margin in the domain upkeep must grow, or the stages need a box of their own.
+- The outline was frozen from the RTL of fbfce23, whose expander holds 0.408 mm2, at the top of its budget. An expander that grows or shrinks by much moves the 63% outline, and the object stream's register stage is still to come.
