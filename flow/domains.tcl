@@ -219,13 +219,13 @@ proc connect_supplies {} {
 }
 
 # The bus stages stay in the middle third of the channel. The valid bits would drift east, toward
-# their reset synchronizer. They are held 20 um inside it, since legalization moved 26 stage flops
-# packed at its edge up to 8.5 um past it (commit 551c391).
+# their reset synchronizer. They are held 40 um inside it, since legalization moved stage flops
+# packed at its edge up to 8.5 um past it, and at eight lanes one flop 24 um, past a margin of 20.
 proc keep_bus_stages {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set third [expr {([$core xMax] - [$core xMin]) / 3}]
-    set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+    set margin [expr {40 * [$block getDbUnitsPerMicron]}]
     foreach inst [$block getInsts] {
         if {[regexp {^u_aon[./]u_bus_pipe[./]} [plain_name $inst]]} {
             lassign [$inst getLocation] x y
