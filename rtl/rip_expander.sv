@@ -51,6 +51,7 @@ module rip_expander #(
   ) u_fetch (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .lane_ready       (lane_ready),
     .lane_band        (lane_band),
     .lane_frame_last  (lane_frame_last),
@@ -120,6 +121,7 @@ module rip_expander #(
   rip_expander_writer u_writer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .item_valid     (item_valid),
     .item_marker    (item_marker),
     .item_last      (item_last),
@@ -266,6 +268,7 @@ module rip_expander #(
 
   rip_expander_decode u_decode (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (window_advance),
     .use_offset (window_use),
     .offsets    (window_offsets),
@@ -284,6 +287,7 @@ module rip_expander #(
   rip_expander_prefix u_prefix (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .enable        (pipe_ready),
     .in_valid      (beat_valid),
     .in_toggles    (read_toggles),
@@ -304,6 +308,7 @@ module rip_expander #(
   rip_expander_output u_output (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (prefix_valid),
     .in_ready     (pipe_ready),
     .in_pixels    (prefix_pixels),

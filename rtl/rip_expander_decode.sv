@@ -1,6 +1,7 @@
 // Toggles of one word from its read window.
 module rip_expander_decode (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic [17:0]      use_offset,                  // offset k is one of the word's edges
   input  logic [17:0][6:0] offsets,
@@ -34,10 +35,18 @@ module rip_expander_decode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      toggles <= decoded;
-    end
+  // TOGGLE REGISTER
+  logic toggle_clock;
+
+  rip_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (toggle_clock)
+  );
+
+  always_ff @(posedge toggle_clock) begin
+    toggles <= decoded;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module rip_expander_fetch #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // LANES
   input  logic [LANES-1:0]       lane_ready,
@@ -39,26 +40,17 @@ module rip_expander_fetch #(
   localparam int STAGES = 4;                            // issue to the gather register
 
   // LANE STATUS
-  logic [LANES-1:0]       frame_last_q;
-  logic [LANES-1:0][27:0] count_q;
-  logic [LANES-1:0][3:0]  empty_q;                      // line k of the lane has no span
-  logic [LANES-1:0][3:0]  single_q;                     // line k of the lane has one span at most
+  logic [LANES-1:0] frame_last_q;
 
-  // The counts are tested as they are taken, so that the walk selects single bits.
   always_ff @(posedge clk) begin
     frame_last_q <= lane_frame_last;
-    count_q <= lane_count;
-    for (int index = 0; index < LANES; index++) begin
-      for (int k = 0; k < 4; k++) begin
-        empty_q[index][k] <= (lane_count[index][7*k +: 7] == 7'd0);
-        single_q[index][k] <= (lane_count[index][7*k +: 7] <= 7'd1);
-      end
-    end
   end
 
   // LINE WALK
   logic [LANE_BITS-1:0] lane;
   logic [1:0]           lane_line;                      // the lane's line k within the band
+  logic [LANE_BITS-1:0] lane_after;                     // the walk's next lane
+  logic [1:0]           line_after;                     // and its line
   logic [7:0]           band;
   logic [7:0]           band_held;                      // band, one cycle late after a change
   logic [7:0]           band_next;                      // band + 1
@@ -85,14 +77,52 @@ module rip_expander_fetch #(
   logic                 line_done;
   logic                 band_done;
 
+  // LINE COUNTS
+  // Only the walk's line is looked at, so its count is taken from the lanes as it stands and as it
+  // will stand once the current line is done. A line done in the last cycle picks the second.
+  logic [6:0]           count_here;
+  logic [6:0]           count_after;
+  logic                 done_q;
+  logic [6:0]           here_count_q;
+  logic                 here_empty_q;
+  logic                 here_single_q;
+  logic [6:0]           after_count_q;
+  logic                 after_empty_q;
+  logic                 after_single_q;
+  logic                 line_empty;
+  logic                 line_single;
+
+  assign count_here = lane_count[lane][7*lane_line +: 7];
+  assign count_after = lane_count[lane_after][7*line_after +: 7];
+
+  always_ff @(posedge clk) begin
+    here_count_q <= count_here;
+    here_empty_q <= (count_here == 7'd0);
+    here_single_q <= (count_here <= 7'd1);
+    after_count_q <= count_after;
+    after_empty_q <= (count_after == 7'd0);
+    after_single_q <= (count_after <= 7'd1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= line_done;
+    end
+  end
+
+  assign count_now = done_q ? after_count_q : here_count_q;
+  assign line_empty = done_q ? after_empty_q : here_empty_q;
+  assign line_single = done_q ? after_single_q : here_single_q;
+
   assign lane_present = present[lane];
-  assign count_now = count_q[lane][7*lane_line +: 7];
   assign credit = (outstanding < 4'(QUEUE_DEPTH));
   assign open_fire = !line_open && open_allowed && lane_present && credit;
   assign next_fire = line_open && credit;
   assign issue = open_fire || next_fire;
-  assign issue_marker = open_fire && empty_q[lane][lane_line];
-  assign issue_last = open_fire ? single_q[lane][lane_line] : (span_index + 7'd1 == span_count);
+  assign issue_marker = open_fire && line_empty;
+  assign issue_last = open_fire ? line_single : (span_index + 7'd1 == span_count);
   assign issue_index = open_fire ? 6'd0 : span_index[5:0];
   assign issue_frame_last = open_fire ? frame_last_q[lane] : line_frame_last;
   assign line_done = issue && issue_last;
@@ -108,6 +138,8 @@ module rip_expander_fetch #(
     if (!rst_n) begin
       lane <= '0;
       lane_line <= 2'd0;
+      lane_after <= LANE_BITS'(LANES > 1);
+      line_after <= (LANES > 1) ? 2'd0 : 2'd1;
       line_open <= 1'b0;
       span_index <= 7'd0;
       span_count <= 7'd0;
@@ -115,7 +147,7 @@ module rip_expander_fetch #(
       fetch_line <= 2'd0;
     end else begin
       if (open_fire) begin
-        line_open <= !single_q[lane][lane_line];
+        line_open <= !line_single;
         span_index <= 7'd1;
         span_count <= count_now;
         line_frame_last <= frame_last_q[lane];
@@ -126,11 +158,13 @@ module rip_expander_fetch #(
 
       if (line_done) begin
         fetch_line <= fetch_line + 2'd1;
-        if (lane == LANE_BITS'(LANES - 1)) begin
-          lane <= '0;
-          lane_line <= lane_line + 2'd1;
+        lane <= lane_after;
+        lane_line <= line_after;
+        if (lane_after == LANE_BITS'(LANES - 1)) begin
+          lane_after <= '0;
+          line_after <= line_after + 2'd1;
         end else begin
-          lane <= lane + 1'b1;
+          lane_after <= lane_after + 1'b1;
         end
       end
     end
@@ -275,13 +309,35 @@ module rip_expander_fetch #(
   logic        queue_valid;
   logic        head_take;
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      queue_marker[write_pointer[2:0]] <= stage_marker[STAGES-1];
-      queue_last[write_pointer[2:0]] <= stage_last[STAGES-1];
-      queue_buffer[write_pointer[2:0]] <= stage_buffer[STAGES-1];
-      queue_start[write_pointer[2:0]] <= gather_start[arrive_lane];
-      queue_end[write_pointer[2:0]] <= gather_end[arrive_lane];
+  // Each entry has a clock gate, so its flops need no hold multiplexer.
+  logic        arrive_marker;
+  logic        arrive_last;
+  logic        arrive_buffer;
+  logic [12:0] arrive_start;
+  logic [13:0] arrive_end;
+
+  assign arrive_marker = stage_marker[STAGES-1];
+  assign arrive_last = stage_last[STAGES-1];
+  assign arrive_buffer = stage_buffer[STAGES-1];
+  assign arrive_start = gather_start[arrive_lane];
+  assign arrive_end = gather_end[arrive_lane];
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    rip_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (arrive && (write_pointer[2:0] == 3'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue_marker[entry] <= arrive_marker;
+      queue_last[entry] <= arrive_last;
+      queue_buffer[entry] <= arrive_buffer;
+      queue_start[entry] <= arrive_start;
+      queue_end[entry] <= arrive_end;
     end
   end
 
@@ -315,16 +371,23 @@ module rip_expander_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take && queue_valid) begin
-      item_marker <= queue_marker[read_pointer[2:0]];
-      item_last <= queue_last[read_pointer[2:0]];
-      item_buffer <= queue_buffer[read_pointer[2:0]];
-      item_start <= queue_start[read_pointer[2:0]];
-      item_end <= queue_end[read_pointer[2:0]];
-      item_has_end <= !queue_end[read_pointer[2:0]][13];
-      item_same_word <= (queue_end[read_pointer[2:0]][12:7] == queue_start[read_pointer[2:0]][12:7]);
-    end
+  logic head_clock;
+
+  rip_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_take && queue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    item_marker <= queue_marker[read_pointer[2:0]];
+    item_last <= queue_last[read_pointer[2:0]];
+    item_buffer <= queue_buffer[read_pointer[2:0]];
+    item_start <= queue_start[read_pointer[2:0]];
+    item_end <= queue_end[read_pointer[2:0]];
+    item_has_end <= !queue_end[read_pointer[2:0]][13];
+    item_same_word <= (queue_end[read_pointer[2:0]][12:7] == queue_start[read_pointer[2:0]][12:7]);
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module rip_expander_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   output logic         in_ready,                        // from a register
   input  logic [127:0] in_pixels,
@@ -74,14 +75,21 @@ module rip_expander_output (
   end
 
   // The skid loads whenever it is empty, and only a load under a stalled output marks it valid,
-  // so that pix_tready does not reach the enables of its 131 flops.
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_pixels <= in_pixels;
-      skid_first <= in_first;
-      skid_last <= in_last;
-      skid_frame_end <= in_frame_end;
-    end
+  // so that pix_tready does not reach the clock gate of its 131 flops.
+  logic skid_clock;
+
+  rip_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (!skid_valid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_pixels <= in_pixels;
+    skid_first <= in_first;
+    skid_last <= in_last;
+    skid_frame_end <= in_frame_end;
   end
 
 endmodule

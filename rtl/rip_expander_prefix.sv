@@ -2,6 +2,7 @@
 module rip_expander_prefix (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,                          // the beat pipeline moves
   input  logic         in_valid,
   input  logic [127:0] in_toggles,
@@ -25,6 +26,10 @@ module rip_expander_prefix (
   end
 
   // STAGE REGISTER
+  // The line's parity so far is folded into the first 16 bits, which the upper levels carry to
+  // every bit, so the seed drives 16 gates and not 128.
+  logic         seed;
+  logic         stage_clock;
   logic [127:0] partial;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,10 +46,15 @@ module rip_expander_prefix (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && in_valid) begin
-      partial <= lower[4];
-    end
+  rip_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable && in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    partial <= lower[4] ^ {112'd0, {16{seed}}};
   end
 
   // LEVELS 5 TO 7
@@ -56,16 +66,20 @@ module rip_expander_prefix (
     assign upper[level+1] = upper[level] ^ (upper[level] << (16 << level));
   end
 
-  // LINE PARITY
-  logic parity;                                         // toggles so far in the line, modulo 2
+  assign out_pixels = upper[3];
 
-  assign out_pixels = upper[3] ^ {128{parity}};
+  // LINE PARITY
+  // The beat leaving the register seeds the one entering it. Without one, the parity held from
+  // the last beat that left does.
+  logic parity;                                         // last pixel of the line so far
+
+  assign seed = (enable && out_valid) ? (!out_last && out_pixels[127]) : parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity <= 1'b0;
-    end else if (enable && out_valid) begin
-      parity <= out_last ? 1'b0 : out_pixels[127];
+    end else begin
+      parity <= seed;
     end
   end
 

@@ -196,12 +196,18 @@ module rip_expander_store (
   end
 
   logic [WINDOW_SLOTS-1:0][6:0] window;
+  logic                         window_clock;
 
-  always_ff @(posedge clk) begin
-    if (window_enable) begin
-      for (int k = 0; k < WINDOW_SLOTS; k++) begin
-        window[k] <= turn[5][k];
-      end
+  rip_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    for (int k = 0; k < WINDOW_SLOTS; k++) begin
+      window[k] <= turn[5][k];
     end
   end
 

@@ -2,6 +2,7 @@
 module rip_expander_writer (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // SPAN QUEUE
   input  logic                 item_valid,
@@ -105,34 +106,46 @@ module rip_expander_writer (
 
   // RELEASE
   // Every slot of the span must lie less than 128 ahead of its half's read pointer, and every code
-  // it closes must have been read by the line two back.
+  // it closes must have been read by the line two back. The room for one and for two more slots is
+  // found from the pointers alone, so the span's own slot count only selects.
   logic [7:0] distance;
-  logic [8:0] reach;
+  logic       room_one;
+  logic       room_two;
   logic [5:0] word_high;
   logic       slot_free;
   logic       code_free;
 
   assign distance = pointer - read_pointer[item_buffer];
-  assign reach = {1'b0, distance} + 9'(new_slots);
-  assign slot_free = (reach <= 9'd128);
+  assign room_one = (distance <= 8'd127);
+  assign room_two = (distance <= 8'd126);
+  assign slot_free = room_two || (room_one && !(start_slot && end_slot)) || (!start_slot && !end_slot);
   assign word_high = close_end ? end_word : (close_start ? start_word : word);
   assign code_free = !(close_word || close_start) || !read_shared || (word_high < read_word);
 
   assign item_pop = item_valid && (item_marker || (slot_free && code_free));
 
   // STATE
+  // The word state and the accumulator share a clock gate, so the late pop drives one enable.
   logic take;
+  logic state_clock;
 
   assign take = item_pop && !item_marker;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rip_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (state_clock)
+  );
+
+  always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
       word <= 6'd0;
       count <= 5'd0;
       first <= 8'd0;
       write_pointer <= '0;
-    end else if (take) begin
+    end else begin
       open <= !item_last;
       write_pointer[item_buffer] <= pointer_next;
       if (end_new_word) begin
@@ -147,13 +160,11 @@ module rip_expander_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      if (end_new_word) begin
-        accumulator <= end_bit;
-      end else begin
-        accumulator <= (start_in_word ? accumulator : '0) | start_bit | ({128{item_has_end}} & end_bit);
-      end
+  always_ff @(posedge state_clock) begin
+    if (end_new_word) begin
+      accumulator <= end_bit;
+    end else begin
+      accumulator <= (start_in_word ? accumulator : '0) | start_bit | ({128{item_has_end}} & end_bit);
     end
   end
 
