@@ -35,6 +35,7 @@ module rip_expander_writer (
 );
 
   localparam logic [4:0] DENSE = 5'd19;                 // code of a word held as a mask
+  localparam int WINDOW_SPAN = 19;                      // slots of a dense word
 
   // WORD BEING FILLED
   logic       open;                                     // a word of the line has edges
@@ -91,8 +92,10 @@ module rip_expander_writer (
   assign new_slots = 2'(start_slot) + 2'(end_slot);
   assign pointer_next = pointer + 8'(new_slots);
 
+  // The start's word reaches DENSE when it already holds 18 or more edges, or 17 and the span
+  // ends in it too. This is written out so that the count does not pass the incrementers first.
   assign dense_word = close_word && (count == DENSE);
-  assign dense_start = close_start && (start_count == DENSE);
+  assign dense_start = close_start && start_in_word && ((count >= 5'd18) || ((count == 5'd17) && item_has_end && item_same_word));
   assign dense = dense_word || dense_start;
 
   // TOGGLE MASK
@@ -107,18 +110,15 @@ module rip_expander_writer (
   // RELEASE
   // Every slot of the span must lie less than 128 ahead of its half's read pointer, and every code
   // it closes must have been read by the line two back. The room for one and for two more slots is
-  // found from the pointers alone, so the span's own slot count only selects.
-  logic [7:0] distance;
-  logic       room_one;
-  logic       room_two;
+  // registered from the write pointers as they will stand and the read pointers as they stand, so
+  // a read pointer that moves is seen a cycle late, which only delays a span.
+  logic [1:0] room_one;                                 // distance at most 127
+  logic [1:0] room_two;                                 // distance at most 126
   logic [5:0] word_high;
   logic       slot_free;
   logic       code_free;
 
-  assign distance = pointer - read_pointer[item_buffer];
-  assign room_one = (distance <= 8'd127);
-  assign room_two = (distance <= 8'd126);
-  assign slot_free = room_two || (room_one && !(start_slot && end_slot)) || (!start_slot && !end_slot);
+  assign slot_free = room_two[item_buffer] || (room_one[item_buffer] && !(start_slot && end_slot)) || (!start_slot && !end_slot);
   assign word_high = close_end ? end_word : (close_start ? start_word : word);
   assign code_free = !(close_word || close_start) || !read_shared || (word_high < read_word);
 
@@ -156,6 +156,39 @@ module rip_expander_writer (
         word <= start_word;
         count <= start_count;
         first <= start_in_word ? first : pointer;
+      end
+    end
+  end
+
+  logic [1:0][7:0] held_distance;
+  logic [1:0][4:0] held_below;                          // bit n: distance at most 127 - n
+  logic [1:0]      taken_one;
+  logic [1:0]      taken_two;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      held_distance[h] = write_pointer[h] - read_pointer[h];
+      for (int n = 0; n < 5; n++) begin
+        held_below[h][n] = (held_distance[h] <= 8'(127 - n));
+      end
+      taken_one[h] = held_below[h][new_slots];
+      taken_two[h] = held_below[h][new_slots + 2'd1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_one <= 2'b11;
+      room_two <= 2'b11;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (take && (item_buffer == 1'(h))) begin
+          room_one[h] <= taken_one[h];
+          room_two[h] <= taken_two[h];
+        end else begin
+          room_one[h] <= held_below[h][0];
+          room_two[h] <= held_below[h][1];
+        end
       end
     end
   end
@@ -198,7 +231,7 @@ module rip_expander_writer (
   always_ff @(posedge clk) begin
     slot_half <= item_buffer;
     slot_base <= dense ? first[6:0] : pointer[6:0];
-    slot_count <= dense ? 5'(pointer_next - first) : 5'(new_slots);
+    slot_count <= dense ? 5'(WINDOW_SPAN) + 5'(dense_word ? new_slots : 2'(end_new_word)) : 5'(new_slots);
     slot_data <= data_next;
     code_half <= item_buffer;
     code_word <= {end_word, start_word, word};
