@@ -135,10 +135,10 @@ Reading
     A beat reads its word's code and a window of 19 slots from the half's read pointer, which then moves on by the code, or by 19 for a dense word. A sparse word's toggles are the OR of the one-hot decodes of its first ``code`` offsets, and a dense word's are the window's first 128 bits. Each beat is the prefix XOR of its toggles, seeded with the last pixel of the beat before it in the line. The prefix XOR over 128 bits is seven levels deep and is pipelined, and ``pix_tdata`` comes from a register.
 
 Gather
-    The read data of all lanes is registered at the east edge, next to the expander, before the lane is selected, so a whole cycle is left for the wire from the far lane column. A span therefore reaches the writer four cycles after its read is issued, and the fetch keeps up to eight reads in flight.
+    The read data of all lanes is registered at the east edge, next to the expander, before the lane is selected, so a whole cycle is left for the wire from the far lane column. A span therefore reaches the writer six cycles after the walk decides to read it (five after the read enable leaves the expander), and the fetch keeps up to eight reads in flight, which covers its loop of seven cycles.
 
 Throughput
-    A line of 64 spans takes 64 cycles to write, so the writer and the readout run at the same rate. The worst case is a line ``L`` whose 128 slots lie in its last words: at most 18 edges to a sparse word means that 128 slots lie in at least 8 words, so the readout of ``L`` frees its first slot at its beat 56 at the latest, and a line ``L + 2`` of 64 spans from its first word is then written by beat 56 + 64 plus the pipeline, a few cycles before its readout starts at beat 128. A line whose slots are fewer leaves the rest of the ring free from the start. The unit bench measures this case and the others that bound the store.
+    A line of 64 spans takes 64 cycles to write, so the writer and the readout run at the same rate. The worst case is a line ``L`` whose 128 slots lie in its last words. A sparse word holds at most 18 edges and a dense one takes 19 slots, so 128 slots lie in at least 7 words, and the readout of ``L`` frees its first slot at its beat 57 at the latest. A line ``L + 2`` of 64 spans from its first word is then written by beat 57 + 64 plus the pipeline, a few cycles before its readout starts at beat 128. A line whose slots are fewer leaves the rest of the ring free from the start. The tightest case is another one: two lines of 64 spans after the readout has been idle, where the second line's last span is written one cycle before the readout needs it. The readout starts the first line of a band only when every lane holds that band, since a lane that came later would leave a gap inside the band. Started after an idle readout, that line also waits until the band's second line is written, which restores the margin of the idle case when the second lane is the late one. The unit bench measures these cases.
 
 Size
     2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the accumulator, the window, the beat pipeline, the output and skid registers and the gather, the expander holds about 3,600 flops, about 0.18 mm2 at the scan flop's 49 um2. The window's shifter, the placement of a dense mask, the 18 offset decoders and the prefix XOR add about 12,000 gates. The expander's budget is 0.40 mm2 of synthesized cells, and its aim 0.30 mm2.

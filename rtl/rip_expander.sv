@@ -36,6 +36,8 @@ module rip_expander #(
   logic        line_opened;
   logic        open_frame_first;
   logic        open_frame_end;
+  logic        open_band_first;
+  logic        band_whole;
   logic        item_valid;
   logic        item_marker;
   logic        item_last;
@@ -65,6 +67,8 @@ module rip_expander #(
     .line_opened      (line_opened),
     .open_frame_first (open_frame_first),
     .open_frame_end   (open_frame_end),
+    .open_band_first  (open_band_first),
+    .band_whole       (band_whole),
     .item_valid       (item_valid),
     .item_marker      (item_marker),
     .item_last        (item_last),
@@ -86,6 +90,7 @@ module rip_expander #(
   logic [1:0] lines_ahead;
   logic [3:0] line_frame_first;
   logic [3:0] line_frame_end;
+  logic [3:0] line_band_first;
 
   assign lines_ahead = fetch_line - read_line;
   assign open_allowed = (lines_ahead <= 2'd1) || ((lines_ahead == 2'd2) && read_active);
@@ -94,9 +99,11 @@ module rip_expander #(
     if (!rst_n) begin
       line_frame_first <= '0;
       line_frame_end <= '0;
+      line_band_first <= '0;
     end else if (line_opened) begin
       line_frame_first[fetch_line] <= open_frame_first;
       line_frame_end[fetch_line] <= open_frame_end;
+      line_band_first[fetch_line] <= open_band_first;
     end
   end
 
@@ -156,14 +163,23 @@ module rip_expander #(
   end
 
   // READOUT
-  logic line_end;
-  logic line_waiting;
-  logic next_waiting;
+  // A band's first line starts only once every lane holds the band, so that no lane can leave a
+  // gap inside it. Started after an idle readout, it also waits for the band's second line,
+  // because a second line of 64 spans whose lane came late would not be written in time.
+  logic       line_end;
+  logic       line_waiting;
+  logic       next_waiting;
+  logic [1:0] lines_written;
+  logic       start_allowed;
+  logic       next_allowed;
 
   assign advance = read_active && pipe_ready;
   assign line_end = advance && (read_word == 6'd63);
-  assign line_waiting = (write_line != read_line);
-  assign next_waiting = (write_line != read_line + 2'd1);
+  assign lines_written = write_line - read_line;
+  assign start_allowed = !line_band_first[read_line] || (band_whole && (lines_written >= 2'd2));
+  assign next_allowed = !line_band_first[read_line + 2'd1] || band_whole;
+  assign line_waiting = (write_line != read_line) && start_allowed;
+  assign next_waiting = (write_line != read_line + 2'd1) && next_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

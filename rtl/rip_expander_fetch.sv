@@ -22,6 +22,8 @@ module rip_expander_fetch #(
   output logic                   line_opened,
   output logic                   open_frame_first,
   output logic                   open_frame_end,
+  output logic                   open_band_first,
+  output logic                   band_whole,            // every lane holds the band being fetched
 
   // SPAN QUEUE
   output logic                   item_valid,
@@ -133,6 +135,7 @@ module rip_expander_fetch #(
   assign line_opened = open_fire;
   assign open_frame_first = (band == 8'd0) && (lane == '0) && (lane_line == 2'd0);
   assign open_frame_end = frame_last_q[lane] && band_done;
+  assign open_band_first = (lane == '0) && (lane_line == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,29 +196,47 @@ module rip_expander_fetch #(
   // LANE PRESENT
   // Each lane's band is compared with the current band. A band change always leaves the walk
   // at lane 0, so lane 0 alone is also compared with both values that the band can take next,
-  // and the registered change picks among them in the next cycle.
+  // and the registered change picks among them in the next cycle. The same is done for the whole
+  // band, which the readout waits for before it starts the band's first line.
   logic [LANES-1:0] same_q;                             // the lane holds band
   logic             first_next_q;                       // lane 0 holds band + 1
   logic             first_zero_q;                       // lane 0 holds band 0
+  logic             all_next_q;                         // every lane holds band + 1
+  logic             all_zero_q;                         // every lane holds band 0
+  logic [LANES-1:0] holds_next;
+  logic [LANES-1:0] holds_zero;
+
+  always_comb begin
+    for (int index = 0; index < LANES; index++) begin
+      holds_next[index] = lane_ready[index] && (lane_band[index] == band_next);
+      holds_zero[index] = lane_ready[index] && (lane_band[index] == 8'd0);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       same_q <= '0;
       first_next_q <= 1'b0;
       first_zero_q <= 1'b0;
+      all_next_q <= 1'b0;
+      all_zero_q <= 1'b0;
     end else begin
       for (int index = 0; index < LANES; index++) begin
         same_q[index] <= lane_ready[index] && (lane_band[index] == band);
       end
-      first_next_q <= lane_ready[0] && (lane_band[0] == band_next);
-      first_zero_q <= lane_ready[0] && (lane_band[0] == 8'd0);
+      first_next_q <= holds_next[0];
+      first_zero_q <= holds_zero[0];
+      all_next_q <= &holds_next;
+      all_zero_q <= &holds_zero;
     end
   end
 
   always_comb begin
     present = same_q;
+    band_whole = &same_q;
     if (moved_q) begin
       present[0] = wrapped_q ? first_zero_q : first_next_q;
+      band_whole = wrapped_q ? all_zero_q : all_next_q;
     end
   end
 
