@@ -29,7 +29,7 @@ Names
    * - Sizing parameter
      - ``LANES``, 4 or 8
 
-``LANES`` is kept to powers of two so that the lane of a line is a bit select of the line number. It is set at the first synthesis to the value whose placed cell count comes nearest 105,000 (see Budgets).
+``LANES`` is kept to powers of two so that the lane of a line is a bit select of the line number. It is set on the synthesized design to the count that comes nearest the requirement's plan of about 105,000 cells and 21 SRAMs as placed, which is 8 (see Budgets).
 
 Data flow
 ---------
@@ -141,7 +141,7 @@ Throughput
     A line of 64 spans takes 64 cycles to write, so the writer and the readout run at the same rate. The worst case is a line ``L`` whose 128 slots lie in its last words. A sparse word holds at most 18 edges and a dense one takes 19 slots, so 128 slots lie in at least 7 words, and the readout of ``L`` frees its first slot at its beat 57 at the latest. A line ``L + 2`` of 64 spans from its first word is then written by beat 57 + 64 plus the pipeline, a few cycles before its readout starts at beat 128. A line whose slots are fewer leaves the rest of the ring free from the start. The tightest case is another one: two lines of 64 spans after the readout has been idle, where the second line's last span is written one cycle before the readout needs it. The readout starts the first line of a band only when every lane holds that band, since a lane that came later would leave a gap inside the band. Started after an idle readout, that line also waits until the band's second line is written, which restores the margin of the idle case when the second lane is the late one. The unit bench measures these cases.
 
 Size
-    2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the accumulator, the window, the beat pipeline, the output and skid registers and the gather, the expander holds about 3,600 flops, about 0.18 mm2 at the scan flop's 49 um2. The window's shifter, the placement of a dense mask, the 18 offset decoders and the prefix XOR add about 12,000 gates. The expander's budget is 0.40 mm2 of synthesized cells, and its aim 0.30 mm2.
+    The two halves' 2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the writer's accumulator and command, the window, the beat pipeline, the output and skid registers, the span queue and the gather of 8 x 32 bits, the expander holds 4,269 flops and 398 clock gates at eight lanes. Synthesized (commit e6d37fd), it is 21,453 cells and 0.382 mm2, of which 0.209 mm2 are flops at the 49 um2 of the plain flop, before the scan flop (63.5 um2) replaces it after the floorplan. That is within the expander's budget of 0.40 mm2 of synthesized cells and over its aim of 0.30 mm2, since the format of the line store alone fixes about 2,800 flops.
 
 Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies. The readout decides to start the next line at the end of its current one, six beats before that line's last beat reaches ``pix_tdata``, and a read word's code is cleared at once. A drain that arrives in those six beats therefore lets the next line go out whole, and it cannot be held back.
 
@@ -346,23 +346,26 @@ Budgets
      - Budget
      - Derivation
    * - Cells at 8 lanes
-     - about 105,000 placed (estimate)
-     - about 19,000 fixed and 10,700 per lane, from the requirement's 62,000 at 4 lanes
-   * - Line bitmap
-     - 16,384 flops
-     - 2 x 64 x 128, not in the cell estimate above
+     - 125,454 synthesized, about 141,000 placed
+     - about 11,300 per lane and 35,000 for the rest, of which the expander is 21,500, where the plan counted 19,000 for the rest
+   * - Line store
+     - 2,432 flops
+     - 2 x (128 x 7 + 64 x 5), see Expander
+   * - Expander
+     - 0.382 mm2 synthesized, budget 0.40 mm2
+     - 4,269 flops and 398 clock gates, see Expander
    * - Cell area
-     - 1.9 mm2 (estimate)
-     - 18.1 um2 per cell
+     - 2.073 mm2 synthesized
+     - 16.5 um2 per cell, against the requirement's estimate of 1.9 mm2 at 18.1 um2 per cell
    * - Macro area
      - 1.96 mm2
      - see Memories
    * - Core
-     - about 3,030 x 2,020 um (estimate)
-     - (1.9 + 1.96) mm2 / 0.63 = 6.13 mm2 at 3:2
+     - 3,107.52 x 2,071.44 um
+     - (2.073 + 1.962) mm2 / 0.63 at 3:2, in whole rows and sites, at the RTL freeze
    * - Lane area
      - at least 0.26 mm2 per lane
-     - a lane needs 10,700 x 18.1 um2 = 0.19 mm2, so about 75% locally
+     - a lane is 0.171 mm2 of cells as synthesized, so about 66% locally before scan and repair
    * - SRAM read
      - 0.48 ns
      - 6.451 - 1.05 x 5.5 - 0.2 ns, before wire and setup
@@ -388,4 +391,4 @@ Budgets
      - recorded as ``band_cycles``
      - see Build time
 
-The cell estimate predates the line bitmap, which adds 16,384 flops with their toggle, clear and read logic. The first synthesis therefore decides whether 8 or 4 lanes comes nearer 105,000 placed cells, and the outline follows from the synthesized area.
+The requirement plans about 105,000 cells and 21 SRAMs as placed, with 1.9 mm2 of cells, and the plan counted 19,000 cells outside the lanes. The design has 35,000 there, so eight lanes give 125,454 cells synthesized and about 141,000 placed, and four lanes about 80,000 and 91,000. On the cell count alone four lanes comes nearer. Eight lanes is the only count with the 21 SRAMs and the planned merge rate, and its cell area is the nearer to 1.9 mm2, so we set ``LANES`` = 8. The figures of both counts are in the run record *Rebuilt expander and the lane count for release 2.0*.
