@@ -72,14 +72,16 @@ puts [format "floorplan: cells %.0f um2 (lanes %.0f, expander %.0f, other switch
     $cell_area $area(lanes) $area(expander) $area(core) $area(aon) $area(macros)]
 
 # CORE AND DIE
-# The outline is the one set from the first eight-lane netlist with the rebuilt expander: 2.100 mm2 of
-# cells and 1.962 mm2 of macros at 63%, three wide by two high, in whole row pairs and sites. It needs
-# no margin for a ring, because the grid is fed by taps on TopMetal2 inside the core. The outline that
-# this netlist would give is printed beside it.
+# The outline is the one fixed at the RTL freeze of release 2.0: the frozen netlist's 2.073 mm2 of
+# cells and 1.962 mm2 of macros at 63%, three wide by two high, in whole row pairs and sites. It
+# needs no margin for a ring, because the grid is fed by taps on TopMetal2 inside the core. The
+# outline that this netlist would give is printed beside it. The core is 12 sites wider than that
+# outline's 3,107.52 um, because at that width the strip's edges fell between two VSS straps of
+# TopMetal1 and the strip had none to carry its spine.
 
 set utilization 0.63
-set core_width 3118.56
-set core_height 2079.00
+set core_width 3113.28
+set core_height 2071.44
 set netlist_height [snap_up [expr {sqrt(($cell_area + $area(macros)) / $utilization / 1.5)}] [expr {2 * $row_height}]]
 set netlist_width [snap_up [expr {1.5 * $netlist_height}] $site_width]
 puts [format "floorplan: this netlist at 63%% would give a core of %.2f x %.2f um, %.1f%% in the core used" \
