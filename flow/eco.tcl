@@ -265,10 +265,52 @@ foreach port [all_inputs] {
 puts "eco: [llength $data_inputs] data inputs timed for hold with 0.1 ns of margin"
 
 # ELECTRICAL REPAIR
+# Repair leaves a few SRAM address pins over their slew limit, each driven by a weak gate from a
+# few microns away, because it rates them against a lower aim that it cannot reach. Each such pin
+# gets a buffer of its own beside the macro edge that holds the pins.
+
+proc buffer_macro_pins {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report $::reports.macro_slew.txt
+    report_check_types -max_slew -violators -digits 3 > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set added 0
+    foreach line $lines {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        set load {}
+        foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+            if {[get_full_name $pin] eq "$inst_name/$pin_name"} {
+                set load $pin
+            }
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {[$inst getOrient] eq "MX"} {
+            set y [expr {[$box yMax] / double($dbu) + 6.0}]
+        } else {
+            set y [expr {[$box yMin] / double($dbu) - 6.0}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $load] -location [list $x $y] \
+            -buffer_name macro_pin_buffer -net_name macro_pin_net
+        incr added
+    }
+    return $added
+}
 
 if {!$shift_pass} {
     puts "eco: [tie_macro_inputs 150] tie cells added at SRAM inputs"
     repair_design -cap_margin 5 -slew_margin 5
+    puts "eco: [buffer_macro_pins] buffers added at SRAM inputs over their slew limit"
 }
 
 # TIMING REPAIR
