@@ -1,7 +1,7 @@
 Epidote-RIP design review
 =========================
 
-The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released.
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a review of the rebuilt expander's specification and RTL by reading, before its layout, by an engineer who had no part in them. DR-20 and DR-21 were confirmed by simulation.
 
 Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
@@ -92,8 +92,8 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-16
      - 64 one-pixel spans at x = 0, 2, ..., 126 all fall in beat 0. A decoder that handles one span per cycle in the beat it lights needs 127 cycles for that line, where 64 are required for any line.
      - high
-     - Each line is fetched a line ahead and set as start and end toggles into a double-buffered line bitmap of toggles (2 x 64 words of 128 bits). Each beat is the prefix XOR of its word, seeded by the running parity, so any legal list takes 64 cycles.
-     - ``+test=workload``, which includes the dense line
+     - Each line is fetched a line ahead, one span per cycle. Release 1.0 set the spans as toggles into a double-buffered bitmap of 2 x 64 words of 128 bits. Release 2.0 keeps them in a compact line store of offsets, with a word of more than 18 edges packed as its mask (DR-19). Each beat is the prefix XOR of its word's toggles, seeded by the coverage carried from the word before, so any legal list takes 64 cycles.
+     - ``+test=workload``, which includes the dense line, and the expander's unit bench, which asserts 64 cycles per line on 64 one-pixel spans in the first, a middle and the last beat, on two edges in each of the 64 words, on words of 17 to 20 edges, on dense beats back to back across two lines and on the release orders, each also behind long stalls of ``pix_tready``
    * - DR-17
      - 1.9 mm2 over 105,000 cells is 18.1 um2 per cell, so a lane of 10,700 cells needs 0.19 mm2. Two stacked columns of span buffers leave each lane about 231 um by 703 um (0.16 mm2) between its SRAMs, which is over full before routing.
      - high
@@ -109,3 +109,28 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - high
      - A word of more than 18 edges is dense, and its mask is packed into the 19 slots that its own offsets would fill, so one ring of 128 slots a half serves both kinds of word. Slots are released as the line two back streams, so no third half is needed.
      - first synthesis of the new expander with its area, the expander's unit testbench (one-pixel spans in one beat, words of 18 and 19 edges, two edges in every word, dense beats back to back) and the workload run at 64 cycles per line
+   * - DR-20
+     - The stream waits for band ``b``. Lane 0 holds band ``b`` at cycle ``T`` and lane 1 at ``T + 2``, line 0 of the band is empty and line 1 has 64 spans. The fetch opened line 0 on lane 0 alone, the readout started it at once, and line 1 was written one cycle after line 0's last beat, so ``pix_tvalid`` fell for a cycle inside the band with ``pix_tready`` high. A lane 20 cycles late left 19 idle cycles.
+     - medium
+     - The readout starts a band's first line only once every lane holds the band, and after an idle readout only with the band's second line written as well (commit e6d37fd).
+     - the expander's unit bench, late-lane phase (every lane holding the band at once but one, 2 to 20 cycles later), which fails on the RTL before the fix
+   * - DR-21
+     - A drain request that reaches the core after beat 58 of line ``L`` has been taken lets line ``L + 1`` go out whole, because the readout runs six beats ahead of ``pix_tdata`` and has already started ``L + 1``, whose codes it clears as it reads them. Idle came 69 cycles after the request, where the interface said the core finishes the line it is sending and the specification bounded a drain by one line.
+     - medium
+     - The interface and the specification now say that a drain finishes every line whose readout has begun, which is the next line too for a request in the sending line's last six beats, and bound a drain by about 70 ``clk`` cycles. Holding back a line whose codes are cleared is not practical.
+     - the expander's unit bench, drain phase (a request after each beat 1 to 63 and between lines)
+   * - DR-22
+     - The specification counted about 3,600 flops and 0.18 mm2 for the expander at 49 um2 a flop. The RTL holds about 4,500 at eight lanes, and the per-lane gather and copies of the lanes' counts were not counted, nor the 384 clock gates, so the 0.30 mm2 aim was out of reach and the 0.40 mm2 bound at risk.
+     - medium
+     - The copies of the counts were replaced by the current and next line's counts, wide groups went behind clock gates, and the specification now gives the synthesized figures: 4,269 flops, 398 clock gates and 0.382 mm2 at eight lanes, within the bound and over the aim.
+     - synthesis of the frozen RTL, record *Rebuilt expander and the lane count for release 2.0*
+   * - DR-23
+     - The Budgets table still charged the 16,384 flops of the line bitmap and decided the lane count by them.
+     - low
+     - The table gives the line store's and the expander's figures and the reason for eight lanes.
+     - specification text
+   * - DR-24
+     - A dense word takes 19 slots, so 128 slots fit in 7 words, and the first slot of such a line is freed at beat 57, not 56. The tightest margin is another case, two lines of 64 spans after an idle readout, where the second line's last span is written one cycle before it is needed. The specification also gave the gather's latency as four cycles where the RTL takes six from the walk's decision.
+     - low
+     - The Throughput and Gather paragraphs are corrected. The margin of one cycle is stated, and the late-lane rule of DR-20 keeps it when a lane comes late.
+     - the expander's unit bench, the seven-word release case, and the fetch margin it reports
