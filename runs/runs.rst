@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. Runs up to L30 were made on 2026-12-24, L31 and L32 on 2026-12-25. Up to L21 the flow stood in the working tree, uncommitted, and the commit names the RTL; L22 is the commit's own flow. L20 and L21 give the global-route figures of the stage's own log, L23 and L24 give sign-off's own figures (runs S3 and S4), L25 to L32 the routed repair's own figures after repair on sign-off's extraction, which sign-off's partial run on L28 matched within 1 ps, with the wire load scaled by corner as sign-off extracts it, and from L20 on the overflow is the count that the router gives against the adjusted capacity, which is not the measure of the earlier rows. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
+One line for each layout run. Slacks are in ns, in mode ``func`` at the slow corner for setup and at the fast corner for hold, as ``make timing`` and the stage reports (``make report-cts report-grt report-route``) give them in a session of their own. Placement runs have ideal clocks. Overflow counts the tracks by which global routes exceed the capacity left after the layer adjustments. Area is cells and macros. Runs up to L30 were made on 2026-12-24, L31 and L32 on 2026-12-25. From L33 on the design has eight lanes and the rebuilt expander of release 2.0 (record *First pass at eight lanes*). Up to L21 the flow stood in the working tree, uncommitted, and the commit names the RTL; L22 is the commit's own flow. L20 and L21 give the global-route figures of the stage's own log, L23 and L24 give sign-off's own figures (runs S3 and S4), L25 to L32 the routed repair's own figures after repair on sign-off's extraction, which sign-off's partial run on L28 matched within 1 ps, with the wire load scaled by corner as sign-off extracts it, and from L20 on the overflow is the count that the router gives against the adjusted capacity, which is not the measure of the earlier rows. From L13 on the netlist was synthesized again by other runs in the shared build folder, so it changed between L13, L15 and L16 (143,795, 141,783 and 141,506 instances after the floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +303,33 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 874
      - 0
      - 4.650
+   * - L33
+     - 2026-12-25, 14a19d2, eight lanes
+     - ECO and GDS
+     - +0.236
+     - 0.000
+     - +0.011
+     - not kept
+     - 0
+     -
+   * - L34
+     - 2026-12-25, 26b44de, frozen outline
+     - ECO and GDS
+     - +0.130 (sign-off partial +0.1305)
+     - 0.000
+     - +0.011 (sign-off partial +0.0104)
+     - 137
+     - 0
+     -
+   * - L35
+     - 2026-12-25, ae0e9b3
+     - ECO and GDS
+     - +0.130
+     - 0.000
+     - +0.011
+     - 137
+     - 0
+     -
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
