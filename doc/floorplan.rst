@@ -3,30 +3,32 @@ Epidote-RIP floorplan
 
 The block is one flat core in IHP SG13G2 with 21 SRAMs at eight lanes, an always-on region shaped as a channel, a strip and a box, and a switched domain that takes the rest. This note derives the outline, the macro and pin placement, the domains, the power grid, the scan chains, the core reset tree and the clock trees, and records what the runs gave. The scripts are in ``flow/``, ``scripts/check_floorplan.py`` holds the layout to the targets below, and ``flow/picture.tcl`` draws it.
 
-Release 1.0 was laid out at four lanes with 13 SRAMs. The outline, the macros, the taps and the placed figures below are those of eight lanes, from run P1, the floorplan and placement of c3f238f on the first eight-lane netlist with the rebuilt expander (RTL of fbfce23, 127,652 cells as synthesized). Run F1 was the floorplan stage of a472c2d on an eight-lane netlist with the four-lane expander (166,108 cells), at the estimated outline. From "Power domains" on, the methods hold for both lane counts, and the figures other than the taps, the bridges and the placement at eight lanes are those of the four-lane layouts named as in "Layout runs" (L19 unless a row names another run).
+Release 1.0 was laid out at four lanes with 13 SRAMs. The outline is that of the RTL freeze of release 2.0 (RTL of e6d37fd, layouts L34 and L35). The macros, the taps and the placed figures below are those of eight lanes, from run P1, the floorplan and placement of c3f238f on the first eight-lane netlist with the rebuilt expander (RTL of fbfce23, 127,652 cells as synthesized), and they moved by up to 33 um at the freeze (the band table, which keeps its east edge midway between two TopMetal1 straps). Run F1 was the floorplan stage of a472c2d on an eight-lane netlist with the four-lane expander (166,108 cells), at the estimated outline. From "Power domains" on, the methods hold for both lane counts, and the figures other than the taps, the bridges and the placement at eight lanes are those of the four-lane layouts named as in "Layout runs" (L19 unless a row names another run).
 
 Outline
 -------
 
 The core is three wide by two high and sized at 63% utilization, counted as standard-cell plus macro area over core area, in whole row pairs and sites. The grid is fed by taps on TopMetal2 inside the core, so the die needs no room for a ring. The margin is one row at the top and bottom and ten sites at each side, which keeps the tracks of every layer in step with the sites.
 
-The outline was set from the first eight-lane netlist with the rebuilt expander, as synthesized before scan. The flow uses these figures from then on, and prints the outline that its netlist would give beside them.
+The outline was set at the RTL freeze from the frozen netlist, as synthesized before scan. The flow uses these figures from then on, and prints the outline that its netlist would give beside them.
 
-.. list-table:: Outline at eight lanes, P1
+.. list-table:: Outline at the RTL freeze, L34
    :header-rows: 1
 
    * - Item
      - Value
    * - standard cells, as synthesized
-     - 2.100 mm2 (lanes 1.365, expander 0.408, other switched 0.292, always-on 0.036)
+     - 2.073 mm2 (lanes 1.365, expander 0.381, other switched 0.292, always-on 0.036)
    * - macros
      - 1.962 mm2 (16 span buffers, 4 record stores, 1 band table)
    * - core for 63%
-     - 6.448 mm2, rounded up to 550 rows and 6,497 sites
+     - 3,107.52 by 2,071.44 um
    * - core
-     - 3,118.56 by 2,079.00 um, 6.483 mm2, 62.7% as synthesized
+     - 3,113.28 by 2,071.44 um, 6.449 mm2, 62.6% as synthesized
    * - die
-     - 3,128.16 by 2,086.56 um
+     - 3,122.88 by 2,079.00 um, 6.492 mm2
+
+The core is 12 sites wider than 63% gives. At 3,107.52 um the strip's edges fell between two VSS straps of TopMetal1, which are 65.6 um apart, so the strip held none for its spine and the grid script stopped. Of the widths tried at the floorplan stage, 3,110.40 um failed the same way and 3,113.28 um passed. The first eight-lane netlist (P1) had 2.100 mm2 of cells and a core of 3,118.56 by 2,079.00 um. The die is larger than release 1.0's, so the die-area goal of the specification stands open in the pending list.
 
 Before that netlist existed, F1 used an estimate of 2.0 mm2 of cells (its own lanes, other switched and always-on cells, with the expander at the specification's budget) for a core of 3,073.44 by 2,048.76 um. The four-lane release had 2.710 mm2 of cells and 1.192 mm2 of macros in a core of 3,050.88 by 2,033.64 um.
 
@@ -60,7 +62,7 @@ A lane is a facing pair around its logic channel, ``u_buffer_0`` above in R0 and
    * - pitch for 0.26 mm2 beside each pair
      - (0.26 + 2 x 0.0963) mm2 / 450.71 um = 1,004.16 um on the site grid
    * - pitch that leaves room east of the lanes
-     - (3,118.56 - 824.48) um / 2 = 1,146.72 um
+     - (3,113.28 - 824.48) um / 2 = 1,144.32 um at the freeze (1,146.72 um in P1)
    * - pitch for equal density of lanes and the rest
      - 1,114.08 um, set to 34 TopMetal1 strap steps, 1,115.04 um
    * - area beside each pair
