@@ -1,6 +1,15 @@
 Epidote-RIP verification
 ========================
 
+Expander unit testbench
+-----------------------
+
+The locked testbench runs the whole block. The rebuilt expander also has a testbench of its own in ``tests/unit/expander``, written from the specification and the interface and seeing only the expander's ports, which CI runs at ``LANES`` = 8 and 4 over four seeds (``make -C tests/unit/expander``). Every accepted beat is compared with the reference model's bitmap of its line, and every line with ``pix_tready`` high throughout must take 64 cycles. Its cases are the lines that bound the line store: 64 one-pixel spans in the first, a middle and the last beat, two edges in each of the 64 words, words of 17, 18, 19 and 20 edges, dense beats back to back across two lines, dense lines after sparse ones and the reverse, the release orders of the specification's worst case, spans that end at 8,192 or on a word boundary, and each of these behind long stalls of ``pix_tready``. Its README lists the checks and the phases.
+
+The power-up case is two-state. The flops start at random values, different for each seed, and the bitmap must still match, which shows that no stale slot reaches the stream. An unknown value cannot arise in that simulator, so the four-state side is left to the gate-level run and the clamp simulation, where 21 SRAMs and every switched flop are unknown at each power-up.
+
+``make -C tests/unit/expander bad`` copies the RTL with the store's window one slot short (18 slots) and passes only if the testbench then fails. On the RTL of fbfce23 it failed with 21,061 mismatches, all on bits 126 and 127 of dense words. CI runs it too.
+
 Equivalence
 -----------
 
@@ -48,7 +57,7 @@ Results at ``LANES`` = 4:
      - equivalent
      - not measured
 
-An earlier synthesis at ``LANES`` = 8 (204,215 cells) was proved in 2 min 39 s.
+At ``LANES`` = 8 the repaired layout L34 of release 2.0 (330,633 cells with fill) was proved equivalent to the RTL of e6d37fd by ``make equiv``. An earlier synthesis at ``LANES`` = 8 with the bitmap expander (204,215 cells) was proved in 2 min 39 s.
 
 We checked that the check fails on faults:
 
