@@ -20,7 +20,7 @@ RUN_FLAGS := +verilator+rand+reset+2 +scale=$(SCALE)
 
 LANE_COUNTS := 8 4
 
-.PHONY: all bad clean
+.PHONY: all bad bad-drain clean
 all: $(addprefix run_,$(LANE_COUNTS))
 
 ifeq ($(EXPANDER),)
@@ -32,11 +32,14 @@ $(BUILD)/lanes$(1)/Vtb_expander: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)/lanes$(1)
 	verilator $(VERILATOR_FLAGS) -GLANES=$(1) --Mdir $(BUILD)/lanes$(1) $(RTL) $(BENCH) $(KIT)
 
+# Every seed runs even after a failure, and the target fails at the end.
 run_$(1): $(BUILD)/lanes$(1)/Vtb_expander
-	@for seed in $(SEEDS); do \
+	@failed=""; \
+	for seed in $(SEEDS); do \
 	  echo "LANES $(1) seed $$$$seed"; \
-	  $(BUILD)/lanes$(1)/Vtb_expander +verilator+seed+$$$$seed $(RUN_FLAGS) || exit 1; \
-	done
+	  $(BUILD)/lanes$(1)/Vtb_expander +verilator+seed+$$$$seed $(RUN_FLAGS) || failed="$$$$failed $$$$seed"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "FAIL LANES=$(1) seeds$$$$failed"; exit 1; fi
 endef
 
 $(foreach lanes,$(LANE_COUNTS),$(eval $(call lane_rules,$(lanes))))
@@ -74,6 +77,22 @@ bad: $(RTL) $(BENCH)
 	fi; \
 	grep '^FAIL LANES' $(BAD)/run.log; \
 	echo "PASS bad: the bench fails with a window of 18 slots"
+
+# A design that sees drain_req seven cycles late lets a line start after a
+# request in beats 52 to 58 and reaches idle too late, so the drain checks
+# must fail on it.
+bad-drain: $(BUILD)/lanes$(BAD_LANES)/Vtb_expander
+	@if $(BUILD)/lanes$(BAD_LANES)/Vtb_expander +verilator+seed+$(BAD_SEED) $(RUN_FLAGS) +drain_delay=7 \
+	    > $(BUILD)/bad-drain.log 2>&1; then \
+	  tail -n 5 $(BUILD)/bad-drain.log; echo "FAIL bad-drain: the bench passed with drain_req seven cycles late"; exit 1; \
+	fi; \
+	for message in 'started [0-9]* cycles after a drain request at beat' 'drain not idle 75 cycles'; do \
+	  if ! grep -q "$$message" $(BUILD)/bad-drain.log; then \
+	    echo "FAIL bad-drain: no error matching '$$message'"; exit 1; \
+	  fi; \
+	  grep -m 1 "$$message" $(BUILD)/bad-drain.log; \
+	done; \
+	echo "PASS bad-drain: the drain checks fail with drain_req seven cycles late"
 
 clean:
 	rm -rf $(BUILD)

@@ -5,8 +5,14 @@ module tb_expander;
 
   parameter int LANES = 8;
 
+  parameter int SWEEP_FIRST = -14;                      // late lane 1 shown from this cycle before the last beat
+  parameter int SWEEP_LAST = 0;
+
   localparam int BAND_LINES = 4 * LANES;
-  localparam int PLAN_BANDS = 96;
+  localparam int GATE_DELAYS = 7;
+  localparam int SWEEP_STEPS = SWEEP_LAST - SWEEP_FIRST + 1;
+  localparam int SWEEP_BANDS = GATE_DELAYS * SWEEP_STEPS;
+  localparam int PLAN_BANDS = (SWEEP_BANDS + 4 > 96) ? SWEEP_BANDS + 4 : 96;
   localparam int MAX_LINES = PLAN_BANDS * BAND_LINES;
   localparam int SHOWN_ERRORS = 20;
   localparam int LAST_WORD = LINE_BEATS - 1;
@@ -39,7 +45,8 @@ module tb_expander;
   localparam int ALIGNED = 24;                          // edges on word boundaries only
   localparam int OPEN_END = 25;                         // odd edge count, last span ends at 8192
   localparam int ANY_COUNTS = 26;
-  localparam int KINDS = 27;
+  localparam int SEVEN_TAIL = 27;                       // 128 slots in words 57 to 63, dense words of 19
+  localparam int KINDS = 28;
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -70,6 +77,7 @@ module tb_expander;
       ALIGNED:        return "aligned";
       OPEN_END:       return "open_end";
       ANY_COUNTS:     return "any_counts";
+      SEVEN_TAIL:     return "seven_tail";
       default:        return "?";
     endcase
   endfunction
@@ -95,6 +103,17 @@ module tb_expander;
   logic [15:0]            frame_count;
   logic                   streaming;
 
+  // With +drain_delay=n the design sees drain_req n cycles late, which
+  // stands in for a design that lets a line start after the request.
+  int          drain_delay = 0;
+  logic [15:0] drain_delayed = '0;
+  logic        dut_drain_req;
+
+  always @(posedge clk) begin
+    drain_delayed <= {drain_delayed[14:0], drain_req};
+  end
+  assign dut_drain_req = (drain_delay == 0) ? drain_req : drain_delayed[drain_delay - 1];
+
   rip_expander #(
     .LANES (LANES)
   ) u_dut (
@@ -114,7 +133,7 @@ module tb_expander;
     .pix_tready      (pix_tready),
     .pix_tlast       (pix_tlast),
     .pix_tuser       (pix_tuser),
-    .drain_req       (drain_req),
+    .drain_req       (dut_drain_req),
     .idle            (idle),
     .frame_count     (frame_count),
     .streaming       (streaming)
@@ -317,6 +336,34 @@ module tb_expander;
     add_word_edges(words[128 / count], rest);
   endfunction
 
+  // The 128 slots of the line lie in its last seven words. Two to six of
+  // them are dense with exactly 19 edges, the others hold at most 18, and
+  // one line in two is words 57 to 61 of 18 and words 62 and 63 of 19.
+  function automatic void seven_tail();
+    int counts[$];
+    int dense = 2 + random_below(5);
+    int excess;
+    for (int i = 0; i < 7; i++) begin
+      counts.push_back((i < dense) ? 19 : 18);
+    end
+    excess = 19 * dense + 18 * (7 - dense) - 128;
+    while (excess > 0) begin
+      int i = dense + random_below(7 - dense);
+      if (counts[i] > 1) begin
+        counts[i]--;
+        excess--;
+      end
+    end
+    if (random_below(2) == 0) begin
+      counts = '{18, 18, 18, 18, 18, 19, 19};
+    end else begin
+      shuffle_counts(counts);
+    end
+    for (int i = 0; i < 7; i++) begin
+      add_word_edges(LINE_BEATS - 7 + i, counts[i]);
+    end
+  endfunction
+
   function automatic void make_line(int line, int kind);
     int counts[$];
     int total;
@@ -419,6 +466,9 @@ module tb_expander;
         end
         add_word_edges(LAST_WORD, 20);
       end
+      SEVEN_TAIL: begin
+        seven_tail();
+      end
       SPARSE_HEAD: begin
         counts = '{18, 18, 18, 18, 18, 18, 18, 2};
         shuffle_counts(counts);
@@ -465,30 +515,35 @@ module tb_expander;
   localparam int BOUNDARY = 2;
   localparam int RELEASE = 3;
   localparam int EDGE = 4;
+  localparam int SEVEN = 5;
+  localparam int GATE_SHORT = 6;                        // bands of lines of 64 spans after an empty or light line 0
+  localparam int GATE_HEAVY = 7;                        // bands of lines of 64 spans only
+  localparam int GATE_SWEEP = 8;                        // as GATE_SHORT, lane 1 late at swept times
 
   int dense_set[$];
   int boundary_set[$];
   int release_set[$];
   int edge_set[$];
+  int seven_set[$];
 
   // Lines L and L + 2 share a half of the store, so the release orders are
   // written as pairs of equal kinds: the pair after a pair is its successor
   // in the same half. Random lines shift the ring start between the orders.
-  function automatic void add_order(int first, int second);
-    release_set.push_back(first);
-    release_set.push_back(first);
-    release_set.push_back(second);
-    release_set.push_back(second);
+  function automatic void add_order(ref int set[$], input int first, int second);
+    set.push_back(first);
+    set.push_back(first);
+    set.push_back(second);
+    set.push_back(second);
   endfunction
 
   // With a light line between them, the writer is free to start the second
   // line as soon as the readout of the first begins, so only the release
   // rules hold it back.
-  function automatic void add_through(int first, int between, int second);
-    release_set.push_back(first);
-    release_set.push_back(between);
-    release_set.push_back(second);
-    release_set.push_back(between);
+  function automatic void add_through(ref int set[$], input int first, int between, int second);
+    set.push_back(first);
+    set.push_back(between);
+    set.push_back(second);
+    set.push_back(between);
   endfunction
 
   function automatic void make_sets();
@@ -500,31 +555,47 @@ module tb_expander;
     edge_set = '{ALIGNED, OPEN_END, FULL, EDGES, WIDE, EMPTY, ALIGNED, DENSE_OPEN, OPEN_END, LIGHT, SPREAD, FULL};
 
     release_set.delete();
-    add_order(SPARSE_TAIL, SPARSE_HEAD);
-    add_order(SPARSE_TAIL, TWO_PER_WORD);
-    add_order(SPARSE_TAIL, DENSE_FIRST);
-    add_order(DENSE_TAIL, SPARSE_HEAD);
-    add_order(DENSE_TAIL, TWO_PER_WORD);
-    add_order(RANDOM, RANDOM);
-    add_order(SPARSE_HEAD, SPARSE_TAIL);
-    add_order(TWO_PER_WORD, TWO_PER_WORD);
-    add_order(SPARSE_TAIL, SPARSE_TAIL);
-    add_order(ANY_COUNTS, CROWDED);
-    add_order(SPARSE_TAIL, SPARSE_HEAD);
-    add_order(DENSE_TAIL_RUN, SPARSE_HEAD);
-    add_order(SPARSE_HEAD, SPARSE_HEAD);
-    add_order(LIGHT, SPARSE_TAIL);
-    add_order(EMPTY, SPARSE_HEAD);
-    add_order(SPARSE_TAIL, DENSE_HEAD_RUN);
-    add_through(SPARSE_TAIL, EMPTY, SPARSE_HEAD);
-    add_through(SPARSE_TAIL, LIGHT, TWO_PER_WORD);
-    add_through(DENSE_TAIL, EMPTY, SPARSE_HEAD);
-    add_through(SPARSE_TAIL, EMPTY, DENSE_FIRST);
+    add_order(release_set, SPARSE_TAIL, SPARSE_HEAD);
+    add_order(release_set, SEVEN_TAIL, TWO_PER_WORD);
+    add_through(release_set, SEVEN_TAIL, EMPTY, SPARSE_HEAD);
+    add_order(release_set, SPARSE_TAIL, TWO_PER_WORD);
+    add_order(release_set, SPARSE_TAIL, DENSE_FIRST);
+    add_order(release_set, DENSE_TAIL, SPARSE_HEAD);
+    add_order(release_set, DENSE_TAIL, TWO_PER_WORD);
+    add_order(release_set, RANDOM, RANDOM);
+    add_order(release_set, SPARSE_HEAD, SPARSE_TAIL);
+    add_order(release_set, TWO_PER_WORD, TWO_PER_WORD);
+    add_order(release_set, SPARSE_TAIL, SPARSE_TAIL);
+    add_order(release_set, ANY_COUNTS, CROWDED);
+    add_order(release_set, SPARSE_TAIL, SPARSE_HEAD);
+    add_order(release_set, DENSE_TAIL_RUN, SPARSE_HEAD);
+    add_order(release_set, SPARSE_HEAD, SPARSE_HEAD);
+    add_order(release_set, LIGHT, SPARSE_TAIL);
+    add_order(release_set, EMPTY, SPARSE_HEAD);
+    add_order(release_set, SPARSE_TAIL, DENSE_HEAD_RUN);
+    add_through(release_set, SPARSE_TAIL, EMPTY, SPARSE_HEAD);
+    add_through(release_set, SPARSE_TAIL, LIGHT, TWO_PER_WORD);
+    add_through(release_set, DENSE_TAIL, EMPTY, SPARSE_HEAD);
+    add_through(release_set, SPARSE_TAIL, EMPTY, DENSE_FIRST);
     release_set.push_back(SPARSE_TAIL);
     release_set.push_back(SPARSE_HEAD);
     release_set.push_back(SPARSE_TAIL);
     release_set.push_back(SPARSE_HEAD);
+
+    // seven-word tails, each two lines before a line of 64 spans from word 0
+    seven_set.delete();
+    add_order(seven_set, SEVEN_TAIL, TWO_PER_WORD);
+    add_through(seven_set, SEVEN_TAIL, EMPTY, TWO_PER_WORD);
+    add_order(seven_set, SEVEN_TAIL, SPARSE_HEAD);
+    seven_set.push_back(RANDOM);
+    add_through(seven_set, SEVEN_TAIL, LIGHT, SPARSE_HEAD);
+    add_order(seven_set, SEVEN_TAIL, SPREAD);
+    add_order(seven_set, SEVEN_TAIL, SEVEN_TAIL);
+    add_through(seven_set, SEVEN_TAIL, SEVEN_TAIL, TWO_PER_WORD);
+    seven_set.push_back(LIGHT);
   endfunction
+
+  int heavy_kinds[5] = '{TWO_PER_WORD, DENSE_FIRST, SPREAD, SPARSE_HEAD, DENSE_HEAD_RUN};    // 64 spans from word 0
 
   function automatic int kind_of(int set, int line);
     case (set)
@@ -532,19 +603,74 @@ module tb_expander;
       BOUNDARY: return boundary_set[line % boundary_set.size()];
       RELEASE:  return release_set[line % release_set.size()];
       EDGE:     return edge_set[line % edge_set.size()];
+      SEVEN:    return seven_set[line % seven_set.size()];
+      GATE_SHORT, GATE_HEAVY, GATE_SWEEP: begin
+        if (line % BAND_LINES == 0 && set != GATE_HEAVY) begin
+          return (random_below(2) == 0) ? EMPTY : LIGHT;
+        end
+        return heavy_kinds[random_below(5)];
+      end
       default:  return random_below(KINDS);
     endcase
   endfunction
 
-  // Builds frames of 1 to max_bands bands, with the lines of a set in turn.
-  function automatic void make_plan(int frames, int max_bands, int set);
+  // BAND GATE
+  // Every lane shows band n at one common cycle after all lanes released
+  // band n - 1, except one lane, which shows it a few cycles later. The
+  // plan steps through every late lane, lateness and wait in turn.
+  localparam int GATE_LANES = 3;
+  localparam int GATE_WAITS = 3;                        // none, readout on the last lines, readout idle
+  localparam int GATE_COMBINATIONS = GATE_LANES * GATE_DELAYS * GATE_WAITS;
+  localparam int GATE_LATE_LANES[GATE_LANES] = '{1, LANES / 2, LANES - 1};
+  localparam int GATE_LATENESS[GATE_DELAYS] = '{2, 3, 4, 5, 8, 13, 20};
+
+  int gate_combination [PLAN_BANDS];
+  int gate_lane [PLAN_BANDS];
+  int gate_lateness [PLAN_BANDS];
+  int gate_wait [PLAN_BANDS];
+  int gate_checked [2][GATE_COMBINATIONS] = '{default: '{default: 0}};    // bands checked at full rate, by line 0 short or heavy
+
+  // In the sweep, lane 1 shows each band at a set cycle from the last beat
+  // of the band before, for every lateness. The range brackets 11 to 6
+  // cycles before that beat, where a late lane 1 has left idle cycles
+  // between lines 0 and 1.
+  int  gate_arrival [PLAN_BANDS];                       // cycles from the last beat of the band before
+  bit  gate_aligned [PLAN_BANDS];
+  localparam int SWEPT = 1;
+  localparam int SWEPT_GAP = 2;                         // idle cycle inside the band
+  localparam int SWEPT_AFTER_GAP = 3;                   // time missed, the band before had an idle cycle
+  int  gate_swept [GATE_DELAYS][SWEEP_STEPS] = '{default: '{default: 0}};
+
+  function automatic void plan_gate(int set);
+    for (int band = 0; band < PLAN_BANDS; band++) begin
+      int combination = band % GATE_COMBINATIONS;
+      int wait_class = combination % GATE_WAITS;
+      int step = (band - 1) % SWEEP_BANDS;
+      gate_aligned[band] = set == GATE_SWEEP && band > 0;
+      gate_combination[band] = combination;
+      if (gate_aligned[band]) begin
+        gate_lane[band] = 1;
+        gate_lateness[band] = GATE_LATENESS[step % GATE_DELAYS];
+        gate_arrival[band] = SWEEP_FIRST + step / GATE_DELAYS;
+        gate_wait[band] = 0;
+      end else begin
+        gate_lane[band] = GATE_LATE_LANES[(combination / GATE_WAITS) % GATE_LANES];
+        gate_lateness[band] = GATE_LATENESS[combination / (GATE_WAITS * GATE_LANES)];
+        gate_wait[band] = (wait_class == 0) ? 0 : (wait_class == 1) ? 20 + random_below(100) : 200 + random_below(100);
+      end
+    end
+  endfunction
+
+  // Builds frames of 1 to max_bands bands, with the lines of a set in turn,
+  // and more frames until the plan holds min_lines.
+  function automatic void make_plan(int frames, int max_bands, int set, int min_lines);
     int band;
     plan_bands = 0;
-    plan_frames = frames * scale;
-    if (plan_frames * max_bands > PLAN_BANDS) begin
-      $fatal(1, "plan of %0d frames of up to %0d bands does not fit", plan_frames, max_bands);
-    end
-    for (int frame = 0; frame < int'(plan_frames); frame++) begin
+    plan_frames = 0;
+    while (plan_frames < frames * scale || plan_bands * BAND_LINES < min_lines) begin
+      if (plan_bands + max_bands > PLAN_BANDS) begin
+        $fatal(1, "plan of %0d frames of up to %0d bands and %0d lines does not fit", frames * scale, max_bands, min_lines);
+      end
       band = 0;
       do begin
         band_number[plan_bands] = 8'(band);
@@ -553,18 +679,22 @@ module tb_expander;
         band++;
       end while (band < max_bands && random_below(3) != 0);
       band_frame_last[plan_bands - 1] = 1'b1;
+      plan_frames++;
     end
     plan_lines = plan_bands * BAND_LINES;
+    plan_gate(set);
     for (int line = 0; line < int'(plan_lines); line++) begin
       make_line(line, kind_of(set, line));
     end
   endfunction
 
   // PHASE SETTINGS
+  longint cycle = 0;
   int  ready_percent;                                   // pix_tready high in this share of cycles
   bit  long_stalls;                                     // pix_tready also low for long stretches
   int  lane_delay;                                      // most cycles before a lane shows its next band
   bit  drain_mode;
+  bit  band_gate;                                       // lanes show each band together, one lane late
 
   // LANE STAND-INS
   // Reads may come in any order and may repeat. A read outside the line's
@@ -584,6 +714,16 @@ module tb_expander;
       counts[7 * k +: 7] = 7'(span_total[lane_line_of(lane, band_index, k)]);
     end
     return counts;
+  endfunction
+
+  // band gate, opened by the last lane to release the band before
+  int     gate_band;                                    // bands released by every lane
+  longint gate_open;
+  longint gate_opened [PLAN_BANDS];
+
+  function automatic bit gate_shows(int lane);
+    int band = lane_band_index[lane];
+    return gate_band == band && cycle >= gate_open + ((lane == gate_lane[band]) ? longint'(gate_lateness[band]) : 0);
   endfunction
 
   always @(posedge clk) begin
@@ -639,7 +779,7 @@ module tb_expander;
           end
           lane_band_index[lane] <= lane_band_index[lane] + 1;
           lane_wait[lane] <= random_below(lane_delay + 1);
-          if (lane_delay == 0 && lane_band_index[lane] + 1 < int'(plan_bands)) begin
+          if (lane_delay == 0 && !band_gate && lane_band_index[lane] + 1 < int'(plan_bands)) begin
             lane_ready[lane] <= 1'b1;
             lane_band[lane] <= band_number[lane_band_index[lane] + 1];
             lane_frame_last[lane] <= band_frame_last[lane_band_index[lane] + 1];
@@ -648,7 +788,7 @@ module tb_expander;
             lane_ready[lane] <= 1'b0;
           end
         end else if (!lane_ready[lane]) begin
-          if (lane_band_index[lane] < int'(plan_bands) && lane_wait[lane] == 0) begin
+          if (lane_band_index[lane] < int'(plan_bands) && (band_gate ? gate_shows(lane) : lane_wait[lane] == 0)) begin
             lane_ready[lane] <= 1'b1;
             lane_band[lane] <= band_number[lane_band_index[lane]];
             lane_frame_last[lane] <= band_frame_last[lane_band_index[lane]];
@@ -665,7 +805,6 @@ module tb_expander;
   end
 
   // STREAM CHECKER
-  longint       cycle = 0;
   int unsigned  out_line;
   int           out_beat;
   int unsigned  frames_done;
@@ -694,23 +833,89 @@ module tb_expander;
   int           kind_margin [KINDS] = '{default: 1 << 30};
   int           release_margin [2] = '{default: 1 << 30};    // line between them heavy, light
 
+  function automatic bit heavy_kind(int kind);
+    foreach (heavy_kinds[i]) begin
+      if (kind == heavy_kinds[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit release_order(int line);
-    return (line_kind[line - 2] == SPARSE_TAIL || line_kind[line - 2] == DENSE_TAIL)
-           && (line_kind[line] == SPARSE_HEAD || line_kind[line] == TWO_PER_WORD || line_kind[line] == DENSE_FIRST);
+    return (line_kind[line - 2] == SPARSE_TAIL || line_kind[line - 2] == DENSE_TAIL || line_kind[line - 2] == SEVEN_TAIL)
+           && heavy_kind(line_kind[line]);
   endfunction
   longint       words_checked [WORD_CLASSES] = '{default: 0};
+  int           seven_checked = 0;                      // lines of 64 spans two after a seven-word tail, without a bubble
+  int           band_gaps;
+  longint       band_last_beat;                         // cycle of the last beat of the band before
+  bit           band_gapped [PLAN_BANDS];
 
-  // Drains are requested in mid-line, so the line in progress must end and no other start.
-  bit           drain_pending;
-  int           drain_cycles;
-  int           drain_hold;
-  int           drain_timer;
-  int           drains_done = 0;
+  // DRAIN CHECKS
+  // The line shown when a request arrives must end, and one more line may
+  // start only for a request in its last six beats. A request between lines
+  // lets a line start only if idle was low and the first beat is shown
+  // within six cycles, since the readout runs six beats ahead of the stream.
+  localparam int DRAIN_BEATS = 6;
+  localparam int DRAIN_IDLE_CYCLES = 75;
+  localparam int BETWEEN = LINE_BEATS;                  // drain position with no beat shown
+
+  bit           drain_seen;
   bit           drain_idle;
+  longint       drain_start;
+  int           drain_position;                         // beat shown or in progress when the request arrived
+  int unsigned  drain_line;
+  bit           drain_from_idle;
+  int           drains_done = 0;
+  int           drains_at_full_rate [LINE_BEATS + 1] = '{default: 0};
+  int           drains_at [LINE_BEATS + 1] = '{default: 0};
+  int           drains_with_next_line [LINE_BEATS + 1] = '{default: 0};
+  int           drains_while_idle = 0;
+  int           drain_latency_max = 0;
+  int           drains_missed = 0;
+
+  // GATE OPENING
+  // The sweep times lane 1 from the last beat of the band before, as
+  // predicted from the beats still to come when every lane has released it.
+  always @(posedge clk) begin
+    int released;
+    released = lane_band_index[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      released = (lane_band_index[lane] < released) ? lane_band_index[lane] : released;
+    end
+    if (!rst_n) begin
+      gate_band <= 0;
+      gate_open <= cycle + longint'(gate_wait[0]);
+    end else if (released > gate_band && released < PLAN_BANDS) begin
+      longint open;
+      open = cycle + longint'(gate_wait[released]);
+      if (gate_aligned[released]) begin
+        open = last_transfer + longint'(released) * BAND_LINES * LINE_BEATS - (longint'(out_line) * LINE_BEATS + out_beat)
+               + longint'(gate_arrival[released] - gate_lateness[released] - 1);
+        open = (open > cycle) ? open : cycle;
+      end
+      gate_band <= released;
+      gate_open <= open;
+      gate_opened[released] <= open;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  function automatic bit bubble_rule();
+    return lane_delay == 0 && !band_gate && !drain_mode;
+  endfunction
+
+  function automatic bit full_rate();
+    return ready_percent == 100 && !long_stalls;
+  endfunction
+
+  function automatic bit band_rule();
+    return full_rate() && !drain_mode;
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -727,6 +932,7 @@ module tb_expander;
       last_transfer <= -1;
       idle_cycles <= 0;
       bubbles <= 0;
+      band_gaps <= 0;
       held <= 1'b0;
       last_was_tlast <= 1'b1;
     end else if (reset_seen) begin
@@ -767,8 +973,11 @@ module tb_expander;
         last_transfer <= cycle;
         if (out_beat == 0) begin
           line_start <= cycle;
-          if (out_line >= 2 && out_line < plan_lines && line_last_read[out_line] >= 0 && ready_percent == 100 && !long_stalls
-              && lane_delay == 0 && !drain_mode && cycle - first_transfer == longint'(out_line) * LINE_BEATS) begin
+          if (out_line % BAND_LINES == 0 && out_line < plan_lines) begin
+            band_gapped[out_line / BAND_LINES] <= 1'b0;
+          end
+          if (out_line >= 2 && out_line < plan_lines && line_last_read[out_line] >= 0 && bubble_rule() && ready_percent == 100
+              && !long_stalls && cycle - first_transfer == longint'(out_line) * LINE_BEATS) begin
             if (cycle - line_last_read[out_line] < longint'(kind_margin[line_kind[out_line]])) begin
               kind_margin[line_kind[out_line]] = int'(cycle - line_last_read[out_line]);
             end
@@ -778,9 +987,6 @@ module tb_expander;
           end
           line_ready_run <= 1'b1;
           line_stalled <= 1'b0;
-          if (drain_pending) begin
-            fail($sformatf("line %0d started during a drain requested in mid-line", out_line));
-          end
         end
 
         // line timing
@@ -799,12 +1005,33 @@ module tb_expander;
             if (line_ready_run) begin
               kind_timed[line_kind[out_line]]++;
             end
+            if (line_ready_run && bubble_rule() && out_line >= 2 && line_kind[out_line - 2] == SEVEN_TAIL
+                && heavy_kind(line_kind[out_line])) begin
+              seven_checked++;
+            end
+            if (band_gate && band_rule() && out_line % BAND_LINES == BAND_LINES - 1) begin
+              int band;
+              band = out_line / BAND_LINES;
+              if (!gate_aligned[band]) begin
+                gate_checked[heavy_kind(line_kind[out_line - BAND_LINES + 1])][gate_combination[band]]++;
+              end else if (gate_opened[band] + gate_lateness[band] + 1 - band_last_beat == longint'(gate_arrival[band])) begin
+                gate_swept[(band - 1) % SWEEP_BANDS % GATE_DELAYS][gate_arrival[band] - SWEEP_FIRST] = band_gapped[band] ? SWEPT_GAP : SWEPT;
+              end else if (band_gapped[band - 1]) begin
+                gate_swept[(band - 1) % SWEEP_BANDS % GATE_DELAYS][gate_arrival[band] - SWEEP_FIRST] = SWEPT_AFTER_GAP;
+              end else begin
+                fail($sformatf("band %0d: lane 1 showed %0d cycles from the last beat before, planned %0d", band,
+                               gate_opened[band] + gate_lateness[band] + 1 - band_last_beat, gate_arrival[band]));
+              end
+            end
             if (line_stalled) begin
               kind_stalled[line_kind[out_line]]++;
             end
             for (int c = 0; c < WORD_CLASSES; c++) begin
               words_checked[c] += longint'(line_words[out_line][c]);
             end
+          end
+          if (out_line % BAND_LINES == BAND_LINES - 1) begin
+            band_last_beat <= cycle;
           end
           if (out_line % BAND_LINES == BAND_LINES - 1 && band_frame_last[out_line / BAND_LINES]) begin
             frames_done <= frames_done + 1;
@@ -823,10 +1050,26 @@ module tb_expander;
       end
 
       // No bubble while the lanes keep up and the consumer takes every beat.
-      if (lane_delay == 0 && !drain_mode && first_transfer >= 0 && out_line < plan_lines && pix_tready && !pix_tvalid) begin
-        bubbles <= bubbles + 1;
-        if (bubbles < 3) begin
-          fail($sformatf("bubble before line %0d beat %0d with pix_tready high", out_line, out_beat));
+      // With late lanes, a pause is allowed only between bands.
+      if (first_transfer >= 0 && out_line < plan_lines && pix_tready && !pix_tvalid) begin
+        if (bubble_rule()) begin
+          bubbles <= bubbles + 1;
+          if (bubbles < 3) begin
+            fail($sformatf("bubble before line %0d beat %0d with pix_tready high", out_line, out_beat));
+          end
+        end else if (band_rule() && (out_beat != 0 || out_line % BAND_LINES != 0)) begin
+          band_gaps <= band_gaps + 1;
+          band_gapped[out_line / BAND_LINES] <= 1'b1;
+          if (band_gaps < 3) begin
+            if (band_gate) begin
+              fail($sformatf("idle cycle inside band %0d before line %0d beat %0d with pix_tready held high, lane %0d %0d cycles late, band shown %0d cycles after the last beat before",
+                             out_line / BAND_LINES, out_line, out_beat, gate_lane[out_line / BAND_LINES],
+                             gate_lateness[out_line / BAND_LINES], gate_opened[out_line / BAND_LINES] + 1 - band_last_beat));
+            end else begin
+              fail($sformatf("idle cycle inside band %0d before line %0d beat %0d with pix_tready held high",
+                             out_line / BAND_LINES, out_line, out_beat));
+            end
+          end
         end
       end
 
@@ -845,15 +1088,46 @@ module tb_expander;
       end
 
       // drain
-      if (drain_req) begin
+      if (!drain_req) begin
+        drain_seen <= 1'b0;
+        drain_idle <= 1'b0;
+      end else if (!drain_seen) begin
+        drain_seen <= 1'b1;
+        drain_start <= cycle;
+        drain_line <= out_line;
+        drain_from_idle <= idle;
+        drain_position <= (pix_tvalid || out_beat != 0) ? out_beat : BETWEEN;
+        drains_at[(pix_tvalid || out_beat != 0) ? out_beat : BETWEEN]++;
+        drains_while_idle += int'(idle);
+        if (full_rate()) begin
+          drains_at_full_rate[(pix_tvalid || out_beat != 0) ? out_beat : BETWEEN]++;
+        end
+      end else begin
+        if (pix_tvalid && !held && out_beat == 0) begin
+          if (drain_position >= LINE_BEATS - DRAIN_BEATS && drain_position < LINE_BEATS && out_line == drain_line + 1
+              || drain_position == BETWEEN && !drain_from_idle && out_line == drain_line && cycle - drain_start <= DRAIN_BEATS) begin
+            drains_with_next_line[drain_position]++;
+          end else begin
+            fail($sformatf("line %0d started %0d cycles after a drain request at %s of line %0d", out_line,
+                           cycle - drain_start, (drain_position == BETWEEN) ? "no beat" : $sformatf("beat %0d", drain_position),
+                           drain_line));
+          end
+        end
+        if (idle && !drain_idle) begin
+          drain_idle <= 1'b1;
+          if (full_rate() && cycle - drain_start > longint'(drain_latency_max)) begin
+            drain_latency_max <= int'(cycle - drain_start);
+          end
+        end
         if (idle && !last_was_tlast) begin
           fail("drain reached idle inside a line");
         end
         if (drain_idle && pix_tvalid) begin
           fail("beat sent after the drain reached idle");
         end
-        if (drain_cycles == 80 && !idle && ready_percent == 100 && !long_stalls) begin
-          fail("drain not idle 80 cycles after the request");
+        if (!idle && !drain_idle && full_rate() && cycle - drain_start == DRAIN_IDLE_CYCLES) begin
+          fail($sformatf("drain not idle %0d cycles after a request at %s of line %0d", DRAIN_IDLE_CYCLES,
+                         (drain_position == BETWEEN) ? "no beat" : $sformatf("beat %0d", drain_position), drain_line));
         end
       end
     end
@@ -878,40 +1152,52 @@ module tb_expander;
     pix_tready <= !stall_low && random_below(100) < ready_percent;
   end
 
-  // A drain is requested in the first 40 beats of a line, so the readout
-  // cannot have started the next line yet, and is held until idle.
+  // DRAIN REQUESTS
+  // Requests go in turn after beat 0 to 63 of a line is accepted, or while
+  // no beat is shown, and are held until idle. A position not met within
+  // the wait is passed over and counted. At full rate with lanes on time the
+  // stream shows no beat only just after a drain, so a request between
+  // lines follows the previous drain by 0 to 3 cycles there. With the band
+  // gate, every request is made between lines, mostly while the stream
+  // waits for a band.
+  int drain_target = 0;
+  int drain_timer;
+  int drain_wait;
+  int drain_hold;
+
   always @(posedge clk) begin
     if (!rst_n || !drain_mode) begin
       drain_req <= 1'b0;
-      drain_pending <= 1'b0;
-      drain_timer <= 200 + random_below(400);
+      drain_timer <= 100 + random_below(200);
+      drain_wait <= 0;
     end else if (!drain_req) begin
-      drain_cycles <= 0;
-      drain_idle <= 1'b0;
       if (drain_timer > 0) begin
         drain_timer <= drain_timer - 1;
-      end else if (pix_tvalid && pix_tready && out_beat >= 1 && out_beat <= 40 && out_line < plan_lines) begin
+      end else if (out_line < plan_lines && first_transfer >= 0
+                   && (drain_target == BETWEEN || band_gate ? !pix_tvalid && out_beat == 0
+                                                            : pix_tvalid && pix_tready && out_beat == drain_target)) begin
         drain_req <= 1'b1;
-        drain_pending <= 1'b1;
-        drain_hold <= random_below(300);
+        drain_hold <= random_below(60);
+        drain_wait <= 0;
+        drain_target <= (drain_target + 1) % (LINE_BEATS + 1);
+      end else if (drain_wait == ((drain_target == BETWEEN && full_rate() && !band_gate) ? 200 : 4000)) begin
+        drains_missed++;
+        drain_wait <= 0;
+        drain_target <= (drain_target + 1) % (LINE_BEATS + 1);
+      end else begin
+        drain_wait <= drain_wait + 1;
       end
     end else if (drain_idle) begin
-      drain_cycles <= drain_cycles + 1;
       if (drain_hold == 0) begin
         drain_req <= 1'b0;
-        drain_pending <= 1'b0;
         drains_done <= drains_done + 1;
-        drain_timer <= 100 + random_below(600);
+        drain_timer <= (drain_target == BETWEEN && full_rate() && !band_gate) ? random_below(4) : random_below(100);
       end else begin
         drain_hold <= drain_hold - 1;
       end
-    end else if (drain_cycles > 40000) begin
+    end else if (drain_seen && cycle - drain_start > 40000) begin
       fail("drain never reached idle");
       drain_req <= 1'b0;
-      drain_pending <= 1'b0;
-    end else begin
-      drain_cycles <= drain_cycles + 1;
-      drain_idle <= idle;
     end
   end
 
@@ -933,11 +1219,12 @@ module tb_expander;
     repeat (2) @(posedge clk);
   endtask
 
-  task automatic set_traffic(int percent, bit stalls, int delay, bit drains);
+  task automatic set_traffic(int percent, bit stalls, int delay, bit drains, bit gate);
     ready_percent = percent;
     long_stalls = stalls;
     lane_delay = delay;
     drain_mode = drains;
+    band_gate = gate;
   endtask
 
   // With abort_after set, the phase ends in mid-line after at least that many
@@ -957,6 +1244,9 @@ module tb_expander;
     end
     if (drain_mode) begin
       limit = limit * 3;
+    end
+    if (band_gate) begin
+      limit += 400 * longint'(plan_bands);
     end
     while (out_line < plan_lines && cycle - start < limit) begin
       if (abort_after != 0 && cycle - start >= longint'(abort_after) && out_beat >= 1 && out_beat <= 62) begin
@@ -990,8 +1280,9 @@ module tb_expander;
       worst_line_cycles = line_cycles_max;
     end
     total_lines += plan_lines;
-    $display("%-18s %3d frames %3d bands %5d lines, %5d timed, longest %2d cycles, %6d idle cycles, %0d drains",
-             name, plan_frames, plan_bands, plan_lines, lines_timed, line_cycles_max, idle_cycles, drains_done - drains_before);
+    $display("%-18s %3d frames %3d bands %5d lines, %5d timed, longest %2d cycles, %6d idle cycles, %0d inside bands, %0d drains",
+             name, plan_frames, plan_bands, plan_lines, lines_timed, line_cycles_max, idle_cycles, band_gaps,
+             drains_done - drains_before);
   endtask
 
   // PHASES
@@ -1005,12 +1296,14 @@ module tb_expander;
     int    delay;
     bit    drains;
     int    abort_after;
+    int    min_lines;
+    bit    gate;
   } phase_t;
 
   phase_t phases[$];
 
   function automatic void add_phase(string name, int set, int frames, int max_bands, int percent, bit stalls,
-                                    int delay, bit drains, int abort_after);
+                                    int delay, bit drains, int abort_after, int min_lines = 0, bit gate = 1'b0);
     phase_t phase;
     phase.name = name;
     phase.set = set;
@@ -1021,6 +1314,8 @@ module tb_expander;
     phase.delay = delay;
     phase.drains = drains;
     phase.abort_after = abort_after;
+    phase.min_lines = min_lines;
+    phase.gate = gate;
     phases.push_back(phase);
   endfunction
 
@@ -1042,9 +1337,17 @@ module tb_expander;
     add_phase("late/random", MIXED, 4, 3, 80, 1'b0, 300, 1'b0, 0);
     add_phase("late/release", RELEASE, 3, 3, 100, 1'b0, 60, 1'b0, 0);
 
-    add_phase("drain/full", DENSE, 3, 3, 100, 1'b0, 0, 1'b1, 0);
+    // every combination of late lane, lateness and wait in each gate phase
+    add_phase("gate/short", GATE_SHORT, 1, 3, 100, 1'b0, 0, 1'b0, 0, GATE_COMBINATIONS * BAND_LINES, 1'b1);
+    add_phase("gate/heavy", GATE_HEAVY, 1, 3, 100, 1'b0, 0, 1'b0, 0, GATE_COMBINATIONS * BAND_LINES, 1'b1);
+    add_phase("gate/sweep", GATE_SWEEP, 1, 1, 100, 1'b0, 0, 1'b0, 0, (SWEEP_BANDS + 1) * BAND_LINES, 1'b1);
+    add_phase("seven/full", SEVEN, 2, 3, 100, 1'b0, 0, 1'b0, 0);
+
+    // Each run of drains at full rate must meet all 65 positions.
+    add_phase("drain/full", DENSE, 3, 3, 100, 1'b0, 0, 1'b1, 0, 256);
     add_phase("drain/random", MIXED, 3, 3, 60, 1'b0, 0, 1'b1, 0);
     add_phase("drain/long", RELEASE, 3, 3, 95, 1'b1, 40, 1'b1, 0);
+    add_phase("drain/gate", GATE_HEAVY, 1, 3, 100, 1'b0, 0, 1'b1, 0, 8 * BAND_LINES, 1'b1);
 
     // resets in mid-line, each followed by a full run from the state it leaves
     for (int trial = 0; trial < 4; trial++) begin
@@ -1057,17 +1360,18 @@ module tb_expander;
   initial begin
     pix_tready = 1'b0;
     drain_req = 1'b0;
-    set_traffic(100, 1'b0, 0, 1'b0);
+    set_traffic(100, 1'b0, 0, 1'b0, 1'b0);
     plan_bands = 0;
     plan_lines = 0;
     void'($value$plusargs("scale=%d", scale));
+    void'($value$plusargs("drain_delay=%d", drain_delay));
     make_sets();
     make_phases();
 
     foreach (phases[i]) begin
       enter_reset();
-      set_traffic(phases[i].percent, phases[i].stalls, phases[i].delay, phases[i].drains);
-      make_plan(phases[i].frames, phases[i].max_bands, phases[i].set);
+      set_traffic(phases[i].percent, phases[i].stalls, phases[i].delay, phases[i].drains, phases[i].gate);
+      make_plan(phases[i].frames, phases[i].max_bands, phases[i].set, phases[i].min_lines);
       run_phase(phases[i].name, phases[i].abort_after);
     end
 
@@ -1086,9 +1390,56 @@ module tb_expander;
     if (mid_line_resets == 0) begin
       fail("no reset landed in mid-line");
     end
+    if (seven_checked == 0) begin
+      fail("no line of 64 spans was checked two lines after a seven-word tail at full rate");
+    end
+    for (int heavy = 0; heavy < 2; heavy++) begin
+      for (int k = 0; k < GATE_COMBINATIONS; k++) begin
+        if (gate_checked[heavy][k] == 0) begin
+          fail($sformatf("no band with a %s line 0, lane %0d late by %0d cycles and wait class %0d was checked",
+                         heavy ? "heavy" : "short", GATE_LATE_LANES[(k / GATE_WAITS) % GATE_LANES],
+                         GATE_LATENESS[k / (GATE_WAITS * GATE_LANES)], k % GATE_WAITS));
+        end
+      end
+    end
+    if (drains_while_idle == 0) begin
+      fail("no drain request arrived while the stream waited for a band");
+    end
+    for (int delay = 0; delay < GATE_DELAYS; delay++) begin
+      string gaps;
+      string missed;
+      gaps = "";
+      missed = "";
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        if (gate_swept[delay][step] == 0) begin
+          fail($sformatf("no band with lane 1 %0d cycles late showing it %0d cycles from the last beat before was checked",
+                         GATE_LATENESS[delay], SWEEP_FIRST + step));
+        end
+        if (gate_swept[delay][step] == SWEPT_GAP) begin
+          gaps = {gaps, $sformatf(" %0d", SWEEP_FIRST + step)};
+        end
+        if (gate_swept[delay][step] == SWEPT_AFTER_GAP) begin
+          missed = {missed, $sformatf(" %0d", SWEEP_FIRST + step)};
+        end
+      end
+      $display("sweep, lane 1 %2d cycles late: idle inside the band when shown at%s, not timed after such a band at%s",
+               GATE_LATENESS[delay], (gaps == "") ? " none" : gaps, (missed == "") ? " none" : missed);
+    end
+    for (int position = 0; position <= BETWEEN; position++) begin
+      if (drains_at_full_rate[position] == 0) begin
+        fail($sformatf("no drain request at full rate arrived at %s", (position == BETWEEN) ? "no beat" : $sformatf("beat %0d", position)));
+      end
+    end
     $display("words checked: %0d of 17 edges, %0d of 18, %0d of 19, %0d of 20, %0d dense, %0d dense with bit 126 or 127",
              words_checked[0], words_checked[1], words_checked[2], words_checked[3], words_checked[4], words_checked[5]);
-    $display("drains completed %0d, resets in mid-line %0d", drains_done, mid_line_resets);
+    $display("drains completed %0d, positions passed over %0d, resets in mid-line %0d", drains_done, drains_missed, mid_line_resets);
+    $display("longest time from a drain request to idle at full rate %0d cycles, requests while idle %0d", drain_latency_max,
+             drains_while_idle);
+    for (int position = LINE_BEATS - 2 * DRAIN_BEATS; position <= BETWEEN; position++) begin
+      $display("drain requests at %-8s %4d, of which %4d let one more line start", (position == BETWEEN) ? "no beat" :
+               $sformatf("beat %0d", position), drains_at[position], drains_with_next_line[position]);
+    end
+    $display("lines of 64 spans after a seven-word tail, checked at full rate: %0d", seven_checked);
     $display("least fetch margin after a tail line, %0d cycles with a heavy line between, %0d with a light one",
              release_margin[0], release_margin[1]);
     for (int kind = 0; kind < KINDS; kind++) begin
