@@ -138,7 +138,7 @@ Gather
     The read data of all lanes is registered at the east edge, next to the expander, before the lane is selected, so a whole cycle is left for the wire from the far lane column. A span therefore reaches the writer six cycles after the walk decides to read it (five after the read enable leaves the expander), and the fetch keeps up to eight reads in flight, which covers its loop of seven cycles.
 
 Throughput
-    A line of 64 spans takes 64 cycles to write, so the writer and the readout run at the same rate. The worst case is a line ``L`` whose 128 slots lie in its last words. A sparse word holds at most 18 edges and a dense one takes 19 slots, so 128 slots lie in at least 7 words, and the readout of ``L`` frees its first slot at its beat 57 at the latest. A line ``L + 2`` of 64 spans from its first word is then written by beat 57 + 64 plus the pipeline, a few cycles before its readout starts at beat 128. A line whose slots are fewer leaves the rest of the ring free from the start. The tightest case is another one: two lines of 64 spans after the readout has been idle, where the second line's last span is written one cycle before the readout needs it. The readout starts the first line of a band only when every lane holds that band, since a lane that came later would leave a gap inside the band. Started after an idle readout, that line also waits until the band's second line is written, which restores the margin of the idle case when the second lane is the late one. The unit bench measures these cases.
+    A line of 64 spans takes 64 cycles to write, so the writer and the readout run at the same rate. The worst case is a line ``L`` whose 128 slots lie in its last words. A sparse word holds at most 18 edges and a dense one takes 19 slots, so 128 slots lie in at least 7 words, and the readout of ``L`` frees its first slot at its beat 57 at the latest. A line ``L + 2`` of 64 spans from its first word is then written by beat 57 + 64 plus the pipeline, a few cycles before its readout starts at beat 128. A line whose slots are fewer leaves the rest of the ring free from the start. The tightest case is another one: two lines of 64 spans after the readout has been idle, where the second line's last span is written one cycle before the readout needs it. The readout starts the first line of a band only once every lane has held that band for 8 cycles. A lane that came later would have its line opened too late for 64 spans to be written before the readout reaches it, and would leave a gap inside the band. The 8 cycles restore the margin of one cycle that two lines of 64 spans have when their lanes are ready together. The unit bench measures these cases, with one lane 2 to 20 cycles late and a sweep of its arrival around the end of the band before.
 
 Size
     The two halves' 2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the writer's accumulator and command, the window, the beat pipeline, the output and skid registers, the span queue and the gather of 8 x 32 bits, the expander holds 4,269 flops and 398 clock gates at eight lanes. Synthesized (commit e6d37fd), it is 21,453 cells and 0.382 mm2, of which 0.209 mm2 are flops at the 49 um2 of the plain flop, before the scan flop (63.5 um2) replaces it after the floorplan. That is within the expander's budget of 0.40 mm2 of synthesized cells and over its aim of 0.30 mm2, since the format of the line store alone fixes about 2,800 flops.

@@ -37,7 +37,7 @@ module rip_expander #(
   logic        open_frame_first;
   logic        open_frame_end;
   logic        open_band_first;
-  logic        band_whole;
+  logic        band_ready;
   logic        item_valid;
   logic        item_marker;
   logic        item_last;
@@ -68,7 +68,7 @@ module rip_expander #(
     .open_frame_first (open_frame_first),
     .open_frame_end   (open_frame_end),
     .open_band_first  (open_band_first),
-    .band_whole       (band_whole),
+    .band_ready       (band_ready),
     .item_valid       (item_valid),
     .item_marker      (item_marker),
     .item_last        (item_last),
@@ -163,23 +163,16 @@ module rip_expander #(
   end
 
   // READOUT
-  // A band's first line starts only once every lane holds the band, so that no lane can leave a
-  // gap inside it. Started after an idle readout, it also waits for the band's second line,
-  // because a second line of 64 spans whose lane came late would not be written in time.
-  logic       line_end;
-  logic       line_waiting;
-  logic       next_waiting;
-  logic [1:0] lines_written;
-  logic       start_allowed;
-  logic       next_allowed;
+  // A band's first line starts only once every lane has held the band for a while, so that a
+  // lane that comes late cannot leave a gap inside the band.
+  logic line_end;
+  logic line_waiting;
+  logic next_waiting;
 
   assign advance = read_active && pipe_ready;
   assign line_end = advance && (read_word == 6'd63);
-  assign lines_written = write_line - read_line;
-  assign start_allowed = !line_band_first[read_line] || (band_whole && (lines_written >= 2'd2));
-  assign next_allowed = !line_band_first[read_line + 2'd1] || band_whole;
-  assign line_waiting = (write_line != read_line) && start_allowed;
-  assign next_waiting = (write_line != read_line + 2'd1) && next_allowed;
+  assign line_waiting = (write_line != read_line) && (!line_band_first[read_line] || band_ready);
+  assign next_waiting = (write_line != read_line + 2'd1) && (!line_band_first[read_line + 2'd1] || band_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -23,7 +23,7 @@ module rip_expander_fetch #(
   output logic                   open_frame_first,
   output logic                   open_frame_end,
   output logic                   open_band_first,
-  output logic                   band_whole,            // every lane holds the band being fetched
+  output logic                   band_ready,            // every lane has held the band being fetched for 8 cycles
 
   // SPAN QUEUE
   output logic                   item_valid,
@@ -197,7 +197,7 @@ module rip_expander_fetch #(
   // Each lane's band is compared with the current band. A band change always leaves the walk
   // at lane 0, so lane 0 alone is also compared with both values that the band can take next,
   // and the registered change picks among them in the next cycle. The same is done for the whole
-  // band, which the readout waits for before it starts the band's first line.
+  // band.
   logic [LANES-1:0] same_q;                             // the lane holds band
   logic             first_next_q;                       // lane 0 holds band + 1
   logic             first_zero_q;                       // lane 0 holds band 0
@@ -231,6 +231,8 @@ module rip_expander_fetch #(
     end
   end
 
+  logic band_whole;                                     // every lane holds band
+
   always_comb begin
     present = same_q;
     band_whole = &same_q;
@@ -239,6 +241,24 @@ module rip_expander_fetch #(
       band_whole = wrapped_q ? all_zero_q : all_next_q;
     end
   end
+
+  // BAND READY
+  // The readout starts a band's first line only once every lane has held the band for 8 cycles.
+  // A lane that shows the band later has its first line opened too late for a line of 64 spans
+  // to be written before the readout reaches it. The count starts again with each band.
+  logic [3:0] whole_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_cycles <= 4'd0;
+    end else if (moved_q || !band_whole) begin
+      whole_cycles <= 4'd0;
+    end else if (!whole_cycles[3]) begin
+      whole_cycles <= whole_cycles + 4'd1;
+    end
+  end
+
+  assign band_ready = whole_cycles[3];
 
   // READ ISSUE
   logic [LANES-1:0] lane_select;
