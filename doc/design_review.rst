@@ -112,8 +112,8 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-20
      - The stream waits for band ``b``. Lane 0 holds band ``b`` at cycle ``T`` and lane 1 at ``T + 2``, line 0 of the band is empty and line 1 has 64 spans. The fetch opened line 0 on lane 0 alone, the readout started it at once, and line 1 was written one cycle after line 0's last beat, so ``pix_tvalid`` fell for a cycle inside the band with ``pix_tready`` high. A lane 20 cycles late left 19 idle cycles.
      - medium
-     - The readout starts a band's first line only once every lane holds the band, and after an idle readout only with the band's second line written as well (commit e6d37fd).
-     - the expander's unit bench, late-lane phase (every lane holding the band at once but one, 2 to 20 cycles later), which fails on the RTL before the fix
+     - The readout starts a band's first line only once every lane has held the band for 8 cycles, whether it was idle or still sending the band before (commit 61585c9). A first fix (e6d37fd) waited for every lane and, after an idle readout, for the band's second line, and the unit bench's sweep still found idle cycles when lane 1 came 11 to 6 cycles before the band before ended.
+     - the expander's unit bench, band gate phases (every lane holding the band at once but one, 2 to 20 cycles later) and the sweep of lane 1's arrival, which fail on the RTL before each fix
    * - DR-21
      - A drain request that reaches the core after beat 58 of line ``L`` has been taken lets line ``L + 1`` go out whole, because the readout runs six beats ahead of ``pix_tdata`` and has already started ``L + 1``, whose codes it clears as it reads them. Idle came 69 cycles after the request, where the interface said the core finishes the line it is sending and the specification bounded a drain by one line.
      - medium
