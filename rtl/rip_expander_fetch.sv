@@ -350,7 +350,6 @@ module rip_expander_fetch #(
   logic        queue_valid;
   logic        head_take;
 
-  // Each entry has a clock gate, so its flops need no hold multiplexer.
   logic        arrive_marker;
   logic        arrive_last;
   logic        arrive_buffer;
@@ -363,23 +362,30 @@ module rip_expander_fetch #(
   assign arrive_start = gather_start[arrive_lane];
   assign arrive_end = gather_end[arrive_lane];
 
+  // Each entry keeps registers of its own on the plain clock. With a clock gate per entry the
+  // register check of sign-off could not follow the one-bit fields.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic entry_clock;
+    logic        entry_marker;
+    logic        entry_last;
+    logic        entry_buffer;
+    logic [12:0] entry_start;
+    logic [13:0] entry_end;
 
-    rip_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (arrive && (write_pointer[2:0] == 3'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      queue_marker[entry] <= arrive_marker;
-      queue_last[entry] <= arrive_last;
-      queue_buffer[entry] <= arrive_buffer;
-      queue_start[entry] <= arrive_start;
-      queue_end[entry] <= arrive_end;
+    always_ff @(posedge clk) begin
+      if (arrive && (write_pointer[2:0] == 3'(entry))) begin
+        entry_marker <= arrive_marker;
+        entry_last <= arrive_last;
+        entry_buffer <= arrive_buffer;
+        entry_start <= arrive_start;
+        entry_end <= arrive_end;
+      end
     end
+
+    assign queue_marker[entry] = entry_marker;
+    assign queue_last[entry] = entry_last;
+    assign queue_buffer[entry] = entry_buffer;
+    assign queue_start[entry] = entry_start;
+    assign queue_end[entry] = entry_end;
   end
 
   assign queue_valid = (write_pointer != read_pointer);
