@@ -102,7 +102,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-18
      - Two lane columns at the 1,057 um slot of release 1.0, with the record store, the band table, the east strip and the north-east box side by side in the north half (1,381 um in 1.0), need 3,496 um of width. A core at 63% and 3:2 is about 3,074 um wide, and keeping that arrangement needs an 8.15 mm2 core, about 49% utilization.
      - high
-     - The record store, with intake and dispatch between its pairs, moves south of the always-on channel's east end. The band table stands north beside the expander, and the object stream reaches the intake from its north pins through a register stage.
+     - The record store, with intake and dispatch between its pairs, moves south of the always-on channel's east end, and the band table stands north beside the expander. The plan also put a register stage on the object stream between its north pins and the intake. The intake already takes each beat into registers, which placement puts between the pins and the store, and the object-stream inputs met timing by 1.29 ns at placement (run P1), so no stage was added, which keeps ``obj_tready``'s behaviour as the interface gives it.
      - floorplan and placement run at eight lanes in the 63% outline, with the lanes' open area beside their pins, per-region utilization, global-route overflow and the committed picture
    * - DR-19
      - A compact line store with a separate buffer of dense masks (16 edges a word, two halves) is 4,436 bits, 0.29 mm2 of flops at 49 um2 before any logic. A third half, or 8 edges a word, takes the flops alone to 0.37 to 0.39 mm2, and the decoders put the expander over its 0.40 mm2 bound.
