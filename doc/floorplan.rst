@@ -72,7 +72,7 @@ A lane is a facing pair around its logic channel, ``u_buffer_0`` above in R0 and
 
 The room east of the lanes is the wider of the record store with a channel mouth of 40 um (824.48 um) and the band table with 40 um, the object pins and the box (812.16 um). The pitch gives the lanes the share of the free switched area that their cells have of all switched cells, within these two bounds. It is then set to a whole number of TopMetal1 strap steps (32.8 um), so that each column meets the straps as the first does. With a pitch off that step, one span buffer edge ran 1.5 um into a strap and the Metal5 straps over the macro got no vias there. F1, at the estimated outline and with the four-lane expander, took the lower bound (1,021.44 um). The outer macro of each half is flush with the core edge, the pairs meet back to back with two rows between them, and the inner pairs keep two rows from the always-on channel. These gaps are placement blockages without rows, since cells there could reach their pins only from the ends.
 
-The two lane columns leave 888 um east of them. The record store is 784.48 um wide, so it cannot stand beside the band table (416.64 um) there. Its four macros and the table, stacked with their channels, would need about 947 um of the 922 um of the south half. The store therefore stands south of the channel's east end, as two facing pairs flush with the south edge. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel, with the intake in the upper channel and the dispatcher in the lower one. The store is centred between the lanes and the east edge, 52 um from each, so both ends of its channels are open. Flush with the east edge, as first drawn, all traffic between the two channels went round their west ends, and a global route of the placed design overflowed the adjusted capacity by 3,442 tracks on 1,669 gcell edges, 87% of it at that end. Centred, the same route overflows by 981 tracks on 560 edges. The 134 um of rows between the store and the always-on channel are left open for the object stream's register stage on its way from the north edge, and for the wires to the band table.
+The two lane columns leave 888 um east of them. The record store is 784.48 um wide, so it cannot stand beside the band table (416.64 um) there. Its four macros and the table, stacked with their channels, would need about 947 um of the 922 um of the south half. The store therefore stands south of the channel's east end, as two facing pairs flush with the south edge. Each pair holds the two words of the same records (``u_beat0`` over ``u_beat1``) around a 40-row channel, with the intake in the upper channel and the dispatcher in the lower one. The store is centred between the lanes and the east edge, 52 um from each, so both ends of its channels are open. Flush with the east edge, as first drawn, all traffic between the two channels went round their west ends, and a global route of the placed design overflowed the adjusted capacity by 3,442 tracks on 1,669 gcell edges, 87% of it at that end. Centred, the same route overflows by 981 tracks on 560 edges. The 134 um of rows between the store and the always-on channel are left open for the object stream's wires from the north edge and for the wires to the band table.
 
 The band table stands flush with the north edge in R0, facing the expander, just west of the object pins, which sit on the north edge west of the box. Its east edge lies midway between two TopMetal1 straps, because on a strap the grid could not drop a via on the sliver left beside the macro. The expander stands east of the lanes and north of the channel, beside the bitmap pins and the lanes' channel mouths. Left free, global placement put it among the north rows of the first lane column, 2 mm from its pins. It is therefore guided by a region over the switched rows east of the lanes, from the channel up to the box (0.660 mm2), for a first global placement by wire length alone. The region is then removed and timing-driven placement goes on from there. Kept through timing-driven placement, the region held the cells that this placement adds on the expander's nets outside its edge, and setup missed by 9.3 ns. In P1, 96% of the expander stands east of the lanes, centred at (2,607, 1,531) um.
 
