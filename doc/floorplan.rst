@@ -412,6 +412,5 @@ Not yet run
 
 - The routed layouts up to L22 miss setup and hold by small margins. Their sign-off figures are in the run records.
 - TopMetal1 and TopMetal2 are well under the kit's minimum density, since no metal fill is drawn.
-- The eight-lane layout has been placed (P1) but has no clock trees or routing yet, and the grid's drop at this outline is unmeasured.
-- The bus stages are held 20 um inside the middle third before legalization. In P1 the 514 stage cells piled against that line, and legalization pushed one flop 4 um past the third, so the check fails. The margin in the domain upkeep must grow, or the stages need a box of their own.
-- The outline was frozen from the RTL of fbfce23, whose expander holds 0.408 mm2, at the top of its budget. An expander that grows or shrinks by much moves the 63% outline, and the object stream's register stage is still to come.
+- The bus stages were held 20 um inside the middle third before legalization. In P1 the 514 stage cells piled against that line, and legalization pushed one flop 4 um past the third. The margin is now 40 um, and in L34 every stage cell stands inside the middle third.
+- The eight-lane layout was routed and signed off in runs L33 to L36 (records *First pass at eight lanes* and *Sign-off of the first eight-lane pass*), whose drop per rail is given there.
