@@ -407,10 +407,9 @@ On P1 the check finds one fault, one flop of the bus stages 4 um east of the mid
 
 On F1, with the four-lane expander, the floorplan check failed only on the utilization (85.4% as synthesized), and with the table moved and one store macro turned it also found the store's pairs broken. On the placed four-lane layout of the CI run it fails only on the store's position, south of the channel and flush with the south edge.
 
-Not yet run
------------
+Open items
+----------
 
-- The routed layouts up to L22 miss setup and hold by small margins. Their sign-off figures are in the run records.
 - TopMetal1 and TopMetal2 are well under the kit's minimum density, since no metal fill is drawn.
 - The bus stages were held 20 um inside the middle third before legalization. In P1 the 514 stage cells piled against that line, and legalization pushed one flop 4 um past the third. The margin is now 40 um, and in L34 every stage cell stands inside the middle third.
-- The eight-lane layout was routed and signed off in runs L33 to L36 (records *First pass at eight lanes* and *Sign-off of the first eight-lane pass*), whose drop per rail is given there.
+- The eight-lane layout was routed and taken through the whole sign-off in runs L33 to L36 (records *First pass at eight lanes* and *Sign-off of the first eight-lane pass*), whose drop per rail is given there.
