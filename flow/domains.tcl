@@ -218,14 +218,15 @@ proc connect_supplies {} {
     puts "domains: supply pins on VDD_SW $joined(VDD_SW), VDD_AON $joined(VDD_AON), VSS $joined(VSS)"
 }
 
-# The bus stages stay in the middle third of the channel. The valid bits would drift east, toward
-# their reset synchronizer. They are held 40 um inside it, since legalization moved stage flops
-# packed at its edge up to 8.5 um past it, and at eight lanes one flop 24 um, past a margin of 20.
+# The bus stages stay in the middle third of the channel. Placement pulls all 514 stage cells east,
+# toward bus_out, so they pile against the east end of the range that this holds them to, and
+# legalization spreads the pile. They are held 100 um inside the third, since at eight lanes
+# legalization moved flops from that pile up to 43 um past the line they were held to.
 proc keep_bus_stages {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set third [expr {([$core xMax] - [$core xMin]) / 3}]
-    set margin [expr {40 * [$block getDbUnitsPerMicron]}]
+    set margin [expr {100 * [$block getDbUnitsPerMicron]}]
     foreach inst [$block getInsts] {
         if {[regexp {^u_aon[./]u_bus_pipe[./]} [plain_name $inst]]} {
             lassign [$inst getLocation] x y
