@@ -330,6 +330,15 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 137
      - 0
      -
+   * - L36
+     - 2026-12-25, 7c51b2b, clean clone (S8)
+     - ECO and GDS
+     - +0.149 (sign-off S8)
+     - 0.000
+     - +0.011 (sign-off S8)
+     - not kept
+     - 0
+     - 4.557
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -412,3 +421,13 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - PASS
      - none
      - +0.110, +0.013
+   * - S7
+     - L35's flow, from a clean clone of 43333b2
+     - FAIL
+     - rtl (an array read as a memory of eight clocks); goals open (die area)
+     - +0.1305, +0.0104
+   * - S8
+     - L36, from a clean clone of 7c51b2b
+     - OPEN, own check failed
+     - goals open (die area); own floorplan check (two bus stage flops past the middle third)
+     - +0.1487, +0.0111
