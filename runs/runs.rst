@@ -336,7 +336,7 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - +0.149 (sign-off S8)
      - 0.000
      - +0.011 (sign-off S8)
-     - not kept
+     - 614
      - 0
      - 4.557
 
