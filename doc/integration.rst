@@ -1,9 +1,9 @@
 Epidote-RIP integration notes
 =============================
 
-Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2, built with ``LANES`` = 4 and 13 SRAMs. The chip supplies two clocks from one source, two resets, an always-on and a switched 1.2 V rail with a shared ground, and the board's control of the switched rail. The block sequences its switched domain itself, with a registered sequencer and clamps, and it passes a neighbor's 256-bit bus through two always-on stages.
+Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2, built with ``LANES`` = 8 and 21 SRAMs. The chip supplies two clocks from one source, two resets, an always-on and a switched 1.2 V rail with a shared ground, and the board's control of the switched rail. The block sequences its switched domain itself, with a registered sequencer and clamps, and it passes a neighbor's 256-bit bus through two always-on stages.
 
-Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L32, the layout that sign-off run S5 passed from a clean checkout of commit 21ee5cd. Its pins and supply taps stand where they stood in the earlier layouts L22 to L24.
+Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L36, which sign-off run S8 built from a clean checkout of commit 7c51b2b. Sign-off passed the 28 checks that apply to it but left the die-area goal open, so the block is not signed off, and one of the block's own checks failed (see What is open). Its pins and supply taps stand where they stood in L35, the first eight-lane layout that sign-off ran on (run S7). Release 1.0 was built with ``LANES`` = 4 and 13 SRAMs (layout L32, sign-off run S5), and the few figures of that release that have not been measured again are named as such.
 
 The block and its outline
 -------------------------
@@ -11,9 +11,9 @@ The block and its outline
 .. image:: figures/layout.png
    :width: 480
 
-The picture shows layout L32 with the signal wires hidden: the SRAMs, the cells, the always-on region, and the supply straps and taps.
+The picture shows layout L35 with the signal wires hidden: the SRAMs, the cells, the always-on region, and the supply straps and taps. L36 comes from the same flow on RTL that differs only in the expander, and its outline, SRAMs, always-on region, straps and taps are those of the picture.
 
-.. list-table:: Outline of layout L32
+.. list-table:: Outline of layout L36
    :header-rows: 1
    :widths: 18 56 26
 
@@ -21,22 +21,22 @@ The picture shows layout L32 with the signal wires hidden: the SRAMs, the cells,
      - Value
      - Source
    * - die
-     - 3,060.48 by 2,041.20 um (6.247 mm2), origin at the lower-left corner
-     - DEF of L32
+     - 3,122.88 by 2,079.00 um (6.492 mm2), origin at the lower-left corner
+     - DEF of L36
    * - core
-     - 3,050.88 by 2,033.64 um (6.204 mm2), 4.80 um inside the die at the west and east edges and 3.78 um (one row) at the south and north edges
+     - 3,113.28 by 2,071.44 um (6.449 mm2), 4.80 um inside the die at the west and east edges and 3.78 um (one row) at the south and north edges
      - *Epidote-RIP floorplan*, Outline
    * - SRAMs
-     - 8 span buffers in one column at the west edge, and the 4 record stores and the band table in the north-east quadrant
-     - *Epidote-RIP floorplan*, Macros
+     - 16 span buffers in two columns of four lanes, one at the west edge and one 1,115.04 um east of it, each with two lanes above and two below the always-on channel. The 4 record stores stand as two facing pairs flush with the south edge east of the lanes, and the band table flush with the north edge west of the object pins.
+     - *Epidote-RIP floorplan*, Macros, and DEF of L36
    * - always-on region
-     - a channel of 60 rows (226.8 um) across the middle from west to east, a 40.32 um strip along the east edge and a box in the north-east corner
-     - *Epidote-RIP floorplan*, Always-on region
+     - a channel of 60 rows (226.8 um, y = 926.10 to 1,152.90 um) across the core from west to east, a 40.32 um strip along the east edge and a box of 237.6 by 151.2 um in the north-east corner
+     - *Epidote-RIP floorplan*, Always-on region, and DEF of L36
    * - switched domain
-     - the rest of the core, with all 13 SRAMs
+     - the rest of the core, with all 21 SRAMs
      - *Epidote-RIP specification*, Power domains and sequencing
 
-Signals inside the block use Metal1 to Metal5. The grid adds Metal1 rails, Metal4 and Metal5 straps and TopMetal1 straps over the whole core, and its taps on TopMetal2 are the supply pins. Metal1 to TopMetal1 therefore belong to the block, and the chip reaches it from above on TopMetal2. The abstract view gives the routing blockages.
+Signals inside the block use Metal1 to Metal5. The grid adds Metal1 rails, Metal4 and Metal5 straps and TopMetal1 straps over the whole core, and its taps on TopMetal2 are the supply pins. Metal1 to TopMetal1 therefore belong to the block, and the chip reaches it from above on TopMetal2. The abstract view gives the routing blockages once it is written for this layout (see Hand-off views).
 
 Limits at the streams
 ~~~~~~~~~~~~~~~~~~~~~
@@ -44,13 +44,13 @@ Limits at the streams
 Some limits of the design reach past the block's ports, and the host or the modulator must allow for them:
 
 - A line holds 64 spans and a frame 512 records. Beyond that, spans or records are dropped and flagged in ``IRQ_STATUS`` (``SPAN_OVERFLOW``, ``RECORD_OVERFLOW``).
-- A dense pour builds slower than it streams. At four lanes a band streams in 1,024 cycles, and beyond about 18 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 2,618 cycles on average (run S5). The modulator must buffer or accept the pauses, or the host must keep below that density.
+- A dense pour builds slower than it streams. At eight lanes a band of 32 lines streams in 2,048 cycles, and beyond about 27 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 3,290 cycles on average (run S8). The modulator must buffer or accept the pauses, or the host must keep below that density.
 - ``FRAME_DONE`` is set when ``FRAME_COUNT`` changes to a value other than 0, so no interrupt is raised for the frame that wraps the count to 0 (one in 65,536).
 
 Pins
 ----
 
-The tables below were made by ``scripts/pin_table.py`` from the PINS section of the final DEF of layout L32 (stage ``7_eco``). Positions are pin centres along the edge, in um from the die's lower-left corner, so they give y on the west and east edges and x on the north edge. A row holds a run of pins of one interface on one layer, in order along the edge. Clocks, resets and ``test_mode`` have rows of their own.
+The tables below were made by ``scripts/pin_table.py`` from the PINS section of the final DEF of layout L36 (stage ``7_eco`` of run S8). Positions are pin centres along the edge, in um from the die's lower-left corner, so they give y on the west and east edges and x on the north edge. A row holds a run of pins of one interface on one layer, in order along the edge. Clocks, resets and ``test_mode`` have rows of their own.
 
 .. list-table:: West edge
    :header-rows: 1
@@ -65,8 +65,8 @@ The tables below were made by ``scripts/pin_table.py`` from the PINS section of 
    * - ``bus_in_data[255:0]``, ``bus_in_valid``
      - Metal3
      - 257
-     - 908.88
-     - 1,123.92
+     - 931.56
+     - 1,146.60
      - 0.84
      - 0.20 x 0.72
 
@@ -83,78 +83,78 @@ The tables below were made by ``scripts/pin_table.py`` from the PINS section of 
    * - ``obj_tdata[63:0]``, ``obj_tlast``, ``obj_tready``, ``obj_tuser``, ``obj_tvalid``
      - Metal2
      - 68
-     - 2,700.00
-     - 2,796.48
+     - 2,762.40
+     - 2,858.88
      - 1.44
      - 0.20 x 0.72
    * - ``clk``
      - Metal2
      - 1
-     - 2,828.16
-     - 2,828.16
+     - 2,890.56
+     - 2,890.56
      -
      - 0.20 x 0.72
    * - ``pwr_rail_good``, ``pwr_rail_on``
      - Metal2
      - 2
-     - 2,829.60
-     - 2,831.04
+     - 2,892.00
+     - 2,893.44
      - 1.44
      - 0.20 x 0.72
    * - ``reg_araddr[11:0]`` to ``reg_bvalid`` (9 ports)
      - Metal2
      - 32
-     - 2,832.48
-     - 2,877.12
+     - 2,894.88
+     - 2,939.52
      - 1.44
      - 0.20 x 0.72
    * - ``reg_clk``
      - Metal2
      - 1
-     - 2,878.56
-     - 2,878.56
+     - 2,940.96
+     - 2,940.96
      -
      - 0.20 x 0.72
    * - ``reg_irq``, ``reg_rdata[31:0]``, ``reg_rready``, ``reg_rresp[1:0]``
      - Metal2
      - 36
-     - 2,880.00
-     - 2,930.40
+     - 2,942.40
+     - 2,992.80
      - 1.44
      - 0.20 x 0.72
    * - ``reg_rst_n``
      - Metal2
      - 1
-     - 2,931.84
-     - 2,931.84
+     - 2,994.24
+     - 2,994.24
      -
      - 0.20 x 0.72
    * - ``reg_rvalid``, ``reg_wdata[31:0]``, ``reg_wready``, ``reg_wstrb[3:0]``, ``reg_wvalid``
      - Metal2
      - 39
-     - 2,933.28
-     - 2,988.00
+     - 2,995.68
+     - 3,050.40
      - 1.44
      - 0.20 x 0.72
    * - ``rst_n``
      - Metal2
      - 1
-     - 2,989.44
-     - 2,989.44
+     - 3,051.84
+     - 3,051.84
      -
      - 0.20 x 0.72
    * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - Metal2
      - 37
-     - 2,990.88
-     - 3,042.72
+     - 3,053.28
+     - 3,105.12
      - 1.44
      - 0.20 x 0.72
    * - ``test_mode``
      - Metal2
      - 1
-     - 3,044.16
-     - 3,044.16
+     - 3,106.56
+     - 3,106.56
      -
      - 0.20 x 0.72
 
@@ -171,21 +171,21 @@ The tables below were made by ``scripts/pin_table.py`` from the PINS section of 
    * - ``bus_out_data[255:0]``, ``bus_out_valid``
      - Metal3
      - 257
-     - 908.88
-     - 1,123.92
+     - 931.56
+     - 1,146.60
      - 0.84
      - 0.20 x 0.72
    * - ``pix_tdata[127:0]``, ``pix_tlast``, ``pix_tready``, ``pix_tuser``, ``pix_tvalid``
      - Metal3
      - 132
-     - 1,140.30
-     - 1,250.34
+     - 1,162.98
+     - 1,273.02
      - 0.84
      - 0.20 x 0.72
 
 No pins stand on the south edge.
 
-- ``bus_in`` and ``bus_out`` stand on the same Metal3 tracks at the same heights, one bit on every second track, so the neighbors on either side can route each bit straight across. Bit n of ``bus_in_data`` and of ``bus_out_data`` is at y = 908.88 + 0.84 n um, and the valid bits are at 1,123.92 um.
+- ``bus_in`` and ``bus_out`` stand on the same Metal3 tracks at the same heights, one bit on every second track, so the neighbors on either side can route each bit straight across. Bit n of ``bus_in_data`` and of ``bus_out_data`` is at y = 931.56 + 0.84 n um, and the valid bits are at 1,146.60 um.
 - The bitmap pins follow on the east edge just above ``bus_out``.
 - On the north edge the object stream stands just west of the always-on box. The clock, reset, register, power and test pins stand over the box, sorted by name.
 - Every signal pin is 0.20 um wide along the edge and 0.72 um deep.
@@ -207,36 +207,36 @@ The block has three supplies, all at 1.2 V (*Epidote-RIP specification*, Names).
      - TopMetal2
      - 4
      - 196.80 x 10.00
-     - (201.60, 1,016.82), (1,530.24, 1,016.82), (2,858.88, 1,016.82), (2,936.88, 1,951.82)
+     - (201.60, 1,039.50), (1,561.44, 1,039.50), (2,921.28, 1,039.50), (2,999.28, 1,989.62)
    * - ``VDD_SW``
      - TopMetal2
      - 6
      - 196.80 x 10.00
-     - (513.38, 453.60), (1,530.24, 453.60), (2,547.10, 453.60), (513.38, 1,583.82), (1,530.24, 1,583.82), (2,547.10, 1,583.82)
+     - (523.78, 464.94), (1,561.44, 464.94), (2,599.10, 464.94), (523.78, 1,614.06), (1,561.44, 1,614.06), (2,599.10, 1,614.06)
    * - ``VSS``
      - TopMetal2
      - 10
      - 196.80 x 10.00
-     - (513.38, 473.60), (1,530.24, 473.60), (2,547.10, 473.60), (201.60, 1,036.82), (1,530.24, 1,036.82), (2,858.88, 1,036.82), (513.38, 1,603.82), (1,530.24, 1,603.82), (2,547.10, 1,603.82), (2,936.88, 1,971.82)
+     - (523.78, 484.94), (1,561.44, 484.94), (2,599.10, 484.94), (201.60, 1,059.50), (1,561.44, 1,059.50), (2,921.28, 1,059.50), (523.78, 1,634.06), (1,561.44, 1,634.06), (2,599.10, 1,634.06), (2,999.28, 2,009.62)
 
-- ``VDD_AON`` has four taps: three in the always-on channel (y = 1,016.82 um) at its west end, middle and east end, and one in the north-east box.
-- ``VDD_SW`` has six taps, three over each switched half (y = 453.60 um in the south and 1,583.82 um in the north), at x = 513.38, 1,530.24 and 2,547.10 um.
+- ``VDD_AON`` has four taps: three in the always-on channel (y = 1,039.50 um) at its west end, middle and east end, and one in the north-east box.
+- ``VDD_SW`` has six taps, three over each switched half (y = 464.94 um in the south and 1,614.06 um in the north), at x = 523.78, 1,561.44 and 2,599.10 um.
 - A ``VSS`` tap stands with its centre 20 um above each supply tap, so the two keep 10 um apart.
 - Each tap spans three TopMetal1 straps of its net. Below the taps, ``VDD_SW`` and ``VSS`` have vertical TopMetal1 straps 10 um wide at a pitch of 65.6 um, ``VDD_AON`` has TopMetal1 spines 6 um wide at 32.8 um in the always-on region, and Metal5 straps run at 40.32 um (*Epidote-RIP floorplan*, Power grid).
 
 The chip must connect them as follows:
 
-- Every tap of each net is joined to its chip net: ``VDD_AON`` to the always-on 1.2 V supply, ``VDD_SW`` to the output of the board's switch, and ``VSS`` to ground. The block's drop is analysed with every tap fed as an ideal source (record of sign-off run S5), so a tap left open is not covered by that analysis.
+- Every tap of each net is joined to its chip net: ``VDD_AON`` to the always-on 1.2 V supply, ``VDD_SW`` to the output of the board's switch, and ``VSS`` to ground. The block's drop is analysed with every tap fed as an ideal source (sign-off run S8), so a tap left open is not covered by that analysis.
 - ``VDD_AON`` and ``VDD_SW`` are not joined inside the block, and the chip must keep them apart.
-- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing, which is 5 um between lines wider than 5 um that run side by side for more than 50 um. The block's own TopMetal2 check held L32 to that rule.
+- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing, which is 5 um between lines wider than 5 um that run side by side for more than 50 um. The block's own TopMetal2 check held L36 to that rule.
 - The clamps inside the block are its isolation. The UPF describes them, with ``PD_AON`` at the top, ``PD_SW`` for ``u_core`` and the power states run (both rails on) and standby (``VDD_SW`` off). The chip flow must not add isolation cells on the block's outputs.
 
 Static drop of each rail
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off run S5 took the static drop of L32 from the taps, at the power of the workload's peak window (185.0 mW at the typical corner, from 277,015 to 283,622 ns of the workload run, see *Epidote-RIP specification*, Power domains and sequencing). The limit is 1.6% per rail at that power, which is the specification's 2% at 1.25 times it (*Epidote-RIP specification*, Budgets). Drop is linear in the current, so the scaled columns are 1.25 times the measured ones.
+Sign-off run S8 took the static drop of L36 from the taps, at the power of the workload's peak window (248.6 mW at the typical corner, from 169,122 to 182,335 ns of the 200,136 ns workload run, see *Epidote-RIP specification*, Power domains and sequencing). The window is one band at eight lanes, 2,048 ``clk`` cycles. The limit is 1.6% per rail at that power, which is the specification's 2% at 1.25 times it (*Epidote-RIP specification*, Budgets). Drop is linear in the current, so the scaled columns are 1.25 times the measured ones.
 
-.. list-table:: Worst static drop per rail, L32, run S5
+.. list-table:: Worst static drop per rail, L36, run S8
    :header-rows: 1
 
    * - Rail
@@ -246,23 +246,25 @@ Sign-off run S5 took the static drop of L32 from the taps, at the power of the w
      - At 1.25 times (%)
      - Worst point (x, y in um)
    * - ``VDD_AON``
-     - 9.17
-     - 0.764
-     - 11.46
-     - 0.955
-     - ``rebuffer5450`` in the always-on channel (1,979.97, 1,126.27)
+     - 12.32
+     - 1.026
+     - 15.40
+     - 1.283
+     - ``input24784``, the input buffer of ``bus_in_data[204]`` at the west edge (5.83, 1,148.84)
    * - ``VDD_SW``
-     - 5.30
-     - 0.442
-     - 6.63
-     - 0.552
-     - a cell of lane 0 (729.60, 1,662.78)
+     - 5.65
+     - 0.471
+     - 7.06
+     - 0.588
+     - ``core_reset_tree_0_209``, a buffer of the core reset tree just north of the channel (2,446.54, 1,157.17)
    * - ``VSS``
-     - 8.16
-     - 0.680
-     - 10.20
-     - 0.850
-     - ``input51265`` at the west edge (7.86, 1,122.35)
+     - 16.90
+     - 1.408
+     - 21.12
+     - 1.760
+     - ``input24754``, the input buffer of ``bus_in_data[178]`` at the west edge (5.94, 1,145.03)
+
+The maps below show the worst drop in each small square of L36, drawn by ``scripts/drop_map.py`` from the pin voltages of run S8 and framed by the die of its final DEF. Grey squares hold no supply pin, as over the SRAMs, and a ring marks the worst pin.
 
 .. image:: figures/drop_VDD_AON.png
    :width: 320
@@ -273,17 +275,53 @@ Sign-off run S5 took the static drop of L32 from the taps, at the power of the w
 .. image:: figures/drop_VSS.png
    :width: 320
 
-The worst ``VDD_AON`` point lies in the always-on channel between its middle and east taps, where the bus stages and the bitmap clamps draw current in every cycle. The drop of the chip's grid up to the taps adds to these figures.
+The worst ``VDD_AON`` and ``VSS`` points are input buffers of ``bus_in`` at the west end of the channel, about 100 um west of the channel's west taps, and ``bus_in`` toggles in every cycle of the workload. ``VDD_AON`` also drops up to 8.9 mV in the middle third of the channel, where the bus stages stand. ``VSS`` is the rail nearest its limit. The drop of the chip's grid up to the taps adds to these figures.
 
 Clocks
 ------
 
 - ``clk`` runs at 155 MHz (6.451 ns) and ``reg_clk`` at 77.5 MHz (12.903 ns) (*Epidote-RIP specification*, Names). Both must come from one source, with ``reg_clk`` divided by two and the rising edges aligned at the block's pins. No other clock enters the block, and the two are not asynchronous to each other. At chip level ``reg_clk`` should be defined as a clock generated from the source of ``clk``, divided by two, so that the timer keeps the two related.
 - Every path between the two clocks is timed as a path of one ``clk`` period, with hold checked at the shared edge (*Epidote-RIP specification*, Clocks and resets). The block's constraints carry 0.2 ns of setup and 0.05 ns of hold uncertainty on each clock. Any skew that the chip adds between the two clock pins comes straight out of those paths, so the chip's tree must deliver both pins with the same insertion delay.
-- The port budgets below count from each clock's mean arrival at the block's registers once the trees are built (*Epidote-RIP floorplan*, Clock trees). The chip must therefore balance its clock to that arrival, using the insertion delay per clock pin in the timing views. In run S5 the port registers stayed within 0.213 ns (``clk``) and 0.005 ns (``reg_clk``) of the mean at the slow corner, against sign-off's window of 0.5 ns.
-- Inside the block the always-on and the switched ``clk`` registers arrive within 0.06 ns of each other once routed, and ``reg_clk`` about 0.2 ns after them (L32, slow corner: means of 2.678, 2.621 and 2.874 ns). Every register pair across the two clocks is within the 0.30 ns that the crossing paths allow (*Epidote-RIP floorplan*, Clock trees).
+- The port budgets below count from each clock's mean arrival at the block's registers once the trees are built (*Epidote-RIP floorplan*, Clock trees). The chip must therefore balance its clock to that arrival, using the insertion delay per clock pin in the timing views. Those views have not been written from L36 (see Hand-off views), so until they are, the means of run S8 in the table below are the figures to balance to. In run S8 the port registers stayed within 0.072 ns (``clk``) and 0.004 ns (``reg_clk``) of the mean at the slow corner, against sign-off's window of 0.5 ns.
+- Inside the block the always-on and the switched ``clk`` registers arrive within 0.04 ns of each other once routed, and the ``reg_clk`` registers 0.02 ns after the switched ones (L36, slow corner, see the table below). Every register pair across the two clocks is within the 0.30 ns that the crossing paths allow at both corners (*Epidote-RIP floorplan*, Clock trees).
 - Both clocks must keep running in standby. The bus stages run on ``clk``, and the register port and the sequencer on ``reg_clk``. The block gates the switched domain's clock itself.
 - In scan shift both pins carry the 25 MHz shift clock (40 ns), with aligned rising edges.
+
+.. list-table:: Mean clock arrivals of L36, run S8, in ns
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Slow corner
+     - Fast corner
+     - Source
+   * - ``clk``, always-on
+     - 518
+     - 1.943
+     - 0.851
+     - ``make check-clocks``
+   * - ``clk``, switched, SRAM clock pins included
+     - 22,459
+     - 1.979
+     - 0.903
+     - ``make check-clocks``
+   * - ``reg_clk``
+     - 95
+     - 2.000
+     - 0.846
+     - ``make check-clocks``
+   * - ``clk``, port registers
+     - 763
+     - 1.883
+     - 0.858
+     - sign-off
+   * - ``reg_clk``, port registers
+     - 94
+     - 1.905
+     - 0.806
+     - sign-off
+
+The tree means come from ``make check-clocks`` on sign-off's extraction of the final stage, and the port means are those that sign-off's port skew check measures from. For the ``reg_clk`` registers, nearly all of which are port registers, sign-off reads about 5% less at both corners, as the constraints' early derate of 0.95 would give. We have not confirmed that cause, so the chip should take its targets from the timing views once they are written.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -409,9 +447,9 @@ The block asks for the switched rail with ``pwr_rail_on`` and watches it through
      -
      - about 10 after the sampling edge (129 ns)
    * - DRAIN
-     - Entered when ``CTRL.POWER`` is cleared. Intake stops, and the expander finishes the line it is sending.
+     - Entered when ``CTRL.POWER`` is cleared. Intake stops, and the expander finishes every line whose readout has begun. That is the line it is sending, and the next line as well when the request arrives in the last six beats of the current one.
      - Keep the rail on. ``pix_tready`` decides how long the drain takes.
-     - at most 32 with ``pix_tready`` high
+     - at most about 35 (70 ``clk`` cycles) with ``pix_tready`` high
    * - DOWN
      - Clamps closed, core clock running, core in reset.
      - Keep the rail on.
@@ -419,9 +457,9 @@ The block asks for the switched rail with ``pwr_rail_on`` and watches it through
    * - OFF
      - Core clock stopped, ``pwr_rail_on`` falls.
      - Cut ``VDD_SW`` (allowed at once), and take ``pwr_rail_good`` to 0.
-     - about 40 after ``CTRL.POWER`` is cleared (0.5 us)
+     - at most about 43 after ``CTRL.POWER`` is cleared (0.55 us)
 
-The figures of 10 and 40 cycles come from the state table and have not yet been measured in simulation (*Epidote-RIP specification*, Power domains and sequencing). The four-state netlist simulation runs the sequence with ``pwr_rail_good`` following ``pwr_rail_on`` after 6 cycles (*Epidote-RIP verification*, Gate-level simulation).
+The figures of 10 and 43 cycles come from the state table and the drain bound, and have not yet been measured in simulation (*Epidote-RIP specification*, Power domains and sequencing). The four-state netlist simulation runs the sequence with ``pwr_rail_good`` following ``pwr_rail_on`` after 6 cycles (*Epidote-RIP verification*, Gate-level simulation).
 
 The board and the chip must provide the following:
 
@@ -445,13 +483,13 @@ The outputs of the switched domain are therefore undefined from the fall of ``pw
 
 During the window ``obj_tready``, the ``pix_*`` outputs and the status levels into the register port may take any value. The DMA may count a beat as taken, the modulator may receive a false beat, and ``IRQ_STATUS`` may show bits other than ``SUPPLY_FAULT``. The bitmap stream is cut without a drain. The neighbor bus stages are not affected. After ``SUPPLY_FAULT`` the chip must treat the current frame as lost on both streams, clear ``IRQ_STATUS`` and send the frame again after power-up.
 
-The window follows from the state table. The clamp simulation drops ``pwr_rail_good`` 0.1 ns after a rising ``reg_clk`` edge while a frame streams, forces the switched domain unknown at that moment, and on L32 saw the clamps close 12.804 ns later, within one ``reg_clk`` period. Outside that window no always-on flop or output port was unknown, and after the next power-up a frame again matched the reference model (*Epidote-RIP verification*, Clamp simulation).
+The window follows from the state table. The clamp simulation drops ``pwr_rail_good`` 0.1 ns after a rising ``reg_clk`` edge while a frame streams, forces the switched domain unknown at that moment, and on L36 (run S8) saw the clamps close 12.804 ns later, within one ``reg_clk`` period. Outside that window no always-on flop or output port was unknown, and after the next power-up a frame again matched the reference model (*Epidote-RIP verification*, Clamp simulation).
 
 Neighbor bus
 ------------
 
 - ``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The two stages of 257 bits are always-on and run on ``clk``.
-- Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L32 over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
+- Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L36 (run S8) over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
 - ``rst_n`` clears the two valid bits and leaves the data bits unchanged. ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls until the fourth rising edge after it rises.
 - Each side has a budget of 2.6 ns, and ``bus_out`` drives 20 fF. The pins stand on the same Metal3 tracks on both edges (see Pins).
 - The bus stages are flops of scan chain 16, so the bus does not pass words while the block is under scan test.
@@ -465,11 +503,11 @@ Scan and test_mode
 
    * - Chains
      - Domain and clock
-     - Flops (L22 to L32)
+     - Flops (L36)
      - Ports
    * - 0 to 15
      - switched, ``clk``
-     - 1,865 or 1,866 each
+     - 1,401 or 1,402 each
      - ``scan_in[15:0]``, ``scan_out[15:0]`` through the scan clamps
    * - 16
      - always-on, ``clk``
@@ -480,23 +518,28 @@ Scan and test_mode
      - 95
      - ``scan_in[17]``, ``scan_out[17]``
 
-The flop counts come from the scan shift simulation (*Epidote-RIP verification*, Scan shift simulation), and the ports from *Epidote-RIP floorplan* (Scan). No chain crosses a domain or a clock, so no lockup latches are needed.
+The flop counts come from the scan shift simulation of run S8 (*Epidote-RIP verification*, Scan shift simulation), and the ports from *Epidote-RIP floorplan* (Scan). No chain crosses a domain or a clock, so no lockup latches are needed.
 
 - ``test_mode`` must come from a chip test port, not from a scanned register, and must stay at 1 for the whole test. It holds ``pwr_rail_on`` at 1 and the clamps open, enables the switched clock gate, and connects ``rst_n`` and ``reg_rst_n`` straight to the clear pins. Both rails must therefore be on, and the tester drives both resets.
 - ``scan_en`` drives the scan flops and the test enable of the clock gates through its own buffer tree.
 - Shift runs at 25 MHz on both clock pins, with aligned edges. The test ports are budgeted at 40% of the period (see Port budgets).
-- The scan shift simulation shifts through all 18 chains of L32 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
+- The scan shift simulation shifts through all 18 chains of L36 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
 - In functional use ``test_mode`` and ``scan_en`` must be 0. ``scan_out[15:0]`` then read 0, and ``scan_out[16]`` and ``scan_out[17]`` show the last register of the always-on chains and carry no meaning.
 - The SRAMs have no test access. Their BIST ports are tied off in the block.
 
 What is open
 ------------
 
-These items stand open at layout L32 and sign-off run S5, which passed.
+These items stand open at layout L36 and sign-off run S8.
 
-- The synthesized design has 161,346 cells at four lanes, the smallest setting, where the plan had 105,000, and 13 SRAMs where it counted 21. It passes the size check within the specification's ceiling.
-- ``reg_clk`` arrives about 0.2 ns after the ``clk`` registers inside the block. Every crossing pair is within its 0.30 ns bound, but the three trees are not at one insertion target (DR-9).
-- The flow's timer reads setup on port paths with time to spare up to 0.27 ns apart from sign-off's, although hold and the binding setup figure agree within 1 ps. The port budgets in the views were checked only as the read-back describes.
+- The die-area goal is open. The die of L36 is 6,492,468 um2, against the 6,247,100 um2 of release 1.0's die, because the outline of the eight-lane freeze is larger (*Epidote-RIP floorplan*, Outline). Sign-off lists the goal as pending.
+- The floorplan check fails on L36 with one fault. In the placed layout 2 of the 514 bus stage cells stand outside the middle third of the channel. Sign-off's timing of ``bus_in`` and ``bus_out`` passes, and every other own check of run S8 passed.
+- The expander is 0.382 mm2 as synthesized, within its budget of 0.40 mm2 but over its aim of 0.30 mm2 (*Epidote-RIP specification*, Expander).
+- The design has 125,777 cells as synthesized and 149,652 as placed, where the plan had about 105,000 as placed. It passes sign-off's size check within the specification's ceiling.
+- ``VSS`` drops 1.41% in the peak window. That is within the limit of 1.6% but above the 1.2% that the grid was designed for (*Epidote-RIP specification*, Budgets). Run S7 gave 1.06% on the same grid with the expander's earlier RTL, and the rise has not been examined.
+- ``make views`` has not been run on L36, so no hand-off view of the eight-lane design exists (see Hand-off views).
+- The power-up and power-down times of the power sequence (10 and 43 ``reg_clk`` cycles) come from the state table and the drain bound and have not been measured in simulation.
+- The flow's timer was compared with sign-off's on L32 only. There setup on port paths with time to spare differed by up to 0.27 ns, while hold and the binding setup figure agreed within 1 ps. The comparison has not been repeated at eight lanes.
 - The kit's extra DRC rules and its density rules were not run on the block, and the SRAMs are black boxes to DRC and LVS.
 - The drop figures take each tap as an ideal source. The chip's grid up to the taps is not in them.
 - Glitch power is not in the power figure, which comes from activity without cell delays.
@@ -505,6 +548,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final layout database into ``build/epidote_rip/views``. We then read every view back in a fresh session of the layout tool, or of KLayout for the GDS, as the chip flow would read it. The target fails on the first view that does not read, and the new views replace the old ones only when all of them read. Views are never committed.
+
+``make views`` has not been run on an eight-lane layout. No view of L36 exists, so none has been read back, and the chip cannot yet take the abstract, the timing models or the UPF of this design. The table gives what the target writes and what its read-back checks.
 
 .. list-table::
    :header-rows: 1
@@ -547,12 +592,12 @@ Hand-off views
      - static drop of ``VDD_AON`` and ``VDD_SW`` at the peak workload
      - not written by ``make views``
 
-Each corner's SPEF is the nominal extraction with resistance and capacitance scaled as sign-off scales them (1.12 at the slow corner, 0.88 at the fast one), so it must not be scaled again. Drivers without a load have no parasitics. In layout L32 these are 318, as in L24, of which 306 are unused SRAM outputs.
+Each corner's SPEF is the nominal extraction with resistance and capacitance scaled as sign-off scales them (1.12 at the slow corner, 0.88 at the fast one), so it must not be scaled again. Drivers without a load have no parasitics. In release 1.0 (L32) these were 318, of which 306 were unused SRAM outputs. They have not been counted at eight lanes.
 
 The abstract blocks Metal1 to TopMetal1 over the whole die. TopMetal2 carries nothing of the block but the taps, so it has no blockage, and the chip's straps may cross the block there.
 
-The netlist is flat, so the UPF lists the instances of ``PD_SW`` by name and names as isolation signal the net from which every clamp's enable is buffered. In L32 synthesis drives the 208 enables through inverters from the complement of ``iso_n`` (net ``_0320_``), so the UPF gives that net with ``-isolation_sense high``. The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs.
+The netlist is flat, so the UPF lists the instances of ``PD_SW`` by name and names as isolation signal the net from which every clamp's enable is buffered. In release 1.0 (L32) synthesis drove the 208 enables through inverters from the complement of ``iso_n`` (net ``_0320_``), so the UPF gave that net with ``-isolation_sense high``. L36 has 208 clamp inputs as well (clamp simulation of run S8), but the net that its UPF will name is known only once its views are written. The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs.
 
 The SDC files count each port budget from a register's clock pin inside the block (``-reference_pin``). A top that uses the timing model cannot name those pins. The read-back drops them, so its budgets count from the clock ports and its slack differs from the block's own by the clock insertion delay. The functional timing models have no arc to ``scan_out[15:0]``, which are constant with ``test_mode`` at 0. The read-back accepts that for those 16 outputs alone.
 
-``make views`` passed on L32 in the checkout of release 1.0 at commit 77816da, whose changes after the release touch only the read-back. Every view read back. The read-back's timing figures are a reading test and not sign-off: the netlist, SPEF and SDC of all three modes and corners are loaded in one session, and there the clock latencies mix corners. A path into a bitmap word's clock gate read the gate's clock at 1.288 ns at the slow corner, about the fast corner's figure, and so missed setup by 0.048 ns where sign-off, one corner a run, passed. The chip flow should time the block's views one corner at a time.
+The last views were written from L32, at four lanes, in the checkout of release 1.0 at commit 77816da, whose changes after the release touch only the read-back. ``make views`` passed there and every view read back. They describe the release 1.0 block and must not be used for the eight-lane design. The read-back's timing figures are a reading test and not sign-off: the netlist, SPEF and SDC of all three modes and corners are loaded in one session, and there the clock latencies mix corners. On L32 a path into a bitmap word's clock gate read the gate's clock at 1.288 ns at the slow corner, about the fast corner's figure, and so missed setup by 0.048 ns where sign-off, one corner a run, passed. The chip flow should time the block's views one corner at a time.
