@@ -263,17 +263,17 @@ The core leaves reset about 10 ``reg_clk`` cycles (129 ns) after the edge that s
 Power window
 ~~~~~~~~~~~~
 
-Sign-off takes the block's power, and the static drop of each rail at that power, over a window of the workload run (``+test=workload``). The window is the workload's peak phase, in which one band streams at one beat per cycle while every lane merges the next band and ``bus_in`` toggles in every cycle. It lasts one band time, 1,024 cycles (6.61 us). The testbench prints its edges as ``peak_from_ns`` and ``peak_to_ns``, and the sign-off configuration names these two figures.
+Sign-off takes the block's power, and the static drop of each rail at that power, over a window of the workload run (``+test=workload``). The window is the workload's peak phase, in which one band streams at one beat per cycle while every lane merges the next band and ``bus_in`` toggles in every cycle. It lasts one band time, 2,048 cycles (13.21 us) at eight lanes. The testbench prints its edges as ``peak_from_ns`` and ``peak_to_ns``, and the sign-off configuration names these two figures.
 
-The phase follows from the lanes' double buffer. A lane builds band ``n + 1`` while the expander streams band ``n``, and on the pour scenes of the workload a band takes 2,600 to 2,700 cycles to build (``band_cycles``) against 1,024 to stream (see Build time). Every band except the last of its frame therefore streams while the lanes merge. The rest of the run is quieter. The expander waits between bands, the lanes are idle while the last band of a frame streams, and the start-up and the intake of a frame come before any merge.
+The phase follows from the lanes' double buffer. A lane builds band ``n + 1`` while the expander streams band ``n``, and on the pour scenes of the workload a band takes about 3,300 cycles to build at eight lanes (``band_cycles``, 3,290 in run S8) against 2,048 to stream (see Build time). Every band except the last of its frame therefore streams while the lanes merge. The rest of the run is quieter. The expander waits between bands, the lanes are idle while the last band of a frame streams, and the start-up and the intake of a frame come before any merge.
 
 The testbench sees only the ports, so it finds the window from the bitmap stream:
 
-- A band is a candidate when its 16 lines stream in exactly 1,024 cycles and it is not the last band of its frame.
+- A band is a candidate when its ``4 x LANES`` lines stream in exactly ``256 x LANES`` cycles and it is not the last band of its frame.
 - The candidate is confirmed when the stream then waits for the next band, because the lanes were still building that band when this one ended.
 - The last confirmed band of the run is kept. ``bus_in_valid`` and 224 of the 256 ``bus_in_data`` bits toggle in every cycle of the workload, so the bus needs no test of its own.
 
-We checked the choice on the RTL with the simulator (seed 1), from the toggle counts of its activity file summed over the nets of each window. The kept band is the seventh of the second frame (292,865 to 299,472 ns of a 318 us run).
+We checked the choice at four lanes, in release 1.0, on the RTL with the simulator (seed 1), from the toggle counts of its activity file summed over the nets of each window. The kept band was the seventh of the second frame (292,865 to 299,472 ns of a 318 us run). That check was not repeated at eight lanes, where sign-off's run S8 took the window from 169,122 to 182,335 ns.
 
 .. list-table:: Toggles per cycle by window, RTL workload, seed 1
    :header-rows: 1
@@ -311,7 +311,7 @@ We checked the choice on the RTL with the simulator (seed 1), from the toggle co
 
 The kept band toggles 29% more per cycle than the whole run, and it is within 2% of the busiest band. The other bands that stream at full rate while the lanes merge lie between 3,591 and 4,118.
 
-Verilator, which sign-off uses, draws other scenes from the same seed, so its window falls elsewhere (277,015 to 283,622 ns of 299,984 ns), again on the seventh band of the second frame. There each lane merges in 89 to 92% of the window's cycles and all four together in 67%, against 72 to 82% and 55% over the whole run. Sign-off's run of the routed netlist prints the same window as Verilator's run of the RTL.
+At four lanes Verilator, which sign-off uses, drew other scenes from the same seed, so its window fell elsewhere (277,015 to 283,622 ns of 299,984 ns), again on the seventh band of the second frame. There each lane merges in 89 to 92% of the window's cycles and all four together in 67%, against 72 to 82% and 55% over the whole run. Sign-off's run of the routed netlist prints the same window as Verilator's run of the RTL.
 
 Test
 ----
