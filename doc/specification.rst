@@ -141,7 +141,7 @@ Throughput
     A line of 64 spans takes 64 cycles to write, so the writer and the readout run at the same rate. The worst case is a line ``L`` whose 128 slots lie in its last words. A sparse word holds at most 18 edges and a dense one takes 19 slots, so 128 slots lie in at least 7 words, and the readout of ``L`` frees its first slot at its beat 57 at the latest. A line ``L + 2`` of 64 spans from its first word is then written by beat 57 + 64 plus the pipeline, a few cycles before its readout starts at beat 128. A line whose slots are fewer leaves the rest of the ring free from the start. The tightest case is another one: two lines of 64 spans after the readout has been idle, where the second line's last span is written one cycle before the readout needs it. The readout starts the first line of a band only once every lane has held that band for 8 cycles. A lane that came later would have its line opened too late for 64 spans to be written before the readout reaches it, and would leave a gap inside the band. The 8 cycles restore the margin of one cycle that two lines of 64 spans have when their lanes are ready together. The unit bench measures these cases, with one lane 2 to 20 cycles late and a sweep of its arrival around the end of the band before.
 
 Size
-    The two halves' 2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the writer's accumulator and command, the window, the beat pipeline, the output and skid registers, the span queue and the gather of 8 x 32 bits, the expander holds 4,269 flops and 398 clock gates at eight lanes. Synthesized (commit e6d37fd), it is 21,453 cells and 0.382 mm2, of which 0.209 mm2 are flops at the 49 um2 of the plain flop, before the scan flop (63.5 um2) replaces it after the floorplan. That is within the expander's budget of 0.40 mm2 of synthesized cells and over its aim of 0.30 mm2, since the format of the line store alone fixes about 2,800 flops.
+    The two halves' 2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the writer's accumulator and command, the window, the beat pipeline, the output and skid registers, the span queue and the gather of 8 x 32 bits, the expander holds 4,271 flops and 390 clock gates at eight lanes. Synthesized from the frozen RTL (commit 7c51b2b), it is 21,938 cells and 0.385 mm2, of which 0.209 mm2 are flops at the 49 um2 of the plain flop, before the scan flop (63.5 um2) replaces it after the floorplan. That is within the expander's budget of 0.40 mm2 of synthesized cells and over its aim of 0.30 mm2, since the format of the line store alone fixes about 2,800 flops.
 
 Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies. The readout decides to start the next line at the end of its current one, six beats before that line's last beat reaches ``pix_tdata``, and a read word's code is cleared at once. A drain that arrives in those six beats therefore lets the next line go out whole, and it cannot be held back.
 
@@ -346,23 +346,23 @@ Budgets
      - Budget
      - Derivation
    * - Cells at 8 lanes
-     - 125,454 synthesized, about 141,000 placed
-     - about 11,300 per lane and 35,000 for the rest, of which the expander is 21,500, where the plan counted 19,000 for the rest
+     - 125,798 synthesized, about 141,000 at placement and 149,652 in the repaired layout (run S8)
+     - about 11,300 per lane and 35,000 for the rest, of which the expander is 21,900, where the plan counted 19,000 for the rest
    * - Line store
      - 2,432 flops
      - 2 x (128 x 7 + 64 x 5), see Expander
    * - Expander
-     - 0.382 mm2 synthesized, budget 0.40 mm2
-     - 4,269 flops and 398 clock gates, see Expander
+     - 0.385 mm2 synthesized, budget 0.40 mm2
+     - 4,271 flops and 390 clock gates, see Expander
    * - Cell area
-     - 2.073 mm2 synthesized
+     - 2.071 mm2 synthesized
      - 16.5 um2 per cell, against the requirement's estimate of 1.9 mm2 at 18.1 um2 per cell
    * - Macro area
      - 1.96 mm2
      - see Memories
    * - Core
      - 3,107.52 x 2,071.44 um
-     - (2.073 + 1.962) mm2 / 0.63 at 3:2, in whole rows and sites, at the RTL freeze
+     - (2.073 + 1.962) mm2 / 0.63 at 3:2, in whole rows and sites, then 12 sites wider for the always-on strip's ground strap
    * - Lane area
      - at least 0.26 mm2 per lane
      - a lane is 0.171 mm2 of cells as synthesized, so about 66% locally before scan and repair
@@ -391,4 +391,4 @@ Budgets
      - recorded as ``band_cycles``
      - see Build time
 
-The requirement plans about 105,000 cells and 21 SRAMs as placed, with 1.9 mm2 of cells, and the plan counted 19,000 cells outside the lanes. The design has 35,000 there, so eight lanes give 125,454 cells synthesized and about 141,000 placed, and four lanes about 80,000 and 91,000. On the cell count alone four lanes comes nearer. Eight lanes is the only count with the 21 SRAMs and the planned merge rate, and its cell area is the nearer to 1.9 mm2, so we set ``LANES`` = 8. The figures of both counts are in the run record *Rebuilt expander and the lane count for release 2.0*.
+The requirement plans about 105,000 cells and 21 SRAMs as placed, with 1.9 mm2 of cells, and the plan counted 19,000 cells outside the lanes. The design has 35,000 there, so eight lanes give 125,798 cells synthesized and about 141,000 placed, and four lanes about 80,000 and 91,000. On the cell count alone four lanes comes nearer. Eight lanes is the only count with the 21 SRAMs and the planned merge rate, and its cell area is the nearer to 1.9 mm2, so we set ``LANES`` = 8. The figures of both counts are in the run record *Rebuilt expander and the lane count for release 2.0*.
