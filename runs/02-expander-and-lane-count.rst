@@ -35,8 +35,20 @@ Expander
      - 23,767
      - 408,424
      - 221,604
+   * - counts per line, wide groups gated
+     - 1a95d0b
+     - 8
+     - not kept
+     - 379,196
+     - not kept
+   * - frozen RTL, band gate and plain queue registers
+     - 7c51b2b
+     - 8
+     - 21,938
+     - 385,486
+     - 209,251
 
-The first version passes the locked bench at four and eight lanes (``line_cycles`` 64) and the expander's unit bench, but at eight lanes it is over the specification's bound of 0.40 mm2. Its area grows with the lane count because the gather register and the copies of the lanes' line counts are per lane. From a synthesis of the expander alone at four lanes, the store takes 236,705 um2, the fetch 43,822, the decode 34,993, the writer 32,310, the output and skid registers 19,395 and the prefix XOR 18,439.
+The first version passes the locked bench at four and eight lanes (``line_cycles`` 64) and the expander's unit bench, but at eight lanes it is over the specification's bound of 0.40 mm2. Taking only the current and the next line's counts from the lanes, in place of a copy of every lane's counts, and clock gates on the wide register groups brought it under the bound. The band gate of DR-20 and the span queue's registers on the plain clock, which sign-off's RTL check needed, added 6,300 um2 back. The frozen RTL synthesizes to 125,798 cells, 23,035 of them registers, with 2.071 mm2 of standard cells. Its area grows with the lane count because the gather register and the copies of the lanes' line counts are per lane. From a synthesis of the expander alone at four lanes, the store takes 236,705 um2, the fetch 43,822, the decode 34,993, the writer 32,310, the output and skid registers 19,395 and the prefix XOR 18,439.
 
 Lane count
 ----------
