@@ -533,7 +533,7 @@ What is open
 These items stand open at layout L36 and sign-off run S8.
 
 - The die-area goal is open. The die of L36 is 6,492,468 um2, against the 6,247,100 um2 of release 1.0's die, because the outline of the eight-lane freeze is larger (*Epidote-RIP floorplan*, Outline). Sign-off lists the goal as pending.
-- The floorplan check fails on L36 with one fault. In the placed layout 2 of the 514 bus stage cells stand outside the middle third of the channel. Sign-off's timing of ``bus_in`` and ``bus_out`` passes, and every other own check of run S8 passed.
+- The floorplan check failed on L36 with one fault: 2 of the 514 bus stage cells stood outside the middle third of the channel. The flow now holds them 100 um inside it, and on layout L37 (run S9, the same RTL) every own check passed and sign-off left only the die-area goal open. The other figures of these notes are L36's, and L37 differs from it only in where the bus stages stand.
 - The expander is 0.382 mm2 as synthesized, within its budget of 0.40 mm2 but over its aim of 0.30 mm2 (*Epidote-RIP specification*, Expander).
 - The design has 125,777 cells as synthesized and 149,652 as placed, where the plan had about 105,000 as placed. It passes sign-off's size check within the specification's ceiling.
 - ``VSS`` drops 1.41% in the peak window. That is within the limit of 1.6% but above the 1.2% that the grid was designed for (*Epidote-RIP specification*, Budgets). Run S7 gave 1.06% on the same grid with the expander's earlier RTL, and the rise has not been examined.

@@ -339,6 +339,15 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 614
      - 0
      - 4.557
+   * - L37
+     - 2026-12-25, b6cffba, clean clone (S9)
+     - ECO and GDS
+     - +0.075 (sign-off S9)
+     - 0.000
+     - +0.011 (sign-off S9)
+     - 1046
+     - 0
+     - 4.553
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -431,3 +440,8 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - OPEN, own check failed
      - goals open (die area); own floorplan check (two bus stage flops past the middle third)
      - +0.1487, +0.0111
+   * - S9
+     - L37, from a clean clone of b6cffba
+     - OPEN, own checks passed
+     - goals open (die area)
+     - +0.0746, +0.0113

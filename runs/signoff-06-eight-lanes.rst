@@ -114,3 +114,48 @@ The drop rose from S7 to S8 on the always-on rail and on ground, at port buffers
      - 9.521 m, 1,145,531
 
 Both drops are within the specification's 1.6%, and ``VSS`` in S8 is over the 1.2% that the grid was designed for. The worst pins of both are the input buffers of ``bus_in`` on the west edge at the top of the channel, about 200 um from the west taps. The cause of the rise between two layouts that differ only in the expander's span queue was not analysed.
+
+Run S9
+------
+
+S9 ran at commit b6cffba, with the bus stages held 100 um inside the middle third, from 10:27 to 11:26 (59 min): the flow to GDS 13.0 min, the own checks 18.3 min and ``signoff run`` 28.0 min, alone on the machine. It built layout L37. Every own check passed, among them the floorplan check with no bus stage cell outside the middle third, and sign-off left only the die-area goal open, so ``make signoff`` exited 0:
+
+.. code-block:: text
+
+   check_floorplan: PASS, 0 faults
+   CLAMP PASS 3 power-ups, 2 frames and 8641 bitmap beats compared, 147036 switched nets unknown in standby, ...
+   PASS  drc          3 of 3 items passed, 1662 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN epidote_rip (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S9 (L37)
+   * - Setup, hold
+     - +0.0746 ns (func, slow corner), +0.0113 ns
+   * - Global route after repair, routed before repair
+     - +0.113 ns, +0.075 ns
+   * - Cells as synthesized, placed
+     - 125,777, 148,426
+   * - Cell area
+     - 2.591 mm2
+   * - Power at the peak window (169,122 to 182,335 ns)
+     - 252.6 mW
+   * - Drop ``VDD_AON``
+     - 0.952%, 11.4 mV at ``input24751`` (5.83, 1141.28)
+   * - Drop ``VDD_SW``
+     - 0.492%, 5.9 mV at ``core_reset_tree_0_211`` (2492.14, 1157.17)
+   * - Drop ``VSS``
+     - 1.276%, 15.3 mV at ``input24754`` (5.94, 1145.03)
+   * - Clock means at the slow corner (``make check-clocks``)
+     - 2.188 ns always-on ``clk``, 2.120 ns switched ``clk``, 2.056 ns ``reg_clk``, worst crossing pair 0.124 ns
+   * - Port skew, clock slew
+     - 0.162 ns (``clk``), 0.006 ns (``reg_clk``), 97.6 ps
+   * - Lines and branches covered, mutants killed
+     - 99.5%, 99.4%, 90% (90% in control)
+   * - Wire, vias, router and DRC violations
+     - 9.483 m, 1,131,154, 0, 0
+
+In S7, S8 and S9 alike the worst setup path is a span buffer's read into the register at its pins (S9: lane 6, ``u_buffer_1`` ``A_DOUT[27]``), the path that the specification gives about 0.4 ns after access, derate and uncertainty. Its slack moved between +0.075 and +0.149 ns from layout to layout. The ``VSS`` drop stays over the grid's design figure of 1.2%.
