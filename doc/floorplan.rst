@@ -3,7 +3,7 @@ Epidote-RIP floorplan
 
 The block is one flat core in IHP SG13G2 with 21 SRAMs at eight lanes, an always-on region shaped as a channel, a strip and a box, and a switched domain that takes the rest. This note derives the outline, the macro and pin placement, the domains, the power grid, the scan chains, the core reset tree and the clock trees, and records what the runs gave. The scripts are in ``flow/``, ``scripts/check_floorplan.py`` holds the layout to the targets below, and ``flow/picture.tcl`` draws it.
 
-Release 1.0 was laid out at four lanes with 13 SRAMs. The outline is that of the RTL freeze of release 2.0 (RTL of e6d37fd, layouts L34 and L35). The macros, the taps and the placed figures below are those of eight lanes, from run P1, the floorplan and placement of c3f238f on the first eight-lane netlist with the rebuilt expander (RTL of fbfce23, 127,652 cells as synthesized), and they moved by up to 33 um at the freeze (the band table, which keeps its east edge midway between two TopMetal1 straps). Run F1 was the floorplan stage of a472c2d on an eight-lane netlist with the four-lane expander (166,108 cells), at the estimated outline. From "Power domains" on, the methods hold for both lane counts, and the figures other than the taps, the bridges and the placement at eight lanes are those of the four-lane layouts named as in "Layout runs" (L19 unless a row names another run).
+Release 1.0 was laid out at four lanes with 13 SRAMs. The outline is that of the RTL freeze of release 2.0. It was set from the netlist of e6d37fd (layouts L34 and L35), and the last two RTL changes up to the freeze at 7c51b2b moved the cell area by 0.002 mm2, which gives the same outline at 63%. The macros, the taps and the placed figures below are those of eight lanes, from run P1, the floorplan and placement of c3f238f on the first eight-lane netlist with the rebuilt expander (RTL of fbfce23, 127,652 cells as synthesized), and they moved by up to 33 um at the freeze (the band table, which keeps its east edge midway between two TopMetal1 straps). Run F1 was the floorplan stage of a472c2d on an eight-lane netlist with the four-lane expander (166,108 cells), at the estimated outline. From "Power domains" on, the methods hold for both lane counts, and the figures other than the taps, the bridges and the placement at eight lanes are those of the four-lane layouts named as in "Layout runs" (L19 unless a row names another run).
 
 Outline
 -------
