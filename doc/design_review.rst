@@ -122,7 +122,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-22
      - The specification counted about 3,600 flops and 0.18 mm2 for the expander at 49 um2 a flop. The RTL holds about 4,500 at eight lanes, and the per-lane gather and copies of the lanes' counts were not counted, nor the 384 clock gates, so the 0.30 mm2 aim was out of reach and the 0.40 mm2 bound at risk.
      - medium
-     - The copies of the counts were replaced by the current and next line's counts, wide groups went behind clock gates, and the specification now gives the synthesized figures: 4,269 flops, 398 clock gates and 0.382 mm2 at eight lanes, within the bound and over the aim.
+     - The copies of the counts were replaced by the current and next line's counts, wide groups went behind clock gates, and the specification now gives the synthesized figures of the frozen RTL: 4,271 flops, 390 clock gates and 0.385 mm2 at eight lanes, within the bound and over the aim.
      - synthesis of the frozen RTL, record *Rebuilt expander and the lane count for release 2.0*
    * - DR-23
      - The Budgets table still charged the 16,384 flops of the line bitmap and decided the lane count by them.
