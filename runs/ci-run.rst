@@ -33,3 +33,38 @@ Each step's end is the time of its last output file:
 The layout that CI built gave the same figures as S5 (setup +0.10975 ns, hold +0.012875 ns, 3.4581 mm2 of cells, 14.577 m of wire), so the flow repeats exactly from committed files with its thread count pinned.
 
 The aim of 30 minutes was not met. Two extractions take 11 minutes each, one of the routed layout for the repair and one of the repaired layout for the slack check, and they run one after the other because the second needs the first's result. The function checks already run beside the flow and end in its first five minutes.
+
+Eight lanes
+-----------
+
+``bash .ci/run`` ran again as a whole in a clean clone of commit 73347cd (the frozen RTL at eight lanes, with the expander's unit bench added to CI), with an empty build folder, an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in the environment. It started at 11:26:21 on 2026-12-25, alone on the machine, and ended with exit 0 after 1,470 s (24.5 min), within the aim of 30 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - packages and synthesis
+     - 11:26:38
+     - netlist written
+   * - placement to the routed layout
+     - 11:30:53
+     - routed
+   * - bench, coverage and mutants on the RTL, beside the flow
+     - 11:32:20
+     - 5 pass
+   * - the expander's unit bench and its bad input, beside the flow
+     - 11:32:28
+     - pass
+   * - extraction of the routed layout, routed repair and GDS
+     - 11:37:21
+     - GDS written
+   * - equivalence and early sign-off, side by side
+     - 11:39:19
+     - pass
+   * - layout checks (constrained, sdc, macros, placement, grid, routing, antenna, slack)
+     - 11:50:50
+     - 8 pass
+
+The layout that CI built gave the same figures as sign-off run S9 (setup +0.074587 ns, hold +0.011282 ns, 2.591 mm2 of cells, 9.483 m of wire), so the flow repeats exactly from committed files at eight lanes too. The run is 13 minutes shorter than at four lanes mainly because the flow itself is faster on the smaller design: the routed layout was ready after 4.5 minutes, and the two extractions, the routed repair and the layout checks took the rest.
