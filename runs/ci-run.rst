@@ -67,4 +67,4 @@ Eight lanes
      - 11:50:50
      - 8 pass
 
-The layout that CI built gave the same figures as sign-off run S9 (setup +0.074587 ns, hold +0.011282 ns, 2.591 mm2 of cells, 9.483 m of wire), so the flow repeats exactly from committed files at eight lanes too. The run is 13 minutes shorter than at four lanes mainly because the flow itself is faster on the smaller design: the routed layout was ready after 4.5 minutes, and the two extractions, the routed repair and the layout checks took the rest.
+The layout that CI built gave the same figures as sign-off run S9 (setup +0.074587 ns, hold +0.011282 ns, 2.591 mm2 of cells, 9.483 m of wire), so the flow repeats exactly from committed files at eight lanes too. The run is 13 minutes shorter than at four lanes. The routed layout was ready after 4.5 minutes, and the two extractions, the routed repair and the layout checks took most of the rest.
