@@ -159,3 +159,38 @@ S9 ran at commit b6cffba, with the bus stages held 100 um inside the middle thir
      - 9.483 m, 1,131,154, 0, 0
 
 In S7, S8 and S9 alike the worst setup path is a span buffer's read into the register at its pins (S9: lane 6, ``u_buffer_1`` ``A_DOUT[27]``), the path that the specification gives about 0.4 ns after access, derate and uncertainty. Its slack moved between +0.075 and +0.149 ns from layout to layout. The ``VSS`` drop stays over the grid's design figure of 1.2%.
+
+Items carried over from release 1.0
+-----------------------------------
+
+We looked again at four figures that release 1.0 left unsteady, on the output of S7, S8 and S9 and the logs of L37. Nothing below changes the layout.
+
+Drop at the west end of the channel. In release 1.0 the ``VDD_AON`` drop rose from 6.26 to 9.17 mV at a repair buffer in the channel. At eight lanes the worst pin of ``VDD_AON`` and of ``VSS`` is instead one of the input buffers of ``bus_in`` at the west edge (x 5 to 50 um, y 1,115 to 1,153 um). Each of these buffers drives about 2.0 mm of wire to its register in the bus stage, which the floorplan holds in the middle third of the channel (``input24754`` drives 2,023 um to ``u_aon.u_bus_pipe.stage_data[178]`` at x = 1,944 um). In the peak window the bus toggles every cycle, so each buffer draws 30 to 60 uW, and about 120 of them sit within 100 um of the worst pin. The nearest tap is about 100 um east and 85 um south. The drop at that pin follows their power at the same rate in all three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power within 100 um of the worst pin
+     - ``VSS`` drop
+     - ``VDD_AON`` drop
+   * - S7 (L35)
+     - 3.89 mW, 128 cells over 1 uW
+     - 12.8 mV, 3.28 mV/mW
+     - 9.7 mV, 2.49 mV/mW
+   * - S8 (L36)
+     - 5.17 mW, 128 cells
+     - 16.9 mV, 3.27 mV/mW
+     - 12.3 mV, 2.38 mV/mW
+   * - S9 (L37)
+     - 4.64 mW, 120 cells
+     - 15.3 mV, 3.30 mV/mW
+     - 11.4 mV, 2.46 mV/mW
+
+The spread between layouts therefore comes from the sizes and loads that repair gives these buffers, not from the grid. In S9 they carry 17% of the always-on rail's 27.9 mW. A repeater part way along each wire would spread that current over the channel and halve the load at the edge. That is not done in L37, and its effect on the drop has not been measured.
+
+Global-route forecast. After its repair, global routing read 0.07 ns (L34), 0.49 ns (L36) and 0.04 ns (L37) from the routed slack. In L34 and L37 the worst path at global route is the one that binds once routed, a span buffer's read in lane 6 (L37: +0.113 ns at global route, +0.075 ns routed). In L36 the last repair also ended on that read, at +0.141 ns, but after the final legalization and incremental route a single endpoint read -0.339 ns (the total negative slack equals the worst), and the routed layout had no such path (+0.149 ns). Which endpoint it was is not known, since L36's global-route database was not kept. The forecast is therefore good to about 0.07 ns where the SRAM read binds, and the last incremental route can put a detour on one net that detailed routing does not take.
+
+Clock arrivals. In release 1.0 ``reg_clk`` reached its registers about 0.2 ns after ``clk``. In L37 (``make check-clocks``, slow corner) ``reg_clk`` arrives at a mean of 2.056 ns, against 2.188 ns for the always-on and 2.120 ns for the switched ``clk`` registers. The ``clk`` registers that meet ``reg_clk`` arrive at 2.068 to 2.175 ns, so the worst pair is 0.124 ns apart, within the bound of 0.30 ns. The tree stage chose a delay chain of 11 buffers, which on placement estimates put the middle of those ``clk`` arrivals 0.025 ns after ``reg_clk``. Routed, the gap is 0.066 ns. A buffer of the chain is worth about 0.13 ns, so ``reg_clk`` is within half a step of its target.
+
+CI time. ``bash .ci/run`` took 24.5 minutes from a clean clone of 73347cd, against 37.6 minutes in release 1.0 and the aim of 30 (record *CI run from a clean checkout*).
