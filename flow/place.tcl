@@ -169,7 +169,12 @@ build_reset_tree 8 {{sg13g2_buf_4 150} {sg13g2_buf_8 400} {sg13g2_buf_8 1000} {s
 # into 28,000 flops at the functional clock, which no mode asks for, took the repair's whole effort.
 
 estimate_parasitics -placement
-repair_design
+
+# Wires over 1,000 um get repeaters. Without them each input buffer of bus_in drove about 2 mm to
+# its bus stage, and the current of those buffers, packed at the west edge, set the worst drop of
+# VSS and VDD_AON.
+
+repair_design -max_wire_length 1000
 repair_timing -setup
 
 # DETAILED PLACEMENT
