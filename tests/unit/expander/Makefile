@@ -1,56 +1,75 @@
 REPO := $(abspath ../../..)
 BUILD ?= $(REPO)/build/expander/unit
 SEEDS ?= 1 2 3 4
+RANDOM_SEEDS ?= 5 6 7 8 9 10 11 12
 SCALE ?= 2
 THREADS ?= 2
 
+# the simulator's command lines
+include $(REPO)/tools/unit.mk
+
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-KIT := $(REPO)/tests/unit/aon/kit.vlt -v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v
+KIT := $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v
 
 # The expander's files are taken by pattern, so a new split of the RTL needs no edit here.
 EXPANDER := $(sort $(wildcard $(REPO)/rtl/rip_expander*.sv))
 RTL := $(REPO)/rtl/rip_pkg.sv $(REPO)/rtl/rip_clock_gate.sv $(EXPANDER)
 BENCH := $(REPO)/model/rip_model_pkg.sv $(CURDIR)/tb_expander.sv
-
-# Flops start at random values and the simulation is two-state, so the
-# power-up check shows that no unknown value reaches the stream.
-VERILATOR_FLAGS := --binary --timing -j $(THREADS) --top-module tb_expander \
-  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
-RUN_FLAGS := +verilator+rand+reset+2 +scale=$(SCALE)
+LIST := $(BUILD)/files.f
 
 LANE_COUNTS := 8 4
+RUNS := $(addprefix run_,$(LANE_COUNTS))
+RANDOM_RUNS := $(addprefix random_,$(LANE_COUNTS))
 
-.PHONY: all bad bad-drain clean
-all: $(addprefix run_,$(LANE_COUNTS))
+.PHONY: all bad bad-drain bad-unknown clean $(RUNS) $(RANDOM_RUNS)
+all: $(RUNS) $(RANDOM_RUNS)
 
 ifeq ($(EXPANDER),)
 $(error no rtl/rip_expander*.sv found)
 endif
 
-define lane_rules
-$(BUILD)/lanes$(1)/Vtb_expander: $(RTL) $(BENCH)
-	mkdir -p $(BUILD)/lanes$(1)
-	verilator $(VERILATOR_FLAGS) -GLANES=$(1) --Mdir $(BUILD)/lanes$(1) $(RTL) $(BENCH) $(KIT)
+$(LIST): $(RTL) $(BENCH)
+	$(call unit_list,$@,$(RTL) $(BENCH),$(KIT))
 
+# A run passes on exit code 0 with the testbench's PASS line. On failure the
+# first errors are shown and the seed is added to the list in failed.
+# $(call verdict,LOG,SEED)
+verdict = if [ $$status -eq 0 ] && grep -q '^PASS LANES' $(1); then \
+            grep -h '^powerup from' $(1); tail -n 1 $(1); \
+          else \
+            grep -m 10 '^ERROR' $(1); tail -n 3 $(1); failed="$$failed $(2)"; \
+          fi
+
+# RUNS
+# Four-state, so the powerup phase starts with every flop and slot unknown.
 # Every seed runs even after a failure, and the target fails at the end.
-run_$(1): $(BUILD)/lanes$(1)/Vtb_expander
-	@failed=""; \
+$(RUNS): run_%: $(LIST)
+	@mkdir -p $(BUILD)/lanes$*; failed=""; \
 	for seed in $(SEEDS); do \
-	  echo "LANES $(1) seed $$$$seed"; \
-	  $(BUILD)/lanes$(1)/Vtb_expander +verilator+seed+$$$$seed $(RUN_FLAGS) || failed="$$$$failed $$$$seed"; \
+	  echo "LANES $* seed $$seed"; \
+	  $(call unit_sim,$(LIST),tb_expander,LANES=$*,$$seed,+start=unknown +scale=$(SCALE),$(BUILD)/lanes$*/seed$$seed.log); \
+	  status=$$?; $(call verdict,$(BUILD)/lanes$*/seed$$seed.log,$$seed); \
 	done; \
-	if [ -n "$$$$failed" ]; then echo "FAIL LANES=$(1) seeds$$$$failed"; exit 1; fi
-endef
+	if [ -n "$$failed" ]; then echo "FAIL LANES=$* seeds$$failed"; exit 1; fi
 
-$(foreach lanes,$(LANE_COUNTS),$(eval $(call lane_rules,$(lanes))))
+# The powerup phase alone, with the expander two-state from random values.
+$(RANDOM_RUNS): random_%: $(LIST)
+	@mkdir -p $(BUILD)/lanes$*; failed=""; \
+	for seed in $(RANDOM_SEEDS); do \
+	  echo "LANES $* seed $$seed, random start"; \
+	  $(call unit_sim_random,$(LIST),tb_expander,rip_expander,LANES=$*,$$seed,+start=random +powerup_only +scale=$(SCALE),$(BUILD)/lanes$*/random$$seed.log); \
+	  status=$$?; $(call verdict,$(BUILD)/lanes$*/random$$seed.log,$$seed); \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL LANES=$* random start, seeds$$failed"; exit 1; fi
 
-# BAD INPUT
-# A store window one slot short drops bits 126 and 127 of every dense word,
-# so the bench must fail on it. The target fails if the line to change is
-# missing or not unique, or if the bench passes.
-BAD := $(BUILD)/bad
+# BAD INPUTS
+# Each target passes only if the testbench fails on its input, and fails if
+# the line it changes is missing or not unique.
 BAD_LANES ?= 8
 BAD_SEED ?= 1
+
+# A store window one slot short drops bits 126 and 127 of every dense word.
+BAD := $(BUILD)/bad
 WINDOW_19 := ^[[:space:]]*localparam[[:space:]]+int[[:space:]]+WINDOW_SLOTS[[:space:]]*=[[:space:]]*19[[:space:]]*;
 WINDOW_18 := ^[[:space:]]*localparam[[:space:]]+int[[:space:]]+WINDOW_SLOTS[[:space:]]*=[[:space:]]*18[[:space:]]*;
 
@@ -65,10 +84,8 @@ bad: $(RTL) $(BENCH)
 	sed -E -i '/$(WINDOW_19)/s/=([[:space:]]*)19/=\118/' $(BAD)/rtl/rip_expander*.sv
 	@changed=$$(cat $(BAD)/rtl/rip_expander*.sv | grep -E -c '$(WINDOW_18)'); \
 	if [ "$$changed" != 1 ]; then echo "FAIL bad: the window line was not changed"; exit 1; fi
-	verilator $(VERILATOR_FLAGS) -GLANES=$(BAD_LANES) --Mdir $(BAD) \
-	  $(addprefix $(BAD)/rtl/,$(notdir $(RTL))) $(BENCH) $(KIT) > $(BAD)/build.log 2>&1 \
-	  || { tail -n 20 $(BAD)/build.log; echo "FAIL bad: the changed RTL did not build"; exit 1; }
-	@if $(BAD)/Vtb_expander +verilator+seed+$(BAD_SEED) $(RUN_FLAGS) > $(BAD)/run.log 2>&1; then \
+	@$(call unit_list,$(BAD)/files.f,$(addprefix $(BAD)/rtl/,$(notdir $(RTL))) $(BENCH),$(KIT))
+	@if $(call unit_sim,$(BAD)/files.f,tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),+start=unknown +scale=$(SCALE),$(BAD)/run.log); then \
 	  tail -n 5 $(BAD)/run.log; echo "FAIL bad: the bench passed with a window of 18 slots"; exit 1; \
 	fi; \
 	grep -m 5 '^ERROR' $(BAD)/run.log; \
@@ -79,11 +96,9 @@ bad: $(RTL) $(BENCH)
 	echo "PASS bad: the bench fails with a window of 18 slots"
 
 # A design that sees drain_req seven cycles late lets a line start after a
-# request in beats 52 to 58 and reaches idle too late, so the drain checks
-# must fail on it.
-bad-drain: $(BUILD)/lanes$(BAD_LANES)/Vtb_expander
-	@if $(BUILD)/lanes$(BAD_LANES)/Vtb_expander +verilator+seed+$(BAD_SEED) $(RUN_FLAGS) +drain_delay=7 \
-	    > $(BUILD)/bad-drain.log 2>&1; then \
+# request in beats 52 to 58 and reaches idle too late.
+bad-drain: $(LIST)
+	@if $(call unit_sim,$(LIST),tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),+start=unknown +scale=$(SCALE) +drain_delay=7,$(BUILD)/bad-drain.log); then \
 	  tail -n 5 $(BUILD)/bad-drain.log; echo "FAIL bad-drain: the bench passed with drain_req seven cycles late"; exit 1; \
 	fi; \
 	for message in 'started [0-9]* cycles after a drain request at beat' 'drain not idle 75 cycles'; do \
@@ -93,6 +108,51 @@ bad-drain: $(BUILD)/lanes$(BAD_LANES)/Vtb_expander
 	  grep -m 1 "$$message" $(BUILD)/bad-drain.log; \
 	done; \
 	echo "PASS bad-drain: the drain checks fail with drain_req seven cycles late"
+
+# The decoder masks each offset's one-hot code with its use bit by AND, so a
+# slot never written since power-up decodes to 0. The copy shifts the use bit
+# by the offset instead. That gives the same toggles for every known slot, so
+# only a run from unknown values tells the two apart. The powerup phase must
+# pass on the RTL, fail on the copy with an unknown beat, and pass on the copy
+# from random values.
+UNKNOWN := $(BUILD)/bad-unknown
+DECODE_MASKED := \{8\{use_offset\[k\]\}\}[[:space:]]*&[[:space:]]*\(8'd1[[:space:]]*<<[[:space:]]*offsets\[k\]\[6:4\]\)
+DECODE_SHIFTED := 8'(use_offset[k]) << offsets[k][6:4]
+POWERUP := +scale=$(SCALE) +powerup_only
+
+bad-unknown: $(LIST)
+	rm -rf $(UNKNOWN) && mkdir -p $(UNKNOWN)/rtl
+	cp $(RTL) $(UNKNOWN)/rtl/
+	@found=$$(cat $(UNKNOWN)/rtl/rip_expander*.sv | grep -E -c "$(DECODE_MASKED)"); \
+	if [ "$$found" != 1 ]; then \
+	  echo "FAIL bad-unknown: the masked decode of high[k] found $$found times in rtl/rip_expander*.sv, expected once"; \
+	  exit 1; \
+	fi
+	sed -E -i "s/$(DECODE_MASKED)/$(DECODE_SHIFTED)/" $(UNKNOWN)/rtl/rip_expander*.sv
+	@changed=$$(cat $(UNKNOWN)/rtl/rip_expander*.sv | grep -F -c "$(DECODE_SHIFTED)"); \
+	if [ "$$changed" != 1 ]; then echo "FAIL bad-unknown: the decode line was not changed"; exit 1; fi
+	@$(call unit_list,$(UNKNOWN)/files.f,$(addprefix $(UNKNOWN)/rtl/,$(notdir $(RTL))) $(BENCH),$(KIT))
+	@$(call unit_sim,$(LIST),tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),+start=unknown $(POWERUP),$(UNKNOWN)/rtl.log); \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS LANES' $(UNKNOWN)/rtl.log; then \
+	  tail -n 5 $(UNKNOWN)/rtl.log; echo "FAIL bad-unknown: the powerup phase failed on the RTL"; exit 1; \
+	fi; \
+	grep -h '^powerup from' $(UNKNOWN)/rtl.log
+	@if $(call unit_sim,$(UNKNOWN)/files.f,tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),+start=unknown $(POWERUP),$(UNKNOWN)/run.log); then \
+	  tail -n 5 $(UNKNOWN)/run.log; echo "FAIL bad-unknown: the bench passed with the shifted decode"; exit 1; \
+	fi; \
+	if ! grep -q '^FAIL LANES' $(UNKNOWN)/run.log || ! grep -q 'unknown value on the bitmap stream' $(UNKNOWN)/run.log; then \
+	  tail -n 5 $(UNKNOWN)/run.log; echo "FAIL bad-unknown: no unknown beat reported before the verdict"; exit 1; \
+	fi; \
+	grep -m 2 '^ERROR' $(UNKNOWN)/run.log; \
+	grep '^FAIL LANES' $(UNKNOWN)/run.log
+	@$(call unit_sim_random,$(UNKNOWN)/files.f,tb_expander,rip_expander,LANES=$(BAD_LANES),$(BAD_SEED),+start=random $(POWERUP),$(UNKNOWN)/random.log); \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS LANES' $(UNKNOWN)/random.log; then \
+	  tail -n 5 $(UNKNOWN)/random.log; echo "FAIL bad-unknown: the copy failed from random values, so the input does not need a four-state run"; exit 1; \
+	fi; \
+	tail -n 1 $(UNKNOWN)/random.log; \
+	echo "PASS bad-unknown: only the four-state run fails with the shifted decode"
 
 clean:
 	rm -rf $(BUILD)

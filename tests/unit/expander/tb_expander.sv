@@ -5,13 +5,15 @@ module tb_expander;
 
   parameter int LANES = 8;
 
-  parameter int SWEEP_FIRST = -14;                      // late lane 1 shown from this cycle before the last beat
+  parameter int SWEEP_FIRST = -14;                      // late lane shown from this cycle before the last beat
   parameter int SWEEP_LAST = 0;
 
   localparam int BAND_LINES = 4 * LANES;
   localparam int GATE_DELAYS = 7;
   localparam int SWEEP_STEPS = SWEEP_LAST - SWEEP_FIRST + 1;
   localparam int SWEEP_BANDS = GATE_DELAYS * SWEEP_STEPS;
+  localparam int SWEEP_LANES = 4;
+  localparam int SWEPT_LANE[SWEEP_LANES] = '{0, 1, LANES / 2, LANES - 1};
   localparam int PLAN_BANDS = (SWEEP_BANDS + 4 > 96) ? SWEEP_BANDS + 4 : 96;
   localparam int MAX_LINES = PLAN_BANDS * BAND_LINES;
   localparam int SHOWN_ERRORS = 20;
@@ -142,7 +144,7 @@ module tb_expander;
   initial clk = 1'b0;
   always #5 clk = !clk;
 
-  // Checks start with the first reset, since the flops start at random values.
+  // Checks start with the first reset, since the flops start unknown or at random values.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -518,13 +520,15 @@ module tb_expander;
   localparam int SEVEN = 5;
   localparam int GATE_SHORT = 6;                        // bands of lines of 64 spans after an empty or light line 0
   localparam int GATE_HEAVY = 7;                        // bands of lines of 64 spans only
-  localparam int GATE_SWEEP = 8;                        // as GATE_SHORT, lane 1 late at swept times
+  localparam int GATE_SWEEP = 8;                        // as GATE_SHORT, one lane late at swept times
+  localparam int POWERUP = 9;                           // light lines, then the release set
 
   int dense_set[$];
   int boundary_set[$];
   int release_set[$];
   int edge_set[$];
   int seven_set[$];
+  int powerup_set[$];
 
   // Lines L and L + 2 share a half of the store, so the release orders are
   // written as pairs of equal kinds: the pair after a pair is its successor
@@ -593,6 +597,11 @@ module tb_expander;
     add_order(seven_set, SEVEN_TAIL, SEVEN_TAIL);
     add_through(seven_set, SEVEN_TAIL, SEVEN_TAIL, TWO_PER_WORD);
     seven_set.push_back(LIGHT);
+
+    // After power-up the ring fills a few slots a line, so the windows of the
+    // first lines reach slots never written since power-up.
+    powerup_set = '{LIGHT, EMPTY, LIGHT, EDGES, LIGHT, ALIGNED, EDGES, LIGHT, DENSE_FIRST, LIGHT, OPEN_END, DENSE_LAST,
+                    ALIGNED, CLUSTER, LIGHT, DENSE_MIDDLE, EXACT_19, LIGHT, SPREAD, TWO_PER_WORD};
   endfunction
 
   int heavy_kinds[5] = '{TWO_PER_WORD, DENSE_FIRST, SPREAD, SPARSE_HEAD, DENSE_HEAD_RUN};    // 64 spans from word 0
@@ -604,6 +613,7 @@ module tb_expander;
       RELEASE:  return release_set[line % release_set.size()];
       EDGE:     return edge_set[line % edge_set.size()];
       SEVEN:    return seven_set[line % seven_set.size()];
+      POWERUP:  return (line < powerup_set.size()) ? powerup_set[line] : release_set[(line - powerup_set.size()) % release_set.size()];
       GATE_SHORT, GATE_HEAVY, GATE_SWEEP: begin
         if (line % BAND_LINES == 0 && set != GATE_HEAVY) begin
           return (random_below(2) == 0) ? EMPTY : LIGHT;
@@ -630,16 +640,17 @@ module tb_expander;
   int gate_wait [PLAN_BANDS];
   int gate_checked [2][GATE_COMBINATIONS] = '{default: '{default: 0}};    // bands checked at full rate, by line 0 short or heavy
 
-  // In the sweep, lane 1 shows each band at a set cycle from the last beat
+  // In a sweep, one lane shows each band at a set cycle from the last beat
   // of the band before, for every lateness. The range brackets 11 to 6
   // cycles before that beat, where a late lane 1 has left idle cycles
-  // between lines 0 and 1.
+  // between lines 0 and 1. Each sweep phase takes one of the swept lanes.
   int  gate_arrival [PLAN_BANDS];                       // cycles from the last beat of the band before
   bit  gate_aligned [PLAN_BANDS];
   localparam int SWEPT = 1;
   localparam int SWEPT_GAP = 2;                         // idle cycle inside the band
   localparam int SWEPT_AFTER_GAP = 3;                   // time missed, the band before had an idle cycle
-  int  gate_swept [GATE_DELAYS][SWEEP_STEPS] = '{default: '{default: 0}};
+  int  gate_swept [SWEEP_LANES][GATE_DELAYS][SWEEP_STEPS] = '{default: '{default: '{default: 0}}};
+  int  sweep_index = 0;                                 // entry of SWEPT_LANE in this phase
 
   function automatic void plan_gate(int set);
     for (int band = 0; band < PLAN_BANDS; band++) begin
@@ -649,7 +660,7 @@ module tb_expander;
       gate_aligned[band] = set == GATE_SWEEP && band > 0;
       gate_combination[band] = combination;
       if (gate_aligned[band]) begin
-        gate_lane[band] = 1;
+        gate_lane[band] = SWEPT_LANE[sweep_index];
         gate_lateness[band] = GATE_LATENESS[step % GATE_DELAYS];
         gate_arrival[band] = SWEEP_FIRST + step / GATE_DELAYS;
         gate_wait[band] = 0;
@@ -876,7 +887,7 @@ module tb_expander;
   int           drains_missed = 0;
 
   // GATE OPENING
-  // The sweep times lane 1 from the last beat of the band before, as
+  // The sweep times its lane from the last beat of the band before, as
   // predicted from the beats still to come when every lane has released it.
   always @(posedge clk) begin
     int released;
@@ -936,8 +947,15 @@ module tb_expander;
       held <= 1'b0;
       last_was_tlast <= 1'b1;
     end else if (reset_seen) begin
-      if ($isunknown({pix_tvalid, pix_tdata, pix_tlast, pix_tuser, idle, streaming, frame_count})) begin
-        fail("unknown value on the bitmap stream or status");
+      if ($isunknown({pix_tvalid, pix_tdata, pix_tlast, pix_tuser})) begin
+        fail($sformatf("unknown value on the bitmap stream at line %0d beat %0d: pix_tvalid %b pix_tlast %b pix_tuser %b pix_tdata %h",
+                       out_line, out_beat, pix_tvalid, pix_tlast, pix_tuser, pix_tdata));
+      end
+      if ($isunknown({idle, streaming, frame_count})) begin
+        fail($sformatf("unknown value on the status: idle %b streaming %b frame_count %h", idle, streaming, frame_count));
+      end
+      if ($isunknown({lane_ren, lane_addr, lane_release})) begin
+        fail($sformatf("unknown value on the lane ports: lane_ren %b lane_addr %h lane_release %b", lane_ren, lane_addr, lane_release));
       end
 
       // AXI4-Stream hold
@@ -1015,11 +1033,11 @@ module tb_expander;
               if (!gate_aligned[band]) begin
                 gate_checked[heavy_kind(line_kind[out_line - BAND_LINES + 1])][gate_combination[band]]++;
               end else if (gate_opened[band] + gate_lateness[band] + 1 - band_last_beat == longint'(gate_arrival[band])) begin
-                gate_swept[(band - 1) % SWEEP_BANDS % GATE_DELAYS][gate_arrival[band] - SWEEP_FIRST] = band_gapped[band] ? SWEPT_GAP : SWEPT;
+                gate_swept[sweep_index][(band - 1) % SWEEP_BANDS % GATE_DELAYS][gate_arrival[band] - SWEEP_FIRST] = band_gapped[band] ? SWEPT_GAP : SWEPT;
               end else if (band_gapped[band - 1]) begin
-                gate_swept[(band - 1) % SWEEP_BANDS % GATE_DELAYS][gate_arrival[band] - SWEEP_FIRST] = SWEPT_AFTER_GAP;
+                gate_swept[sweep_index][(band - 1) % SWEEP_BANDS % GATE_DELAYS][gate_arrival[band] - SWEEP_FIRST] = SWEPT_AFTER_GAP;
               end else begin
-                fail($sformatf("band %0d: lane 1 showed %0d cycles from the last beat before, planned %0d", band,
+                fail($sformatf("band %0d: lane %0d showed %0d cycles from the last beat before, planned %0d", band, gate_lane[band],
                                gate_opened[band] + gate_lateness[band] + 1 - band_last_beat, gate_arrival[band]));
               end
             end
@@ -1201,6 +1219,24 @@ module tb_expander;
     end
   end
 
+  // POWER-UP STATE
+  // A four-state run (+start=unknown) must begin the powerup phase with every
+  // slot of the line store unknown, and read windows that hold such slots. A
+  // run from random values (+start=random) must have no slot unknown.
+  localparam int SLOT_BITS = 2 * 128 * 7;
+
+  string start_state = "";
+  bit    powerup_only = 1'b0;
+  int    phase_index = -1;
+  int    unknown_slot_bits = -1;
+  int    unknown_windows = 0;                           // powerup beats with an unknown slot in the window
+
+  always @(posedge clk) begin
+    if (phase_index == 0 && rst_n && u_dut.window_valid && $isunknown(u_dut.window_mask)) begin
+      unknown_windows <= unknown_windows + 1;
+    end
+  end
+
   // PHASE RUNNER
   int unsigned total_lines = 0;
   int          worst_line_cycles = 0;
@@ -1298,12 +1334,14 @@ module tb_expander;
     int    abort_after;
     int    min_lines;
     bit    gate;
+    int    sweep;
   } phase_t;
 
   phase_t phases[$];
 
   function automatic void add_phase(string name, int set, int frames, int max_bands, int percent, bit stalls,
-                                    int delay, bit drains, int abort_after, int min_lines = 0, bit gate = 1'b0);
+                                    int delay, bit drains, int abort_after, int min_lines = 0, bit gate = 1'b0,
+                                    int sweep = 0);
     phase_t phase;
     phase.name = name;
     phase.set = set;
@@ -1316,6 +1354,7 @@ module tb_expander;
     phase.abort_after = abort_after;
     phase.min_lines = min_lines;
     phase.gate = gate;
+    phase.sweep = sweep;
     phases.push_back(phase);
   endfunction
 
@@ -1324,7 +1363,7 @@ module tb_expander;
     int    percents[3] = '{100, 70, 97};
 
     // The first phase runs on the store as it powered up.
-    add_phase("powerup", RELEASE, 1, 3, 100, 1'b0, 0, 1'b0, 0);
+    add_phase("powerup", POWERUP, 1, 3, 100, 1'b0, 0, 1'b0, 0, powerup_set.size() + 32);
 
     for (int mode = 0; mode < 3; mode++) begin
       add_phase({"dense/", modes[mode]}, DENSE, 2, 3, percents[mode], mode == 2, 0, 1'b0, 0);
@@ -1340,7 +1379,10 @@ module tb_expander;
     // every combination of late lane, lateness and wait in each gate phase
     add_phase("gate/short", GATE_SHORT, 1, 3, 100, 1'b0, 0, 1'b0, 0, GATE_COMBINATIONS * BAND_LINES, 1'b1);
     add_phase("gate/heavy", GATE_HEAVY, 1, 3, 100, 1'b0, 0, 1'b0, 0, GATE_COMBINATIONS * BAND_LINES, 1'b1);
-    add_phase("gate/sweep", GATE_SWEEP, 1, 1, 100, 1'b0, 0, 1'b0, 0, (SWEEP_BANDS + 1) * BAND_LINES, 1'b1);
+    for (int i = 0; i < SWEEP_LANES; i++) begin
+      add_phase($sformatf("gate/sweep%0d", SWEPT_LANE[i]), GATE_SWEEP, 1, 1, 100, 1'b0, 0, 1'b0, 0,
+                (SWEEP_BANDS + 1) * BAND_LINES, 1'b1, i);
+    end
     add_phase("seven/full", SEVEN, 2, 3, 100, 1'b0, 0, 1'b0, 0);
 
     // Each run of drains at full rate must meet all 65 positions.
@@ -1365,14 +1407,45 @@ module tb_expander;
     plan_lines = 0;
     void'($value$plusargs("scale=%d", scale));
     void'($value$plusargs("drain_delay=%d", drain_delay));
+    void'($value$plusargs("start=%s", start_state));
+    powerup_only = $test$plusargs("powerup_only");
+    if (start_state != "unknown" && start_state != "random") begin
+      $fatal(1, "+start=unknown or +start=random is required");
+    end
     make_sets();
     make_phases();
+    if (powerup_only) begin
+      phases = phases[0:0];
+    end
 
     foreach (phases[i]) begin
       enter_reset();
+      if (i == 0) begin
+        unknown_slot_bits = $countbits(u_dut.u_store.slots, 1'bx);
+      end
+      phase_index = i;
+      sweep_index = phases[i].sweep;
       set_traffic(phases[i].percent, phases[i].stalls, phases[i].delay, phases[i].drains, phases[i].gate);
       make_plan(phases[i].frames, phases[i].max_bands, phases[i].set, phases[i].min_lines);
       run_phase(phases[i].name, phases[i].abort_after);
+    end
+
+    // start state
+    $display("powerup from %s values: %0d of %0d slot bits unknown after the first reset, %0d beats read with an unknown slot in the window",
+             start_state, unknown_slot_bits, SLOT_BITS, unknown_windows);
+    if (start_state == "unknown" && (unknown_slot_bits != SLOT_BITS || unknown_windows == 0)) begin
+      fail("the powerup phase did not read a line store that started unknown");
+    end
+    if (start_state == "random" && unknown_slot_bits != 0) begin
+      fail("the line store did not start from known values");
+    end
+    if (powerup_only) begin
+      if (errors == 0) begin
+        $display("PASS LANES=%0d: powerup phase only, %0d lines checked", LANES, total_lines);
+        $finish;
+      end
+      $display("FAIL LANES=%0d: %0d errors", LANES, errors);
+      $fatal(1, "expander unit test failed");
     end
 
     // coverage of the cases
@@ -1405,25 +1478,27 @@ module tb_expander;
     if (drains_while_idle == 0) begin
       fail("no drain request arrived while the stream waited for a band");
     end
-    for (int delay = 0; delay < GATE_DELAYS; delay++) begin
-      string gaps;
-      string missed;
-      gaps = "";
-      missed = "";
-      for (int step = 0; step < SWEEP_STEPS; step++) begin
-        if (gate_swept[delay][step] == 0) begin
-          fail($sformatf("no band with lane 1 %0d cycles late showing it %0d cycles from the last beat before was checked",
-                         GATE_LATENESS[delay], SWEEP_FIRST + step));
+    for (int index = 0; index < SWEEP_LANES; index++) begin
+      for (int delay = 0; delay < GATE_DELAYS; delay++) begin
+        string gaps;
+        string missed;
+        gaps = "";
+        missed = "";
+        for (int step = 0; step < SWEEP_STEPS; step++) begin
+          if (gate_swept[index][delay][step] == 0) begin
+            fail($sformatf("no band with lane %0d %0d cycles late showing it %0d cycles from the last beat before was checked",
+                           SWEPT_LANE[index], GATE_LATENESS[delay], SWEEP_FIRST + step));
+          end
+          if (gate_swept[index][delay][step] == SWEPT_GAP) begin
+            gaps = {gaps, $sformatf(" %0d", SWEEP_FIRST + step)};
+          end
+          if (gate_swept[index][delay][step] == SWEPT_AFTER_GAP) begin
+            missed = {missed, $sformatf(" %0d", SWEEP_FIRST + step)};
+          end
         end
-        if (gate_swept[delay][step] == SWEPT_GAP) begin
-          gaps = {gaps, $sformatf(" %0d", SWEEP_FIRST + step)};
-        end
-        if (gate_swept[delay][step] == SWEPT_AFTER_GAP) begin
-          missed = {missed, $sformatf(" %0d", SWEEP_FIRST + step)};
-        end
+        $display("sweep, lane %0d %2d cycles late: idle inside the band when shown at%s, not timed after such a band at%s",
+                 SWEPT_LANE[index], GATE_LATENESS[delay], (gaps == "") ? " none" : gaps, (missed == "") ? " none" : missed);
       end
-      $display("sweep, lane 1 %2d cycles late: idle inside the band when shown at%s, not timed after such a band at%s",
-               GATE_LATENESS[delay], (gaps == "") ? " none" : gaps, (missed == "") ? " none" : missed);
     end
     for (int position = 0; position <= BETWEEN; position++) begin
       if (drains_at_full_rate[position] == 0) begin
