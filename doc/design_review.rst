@@ -117,7 +117,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-21
      - A drain request that reaches the core after beat 58 of line ``L`` has been taken lets line ``L + 1`` go out whole, because the readout runs six beats ahead of ``pix_tdata`` and has already started ``L + 1``, whose codes it clears as it reads them. Idle came 69 cycles after the request, where the interface said the core finishes the line it is sending and the specification bounded a drain by one line.
      - medium
-     - The interface and the specification now say that a drain finishes every line whose readout has begun, which is the next line too for a request in the sending line's last six beats, and bound a drain by about 70 ``clk`` cycles. Holding back a line whose codes are cleared is not practical.
+     - The interface and the specification now say that a drain finishes every line whose readout has begun, which is the next line too for a request in the sending line's last five beats (59 to 63, first written as six until the unit bench showed that a request at beat 58 holds the next line back), and bound a drain by about 70 ``clk`` cycles. Holding back a line whose codes are cleared is not practical.
      - the expander's unit bench, drain phase (a request after each beat 1 to 63 and between lines)
    * - DR-22
      - The specification counted about 3,600 flops and 0.18 mm2 for the expander at 49 um2 a flop. The RTL holds about 4,500 at eight lanes, and the per-lane gather and copies of the lanes' counts were not counted, nor the 384 clock gates, so the 0.30 mm2 aim was out of reach and the 0.40 mm2 bound at risk.

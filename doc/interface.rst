@@ -325,7 +325,7 @@ The sequencer runs on ``reg_clk`` and every output it drives comes from a regist
      - asserted
      - after 4 cycles, to OFF
 
-- In DRAIN the core stops taking records, finishes every line whose readout has begun through its ``pix_tlast``, and then reports idle with ``pix_tvalid`` at 0. That is the line it is sending and, when the drain request reaches the core during that line's last six beats, the next line as well, because the readout runs six beats ahead of ``pix_tdata``. A transfer in progress is therefore never withdrawn by a commanded power-down. If ``pix_tready`` stays 0, the drain waits.
+- In DRAIN the core stops taking records, finishes every line whose readout has begun through its ``pix_tlast``, and then reports idle with ``pix_tvalid`` at 0. That is the line it is sending and, when the drain request reaches the core during that line's last five beats, the next line as well, because the readout runs that far ahead of ``pix_tdata``. A transfer in progress is therefore never withdrawn by a commanded power-down. If ``pix_tready`` stays 0, the drain waits.
 - A fall of ``pwr_rail_good`` in RESET, UNCLAMP, RUN, DRAIN or DOWN is a supply fault. The clamps close and the sequencer goes to OFF at the next ``reg_clk`` edge, and ``SUPPLY_FAULT`` is set in ``IRQ_STATUS`` at the edge after. Switched outputs are not defined between the fall and the first edge. If ``POWER`` is still 1, the sequencer starts the power-up again once ``pwr_rail_good`` has been seen at 0.
 - OFF waits for ``pwr_rail_good`` to be seen at 0 before it raises ``pwr_rail_on`` again, so a quick power cycle cannot take a stale good from the previous power-on.
 - The core's frame state does not survive a power cycle. After power-up the intake waits for ``obj_tuser`` again.

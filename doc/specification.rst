@@ -143,7 +143,7 @@ Throughput
 Size
     The two halves' 2 x 128 x 7 slot bits and 2 x 64 x 5 code bits are 2,432 flops, against 16,384 for a bitmap. With the writer's accumulator and command, the window, the beat pipeline, the output and skid registers, the span queue and the gather of 8 x 32 bits, the expander holds 4,271 flops and 390 clock gates at eight lanes. Synthesized from the frozen RTL (commit 7c51b2b), it is 21,938 cells and 0.385 mm2, of which 0.209 mm2 are flops at the 49 um2 of the plain flop, before the scan flop (63.5 um2) replaces it after the floorplan. That is within the expander's budget of 0.40 mm2 of synthesized cells and over its aim of 0.30 mm2, since the format of the line store alone fixes about 2,800 flops.
 
-Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies. The readout decides to start the next line at the end of its current one, six beats before that line's last beat reaches ``pix_tdata``, and a read word's code is cleared at once. A drain that arrives in those six beats therefore lets the next line go out whole, and it cannot be held back.
+Stalls on ``pix_tready`` and the drain for power-down are as the interface specifies. The readout decides to start the next line at the end of its current one, five beats before that line's last beat reaches ``pix_tdata``, and a read word's code is cleared at once. A drain request first sampled while beat 59 to 63 is shown therefore lets the next line go out whole, and it cannot be held back. One sampled at beat 58 or earlier holds the next line back, as the expander's unit testbench shows.
 
 Memories
 --------
