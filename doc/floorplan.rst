@@ -226,7 +226,7 @@ Arrivals count from the clock edge at the synchronizer and include its clock-to-
 Placement
 ---------
 
-Synthesis's buffers are taken out before global placement. A first pass by wire length alone places the expander in its region (see Macros), and the main pass, timing- and routability-driven, goes on from there at a target density of 0.65 that the placer raises to what the cells need. Then come the scan stitch, the reset tree, ``repair_design`` and ``repair_timing`` against the functional constraints, the domain upkeep, the bus stages' move into the middle third and detailed placement. Repair reads the functional constraints, where ``scan_en`` is 0, because its paths into every flop at the functional clock, which no mode asks for, took the repair's whole effort.
+Synthesis's buffers are taken out before global placement. A first pass by wire length alone places the expander in its region (see Macros), and the main pass, timing- and routability-driven, goes on from there at a target density of 0.65 that the placer raises to what the cells need. Then come the scan stitch, the reset tree, ``repair_design`` with repeaters on every wire over 1,000 um and ``repair_timing`` against the functional constraints, the domain upkeep, the bus stages' move into the middle third and detailed placement. Repair reads the functional constraints, where ``scan_en`` is 0, because its paths into every flop at the functional clock, which no mode asks for, took the repair's whole effort.
 
 .. list-table:: Placement of L19, slow corner, mode ``func``, ideal clocks
    :header-rows: 1
@@ -411,5 +411,5 @@ Open items
 ----------
 
 - TopMetal1 and TopMetal2 are well under the kit's minimum density, since no metal fill is drawn.
-- The bus stages were held 20 um inside the middle third before legalization. In P1 the 514 stage cells piled against that line, and legalization pushed one flop 4 um past the third. The margin is now 40 um, and in L34 every stage cell stands inside the middle third.
-- The eight-lane layout was routed and taken through the whole sign-off in runs L33 to L36 (records *First pass at eight lanes* and *Sign-off of the first eight-lane pass*), whose drop per rail is given there.
+- The bus stages were held 20 um inside the middle third before legalization. In P1 the 514 stage cells piled against that line, and legalization pushed one flop 4 um past the third. At 40 um two flops of L36 still ended past it. The margin is now 100 um, and in L37 and L38 every stage cell stands inside the middle third.
+- The eight-lane layout was routed and taken through the whole sign-off in runs L33 to L38 (records *First pass at eight lanes*, *Sign-off of the first eight-lane pass* and *Repeaters on the bus wires*), whose drop per rail is given there. The bus stage in the middle third keeps each ``bus_in`` wire about 2 mm long, which placement now cuts with repeaters.

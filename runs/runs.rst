@@ -348,6 +348,15 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 1046
      - 0
      - 4.553
+   * - L38
+     - 2026-12-25, 50f821a, clean clone (S10), and the same layout from a scratch tree before it
+     - ECO and GDS
+     - +0.207 (sign-off S10)
+     - 0.000
+     - +0.012 (sign-off S10)
+     - 797
+     - 0
+     - 4.545
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -445,3 +454,8 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - OPEN, own checks passed
      - goals open (die area)
      - +0.0746, +0.0113
+   * - S10
+     - L38, from a clean clone of 50f821a
+     - OPEN, own checks passed
+     - goals open (die area)
+     - +0.2068, +0.0121
