@@ -21,7 +21,7 @@ LANE_COUNTS := 8 4
 RUNS := $(addprefix run_,$(LANE_COUNTS))
 RANDOM_RUNS := $(addprefix random_,$(LANE_COUNTS))
 
-.PHONY: all bad bad-drain bad-unknown clean $(RUNS) $(RANDOM_RUNS)
+.PHONY: all bad bad-drain bad-drain-late bad-unknown clean $(RUNS) $(RANDOM_RUNS)
 all: $(RUNS) $(RANDOM_RUNS)
 
 ifeq ($(EXPANDER),)
@@ -119,6 +119,18 @@ UNKNOWN := $(BUILD)/bad-unknown
 DECODE_MASKED := \{8\{use_offset\[k\]\}\}[[:space:]]*&[[:space:]]*\(8'd1[[:space:]]*<<[[:space:]]*offsets\[k\]\[6:4\]\)
 DECODE_SHIFTED := 8'(use_offset[k]) << offsets[k][6:4]
 POWERUP := +scale=$(SCALE) +powerup_only
+
+# One cycle late, a request at beat 58 reaches the design at beat 59 and lets the next line go, which
+# the documents allow only for requests in beats 59 to 63.
+bad-drain-late: $(LIST)
+	@if $(call unit_sim,$(LIST),tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),+start=unknown +scale=$(SCALE) +drain_delay=1,$(BUILD)/bad-drain-late.log); then \
+	  tail -n 5 $(BUILD)/bad-drain-late.log; echo "FAIL bad-drain-late: the bench passed with drain_req one cycle late"; exit 1; \
+	fi; \
+	if ! grep -q 'started [0-9]* cycles after a drain request at beat 58 ' $(BUILD)/bad-drain-late.log; then \
+	  tail -n 5 $(BUILD)/bad-drain-late.log; echo "FAIL bad-drain-late: no error at beat 58"; exit 1; \
+	fi; \
+	grep -m 1 'after a drain request at beat 58 ' $(BUILD)/bad-drain-late.log; \
+	echo "PASS bad-drain-late: a line let go on a request at beat 58 fails the drain check"
 
 bad-unknown: $(LIST)
 	rm -rf $(UNKNOWN) && mkdir -p $(UNKNOWN)/rtl

@@ -865,10 +865,11 @@ module tb_expander;
 
   // DRAIN CHECKS
   // The line shown when a request arrives must end, and one more line may
-  // start only for a request in its last six beats. A request between lines
+  // start only for a request in its last five beats. A request between lines
   // lets a line start only if idle was low and the first beat is shown
   // within six cycles, since the readout runs six beats ahead of the stream.
   localparam int DRAIN_BEATS = 6;
+  localparam int DRAIN_LATE_BEATS = 5;
   localparam int DRAIN_IDLE_CYCLES = 75;
   localparam int BETWEEN = LINE_BEATS;                  // drain position with no beat shown
 
@@ -1122,7 +1123,7 @@ module tb_expander;
         end
       end else begin
         if (pix_tvalid && !held && out_beat == 0) begin
-          if (drain_position >= LINE_BEATS - DRAIN_BEATS && drain_position < LINE_BEATS && out_line == drain_line + 1
+          if (drain_position >= LINE_BEATS - DRAIN_LATE_BEATS && drain_position < LINE_BEATS && out_line == drain_line + 1
               || drain_position == BETWEEN && !drain_from_idle && out_line == drain_line && cycle - drain_start <= DRAIN_BEATS) begin
             drains_with_next_line[drain_position]++;
           end else begin
