@@ -60,9 +60,9 @@ Figures
    * - Worst crossing pair (``make check-clocks``)
      - 0.124 ns
      - 0.080 ns (fast corner)
-   * - Port skew, slow corner (``clk``, ``reg_clk``)
+   * - Port skew (``clk``, ``reg_clk``)
      - 0.162, 0.006 ns
-     - 0.072, 0.005 ns
+     - 0.076, 0.007 ns in ``func`` and ``standby``, 0.123 ns for ``clk`` in ``shift``
    * - Wire, vias, router and DRC violations
      - 9.483 m, 1,131,154, 0, 0
      - 9.607 m, 1,149,379, 0, 0
@@ -70,7 +70,7 @@ Figures
      - 99.5%, 99.4%, 90% (90% in control)
      - the same
 
-Every rail is now under the 1.2% that the grid was designed for. The ``VSS`` peak stays at the west edge, where the input buffers still stand, but their 256 routed wires are now 547 um long on average and 1,363 um at most. The ``VDD_AON`` peak moved to the bus stage's registers in the middle third of the channel.
+Every rail is now under the 1.2% that the grid was designed for. The ``VSS`` peak stays at the west edge, where the input buffers still stand. Their own 256 routed wires are now 547 um long on average and 1,363 um at most, but placement left some repeaters at the edge too. Of the 631 wires from the ``bus_in`` pins to the stage, 137 are still over 1,000 um once routed, and 38 of those are driven from within 50 um of the west edge, among them 24 repeaters that each drive 1.9 to 2.0 mm. The cells within 100 um of the worst ``VSS`` pin draw 2.32 mW, half of S9's 4.64 mW, while the drop fell by 28%. Sign-off's drop analysis, run again on its copy of L38 with only chosen cells powered, gives 7.9 of the 11.0 mV to the 128 input buffers and 2.0 mV to 16 of the edge repeaters. Repeaters placed along the wires rather than at their ends would take more off the edge. The ``VDD_AON`` peak moved to the bus stage's registers in the middle third of the channel.
 
 The repeaters cost the bus inputs 0.65 ns of their budget in ``standby``, where the bus stage path is the worst at +0.273 ns. In ``func`` the span buffers' reads still bind, and their slack rose by 0.13 ns for a cause we have not traced. The global-route figure lay 4 ps from the routed one.
 
