@@ -4,7 +4,7 @@ Epidote-RIP verification
 Expander unit testbench
 -----------------------
 
-The locked testbench runs the whole block. The rebuilt expander also has a testbench of its own in ``tests/unit/expander``, written from the specification and the interface and checking only the expander's ports, which CI runs in the simulator at ``LANES`` = 8 and 4 over four seeds (``make -C tests/unit/expander``). Every accepted beat is compared with the reference model's bitmap of its line, and every line with ``pix_tready`` high throughout must take 64 cycles. Its cases are the lines that bound the line store: 64 one-pixel spans in the first, a middle and the last beat, two edges in each of the 64 words, words of 17, 18, 19 and 20 edges, dense beats back to back across two lines, dense lines after sparse ones and the reverse, the release orders of the specification's worst case, spans that end at 8,192 or on a word boundary, and each of these behind long stalls of ``pix_tready``. Further phases hold one lane back 2 to 20 cycles at a band change, sweep the arrival of lanes 0, 1, ``LANES / 2`` and ``LANES - 1`` in turn around the end of the band before, request a drain after every beat and between lines, and follow a line whose 128 slots fill its last seven words with lines of 64 spans. Its README lists the checks and the phases. ``make bad-drain`` shows the drain checks failing on an expander that sees the request 7 cycles late, and ``make bad-drain-late`` on one that sees it a cycle late and so lets the next line go on a request at beat 58. One more line may start only for a request in beats 59 to 63.
+The locked testbench runs the whole block. The rebuilt expander also has a testbench of its own in ``tests/unit/expander``, written from the specification and the interface and checking only the expander's ports, which CI runs in the simulator at ``LANES`` = 8 and 4 over four seeds (``make -C tests/unit/expander``). Every accepted beat is compared with the reference model's bitmap of its line, and every line with ``pix_tready`` high throughout must take 64 cycles. Its cases are the lines that bound the line store: 64 one-pixel spans in the first, a middle and the last beat, two edges in each of the 64 words, words of 17, 18, 19 and 20 edges, dense beats back to back across two lines, dense lines after sparse ones and the reverse, the release orders of the specification's worst case, spans that end at 8,192 or on a word boundary, and each of these behind long stalls of ``pix_tready``. Further phases hold one lane back 2 to 20 cycles at a band change, sweep the arrival of each lane in turn around the end of the band before, request a drain after every beat and between lines, and follow a line whose 128 slots fill its last seven words with lines of 64 spans. Its README lists the checks and the phases. ``make bad-drain`` shows the drain checks failing on an expander that sees the request 7 cycles late, and ``make bad-drain-late`` on one that sees it a cycle late and so lets the next line go on a request at beat 58. One more line may start only for a request in beats 59 to 63.
 
 The power-up case is four-state. Every slot of the line store and every flop without a reset start unknown, and the first lines after power-up hold few edges, so the read windows take in slots never written since power-up. The testbench checks that the whole store is unknown when the first reset ends and that such windows were read. After the reset no unknown bit may reach ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, the status or the lane ports, and every beat must match the model. The present RTL passes at both lane counts over the four seeds. The same phase also runs alone for eight more seeds with the expander two-state from random values, which covers what a four-state run takes optimistically. ``make bad-unknown`` changes the decoder so that an unused offset is shifted rather than masked by AND. The toggles are the same for every known value, and the four-state run fails on its first beat. The earlier two-state bench could not see this, and its power-up lines filled the store before the first read.
 

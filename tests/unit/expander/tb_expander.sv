@@ -12,8 +12,7 @@ module tb_expander;
   localparam int GATE_DELAYS = 7;
   localparam int SWEEP_STEPS = SWEEP_LAST - SWEEP_FIRST + 1;
   localparam int SWEEP_BANDS = GATE_DELAYS * SWEEP_STEPS;
-  localparam int SWEEP_LANES = 4;
-  localparam int SWEPT_LANE[SWEEP_LANES] = '{0, 1, LANES / 2, LANES - 1};
+  localparam int SWEEP_LANES = LANES;                  // sweep phase i holds lane i late
   localparam int PLAN_BANDS = (SWEEP_BANDS + 4 > 96) ? SWEEP_BANDS + 4 : 96;
   localparam int MAX_LINES = PLAN_BANDS * BAND_LINES;
   localparam int SHOWN_ERRORS = 20;
@@ -650,7 +649,7 @@ module tb_expander;
   localparam int SWEPT_GAP = 2;                         // idle cycle inside the band
   localparam int SWEPT_AFTER_GAP = 3;                   // time missed, the band before had an idle cycle
   int  gate_swept [SWEEP_LANES][GATE_DELAYS][SWEEP_STEPS] = '{default: '{default: '{default: 0}}};
-  int  sweep_index = 0;                                 // entry of SWEPT_LANE in this phase
+  int  sweep_index = 0;                                 // late lane of this sweep phase
 
   function automatic void plan_gate(int set);
     for (int band = 0; band < PLAN_BANDS; band++) begin
@@ -660,7 +659,7 @@ module tb_expander;
       gate_aligned[band] = set == GATE_SWEEP && band > 0;
       gate_combination[band] = combination;
       if (gate_aligned[band]) begin
-        gate_lane[band] = SWEPT_LANE[sweep_index];
+        gate_lane[band] = sweep_index;
         gate_lateness[band] = GATE_LATENESS[step % GATE_DELAYS];
         gate_arrival[band] = SWEEP_FIRST + step / GATE_DELAYS;
         gate_wait[band] = 0;
@@ -1381,7 +1380,7 @@ module tb_expander;
     add_phase("gate/short", GATE_SHORT, 1, 3, 100, 1'b0, 0, 1'b0, 0, GATE_COMBINATIONS * BAND_LINES, 1'b1);
     add_phase("gate/heavy", GATE_HEAVY, 1, 3, 100, 1'b0, 0, 1'b0, 0, GATE_COMBINATIONS * BAND_LINES, 1'b1);
     for (int i = 0; i < SWEEP_LANES; i++) begin
-      add_phase($sformatf("gate/sweep%0d", SWEPT_LANE[i]), GATE_SWEEP, 1, 1, 100, 1'b0, 0, 1'b0, 0,
+      add_phase($sformatf("gate/sweep%0d", i), GATE_SWEEP, 1, 1, 100, 1'b0, 0, 1'b0, 0,
                 (SWEEP_BANDS + 1) * BAND_LINES, 1'b1, i);
     end
     add_phase("seven/full", SEVEN, 2, 3, 100, 1'b0, 0, 1'b0, 0);
@@ -1488,7 +1487,7 @@ module tb_expander;
         for (int step = 0; step < SWEEP_STEPS; step++) begin
           if (gate_swept[index][delay][step] == 0) begin
             fail($sformatf("no band with lane %0d %0d cycles late showing it %0d cycles from the last beat before was checked",
-                           SWEPT_LANE[index], GATE_LATENESS[delay], SWEEP_FIRST + step));
+                           index, GATE_LATENESS[delay], SWEEP_FIRST + step));
           end
           if (gate_swept[index][delay][step] == SWEPT_GAP) begin
             gaps = {gaps, $sformatf(" %0d", SWEEP_FIRST + step)};
@@ -1498,7 +1497,7 @@ module tb_expander;
           end
         end
         $display("sweep, lane %0d %2d cycles late: idle inside the band when shown at%s, not timed after such a band at%s",
-                 SWEPT_LANE[index], GATE_LATENESS[delay], (gaps == "") ? " none" : gaps, (missed == "") ? " none" : missed);
+                 index, GATE_LATENESS[delay], (gaps == "") ? " none" : gaps, (missed == "") ? " none" : missed);
       end
     end
     for (int position = 0; position <= BETWEEN; position++) begin
