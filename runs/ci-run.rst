@@ -68,3 +68,38 @@ Eight lanes
      - 8 pass
 
 The layout that CI built gave the same figures as sign-off run S9 (setup +0.074587 ns, hold +0.011282 ns, 2.591 mm2 of cells, 9.483 m of wire), so the flow repeats exactly from committed files at eight lanes too. The run is 13 minutes shorter than at four lanes. The routed layout was ready after 4.5 minutes, and the two extractions, the routed repair and the layout checks took most of the rest.
+
+Eight lanes with repeaters and the four-state unit bench
+--------------------------------------------------------
+
+``bash .ci/run`` ran twice more in the same way. From a clean clone of 63c6236 (the flow of sign-off run S10) it took 1,170 s (19.5 min), beside the expander's unit bench in a working tree, and ended with exit 0. From a clean clone of 2f3e9a4, where the expander's unit bench runs four-state in the simulator, sweeps every lane and must fail on four bad inputs, it started at 13:56:30 on 2026-12-25, alone on the machine, and ended with exit 0 after 1,177 s (19.6 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - packages and synthesis
+     - 13:56:43
+     - netlist written
+   * - placement to the routed layout
+     - 13:59:53
+     - routed
+   * - bench, coverage and mutants on the RTL, beside the flow
+     - 14:01:55
+     - 5 pass
+   * - the expander's unit bench and its four bad inputs, beside the flow
+     - 14:05:03
+     - pass, and each bad input fails
+   * - extraction of the routed layout, routed repair and GDS
+     - 14:05:16
+     - GDS written
+   * - equivalence and early sign-off, side by side
+     - 14:06:44
+     - pass
+   * - layout checks (constrained, sdc, macros, placement, grid, routing, antenna, slack)
+     - 14:16:06
+     - 8 pass
+
+Both runs built the layout of S10 (setup +0.20682 ns, hold +0.012118 ns, 2.583 mm2 of cells, 9.607 m of wire). The run is 5 minutes shorter than on 73347cd. The routed layout was ready after 3.4 minutes against 4.5, and the layout checks took 9.4 minutes after the early run against 11.5. Why they were faster was not looked into.
