@@ -172,12 +172,12 @@ $(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha $(EXTRACTION)/parasitics/slow_1p08V_125C
 	mkdir -p $(LOGS) $(REPORTS)
 	rm -f $@ $(@:.odb=.def) $(BUILD)/7_0_eco_shift.odb
 	FLOW_INPUT=$(BUILD)/6_final.odb FLOW_OUTPUT=$(BUILD)/7_0_eco_shift FLOW_SDC=constraints/shift.sdc FLOW_TREE=1 \
-	FLOW_ECO_MODE=shift FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_0_eco_shift \
+	FLOW_ECO_MODE=shift FLOW_CORNERS="slow fast fast_kit" FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_0_eco_shift \
 	FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
 	    $(call lay_out,$(LOGS)/7_0_eco_shift.log)
 	cat $(REPORTS)/7_0_eco_shift.summary.txt
 	FLOW_INPUT=$(BUILD)/7_0_eco_shift.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
-	FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_eco FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
+	FLOW_CORNERS="slow fast fast_kit" FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_eco FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
 	    $(call lay_out,$(LOGS)/7_eco.log)
 	cat $(REPORTS)/7_eco.summary.txt
 
@@ -240,7 +240,9 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(BUILD)/$(FINAL).gds
 	$(call read_views,slow,READ_VIEW=model READ_CORNER=slow)
 	$(call read_views,typ,READ_VIEW=model READ_CORNER=typ)
 	$(call read_views,fast,READ_VIEW=model READ_CORNER=fast)
-	$(call read_views,netlist,READ_VIEW=netlist)
+	$(call read_views,netlist_slow,READ_VIEW=netlist READ_CORNER=slow)
+	$(call read_views,netlist_typ,READ_VIEW=netlist READ_CORNER=typ)
+	$(call read_views,netlist_fast,READ_VIEW=netlist READ_CORNER=fast)
 	$(call read_views,power,READ_VIEW=power)
 	/usr/bin/python3 scripts/read_gds.py $(VIEWS).new/$(DESIGN).gds $(VIEWS).new/$(DESIGN).lef > $(LOGS)/read_views_gds.log 2>&1; \
 	    status=$$?; tail -n 1 $(LOGS)/read_views_gds.log; test $$status -eq 0

@@ -200,6 +200,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner slow $extraction/slow_1p08V_125C.spef
 read_spef -corner fast $extraction/fast_1p32V_m40C.spef
+if {"fast_kit" in $corners} {
+    read_spef -corner fast_kit $extraction/fast_1p32V_m40C.spef
+}
 
 file delete $reports.summary.txt
 timing_summary "before, sign-off extraction"

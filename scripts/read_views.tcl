@@ -296,14 +296,13 @@ switch $view {
 
     netlist {
         # NETLIST, PARASITICS AND CONSTRAINTS
-        # The netlist is linked against the kit's cell and SRAM libraries of every corner, from Liberty
-        # alone. Each mode's SDC is read into a mode of its own and each corner's SPEF under its own
-        # name, and each pair of them is timed as a scene.
+        # One corner a session: with several corners loaded, clock latencies mixed them and a slow path
+        # read the fast corner's clock. The netlist is linked against that corner's cell and SRAM
+        # Liberty alone, each mode's SDC is read into a mode of its own, and each mode is timed as a scene.
 
-        foreach corner $corners {
-            foreach library [cell_libraries $corner] {
-                read_liberty [need $library]
-            }
+        set corners [list $::env(READ_CORNER)]
+        foreach library [cell_libraries [lindex $corners 0]] {
+            read_liberty [need $library]
         }
         read_verilog [need $views.v]
         if {![link_design -no_black_boxes $design]} {
