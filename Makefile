@@ -172,7 +172,7 @@ $(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha $(EXTRACTION)/parasitics/slow_1p08V_125C
 	mkdir -p $(LOGS) $(REPORTS)
 	rm -f $@ $(@:.odb=.def) $(BUILD)/7_0_eco_shift.odb
 	FLOW_INPUT=$(BUILD)/6_final.odb FLOW_OUTPUT=$(BUILD)/7_0_eco_shift FLOW_SDC=constraints/shift.sdc FLOW_TREE=1 \
-	FLOW_ECO_MODE=shift FLOW_CORNERS="slow fast fast_kit" FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_0_eco_shift \
+	FLOW_ECO_MODE=shift FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_0_eco_shift \
 	FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
 	    $(call lay_out,$(LOGS)/7_0_eco_shift.log)
 	cat $(REPORTS)/7_0_eco_shift.summary.txt
