@@ -357,6 +357,15 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 797
      - 0
      - 4.545
+   * - L39
+     - 2026-12-25, c719b1d, clean clone (S12), and the same layout from a scratch tree before it
+     - ECO and GDS
+     - +0.2065 (sign-off S12)
+     - 0.000
+     - +0.063 (sign-off S12)
+     - 797
+     - 0
+     - 4.550
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -459,3 +468,13 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - OPEN, own checks passed
      - goals open (die area)
      - +0.2068, +0.0121
+   * - S11
+     - from a clean clone of 669dd76, stopped during DRC
+     - FAIL
+     - slack (one lane path, -0.154 ns); goals open (die area)
+     - -0.1544, not kept
+   * - S12
+     - L39, from a clean clone of c719b1d
+     - OPEN, own checks passed
+     - goals open (die area)
+     - +0.2065, +0.0626
