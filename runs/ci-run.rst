@@ -103,3 +103,38 @@ Eight lanes with repeaters and the four-state unit bench
      - 8 pass
 
 Both runs built the layout of S10 (setup +0.20682 ns, hold +0.012118 ns, 2.583 mm2 of cells, 9.607 m of wire). The run is 5 minutes shorter than on 73347cd. The routed layout was ready after 3.4 minutes against 4.5, and the layout checks took 9.4 minutes after the early run against 11.5. Why they were faster was not looked into.
+
+With hold repair for the kit's cell views
+-----------------------------------------
+
+``bash .ci/run`` ran again in the same way from a clean clone of 2baaf3e, the flow of sign-off run S12. It started at 15:49:35 on 2026-12-25, alone on the machine but for document edits, and ended with exit 0 after 1,207 s (20.1 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - packages and synthesis
+     - 15:49:50
+     - netlist written
+   * - placement to the routed layout
+     - 15:52:54
+     - routed
+   * - bench, coverage and mutants on the RTL, beside the flow
+     - 15:55:05
+     - 5 pass
+   * - the expander's unit bench and its four bad inputs, beside the flow
+     - 15:58:10
+     - pass, and each bad input fails
+   * - extraction of the routed layout, routed repair and GDS
+     - 15:58:33
+     - GDS written
+   * - equivalence and early sign-off, side by side
+     - 16:00:12
+     - pass
+   * - layout checks (constrained, sdc, macros, placement, grid, routing, antenna, slack)
+     - 16:09:40
+     - 8 pass
+
+The layout that CI built gave the figures of S12 (setup +0.2065 ns, hold +0.062587 ns, 2.5875 mm2 of cells, 9.612 m of wire).
