@@ -101,6 +101,7 @@ set rows {
     setup_logic             cells  "setup repair, rebuilt logic"
     sizing                  change "sizing of synthesized cells"
     electrical_buffers      cells  "slew, load and fanout buffers"
+    wire_repeaters          cells  "repeaters on long wires"
     hold_buffers            cells  "hold repair buffers"
     hold_delay_cells        cells  "hold repair delay cells"
     ties                    cells  "tie cells"
@@ -197,8 +198,10 @@ foreach inst [$block getInsts] {
         add setup_buffers $inst_area
     } elseif {[regexp {^remap\d+$} $name]} {
         add setup_logic $inst_area
-    } elseif {[regexp {^(load_slew|fanout|max_cap)\d+$} $name]} {
+    } elseif {[regexp {^(load_slew|fanout|max_cap)\d+$} $name] || [regexp {^macro_pin_buffer\d*$} $name]} {
         add electrical_buffers $inst_area
+    } elseif {[regexp {^(max_length|bus_repeater)\d+$} $name]} {
+        add wire_repeaters $inst_area
     } elseif {[regexp {^hold\d+$} $name]} {
         add [expr {[string match sg13g2_dlygate* $master_name] ? "hold_delay_cells" : "hold_buffers"}] $inst_area
     } else {
