@@ -1,7 +1,7 @@
 Epidote-RIP design review
 =========================
 
-The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a review of the rebuilt expander's specification and RTL by reading, before its layout, by an engineer who had no part in them. DR-20 and DR-21 were confirmed by simulation.
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation.
 
 Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
