@@ -73,16 +73,6 @@ synth = "$build/1_synth.v"
 def = "$build/$stage.def"
 gds = "$build/$stage.gds"
 
-# REGISTERS THAT SYNTHESIS REBUILT
-# From free start states the register check finds the next states of the span queue's one-bit
-# fields, of the queue head fed from them and of the readout's run flag different from the RTL's,
-# while the equivalence check, from power-up, proves the whole netlist equal to the RTL. Their fan-out
-# rests on the check's random runs.
-
-[[retimed]]
-registers = ["u_core.u_expander.u_fetch.*", "u_core.u_expander.read_active"]
-reason = "synthesis rebuilt the next-state logic of the expander's span queue and readout flag; the equivalence check proves the netlist equal to the RTL from power-up, and the register check cannot from free start states"
-
 # SCAN
 
 [[inserted]]
