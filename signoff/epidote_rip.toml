@@ -86,11 +86,9 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # DECKS
-# The extra rules run on one core and take over an hour on this die. A release run of a design of
-# this size leaves them out as well.
-
-[decks]
-extra_rules = false
+# The extra rules run on one core and take over an hour on this die, and a release run of a design of
+# this size leaves them out, so they are off here (the default) and on in epidote_rip_extra.toml,
+# which is run once on a release layout with DRC alone.
 
 # POWER
 # Power and drop are taken over the workload's peak phase, a band streamed while every lane builds the
