@@ -320,7 +320,7 @@ check-floorplan: $(BUILD)/3_place.odb
 CHECKS := $(BUILD)/checks
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: check-domains check-clocks check-tm2 switched-cells own-checks signoff
+.PHONY: check-domains check-clocks check-tm2 check-bus-wires switched-cells own-checks signoff
 
 check-domains: $(BUILD)/$(FINAL).odb
 	$(call layout_check,scripts/check_domains.tcl,$(CHECKS)/domains.log,check_domains,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BUILD)/1_synth.v)
@@ -343,13 +343,17 @@ check-tm2: $(BUILD)/$(FINAL).gds
 	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(BUILD)/$(FINAL).gds --top $(DESIGN) > $(CHECKS)/tm2.log 2>&1; status=$$?; \
 	    tail -n 1 $(CHECKS)/tm2.log; test $$status -eq 0
 
+check-bus-wires: $(BUILD)/$(FINAL).odb scripts/check_bus_wires.tcl
+	$(call layout_check,scripts/check_bus_wires.tcl,$(CHECKS)/bus_wires.log,check_bus_wires,CHECK_ODB=$(BUILD)/$(FINAL).odb)
+
 switched-cells: $(CHECKS)/switched_cells.txt
 
 $(CHECKS)/switched_cells.txt: $(BUILD)/$(FINAL).odb scripts/switched_cells.tcl
 	$(call layout_check,scripts/switched_cells.tcl,$(CHECKS)/switched_cells.log,switched_cells,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$@.new)
 	mv $@.new $@
 
-own-checks: check-floorplan check-domains check-clocks check-tm2 switched-cells gatesim equiv scan-shift clamp-sim
+own-checks: check-floorplan check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
+    scan-shift clamp-sim
 
 # TIMER CORRELATION
 # The flow's timer on sign-off's extraction of the last stage, one mode and corner a session, beside

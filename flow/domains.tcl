@@ -235,3 +235,140 @@ proc keep_bus_stages {} {
         }
     }
 }
+
+# BUS REPEATERS
+# The bus runs the length of the always-on channel, from bus_in on the west edge through the stage in
+# the middle third to bus_out on the east edge. Repair buffers its long wires where the placement
+# then stood, and the stage then moves, so repeaters were left beside the input buffers and each still
+# drove about 2 mm. Each bit's chain from its port buffer to its stage flop is found here by query, and
+# gets one repeater for every 800 um of its span, spaced evenly along it.
+
+proc bus_chain {bterm} {
+    set net [$bterm getNet]
+    set chain {}
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} {
+                error "domains: [$net getName] on the way from [$bterm getName] has [llength $loads] loads"
+            }
+            set inst [[lindex $loads 0] getInst]
+        } else {
+            set inst [[$net getFirstOutput] getInst]
+        }
+        lappend chain $inst
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $chain
+        }
+        set net [expr {[$bterm getIoType] eq "INPUT" ? [[$inst findITerm X] getNet] : [[$inst findITerm A] getNet]}]
+    }
+    error "domains: no register within eight cells of [$bterm getName]"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc space_bus_repeaters {spacing_um} {
+    set block [ord::get_db_block]
+    set spacing [expr {$spacing_um * [$block getDbUnitsPerMicron]}]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set added 0
+    set removed 0
+    set placed 0
+    set held 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^bus_(in|out)_(data\[\d+\]|valid)$} [$bterm getName]]} {
+            continue
+        }
+        set chain [bus_chain $bterm]
+        lassign [centre [lindex $chain 0]] x0 y0
+        lassign [centre [lindex $chain end]] x1 y1
+        set segments [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($spacing))))}]
+        set repeaters [lrange $chain 1 end-1]
+        while {[llength $repeaters] > $segments - 1} {
+            bypass_buffer [lindex $repeaters end]
+            set repeaters [lrange $repeaters 0 end-1]
+            incr removed
+        }
+        while {[llength $repeaters] < $segments - 1} {
+            set name bus_repeater$::bus_repeater_count
+            set inst [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType SIGNAL
+            set stage [lindex $chain end]
+            set last [expr {[llength $repeaters] ? [lindex $repeaters end] : [lindex $chain 0]}]
+            if {[$bterm getIoType] eq "INPUT"} {
+                set old [[$last findITerm X] getNet]
+                [$inst findITerm A] connect $old
+                [$inst findITerm X] connect $net
+                foreach iterm [$old getITerms] {
+                    if {[$iterm getInst] eq $stage} {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                }
+            } else {
+                set load [$last findITerm A]
+                [$inst findITerm A] connect [$load getNet]
+                $load disconnect
+                $load connect $net
+                [$inst findITerm X] connect $net
+            }
+            lappend repeaters $inst
+            incr ::bus_repeater_count
+            incr added
+        }
+        set index 0
+        foreach inst $repeaters {
+            incr index
+            set x [expr {$x0 + ($x1 - $x0) * $index / $segments - [[$inst getMaster] getWidth] / 2}]
+            set y [expr {$y0 + ($y1 - $y0) * $index / $segments - [[$inst getMaster] getHeight] / 2}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr placed
+        }
+
+        # Later repairs may size the repeaters but not buffer their wires again. In a trial, the repair
+        # at global route took one bit's second repeater out and moved the first to the west edge.
+        set cells [concat [lrange $chain 0 0] $repeaters [lrange $chain end end]]
+        foreach driver [lrange $cells 0 end-1] load [lrange $cells 1 end] {
+            foreach iterm [$load getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 2
+                        && [[$net getFirstOutput] getInst] eq $driver} {
+                    $net setDoNotTouch 1
+                    incr held
+                }
+            }
+            foreach iterm [$driver getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 2
+                        && [[$net getFirstOutput] getInst] eq $load} {
+                    $net setDoNotTouch 1
+                    incr held
+                }
+            }
+        }
+    }
+    puts "domains: $placed bus repeaters spaced along their wires, $added added and $removed removed, $held wires held"
+}
+set ::bus_repeater_count 0

@@ -194,6 +194,14 @@ join_domains
 gather_strays
 keep_bus_stages
 detailed_placement
+
+# BUS REPEATERS
+# The stage flops now stand where they stay, so the bus repeaters are spaced along their wires.
+
+space_bus_repeaters 800
+join_domains
+gather_strays
+detailed_placement
 connect_supplies
 check_placement -verbose
 
