@@ -177,7 +177,7 @@ $(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha $(EXTRACTION)/parasitics/slow_1p08V_125C
 	    $(call lay_out,$(LOGS)/7_0_eco_shift.log)
 	cat $(REPORTS)/7_0_eco_shift.summary.txt
 	FLOW_INPUT=$(BUILD)/7_0_eco_shift.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
-	FLOW_CORNERS="slow fast fast_kit" FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_eco FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
+	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_eco FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
 	    $(call lay_out,$(LOGS)/7_eco.log)
 	cat $(REPORTS)/7_eco.summary.txt
 
@@ -353,7 +353,30 @@ $(CHECKS)/switched_cells.txt: $(BUILD)/$(FINAL).odb scripts/switched_cells.tcl
 	mv $@.new $@
 
 own-checks: check-floorplan check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
-    scan-shift clamp-sim
+    scan-shift clamp-sim kit-timing
+
+# TIMING WITH THE KIT'S CELL VIEWS
+# Sign-off times the cells with the flow platform's copy of their views. A chip flow reads the kit's
+# own, a newer revision, so every mode is also timed with those at the slow and fast corners, on
+# sign-off's extraction, one mode and corner a session as sign-off does. Any negative slack fails.
+
+.PHONY: kit-timing
+
+KIT_TIMING := $(REPORTS)/kit_timing
+KIT_SCENES := $(foreach mode,func standby shift,$(foreach corner,slow_kit fast_kit,$(mode)_$(corner)))
+
+$(KIT_TIMING)/%.txt: $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/correlate.tcl
+	mkdir -p $(@D) $(LOGS)
+	rm -f $(KIT_TIMING)/$*.correlation.txt
+	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc FLOW_TREE=1 \
+	FLOW_MODE=$(firstword $(subst _, ,$*)) FLOW_CORNERS=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+	FLOW_SCRIPTS=flow/correlate.tcl FLOW_EXTRACTION=$(FINAL_EXTRACTION)/parasitics FLOW_REPORTS=$(KIT_TIMING)/$* \
+	    $(call lay_out,$(LOGS)/kit_timing_$*.log)
+	mv $(KIT_TIMING)/$*.correlation.txt $@
+
+kit-timing: $(foreach scene,$(KIT_SCENES),$(KIT_TIMING)/$(scene).txt) scripts/kit_timing_table.py
+	cat $(filter %.txt,$^) > $(KIT_TIMING)/all.txt
+	/usr/bin/python3 scripts/kit_timing_table.py $(KIT_TIMING)/all.txt
 
 # TIMER CORRELATION
 # The flow's timer on sign-off's extraction of the last stage, one mode and corner a session, beside

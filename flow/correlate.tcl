@@ -2,7 +2,8 @@
 # One mode and one corner a session, on the extraction that sign-off made of the same layout.
 
 set corner $::env(FLOW_CORNERS)
-set spef [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set spef [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
+    slow_kit slow_1p08V_125C typ_kit typ_1p20V_25C fast_kit fast_1p32V_m40C} $corner]
 read_spef -corner $corner $::env(FLOW_EXTRACTION)/$spef.spef
 
 set line [format "%s %s setup %.4f hold %.4f" $::env(FLOW_MODE) $corner \

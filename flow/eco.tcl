@@ -26,6 +26,12 @@ proc report_timing_files {suffix} {
         > $::reports.$suffix.setup.txt
     report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $::reports.$suffix.hold.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::reports.$suffix.electrical.txt
+    if {"slow_kit" in $::corners} {
+        report_checks -path_delay max -corner slow_kit -group_path_count 10 -digits 3 > $::reports.$suffix.setup_kit.txt
+    }
+    if {"fast_kit" in $::corners} {
+        report_checks -path_delay min -corner fast_kit -group_path_count 10 -digits 3 > $::reports.$suffix.hold_kit.txt
+    }
 }
 
 # CHANGE TRACKING
@@ -200,6 +206,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner slow $extraction/slow_1p08V_125C.spef
 read_spef -corner fast $extraction/fast_1p32V_m40C.spef
+if {"slow_kit" in $corners} {
+    read_spef -corner slow_kit $extraction/slow_1p08V_125C.spef
+}
 if {"fast_kit" in $corners} {
     read_spef -corner fast_kit $extraction/fast_1p32V_m40C.spef
 }
@@ -266,6 +275,19 @@ foreach port [all_inputs] {
     lappend data_inputs $port
 }
 puts "eco: [llength $data_inputs] data inputs timed for hold with 0.1 ns of margin"
+
+# The outputs get the same margin. On a trial of this flow, scan_out[16], driven straight from the
+# clk reset synchronizer on the early always-on tree, held by +0.002 ns here and read -0.008 ns with
+# the kit's cell views and a reference pin of its own.
+set data_outputs {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set reference [expr {[string match reg_* $name] || $name in {pwr_rail_on scan_out[17]}
+        ? $::reg_clk_outside : $::clk_outside}]
+    set_output_delay {*}$reference -min -0.1 $port
+    lappend data_outputs $port
+}
+puts "eco: [llength $data_outputs] outputs timed for hold with 0.1 ns of margin"
 
 # ELECTRICAL REPAIR
 # Repair leaves a few SRAM address pins over their slew limit, each driven by a weak gate from a

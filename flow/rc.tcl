@@ -18,7 +18,7 @@ proc scale_rc {command scale arguments} {
 foreach command {set_layer_rc set_wire_rc} {
     rename $command nominal_$command
     proc $command {args} [string map [list COMMAND $command] {
-        foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88 fast_kit 0.88} {
+        foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88 slow_kit 1.12 typ_kit 1.0 fast_kit 0.88} {
             if {$corner in $::corners} {
                 nominal_COMMAND {*}[scale_rc COMMAND $scale $args] -corner $corner
             }

@@ -27,18 +27,23 @@ set corner_views {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    slow_kit {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ_kit  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
     fast_kit {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
 # Sign-off times the cells with the copy of their views that the flow platform carries, which is an
 # older release than the kit's and reads up to 0.135 ns apart on one path. Every stage reads the same
-# copy. The SRAM views are the kit's, which sign-off reads too. The corner fast_kit is the fast corner
-# with the kit's own cell views, which a chip flow reads. The routed repair mends hold there too,
-# because with those views scan data paths read up to 0.08 ns short where sign-off passes.
+# copy. The SRAM views are the kit's, which sign-off reads too. The corners slow_kit, typ_kit and
+# fast_kit take the kit's own cell views (revision 0.1.4), which a chip flow reads. The routed repair
+# mends setup at slow_kit and hold at fast_kit too, because with those views scan data paths read up
+# to 0.08 ns short of hold and lane paths 0.18 ns closer to setup where sign-off passes.
 set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib_files {}
 foreach corner $corners {
-    set directory [expr {$corner eq "fast_kit" ? "$kit_dir/sg13g2_stdcell/lib" : $cell_lib_dir}]
-    read_liberty -corner $corner $directory/[lindex [dict get $corner_views $corner] 0].lib
+    set directory [expr {[string match *_kit $corner] ? "$kit_dir/sg13g2_stdcell/lib" : $cell_lib_dir}]
+    dict set cell_lib_files $corner $directory/[lindex [dict get $corner_views $corner] 0].lib
+    read_liberty -corner $corner [dict get $cell_lib_files $corner]
 }
 foreach master $sram_masters {
     foreach corner $corners {
