@@ -197,38 +197,52 @@ if {[info exists ::env(VIEWS_CORNER)]} {
     if {$loaded ne [list $corner]} {
         error "the $corner timing view needs a session with only that corner loaded, not: $loaded"
     }
+    set base [regsub {_kit$} $corner {}]
 
-    # As in sign-off's extraction, the cuts carry the technology LEF's resistances.
-    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    # Each model is named by the revision of the cell views it was timed with. Sign-off reads the flow
+    # platform's copy, a chip flow the kit's.
+    set channel [open [dict get $cell_lib_files $corner]]
+    set header [read $channel 4096]
+    close $channel
+    if {![regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"} $header -> revision]} {
+        error "no revision in the header of [dict get $cell_lib_files $corner]"
     }
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    write_spef $output\_$corner.nominal.spef
 
-    # The rules hold a single, nominal model. As sign-off does, each corner's SPEF states its capacitance
-    # unit as the corner's share of a picofarad, so its capacitance reads 1.12 or 0.88 times the
-    # nominal, and its resistance as extracted.
-    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    set nominal [open $output\_$corner.nominal.spef]
-    set scaled [open $output\_$corner.spef w]
-    fconfigure $nominal -buffersize 4194304
-    fconfigure $scaled -buffersize 4194304
-    set units 0
-    while {[gets $nominal line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-            set line "*C_UNIT $scale PF"
-            incr units
+    if {$corner eq $base} {
+        # As in sign-off's extraction, the cuts carry the technology LEF's resistances.
+        foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
         }
-        puts $scaled $line
+        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+        write_spef $output\_$corner.nominal.spef
+
+        # The rules hold a single, nominal model. As sign-off does, each corner's SPEF states its
+        # capacitance unit as the corner's share of a picofarad, so its capacitance reads 1.12 or 0.88
+        # times the nominal, and its resistance as extracted.
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        set nominal [open $output\_$corner.nominal.spef]
+        set scaled [open $output\_$corner.spef w]
+        fconfigure $nominal -buffersize 4194304
+        fconfigure $scaled -buffersize 4194304
+        set units 0
+        while {[gets $nominal line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+                set line "*C_UNIT $scale PF"
+                incr units
+            }
+            puts $scaled $line
+        }
+        close $nominal
+        close $scaled
+        if {$units != 1} {
+            error "the extracted SPEF does not state its capacitance unit as 1 PF"
+        }
+        file delete $output\_$corner.nominal.spef
     }
-    close $nominal
-    close $scaled
-    if {$units != 1} {
-        error "the extracted SPEF does not state its capacitance unit as 1 PF"
-    }
-    file delete $output\_$corner.nominal.spef
 
     # The SDC has no driving cells, or every arc would carry the clock port's driver delay.
-    read_spef -corner $corner $output\_$corner.spef
-    write_timing_model -corner $corner -library_name [$block getName]_$corner $output\_$corner.lib
+    read_spef -corner $corner $output\_$base.spef
+    set name [$block getName]_${base}_[string map {. p} $revision]
+    write_timing_model -corner $corner -library_name $name $output\_${base}_$revision.lib
+    puts "views: $name written, timed with cell views of revision $revision"
 }

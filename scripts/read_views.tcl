@@ -238,19 +238,21 @@ switch $view {
         # therefore differs from the block's own by about the clock insertion delay.
 
         set corner $::env(READ_CORNER)
+        set revision $::env(READ_REVISION)
+        set library $design\_${corner}_[string map {. p} $revision]
         read_liberty [need [lindex [cell_libraries $corner] 0]]
 
         # The switched chains' scan outputs are constant with test_mode at 0, so the model has no arc
         # to them. Any other output without one fails.
         set constant [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_out[%d]} $bit}]
-        set untimed [untimed_outputs [need $views\_$corner.lib]]
+        set untimed [untimed_outputs [need $views\_${corner}_$revision.lib]]
         if {[lsort $untimed] ne [lsort $constant]} {
             fail "outputs without a timing group in the $corner model: $untimed"
         }
         puts "read_views: [llength $untimed] outputs without a timing group, scan_out\[15:0\], constant with test_mode at 0"
-        quietly [list read_liberty $views\_$corner.lib] [list {STA-9716\].* pin scan_out\[([0-9]|1[0-5])\] of}]
-        if {[get_lib_cells -quiet $design\_$corner/$design] eq ""} {
-            fail "no cell $design in library $design\_$corner"
+        quietly [list read_liberty $views\_${corner}_$revision.lib] [list {STA-9716\].* pin scan_out\[([0-9]|1[0-5])\] of}]
+        if {[get_lib_cells -quiet $library/$design] eq ""} {
+            fail "no cell $design in library $library"
         }
 
         set ports [netlist_ports $views.v]
