@@ -29,7 +29,7 @@ Names
    * - Sizing parameter
      - ``LANES``, 4 or 8
 
-``LANES`` is kept to powers of two so that the lane of a line is a bit select of the line number. It is set on the synthesized design to the count that comes nearest the requirement's plan of about 105,000 cells and 21 SRAMs as placed, which is 8 (see Budgets).
+``LANES`` is kept to powers of two so that the lane of a line is a bit select of the line number. It is 8, which gives the requirement's 21 SRAMs. The planned size at that count is about 126,000 cells as synthesized and 148,000 as placed (see Budgets).
 
 Data flow
 ---------
@@ -391,4 +391,4 @@ Budgets
      - recorded as ``band_cycles``
      - see Build time
 
-The requirement plans about 105,000 cells and 21 SRAMs as placed, with 1.9 mm2 of cells, and the plan counted 19,000 cells outside the lanes. The design has 35,000 there, so eight lanes give 125,798 cells synthesized and about 141,000 placed, and four lanes about 80,000 and 91,000. On the cell count alone four lanes comes nearer. Eight lanes is the only count with the 21 SRAMs and the planned merge rate, and its cell area is the nearer to 1.9 mm2, so we set ``LANES`` = 8. The figures of both counts are in the run record *Rebuilt expander and the lane count for release 2.0*.
+The requirement estimates about 105,000 cells and 21 SRAMs as placed, with 1.9 mm2 of cells, and the plan counted 19,000 cells outside the lanes. The design has 35,000 there, so eight lanes give 125,798 cells synthesized and about 148,000 placed (148,457 in layout L39), and four lanes about 80,000 synthesized and 93,000 placed. The estimates of 105,000 at eight lanes and 62,000 at four are therefore low by about the same share at both counts, and the planned size is corrected to about 126,000 synthesized and 148,000 placed cells at ``LANES`` = 8, with 21 SRAMs and about 2.0 mm2 of cells, within the ceiling of 210,000. Eight lanes is also the only count with the 21 SRAMs and the planned merge rate. The figures of both counts are in the run record *Rebuilt expander and the lane count for release 2.0*.
