@@ -9,8 +9,9 @@ remove_buffers
 
 # MACRO TIES
 # Synthesis shares one tie cell among up to eight loads, so an SRAM's tied pins hang on nets that also
-# reach flops across the die. Each SRAM gets ties of its own, one for every eight tied pins in the
-# order of the pins along its edge, placed beside them.
+# reach flops across the die. Each SRAM gets ties of its own, one for up to eight tied pins within
+# 100 um in the order of the pins along its edge, placed beside them. Their nets are held from repair,
+# which otherwise gave every pin a tie of its own (4,319 more ties in L39, 0.031 mm2).
 
 set block [ord::get_db_block]
 set macro_ties 0
@@ -34,9 +35,18 @@ foreach macro [$block getInsts] {
     }
     set tied [lsort -integer -index 0 $tied]
     foreach master [lsort -unique [lmap entry $tied {lindex $entry 2}]] {
-        set pins [lsearch -all -inline -index 2 $tied $master]
-        for {set first 0} {$first < [llength $pins]} {incr first 8} {
-            set chunk [lrange $pins $first [expr {$first + 7}]]
+        set chunks {}
+        set chunk {}
+        foreach entry [lsearch -all -inline -index 2 $tied $master] {
+            if {[llength $chunk] == 8 || ([llength $chunk]
+                    && [lindex $entry 0] - [lindex $chunk 0 0] > 100 * [$block getDbUnitsPerMicron])} {
+                lappend chunks $chunk
+                set chunk {}
+            }
+            lappend chunk $entry
+        }
+        lappend chunks $chunk
+        foreach chunk $chunks {
             set name "[$macro getName]_tie_$macro_ties"
             set tie [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block "${name}_net"]
@@ -45,6 +55,7 @@ foreach macro [$block getInsts] {
                 [lindex $entry 4] disconnect
                 [lindex $entry 4] connect $net
             }
+            $net setDoNotTouch 1
             $tie setLocation [lindex $chunk 0 0] [lindex $chunk 0 1]
             $tie setPlacementStatus PLACED
             incr macro_ties
