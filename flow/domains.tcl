@@ -295,6 +295,9 @@ proc space_bus_repeaters {spacing_um} {
     set removed 0
     set placed 0
     set held 0
+    set branched 0
+    set resized 0
+    set smallest [[ord::get_db] findMaster sg13g2_buf_1]
     foreach bterm [$block getBTerms] {
         if {![regexp {^bus_(in|out)_(data\[\d+\]|valid)$} [$bterm getName]]} {
             continue
@@ -337,6 +340,16 @@ proc space_bus_repeaters {spacing_um} {
             incr ::bus_repeater_count
             incr added
         }
+        # The chain starts from the smallest buffer throughout, and later repairs size up only where
+        # timing needs it. Sized by the first repair, the 257 input buffers at the west edge were
+        # mostly sg13g2_buf_2 in a trial, and set the VSS peak there again (9.1 mV).
+        foreach inst [concat [lrange $chain 0 0] $repeaters] {
+            if {[$inst getMaster] ne $smallest} {
+                $inst swapMaster $smallest
+                incr resized
+            }
+        }
+
         set index 0
         foreach inst $repeaters {
             incr index
@@ -345,6 +358,47 @@ proc space_bus_repeaters {spacing_um} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             incr placed
+        }
+
+        # An out flop's Q also drives the next flop of its scan chain. Where that flop is far, as in a
+        # trial where the chain left the channel with a hop of 1,766 um, the scan load moves behind a
+        # buffer of its own beside the flop, so that the hop is not part of the bus wire.
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set stage [lindex $chain end]
+            set next [lindex [concat [lrange $chain 0 0] $repeaters] end]
+            set output [$stage findITerm Q]
+            set net [$output getNet]
+            lassign [centre $stage] xs ys
+            set others {}
+            set far 0
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $output && [$iterm getInst] ne $next} {
+                    lappend others $iterm
+                    lassign [centre [$iterm getInst]] xo yo
+                    if {abs($xo - $xs) + abs($yo - $ys) > 200 * [$block getDbUnitsPerMicron]} {
+                        set far 1
+                    }
+                }
+            }
+            if {$far} {
+                set name bus_branch_buffer$::bus_repeater_count
+                set inst [odb::dbInst_create $block $master $name]
+                set branch [odb::dbNet_create $block ${name}_net]
+                $branch setSigType SIGNAL
+                [$inst findITerm A] connect $net
+                [$inst findITerm X] connect $branch
+                foreach iterm $others {
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                lassign [$stage getLocation] x y
+                $inst setLocation [expr {$x + [[$stage getMaster] getWidth]}] $y
+                $inst setPlacementStatus PLACED
+                incr ::bus_repeater_count
+                incr branched
+                $net setDoNotTouch 1
+                incr held
+            }
         }
 
         # Later repairs may size the repeaters but not buffer their wires again. In a trial, the repair
@@ -369,6 +423,7 @@ proc space_bus_repeaters {spacing_um} {
             }
         }
     }
-    puts "domains: $placed bus repeaters spaced along their wires, $added added and $removed removed, $held wires held"
+    puts "domains: $placed bus repeaters spaced along their wires, $added added and $removed removed, $held wires held,\
+        $branched other loads of out flops moved behind a buffer, $resized buffers set to [$smallest getName]"
 }
 set ::bus_repeater_count 0

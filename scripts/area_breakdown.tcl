@@ -200,7 +200,7 @@ foreach inst [$block getInsts] {
         add setup_logic $inst_area
     } elseif {[regexp {^(load_slew|fanout|max_cap)\d+$} $name] || [regexp {^macro_pin_buffer\d*$} $name]} {
         add electrical_buffers $inst_area
-    } elseif {[regexp {^(max_length|bus_repeater)\d+$} $name]} {
+    } elseif {[regexp {^(max_length|bus_repeater|bus_branch_buffer)\d+$} $name]} {
         add wire_repeaters $inst_area
     } elseif {[regexp {^hold\d+$} $name]} {
         add [expr {[string match sg13g2_dlygate* $master_name] ? "hold_delay_cells" : "hold_buffers"}] $inst_area
