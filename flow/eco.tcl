@@ -289,6 +289,28 @@ foreach port [all_outputs] {
 }
 puts "eco: [llength $data_outputs] outputs timed for hold with 0.1 ns of margin"
 
+# INPUT SETUP MARGIN AT SLOW_KIT
+# With four corners loaded, this session places the clk mean arrival at slow_kit about 0.2 ns earlier
+# than a session with slow_kit alone, as sign-off and the own check with the kit's views time it. On a
+# trial that hid an object input's setup there (-0.092 ns alone, +0.116 ns here), so the clk input
+# budgets are taken 0.25 ns tighter in this session. The budgets come from the constraints file.
+
+if {"slow_kit" in $corners} {
+    set channel [open constraints/epidote_rip.sdc]
+    set tightened 0
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^set_input_delay \{\*\}\$clk_outside -max (\S+) (.+)$} $line -> budget ports]} {
+            set_input_delay {*}$::clk_outside -max [expr {$budget + 0.25}] [uplevel #0 [list subst $ports]]
+            incr tightened
+        }
+    }
+    close $channel
+    if {!$tightened} {
+        error "eco: no clk input budget found in constraints/epidote_rip.sdc"
+    }
+    puts "eco: the clk input budgets of $tightened port groups taken 0.25 ns tighter for slow_kit"
+}
+
 # ELECTRICAL REPAIR
 # Repair leaves a few SRAM address pins over their slew limit, each driven by a weak gate from a
 # few microns away, because it rates them against a lower aim that it cannot reach. Each such pin
