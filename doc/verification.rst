@@ -268,6 +268,16 @@ Clock trees
 
 On the routed layout of L25 before its repair, with ``clk`` 0.574 ns after ``reg_clk`` where they meet, the check failed in all six sessions (pairs up to 0.710 ns apart at the slow corner). On L27 it passed, with mean arrivals at the slow corner of 2.542 ns (always-on ``clk``), 2.537 ns (switched ``clk``) and 2.542 ns (``reg_clk``), and every pair within 0.15 ns. On L31 it failed again at the slow corner in ``func`` and ``standby``, with the always-on ``clk`` registers 0.26 ns ahead of the switched ones and pairs up to 0.366 ns apart. On L32, with the always-on chain, it passed in all six sessions (means of 2.678, 2.621 and 2.874 ns, worst pair 0.193 ns at the slow and 0.178 ns at the fast corner).
 
+Timing with the kit's cell views
+--------------------------------
+
+Sign-off times the cells with the flow platform's copy of their Liberty views (revision 0.1.3), and a chip flow reads the kit's own (revision 0.1.4). ``make kit-timing`` times each of ``func``, ``standby`` and ``shift`` with the kit's views at the slow and the fast corner, on sign-off's extraction of the last stage, in a session of its own for each mode and corner, so that the port budgets count from the same reference pins as sign-off's. It fails on any negative setup slack at the slow corner or hold slack at the fast corner, and on a session that gives no figure. On L39 it failed, with an object input into the intake at -0.007 ns of setup. The figures of the release layout are in the run record *Release 2.0*.
+
+Bus wires
+---------
+
+``make check-bus-wires`` follows each of the 514 bus ports through its buffers to its stage flop, and fails on a routed wire over 1,000 um, on an unrouted one, or when it finds fewer than two nets a port. On L39 it failed as it should, with 146 of 1,660 wires over the limit and the longest at 2,023 um (record *Bus repeaters along their wires*).
+
 Coverage and mutants
 --------------------
 
