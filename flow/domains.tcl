@@ -341,8 +341,7 @@ proc space_bus_repeaters {spacing_um} {
             incr added
         }
         # The chain starts from the smallest buffer throughout, and later repairs size up only where
-        # timing needs it. Sized by the first repair, the 257 input buffers at the west edge were
-        # mostly sg13g2_buf_2 in a trial, and set the VSS peak there again (9.1 mV).
+        # timing needs it.
         foreach inst [concat [lrange $chain 0 0] $repeaters] {
             if {[$inst getMaster] ne $smallest} {
                 $inst swapMaster $smallest
