@@ -366,6 +366,51 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 797
      - 0
      - 4.550
+   * - T1
+     - 2026-12-25, working tree after 8493bff (bus repeaters spaced, repair at slow_kit), eight threads
+     - ECO and GDS
+     - +0.166 (sign-off, ``--only``)
+     - 0.000
+     - +0.002 (sign-off, ``--only``)
+     - -
+     - 0
+     - -
+   * - T3
+     - 2026-12-25, working tree of 28cb73e with the slow_kit repair
+     - ECO and GDS
+     - +0.164 (sign-off, ``--only``)
+     - 0.000
+     - +0.065 (sign-off, ``--only``)
+     - 1092
+     - 0
+     - -
+   * - T4
+     - 2026-12-25, flow of 9193ab9
+     - ECO and GDS
+     - +0.164 (sign-off, ``--only``)
+     - 0.000
+     - +0.065 (sign-off, ``--only``)
+     - 1092
+     - 0
+     - -
+   * - T6
+     - 2026-12-25, working tree of 4bd32e3 without the buffer sizing
+     - ECO and GDS
+     - +0.260 (sign-off, ``--only``)
+     - 0.000
+     - +0.071 (sign-off, ``--only``)
+     - 1946
+     - 0
+     - -
+   * - L40
+     - 2026-12-25, 0560e9b as trial T8, then clean clones of 9dc2a06 (S13) and 1112ab8 (S14), byte for byte the same
+     - ECO and GDS
+     - +0.1978 (sign-off)
+     - 0.000
+     - +0.073 (sign-off)
+     - 1946
+     - 0
+     - 4.538
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -478,3 +523,20 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - OPEN, own checks passed
      - goals open (die area)
      - +0.2065, +0.0626
+   * - S13
+     - L40, from a clean clone of 9dc2a06, stopped when the machine ran out of memory 32 min in
+     - none (killed)
+     - none before the stop; its configuration ran the kit's extra DRC rules beside the other checks
+     - not written
+   * - S14
+     - L40, from a clean clone of 1112ab8
+     - PASS, own checks passed
+     - none
+     - +0.1978, +0.0734
+   * - R2
+     - L40, ``--release`` in the checkout of S14
+     - PASS, release
+     - none
+     - +0.1978, +0.0734
+
+Runs with ``--only drc`` and the kit's extra rules (``signoff/epidote_rip_extra.toml``), each with a folder of its own, are in record *The kit's extra DRC rules*: one on L39 and one on S13's GDS of L40, both without a marker.
