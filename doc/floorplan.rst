@@ -28,7 +28,7 @@ The outline was set at the RTL freeze from the frozen netlist, as synthesized be
    * - die
      - 3,122.88 by 2,079.00 um, 6.492 mm2
 
-The core is 12 sites wider than 63% gives. At 3,107.52 um the strip's edges fell between two VSS straps of TopMetal1, which are 65.6 um apart, so the strip held none for its spine and the grid script stopped. Of the widths tried at the floorplan stage, 3,110.40 um failed the same way and 3,113.28 um passed. The first eight-lane netlist (P1) had 2.100 mm2 of cells and a core of 3,118.56 by 2,079.00 um. The die is larger than release 1.0's, so the die-area goal of the specification stands open in the pending list.
+The core is 12 sites wider than 63% gives. At 3,107.52 um the strip's edges fell between two VSS straps of TopMetal1, which are 65.6 um apart, so the strip held none for its spine and the grid script stopped. Of the widths tried at the floorplan stage, 3,110.40 um failed the same way and 3,113.28 um passed. The first eight-lane netlist (P1) had 2.100 mm2 of cells and a core of 3,118.56 by 2,079.00 um. The die is larger than release 1.0's, and from release 2.0 on the specification's die-area goal is this outline (at most 6,492,500 um2). The release layout L40 of sign-off run S14 has it.
 
 Before that netlist existed, F1 used an estimate of 2.0 mm2 of cells (its own lanes, other switched and always-on cells, with the expander at the specification's budget) for a core of 3,073.44 by 2,048.76 um. The four-lane release had 2.710 mm2 of cells and 1.192 mm2 of macros in a core of 3,050.88 by 2,033.64 um.
 
@@ -412,4 +412,4 @@ Open items
 
 - TopMetal1 and TopMetal2 are well under the kit's minimum density, since no metal fill is drawn.
 - The bus stages were held 20 um inside the middle third before legalization. In P1 the 514 stage cells piled against that line, and legalization pushed one flop 4 um past the third. At 40 um two flops of L36 still ended past it. The margin is now 100 um, and in L37 and L38 every stage cell stands inside the middle third.
-- The eight-lane layout was routed and taken through the whole sign-off in runs L33 to L38 (records *First pass at eight lanes*, *Sign-off of the first eight-lane pass* and *Repeaters on the bus wires*), whose drop per rail is given there. The bus stage in the middle third keeps each ``bus_in`` wire about 2 mm long, which placement now cuts with repeaters.
+- The eight-lane layout was routed and taken through the whole sign-off in runs L33 to L39 (records *First pass at eight lanes*, *Sign-off of the first eight-lane pass* and *Repeaters on the bus wires*), whose drop per rail is given there. The bus stage in the middle third leaves each ``bus_in`` bit about 1.9 mm from its pin to its stage flop, and each ``bus_out`` bit about 1.2 mm from its out flop to its pin. Since the release layout L40, placement spaces two repeaters along each ``bus_in`` wire and one along each ``bus_out`` wire once the stage flops stand, and no routed bus wire is over 1,000 um (record *Bus repeaters along their wires*).

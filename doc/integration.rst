@@ -3,7 +3,7 @@ Epidote-RIP integration notes
 
 Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2, built with ``LANES`` = 8 and 21 SRAMs. The chip supplies two clocks from one source, two resets, an always-on and a switched 1.2 V rail with a shared ground, and the board's control of the switched rail. The block sequences its switched domain itself, with a registered sequencer and clamps, and it passes a neighbor's 256-bit bus through two always-on stages.
 
-Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L39, which sign-off run S12 built from a clean checkout of commit c719b1d, with the RTL frozen at commit 7c51b2b. Every own check of the block passed, and sign-off passed the 28 checks that apply to it but left the die-area goal open, so the block is not signed off (see What is open). L39 is L38, the layout of run S10, with the hold buffers of the routed repair added (359 in the functional pass and 35 in the shift pass). That repair now also mends hold at the fast corner with the kit's own cell views (record *Hold with the kit's own cell views*). The outline, SRAMs, always-on region, straps and taps are those of L37 and L38, and the ``bus_in`` repeaters that L38 brought are unchanged. The pins and supply taps stand where they stood in L35, the first eight-lane layout that sign-off ran on (run S7). Release 1.0 was built with ``LANES`` = 4 and 13 SRAMs (layout L32, sign-off run S5), and the few figures of that release that have not been measured again are named as such.
+Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L40, the layout of release 2.0, which sign-off run S14 built from a clean checkout of commit 1112ab8, with the RTL frozen at commit 7c51b2b. Every own check of the block passed, and S14 and the release run R2 gave SIGNOFF PASS (record *Release 2.0*). L40 differs from L39, the last layout before the release, in the routed repair, which now also mends setup with the kit's own cell views, in repeaters spaced along the bus wires, and in fewer tie cells at the SRAM pins. The outline, SRAMs, always-on region, straps, taps and pins are those of L37 to L39, and the pins and supply taps stand where they stood in L35, the first eight-lane layout that sign-off ran on (run S7). Release 1.0 was built with ``LANES`` = 4 and 13 SRAMs (layout L32, sign-off run S5), and the few figures of that release that have not been measured again are named as such.
 
 The block and its outline
 -------------------------
@@ -11,9 +11,9 @@ The block and its outline
 .. image:: figures/layout.png
    :width: 480
 
-The picture shows layout L39 with the signal wires hidden: the SRAMs, the cells, the always-on region, and the supply straps and taps.
+The picture shows layout L40 with the signal wires hidden: the SRAMs, the cells, the always-on region, and the supply straps and taps.
 
-.. list-table:: Outline of layout L39
+.. list-table:: Outline of layout L40
    :header-rows: 1
    :widths: 18 56 26
 
@@ -22,16 +22,16 @@ The picture shows layout L39 with the signal wires hidden: the SRAMs, the cells,
      - Source
    * - die
      - 3,122.88 by 2,079.00 um (6.492 mm2), origin at the lower-left corner
-     - DEF of L39
+     - DEF of L40
    * - core
      - 3,113.28 by 2,071.44 um (6.449 mm2), 4.80 um inside the die at the west and east edges and 3.78 um (one row) at the south and north edges
      - *Epidote-RIP floorplan*, Outline
    * - SRAMs
      - 16 span buffers in two columns of four lanes, one at the west edge and one 1,115.04 um east of it, each with two lanes above and two below the always-on channel. The 4 record stores stand as two facing pairs flush with the south edge east of the lanes, and the band table flush with the north edge west of the object pins.
-     - *Epidote-RIP floorplan*, Macros, and DEF of L39
+     - *Epidote-RIP floorplan*, Macros, and DEF of L40
    * - always-on region
      - a channel of 60 rows (226.8 um, y = 926.10 to 1,152.90 um) across the core from west to east, a 40.32 um strip along the east edge and a box of 237.6 by 151.2 um in the north-east corner
-     - *Epidote-RIP floorplan*, Always-on region, and DEF of L39
+     - *Epidote-RIP floorplan*, Always-on region, and DEF of L40
    * - switched domain
      - the rest of the core, with all 21 SRAMs
      - *Epidote-RIP specification*, Power domains and sequencing
@@ -44,15 +44,15 @@ Limits at the streams
 Some limits of the design reach past the block's ports, and the host or the modulator must allow for them:
 
 - A line holds 64 spans and a frame 512 records. Beyond that, spans or records are dropped and flagged in ``IRQ_STATUS`` (``SPAN_OVERFLOW``, ``RECORD_OVERFLOW``).
-- A dense pour builds slower than it streams. At eight lanes a band of 32 lines streams in 2,048 cycles, and beyond about 27 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 3,290 cycles on average (run S12). The modulator must buffer or accept the pauses, or the host must keep below that density.
+- A dense pour builds slower than it streams. At eight lanes a band of 32 lines streams in 2,048 cycles, and beyond about 27 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 3,290 cycles on average (run S14). The modulator must buffer or accept the pauses, or the host must keep below that density.
 - ``FRAME_DONE`` is set when ``FRAME_COUNT`` changes to a value other than 0, so no interrupt is raised for the frame that wraps the count to 0 (one in 65,536).
 
 Pins
 ----
 
-The tables below were made by ``scripts/pin_table.py`` from the PINS section of the final DEF of layout L39 (stage ``7_eco`` of run S12), and they are the same as those of L38. Positions are pin centres along the edge, in um from the die's lower-left corner, so they give y on the west and east edges and x on the north edge. A row holds a run of pins of one interface on one layer, in order along the edge. Clocks, resets and ``test_mode`` have rows of their own.
+The tables below were made by ``scripts/pin_table.py`` from the PINS section of the final DEF of layout L40 (stage ``7_eco`` of run S14), and they are the same as those of L39. Positions are pin centres along the edge, in um from the die's lower-left corner, so they give y on the west and east edges and x on the north edge. A row holds a run of pins of one interface on one layer, in order along the edge. Clocks, resets and ``test_mode`` have rows of their own.
 
-.. list-table:: West edge, L39 (run S12)
+.. list-table:: West edge, L40 (run S14)
    :header-rows: 1
 
    * - Ports
@@ -70,7 +70,7 @@ The tables below were made by ``scripts/pin_table.py`` from the PINS section of 
      - 0.84
      - 0.20 x 0.72
 
-.. list-table:: North edge, L39 (run S12)
+.. list-table:: North edge, L40 (run S14)
    :header-rows: 1
 
    * - Ports
@@ -158,7 +158,7 @@ The tables below were made by ``scripts/pin_table.py`` from the PINS section of 
      -
      - 0.20 x 0.72
 
-.. list-table:: East edge, L39 (run S12)
+.. list-table:: East edge, L40 (run S14)
    :header-rows: 1
 
    * - Ports
@@ -195,7 +195,7 @@ Supplies
 
 The block has three supplies, all at 1.2 V (*Epidote-RIP specification*, Names). ``VDD_AON`` feeds the always-on region, ``VDD_SW`` feeds the switched domain with every SRAM, and ``VSS`` is shared by both and joined in metal inside the block. Its supply pins are 20 taps on TopMetal2 inside the core, each 196.80 by 10.00 um. The table comes from the same DEF and script as the pin tables.
 
-.. list-table:: Supply pins, L39 (run S12)
+.. list-table:: Supply pins, L40 (run S14)
    :header-rows: 1
 
    * - Net
@@ -226,17 +226,17 @@ The block has three supplies, all at 1.2 V (*Epidote-RIP specification*, Names).
 
 The chip must connect them as follows:
 
-- Every tap of each net is joined to its chip net: ``VDD_AON`` to the always-on 1.2 V supply, ``VDD_SW`` to the output of the board's switch, and ``VSS`` to ground. The block's drop is analysed with every tap fed as an ideal source (sign-off run S12), so a tap left open is not covered by that analysis.
+- Every tap of each net is joined to its chip net: ``VDD_AON`` to the always-on 1.2 V supply, ``VDD_SW`` to the output of the board's switch, and ``VSS`` to ground. The block's drop is analysed with every tap fed as an ideal source (sign-off run S14), so a tap left open is not covered by that analysis.
 - ``VDD_AON`` and ``VDD_SW`` are not joined inside the block, and the chip must keep them apart.
-- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing, which is 5 um between lines wider than 5 um that run side by side for more than 50 um. The block's own TopMetal2 check held L39 to that rule (run S12).
+- Chip straps on TopMetal2 over the block must keep the kit's TM2.bR spacing, which is 5 um between lines wider than 5 um that run side by side for more than 50 um. The block's own TopMetal2 check held L40 to that rule (run S14).
 - The clamps inside the block are its isolation. The UPF describes them, with ``PD_AON`` at the top, ``PD_SW`` for the switched domain and the power states run (both rails on) and standby (``VDD_SW`` off). The chip flow must not add isolation cells on the block's outputs.
 
 Static drop of each rail
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off run S12 took the static drop of L39 from the taps, at the power of the workload's peak window (250.4 mW at the typical corner, from 169,122 to 182,335 ns of the 200,136 ns workload run, see *Epidote-RIP specification*, Power domains and sequencing). The window is one band at eight lanes, 2,048 ``clk`` cycles. The limit is 1.6% per rail at that power, which is the specification's 2% at 1.25 times it (*Epidote-RIP specification*, Budgets). Drop is linear in the current, so the scaled columns are 1.25 times the measured ones.
+Sign-off run S14 took the static drop of L40 from the taps, at the power of the workload's peak window (260.6 mW at the typical corner, from 169,122 to 182,335 ns of the 200,136 ns workload run, see *Epidote-RIP specification*, Power domains and sequencing). The window is one band at eight lanes, 2,048 ``clk`` cycles. The limit is 1.6% per rail at that power, which is the specification's 2% at 1.25 times it (*Epidote-RIP specification*, Budgets). Drop is linear in the current, so the scaled columns are 1.25 times the measured ones.
 
-.. list-table:: Worst static drop per rail, L39, run S12
+.. list-table:: Worst static drop per rail, L40, run S14
    :header-rows: 1
 
    * - Rail
@@ -246,25 +246,25 @@ Sign-off run S12 took the static drop of L39 from the taps, at the power of the 
      - At 1.25 times (%)
      - Worst point (x, y in um)
    * - ``VDD_AON``
-     - 8.04
-     - 0.670
-     - 10.05
-     - 0.838
-     - ``u_aon.u_bus_pipe.out_data[114]``, a register of the second bus stage in the middle third of the channel (1,973.81, 1,028.65)
+     - 8.00
+     - 0.666
+     - 10.00
+     - 0.833
+     - ``u_aon.u_bus_pipe.out_data[192]``, a register of the second bus stage in the middle third of the channel (1,969.49, 1,065.47)
    * - ``VDD_SW``
-     - 6.54
-     - 0.545
-     - 8.18
-     - 0.681
-     - ``input24981``, the input cell of ``obj_tdata[60]`` on the north edge, a delay cell (``sg13g2_dlygate4sd2_1``) in L39 (2,873.78, 2,071.78)
+     - 5.99
+     - 0.499
+     - 7.49
+     - 0.624
+     - ``input24161``, an input cell under the object pins on the north edge (2,854.63, 2,071.72)
    * - ``VSS``
-     - 11.03
-     - 0.919
-     - 13.79
-     - 1.149
-     - ``input24739``, the input buffer of ``bus_in_data[164]`` at the west edge (5.73, 1,137.57)
+     - 9.43
+     - 0.786
+     - 11.79
+     - 0.982
+     - ``input23848``, a ``bus_in`` input buffer at the west edge (5.73, 933.45)
 
-The maps below show the worst drop in each small square of L39, drawn by ``scripts/drop_map.py`` from the pin voltages of run S12 and framed by the die of L39's final DEF. Each map names the layout and the run in its title. Grey squares hold no supply pin, as over the SRAMs, and a ring marks the worst pin.
+The maps below show the worst drop in each small square of L40, drawn by ``scripts/drop_map.py`` from the pin voltages of run S14 and framed by the die of L40's final DEF. Each map names the layout and the run in its title. Grey squares hold no supply pin, as over the SRAMs, and a ring marks the worst pin.
 
 .. image:: figures/drop_VDD_AON.png
    :width: 320
@@ -275,23 +275,19 @@ The maps below show the worst drop in each small square of L39, drawn by ``scrip
 .. image:: figures/drop_VSS.png
    :width: 320
 
-Every rail is now under the 1.2% that the grid was designed for, and ``VSS`` is still the rail nearest its limit. Its worst point is still an input buffer of ``bus_in`` at the west end of the channel, and ``bus_in`` toggles in every cycle of the workload. The worst ``VDD_AON`` point has moved to the bus stages in the middle third of the channel (x = 1,835 to 1,996 um in L38). There the drop is about what it was in L37 (8.3 mV in S9), while at the west edge ``VDD_AON`` now drops at most 7.34 mV. ``VDD_SW`` rose from 5.90 mV in S9 to 6.67 mV in S10, when its worst point moved from a buffer of the core reset tree to an input cell under the object pins, and it reads 6.54 mV in S12, at an input cell 16 um east of S10's. We have not looked into that rise. The ``VSS`` and ``VDD_AON`` worst points and drops of S12 are those of S10. The drop of the chip's grid up to the taps adds to these figures.
-
-In L35 to L37 each ``bus_in`` input buffer at the west edge drove about 2.0 mm of wire to its register in the bus stage. The buffers within 100 um of the worst pin drew 3.9 to 5.2 mW (4.6 mW in S9), and the worst ``VSS`` drop followed that power at 3.3 mV per mW in runs S7 to S9 (record *Sign-off of the first eight-lane pass*, Items carried over from release 1.0). Since L38 the first repair of placement puts repeaters on wires over 1,000 um (record *Repeaters on the bus wires*). Every bit of ``bus_in`` now has one or two, 377 in all. They are always-on cells and stand in the always-on channel, like the stages they feed, and in the peak window of S10 they draw 7.3 mW of the always-on rail's 28.7 mW (27.9 mW in S9). The input buffers, now mostly ``sg13g2_buf_1``, drive 547 um of wire on average and 1,363 um at most.
-
-The ``VSS`` peak at the west edge is lower but still local. In S10, and again in S12, the 144 cells within 100 um of the worst pin draw 2.32 mW, half of the 4.64 mW of S9, and 1.66 mW of that is within 25 um. The drop fell by less, from 15.3 to 11.0 mV, or 4.8 mV per mW of that power. We ran sign-off's drop analysis of ``VSS`` again on its database of L38 with only these 144 cells powered, and have not repeated it on L39, and they give 9.9 of the 11.0 mV at the worst pin. Of that, 7.9 mV comes from 128 input buffers (1.77 mW) and 2.0 mV from 16 repeaters (0.55 mW). Placement left those repeaters at the edge beside their input buffers (x = 7 to 37 um), from where each drives 1.9 to 2.0 mm to the bus stage, as the buffers did in L37. In all 24 repeaters stand within 50 um of the west edge, and 137 of the 634 routed wires from the ``bus_in`` buffers to the first stage are still over 1,000 um. A placement that keeps the repeaters away from the edge would take off most of the 2.0 mV of those 16. We have not tried one.
+Every rail is under the 1.2% that the grid was designed for, and ``VSS`` is the rail nearest its limit. In L40 each ``bus_in`` bit has two repeaters and each ``bus_out`` bit one, spaced along the wire in the always-on channel, and no routed bus wire is over 1,000 um (record *Bus repeaters along their wires*). The ``VSS`` drop fell from 11.03 mV in L39 to 9.43 mV, but its worst point is still among the 257 ``bus_in`` input buffers at the west edge, which toggle in every cycle of the workload. A trial whose placement had left those buffers up to about 200 um into the channel read 5.53 mV there. The worst ``VDD_AON`` point stays at the second bus stage, as in L37 to L39. The drop of the chip's grid up to the taps adds to these figures.
 
 Clocks
 ------
 
 - ``clk`` runs at 155 MHz (6.451 ns) and ``reg_clk`` at 77.5 MHz (12.903 ns) (*Epidote-RIP specification*, Names). Both must come from one source, with ``reg_clk`` divided by two and the rising edges aligned at the block's pins. No other clock enters the block, and the two are not asynchronous to each other. At chip level ``reg_clk`` should be defined as a clock generated from the source of ``clk``, divided by two, so that the timer keeps the two related.
 - Every path between the two clocks is timed as a path of one ``clk`` period, with hold checked at the shared edge (*Epidote-RIP specification*, Clocks and resets). The block's constraints carry 0.2 ns of setup and 0.05 ns of hold uncertainty on each clock. Any skew that the chip adds between the two clock pins comes straight out of those paths, so the chip's tree must deliver both pins with the same insertion delay.
-- The port budgets below count from each clock's mean arrival at the block's registers once the trees are built (*Epidote-RIP floorplan*, Clock trees). The chip must therefore balance its clock to that arrival, using the insertion delay per clock pin in the timing views of L39 (see Hand-off views). In run S12 the port registers stayed within 0.072 ns (``clk``) and 0.005 ns (``reg_clk``) of the mean at the slow corner, against sign-off's window of 0.5 ns.
-- Inside the block the switched ``clk`` registers arrive within 0.01 ns of the always-on ones at the slow corner and 0.04 ns after them at the fast corner. The ``reg_clk`` registers arrive 0.05 ns after the switched ones at the slow corner and 0.03 ns before them at the fast corner (L39, see the table below). Every register pair across the two clocks is within the 0.30 ns that the crossing paths allow at both corners, the worst pair 0.082 ns apart at the fast corner (*Epidote-RIP floorplan*, Clock trees).
+- The port budgets below count from each clock's mean arrival at the block's registers once the trees are built (*Epidote-RIP floorplan*, Clock trees). The chip must therefore balance its clock to that arrival, using the insertion delay per clock pin in the timing views of L40 (see Hand-off views). In run S14 the port registers stayed within 0.135 ns (``clk``) and 0.005 ns (``reg_clk``) of the mean at the slow corner, against sign-off's window of 0.5 ns.
+- Inside the block the switched ``clk`` registers arrive on average 0.11 ns before the always-on ones at the slow corner and 0.02 ns after them at the fast corner. The ``reg_clk`` registers arrive 0.02 ns before the switched ones at the slow corner and 0.07 ns before them at the fast corner (L40, see the table below). Every register pair across the two clocks is within the 0.30 ns that the crossing paths allow at both corners, the worst pair 0.131 ns apart at the slow corner (*Epidote-RIP floorplan*, Clock trees).
 - Both clocks must keep running in standby. The bus stages run on ``clk``, and the register port and the sequencer on ``reg_clk``. The block gates the switched domain's clock itself.
 - In scan shift both pins carry the 25 MHz shift clock (40 ns), with aligned rising edges.
 
-.. list-table:: Mean clock arrivals of L39, run S12, in ns
+.. list-table:: Mean clock arrivals of L40, run S14, in ns
    :header-rows: 1
 
    * - Registers
@@ -301,31 +297,31 @@ Clocks
      - Source
    * - ``clk``, always-on
      - 518
-     - 2.126
-     - 0.915
+     - 2.154
+     - 0.906
      - ``make check-clocks``
    * - ``clk``, switched, SRAM clock pins included
      - 22,459
-     - 2.131
-     - 0.951
+     - 2.046
+     - 0.926
      - ``make check-clocks``
    * - ``reg_clk``
      - 95
-     - 2.175
-     - 0.921
+     - 2.024
+     - 0.856
      - ``make check-clocks``
    * - ``clk``, port registers
      - 763
-     - 2.029
-     - 0.904
+     - 1.950
+     - 0.882
      - sign-off
    * - ``reg_clk``, port registers
      - 94
-     - 2.072
-     - 0.877
+     - 1.928
+     - 0.815
      - sign-off
 
-The tree means come from ``make check-clocks`` on sign-off's extraction of the final stage, and the port means are those that sign-off's port skew check measures from. For the ``reg_clk`` registers, nearly all of which are port registers, sign-off reads about 5% less at both corners, as the constraints' early derate of 0.95 would give. We have not confirmed that cause. The timing models of L39 give the insertion per clock pin from the layout tool's own extraction. At the slow corner, with an ideal edge at the pin, their minimum and maximum clock tree paths are 1.59 and 2.62 ns for ``clk`` and 2.02 and 2.03 ns for ``reg_clk``, about 0.05 to 0.16 ns below both ``reg_clk`` means of the table. We have not reconciled the two. The chip should take its targets from the timing models, since it times the block with them, and allow for that difference.
+The tree means come from ``make check-clocks`` on sign-off's extraction of the final stage, and the port means are those that sign-off's port skew check measures from. For the ``reg_clk`` registers, nearly all of which are port registers, sign-off reads about 5% less at both corners, as the constraints' early derate of 0.95 would give. We have not confirmed that cause. The timing models give the insertion per clock pin from the layout tool's own extraction. On L39 their minimum and maximum clock tree paths at the slow corner, with an ideal edge at the pin, were 1.59 and 2.62 ns for ``clk`` and 2.02 and 2.03 ns for ``reg_clk``, about 0.05 to 0.16 ns below both ``reg_clk`` means. We have neither measured them again on L40 nor reconciled the two. The chip should take its targets from the timing models, since it times the block with them, and allow for that difference.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -487,16 +483,16 @@ The outputs of the switched domain are therefore undefined from the fall of ``pw
 
 During the window ``obj_tready``, the ``pix_*`` outputs and the status levels into the register port may take any value. The DMA may count a beat as taken, the modulator may receive a false beat, and ``IRQ_STATUS`` may show bits other than ``SUPPLY_FAULT``. The bitmap stream is cut without a drain. The neighbor bus stages are not affected. After ``SUPPLY_FAULT`` the chip must treat the current frame as lost on both streams, clear ``IRQ_STATUS`` and send the frame again after power-up.
 
-The window follows from the state table. The clamp simulation drops ``pwr_rail_good`` 0.1 ns after a rising ``reg_clk`` edge while a frame streams, forces the switched domain unknown at that moment, and on L39 (run S12) saw the clamps close 12.804 ns later, within one ``reg_clk`` period. Outside that window no always-on flop or output port was unknown, and after the next power-up a frame again matched the reference model (*Epidote-RIP verification*, Clamp simulation).
+The window follows from the state table. The clamp simulation drops ``pwr_rail_good`` 0.1 ns after a rising ``reg_clk`` edge while a frame streams, forces the switched domain unknown at that moment, and on L40 (run S14) saw the clamps close 12.804 ns later, within one ``reg_clk`` period. Outside that window no always-on flop or output port was unknown, and after the next power-up a frame again matched the reference model (*Epidote-RIP verification*, Clamp simulation).
 
 Neighbor bus
 ------------
 
 - ``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The two stages of 257 bits are always-on and run on ``clk``.
-- Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L39 (run S12) over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
+- Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L40 (run S14) over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
 - ``rst_n`` clears the two valid bits and leaves the data bits unchanged. ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls until the fourth rising edge after it rises.
 - Each side has a budget of 2.6 ns, and ``bus_out`` drives 20 fF. The pins stand on the same Metal3 tracks on both edges (see Pins).
-- The repeaters on the ``bus_in`` wires are always-on cells in the channel, as the stages are. On L39 the worst bus input path, ``bus_in_data[29]`` into its first stage, has +0.274 ns of setup in ``standby`` at the slow corner (run S12).
+- The repeaters on the ``bus_in`` wires are always-on cells in the channel, as the stages are. On L40 the worst bus input path, ``bus_in_data[132]`` into its first stage, has +0.340 ns of setup in ``standby`` at the slow corner (run S14).
 - The bus stages are flops of scan chain 16, so the bus does not pass words while the block is under scan test.
 
 Scan and test_mode
@@ -508,7 +504,7 @@ Scan and test_mode
 
    * - Chains
      - Domain and clock
-     - Flops (L39)
+     - Flops (L40)
      - Ports
    * - 0 to 15
      - switched, ``clk``
@@ -523,28 +519,27 @@ Scan and test_mode
      - 95
      - ``scan_in[17]``, ``scan_out[17]``
 
-The flop counts come from the scan shift simulation of run S12 (*Epidote-RIP verification*, Scan shift simulation), and the ports from *Epidote-RIP floorplan* (Scan). No chain crosses a domain or a clock, so no lockup latches are needed.
+The flop counts come from the scan shift simulation of run S14 (*Epidote-RIP verification*, Scan shift simulation), and the ports from *Epidote-RIP floorplan* (Scan). No chain crosses a domain or a clock, so no lockup latches are needed.
 
 - ``test_mode`` must come from a chip test port, not from a scanned register, and must stay at 1 for the whole test. It holds ``pwr_rail_on`` at 1 and the clamps open, enables the switched clock gate, and connects ``rst_n`` and ``reg_rst_n`` straight to the clear pins. Both rails must therefore be on, and the tester drives both resets.
 - ``scan_en`` drives the scan flops and the test enable of the clock gates through its own buffer tree.
 - Shift runs at 25 MHz on both clock pins, with aligned edges. The test ports are budgeted at 40% of the period (see Port budgets).
-- The scan shift simulation shifts through all 18 chains of L39 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
+- The scan shift simulation shifts through all 18 chains of L40 with ``pwr_rail_on`` and every reset pin constant. It runs without delays, so capture and the shift timing rest on timing analysis in mode ``shift``.
 - In functional use ``test_mode`` and ``scan_en`` must be 0. ``scan_out[15:0]`` then read 0, and ``scan_out[16]`` and ``scan_out[17]`` show the last register of the always-on chains and carry no meaning.
 - The SRAMs have no test access. Their BIST ports are tied off in the block.
 
 What is open
 ------------
 
-These items stand open at layout L39 and sign-off run S12. The floorplan check that failed on L36, with 2 of the 514 bus stage cells outside the middle third of the channel, has passed since L37. The ``VSS`` drop, which was above the 1.2% that the grid was designed for in runs S7 to S9 (1.276% in S9), is 0.919% in S10 and S12 with repeaters on the ``bus_in`` wires (see Static drop of each rail).
+Release 2.0 is signed off, and nothing is pending in sign-off. These items stay open at layout L40 and run S14:
 
-- The die-area goal is open. The die of L39 is 3,122.88 by 2,079.00 um (6,492,468 um2), against the 6,247,100 um2 of release 1.0's die, because the outline of the eight-lane freeze is larger (*Epidote-RIP floorplan*, Outline). Sign-off lists the goal as pending.
 - The expander is 0.385 mm2 as synthesized, within its budget of 0.40 mm2 but over its aim of 0.30 mm2 (*Epidote-RIP specification*, Expander).
-- The design has 125,777 cells as synthesized and 148,457 as placed (L39), where the plan had about 105,000 as placed. It passes sign-off's size check within the specification's ceiling.
-- Placement left 24 of the repeaters on the ``bus_in`` wires at the west edge of L38, each driving 1.9 to 2.0 mm to the bus stage, and 16 of them give 2.0 mV of the 11.0 mV ``VSS`` peak, which S12 repeats on L39 (see Static drop of each rail).
+- The design has 125,777 cells as synthesized and 145,338 as placed, against the requirement's estimate of about 105,000 as placed, which the specification corrects to about 148,000 (*Epidote-RIP specification*, Budgets). It passes sign-off's size check within the ceiling.
+- The ``VSS`` drop peaks at the ``bus_in`` input buffers at the west edge, at 0.786% (see Static drop of each rail).
 - The power-up and power-down times of the power sequence (10 and 43 ``reg_clk`` cycles) come from the state table and the drain bound and have not been measured in simulation.
-- The flow's timer agrees with sign-off's on L39 within 2 ps on every hold figure and to the picosecond on the binding setup figure. Setup figures with time to spare differ by up to 206 ps, on the port path from ``reg_rst_n`` to ``reg_awready`` in ``shift`` at the slow corner, because the two timers choose the budgets' reference pins differently (record *Timer correlation on L38*). The flow's worst hold at the fast corner is +0.063 ns, as in sign-off.
-- Sign-off and the flow time the cells with the flow platform's copy of the kit's cell views (revision 0.1.3), while the kit in the PDK holds revision 0.1.4. With 0.1.4, hold at the fast corner is mended on L39 (+0.011 ns on register paths), but setup was not repaired for it. On registers the slow-corner margin is about 0.03 ns, and the object-stream input path into ``u_core.u_intake.obj_tready`` reads -0.031 ns in a session with the views' SDC, which is not confirmed either way (see Cell views).
-- The kit's extra DRC rules and its density rules were not run on the block, and the SRAMs are black boxes to DRC and LVS.
+- The routed repair times the four corners in one session, which takes the ``clk`` mean arrival at the slow corner with the kit's views about 0.2 ns early, so it takes the ``clk`` input budgets 0.25 ns tighter. The own check ``make kit-timing`` times the ports as sign-off does, one corner a session (record *Setup and hold with the kit's own cell views*).
+- The netlist read-back of the views with the kit's cell views reads -0.03 ns of hold in ``shift`` at the fast corner, on ``rst_n`` into the ``clk`` reset synchronizers, where sign-off's extraction reads no miss (see Hand-off views). In ``shift`` the chip must therefore give ``rst_n`` at least 0.05 ns of hold at the block's pin after the rising ``clk`` edge.
+- The kit's density rules were not run on the block, and the SRAMs are black boxes to DRC and LVS. The kit's extra DRC rules ran once on L40 and found nothing.
 - The drop figures take each tap as an ideal source. The chip's grid up to the taps is not in them.
 - Glitch power is not in the power figure, which comes from activity without cell delays.
 
@@ -553,7 +548,7 @@ Hand-off views
 
 ``make views`` writes the views from the final layout database into ``build/epidote_rip/views``. The netlists, the abstract, the UPF and each mode's SDC come from sessions of the layout tool on that database. Each corner's SPEF and timing model come from a session that loads that corner alone. We then read every view back in a fresh session of the layout tool, or of KLayout for the GDS, as the chip flow would read it. The target fails on the first view that does not read, and the new views replace the old ones only when all of them read. Views are never committed.
 
-We ran ``make views`` on L39, the layout of sign-off run S12, and it passed. Every view in the table was written and read back, and the last column gives what the read-back checks and what it found on L39.
+We ran ``make views`` in the checkout of run S14 on L40, and it passed. Every view in the table was written and read back, and the last column gives what the read-back checks and what it found on L40.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +557,7 @@ We ran ``make views`` on L39, the layout of sign-off run S12, and it passed. Eve
    * - View
      - File
      - Contents
-     - Read back on L39
+     - Read back on L40
    * - GDS
      - ``epidote_rip.gds``
      - final layout with the cells and SRAMs merged
@@ -584,29 +579,29 @@ We ran ``make views`` on L39, the layout of sign-off run S12, and it passed. Eve
      - constraints of each mode, which source no other file
      - each in a mode of its own without a warning, and timed at each corner with its SPEF
    * - Liberty
-     - ``epidote_rip_slow.lib``, ``_typ``, ``_fast``
-     - timing model at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and -40 C (the SRAMs' view at -55 C), with clock insertion per pin
+     - ``epidote_rip_slow_0.1.3.lib``, ``_typ_``, ``_fast_``, and the same with ``0.1.4``
+     - timing model at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and -40 C (the SRAMs' view at -55 C), with clock insertion per pin, timed with each revision of the cell views (see Cell views)
      - in a top that instantiates the block, timed with the ``func`` constraints without their 1,724 reference pins, with both clocks at the model's pins and a numeric slack
    * - UPF
      - ``epidote_rip.upf``
      - ``PD_AON`` and ``PD_SW``, the three supplies, and the isolation that the clamps implement
-     - loaded onto the netlist with supplies, where every name it uses exists and every cell's supply pins are on its domain's supplies, with 277,609 of the 331,730 instances in ``PD_SW`` and one isolation strategy
+     - loaded onto the netlist with supplies, where every name it uses exists and every cell's supply pins are on its domain's supplies, with 274,353 of the 328,725 instances in ``PD_SW`` and one isolation strategy
    * - IR drop
      -
      - static drop of ``VDD_AON`` and ``VDD_SW`` at the peak workload
      - not written by ``make views``
 
-Each corner's SPEF comes from the layout tool's extraction, not from sign-off's. Its capacitance is scaled as sign-off scales it, through the file's capacitance unit (1.12 pF at the slow corner, 0.88 pF at the fast one), and its resistance is as extracted, so it must not be scaled again. Drivers without a load have no parasitics. In L39 these are 614, of which 594 are SRAM outputs that the design does not use (release 1.0 had 318, with 306 SRAM outputs).
+Each corner's SPEF comes from the layout tool's extraction, not from sign-off's. Its capacitance is scaled as sign-off scales it, through the file's capacitance unit (1.12 pF at the slow corner, 0.88 pF at the fast one), and its resistance is as extracted, so it must not be scaled again. Drivers without a load have no parasitics. In L40 these are 612 (614 in L39), of which 594 in L39 were SRAM outputs that the design does not use (release 1.0 had 318, with 306 SRAM outputs).
 
 The abstract blocks Metal1 to TopMetal1 over the whole die. TopMetal2 carries nothing of the block but the taps, so it has no blockage, and the chip's straps may cross the block there.
 
-The netlist is flat, so the UPF lists the instances of ``PD_SW`` by name and names as isolation signal the net from which every clamp's enable is buffered. In L39 that is ``_0220_``, the output of the gate that forms the complement of ``iso_n`` from the sequencer's register and ``test_mode``. It reaches the 208 clamp inputs through inverters, so the UPF gives it with ``-isolation_sense high``. The clamp simulation of run S12 finds the same 208 clamp inputs. The net's name comes from synthesis and changed from release 1.0 (``_0320_``), so the UPF must be used with the netlist written beside it. The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs.
+The netlist is flat, so the UPF lists the instances of ``PD_SW`` by name and names as isolation signal the net from which every clamp's enable is buffered. In L40 that is ``_0220_``, the output of the gate that forms the complement of ``iso_n`` from the sequencer's register and ``test_mode``. It reaches the 208 clamp inputs through inverters, so the UPF gives it with ``-isolation_sense high``. The clamp simulation of run S14 finds the same 208 clamp inputs. The net's name comes from synthesis and changed from release 1.0 (``_0320_``), so the UPF must be used with the netlist written beside it. The UPF describes the clamps that the RTL already contains, so the chip flow must not add isolation cells on the block's outputs.
 
-The SDC files count each port budget from a register's clock pin inside the block (``-reference_pin``). A top that uses the timing model cannot name those pins. The read-back drops them, so its budgets count from the clock ports and its slack differs from the block's own by the clock insertion delay. On L39 the slow model therefore reads -1.39 ns of setup at ``bus_out_data[30]``, and -1.25 ns of hold on ``clk`` and -1.50 ns on ``reg_clk``, and none of these is a margin of the block. The functional timing models have no arc to ``scan_out[15:0]``, which are constant with ``test_mode`` at 0. The read-back accepts that for those 16 outputs alone.
+The SDC files count each port budget from a register's clock pin inside the block (``-reference_pin``). A top that uses the timing model cannot name those pins. The read-back drops them, so its budgets count from the clock ports and its slack differs from the block's own by the clock insertion delay. On L40 the slow 0.1.3 model therefore reads -1.35 ns of setup on ``clk``, and -1.15 ns of hold on ``clk`` and -1.57 ns on ``reg_clk``, and none of these is a margin of the block. The functional timing models have no arc to ``scan_out[15:0]``, which are constant with ``test_mode`` at 0. The read-back accepts that for those 16 outputs alone.
 
-The read-back's timing figures are a reading test and not sign-off. The netlist read-back now loads one corner a session, with the kit's cell and SRAM Liberty, the block's SPEF of that corner and the SDC of all three modes. On L32 a session with every corner mixed the corners' clock latencies, so that a clock gate's clock read 1.288 ns at the slow corner, about the fast corner's figure, and the chip flow should likewise time the block's views one corner at a time. The read-back times the cells with the kit's own views, so it differs from sign-off as described under Cell views. On L39 it reads:
+The read-back's timing figures are a reading test and not sign-off. The netlist read-back now loads one corner a session, with the kit's cell and SRAM Liberty, the block's SPEF of that corner and the SDC of all three modes. On L32 a session with every corner mixed the corners' clock latencies, so that a clock gate's clock read 1.288 ns at the slow corner, about the fast corner's figure, and the chip flow should likewise time the block's views one corner at a time. The read-back times the cells with the kit's own views (0.1.4) on the views' own SPEF, so it differs from sign-off as described under Cell views. On L40 it reads:
 
-.. list-table:: Netlist read-back of L39 against sign-off run S12, worst slack in ns
+.. list-table:: Netlist read-back of L40 against sign-off run S14, worst slack in ns
    :header-rows: 1
 
    * - Mode and corner
@@ -615,71 +610,64 @@ The read-back's timing figures are a reading test and not sign-off. The netlist 
      - Hold, read-back
      - Hold, sign-off
    * - ``func``, slow
-     - -0.06
-     - +0.207
+     - +0.08
+     - +0.198
      - +0.19
-     - +0.293
+     - +0.275
    * - ``func``, typical
-     - +1.12
-     - +1.368
-     - +0.09
-     - +0.180
+     - +1.36
+     - +1.517
+     - +0.08
+     - +0.150
    * - ``func``, fast
-     - +1.79
-     - +1.985
+     - +1.94
+     - +2.034
      - +0.01
-     - +0.063
+     - +0.073
    * - ``standby``, slow
-     - +0.21
-     - +0.274
-     - +0.37
-     - +0.458
+     - +0.34
+     - +0.340
+     - +0.19
+     - +0.275
    * - ``shift``, fast
-     - +6.68
-     - +6.833
-     - +0.01
-     - +0.063
+     - +7.05
+     - +7.193
+     - -0.03
+     - +0.073
 
-On L38 the same read-back gave -0.08 ns of hold at the fast corner in ``func`` and ``shift``. The setup figure of ``func`` at the slow corner is below zero with the kit's views, and we have not traced that path on L39.
+On L39 the same read-back gave -0.06 ns of setup in ``func`` at the slow corner. On L40 the one figure below zero is the hold of ``rst_n`` into the ``clk`` reset synchronizers' first stages in ``shift`` at the fast corner (-0.031 and -0.023 ns), an input that the routed repair gives no hold margin, as a reset. With the kit's views on sign-off's extraction the own check reads no hold miss in ``shift`` (+0.011 ns), so the difference comes from the views' own extraction and reference pins. The chip must give ``rst_n`` at least 0.05 ns of hold in ``shift`` (see What is open).
 
 Cell views
 ~~~~~~~~~~
 
-Sign-off and every stage of the flow time the standard cells with the flow platform's copy of the kit's cell views, revision 0.1.3 of June 2025. The kit in the PDK holds revision 0.1.4 of November 2025, which a chip flow will normally read. At the fast corner the newer views put the launch clock earlier and the capture clock later on some register pairs, and with them L38 missed hold at 252 endpoints in ``func``, by up to 0.08 ns (record *Hold with the kit's own cell views*).
+Sign-off and every stage of the flow time the standard cells with the flow platform's copy of the kit's cell views, revision 0.1.3 of June 2025. The kit in the PDK holds revision 0.1.4 of November 2025, which a chip flow will normally read. At the fast corner the newer views put the launch clock earlier and the capture clock later on some register pairs, and at the slow corner they put the ``clk`` registers' mean arrival, from which the port budgets count, later by more than they move the object stream's input registers (records *Hold with the kit's own cell views* and *Setup and hold with the kit's own cell views*).
 
-The routed repair of L39 therefore also mends hold at the fast corner with the kit's views. Setup was not repaired for them. The timing models (``.lib`` views) are written with 0.1.3. With 0.1.4 we measured the following:
+The routed repair of L40 therefore mends setup at the slow corner and hold at the fast corner with both revisions, and the own check ``make kit-timing`` times every mode with 0.1.4 on sign-off's extraction, one mode and corner a session, as sign-off does with 0.1.3. On L40 (run S14) it gave:
 
-.. list-table:: L39 timed with the kit's cell views, revision 0.1.4
+.. list-table:: L40 timed on sign-off's extraction, worst slack in ns
    :header-rows: 1
-   :widths: 34 30 16 20
 
-   * - Check
-     - Session
-     - Slack
-     - With 0.1.3
-   * - hold, fast corner, register paths in ``func`` and ``shift``
-     - sign-off's extraction of a trial layout whose DEF is identical to L39's
-     - +0.011 ns
-     - +0.063 ns
-   * - hold, fast corner, ``func`` and ``shift``
-     - netlist read-back with the views' SPEF
-     - +0.01 ns
-     - +0.063 ns
-   * - setup, slow corner, register paths in ``func`` (``u_core.g_lane[4].u_lane.u_merge.ends_after``)
-     - sign-off's slow extraction
-     - +0.025 ns
-     - +0.207 ns
-   * - setup, slow corner, input path into ``u_core.u_intake.obj_tready``
-     - session with the views' SDC
-     - -0.031 ns
-     - not reported
-   * - setup, slow corner, ``func``
-     - netlist read-back with the views' SPEF
-     - -0.06 ns
-     - +0.207 ns
+   * - Mode
+     - Setup, slow, 0.1.4
+     - Setup, slow, 0.1.3 (sign-off)
+     - Hold, fast, 0.1.4
+     - Hold, fast, 0.1.3 (sign-off)
+   * - ``func``
+     - +0.075
+     - +0.198
+     - +0.011
+     - +0.073
+   * - ``standby``
+     - +0.274
+     - +0.340
+     - +0.029
+     - +0.073
+   * - ``shift``
+     - +5.908
+     - +6.202
+     - +0.011
+     - +0.073
 
-The figure on the object-stream input path is not a confirmed miss. The views' SDC counts the port budgets from reference pins chosen differently from sign-off's, and on port paths the two differ by up to 0.2 ns (record *Timer correlation on L38*). The figures in the last column are sign-off's on L39.
-
-The chip should time the block with the 0.1.3 cell views, as sign-off did. A chip that times it with 0.1.4 must accept a setup margin of about 0.03 ns on the register paths at the slow corner, and a margin on the object-stream inputs that has not been confirmed.
+``make views`` writes a timing model per corner for each revision, named by it (``epidote_rip_slow_0.1.3.lib`` and ``epidote_rip_slow_0.1.4.lib``, and so for ``typ`` and ``fast``). Both were timed on the same layout and differ only in the cell views. Sign-off used 0.1.3. A chip flow should read the models of the revision of the cell views that it times the rest of the chip with, which for a chip built from the kit in the PDK is 0.1.4. Its margins on L40 are those of the table above.
 
 Release 1.0's views were written from L32, at four lanes, in the checkout of commit 77816da, and all of them read back. They describe the release 1.0 block and must not be used for the eight-lane design.
