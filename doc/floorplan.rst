@@ -28,7 +28,7 @@ The outline was set at the RTL freeze from the frozen netlist, as synthesized be
    * - die
      - 3,122.88 by 2,079.00 um, 6.492 mm2
 
-The core is 12 sites wider than 63% gives. At 3,107.52 um the strip's edges fell between two VSS straps of TopMetal1, which are 65.6 um apart, so the strip held none for its spine and the grid script stopped. Of the widths tried at the floorplan stage, 3,110.40 um failed the same way and 3,113.28 um passed. The first eight-lane netlist (P1) had 2.100 mm2 of cells and a core of 3,118.56 by 2,079.00 um. The die is larger than release 1.0's, and from release 2.0 on the specification's die-area goal is this outline (at most 6,492,500 um2). The release layout L40 of sign-off run S14 has it.
+The core is 12 sites wider than 63% gives. At 3,107.52 um the strip's edges fell between two VSS straps of TopMetal1, which are 65.6 um apart, so the strip held none for its spine and the grid script stopped. Of the widths tried at the floorplan stage, 3,110.40 um failed the same way and 3,113.28 um passed. The first eight-lane netlist (P1) had 2.100 mm2 of cells and a core of 3,118.56 by 2,079.00 um. The die is larger than release 1.0's, and from release 2.0 on the specification's die-area goal is this outline (at most 6,492,500 um2). The release layout L40 of sign-off run S14 (release 2.0, commit 1112ab8) has it.
 
 Before that netlist existed, F1 used an estimate of 2.0 mm2 of cells (its own lanes, other switched and always-on cells, with the expander at the specification's budget) for a core of 3,073.44 by 2,048.76 um. The four-lane release had 2.710 mm2 of cells and 1.192 mm2 of macros in a core of 3,050.88 by 2,033.64 um.
 

@@ -138,3 +138,41 @@ With hold repair for the kit's cell views
      - 8 pass
 
 The layout that CI built gave the figures of S12 (setup +0.2065 ns, hold +0.062587 ns, 2.5875 mm2 of cells, 9.612 m of wire).
+
+Release 2.0
+-----------
+
+``bash .ci/run`` ran again from a clean clone of ec20b9d, the release commit 1112ab8 with its records, with an empty HOME and no build folder. It started at 20:46 on 2026-12-25, alone on the machine but for document edits, and ended with exit 0 after 1,447 s (24.1 min). CI now also runs the bus wire check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - packages and synthesis
+     - 20:47:09
+     - netlist written
+   * - placement to the routed layout
+     - 20:50:33
+     - routed
+   * - bench, coverage and mutants on the RTL, beside the flow
+     - 20:52:36
+     - 5 pass
+   * - the expander's unit bench and its four bad inputs, beside the flow
+     - 20:56:19
+     - pass, and each bad input fails
+   * - extraction of the routed layout, routed repair and GDS
+     - 20:57:01
+     - GDS written
+   * - bus wire check
+     - 20:57:11
+     - pass
+   * - equivalence and early sign-off, side by side
+     - 20:58:50
+     - pass
+   * - layout checks (constrained, sdc, macros, placement, grid, routing, antenna, slack)
+     - 21:11:00
+     - 8 pass
+
+The layout that CI built gave the figures of S14 on L40 (setup +0.19778 ns, hold +0.073387 ns, 2.5754 mm2 of cells, 9.538 m of wire). The run is 4 minutes longer than on 2baaf3e, most of it in the layout checks (12.2 minutes after the early run against 9.4), which were not looked into.
