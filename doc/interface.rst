@@ -1,7 +1,7 @@
 Epidote-RIP interface
 =====================
 
-Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers, fully enough to verify the block from it.
+Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream, as drawn or as its complement. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers of release 2.1, fully enough to verify the block from it.
 
 ``LANES`` is a parameter, 4 or 8. A band is ``4 * LANES`` lines, a frame is up to 256 bands, and every frame line is 8,192 pixels wide.
 
@@ -166,7 +166,12 @@ Frames and errors
 Bitmap stream
 -------------
 
-Every frame sends all its lines in order, ``(FRAME_BANDS + 1) * 4 * LANES`` lines, including blank ones. Each line is 64 beats. Pixel ``128 * k + i`` of a line is bit ``i`` of beat ``k``, and a lit pixel is 1. ``pix_tlast`` is set on the last beat of every line and ``pix_tuser`` on the first beat of a frame. The stream keeps to AXI4-Stream: once ``pix_tvalid`` is 1 it stays 1, with the same data, until ``pix_tready`` is 1.
+Every frame sends all its lines in order, ``(FRAME_BANDS + 1) * 4 * LANES`` lines, including blank ones. Each line is 64 beats. Pixel ``128 * k + i`` of a line is bit ``i`` of beat ``k``, and a lit pixel is 1 in a positive frame. ``pix_tlast`` is set on the last beat of every line and ``pix_tuser`` on the first beat of a frame. The stream keeps to AXI4-Stream: once ``pix_tvalid`` is 1 it stays 1, with the same data, until ``pix_tready`` is 1.
+
+Negative frames
+~~~~~~~~~~~~~~~
+
+A frame taken with ``CTRL.NEGATIVE`` at 1 is negative. Every pixel of every one of its lines is sent complemented, so a lit pixel is 0 and a blank line comes out as 64 beats of all ones. ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, the line order and the throughput are the same as for a positive frame. The polarity belongs to the frame, so no frame is sent in two polarities, and a frame that streams while the next one is received keeps its own.
 
 Line order and spans
 ~~~~~~~~~~~~~~~~~~~~
@@ -208,13 +213,13 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5249_01LL
-     - 31:16 0x5249, 15:8 version 1, 7:0 ``LANES``
+     - 0x5249_02LL
+     - 31:16 0x5249, 15:8 version (2 for release 2.1, 1 for release 2.0), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - 0 ``POWER`` (1 requests the switched domain on), 1 ``ENABLE`` (1 accepts frames)
+     - 0 ``POWER`` (1 requests the switched domain on), 1 ``ENABLE`` (1 accepts frames), 2 ``NEGATIVE`` (1 sends frames complemented)
    * - 0x008
      - ``FRAME_BANDS``
      - RW
@@ -256,7 +261,9 @@ Registers
      - 0
      - 9:0 records stored for the frame being received or rendered
 
-``FRAME_BANDS`` and ``LANES`` fix the frame height. A change of ``FRAME_BANDS`` takes effect at the next frame's first beat.
+At eight lanes ``ID`` reads 0x5249_0208. The version field lets software tell a block that has ``CTRL.NEGATIVE``. Release 2.0 has no such bit, reads ``CTRL`` bit 2 as 0 and sends every frame positive.
+
+``FRAME_BANDS`` and ``LANES`` fix the frame height. ``FRAME_BANDS`` and ``CTRL.NEGATIVE`` are frame settings, which the intake takes at the frame's first beat. A change of either takes effect at the next frame's first beat (see Order where requests meet), so a write in mid-frame changes only frames whose first beat comes later.
 
 The read-only values that come from the switched domain (``STATUS`` bits 4 and 5, ``OVERFLOW_LINE``, ``DROPPED_BEATS``, ``FRAME_COUNT``, ``RECORD_COUNT``) read 0 while the domain is clamped or in reset. The core's flags are levels. Record overflow and frame abort hold until the next frame's first beat is accepted. Span overflow and ``OVERFLOW_LINE`` hold until the lanes start the next frame's first band. An ``IRQ_STATUS`` bit is set on a rising edge of the flag as seen by the register port, ``FRAME_DONE`` whenever ``FRAME_COUNT`` changes to a value other than 0, and ``SUPPLY_FAULT`` by the sequencer. Writing 1 clears a bit, and a set in the same cycle wins over the clear. ``reg_irq`` is 1 one cycle after ``IRQ_STATUS & IRQ_ENABLE`` is non-zero.
 
@@ -357,7 +364,31 @@ Each reset is synchronized on both edges by two registers of its own clock, so i
 
 While its reset acts, no port takes a transfer: ``obj_tready``, ``pix_tvalid`` and ``bus_out_valid`` are 0 while the clk domain is in reset, and ``reg_awready``, ``reg_wready``, ``reg_arready``, ``reg_bvalid`` and ``reg_rvalid`` are 0 while the reg_clk domain is. The register port takes a transfer offered in the first cycle after its reset ends. ``obj_tready`` rises at the first rising ``clk`` edge after the core's reset ends, so an object beat offered in the first cycle is taken in the second. The minimum lengths cover the two synchronizer stages and the longest handshake behind each reset: a register access in flight is two ``reg_clk`` cycles, and a line in flight through the expander is flushed by the core reset in one cycle.
 
-A reset of one domain alone leaves the other running. After ``rst_n`` alone, the register values and the power state stay as they were, and the core restarts from reset when ``rst_n`` ends, waiting for ``obj_tuser``. After ``reg_rst_n`` alone, ``CTRL.POWER`` is 0 and the sequencer is in OFF, so the switched domain is clamped and then loses its rail. Control from the register port to the core is a level (``ENABLE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), so no command crosses as an event and neither reset can make the core act on one twice.
+A reset of one domain alone leaves the other running. After ``rst_n`` alone, the register values and the power state stay as they were, and the core restarts from reset when ``rst_n`` ends, waiting for ``obj_tuser``. After ``reg_rst_n`` alone, ``CTRL.POWER`` is 0 and the sequencer is in OFF, so the switched domain is clamped and then loses its rail. Control from the register port to the core is a level (``ENABLE``, ``NEGATIVE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), so no command crosses as an event and neither reset can make the core act on one twice.
+
+``CTRL.NEGATIVE`` is held in the always-on register file with the rest of ``CTRL``, and only ``reg_rst_n`` clears it. Clamped, in reset and in standby the block behaves as release 2.0 does. The bit and the polarity of frames behave as follows at each event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``CTRL.NEGATIVE``
+     - Frames
+   * - ``rst_n`` alone, core reset, power cycle of the switched domain
+     - kept
+     - frames in the core are lost, and each later frame takes the bit as it stands at its first beat
+   * - ``reg_rst_n``
+     - cleared to 0
+     - later frames are positive until the bit is written to 1
+   * - drain for power-down
+     - kept
+     - frames in the pipeline keep their polarity while they drain
+   * - frame abort
+     - no effect
+     - the new frame takes the bit at its own first beat
+   * - record overflow
+     - no effect
+     - the frame keeps its polarity
 
 Test mode
 ---------
@@ -370,4 +401,5 @@ Order where requests meet
 - Intake and dispatch share the record store and the band table, but never at once: a frame's records are written before it renders, and the next frame waits until the dispatcher has read the last band.
 - A lane's building span buffer is read on port A and written on port B. The write address trails the read address by the pipeline depth, so the two ports never meet on one address. The expander reads only the other buffer.
 - A register write and read in the same cycle: the read sees the old value. A flag set and its clear in the same cycle: the set wins.
+- A write of ``CTRL`` or ``FRAME_BANDS`` and a frame's first beat: the register takes the write at the ``reg_clk`` edge that accepts it, and the intake samples ``NEGATIVE`` and ``FRAME_BANDS`` at the ``clk`` edge that accepts the first beat. A first beat accepted at the ``clk`` edge that coincides with the ``reg_clk`` edge taking the write takes the old value, and one accepted at any later ``clk`` edge takes the new one.
 - A register access during a reset of ``reg_rst_n`` is not accepted. A change of ``CTRL.POWER`` in a transition is taken at the state's exit condition shown in the table.

@@ -96,6 +96,19 @@ A stored span is 32 bits, with start and end of 14 bits each and the end exclusi
 
 Each lane has two span buffers. One builds band ``b`` while the expander reads the other for band ``b - 1``. A lane swaps independently of the others, once its build of band ``b`` is closed (last write included) and the expander has released its lines of band ``b - 1``. The fetch of band ``b``'s first line then overlaps the streaming of band ``b - 1``'s last line, and a light frame streams without a gap between bands.
 
+Frame polarity
+~~~~~~~~~~~~~~
+
+A negative frame (*Epidote-RIP interface*, Negative frames) can stream while the next frame is received, so its polarity cannot be read from ``CTRL`` at the output. It travels with the frame as a flag instead:
+
+- The intake latches ``CTRL.NEGATIVE`` with ``FRAME_BANDS`` at the frame's first beat.
+- The dispatcher copies the latched flag when it starts to walk the frame and sends it with every message of the frame. It takes the next frame only once its message queue is empty, so no message carries another frame's flag.
+- Each lane carries the flag beside the message through its queue, its edge pipeline and its building and expanding buffers.
+- Only lane 0's copy is read, because a frame opens on lane 0's first line of band 0. Synthesis removes the other lanes' copies.
+- The expander takes the flag from lane 0 when a frame opens (see Expander, Polarity).
+
+The flag adds 25 registers, one always-on on ``reg_clk`` (``CTRL.NEGATIVE`` itself) and 24 switched on ``clk``. The core reset clears the flag in the intake, the dispatcher, the lane's buffers and the expander. The copies in the lane's queue and edge pipeline and the fetch's input register have no reset, like the data beside them, and each is loaded before it is read. After a power-up or a core reset the flag is therefore 0 wherever it is used, until a frame is taken.
+
 Slope precision
 ~~~~~~~~~~~~~~~
 
@@ -133,6 +146,9 @@ Release
 
 Reading
     A beat reads its word's code and a window of 19 slots from the half's read pointer, which then moves on by the code, or by 19 for a dense word. A sparse word's toggles are the OR of the one-hot decodes of its first ``code`` offsets, and a dense word's are the window's first 128 bits. Each beat is the prefix XOR of its toggles, seeded with the last pixel of the beat before it in the line. The prefix XOR over 128 bits is seven levels deep and is pipelined, and ``pix_tdata`` comes from a register.
+
+Polarity
+    The fetch takes lane 0's flag when it opens a frame's first line and keeps it for the frame's other lines, and each line stores the flag beside its other line flags. From there the flag travels with the beat through the readout stages (select, window, toggles and prefix), with the same enables as the first-line flag. It cannot be taken from the line being read, because the readout runs four beats ahead of the output register, and the last four beats of a frame would then carry the next frame's polarity. The complement is applied once to each beat, where the prefix hands it to the output stage, so that the output register and the skid register both take complemented data. A beat held by ``pix_tready`` at 0 is therefore neither inverted twice nor sent uninverted from the skid register. The prefix still takes its seed for the next beat from the uncomplemented beat.
 
 Gather
     The read data of all lanes is registered at the east edge, next to the expander, before the lane is selected, so a whole cycle is left for the wire from the far lane column. A span therefore reaches the writer six cycles after the walk decides to read it (five after the read enable leaves the expander), and the fetch keeps up to eight reads in flight, which covers its loop of seven cycles.
@@ -180,9 +196,9 @@ Each macro sits behind a wrapper (``rip_sram_*``) with the BIST inputs tied off 
 Clocks and resets
 -----------------
 
-``clk`` and ``reg_clk`` are created on their ports and timed together, with no clock groups. Every ``reg_clk`` edge coincides with a ``clk`` edge, so a path from ``clk`` to ``reg_clk`` is launched at most one ``clk`` period before its capture, and a path from ``reg_clk`` to ``clk`` is captured at the next ``clk`` edge. Both directions are ordinary paths of one ``clk`` period (6.451 ns), and hold is checked at the shared edge.
+``clk`` and ``reg_clk`` are created on their ports and timed together, with no clock groups. Every ``reg_clk`` edge coincides with a ``clk`` edge, so a path from ``clk`` to ``reg_clk`` is launched at most one ``clk`` period before its capture, and a path from ``reg_clk`` to ``clk`` is captured at the next ``clk`` edge. Both directions are ordinary paths of one ``clk`` period (6.451 ns), and hold is checked at the shared edge. The path from ``CTRL.NEGATIVE`` to the intake's latch is one of them, as the path from ``FRAME_BANDS`` is.
 
-Control from the register port to the core is a level (``ENABLE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), and status returns as levels that ``reg_clk`` samples. No toggle or pulse crosses, so a reset of either side alone cannot make the other act on a command twice.
+Control from the register port to the core is a level (``ENABLE``, ``NEGATIVE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), and status returns as levels that ``reg_clk`` samples. No toggle or pulse crosses, so a reset of either side alone cannot make the other act on a command twice.
 
 The switched clock is gated by ``sg13g2_slgcp_1`` behind ``rip_clock_gate``. Its enable is the sequencer's register or ``test_mode``, and its test enable is ``scan_en``.
 
@@ -392,3 +408,17 @@ Budgets
      - see Build time
 
 The requirement estimates about 105,000 cells and 21 SRAMs as placed, with 1.9 mm2 of cells, and the plan counted 19,000 cells outside the lanes. The design has 35,000 there, so eight lanes give 125,798 cells synthesized and about 148,000 placed (148,457 in layout L39), and four lanes about 80,000 synthesized and 93,000 placed. The estimates of 105,000 at eight lanes and 62,000 at four are therefore low by about the same share at both counts, and the planned size is corrected to about 126,000 synthesized and 148,000 placed cells at ``LANES`` = 8, with 21 SRAMs and about 2.0 mm2 of cells, within the ceiling of 210,000. Eight lanes is also the only count with the 21 SRAMs and the planned merge rate. The figures of both counts are in the run record *Rebuilt expander and the lane count for release 2.0*.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the bitmap polarity (``CTRL.NEGATIVE``) to release 2.0. The imager exposes inner and outer layers in opposite polarities (print-and-etch and pattern plating on the same negative dry film), so the controller must be able to ask for the complement of a frame's bitmap. The host could draw the complement itself, with one dark record over the whole frame and the polarity of every record swapped. A line of 64 spans would then need 65, the lanes would drop one, and every band would pay for the extra record.
+
+The change is a functional ECO on release 2.0's routed database:
+
+- Release 2.0's RTL and scripts stay as they are, so make still builds release 2.0's database.
+- The RTL and test changes are patches in ``eco/polarity/``, which make applies to a copy of the sources under the build folder.
+- A script on release 2.0's repaired database makes the change by query. It adds the new registers as scan flops, the XOR gates of the complement, buffers for the flag's fanout and the read-data gates of ``CTRL`` bit 2 and the new version, in free sites beside their loads, and moves no cell of the starting layout.
+- Incremental routing, repair of the new nets, extraction and GDS follow.
+
+Synthesis folded the ``ID`` value into the read-data logic and left no tie cells for it. The new version is therefore a change of the read-data logic of bits 9:8 at address 0. Ports, pins and outline are those of release 2.0, so the LEF does not change.
