@@ -406,6 +406,40 @@ correlate: $(foreach scene,$(CORRELATION_SCENES),$(CORRELATION)/$(scene).txt)
 	cat $^ > $(CORRELATION)/flow.txt
 	/usr/bin/python3 scripts/correlation_table.py $(CORRELATION)/flow.txt build/signoff/$(DESIGN)/report.json
 
+# POLARITY ECO
+# Release 2.1 is a functional ECO on release 2.0's repaired layout, which the stages above still
+# build. Its RTL and test changes are patches in eco/polarity/, applied to a copy of the project under
+# the ECO's build folder. Make runs in that copy for the patched sources' synthesis and own checks,
+# with the ECO's build folder as BUILD.
+
+.PHONY: polarity-src polarity-synth polarity polarity-gds polarity-checks
+
+POLARITY := build/polarity
+POLARITY_BUILD := $(abspath $(POLARITY))
+POLARITY_SRC := $(POLARITY)/src
+POLARITY_FINAL := 8_polarity
+POLARITY_PATCHES := $(wildcard eco/polarity/rtl.patch eco/polarity/model.patch eco/polarity/bench.patch eco/polarity/tests.patch)
+POLARITY_COPIED := Makefile design.json rtl tb model tests tools scripts flow constraints signoff doc/interface.rst
+
+polarity-src: $(POLARITY)/design.json
+
+$(POLARITY)/stamps/src.sha: FORCE
+	$(call stamp,$(POLARITY_PATCHES) $(shell find $(POLARITY_COPIED) -type f | sort),)
+
+# Sign-off reads the copy's design description from the project's root, so its paths are rewritten.
+$(POLARITY)/design.json: $(POLARITY)/stamps/src.sha
+	rm -rf $(POLARITY_SRC)
+	mkdir -p $(POLARITY_SRC)/doc
+	cp -r $(filter-out doc/%,$(POLARITY_COPIED)) $(POLARITY_SRC)/
+	cp $(filter doc/%,$(POLARITY_COPIED)) $(POLARITY_SRC)/doc/
+	for patch in $(POLARITY_PATCHES); do \
+	    patch -d $(POLARITY_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(POLARITY_SRC)/\1/#' $(POLARITY_SRC)/design.json > $@
+
+polarity-synth: $(POLARITY)/design.json
+	$(MAKE) -C $(POLARITY_SRC) BUILD=$(POLARITY_BUILD) synth
+
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the own checks, then the whole sign-off run. An own check
 # that fails does not stop the sign-off run, but fails the target.

@@ -1,6 +1,19 @@
-# The sign-off configuration. Everything but the DRC decks is in epidote_rip_setup.toml, which the
-# configuration of the kit's extra DRC rules (epidote_rip_extra.toml) includes too.
+# The sign-off configuration of release 2.0. What it shares with the configuration of the kit's extra
+# DRC rules (epidote_rip_extra.toml) and with that of the polarity ECO (epidote_rip_polarity.toml) is
+# in epidote_rip_setup.toml.
 include = "signoff/epidote_rip_setup.toml"
+design = "design.json"
+
+# The last layout stage and the flow's build folder. The ECO stage reads sign-off's extraction of the
+# routed stage (-D stage=6_final).
+[vars]
+stage = "7_eco"
+build = "build/epidote_rip"
+
+[files]
+synth = "$build/1_synth.v"
+def = "$build/$stage.def"
+gds = "$build/$stage.gds"
 
 # DECKS
 # The kit's extra rules run in parts of one core each, take over an hour on this die and need about

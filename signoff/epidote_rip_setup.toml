@@ -1,15 +1,8 @@
 include = "signoff/epidote_rip.limits.toml"
 patience = 3
-design = "design.json"
 
 # reg_clk is clk divided by two at the source, with aligned rising edges.
 related_clocks = [["clk", "reg_clk"]]
-
-# The last layout stage and the flow's build folder. The ECO stage reads sign-off's extraction of the
-# routed stage (-D stage=6_final).
-[vars]
-stage = "7_eco"
-build = "build/epidote_rip"
 
 # MODES
 
@@ -65,13 +58,6 @@ what = "unread_input"
 names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
          "reg_wstrb[1]", "reg_wstrb[2]", "reg_wstrb[3]"]
 reason = "every writable register field lies in bits 7:0, so the upper three byte lanes of a write are not stored"
-
-# FILES
-
-[files]
-synth = "$build/1_synth.v"
-def = "$build/$stage.def"
-gds = "$build/$stage.gds"
 
 # SCAN
 
