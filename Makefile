@@ -437,12 +437,51 @@ $(POLARITY)/design.json: $(POLARITY)/stamps/src.sha
 	done
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(POLARITY_SRC)/\1/#' $(POLARITY_SRC)/design.json > $@
 
-polarity-synth: $(POLARITY)/design.json
-	$(MAKE) -C $(POLARITY_SRC) BUILD=$(POLARITY_BUILD) synth
+polarity-synth: $(POLARITY)/1_synth.v
+
+# The ECO stage works on the repaired layout of release 2.0 and on sign-off's extraction of it.
+polarity: $(POLARITY)/$(POLARITY_FINAL).odb
+
+$(POLARITY)/stamps/$(POLARITY_FINAL).sha: $(BUILD)/$(FINAL).odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/polarity.tcl flow/domains.tcl constraints/shift.sdc,)
+
+$(POLARITY)/$(POLARITY_FINAL).odb: $(POLARITY)/stamps/$(POLARITY_FINAL).sha $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(POLARITY)/logs $(POLARITY)/reports
+	rm -f $@ $(@:.odb=.def)
+	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
+	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_SCRIPTS=flow/polarity.tcl FLOW_REPORTS=$(POLARITY)/reports/$(POLARITY_FINAL) \
+	FLOW_EXTRACTION=$(FINAL_EXTRACTION)/parasitics \
+	    $(call lay_out,$(POLARITY)/logs/$(POLARITY_FINAL).log)
+	cat $(POLARITY)/reports/$(POLARITY_FINAL).summary.txt
+
+polarity-gds: $(POLARITY)/$(POLARITY_FINAL).gds
+
+$(POLARITY)/$(POLARITY_FINAL).gds: $(POLARITY)/$(POLARITY_FINAL).odb flow/merge_gds.py
+	/usr/bin/python3 flow/merge_gds.py $(POLARITY)/$(POLARITY_FINAL).def $@ $(DESIGN) > $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log 2>&1 \
+	    || { tail -n 20 $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log; exit 1; }
+	tail -n 1 $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log
+
+# The own checks of the ECO layout run in the patched copy, on the ECO's build folder, with the
+# floorplan check on the final layout, since the ECO has no placement stage of its own.
+POLARITY_CHECKS := check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
+    scan-shift clamp-sim kit-timing
+
+# The sign-off configuration's list of removed cells must be the ECO stage's.
+polarity-checks: $(POLARITY)/$(POLARITY_FINAL).gds $(POLARITY)/design.json $(POLARITY)/1_synth.v
+	/usr/bin/python3 scripts/frozen_except.py $(POLARITY)/reports/$(POLARITY_FINAL).changes.txt \
+	    signoff/$(DESIGN)_polarity.toml --check; listed=$$?; \
+	/usr/bin/python3 scripts/check_floorplan.py $(POLARITY)/$(POLARITY_FINAL).def $(POLARITY)/1_synth.v \
+	    > $(POLARITY)/logs/check_floorplan.log 2>&1; floorplan=$$?; tail -n 3 $(POLARITY)/logs/check_floorplan.log; \
+	$(MAKE) -C $(POLARITY_SRC) -k -j4 BUILD=$(POLARITY_BUILD) FINAL=$(POLARITY_FINAL) THREADS=$(THREADS) $(POLARITY_CHECKS) \
+	    && test $$listed -eq 0 && test $$floorplan -eq 0
+
+$(POLARITY)/1_synth.v: $(POLARITY)/design.json
+	$(MAKE) -C $(POLARITY_SRC) BUILD=$(POLARITY_BUILD) THREADS=$(THREADS) synth
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the own checks, then the whole sign-off run. An own check
-# that fails does not stop the sign-off run, but fails the target.
+# From a clean checkout: release 2.0's flow to GDS, its own checks and its whole sign-off run, then the
+# polarity ECO to GDS, its own checks and its whole sign-off run. An own check that fails does not stop
+# a sign-off run, but fails the target.
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 RECORD ?=
@@ -451,7 +490,11 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) -k -j4 own-checks; echo $$? > $(BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=$(FINAL) $(RECORD); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) polarity-gds polarity-synth
+	$(MAKE) polarity-checks; echo $$? > $(POLARITY)/own_checks.status
+	signoff run signoff/$(DESIGN)_polarity.toml $(RECORD); echo $$? > $(POLARITY)/signoff.status
 	test "$$(cat $(BUILD)/own_checks.status)" = 0 && test "$$(cat $(BUILD)/signoff.status)" = 0
+	test "$$(cat $(POLARITY)/own_checks.status)" = 0 && test "$$(cat $(POLARITY)/signoff.status)" = 0
 
 clean:
 	rm -rf $(BUILD)

@@ -105,9 +105,9 @@ A negative frame (*Epidote-RIP interface*, Negative frames) can stream while the
 - The dispatcher copies the latched flag when it starts to walk the frame and sends it with every message of the frame. It takes the next frame only once its message queue is empty, so no message carries another frame's flag.
 - Each lane carries the flag beside the message through its queue, its edge pipeline and its building and expanding buffers.
 - Only lane 0's copy is read, because a frame opens on lane 0's first line of band 0. Synthesis removes the other lanes' copies.
-- The expander takes the flag from lane 0 when a frame opens (see Expander, Polarity).
+- The expander takes the flag from lane 0 on a frame's first line and passes it from line to line (see Expander, Polarity).
 
-The flag adds 25 registers, one always-on on ``reg_clk`` (``CTRL.NEGATIVE`` itself) and 24 switched on ``clk``. The core reset clears the flag in the intake, the dispatcher, the lane's buffers and the expander. The copies in the lane's queue and edge pipeline and the fetch's input register have no reset, like the data beside them, and each is loaded before it is read. After a power-up or a core reset the flag is therefore 0 wherever it is used, until a frame is taken.
+The flag adds 24 registers, one always-on on ``reg_clk`` (``CTRL.NEGATIVE`` itself) and 23 switched on ``clk``. The core reset clears the flag in the intake, the dispatcher, the lane's buffers and the expander. The copies in the lane's queue and edge pipeline and the fetch's input register have no reset, like the data beside them, and each is loaded before it is read. After a power-up or a core reset the flag is therefore 0 wherever it is used, until a frame is taken.
 
 Slope precision
 ~~~~~~~~~~~~~~~
@@ -148,7 +148,7 @@ Reading
     A beat reads its word's code and a window of 19 slots from the half's read pointer, which then moves on by the code, or by 19 for a dense word. A sparse word's toggles are the OR of the one-hot decodes of its first ``code`` offsets, and a dense word's are the window's first 128 bits. Each beat is the prefix XOR of its toggles, seeded with the last pixel of the beat before it in the line. The prefix XOR over 128 bits is seven levels deep and is pipelined, and ``pix_tdata`` comes from a register.
 
 Polarity
-    The fetch takes lane 0's flag when it opens a frame's first line and keeps it for the frame's other lines, and each line stores the flag beside its other line flags. From there the flag travels with the beat through the readout stages (select, window, toggles and prefix), with the same enables as the first-line flag. It cannot be taken from the line being read, because the readout runs four beats ahead of the output register, and the last four beats of a frame would then carry the next frame's polarity. The complement is applied once to each beat, where the prefix hands it to the output stage, so that the output register and the skid register both take complemented data. A beat held by ``pix_tready`` at 0 is therefore neither inverted twice nor sent uninverted from the skid register. The prefix still takes its seed for the next beat from the uncomplemented beat.
+    Each line stores a polarity flag beside its other line flags. A frame's first line takes lane 0's flag, which the fetch registers as it does lane 0's last-band flag, and every later line takes the flag of the line opened before it, one entry back in the four-entry store. From there the flag travels with the beat through the readout stages (select, window, toggles and prefix), with the same enables as the first-line flag. It cannot be taken from the line being read, because the readout runs four beats ahead of the output register, and the last four beats of a frame would then carry the next frame's polarity. The complement is applied once to each beat, where the prefix hands it to the output stage, so that the output register and the skid register both take complemented data. A beat held by ``pix_tready`` at 0 is therefore neither inverted twice nor sent uninverted from the skid register. The prefix still takes its seed for the next beat from the uncomplemented beat.
 
 Gather
     The read data of all lanes is registered at the east edge, next to the expander, before the lane is selected, so a whole cycle is left for the wire from the far lane column. A span therefore reaches the writer six cycles after the walk decides to read it (five after the read enable leaves the expander), and the fetch keeps up to eight reads in flight, which covers its loop of seven cycles.
