@@ -209,33 +209,43 @@ proc twin_net {net} {
 
 # REGISTERS
 # A new register is a scan flop of its model's type, with its model's clock leaf, reset and scan
-# enable, and enters the scan chain just ahead of its model. A leaf that already drives eight sinks
-# hands the register to the nearest leaf of the same tree that has room.
+# enable, and enters the scan chain just ahead of its model. Where the model's leaf already has eight
+# sinks, the register goes beside the sinks of the nearest leaf at the same depth of the same tree
+# that has room, and its data wires stretch instead of its clock wire. On a first trial the nearest
+# leaf of any depth was 0.39 ns early and the new scan link missed hold. A full reset net hands the
+# register to the nearest reset net at its own depth with room.
 
-proc leaf_sinks {net} {
-    set sinks 0
+proc loads {net} {
+    set count 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            incr sinks
+            incr count
         }
     }
-    return $sinks
+    return $count
 }
 
-proc clock_leaf {model} {
-    set net [pin_net $model CLK]
-    if {[leaf_sinks $net] < 8} {
+proc net_with_room {model pin x y} {
+    set net [pin_net $model $pin]
+    if {[loads $net] < 8} {
         return $net
     }
-    regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root
-    lassign [location $model] x y
+    set source [driver $net]
+    if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+        return [gate [[$source getMaster] getName] [string tolower $pin]_tie_$::made {} $x $y [is_aon $model]]
+    }
+    set root $net
+    set depth 0
+    while {[regexp {^sg13g2_(buf|inv)_} [[[driver $root] getMaster] getName]]} {
+        set root [[[driver $root] getFirstInput] getNet]
+        incr depth
+    }
     set best NULL
-    foreach candidate [$::block getNets] {
-        if {![regexp {^clknet_leaf_\d+_(.*)$} [$candidate getName] -> other] || $other ne $root
-            || [leaf_sinks $candidate] >= 8} {
+    foreach candidate [descendants $root $depth] {
+        if {[loads $candidate] >= 8} {
             continue
         }
-        lassign [location [driver $candidate]] cx cy
+        lassign [sink_centre $candidate] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "NULL" || $distance < $best_distance} {
             set best $candidate
@@ -243,21 +253,58 @@ proc clock_leaf {model} {
         }
     }
     if {$best eq "NULL"} {
-        error "polarity: no leaf of [$net getName]'s tree has room"
+        error "polarity: no net at the depth of [$net getName] in its tree has room for another load"
     }
+    note [format "%s: %s net %s, its loads %.0f um away" [plain_name $model] $pin [$best getName] [expr {$best_distance / double($::dbu)}]]
     return $best
+}
+
+proc sink_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [location [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The nets DEPTH buffers below NET
+proc descendants {net depth} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || [output_term $cell] eq "NULL" || [[output_term $cell] getNet] eq "NULL"
+            || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+            continue
+        }
+        set below [[output_term $cell] getNet]
+        if {$depth == 1} {
+            lappend nets $below
+        } else {
+            lappend nets {*}[descendants $below [expr {$depth - 1}]]
+        }
+    }
+    return $nets
 }
 
 set new_registers {}
 
 proc new_register {name model} {
     lassign [location $model] x y
+    set clock [net_with_room $model CLK $x $y]
+    if {$clock ne [pin_net $model CLK]} {
+        lassign [sink_centre $clock] x y
+    }
     regexp {(\$_[A-Z0-9_]+)$} [plain_name $model] -> suffix
     set flop [new_cell [[$model getMaster] getName] $name$suffix $x $y [is_aon $model]]
     set output [new_net $name]
     connect $flop Q $output
-    connect $flop CLK [clock_leaf $model]
-    connect $flop RESET_B [pin_net $model RESET_B]
+    connect $flop CLK $clock
+    connect $flop RESET_B [net_with_room $model RESET_B $x $y]
     connect $flop SCE [pin_net $model SCE]
     connect $flop SCD [pin_net $model SCD]
     connect $model SCD $output
@@ -407,9 +454,9 @@ if {[llength $shared] != 1} {
 set open_frame_first [$block findNet [lindex $shared 0]]
 
 # A frame's first line takes lane 0's polarity, every later line that of the line before it, which
-# the fetch line, counted modulo 4, selects one entry back.
+# the fetch line, counted modulo 4, selects one entry back. Gates that read nets of the start layout
+# stand beside those nets' drivers, so that the start layout's paths gain no long wire.
 set fetch u_core.u_expander.u_fetch
-lassign [location [register {u_core.u_expander.line_frame_first[0]}]] x y
 set line_flags [lmap line {0 1 2 3} {q_net [dict get $flag u_core.u_expander.line_negative\[$line\]]}]
 foreach bit {0 1} {
     set fetch_line($bit) [q_net [register $fetch.fetch_line\[$bit\]]]
@@ -419,18 +466,21 @@ foreach bit {0 1} {
         error "polarity: the line counters are not held in their true polarity"
     }
 }
+lassign [location [register $fetch.fetch_line\[0\]]] x y
 set previous_line [gate sg13g2_mux4_1 previous_line [list A0 [lindex $line_flags 3] A1 [lindex $line_flags 0] \
     A2 [lindex $line_flags 1] A3 [lindex $line_flags 2] S0 $fetch_line(0) S1 $fetch_line(1)] $x $y]
+lassign [location [driver $open_frame_first]] x y
 set open_negative [gate sg13g2_mux2_1 open_negative [list A0 $previous_line \
     A1 [q_net [dict get $flag $fetch.first_negative]] S $open_frame_first] $x $y]
 dict set twins [$open_frame_first getName] $open_negative
 
 # The readout's flag takes the flag of the line being read, through the hold gate of the stage beside it.
 set select [dict get $flag u_core.u_expander.select_negative]
-lassign [location $select] x y
+lassign [location [register {u_core.u_expander.read_line[0]}]] x y
 set line_polarity [gate sg13g2_mux4_1 read_line [list A0 [lindex $line_flags 0] A1 [lindex $line_flags 1] \
     A2 [lindex $line_flags 2] A3 [lindex $line_flags 3] S0 $read_line(0) S1 $read_line(1)] $x $y]
 lassign [hold_gate [register u_core.u_expander.window_first] [q_net [register u_core.u_expander.select_first]]] hold enable
+lassign [location [driver $hold]] x y
 set held [gate sg13g2_a22oi_1 select_hold [list A1 $enable A2 $line_polarity B1 [q_net $select] B2 $hold] $x $y]
 connect $select D [gate sg13g2_inv_1 select_next [list A $held] $x $y]
 
@@ -443,7 +493,7 @@ if {[[$cell getMaster] getName] ne "sg13g2_a21o_1" || [[pin_net $cell A1] getNam
 }
 set hold [pin_net $cell A2]
 set message_flag [dict get $flag u_core.u_dispatch.msg_negative]
-lassign [location $message_flag] x y
+lassign [location $cell] x y
 set loaded [gate sg13g2_nor2b_1 message_load [list A $hold B_N [q_net [dict get $flag u_core.u_dispatch.frame_negative]]] $x $y]
 connect $message_flag D [gate sg13g2_a21o_1 message_next [list A1 [q_net $message_flag] A2 $hold B1 $loaded] $x $y]
 
@@ -695,7 +745,43 @@ report_checks -path_delay max -corner slow -through [get_pins eco_polarity_compl
     -digits 3 > $reports.complement.txt
 repair_design -cap_margin 5 -slew_margin 5
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.01 -setup_margin 0.1 {*}$hold_repair_options
+
+# The XOR gates add about 0.3 ns to the prefix's paths into the output and skid registers. With the
+# kit's cell views that left pix_tdata 0.198 ns short at the slow corner on a first trial, where the
+# prefix's last levels drive long wires. Repair may buffer the start layout's nets in the fan-in of
+# those registers, and only buffer, so no start cell is resized or moved.
+set output_cone {}
+for {set bit 0} {$bit < 128} {incr bit} {
+    foreach name [list $output.pix_tdata\[$bit\] $output.skid_pixels\[$bit\]] {
+        set queue [list [list [driver [pin_net [register $name] D]] 0]]
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] cell level
+            set queue [lrange $queue 1 end]
+            if {$cell eq "NULL" || ![combinational $cell] || $level > 12} {
+                continue
+            }
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $output_cone [$net getName]]} {
+                    dict set output_cone [$net getName] $net
+                    if {[$iterm isInputSignal]} {
+                        lappend queue [list [driver $net] [expr {$level + 1}]]
+                    }
+                }
+            }
+        }
+    }
+}
+set released 0
+foreach net $held_nets {
+    if {[dict exists $output_cone [$net getName]]} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+note "$released nets in the output stage's fan-in open to buffering"
+repair_timing -setup -setup_margin 0.1 -sequence buffer
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.1 {*}$hold_repair_options
 summary "functional repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports.electrical.txt
 
@@ -709,127 +795,29 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
-report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $reports.setup.txt
+report_checks -path_delay max -group_path_count 10 -slack_max 0.05 -digits 3 > $reports.setup.txt
+report_checks -path_delay max -corner slow_kit -to [get_pins -of_objects [get_cells u_core.u_expander.u_output.pix_tdata*] -filter "direction == input"] \
+    -group_path_count 3 -digits 3 > $reports.output_stage.txt
 report_checks -path_delay min -group_path_count 10 -slack_max 0.02 -digits 3 > $reports.hold.txt
 
-# PLACEMENT ON FILLER SITES
-# A new cell takes the nearest run of fillers, in its own domain's rows, that starts at a filler and
-# is wide enough. The fillers it covers go, and the rest of the run's last filler is filled again.
-# No other cell moves.
-
-set fill_masters {}
-foreach width {8 4 2 1} {
-    dict set fill_masters $width [$db findMaster sg13g2_fill_$width]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set fill_rows {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        dict lappend fill_rows $y [list $x [[$inst getMaster] getWidth] $inst]
-    }
-}
-dict for {y fillers} $fill_rows {
-    dict set fill_rows $y [lsort -integer -index 0 $fillers]
-}
-set row_ys [lsort -integer [dict keys $fill_rows]]
-set refilled 0
-
-proc fill_span {x y width orient aon} {
-    set sites [expr {$width / $::site_width}]
-    set fillers {}
-    foreach size {8 4 2 1} {
-        while {$sites >= $size} {
-            set master [dict get $::fill_masters $size]
-            set filler [odb::dbInst_create $::block $master eco_polarity_fill_$::refilled]
-            incr ::refilled
-            $filler setOrient $orient
-            $filler setLocation $x $y
-            $filler setPlacementStatus PLACED
-            if {$aon} {
-                [$::block findGroup PD_AON] addInst $filler
-            }
-            lappend fillers [list $x [$master getWidth] $filler]
-            incr x [$master getWidth]
-            incr sites -$size
-        }
-    }
-    return $fillers
-}
-
-proc place_on_fillers {inst} {
-    lassign [$inst getLocation] tx ty
-    set width [[$inst getMaster] getWidth]
-    set aon [is_aon $inst]
-    set best {}
-    foreach radius {20000 60000 200000} {
-        foreach y $::row_ys {
-            if {abs($y - $ty) > $radius} {
-                continue
-            }
-            set fillers [dict get $::fill_rows $y]
-            set count [llength $fillers]
-            for {set first 0} {$first < $count} {incr first} {
-                lassign [lindex $fillers $first] x0 w0 f0
-                if {[is_aon $f0] != $aon} {
-                    continue
-                }
-                set cost [expr {abs($x0 - $tx) + abs($y - $ty)}]
-                if {$best ne "" && $cost >= [lindex $best 0]} {
-                    continue
-                }
-                set end [expr {$x0 + $w0}]
-                set last $first
-                while {$end - $x0 < $width && $last + 1 < $count} {
-                    lassign [lindex $fillers [expr {$last + 1}]] x1 w1 f1
-                    if {$x1 != $end || [is_aon $f1] != $aon} {
-                        break
-                    }
-                    incr last
-                    set end [expr {$x1 + $w1}]
-                }
-                if {$end - $x0 >= $width} {
-                    set best [list $cost $y $first $last]
-                }
-            }
-        }
-        if {$best ne ""} {
-            break
-        }
-    }
-    if {$best eq ""} {
-        error "polarity: no filler run for [plain_name $inst]"
-    }
-    lassign $best cost y first last
-    set fillers [dict get $::fill_rows $y]
-    lassign [lindex $fillers $first] x0 w0 f0
-    lassign [lindex $fillers $last] xl wl fl
-    set orient [$f0 getOrient]
-    foreach item [lrange $fillers $first $last] {
-        set filler [lindex $item 2]
-        lappend ::removed [list [plain_name $filler] "filler whose site a new cell takes"]
-        odb::dbInst_destroy $filler
-    }
-    $inst setOrient $orient
-    $inst setLocation $x0 $y
-    $inst setPlacementStatus PLACED
-    set rest [expr {$xl + $wl - $x0 - $width}]
-    set refill [fill_span [expr {$x0 + $width}] $y $rest $orient $aon]
-    dict set ::fill_rows $y [concat [lrange $fillers 0 [expr {$first - 1}]] $refill [lrange $fillers [expr {$last + 1}] end]]
-    return [expr {$cost / double($::dbu)}]
-}
+source flow/filler_sites.tcl
+index_fillers eco_polarity_fill_
 
 # Cells that repair added join their domain first, as in every repair of this flow.
 join_domains
 set placed 0
-set farthest 0
+set farthest {0 none}
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]] && ![string match eco_polarity_fill_* [plain_name $inst]]} {
-        set farthest [expr {max($farthest, [place_on_fillers $inst])}]
+        set distance [place_on_fillers $inst]
+        if {$distance > [lindex $farthest 0]} {
+            set farthest [list $distance [plain_name $inst]]
+        }
         incr placed
     }
 }
-note [format "%d new cells placed on filler sites, farthest %.1f um from its aim, %d fillers added" $placed $farthest $refilled]
+note [format "%d new cells placed on filler sites, farthest %.1f um from its aim (%s), %d fillers added" \
+    $placed {*}$farthest $refilled]
 check_placement -verbose
 
 # CHANGES

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the removed cells of the polarity ECO into the except list of its sign-off configuration."""
+"""Writes the removed cells of the polarity ECO's stages into the except list of its sign-off configuration."""
 import argparse
 import re
 import sys
@@ -8,27 +8,37 @@ BEGIN = "# REMOVED CELLS (written by scripts/frozen_except.py from the ECO stage
 END = "# END OF REMOVED CELLS"
 
 
-def removed_cells(changes):
+# Sign-off's frozen check leaves fillers out, and fails on a listed name that matches no change, so
+# the fillers that new cells replace stay in the stage's list alone.
+def removed_cells(lists):
     cells = []
-    for line in open(changes):
+    fillers = 0
+    lines = [line for changes in lists for line in open(changes)]
+    for line in lines:
         match = re.match(r"removed (\S+): (.+)$", line.strip())
-        if match:
+        if not match:
+            continue
+        if match.group(2).startswith("filler"):
+            fillers += 1
+        else:
             cells.append(match.group(1))
-    if not cells:
-        sys.exit(f"frozen_except: no removed cell in {changes}")
+    if not cells and not fillers:
+        sys.exit(f"frozen_except: no removed cell in {' '.join(lists)}")
     return cells
 
 
 def block(cells):
-    lines = [BEGIN, "except = ["]
-    lines += [f'  "{name}",' for name in cells]
-    lines += ["]", END]
+    lines = [BEGIN, "except = [" if cells else "except = []"]
+    if cells:
+        lines += [f'  "{name}",' for name in cells]
+        lines += ["]"]
+    lines += [END]
     return "\n".join(lines)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("changes")
+    parser.add_argument("changes", nargs="+", help="the stages' lists of changes, in order")
     parser.add_argument("configuration")
     parser.add_argument("--check", action="store_true", help="fail if the list differs, and write nothing")
     arguments = parser.parse_args()
