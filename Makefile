@@ -439,18 +439,34 @@ $(POLARITY)/design.json: $(POLARITY)/stamps/src.sha
 
 polarity-synth: $(POLARITY)/1_synth.v
 
-# The ECO stage works on the repaired layout of release 2.0 and on sign-off's extraction of it.
+# The change works on the repaired layout of release 2.0 and on sign-off's extraction of it. A repair
+# of the routed change on sign-off's extraction of it follows, as for release 2.0.
 polarity: $(POLARITY)/$(POLARITY_FINAL).odb
 
-$(POLARITY)/stamps/$(POLARITY_FINAL).sha: $(BUILD)/$(FINAL).odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) flow/polarity.tcl flow/domains.tcl constraints/shift.sdc,)
+$(POLARITY)/stamps/8_0_polarity.sha: $(BUILD)/$(FINAL).odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/polarity.tcl flow/filler_sites.tcl flow/domains.tcl,)
 
-$(POLARITY)/$(POLARITY_FINAL).odb: $(POLARITY)/stamps/$(POLARITY_FINAL).sha $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef
+$(POLARITY)/8_0_polarity.odb: $(POLARITY)/stamps/8_0_polarity.sha $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(POLARITY)/logs $(POLARITY)/reports
 	rm -f $@ $(@:.odb=.def)
 	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
-	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_SCRIPTS=flow/polarity.tcl FLOW_REPORTS=$(POLARITY)/reports/$(POLARITY_FINAL) \
+	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_SCRIPTS=flow/polarity.tcl FLOW_REPORTS=$(POLARITY)/reports/8_0_polarity \
 	FLOW_EXTRACTION=$(FINAL_EXTRACTION)/parasitics \
+	    $(call lay_out,$(POLARITY)/logs/8_0_polarity.log)
+	cat $(POLARITY)/reports/8_0_polarity.summary.txt
+
+$(POLARITY)/extraction/parasitics/slow_1p08V_125C.spef: $(POLARITY)/8_0_polarity.odb
+	signoff run signoff/$(DESIGN).toml -D build=$(POLARITY) -D stage=8_0_polarity --only parasitics --out $(POLARITY)/extraction \
+	    > $(POLARITY)/logs/8_0_extraction.log 2>&1 || { tail -n 20 $(POLARITY)/logs/8_0_extraction.log; exit 1; }
+
+$(POLARITY)/stamps/$(POLARITY_FINAL).sha: $(POLARITY)/8_0_polarity.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/polarity_repair.tcl flow/filler_sites.tcl flow/domains.tcl,)
+
+$(POLARITY)/$(POLARITY_FINAL).odb: $(POLARITY)/stamps/$(POLARITY_FINAL).sha $(POLARITY)/extraction/parasitics/slow_1p08V_125C.spef
+	rm -f $@ $(@:.odb=.def)
+	FLOW_INPUT=$(POLARITY)/8_0_polarity.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
+	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_SCRIPTS=flow/polarity_repair.tcl FLOW_REPORTS=$(POLARITY)/reports/$(POLARITY_FINAL) \
+	FLOW_EXTRACTION=$(POLARITY)/extraction/parasitics \
 	    $(call lay_out,$(POLARITY)/logs/$(POLARITY_FINAL).log)
 	cat $(POLARITY)/reports/$(POLARITY_FINAL).summary.txt
 
@@ -468,8 +484,8 @@ POLARITY_CHECKS := check-domains check-clocks check-tm2 check-bus-wires switched
 
 # The sign-off configuration's list of removed cells must be the ECO stage's.
 polarity-checks: $(POLARITY)/$(POLARITY_FINAL).gds $(POLARITY)/design.json $(POLARITY)/1_synth.v
-	/usr/bin/python3 scripts/frozen_except.py $(POLARITY)/reports/$(POLARITY_FINAL).changes.txt \
-	    signoff/$(DESIGN)_polarity.toml --check; listed=$$?; \
+	/usr/bin/python3 scripts/frozen_except.py $(POLARITY)/reports/8_0_polarity.changes.txt \
+	    $(POLARITY)/reports/$(POLARITY_FINAL).changes.txt signoff/$(DESIGN)_polarity.toml --check; listed=$$?; \
 	/usr/bin/python3 scripts/check_floorplan.py $(POLARITY)/$(POLARITY_FINAL).def $(POLARITY)/1_synth.v \
 	    > $(POLARITY)/logs/check_floorplan.log 2>&1; floorplan=$$?; tail -n 3 $(POLARITY)/logs/check_floorplan.log; \
 	$(MAKE) -C $(POLARITY_SRC) -k -j4 BUILD=$(POLARITY_BUILD) FINAL=$(POLARITY_FINAL) THREADS=$(THREADS) $(POLARITY_CHECKS) \
