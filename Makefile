@@ -246,9 +246,11 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(BUILD)/$(FINAL).gds
 	$(call read_views,typ_0.1.4,READ_VIEW=model READ_CORNER=typ READ_REVISION=0.1.4)
 	$(call read_views,fast_0.1.3,READ_VIEW=model READ_CORNER=fast READ_REVISION=0.1.3)
 	$(call read_views,fast_0.1.4,READ_VIEW=model READ_CORNER=fast READ_REVISION=0.1.4)
-	$(call read_views,netlist_slow,READ_VIEW=netlist READ_CORNER=slow)
-	$(call read_views,netlist_typ,READ_VIEW=netlist READ_CORNER=typ)
-	$(call read_views,netlist_fast,READ_VIEW=netlist READ_CORNER=fast)
+	$(call read_views,netlist_slow_0.1.3,READ_VIEW=netlist READ_CORNER=slow READ_REVISION=0.1.3)
+	$(call read_views,netlist_slow_0.1.4,READ_VIEW=netlist READ_CORNER=slow READ_REVISION=0.1.4)
+	$(call read_views,netlist_typ_0.1.4,READ_VIEW=netlist READ_CORNER=typ READ_REVISION=0.1.4)
+	$(call read_views,netlist_fast_0.1.3,READ_VIEW=netlist READ_CORNER=fast READ_REVISION=0.1.3)
+	$(call read_views,netlist_fast_0.1.4,READ_VIEW=netlist READ_CORNER=fast READ_REVISION=0.1.4)
 	$(call read_views,power,READ_VIEW=power)
 	/usr/bin/python3 scripts/read_gds.py $(VIEWS).new/$(DESIGN).gds $(VIEWS).new/$(DESIGN).lef > $(LOGS)/read_views_gds.log 2>&1; \
 	    status=$$?; tail -n 1 $(LOGS)/read_views_gds.log; test $$status -eq 0
@@ -361,15 +363,15 @@ $(CHECKS)/switched_cells.txt: $(BUILD)/$(FINAL).odb scripts/switched_cells.tcl
 own-checks: check-floorplan check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
     scan-shift clamp-sim kit-timing
 
-# TIMING WITH THE KIT'S CELL VIEWS
-# Sign-off times the cells with the flow platform's copy of their views. A chip flow reads the kit's
-# own, a newer revision, so every mode is also timed with those at the slow and fast corners, on
+# TIMING WITH BOTH REVISIONS OF THE CELL VIEWS
+# Sign-off times the cells with the flow platform's copy of their views (0.1.3). A chip flow reads the
+# kit's own, a newer revision (0.1.4), so every mode is timed with both at the slow and fast corners, on
 # sign-off's extraction, one mode and corner a session as sign-off does. Any negative slack fails.
 
 .PHONY: kit-timing
 
 KIT_TIMING := $(REPORTS)/kit_timing
-KIT_SCENES := $(foreach mode,func standby shift,$(foreach corner,slow_kit fast_kit,$(mode)_$(corner)))
+KIT_SCENES := $(foreach mode,func standby shift,$(foreach corner,slow fast slow_kit fast_kit,$(mode)_$(corner)))
 
 $(KIT_TIMING)/%.txt: $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/correlate.tcl
 	mkdir -p $(@D) $(LOGS)

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Worst setup and hold slack per mode with the kit's cell views, as an RST table; fails on a miss."""
+"""Worst setup and hold slack per mode with both revisions of the cell views, as an RST table; fails on a miss."""
 import sys
 
 MODES = ("func", "standby", "shift")
-CORNERS = ("slow_kit", "fast_kit")
+CORNERS = ("slow", "fast", "slow_kit", "fast_kit")
+SETUP = ("slow", "slow_kit")
+HOLD = ("fast", "fast_kit")
 
 
 def main():
@@ -23,13 +25,17 @@ def main():
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    print("   * - Mode\n     - Setup, slow_kit\n     - Hold, fast_kit")
+    print("   * - Mode\n     - Setup, slow\n     - Hold, fast\n     - Setup, slow_kit\n     - Hold, fast_kit")
     misses = []
     for mode in MODES:
-        setup = slacks[(mode, "slow_kit")][0]
-        hold = slacks[(mode, "fast_kit")][1]
-        print(f"   * - {mode}\n     - {setup:+.3f}\n     - {hold:+.3f}")
-        misses += [f"{mode} setup {setup:+.3f} ns"] * (setup < 0) + [f"{mode} hold {hold:+.3f} ns"] * (hold < 0)
+        row = []
+        for setup_corner, hold_corner in zip(SETUP, HOLD):
+            setup = slacks[(mode, setup_corner)][0]
+            hold = slacks[(mode, hold_corner)][1]
+            row += [setup, hold]
+            misses += [f"{mode} setup {setup:+.3f} ns at {setup_corner}"] * (setup < 0)
+            misses += [f"{mode} hold {hold:+.3f} ns at {hold_corner}"] * (hold < 0)
+        print(f"   * - {mode}" + "".join(f"\n     - {slack:+.3f}" for slack in row))
     print()
     if misses:
         print("kit_timing: FAIL, " + ", ".join(misses))

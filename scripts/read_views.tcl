@@ -86,13 +86,16 @@ proc untimed_outputs {path} {
     return $found
 }
 
-proc cell_libraries {corner} {
+# The kit's cell views (revision 0.1.4), or with REVISION 0.1.3 the flow platform's copy, which
+# sign-off reads. The SRAM views are the kit's in both.
+proc cell_libraries {corner {revision 0.1.4}} {
     set names [dict get {
         slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
         typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
         fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
     } $corner]
-    set files [list $::kit_dir/sg13g2_stdcell/lib/[lindex $names 0].lib]
+    set cells [dict get [list 0.1.4 $::kit_dir/sg13g2_stdcell/lib 0.1.3 $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib] $revision]
+    set files [list $cells/[lindex $names 0].lib]
     foreach master $::sram_masters {
         lappend files $::kit_dir/sg13g2_sram/lib/${master}_[lindex $names 1].lib
     }
@@ -303,7 +306,8 @@ switch $view {
         # Liberty alone, each mode's SDC is read into a mode of its own, and each mode is timed as a scene.
 
         set corners [list $::env(READ_CORNER)]
-        foreach library [cell_libraries [lindex $corners 0]] {
+        set revision [expr {[info exists ::env(READ_REVISION)] ? $::env(READ_REVISION) : "0.1.4"}]
+        foreach library [cell_libraries [lindex $corners 0] $revision] {
             read_liberty [need $library]
         }
         read_verilog [need $views.v]
@@ -325,7 +329,7 @@ switch $view {
         }
         foreach mode $modes {
             foreach corner $corners {
-                define_scene $mode\_$corner -mode $mode -liberty [cell_libraries $corner] -spef $corner
+                define_scene $mode\_$corner -mode $mode -liberty [cell_libraries $corner $revision] -spef $corner
             }
         }
 
@@ -363,7 +367,7 @@ switch $view {
             foreach corner $corners {
                 set setup [worst_slack max [list -scenes $mode\_$corner]]
                 set hold [worst_slack min [list -scenes $mode\_$corner]]
-                puts "read_views: $mode at $corner: setup slack $setup ns, hold slack $hold ns"
+                puts "read_views: $mode at $corner with cell views $revision: setup slack $setup ns, hold slack $hold ns"
             }
         }
     }
