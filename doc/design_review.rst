@@ -1,7 +1,7 @@
 Epidote-RIP design review
 =========================
 
-The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths.
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths. The ECO then found free sites for every new cell, but no clock leaf with room within 100 um of any new switched register's model (*Epidote-RIP specification*, Release 2.1).
 
 Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
@@ -138,14 +138,14 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - The released bench fails the start-up of every run unless ``ID[31:8]`` reads 0x5249_01, and its register run compares the whole ``ID``. An ``ID`` of version 2 therefore fails all 12 runs, and the project's gate-level, clamp and unit benches check the same value. The plan also counted on tie cells for the ``ID``, which synthesis did not leave, because it folded the value into the read-data logic of bits 9:8.
      - high
      - Release 2.1's bench is a patched copy of the released bench and model, which keeps every check and expects version 2. The project's own benches that read the ``ID`` get patched copies too. The new version is made as a change of the read-data logic.
-     - the patched bench on the RTL and on both netlists, whose register run reads ``ID`` and ``CTRL``
+     - the patched bench on the RTL and on both netlists, whose register run reads ``ID`` and ``CTRL``, and the patched gate-level, clamp and unit benches, each seen to fail on release 2.0
    * - DR-26
      - The bench allows at most twelve runs and already has twelve, so a new run for the polarity would fail the bench check. A separate bench does not count at a release, and mutants in the new logic would then go unseen there.
      - medium
      - The polarity cases go into existing runs of the patched bench (``frames``, ``backpressure``, ``light``, ``power`` and ``registers``), within the bench check's limits of 12 runs and 40 s.
-     - mutants drawn from the patched RTL with the new logic in the draw
+     - mutants drawn from the patched RTL with the new logic in the draw: two of the 50 drawn lie in the new logic and both are caught
    * - DR-27
      - The output stage has a skid register beside the output register, and the prefix takes its seed for the next beat from the beat it hands on. An inversion at the output register's data input alone sends the skid register's beat uninverted after each stall. An inversion placed ahead of the seed's tap sends every odd beat of a line uninverted. A flag taken from the line being read puts the next frame's polarity on the last four beats of a frame.
      - high
      - The complement is applied once, where the prefix hands the beat to the output stage, and feeds both registers. The seed stays on the uncomplemented beat, and the flag travels with the beat through the readout stages.
-     - a negative frame with ``pix_tready`` low on alternate beats across a change of polarity, a blank negative line (64 beats of all ones) and a negative span over pixel 127 of the first beat, in the patched bench, and two faulty variants of the change (the complement at the output register's input, the flag without its pipeline), each of which the patched bench must fail
+     - a negative frame with ``pix_tready`` low on alternate beats across a change of polarity, a blank negative line (64 beats of all ones) and a negative span over pixel 127 of the first beat, in the patched bench (``+test=backpressure``, ``+test=light``, ``+test=edges``), and two faulty variants of the change, each seen to fail the patched bench: the complement at the output register's input (``+test=power`` and ``+test=backpressure`` fail) and the flag without its pipeline (``+test=frames`` and ``+test=backpressure`` fail)

@@ -422,3 +422,21 @@ The change is a functional ECO on release 2.0's routed database:
 - Incremental routing, repair of the new nets, extraction and GDS follow.
 
 Synthesis folded the ``ID`` value into the read-data logic and left no tie cells for it. The new version is therefore a change of the read-data logic of bits 9:8 at address 0. Ports, pins and outline are those of release 2.0, so the LEF does not change.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+We make each new register of the flag's path as the twin of a register of release 2.0 whose next state has the same function once the flag's nets replace the frame-last flag's or the band count's: the intake's and the dispatcher's band counts, the message's frame-last bit, its copies in lane 0's queue and edge pipeline, its build and expanding buffers, the fetch's register of lane 0's frame-last flag, the expander's first-line flags and the readout's first-beat flags. Each gate of the model's cone that reads a replaced net, directly or through other gates, is copied beside the original. The enables and the rest of the cone are shared. The read-line and previous-line multiplexers, the readout's select stage and the message register are built by hand on the hold gates of the registers beside them. The new read data is the old next state with the accepted read of ``CTRL`` or ``ID`` forced in, so the register file's gates are not rebuilt.
+
+Each new register is the scan flop of its model, takes its model's scan enable and enters the chain just ahead of it. It takes its model's clock leaf and reset net where they drive fewer than eight pins. Otherwise it takes the nearest leaf and reset net at the same depth of the same tree with room, and stands beside that leaf's sinks, so that its clock arrives as the leaf's other sinks do and its data wires stretch instead. Gates that read nets of release 2.0 stand beside those nets' drivers.
+
+A new cell takes the nearest run of fillers in its own domain's rows, and the rest of a filler it covers is filled again, so no cell of release 2.0 moves. Repair in the change's stage works on the new nets and on the nets whose pins the change altered, with every other cell and net held and every cell locked in place. A second stage then repairs the routed change on sign-off's extraction of it, as release 2.0's routed repair does, by buffers alone with every cell locked: routing round the new cells lengthened some of the prefix's nets (*Epidote-RIP runs*, The polarity ECO on the layout of release 2.0).
+
+The cells added are bounded at 430, fillers aside as sign-off counts them:
+
+- The change itself has 190 cells: 24 registers, 128 XOR gates, 18 buffers in a two-level tree that drives the XOR gates eight apiece, 11 read-data gates, 7 gates of the line, readout and message flags, the inverter of the band count's polarity and the delay cell of ``rst_n``.
+- Copies of the models' cones: two gates (the hold gate and its inverter) for each of the 20 registers made as twins, and up to 20 repeaters on the message's path from the dispatcher to lane 0, 60 in all.
+- Repair of the new nets: one cell for each of about 50 nets that run far, the data and scan nets of the 23 switched registers that stand away from their models and the flag's path to the intake.
+- Repair of the routed change: at most one buffer for each of the 128 bits of the output stage, whose paths the XOR lengthens.
+
+Layout L41 added 370 cells (285 in the change's stage, 85 in the repair), and sign-off's frozen check holds ports, pins, pin order, outline and placement to L40.

@@ -284,3 +284,43 @@ Coverage and mutants
 Sign-off measures coverage over the twelve bench runs and draws its mutants from the RTL as synthesis reads it. In run S3 the runs reached 99.4% of the lines (1,018 of 1,024) and 99.3% of the branches (442 of 445), and caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The lines not reached are listed in sign-off's ``coverage/uncovered.txt``; they are in the dispatcher's and the sequencer's rarely taken arms.
 
 The draw once failed before any mutant was on, because a variable part-select write in the lane (``build_count[7 * count_line +: 7]``) is written back by synthesis as a slice that starts at a negative index, which the simulator places wrongly. The RTL now writes the four slices through fixed offsets. The survivors of earlier draws each gave the bench a case: a held last beat of a frame, an overflow in each lane alone, a frame of all 256 bands after an aborted one, records in bands with each bit of the band number set, a 16-band frame of 400 one-line records, and a test-mode section at the end of the register run. The four survivors of S3, and why no short test reaches them, are in the record of that run.
+
+Release 2.1
+-----------
+
+Release 2.1 is verified on the patched copy of the sources that ``make polarity-src`` writes under ``build/polarity/src``. The released bench and model in ``tb/`` and ``model/`` stay as they are, and the locked bench still passes on release 2.0. The patched bench keeps every check of the released one, expects ``ID`` 0x5249_0208 and adds the polarity to its existing twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - four frames of alternating polarity, each received while the one before streams, an aborted negative frame, ``CTRL`` written in mid-frame and on the edge that takes a first beat
+     - ``+test=frames``
+   * - negative, positive and negative frames with ``pix_tready`` low on alternate beats, so beats pass the skid register across each change
+     - ``+test=backpressure``
+   * - a blank negative frame of two bands, 4,096 beats of all ones without an idle cycle
+     - ``+test=light``
+   * - negative lines whose spans end at, start on or cover pixel 127 of the first beat
+     - ``+test=edges``
+   * - ``NEGATIVE`` through a drain, a power-down, a power-up, a quick power cycle and a supply fault, with negative frames after each power-up
+     - ``+test=power``
+   * - ``NEGATIVE`` kept through ``rst_n`` and cleared by ``reg_rst_n``
+     - ``+test=reset_core``, ``+test=reset_reg``
+   * - a negative frame of 600 records
+     - ``+test=overflow``
+   * - ``ID``, ``CTRL`` bit 2 write and read, its reset value and the byte strobe
+     - ``+test=registers``
+
+On the patched RTL the bench passed in 21.6 s of simulation, with 99.5% of lines (1,215 of 1,221) and 99.4% of branches (503 of 506) covered, and no line that the RTL patch adds among the uncovered ones. Sign-off's draw of mutants caught 27 of 30 and 18 of 20 in control logic. Two drawn mutants lie in the new logic, ``beat_negative`` stuck at 0 and the match of ``frame_ready`` that loads the dispatcher's flag stuck at 0, and both were caught. Draws with other seeds, run for review only, caught 26 of 30 (seed 2) and 22 of 30 (seed 3), the survivors of seed 3 all in logic of release 2.0. Two faulty variants of the change in ``eco/polarity/faults`` are sign-off faults of the ECO's configuration, and each fails the patched bench. The complement at the output register's input fails ``+test=power`` and ``+test=backpressure`` on beats from the skid register. The flag taken from the line being read fails ``+test=frames`` and ``+test=backpressure`` on beats 60 to 63 of a frame's last line.
+
+The project's own benches have patched copies in ``eco/polarity/tests.patch``:
+
+- The expander's unit bench drives ``lane_negative`` with each band's polarity and compares every beat with the model's bitmap, complemented in negative frames, at both lane counts and four-state. Two phases run one-band frames back to back, at full rate and with ``pix_tready`` low on every other cycle. ``make bad-polarity``, ``bad-polarity-ahead`` and ``bad-polarity-skid`` fail it with no complement, with the flag taken three stages early and with the skid register loaded uncomplemented.
+- The always-on unit bench checks ``ID`` version 2 and ``CTRL.NEGATIVE`` through both resets, a power-down and two supply faults.
+- The gate-level bench checks ``ID`` version 2, ``CTRL`` bit 2 and a negative frame after a core reset whose blank band must come out as ones.
+- The clamp simulation sets ``NEGATIVE`` with the power-down write, keeps the line in flight at the drain positive, and compares negative frames after the power-up and after the supply fault with the patched model.
+
+Each new check was seen to fail on release 2.0's RTL or netlists or on a copy broken on purpose. The always-on unit bench's default target stops at its lint step on four warnings in the expander's writer and store, which release 2.0 gives too, so its lint at eight lanes is not reached. Its run target passes. The gate-level bench takes its expected frame from its own rectangles, not from the model. The expander's unit bench shows each frame's polarity on every band, so a design that read lane 0's flag again at a later band of the same frame would pass it.
+
+The ECO's netlist is proved equal to the patched RTL by the equivalence checker and by sign-off's ``equiv`` and ``rtl`` checks, and every own check of the layout runs on the ECO layout within ``make polarity-checks`` (*Epidote-RIP runs*, The polarity ECO on the layout of release 2.0).

@@ -31,9 +31,11 @@ except = []
 # END OF REMOVED CELLS
 
 # TARGETS
-# No start cell moves. The cells added are bounded in the specification (Release 2.1): at most 330
-# cells of logic and, for each placed cell, at most three fillers where it leaves part of a filler's
-# site free.
+# No start cell moves. The cells added, fillers aside as sign-off counts them, are bounded in the
+# specification (Release 2.1) at 430: the change's 190 cells, two copied gates for each of the 20
+# registers made as twins and 20 copied repeaters on the message's way to lane 0, one repair cell for
+# each of the 50 new nets that run far, and at most one buffer for each of the 128 bits of the output
+# stage in the repair of the routed change.
 
 [[goal]]
 figure = "cells_moved"
@@ -41,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1320
+max = 430
 
 # FAULTS
 # Two faulty variants of the change, applied to the patched copy, must each fail the patched bench.
