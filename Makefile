@@ -479,6 +479,13 @@ $(POLARITY)/$(POLARITY_FINAL).gds: $(POLARITY)/$(POLARITY_FINAL).odb flow/merge_
 	    || { tail -n 20 $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log; exit 1; }
 	tail -n 1 $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log
 
+# doc/figures/layout_polarity.png is drawn by this rule from the ECO's last DEF, as for release 2.0.
+.PHONY: polarity-picture
+
+polarity-picture: $(POLARITY)/$(POLARITY_FINAL).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(POLARITY)/$(POLARITY_FINAL).def FLOW_PICTURE=doc/figures/layout_polarity.png \
+	    openroad -no_splash -exit flow/picture.tcl > $(POLARITY)/logs/picture.log 2>&1 || { tail -n 20 $(POLARITY)/logs/picture.log; exit 1; }
+
 # The own checks of the ECO layout run in the patched copy, on the ECO's build folder, with the
 # floorplan check on the final layout, since the ECO has no placement stage of its own.
 POLARITY_CHECKS := check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
