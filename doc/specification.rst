@@ -434,7 +434,7 @@ A new cell takes the nearest run of fillers in its own domain's rows, and the re
 
 The cells added are bounded at 430, fillers aside as sign-off counts them:
 
-- The change itself has 190 cells: 24 registers, 128 XOR gates, 18 buffers in a two-level tree that drives the XOR gates eight apiece, 11 read-data gates, 7 gates of the line, readout and message flags, the inverter of the band count's polarity and the delay cell of ``rst_n``.
+- The change itself has 191 cells: 24 registers, 128 XOR gates, 18 buffers in a two-level tree that drives the XOR gates eight apiece, 11 read-data gates, 7 gates of the line, readout and message flags, the inverter of the band count's polarity and the two delay cells of ``rst_n`` at the reset synchronizers.
 - Copies of the models' cones: two gates (the hold gate and its inverter) for each of the 20 registers made as twins, and up to 20 repeaters on the message's path from the dispatcher to lane 0, 60 in all.
 - Repair of the new nets: one cell for each of about 50 nets that run far, the data and scan nets of the 23 switched registers that stand away from their models and the flag's path to the intake.
 - Repair of the routed change: at most one buffer for each of the 128 bits of the output stage, whose paths the XOR lengthens.

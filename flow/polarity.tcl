@@ -667,11 +667,14 @@ note "read data of ID bits 9:8 and CTRL bit 2 changed"
 
 # RESET HOLD IN SHIFT
 # Read back with the kit's cell views and the hand-off parasitics, rst_n reached the first stage of
-# the core reset synchronizer 0.032 ns inside its hold window in shift mode at the fast corner. A
-# delay cell at that register's data pin holds it and lies on no other path.
-set first_stage [register u_aon.u_core_reset_sync.stage_first]
-lassign [location $first_stage] x y
-connect $first_stage D [gate sg13g2_dlygate4sd1_1 reset_hold [list A [pin_net $first_stage D]] $x $y 1]
+# the core reset synchronizer 0.032 ns inside its hold window in shift mode at the fast corner, and
+# with that mended the first stage of the clk reset synchronizer 0.023 ns inside it. A delay cell at
+# each register's data pin holds it and lies on no other path.
+foreach synchronizer {core clk} {
+    set first_stage [register u_aon.u_${synchronizer}_reset_sync.stage_first]
+    lassign [location $first_stage] x y
+    connect $first_stage D [gate sg13g2_dlygate4sd1_1 ${synchronizer}_reset_hold [list A [pin_net $first_stage D]] $x $y 1]
+}
 
 # UNUSED BUFFERS
 # A buffer of the prefix's output that fed only the output stage drives nothing now and goes.

@@ -32,7 +32,7 @@ except = []
 
 # TARGETS
 # No start cell moves. The cells added, fillers aside as sign-off counts them, are bounded in the
-# specification (Release 2.1) at 430: the change's 190 cells, two copied gates for each of the 20
+# specification (Release 2.1) at 430: the change's 191 cells, two copied gates for each of the 20
 # registers made as twins and 20 copied repeaters on the message's way to lane 0, one repair cell for
 # each of the 50 new nets that run far, and at most one buffer for each of the 128 bits of the output
 # stage in the repair of the routed change.
