@@ -5,6 +5,33 @@ Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2,
 
 Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L40, the layout of release 2.0, which sign-off run S14 built from a clean checkout of commit 1112ab8, with the RTL frozen at commit 7c51b2b. Every own check of the block passed, and S14 and the release run R2 gave SIGNOFF PASS (record *Release 2.0*). L40 differs from L39, the last layout before the release, in the routed repair, which now also mends setup with the kit's own cell views, in repeaters spaced along the bus wires, and in fewer tie cells at the SRAM pins. The outline, SRAMs, always-on region, straps, taps and pins are those of L37 to L39, and the pins and supply taps stand where they stood in L35, the first eight-lane layout that sign-off ran on (run S7). Release 1.0 was built with ``LANES`` = 4 and 13 SRAMs (layout L32, sign-off run S5), and the few figures of that release that have not been measured again are named as such.
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``CTRL.NEGATIVE`` (bit 2), which sends a frame's bitmap complemented, and reads version 2 in ``ID`` bits 15:8 (*Epidote-RIP interface*, Registers). Nothing else of the function changes, and software that writes ``CTRL`` bits 1:0 only, with bit 2 at 0, sees release 2.0's behaviour. The layout is L41, made from L40 by a functional ECO (*Epidote-RIP specification*, Release 2.1). Every cell of L40 stands where it stood, no cell was removed, and ports, pins, pin order and outline are those of L40, so these notes hold for release 2.1 except where this section says otherwise.
+
+What the chip flow must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1 against 2.0
+   * - GDS, netlists, SPEF of each corner
+     - replace: 337 cells were added and their nets routed
+   * - Liberty of each corner and revision
+     - replace: every arc is kept, and 29 arcs at the slow corner move by more than 0.05 ns (below)
+   * - LEF
+     - the same outline, pins, shapes and blockages. Only the antenna figures of the pin ``reg_bready`` differ, because the router rerouted its net. Replace it to keep the antenna figures true
+   * - UPF
+     - replace: the list of ``PD_SW`` instances gains the new switched cells. The isolation signal is still ``_0220_``
+   * - SDC of each mode
+     - unchanged
+
+The arcs that move by more than 0.05 ns in the slow models are the setup and hold of ``reg_araddr[11:2]`` (up to +0.23 ns) and the setup of ``reg_arvalid`` (+0.15 ns), which now also feed the new read-data gates, the setup of ``rst_n`` (+0.23 ns) behind the new delay cells, the clock-to-output of five ``bus_out_data`` bits (up to +0.19 ns) and a few ``obj_tdata`` and ``reg_wdata`` arcs (under 0.1 ns), whose wires the router moved. In the fast models 13 arcs move by more than 0.05 ns, none by more than 0.10 ns. Every port keeps its budget in the constraints.
+
+``rst_n`` needs no more than its port budget in release 2.1. Each reset synchronizer's first stage has a delay cell at its data pin, and the netlist read-back of the hand-off views reads +0.01 ns of hold in ``shift`` at the fast corner with the kit's cell views (0.1.4) and +0.08 ns with the flow platform's (0.1.3), against -0.031 ns on L40.
+
 The block and its outline
 -------------------------
 
