@@ -8,7 +8,7 @@ Port behaviour and registers are specified in *Epidote-RIP interface*, and the s
 Release 2.1
 -----------
 
-Release 2.1 adds ``CTRL.NEGATIVE`` (bit 2), which sends a frame's bitmap complemented, and reads version 2 in ``ID`` bits 15:8 (*Epidote-RIP interface*, Registers). Nothing else of the function changes, and software that writes ``CTRL`` bits 1:0 only, with bit 2 at 0, sees release 2.0's behaviour. The layout is L41, made from L40 by a functional ECO (*Epidote-RIP specification*, Release 2.1). Every cell of L40 stands where it stood, no cell was removed, and ports, pins, pin order and outline are those of L40, so these notes hold for release 2.1 except where this section says otherwise.
+Release 2.1 adds ``CTRL.NEGATIVE`` (bit 2), which sends a frame's bitmap complemented, and reads version 2 in ``ID`` bits 15:8 (*Epidote-RIP interface*, Registers). Nothing else of the function changes, and software that writes ``CTRL`` bits 1:0 only, with bit 2 at 0, sees release 2.0's behaviour. The layout is L41, made from L40 by a functional ECO (*Epidote-RIP specification*, Release 2.1). Release 2.1 is commit fbe62a3, and sign-off runs S16 and R3 passed on L41 (record *Release 2.1*). The views below were written from L41 by ``make views`` in the ECO's patched copy at 456d12f, whose final DEF is byte for byte that of S16, and every one of them read back. Every cell of L40 stands where it stood, no cell was removed, and ports, pins, pin order and outline are those of L40, so these notes hold for release 2.1 except where this section says otherwise.
 
 What the chip flow must replace:
 
@@ -18,7 +18,7 @@ What the chip flow must replace:
    * - View
      - Release 2.1 against 2.0
    * - GDS, netlists, SPEF of each corner
-     - replace: 337 cells were added and their nets routed
+     - replace: 337 cells were added and 790 nets routed again (run S16)
    * - Liberty of each corner and revision
      - replace: every arc is kept, and 29 arcs at the slow corner move by more than 0.05 ns (below)
    * - LEF

@@ -439,4 +439,4 @@ The cells added are bounded at 430, fillers aside as sign-off counts them:
 - Repair of the new nets: one cell for each of about 50 nets that run far, the data and scan nets of the 23 switched registers that stand away from their models and the flag's path to the intake.
 - Repair of the routed change: at most one buffer for each of the 128 bits of the output stage, whose paths the XOR lengthens.
 
-Layout L41 added 370 cells (285 in the change's stage, 85 in the repair), and sign-off's frozen check holds ports, pins, pin order, outline and placement to L40.
+Layout L41 added 337 cells (286 in the change's stage, 51 in the repair), and sign-off's frozen check holds ports, pins, pin order, outline and placement to L40 (run S16).

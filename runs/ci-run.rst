@@ -176,3 +176,44 @@ Release 2.0
      - 8 pass
 
 The layout that CI built gave the figures of S14 on L40 (setup +0.19778 ns, hold +0.073387 ns, 2.5754 mm2 of cells, 9.538 m of wire). The run is 4 minutes longer than on 2baaf3e, most of it in the layout checks (12.2 minutes after the early run against 9.4), which were not looked into.
+
+With the polarity ECO of release 2.1
+------------------------------------
+
+``bash .ci/run`` now also runs the polarity ECO: the patched bench, its two faulty variants and the patched expander unit bench with its seven bad inputs beside the flow, and the ECO's two stages on the routed layout with the equivalence of their netlist to the patched RTL beside the layout checks. It ran from a clean clone of fbe62a3 (the commit of release 2.1) with an empty build folder and an empty HOME, from 01:25:53 on 2026-12-26, beside run S16 of ``make signoff``, and ended with exit 0 after 1,549 s (25.8 min), within the aim of 30 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - packages and synthesis
+     - 01:26:03
+     - netlist written
+   * - the patched bench and its two faulty variants, beside the flow
+     - 01:28:27
+     - design, bench and faults pass
+   * - placement to the routed layout
+     - 01:30:20
+     - routed
+   * - bench, coverage and mutants on the RTL, beside the flow
+     - 01:31:51
+     - 5 pass
+   * - the expander's unit bench and its four bad inputs, and the patched one with its seven, beside the flow
+     - 01:36:04
+     - pass, and each bad input fails
+   * - extraction of the routed layout, routed repair and GDS
+     - 01:36:29
+     - GDS written
+   * - equivalence and early sign-off, side by side
+     - 01:38:09
+     - pass
+   * - the ECO's two stages with the extraction between them, and the equivalence of its netlist to the patched RTL
+     - 01:48:52
+     - proved
+   * - layout checks (constrained, sdc, macros, placement, grid, routing, antenna, slack)
+     - 01:51:36
+     - 8 pass
+
+The layout that CI built gave the figures of S16 on L40 (setup +0.19778 ns, 2.5754 mm2 of cells, 9.538 m of wire). The ECO steps ran beside the layout checks, and the run took 1.7 minutes longer than the last one without them (record above), with ``make signoff`` running on the same machine.

@@ -43,20 +43,32 @@ E6. With those fixes the stage estimated setup +0.133 ns and hold +0.030 ns, but
      - +0.010
      - pass
      - 285
-   * - E6 with the repair stage (layout L41)
+   * - E6 with the repair stage
      - +0.076
      - +0.010
      - pass
      - 370
+   * - E7, routed change (a second delay cell)
+     - -0.028
+     - +0.009
+     - pass
+     - 286
+   * - E7 with the repair stage (layout L41)
+     - +0.077
+     - +0.009
+     - pass
+     - 337
 
-The setup and hold figures are those of ``make kit-timing`` on sign-off's extraction, one mode and corner a session. Cells added count no fillers, as sign-off counts them.
+The setup and hold figures are those of ``make kit-timing`` on sign-off's extraction, one mode and corner a session, except the routed changes of E7, which are the repair stage's own reading of that extraction. Cells added count no fillers, as sign-off counts them.
+
+E7. The read-back of E6's hand-off netlist with the kit's cell views read -0.02 ns of hold in ``shift`` at the fast corner, now on ``rst_n`` into the first stage of the ``clk`` reset synchronizer (-0.023 ns), behind the core synchronizer's miss that the first delay cell had mended. A second delay cell went to that register's data pin. The routed change then read -0.028 ns at ``slow_kit``, and its repair added 51 cells.
 
 Layout L41
 ----------
 
-The last trial is layout L41, which the sign-off runs took. Its change stage added 24 registers, 51 gates copied from the cones of the registers they twin, 128 XOR gates, 18 buffers for the flag, 11 read-data gates, 7 gates of the line, readout and message flags, an inverter, the delay cell of ``rst_n``'s hold and 44 repair cells, 285 cells in all, each on filler sites (418 fillers removed, 170 added where a cell left part of a filler free). No start cell was moved, resized or removed. The repair stage added 85 buffers and inverters. No clock leaf of the model's depth with room lay within 100 um of any of the 23 switched registers' models: the nearest lay 108 to 931 um away, and the registers stand by those leaves. ``CTRL.NEGATIVE`` hangs on its model's ``reg_clk`` leaf, which had room.
+The last trial is layout L41, which run S16 built again from a clean checkout with the same final DEF. Its change stage added 24 registers, 51 gates copied from the cones of the registers they twin, 128 XOR gates, 18 buffers for the flag, 11 read-data gates, 7 gates of the line, readout and message flags, an inverter, the two delay cells of ``rst_n``'s hold and 44 repair cells, 286 cells in all, each on filler sites (419 fillers removed, 170 added where a cell left part of a filler free). No start cell was moved, resized or removed. The repair stage added 51 buffers and inverters. No clock leaf of the model's depth with room lay within 100 um of any of the 23 switched registers' models: the nearest lay 108 to 931 um away, and the registers stand by those leaves' loads. Seventeen of them took the clock nets of three SRAMs (the two span buffers of lane 2 and the band table), which stand at that depth of the tree and had room. ``CTRL.NEGATIVE`` hangs on its model's ``reg_clk`` leaf, which had room.
 
-Own checks on L41 with ``make polarity-checks`` (the frozen list, floorplan, domains, clocks, TopMetal2, bus wires, switched cells, gate-level and scan shift simulation, equivalence, clamp simulation and timing with both revisions) all passed:
+Own checks on L41 with ``make polarity-checks`` (here from the run at 456d12f, whose layout is L41, and again in run S16) (the frozen list, floorplan, domains, clocks, TopMetal2, bus wires, switched cells, gate-level and scan shift simulation, equivalence, clamp simulation and timing with both revisions) all passed:
 
 ::
 
@@ -69,7 +81,7 @@ Own checks on L41 with ``make polarity-checks`` (the frozen list, floorplan, dom
 
 The equivalence checker proved L41's netlist equal to the patched RTL, with scan held off.
 
-.. list-table:: Timing of L41 with both revisions of the cell views (make kit-timing)
+.. list-table:: Timing of L41 with both revisions of the cell views (make kit-timing, run S16)
    :header-rows: 1
 
    * - Mode
@@ -78,19 +90,19 @@ The equivalence checker proved L41's netlist equal to the patched RTL, with scan
      - Setup, slow_kit
      - Hold, fast_kit
    * - func
-     - +0.198
-     - +0.076
-     - +0.076
-     - +0.010
+     - +0.199
+     - +0.077
+     - +0.077
+     - +0.009
    * - standby
      - +0.340
-     - +0.076
+     - +0.077
      - +0.273
-     - +0.030
+     - +0.031
    * - shift
-     - +5.981
-     - +0.076
-     - +5.881
-     - +0.010
+     - +5.978
+     - +0.077
+     - +5.877
+     - +0.009
 
-The clock check's worst register pair across ``clk`` and ``reg_clk`` is 0.132 ns at the slow corner, against 0.131 ns on L40 (run S14).
+The clock check's worst register pair across ``clk`` and ``reg_clk`` is 0.136 ns at the slow corner in run S16, against 0.131 ns on L40 in the same run.

@@ -16,3 +16,20 @@ epidote_rip,setup_slack_ns,0.197779
 epidote_rip,synth_cells,125777
 epidote_rip,timed_endpoints,102769
 epidote_rip,wire_length_um,9.53797e+06
+epidote_rip_polarity,bench_band_cycles,3290
+epidote_rip_polarity,bench_line_cycles,64
+epidote_rip_polarity,bench_peak_from_ns,169122
+epidote_rip_polarity,bench_peak_to_ns,182335
+epidote_rip_polarity,cell_area_um2,2.5804e+06
+epidote_rip_polarity,core_area_um2,6.44897e+06
+epidote_rip_polarity,die_area_um2,6.49247e+06
+epidote_rip_polarity,excepted_endpoints,16
+epidote_rip_polarity,exceptions,11
+epidote_rip_polarity,hold_slack_ns,0.075339
+epidote_rip_polarity,max_delays_ns,6.451
+epidote_rip_polarity,period_ns,6.451
+epidote_rip_polarity,power_mw,261.108
+epidote_rip_polarity,setup_slack_ns,0.199275
+epidote_rip_polarity,synth_cells,126143
+epidote_rip_polarity,timed_endpoints,102894
+epidote_rip_polarity,wire_length_um,9.61498e+06
