@@ -411,6 +411,35 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 1946
      - 0
      - 4.538
+   * - E5
+     - 2026-12-25, polarity ECO on L40, working tree of bf3356a
+     - ECO change routed
+     - -0.198 (slow_kit, own check)
+     - -
+     - -0.030 (fast_kit, own check)
+     - -
+     - 0
+     - -
+   * - E6
+     - 2026-12-25, polarity ECO on L40, working tree of f0ef5fe
+     - ECO change routed, then its repair
+     - -0.096, then +0.076 (slow_kit, own check)
+     - -
+     - +0.010 (fast_kit, own check)
+     - -
+     - 0
+     - -
+   * - L41
+     - 2026-12-26, polarity ECO on L40 at 456d12f, and clean clone of fbe62a3 (S16), byte for byte the same
+     - ECO change, its repair and GDS
+     - +0.1989 (0.1.3), +0.0766 (slow_kit), own check
+     - -
+     - +0.0768 (0.1.3), +0.0087 (fast_kit), own check
+     - -
+     - 0
+     - 4.543
+
+E5, E6 and L41 are runs of the polarity ECO of release 2.1 on L40 (record *The polarity ECO on the layout of release 2.0*), where setup and hold come from the own timing check with both revisions of the cell views, the worst of each revision shown.
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -448,7 +477,7 @@ The runs that decided something have records of their own: "Floorplan at four la
 Sign-off runs
 -------------
 
-Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each has a record beside this file.
+Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, and from S15 on of ``signoff/epidote_rip_polarity.toml`` for release 2.1. Each has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -538,5 +567,20 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes. Each 
      - PASS, release
      - none
      - +0.1978, +0.0734
+   * - S15
+     - trial of the polarity ECO's configuration on the layout of E6, stopped when the machine ran out of memory 18 min in
+     - none (killed)
+     - none of the 26 checks that finished
+     - +0.1982, +0.0748 (an ``--only`` run on the same layout)
+   * - S16
+     - L40 and L41, ``make signoff`` from a clean clone of fbe62a3, both configurations
+     - PASS and PASS, own checks passed on both layouts
+     - none
+     - +0.1978, +0.0734 (L40); +0.1993, +0.0753 (L41)
+   * - R3
+     - L41, ``--release`` of the polarity ECO's configuration in the checkout of S16
+     - PASS, release
+     - none
+     - +0.1993, +0.0753
 
 Runs with ``--only drc`` and the kit's extra rules (``signoff/epidote_rip_extra.toml``), each with a folder of its own, are in record *The kit's extra DRC rules*: one on L39 and one on S13's GDS of L40, both without a marker.
