@@ -5,6 +5,8 @@ Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bit
 
 ``LANES`` is a parameter, 4 or 8. A band is ``4 * LANES`` lines, a frame is up to 256 bands, and every frame line is 8,192 pixels wide.
 
+This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8). Where release 2.0 differs, the text says so.
+
 Ports
 -----
 

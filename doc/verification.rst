@@ -312,7 +312,7 @@ Release 2.1 is verified on the patched copy of the sources that ``make polarity-
    * - ``ID``, ``CTRL`` bit 2 write and read, its reset value and the byte strobe
      - ``+test=registers``
 
-On the patched RTL the bench passed in 21.6 s of simulation, with 99.5% of lines (1,215 of 1,221) and 99.4% of branches (503 of 506) covered, and no line that the RTL patch adds among the uncovered ones. Sign-off's draw of mutants caught 27 of 30 and 18 of 20 in control logic. Two drawn mutants lie in the new logic, ``beat_negative`` stuck at 0 and the match of ``frame_ready`` that loads the dispatcher's flag stuck at 0, and both were caught. Draws with other seeds, run for review only, caught 26 of 30 (seed 2) and 22 of 30 (seed 3), the survivors of seed 3 all in logic of release 2.0. Two faulty variants of the change in ``eco/polarity/faults`` are sign-off faults of the ECO's configuration, and each fails the patched bench. The complement at the output register's input fails ``+test=power`` and ``+test=backpressure`` on beats from the skid register. The flag taken from the line being read fails ``+test=frames`` and ``+test=backpressure`` on beats 60 to 63 of a frame's last line.
+On the patched RTL the bench passed in 21.6 s of simulation (sign-off run S16 on the commit of release 2.1, fbe62a3, gave the same figures and passed the faults below), with 99.5% of lines (1,215 of 1,221) and 99.4% of branches (503 of 506) covered, and no line that the RTL patch adds among the uncovered ones. Sign-off's draw of mutants caught 27 of 30 and 18 of 20 in control logic. Two drawn mutants lie in the new logic, ``beat_negative`` stuck at 0 and the match of ``frame_ready`` that loads the dispatcher's flag stuck at 0, and both were caught. Draws with other seeds, run for review only, caught 26 of 30 (seed 2) and 22 of 30 (seed 3), the survivors of seed 3 all in logic of release 2.0. Two faulty variants of the change in ``eco/polarity/faults`` are sign-off faults of the ECO's configuration, and each fails the patched bench. The complement at the output register's input fails ``+test=power`` and ``+test=backpressure`` on beats from the skid register. The flag taken from the line being read fails ``+test=frames`` and ``+test=backpressure`` on beats 60 to 63 of a frame's last line.
 
 The project's own benches have patched copies in ``eco/polarity/tests.patch``:
 
