@@ -62,6 +62,7 @@ module epidote_rip #(
   logic         core_rst_n;
   logic         core_enable;
   logic [7:0]   core_frame_bands_m1;
+  logic         core_negative;
   logic         core_drain_req;
 
   logic         core_obj_tready;
@@ -123,6 +124,7 @@ module epidote_rip #(
     .core_rst_n           (core_rst_n),
     .core_enable          (core_enable),
     .core_frame_bands_m1  (core_frame_bands_m1),
+    .core_negative        (core_negative),
     .core_drain_req       (core_drain_req),
     .core_obj_tready      (core_obj_tready),
     .core_pix_tdata       (core_pix_tdata),
@@ -159,6 +161,7 @@ module epidote_rip #(
     .pix_tuser       (core_pix_tuser),
     .enable          (core_enable),
     .frame_bands_m1  (core_frame_bands_m1),
+    .negative        (core_negative),
     .drain_req       (core_drain_req),
     .core_idle       (core_idle),
     .rendering       (core_rendering),

@@ -52,6 +52,7 @@ module rip_aon #(
   output logic         core_rst_n,
   output logic         core_enable,
   output logic [7:0]   core_frame_bands_m1,
+  output logic         core_negative,
   output logic         core_drain_req,
 
   // FROM THE CORE
@@ -177,6 +178,7 @@ module rip_aon #(
     .reg_irq         (reg_irq),
     .ctrl_power      (ctrl_power),
     .ctrl_enable     (core_enable),
+    .ctrl_negative   (core_negative),
     .frame_bands_m1  (core_frame_bands_m1),
     .power_state     (power_state),
     .rail_good       (rail_good),

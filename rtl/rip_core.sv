@@ -23,6 +23,7 @@ module rip_core #(
   // CONTROL
   input  logic         enable,
   input  logic [7:0]   frame_bands_m1,
+  input  logic         negative,                  // CTRL.NEGATIVE
   input  logic         drain_req,
 
   // STATUS
@@ -40,6 +41,7 @@ module rip_core #(
   // INTAKE TO DISPATCH
   logic                    frame_ready;
   logic [7:0]              frame_bands_m1_latched;
+  logic                    frame_negative_latched;
   logic [9:0]              frame_records;
   logic                    store_free;
 
@@ -76,6 +78,7 @@ module rip_core #(
   // DISPATCH TO LANES
   logic                    msg_push;
   rip_pkg::lane_msg_t      msg;
+  logic                    msg_negative;
   logic [LANES-1:0]        msg_ready;
   logic                    dispatch_busy;
 
@@ -83,6 +86,10 @@ module rip_core #(
   logic [LANES-1:0]        lane_ready;
   logic [LANES-1:0][7:0]   lane_band;
   logic [LANES-1:0]        lane_frame_last;
+  // A frame opens on lane 0's first line, so only lane 0's polarity is read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0]        lane_negative;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0][27:0]  lane_count;
   logic [LANES-1:0]        lane_ren;
   logic [7:0]              lane_addr;
@@ -110,8 +117,10 @@ module rip_core #(
     .enable                 (enable),
     .drain                  (drain_req),
     .frame_bands_m1         (frame_bands_m1),
+    .negative               (negative),
     .frame_ready            (frame_ready),
     .frame_bands_m1_latched (frame_bands_m1_latched),
+    .frame_negative_latched (frame_negative_latched),
     .frame_records          (frame_records),
     .store_free             (store_free),
     .intake_record_write    (intake_record_write),
@@ -176,6 +185,7 @@ module rip_core #(
     .rst_n                   (rst_n),
     .frame_ready             (frame_ready),
     .frame_bands_m1_latched  (frame_bands_m1_latched),
+    .frame_negative_latched  (frame_negative_latched),
     .frame_records           (frame_records),
     .store_free              (store_free),
     .dispatch_record_read    (dispatch_record_read),
@@ -191,6 +201,7 @@ module rip_core #(
     .dispatch_band_valid     (dispatch_band_valid),
     .msg_push                (msg_push),
     .msg                     (msg),
+    .msg_negative            (msg_negative),
     .msg_ready               (msg_ready),
     .busy                    (dispatch_busy)
   );
@@ -205,10 +216,12 @@ module rip_core #(
       .rst_n          (rst_n),
       .msg_push       (msg_push),
       .msg            (msg),
+      .msg_negative   (msg_negative),
       .msg_ready      (msg_ready[i]),
       .exp_ready      (lane_ready[i]),
       .exp_band       (lane_band[i]),
       .exp_frame_last (lane_frame_last[i]),
+      .exp_negative   (lane_negative[i]),
       .exp_count      (lane_count[i]),
       .exp_ren        (lane_ren[i]),
       .exp_addr       (lane_addr),
@@ -230,6 +243,7 @@ module rip_core #(
     .lane_ready      (lane_ready),
     .lane_band       (lane_band),
     .lane_frame_last (lane_frame_last),
+    .lane_negative   (lane_negative[0]),
     .lane_count      (lane_count),
     .lane_ren        (lane_ren),
     .lane_addr       (lane_addr),

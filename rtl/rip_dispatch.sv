@@ -4,6 +4,7 @@ module rip_dispatch #(parameter int LANES = 8) (
   input  logic               rst_n,
   input  logic               frame_ready,
   input  logic [7:0]         frame_bands_m1_latched,
+  input  logic               frame_negative_latched,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]         frame_records,        // the lists end at their tails, so the count is not needed
   /* verilator lint_on UNUSEDSIGNAL */
@@ -21,6 +22,7 @@ module rip_dispatch #(parameter int LANES = 8) (
   input  logic               dispatch_band_valid,
   output logic               msg_push,
   output rip_pkg::lane_msg_t msg,
+  output logic               msg_negative,         // polarity of the frame being walked
   input  logic [LANES-1:0]   msg_ready,
   output logic               busy
 );
@@ -43,6 +45,7 @@ module rip_dispatch #(parameter int LANES = 8) (
   walk_state_t state;
   logic [7:0]  band;
   logic [7:0]  last_band;
+  logic        frame_negative;
   logic        band_listed;
 
   // Own list of the band, carry list from the band above, carry list being built for the band below
@@ -83,6 +86,7 @@ module rip_dispatch #(parameter int LANES = 8) (
       state <= IDLE;
       band <= '0;
       last_band <= '0;
+      frame_negative <= 1'b0;
       band_listed <= 1'b0;
       own_pending <= 1'b0;
       carry_pending <= 1'b0;
@@ -96,6 +100,7 @@ module rip_dispatch #(parameter int LANES = 8) (
           if (frame_ready) begin
             band <= '0;
             last_band <= frame_bands_m1_latched;
+            frame_negative <= frame_negative_latched;
             carry_pending <= 1'b0;
             next_pending <= 1'b0;
             state <= TABLE_READ;
@@ -526,9 +531,12 @@ module rip_dispatch #(parameter int LANES = 8) (
     end
   end
 
+  // The walk takes the next frame only once the queue is empty, so every message sent carries the
+  // polarity of the frame being walked.
   always_ff @(posedge clk) begin
     if (send) begin
       msg <= queue[read_index];
+      msg_negative <= frame_negative;
     end
   end
 

@@ -10,6 +10,7 @@ module rip_expander #(
   input  logic [LANES-1:0]       lane_ready,
   input  logic [LANES-1:0][7:0]  lane_band,
   input  logic [LANES-1:0]       lane_frame_last,
+  input  logic                   lane_negative,
   input  logic [LANES-1:0][27:0] lane_count,
   output logic [LANES-1:0]       lane_ren,
   output logic [7:0]             lane_addr,
@@ -37,6 +38,7 @@ module rip_expander #(
   logic        open_frame_first;
   logic        open_frame_end;
   logic        open_band_first;
+  logic        first_negative;
   logic        band_ready;
   logic        item_valid;
   logic        item_marker;
@@ -57,6 +59,7 @@ module rip_expander #(
     .lane_ready       (lane_ready),
     .lane_band        (lane_band),
     .lane_frame_last  (lane_frame_last),
+    .lane_negative    (lane_negative),
     .lane_count       (lane_count),
     .lane_ren         (lane_ren),
     .lane_addr        (lane_addr),
@@ -68,6 +71,7 @@ module rip_expander #(
     .open_frame_first (open_frame_first),
     .open_frame_end   (open_frame_end),
     .open_band_first  (open_band_first),
+    .first_negative   (first_negative),
     .band_ready       (band_ready),
     .item_valid       (item_valid),
     .item_marker      (item_marker),
@@ -91,8 +95,13 @@ module rip_expander #(
   logic [3:0] line_frame_first;
   logic [3:0] line_frame_end;
   logic [3:0] line_band_first;
+  logic [3:0] line_negative;
+  logic       open_negative;
 
   assign lines_ahead = fetch_line - read_line;
+
+  // A frame takes lane 0's polarity on its first line, and every later line that of the line before.
+  assign open_negative = open_frame_first ? first_negative : line_negative[fetch_line - 2'd1];
   assign open_allowed = (lines_ahead <= 2'd1) || ((lines_ahead == 2'd2) && read_active);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,10 +109,12 @@ module rip_expander #(
       line_frame_first <= '0;
       line_frame_end <= '0;
       line_band_first <= '0;
+      line_negative <= '0;
     end else if (line_opened) begin
       line_frame_first[fetch_line] <= open_frame_first;
       line_frame_end[fetch_line] <= open_frame_end;
       line_band_first[fetch_line] <= open_band_first;
+      line_negative[fetch_line] <= open_negative;
     end
   end
 
@@ -198,16 +209,19 @@ module rip_expander #(
   logic select_first;
   logic select_last;
   logic select_frame_end;
+  logic select_negative;
   logic select_advance;
   logic window_valid;
   logic window_first;
   logic window_last;
   logic window_frame_end;
+  logic window_negative;
   logic window_advance;
   logic beat_valid;
   logic beat_first;
   logic beat_last;
   logic beat_frame_end;
+  logic beat_negative;
 
   assign select_advance = pipe_ready && select_valid;
   assign window_advance = pipe_ready && window_valid;
@@ -218,27 +232,33 @@ module rip_expander #(
       select_first <= 1'b0;
       select_last <= 1'b0;
       select_frame_end <= 1'b0;
+      select_negative <= 1'b0;
       window_valid <= 1'b0;
       window_first <= 1'b0;
       window_last <= 1'b0;
       window_frame_end <= 1'b0;
+      window_negative <= 1'b0;
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
       beat_frame_end <= 1'b0;
+      beat_negative <= 1'b0;
     end else if (pipe_ready) begin
       select_valid <= advance;
       select_first <= line_frame_first[read_line] && (read_word == 6'd0);
       select_last <= (read_word == 6'd63);
       select_frame_end <= line_frame_end[read_line] && (read_word == 6'd63);
+      select_negative <= line_negative[read_line];
       window_valid <= select_valid;
       window_first <= select_first;
       window_last <= select_last;
       window_frame_end <= select_frame_end;
+      window_negative <= select_negative;
       beat_valid <= window_valid;
       beat_first <= window_first;
       beat_last <= window_last;
       beat_frame_end <= window_frame_end;
+      beat_negative <= window_negative;
     end
   end
 
@@ -292,6 +312,8 @@ module rip_expander #(
   logic         prefix_first;
   logic         prefix_last;
   logic         prefix_frame_end;
+  logic         prefix_negative;
+  logic [127:0] output_pixels;
 
   rip_expander_prefix u_prefix (
     .clk           (clk),
@@ -303,12 +325,19 @@ module rip_expander #(
     .in_first      (beat_first),
     .in_last       (beat_last),
     .in_frame_end  (beat_frame_end),
+    .in_negative   (beat_negative),
     .out_valid     (prefix_valid),
     .out_pixels    (prefix_pixels),
     .out_first     (prefix_first),
     .out_last      (prefix_last),
-    .out_frame_end (prefix_frame_end)
+    .out_frame_end (prefix_frame_end),
+    .out_negative  (prefix_negative)
   );
+
+  // POLARITY
+  // A negative frame is complemented here, once, so that the output register and the skid register
+  // both take the complement. The prefix keeps seeding the next beat from its own output.
+  assign output_pixels = prefix_pixels ^ {128{prefix_negative}};
 
   // OUTPUT
   logic frame_done;
@@ -320,7 +349,7 @@ module rip_expander #(
     .scan_en      (scan_en),
     .in_valid     (prefix_valid),
     .in_ready     (pipe_ready),
-    .in_pixels    (prefix_pixels),
+    .in_pixels    (output_pixels),
     .in_first     (prefix_first),
     .in_last      (prefix_last),
     .in_frame_end (prefix_frame_end),

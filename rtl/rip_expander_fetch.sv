@@ -10,6 +10,7 @@ module rip_expander_fetch #(
   input  logic [LANES-1:0]       lane_ready,
   input  logic [LANES-1:0][7:0]  lane_band,
   input  logic [LANES-1:0]       lane_frame_last,
+  input  logic                   lane_negative,         // lane 0's band polarity
   input  logic [LANES-1:0][27:0] lane_count,
   output logic [LANES-1:0]       lane_ren,
   output logic [7:0]             lane_addr,
@@ -23,6 +24,7 @@ module rip_expander_fetch #(
   output logic                   open_frame_first,
   output logic                   open_frame_end,
   output logic                   open_band_first,
+  output logic                   first_negative,        // polarity of a frame that opens now
   output logic                   band_ready,            // every lane has held the band being fetched for 8 cycles
 
   // SPAN QUEUE
@@ -46,6 +48,7 @@ module rip_expander_fetch #(
 
   always_ff @(posedge clk) begin
     frame_last_q <= lane_frame_last;
+    first_negative <= lane_negative;
   end
 
   // LINE WALK

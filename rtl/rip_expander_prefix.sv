@@ -9,11 +9,13 @@ module rip_expander_prefix (
   input  logic         in_first,
   input  logic         in_last,
   input  logic         in_frame_end,
+  input  logic         in_negative,
   output logic         out_valid,
   output logic [127:0] out_pixels,
   output logic         out_first,
   output logic         out_last,
-  output logic         out_frame_end
+  output logic         out_frame_end,
+  output logic         out_negative
 );
 
   // LEVELS 1 TO 4
@@ -38,11 +40,13 @@ module rip_expander_prefix (
       out_first <= 1'b0;
       out_last <= 1'b0;
       out_frame_end <= 1'b0;
+      out_negative <= 1'b0;
     end else if (enable) begin
       out_valid <= in_valid;
       out_first <= in_first;
       out_last <= in_last;
       out_frame_end <= in_frame_end;
+      out_negative <= in_negative;
     end
   end
 

@@ -10,8 +10,10 @@ module rip_intake #(parameter int LANES = 8) (
   input  logic        enable,                      // CTRL.ENABLE
   input  logic        drain,                       // power-down drain
   input  logic [7:0]  frame_bands_m1,              // FRAME_BANDS
+  input  logic        negative,                    // CTRL.NEGATIVE
   output logic        frame_ready,                 // a complete frame waits in the store
   output logic [7:0]  frame_bands_m1_latched,
+  output logic        frame_negative_latched,
   output logic [9:0]  frame_records,
   input  logic        store_free,                  // pulse: the dispatcher has read the last band
   output logic        intake_record_write,
@@ -79,6 +81,7 @@ module rip_intake #(parameter int LANES = 8) (
       store_busy <= 1'b0;
       obj_tready <= 1'b0;
       frame_bands_m1_latched <= '0;
+      frame_negative_latched <= 1'b0;
     end else begin
       if (beat_start | beat_first) begin
         frame_open <= ~obj_tlast;
@@ -92,6 +95,7 @@ module rip_intake #(parameter int LANES = 8) (
 
       if (beat_start) begin
         frame_bands_m1_latched <= frame_bands_m1;
+        frame_negative_latched <= negative;
       end
 
       // Hold one idle cycle after every record, so that the next record's table read

@@ -8,11 +8,13 @@ module rip_lane #(
   // MESSAGES FROM THE DISPATCHER
   input  logic msg_push,                            // only after msg_ready was 1 in the cycle before
   input  rip_pkg::lane_msg_t msg,
+  input  logic msg_negative,                        // polarity of the message's frame
   output logic msg_ready,                           // from a register
   // EXPANDING BUFFER
   output logic        exp_ready,                    // the expanding buffer holds a closed band
   output logic [7:0]  exp_band,
   output logic        exp_frame_last,
+  output logic        exp_negative,
   output logic [27:0] exp_count,                    // span count of line k at [7k+6:7k]
   input  logic        exp_ren,
   input  logic [7:0]  exp_addr,                     // {k, index}
@@ -27,7 +29,9 @@ module rip_lane #(
   localparam int MSG_BITS = $bits(rip_pkg::lane_msg_t);
   localparam int QUEUE_DEPTH = 4;
 
+  logic [MSG_BITS:0]  head_entry;                 // polarity and message
   rip_pkg::lane_msg_t head_msg;
+  logic               head_negative;
   logic               head_valid;
   logic               head_pop;
 
@@ -35,6 +39,7 @@ module rip_lane #(
   logic        job_take;
   logic        job_band_end;
   logic        job_frame_last;
+  logic        job_negative;
   logic        job_frame_start;
   logic [7:0]  job_band;
   logic [1:0]  job_line;
@@ -59,6 +64,7 @@ module rip_lane #(
   logic        build_closed;                        // band_end taken, waiting for the swap
   logic [7:0]  build_band;
   logic        build_frame_last;
+  logic        build_negative;
   logic [27:0] build_count;
   logic        swap;
   logic [1:0]  expand_select;                       // expanding buffer, one and two cycles late
@@ -74,19 +80,22 @@ module rip_lane #(
 
   // MESSAGE QUEUE
   rip_lane_fifo #(
-    .WIDTH   (MSG_BITS),
+    .WIDTH   (MSG_BITS + 1),
     .DEPTH   (QUEUE_DEPTH),
     .RESERVE (1)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (msg_push),
-    .push_data  (msg),
+    .push_data  ({msg_negative, msg}),
     .ready      (msg_ready),
     .pop        (head_pop),
     .head_valid (head_valid),
-    .head_data  (head_msg)
+    .head_data  (head_entry)
   );
+
+  assign head_negative = head_entry[MSG_BITS];
+  assign head_msg = head_entry[MSG_BITS-1:0];
 
   // EDGES
   rip_lane_edge #(
@@ -97,11 +106,13 @@ module rip_lane #(
     .rst_n           (rst_n),
     .msg_valid       (head_valid),
     .msg             (head_msg),
+    .msg_negative    (head_negative),
     .msg_pop         (head_pop),
     .job_valid       (job_valid),
     .job_take        (job_take),
     .job_band_end    (job_band_end),
     .job_frame_last  (job_frame_last),
+    .job_negative    (job_negative),
     .job_frame_start (job_frame_start),
     .job_band        (job_band),
     .job_line        (job_line),
@@ -158,16 +169,19 @@ module rip_lane #(
       build_closed <= 1'b0;
       build_band <= 8'd0;
       build_frame_last <= 1'b0;
+      build_negative <= 1'b0;
       build_count <= '0;
       exp_ready <= 1'b0;
       exp_band <= 8'd0;
       exp_frame_last <= 1'b0;
+      exp_negative <= 1'b0;
       exp_count <= '0;
     end else begin
       if (job_take && job_band_end) begin
         build_closed <= 1'b1;
         build_band <= job_band;
         build_frame_last <= job_frame_last;
+        build_negative <= job_negative;
       end
       for (int line = 0; line < 4; line++) begin
         if (count_write && (count_line == 2'(line))) begin
@@ -181,6 +195,7 @@ module rip_lane #(
         exp_ready <= 1'b1;
         exp_band <= build_band;
         exp_frame_last <= build_frame_last;
+        exp_negative <= build_negative;
         exp_count <= build_count;
       end else if (exp_release) begin
         exp_ready <= 1'b0;

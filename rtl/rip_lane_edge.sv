@@ -8,12 +8,14 @@ module rip_lane_edge #(
   // MESSAGE QUEUE HEAD
   input  logic               msg_valid,
   input  rip_pkg::lane_msg_t msg,
+  input  logic               msg_negative,
   output logic               msg_pop,
   // LINE JOBS
   output logic               job_valid,
   input  logic               job_take,
   output logic               job_band_end,
   output logic               job_frame_last,
+  output logic               job_negative,
   output logic               job_frame_start,       // first job of a new frame
   output logic [7:0]         job_band,
   output logic [1:0]         job_line,
@@ -27,6 +29,7 @@ module rip_lane_edge #(
   localparam int STAGES = 4;
 
   typedef struct packed {
+    logic        negative;
     logic        band_end;
     logic        frame_last;
     logic        frame_start;
@@ -55,6 +58,7 @@ module rip_lane_edge #(
   assign line_number = 13'(msg.band) * 13'(4 * LANES) + 13'(offset);
 
   always_comb begin
+    issue_tag.negative = msg_negative;
     issue_tag.band_end = msg.band_end;
     issue_tag.frame_last = msg.frame_last;
     issue_tag.frame_start = frame_closed && (msg.band == 8'd0);
@@ -126,6 +130,7 @@ module rip_lane_edge #(
   assign job_valid = valid[STAGES-1];
   assign job_band_end = tags[STAGES-1].band_end;
   assign job_frame_last = tags[STAGES-1].frame_last;
+  assign job_negative = tags[STAGES-1].negative;
   assign job_frame_start = tags[STAGES-1].frame_start;
   assign job_band = tags[STAGES-1].band;
   assign job_line = tags[STAGES-1].line;

@@ -28,6 +28,7 @@ module rip_regs #(
   // CONTROL
   output logic        ctrl_power,
   output logic        ctrl_enable,
+  output logic        ctrl_negative,
   output logic [7:0]  frame_bands_m1,
 
   // SEQUENCER
@@ -64,7 +65,7 @@ module rip_regs #(
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h02, 8'(LANES)};
 
   // INTERRUPT BITS
   localparam int IRQ_FRAME_DONE = 0;
@@ -146,12 +147,14 @@ module rip_regs #(
     if (!reg_rst_n) begin
       ctrl_power <= 1'b0;
       ctrl_enable <= 1'b0;
+      ctrl_negative <= 1'b0;
       frame_bands_m1 <= 8'hFF;
       irq_enable <= 5'd0;
     end else if (write_accept && reg_wstrb[0]) begin
       if (write_index == ADDR_CTRL) begin
         ctrl_power <= reg_wdata[0];
         ctrl_enable <= reg_wdata[1];
+        ctrl_negative <= reg_wdata[2];
       end
       if (write_index == ADDR_FRAME_BANDS) begin
         frame_bands_m1 <= reg_wdata[7:0];
@@ -217,6 +220,7 @@ module rip_regs #(
       ADDR_CTRL: begin
         read_value[0] = ctrl_power;
         read_value[1] = ctrl_enable;
+        read_value[2] = ctrl_negative;
       end
       ADDR_FRAME_BANDS: begin
         read_value[7:0] = frame_bands_m1;

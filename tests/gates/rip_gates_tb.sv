@@ -16,6 +16,9 @@ module rip_gates_tb;
   localparam int STATE_OFF = 0;
   localparam int STATE_RUN = 4;
 
+  localparam logic [31:0] CTRL_RUN = 32'h3;       // POWER and ENABLE
+  localparam logic [31:0] CTRL_NEGATIVE = 32'h4;
+
   localparam real CLK_PERIOD = 6.451;
   localparam int RAIL_DELAY = 6;                  // reg_clk cycles from pwr_rail_on to pwr_rail_good
   localparam int FRAME_BAND_COUNT = 2;
@@ -73,7 +76,9 @@ module rip_gates_tb;
   int    lanes;
   int    band_lines;
   int    frame_beats;
-  int    beats_seen;
+  int    beats_seen;                              // of the frame on the stream
+  int    beats_checked;
+  bit    negative;                                // the frame on the stream is negative
   string phase;
 
   function automatic void fail(string text);
@@ -158,7 +163,7 @@ module rip_gates_tb;
   function automatic logic [127:0] expected_beat(int line, int beat);
     logic [127:0] data;
     for (int i = 0; i < 128; i++) begin
-      data[i] = lit(line, 128 * beat + i);
+      data[i] = lit(line, 128 * beat + i) ^ negative;
     end
     return data;
   endfunction
@@ -183,6 +188,7 @@ module rip_gates_tb;
         end
       end
       beats_seen++;
+      beats_checked++;
     end
   end
 
@@ -264,7 +270,7 @@ module rip_gates_tb;
 
   task automatic power_up();
     write_register(ADDRESS_FRAME_BANDS, 32'(FRAME_BAND_COUNT - 1));
-    write_register(ADDRESS_CTRL, 32'h3);
+    write_register(ADDRESS_CTRL, CTRL_RUN);
     wait_state(STATE_RUN);
   endtask
 
@@ -343,10 +349,15 @@ module rip_gates_tb;
     reg_rst_n = 1'b1;
     repeat (8) @(negedge clk);
 
+    // The frame is sized from the lane count, so only an ID without one stops the run.
     read_register(ADDRESS_ID, id);
-    if (id[31:8] !== 24'h5249_01 || (id[7:0] !== 8'd4 && id[7:0] !== 8'd8)) begin
+    if (id[7:0] !== 8'd4 && id[7:0] !== 8'd8) begin
       $fatal(1, "GATES FAIL ID reads %h", id);
     end
+    if (id[31:8] !== 24'h5249_02) begin
+      fail($sformatf("ID reads %h, expected version 2", id));
+    end
+    expect_register(ADDRESS_CTRL, 32'h0);
     lanes = int'(id[7:0]);
     band_lines = 4 * lanes;
     frame_beats = FRAME_BAND_COUNT * band_lines * BEATS_PER_LINE;
@@ -372,11 +383,24 @@ module rip_gates_tb;
     check_core_status();
 
     // CORE RESET ALONE
+    // NEGATIVE, set before the reset, must hold through it and act on the next frame, whose band 0
+    // is blank and must come out as ones.
+    write_register(ADDRESS_CTRL, CTRL_NEGATIVE | CTRL_RUN);
+    expect_register(ADDRESS_CTRL, CTRL_NEGATIVE | CTRL_RUN);
     phase = "rst_n alone";
     rst_n = 1'b0;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     repeat (8) @(negedge clk);
+    check_core_status();
+    expect_register(ADDRESS_CTRL, CTRL_NEGATIVE | CTRL_RUN);
+
+    phase = "negative frame";
+    beats_seen = 0;
+    negative = 1'b1;
+    send_frame();
+    wait_frame();
+    expect_register(ADDRESS_FRAME_COUNT, 32'd1);
     check_core_status();
 
     // REGISTER RESET ALONE
@@ -385,6 +409,7 @@ module rip_gates_tb;
     repeat (8) @(negedge clk);
     reg_rst_n = 1'b1;
     wait_state(STATE_OFF);
+    expect_register(ADDRESS_CTRL, 32'h0);
     repeat (4 * RAIL_DELAY) @(negedge clk);
 
     // SECOND POWER-UP
@@ -394,7 +419,7 @@ module rip_gates_tb;
     repeat (16) @(negedge clk);
 
     if (failures == 0) begin
-      $display("GATES PASS after %0d bitmap beats, at %0.1f ns", beats_seen, $realtime);
+      $display("GATES PASS after %0d bitmap beats, at %0.1f ns", beats_checked, $realtime);
     end else begin
       $display("GATES FAIL %0d failures", failures);
     end

@@ -26,6 +26,7 @@ module clamp_sim_tb;
 
   localparam logic [31:0] CTRL_RUN = 32'h3;       // POWER and ENABLE
   localparam logic [31:0] CTRL_DOWN = 32'h2;      // ENABLE alone
+  localparam logic [31:0] CTRL_NEGATIVE = 32'h4;
   localparam int SUPPLY_FAULT = 4;
 
   localparam real CLK_PERIOD = 6.451;
@@ -273,8 +274,10 @@ module clamp_sim_tb;
   bit           held_beat_kept;
   intake_model  intake = new();
   frame_model   expected_frames[$];
+  logic [31:0]  ctrl_value;                       // CTRL as the register holds it
   int           frame_lines;
   int           frames_checked;
+  int           negative_frames_checked;
   int           beats_checked;
   int           pix_line;
   int           pix_beat;
@@ -319,7 +322,7 @@ module clamp_sim_tb;
 
   function automatic void take_object_beat();
     frame_model done;
-    done = intake.take(obj_tdata, obj_tlast, obj_tuser, frame_lines);
+    done = intake.take(obj_tdata, obj_tlast, obj_tuser, frame_lines, ctrl_value[CTRL_NEGATIVE_BIT]);
     if (done != null) begin
       expected_frames.push_back(done);
     end
@@ -343,9 +346,9 @@ module clamp_sim_tb;
     expected = pix_bits[BEAT_PIXELS * pix_beat +: BEAT_PIXELS];
     if (pix_tdata !== expected || pix_tlast !== (pix_beat == LINE_BEATS - 1) ||
         pix_tuser !== (pix_line == 0 && pix_beat == 0)) begin
-      fail($sformatf("frame %0d line %0d beat %0d: seen %b %b %h, expected %b %b %h", frames_checked,
-                     pix_line, pix_beat, pix_tlast, pix_tuser, pix_tdata, pix_beat == LINE_BEATS - 1,
-                     pix_line == 0 && pix_beat == 0, expected));
+      fail($sformatf("frame %0d (%s) line %0d beat %0d: seen %b %b %h, expected %b %b %h", frames_checked,
+                     expected_frames[0].negative ? "negative" : "positive", pix_line, pix_beat, pix_tlast,
+                     pix_tuser, pix_tdata, pix_beat == LINE_BEATS - 1, pix_line == 0 && pix_beat == 0, expected));
     end
     beats_checked++;
     pix_beat++;
@@ -353,6 +356,7 @@ module clamp_sim_tb;
       pix_beat = 0;
       pix_line++;
       if (pix_line == expected_frames[0].lines) begin
+        negative_frames_checked += int'(expected_frames[0].negative);
         void'(expected_frames.pop_front());
         frames_checked++;
         pix_line = 0;
@@ -488,6 +492,13 @@ module clamp_sim_tb;
         break;
       end
     end
+
+    // The register takes the write at the coming edge, where a first object beat still sees the old
+    // value, so the copy changes only once that edge has passed.
+    @(posedge clk);
+    if (address == ADDRESS_CTRL) begin
+      ctrl_value = data;
+    end
     reg_phase();
     reg_awvalid = 1'b0;
     reg_wvalid = 1'b0;
@@ -621,6 +632,7 @@ module clamp_sim_tb;
     reg_rready = 1'b1;
     lanes = 4;
     frame_lines = 0;
+    ctrl_value = '0;
 
     // START
     phase = "start";
@@ -631,12 +643,16 @@ module clamp_sim_tb;
     armed = 1'b1;
     reg_cycles(3);
     read_register(ADDRESS_ID, data);
-    if (data[31:8] !== 24'h5249_01 || (data[7:0] !== 8'd4 && data[7:0] !== 8'd8)) begin
-      fail($sformatf("ID reads %h", data));
-    end else begin
+    if (data[31:8] !== 24'h5249_02) begin
+      fail($sformatf("ID reads %h, expected version 2", data));
+    end
+    if (data[7:0] === 8'd4 || data[7:0] === 8'd8) begin
       lanes = int'(data[7:0]);
+    end else begin
+      fail($sformatf("ID reads %h", data));
     end
     frame_lines = FRAME_BAND_COUNT * 4 * lanes;
+    expect_register(ADDRESS_CTRL, 32'hffff_ffff, 32'h0);
     write_register(ADDRESS_FRAME_BANDS, 32'(FRAME_BAND_COUNT - 1));
     write_register(ADDRESS_IRQ_ENABLE, 32'h1f);
     write_register(ADDRESS_CTRL, CTRL_RUN);
@@ -645,6 +661,7 @@ module clamp_sim_tb;
     // POWER-DOWN IN MID-FRAME
     // A second frame queues behind the first, so the DMA holds a beat when the intake stops. The
     // line in flight waits for pix_tready, and the drain must finish it before the clamps close.
+    // NEGATIVE is set with the power-down, and the frame in flight must keep its positive polarity.
     phase = "frame before power-down";
     send_frame(cutout_scene(frame_lines, 4 * lanes));
     send_frame(random_scene(frame_lines, 300));
@@ -652,7 +669,7 @@ module clamp_sim_tb;
     pix_ready_low = 1'b1;
     line = pix_line;
     phase = "drain";
-    write_register(ADDRESS_CTRL, CTRL_DOWN);
+    write_register(ADDRESS_CTRL, CTRL_NEGATIVE | CTRL_DOWN);
     dma_held_through = 1;
     reg_cycles(READY_LOW_CYCLES);
     expect_register(ADDRESS_STATUS, 32'h17, 32'(STATE_DRAIN));
@@ -682,8 +699,8 @@ module clamp_sim_tb;
     standby_start = $realtime;
     while ($realtime - standby_start < STANDBY_CYCLES * REG_PERIOD) begin
       automatic logic [31:0] enables = 32'($urandom_range(31));
-      expect_register(ADDRESS_ID, 32'hffff_ff00, 32'h5249_0100);
-      expect_register(ADDRESS_CTRL, 32'hffff_ffff, CTRL_DOWN);
+      expect_register(ADDRESS_ID, 32'hffff_ff00, 32'h5249_0200);
+      expect_register(ADDRESS_CTRL, 32'hffff_ffff, CTRL_NEGATIVE | CTRL_DOWN);
       expect_register(ADDRESS_FRAME_BANDS, 32'hffff_ffff, 32'(FRAME_BAND_COUNT - 1));
       expect_register(ADDRESS_STATUS, 32'hffff_ffbf, 32'(STATE_OFF));
       expect_register(ADDRESS_OVERFLOW_LINE, 32'hffff_ffff, 32'h0);
@@ -701,7 +718,7 @@ module clamp_sim_tb;
     // The beat held since the drain must be taken only once obj_tready shows 1, and the intake then
     // drops it, or takes it as a first beat, as the model does.
     phase = "power-up";
-    write_register(ADDRESS_CTRL, CTRL_RUN);
+    write_register(ADDRESS_CTRL, CTRL_NEGATIVE | CTRL_RUN);
     wait_state(STATE_RUN);
     for (int i = 0; i < 1000 && dma_queue.size() != 0; i++) begin
       @(negedge clk);
@@ -711,7 +728,7 @@ module clamp_sim_tb;
     end
     expect_register(ADDRESS_DROPPED_BEATS, 32'hffff_ffff, 32'(intake.dropped_beats));
 
-    // FRAME AFTER POWER-UP (DR-7)
+    // NEGATIVE FRAME AFTER POWER-UP (DR-7)
     phase = "frame after power-up";
     send_frame(cutout_scene(frame_lines, 4 * lanes));
     wait_frames(200000);
@@ -725,6 +742,7 @@ module clamp_sim_tb;
     // pwr_rail_good falls just after a rising reg_clk edge, the latest the sequencer can see it, so
     // the window until the clamps close is the longest possible.
     phase = "frame before the fault";
+    write_register(ADDRESS_CTRL, CTRL_RUN);
     send_frame(cutout_scene(frame_lines, 4 * lanes));
     wait_pixel(3, 0);
     @(posedge reg_clk);
@@ -762,6 +780,7 @@ module clamp_sim_tb;
     if (data[2:0] > STATE_RAIL_UP) begin
       fail($sformatf("power state %0d after the supply fault", data[2:0]));
     end
+    write_register(ADDRESS_CTRL, CTRL_NEGATIVE | CTRL_RUN);
     reg_cycles(FAULT_CYCLES);
     rail_fault = 1'b0;
 
@@ -771,19 +790,25 @@ module clamp_sim_tb;
     write_register(ADDRESS_IRQ_STATUS, 32'h1f);
     expect_register(ADDRESS_IRQ_STATUS, 32'hffff_ffff, 32'h0);
     phase = "frame after the fault";
+    expect_register(ADDRESS_CTRL, 32'hffff_ffff, CTRL_NEGATIVE | CTRL_RUN);
     send_frame(cutout_scene(frame_lines, 4 * lanes));
     wait_frames(200000);
     expect_register(ADDRESS_FRAME_COUNT, 32'hffff_ffff, 32'h1);
     expect_register(ADDRESS_DROPPED_BEATS, 32'hffff_ffff, 32'h0);
     repeat (20) @(negedge clk);
+    if (negative_frames_checked != 2) begin
+      fail($sformatf("%0d negative frames compared, expected the frames after the power-up and after the fault",
+                     negative_frames_checked));
+    end
 
     // SUMMARY
     foreach (unknown_cycles[name]) begin
       $display("CLAMP unknown %s (bits %0h) in %0d clk cycles, %s ns", name, unknown_bits[name],
                unknown_cycles[name], unknown_times(name));
     end
-    summary = $sformatf("%0d power-ups, %0d frames and %0d bitmap beats compared, %0d switched nets unknown in standby, supply-fault window %0.3f ns, %0d register reads, at %0.1f ns",
-                        power_ups, frames_checked, beats_checked, FORCED_NET_COUNT, window_ns, reads, $realtime);
+    summary = $sformatf("%0d power-ups, %0d frames (%0d negative) and %0d bitmap beats compared, %0d switched nets unknown in standby, supply-fault window %0.3f ns, %0d register reads, at %0.1f ns",
+                        power_ups, frames_checked, negative_frames_checked, beats_checked, FORCED_NET_COUNT, window_ns,
+                        reads, $realtime);
     if (failures == 0) begin
       $display("CLAMP PASS %s", summary);
     end else begin

@@ -15,6 +15,9 @@ module tb_aon;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h020;
   localparam logic [11:0] ADDR_RECORD_COUNT = 12'h024;
 
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h02, 8'(LANES)};
+  localparam logic [31:0] NEGATIVE = 32'h4;
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -84,6 +87,7 @@ module tb_aon;
   logic         core_rst_n;
   logic         core_enable;
   logic [7:0]   core_frame_bands_m1;
+  logic         core_negative;
   logic         core_drain_req;
 
   // CORE STAND-IN
@@ -283,7 +287,7 @@ module tb_aon;
 
     // RESET VALUES
     $display("reset values");
-    read_expect(ADDR_ID, 32'h5249_0108, OKAY);
+    read_expect(ADDR_ID, ID_VALUE, OKAY);
     read_expect(ADDR_CTRL, 32'h0, OKAY);
     read_expect(ADDR_FRAME_BANDS, 32'hFF, OKAY);
     read_expect(ADDR_STATUS, 32'h40, OKAY);
@@ -293,7 +297,8 @@ module tb_aon;
     read_expect(ADDR_DROPPED_BEATS, 32'h0, OKAY);
     read_expect(ADDR_FRAME_COUNT, 32'h0, OKAY);
     read_expect(ADDR_RECORD_COUNT, 32'h0, OKAY);
-    read_expect(ADDR_ID | 12'h3, 32'h5249_0108, OKAY);
+    read_expect(ADDR_ID | 12'h3, ID_VALUE, OKAY);
+    check(!core_negative, "NEGATIVE clear after reset");
 
     // UNMAPPED AND READ-ONLY
     $display("slave errors");
@@ -304,7 +309,7 @@ module tb_aon;
     write_expect(ADDR_ID, 32'h0, 4'hF, SLVERR);
     write_expect(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR);
     write_expect(ADDR_FRAME_COUNT, 32'hFFFF_FFFF, 4'hF, SLVERR);
-    read_expect(ADDR_ID, 32'h5249_0108, OKAY);
+    read_expect(ADDR_ID, ID_VALUE, OKAY);
     read_expect(ADDR_STATUS, 32'h40, OKAY);
     read_expect(ADDR_CTRL, 32'h0, OKAY);
 
@@ -323,7 +328,17 @@ module tb_aon;
     write_expect(ADDR_CTRL | 12'h2, 32'h2, 4'hF, OKAY);
     read_expect(ADDR_CTRL, 32'h2, OKAY);
     check(core_enable, "ENABLE reaches the core");
+    write_expect(ADDR_CTRL, NEGATIVE, 4'hF, OKAY);
+    read_expect(ADDR_CTRL, NEGATIVE, OKAY);
+    check(core_negative && !core_enable, "NEGATIVE reaches the core alone");
+    check(state() == OFF && !pwr_rail_on, "NEGATIVE alone leaves the power off");
+    write_expect(ADDR_CTRL, 32'h0, 4'b1110, OKAY);
+    read_expect(ADDR_CTRL, NEGATIVE, OKAY);
+    write_expect(ADDR_CTRL, 32'hFFFF_FFFE, 4'hF, OKAY);
+    read_expect(ADDR_CTRL, NEGATIVE | 32'h2, OKAY);
     write_expect(ADDR_CTRL, 32'h0, 4'hF, OKAY);
+    read_expect(ADDR_CTRL, 32'h0, OKAY);
+    check(!core_negative, "NEGATIVE cleared by a write");
 
     // SAME-CYCLE WRITE AND READ
     $display("same-cycle write and read");
@@ -468,6 +483,7 @@ module tb_aon;
 
     // RESET OF CLK ALONE
     // The fall is placed just after a clk edge that is not a reg_clk edge.
+    write_expect(ADDR_CTRL, NEGATIVE | 32'h3, 4'hF, OKAY);
     $display("rst_n alone");
     bus_valid_checked = 1'b0;
     @(negedge reg_clk);
@@ -490,6 +506,8 @@ module tb_aon;
     read_expect(ADDR_FRAME_COUNT, 32'h0, OKAY);
     read_expect(ADDR_STATUS, {25'd0, 1'b1, 1'b0, 1'b0, 1'b0, RUN}, OKAY);
     read_expect(ADDR_FRAME_BANDS, 32'h34, OKAY);
+    read_expect(ADDR_CTRL, NEGATIVE | 32'h3, OKAY);
+    check(core_negative, "NEGATIVE kept through rst_n");
     @(posedge clk);
     #2;
     rst_n = 1'b1;
@@ -542,6 +560,7 @@ module tb_aon;
     check(reg_rvalid && reg_rdata == 32'hFF && reg_rresp == OKAY, "first read after reset answered");
     reg_cycle();
     read_expect(ADDR_CTRL, 32'h0, OKAY);
+    check(!core_negative, "NEGATIVE cleared by reg_rst_n");
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
     check(core_rst_n == 1'b0, "core held in reset after reg reset");
     pwr_rail_good = 1'b0;
@@ -560,7 +579,7 @@ module tb_aon;
     write_expect(ADDR_CTRL, 32'h3, 4'hF, OKAY);
     wait_state(RUN, 2);
     check(!core_drain_req, "drain withdrawn in RUN");
-    write_expect(ADDR_CTRL, 32'h2, 4'hF, OKAY);
+    write_expect(ADDR_CTRL, NEGATIVE | 32'h2, 4'hF, OKAY);
     wait_state(DRAIN, 4);
     core_idle = 1'b1;
     reg_cycle();
@@ -572,10 +591,12 @@ module tb_aon;
     check(core_clk_edges > edges_before, "core clock runs in DOWN");
     check(state() == OFF && !pwr_rail_on, "OFF after DOWN");
     core_idle = 1'b0;
+    read_expect(ADDR_CTRL, NEGATIVE | 32'h2, OKAY);
+    check(core_negative, "NEGATIVE kept through the power-down");
 
     // QUICK POWER CYCLE
     $display("quick power cycle");
-    write_expect(ADDR_CTRL, 32'h3, 4'hF, OKAY);
+    write_expect(ADDR_CTRL, NEGATIVE | 32'h3, 4'hF, OKAY);
     reg_cycles(10);
     check(state() == OFF, "a good left over from the last power-on holds OFF");
     pwr_rail_good = 1'b0;
@@ -613,6 +634,8 @@ module tb_aon;
     reg_cycles(2);
     write_expect(ADDR_IRQ_STATUS, 32'h10, 4'hF, OKAY);
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    read_expect(ADDR_CTRL, NEGATIVE | 32'h3, OKAY);
+    check(core_negative, "NEGATIVE kept through two supply faults");
     write_expect(ADDR_CTRL, 32'h0, 4'hF, OKAY);
 
     // FAULT IN RESET
@@ -632,6 +655,7 @@ module tb_aon;
     // BOTH RESETS AT MINIMUM LENGTH
     $display("both resets");
     power_up();
+    write_expect(ADDR_CTRL, NEGATIVE | 32'h3, 4'hF, OKAY);
     core_record_overflow = 1'b1;
     reg_cycles(2);
     write_expect(ADDR_IRQ_STATUS, 32'h1F, 4'hF, OKAY);
@@ -650,6 +674,7 @@ module tb_aon;
     bus_valid_checked = 1'b1;
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
     read_expect(ADDR_CTRL, 32'h0, OKAY);
+    check(!core_negative, "NEGATIVE cleared by both resets");
     pwr_rail_good = 1'b0;
     reg_cycles(2);
 

@@ -21,7 +21,8 @@ LANE_COUNTS := 8 4
 RUNS := $(addprefix run_,$(LANE_COUNTS))
 RANDOM_RUNS := $(addprefix random_,$(LANE_COUNTS))
 
-.PHONY: all bad bad-drain bad-drain-late bad-unknown clean $(RUNS) $(RANDOM_RUNS)
+.PHONY: all bad bad-drain bad-drain-late bad-unknown bad-polarity bad-polarity-ahead bad-polarity-skid clean \
+    $(RUNS) $(RANDOM_RUNS)
 all: $(RUNS) $(RANDOM_RUNS)
 
 ifeq ($(EXPANDER),)
@@ -165,6 +166,68 @@ bad-unknown: $(LIST)
 	fi; \
 	tail -n 1 $(UNKNOWN)/random.log; \
 	echo "PASS bad-unknown: only the four-state run fails with the shifted decode"
+
+# POLARITY
+# Each copy breaks the complement of negative frames in one way. The testbench runs the powerup phase
+# and the polarity phases alone, which takes a few seconds.
+POLARITY_RUN := +start=unknown +scale=$(SCALE) +polarity_only
+COMPLEMENT := output_pixels = prefix_pixels ^ {128{prefix_negative}};
+COMPLEMENT_NONE := output_pixels = prefix_pixels;
+COMPLEMENT_AHEAD := output_pixels = prefix_pixels ^ {128{select_negative}};
+OUTPUT_INPUT := .in_pixels    (output_pixels),
+OUTPUT_INPUT_SKID := .in_pixels    ((pix_tvalid && !pix_tready) ? prefix_pixels : output_pixels),
+
+# $(call polarity_copy,TARGET,FOLDER,TEXT,REPLACEMENT)
+define polarity_copy
+	rm -rf $(2) && mkdir -p $(2)/rtl
+	cp $(RTL) $(2)/rtl/
+	@found=$$(cat $(2)/rtl/rip_expander*.sv | grep -F -c '$(3)'); \
+	if [ "$$found" != 1 ]; then \
+	  echo "FAIL $(1): '$(3)' found $$found times in rtl/rip_expander*.sv, expected once"; \
+	  exit 1; \
+	fi
+	FROM='$(3)' TO='$(4)' perl -pi -e 's/\Q$$ENV{FROM}\E/$$ENV{TO}/' $(2)/rtl/rip_expander*.sv
+	@changed=$$(cat $(2)/rtl/rip_expander*.sv | grep -F -c '$(4)'); \
+	if [ "$$changed" != 1 ]; then echo "FAIL $(1): the line was not changed"; exit 1; fi
+	@$(call unit_list,$(2)/files.f,$(addprefix $(2)/rtl/,$(notdir $(RTL))) $(BENCH),$(KIT))
+	@if $(call unit_sim,$(2)/files.f,tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),$(POLARITY_RUN),$(2)/run.log); then \
+	  tail -n 5 $(2)/run.log; echo "FAIL $(1): the bench passed on the copy"; exit 1; \
+	fi; \
+	if ! grep -q '^FAIL LANES' $(2)/run.log; then \
+	  tail -n 5 $(2)/run.log; echo "FAIL $(1): the bench stopped without its verdict"; exit 1; \
+	fi; \
+	grep -m 3 '^ERROR' $(2)/run.log; \
+	grep '^FAIL LANES' $(2)/run.log
+endef
+
+# Without the complement, as in release 2.0, an empty beat of a negative frame comes out as zeros.
+bad-polarity: $(RTL) $(BENCH)
+	$(call polarity_copy,bad-polarity,$(BUILD)/bad-polarity,$(COMPLEMENT),$(COMPLEMENT_NONE))
+	@if ! grep -q -E '^ERROR .*, negative\) beat [0-9]+: got 0{32} expected f{32}' $(BUILD)/bad-polarity/run.log; then \
+	  echo "FAIL bad-polarity: no empty beat of a negative frame was reported"; exit 1; \
+	fi
+	@echo "PASS bad-polarity: the bench fails without the complement"
+
+# Taking the flag from the select stage, three beats ahead of the beat it complements, changes the
+# polarity on the last three beats of a frame.
+bad-polarity-ahead: $(RTL) $(BENCH)
+	$(call polarity_copy,bad-polarity-ahead,$(BUILD)/bad-polarity-ahead,$(COMPLEMENT),$(COMPLEMENT_AHEAD))
+	@if ! grep -q -E '^ERROR .* beat 6[1-3]: got' $(BUILD)/bad-polarity-ahead/run.log \
+	    || grep -q -E '^ERROR .* beat ([0-9]|[1-5][0-9]|60): ' $(BUILD)/bad-polarity-ahead/run.log; then \
+	  echo "FAIL bad-polarity-ahead: the errors shown are not confined to beats 61 to 63"; exit 1; \
+	fi
+	@echo "PASS bad-polarity-ahead: the bench fails on the last three beats before each change"
+
+# A beat that the skid register takes while pix_tready is low is loaded without the complement. At
+# full rate the skid is never used and the phase must pass.
+bad-polarity-skid: $(RTL) $(BENCH)
+	$(call polarity_copy,bad-polarity-skid,$(BUILD)/bad-polarity-skid,$(OUTPUT_INPUT),$(OUTPUT_INPUT_SKID))
+	@grep -E '^polarity/' $(BUILD)/bad-polarity-skid/run.log; \
+	if ! grep -q -E '^polarity/full .*, 0 errors$$' $(BUILD)/bad-polarity-skid/run.log \
+	    || ! grep -q -E '^polarity/alternate .*, [1-9][0-9]* errors$$' $(BUILD)/bad-polarity-skid/run.log; then \
+	  echo "FAIL bad-polarity-skid: expected errors in the phase with pix_tready low in alternate cycles alone"; exit 1; \
+	fi
+	@echo "PASS bad-polarity-skid: the bench fails on beats that pass the skid register"
 
 clean:
 	rm -rf $(BUILD)

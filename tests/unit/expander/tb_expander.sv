@@ -89,6 +89,7 @@ module tb_expander;
   logic [LANES-1:0]       lane_ready;
   logic [LANES-1:0][7:0]  lane_band;
   logic [LANES-1:0]       lane_frame_last;
+  logic [LANES-1:0]       lane_negative;
   logic [LANES-1:0][27:0] lane_count;
   logic [LANES-1:0]       lane_ren;
   logic [7:0]             lane_addr;
@@ -124,6 +125,7 @@ module tb_expander;
     .lane_ready      (lane_ready),
     .lane_band       (lane_band),
     .lane_frame_last (lane_frame_last),
+    .lane_negative   (lane_negative[0]),
     .lane_count      (lane_count),
     .lane_ren        (lane_ren),
     .lane_addr       (lane_addr),
@@ -171,6 +173,7 @@ module tb_expander;
   int unsigned  plan_frames;
   logic [7:0]   band_number [PLAN_BANDS];
   logic         band_frame_last [PLAN_BANDS];
+  logic         band_negative [PLAN_BANDS];
   int unsigned  span_total [MAX_LINES];
   logic [31:0]  span_list [MAX_LINES][64];
   logic [127:0] expected [MAX_LINES][64];
@@ -521,6 +524,7 @@ module tb_expander;
   localparam int GATE_HEAVY = 7;                        // bands of lines of 64 spans only
   localparam int GATE_SWEEP = 8;                        // as GATE_SHORT, one lane late at swept times
   localparam int POWERUP = 9;                           // light lines, then the release set
+  localparam int POLARITY = 10;                         // blank, full and dense lines at the ends of each band
 
   int dense_set[$];
   int boundary_set[$];
@@ -605,6 +609,12 @@ module tb_expander;
 
   int heavy_kinds[5] = '{TWO_PER_WORD, DENSE_FIRST, SPREAD, SPARSE_HEAD, DENSE_HEAD_RUN};    // 64 spans from word 0
 
+  // Band n ends with band_last_kinds[n % 3] and starts with band_first_kinds[n % 3], so it meets
+  // band n + 1 blank to blank, dense to dense or blank to full. The kinds repeat every three bands
+  // and the polarity every four, so 13 frames of one band give each meeting a change both ways.
+  int band_last_kinds[3] = '{EMPTY, DENSE_LAST, EMPTY};
+  int band_first_kinds[3] = '{FULL, EMPTY, DENSE_FIRST};
+
   function automatic int kind_of(int set, int line);
     case (set)
       DENSE:    return dense_set[line % dense_set.size()];
@@ -613,6 +623,15 @@ module tb_expander;
       EDGE:     return edge_set[line % edge_set.size()];
       SEVEN:    return seven_set[line % seven_set.size()];
       POWERUP:  return (line < powerup_set.size()) ? powerup_set[line] : release_set[(line - powerup_set.size()) % release_set.size()];
+      POLARITY: begin
+        if (line % BAND_LINES == 0) begin
+          return band_first_kinds[(line / BAND_LINES) % 3];
+        end
+        if (line % BAND_LINES == BAND_LINES - 1) begin
+          return band_last_kinds[(line / BAND_LINES) % 3];
+        end
+        return random_below(KINDS);
+      end
       GATE_SHORT, GATE_HEAVY, GATE_SWEEP: begin
         if (line % BAND_LINES == 0 && set != GATE_HEAVY) begin
           return (random_below(2) == 0) ? EMPTY : LIGHT;
@@ -672,9 +691,13 @@ module tb_expander;
   endfunction
 
   // Builds frames of 1 to max_bands bands, with the lines of a set in turn,
-  // and more frames until the plan holds min_lines.
-  function automatic void make_plan(int frames, int max_bands, int set, int min_lines);
+  // and more frames until the plan holds min_lines. The frames are positive,
+  // negative, negative and positive in turn from polarity_start. No polarity
+  // is drawn at random, so the phases before the polarity phases keep the
+  // lines and timing that they had before the polarity bit.
+  function automatic void make_plan(int frames, int max_bands, int set, int min_lines, int polarity_start);
     int band;
+    int step;
     plan_bands = 0;
     plan_frames = 0;
     while (plan_frames < frames * scale || plan_bands * BAND_LINES < min_lines) begin
@@ -685,6 +708,8 @@ module tb_expander;
       do begin
         band_number[plan_bands] = 8'(band);
         band_frame_last[plan_bands] = 1'b0;
+        step = (polarity_start + plan_frames) % 4;
+        band_negative[plan_bands] = step == 1 || step == 2;
         plan_bands++;
         band++;
       end while (band < max_bands && random_below(3) != 0);
@@ -705,10 +730,13 @@ module tb_expander;
   int  lane_delay;                                      // most cycles before a lane shows its next band
   bit  drain_mode;
   bit  band_gate;                                       // lanes show each band together, one lane late
+  bit  alternate_ready;                                 // pix_tready low in every other cycle
 
   // LANE STAND-INS
   // Reads may come in any order and may repeat. A read outside the line's
-  // list returns random data, which the design must not use.
+  // list returns random data, which the design must not use. lane_negative
+  // carries the frame's polarity with every band and is unknown while the
+  // lane shows no band.
   int          lane_band_index [LANES];
   int          lane_wait [LANES];
   logic [63:0] lane_read_mask [LANES][4];
@@ -744,6 +772,7 @@ module tb_expander;
         lane_ready[lane] <= 1'b0;
         lane_band[lane] <= 8'($urandom);
         lane_frame_last[lane] <= 1'($urandom);
+        lane_negative[lane] <= 1'bx;
         lane_count[lane] <= 28'($urandom);
         lane_rdata[lane] <= $urandom;
         for (int k = 0; k < 4; k++) begin
@@ -793,6 +822,7 @@ module tb_expander;
             lane_ready[lane] <= 1'b1;
             lane_band[lane] <= band_number[lane_band_index[lane] + 1];
             lane_frame_last[lane] <= band_frame_last[lane_band_index[lane] + 1];
+            lane_negative[lane] <= band_negative[lane_band_index[lane] + 1];
             lane_count[lane] <= lane_counts(lane, lane_band_index[lane] + 1);
           end else begin
             lane_ready[lane] <= 1'b0;
@@ -802,11 +832,13 @@ module tb_expander;
             lane_ready[lane] <= 1'b1;
             lane_band[lane] <= band_number[lane_band_index[lane]];
             lane_frame_last[lane] <= band_frame_last[lane_band_index[lane]];
+            lane_negative[lane] <= band_negative[lane_band_index[lane]];
             lane_count[lane] <= lane_counts(lane, lane_band_index[lane]);
           end else begin
             lane_wait[lane] <= (lane_wait[lane] > 0) ? lane_wait[lane] - 1 : 0;
             lane_band[lane] <= 8'($urandom);
             lane_frame_last[lane] <= 1'($urandom);
+            lane_negative[lane] <= 1'bx;
             lane_count[lane] <= 28'($urandom);
           end
         end
@@ -837,6 +869,23 @@ module tb_expander;
   // Every line kind must be seen at full rate and behind stalls.
   int           kind_timed [KINDS] = '{default: 0};
   int           kind_stalled [KINDS] = '{default: 0};
+
+  // POLARITY COVERAGE
+  // A change counts as back to back when the first beat of the new frame
+  // follows the last beat of the old one in the next cycle at full rate, so
+  // the readout was already fetching the new frame.
+  int           kind_negative [KINDS] = '{default: 0};
+  int           blank_negative = 0;                     // lines without spans in negative frames
+  int           changes_back_to_back [2] = '{default: 0};    // to positive, to negative
+  int           changes_alternate [2] = '{default: 0};
+
+  function automatic logic [127:0] expected_beat(int line, int beat);
+    return expected[line][beat] ^ {128{band_negative[line / BAND_LINES]}};
+  endfunction
+
+  function automatic string line_name(int line);
+    return $sformatf("%s, %s", kind_name(line_kind[line]), band_negative[line / BAND_LINES] ? "negative" : "positive");
+  endfunction
 
   // Fetch margin, from the last span read of a line to its first beat, in
   // steady streaming at full rate. Reported, not checked.
@@ -972,9 +1021,9 @@ module tb_expander;
         if (out_line >= plan_lines) begin
           fail("beat beyond the plan");
         end else begin
-          if (pix_tdata !== expected[out_line][out_beat]) begin
-            fail($sformatf("line %0d (%s) beat %0d: got %h expected %h", out_line, kind_name(line_kind[out_line]),
-                           out_beat, pix_tdata, expected[out_line][out_beat]));
+          if (pix_tdata !== expected_beat(out_line, out_beat)) begin
+            fail($sformatf("line %0d (%s) beat %0d: got %h expected %h", out_line, line_name(out_line),
+                           out_beat, pix_tdata, expected_beat(out_line, out_beat)));
           end
           if (pix_tlast !== (out_beat == LINE_BEATS - 1)) begin
             fail($sformatf("line %0d beat %0d: pix_tlast %b", out_line, out_beat, pix_tlast));
@@ -991,6 +1040,15 @@ module tb_expander;
         last_transfer <= cycle;
         if (out_beat == 0) begin
           line_start <= cycle;
+          if (out_line > 0 && out_line < plan_lines && out_line % BAND_LINES == 0 && band_number[out_line / BAND_LINES] == 8'd0
+              && band_negative[out_line / BAND_LINES] != band_negative[out_line / BAND_LINES - 1]) begin
+            if (full_rate() && cycle == last_transfer + 1) begin
+              changes_back_to_back[band_negative[out_line / BAND_LINES]]++;
+            end
+            if (alternate_ready) begin
+              changes_alternate[band_negative[out_line / BAND_LINES]]++;
+            end
+          end
           if (out_line % BAND_LINES == 0 && out_line < plan_lines) begin
             band_gapped[out_line / BAND_LINES] <= 1'b0;
           end
@@ -1043,6 +1101,10 @@ module tb_expander;
             end
             if (line_stalled) begin
               kind_stalled[line_kind[out_line]]++;
+            end
+            if (band_negative[out_line / BAND_LINES]) begin
+              kind_negative[line_kind[out_line]]++;
+              blank_negative += int'(span_total[out_line] == 0);
             end
             for (int c = 0; c < WORD_CLASSES; c++) begin
               words_checked[c] += longint'(line_words[out_line][c]);
@@ -1167,7 +1229,11 @@ module tb_expander;
       stall_low <= 1'b0;
       stall_timer <= random_below(200);
     end
-    pix_tready <= !stall_low && random_below(100) < ready_percent;
+    if (alternate_ready) begin
+      pix_tready <= !pix_tready;
+    end else begin
+      pix_tready <= !stall_low && random_below(100) < ready_percent;
+    end
   end
 
   // DRAIN REQUESTS
@@ -1227,6 +1293,7 @@ module tb_expander;
 
   string start_state = "";
   bit    powerup_only = 1'b0;
+  bit    polarity_only = 1'b0;                          // the powerup phase and the polarity phases
   int    phase_index = -1;
   int    unknown_slot_bits = -1;
   int    unknown_windows = 0;                           // powerup beats with an unknown slot in the window
@@ -1255,8 +1322,9 @@ module tb_expander;
     repeat (2) @(posedge clk);
   endtask
 
-  task automatic set_traffic(int percent, bit stalls, int delay, bit drains, bit gate);
+  task automatic set_traffic(int percent, bit stalls, int delay, bit drains, bit gate, bit alternate = 1'b0);
     ready_percent = percent;
+    alternate_ready = alternate;
     long_stalls = stalls;
     lane_delay = delay;
     drain_mode = drains;
@@ -1269,8 +1337,10 @@ module tb_expander;
     longint start;
     longint limit;
     int     drains_before;
+    int     errors_before;
     repeat (8) @(posedge clk);
     drains_before = drains_done;
+    errors_before = errors;
     hold_reset = 1'b0;
     @(posedge clk);
     start = cycle;
@@ -1316,9 +1386,9 @@ module tb_expander;
       worst_line_cycles = line_cycles_max;
     end
     total_lines += plan_lines;
-    $display("%-18s %3d frames %3d bands %5d lines, %5d timed, longest %2d cycles, %6d idle cycles, %0d inside bands, %0d drains",
+    $display("%-18s %3d frames %3d bands %5d lines, %5d timed, longest %2d cycles, %6d idle cycles, %0d inside bands, %0d drains, %0d errors",
              name, plan_frames, plan_bands, plan_lines, lines_timed, line_cycles_max, idle_cycles, band_gaps,
-             drains_done - drains_before);
+             drains_done - drains_before, errors - errors_before);
   endtask
 
   // PHASES
@@ -1335,13 +1405,14 @@ module tb_expander;
     int    min_lines;
     bit    gate;
     int    sweep;
+    bit    alternate;
   } phase_t;
 
   phase_t phases[$];
 
   function automatic void add_phase(string name, int set, int frames, int max_bands, int percent, bit stalls,
                                     int delay, bit drains, int abort_after, int min_lines = 0, bit gate = 1'b0,
-                                    int sweep = 0);
+                                    int sweep = 0, bit alternate = 1'b0);
     phase_t phase;
     phase.name = name;
     phase.set = set;
@@ -1355,6 +1426,7 @@ module tb_expander;
     phase.min_lines = min_lines;
     phase.gate = gate;
     phase.sweep = sweep;
+    phase.alternate = alternate;
     phases.push_back(phase);
   endfunction
 
@@ -1397,6 +1469,10 @@ module tb_expander;
                 random_below(50), 1'b0, 200 + random_below(4000));
       add_phase("reset/after", (trial % 2 == 0) ? DENSE : RELEASE, 1, 2, 100, 1'b0, 0, 1'b0, 0);
     end
+
+    // frames of one band, back to back, then through the skid register on every beat
+    add_phase("polarity/full", POLARITY, 16, 1, 100, 1'b0, 0, 1'b0, 0);
+    add_phase("polarity/alternate", POLARITY, 16, 1, 50, 1'b0, 0, 1'b0, 0, 0, 1'b0, 0, 1'b1);
   endfunction
 
   initial begin
@@ -1409,6 +1485,7 @@ module tb_expander;
     void'($value$plusargs("drain_delay=%d", drain_delay));
     void'($value$plusargs("start=%s", start_state));
     powerup_only = $test$plusargs("powerup_only");
+    polarity_only = $test$plusargs("polarity_only");
     if (start_state != "unknown" && start_state != "random") begin
       $fatal(1, "+start=unknown or +start=random is required");
     end
@@ -1416,6 +1493,14 @@ module tb_expander;
     make_phases();
     if (powerup_only) begin
       phases = phases[0:0];
+    end else if (polarity_only) begin
+      phase_t kept[$];
+      foreach (phases[i]) begin
+        if (i == 0 || phases[i].set == POLARITY) begin
+          kept.push_back(phases[i]);
+        end
+      end
+      phases = kept;
     end
 
     foreach (phases[i]) begin
@@ -1425,8 +1510,9 @@ module tb_expander;
       end
       phase_index = i;
       sweep_index = phases[i].sweep;
-      set_traffic(phases[i].percent, phases[i].stalls, phases[i].delay, phases[i].drains, phases[i].gate);
-      make_plan(phases[i].frames, phases[i].max_bands, phases[i].set, phases[i].min_lines);
+      set_traffic(phases[i].percent, phases[i].stalls, phases[i].delay, phases[i].drains, phases[i].gate,
+                  phases[i].alternate);
+      make_plan(phases[i].frames, phases[i].max_bands, phases[i].set, phases[i].min_lines, i);
       run_phase(phases[i].name, phases[i].abort_after);
     end
 
@@ -1448,12 +1534,40 @@ module tb_expander;
       $fatal(1, "expander unit test failed");
     end
 
+    // polarity changes
+    for (int negative = 0; negative < 2; negative++) begin
+      if (changes_back_to_back[negative] == 0) begin
+        fail($sformatf("no change to %s polarity was checked with the frames back to back at full rate",
+                       negative ? "negative" : "positive"));
+      end
+      if (changes_alternate[negative] == 0) begin
+        fail($sformatf("no change to %s polarity was checked with pix_tready low in alternate cycles",
+                       negative ? "negative" : "positive"));
+      end
+    end
+    $display("polarity changes checked back to back at full rate: %0d to negative, %0d to positive; with pix_tready low in alternate cycles: %0d and %0d",
+             changes_back_to_back[1], changes_back_to_back[0], changes_alternate[1], changes_alternate[0]);
+    if (polarity_only) begin
+      if (errors == 0) begin
+        $display("PASS LANES=%0d: powerup and polarity phases only, %0d lines checked", LANES, total_lines);
+        $finish;
+      end
+      $display("FAIL LANES=%0d: %0d errors", LANES, errors);
+      $fatal(1, "expander unit test failed");
+    end
+
     // coverage of the cases
     for (int kind = 0; kind < KINDS; kind++) begin
       if (kind_timed[kind] == 0 || kind_stalled[kind] == 0) begin
         fail($sformatf("line kind %s checked %0d times at full rate and %0d times behind stalls",
                        kind_name(kind), kind_timed[kind], kind_stalled[kind]));
       end
+      if (kind_negative[kind] == 0) begin
+        fail($sformatf("line kind %s was not checked in a negative frame", kind_name(kind)));
+      end
+    end
+    if (blank_negative == 0) begin
+      fail("no blank line was checked in a negative frame");
     end
     for (int c = 0; c < WORD_CLASSES; c++) begin
       if (words_checked[c] == 0) begin
@@ -1515,6 +1629,7 @@ module tb_expander;
                $sformatf("beat %0d", position), drains_at[position], drains_with_next_line[position]);
     end
     $display("lines of 64 spans after a seven-word tail, checked at full rate: %0d", seven_checked);
+    $display("blank lines checked in negative frames: %0d", blank_negative);
     $display("least fetch margin after a tail line, %0d cycles with a heavy line between, %0d with a light one",
              release_margin[0], release_margin[1]);
     for (int kind = 0; kind < KINDS; kind++) begin
