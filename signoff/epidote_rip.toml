@@ -1,6 +1,5 @@
-# The sign-off configuration of release 2.0. What it shares with the configuration of the kit's extra
-# DRC rules (epidote_rip_extra.toml) and with that of the polarity ECO (epidote_rip_polarity.toml) is
-# in epidote_rip_setup.toml.
+# The sign-off configuration of release 3.0. What it shares with the configuration of the kit's extra
+# DRC rules (epidote_rip_extra.toml) is in epidote_rip_setup.toml.
 include = "signoff/epidote_rip_setup.toml"
 design = "design.json"
 
@@ -22,3 +21,17 @@ gds = "$build/$stage.gds"
 
 [decks]
 extra_rules = false
+
+# FAULTS
+# Two faulty variants of the bitmap polarity (specification, Release 2.1), as patches on the RTL, must
+# each fail the bench: the complement taken at the output register's input, so that the skid register
+# keeps a beat uncomplemented, and the complement following the flag of the line being read rather
+# than the flag carried with each beat.
+
+[[fault]]
+patch = "tests/cases/faults/complement_at_output.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/flag_without_pipeline.patch"
+fails = "bench"
