@@ -85,13 +85,13 @@ place: $(BUILD)/3_place.odb
 PLACE_SCRIPTS := flow/place.tcl
 
 $(STAMPS)/3_place.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) $(PLACE_SCRIPTS) flow/scan.tcl flow/domains.tcl flow/reset_tree.tcl,)
+	$(call stamp,$< $(LAYOUT_SETUP) $(PLACE_SCRIPTS) flow/scan.tcl flow/domains.tcl flow/reset_tree.tcl flow/spares.tcl,)
 
 $(BUILD)/3_place.odb: $(STAMPS)/3_place.sha
-	mkdir -p $(LOGS)
+	mkdir -p $(LOGS) $(REPORTS)
 	rm -f $@ $(@:.odb=.def)
 	FLOW_INPUT=$(BUILD)/2_floorplan.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc \
-	FLOW_SCRIPTS="$(PLACE_SCRIPTS)" \
+	FLOW_SCRIPTS="$(PLACE_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/3_place \
 	    $(call lay_out,$(LOGS)/3_place.log)
 
 cts: $(BUILD)/4_cts.odb
@@ -172,7 +172,7 @@ $(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha $(EXTRACTION)/parasitics/slow_1p08V_125C
 	mkdir -p $(LOGS) $(REPORTS)
 	rm -f $@ $(@:.odb=.def) $(BUILD)/7_0_eco_shift.odb
 	FLOW_INPUT=$(BUILD)/6_final.odb FLOW_OUTPUT=$(BUILD)/7_0_eco_shift FLOW_SDC=constraints/shift.sdc FLOW_TREE=1 \
-	FLOW_ECO_MODE=shift FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_0_eco_shift \
+	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_ECO_MODE=shift FLOW_SCRIPTS="$(ECO_SCRIPTS)" FLOW_REPORTS=$(REPORTS)/7_0_eco_shift \
 	FLOW_EXTRACTION=$(EXTRACTION)/parasitics \
 	    $(call lay_out,$(LOGS)/7_0_eco_shift.log)
 	cat $(REPORTS)/7_0_eco_shift.summary.txt
@@ -408,105 +408,9 @@ correlate: $(foreach scene,$(CORRELATION_SCENES),$(CORRELATION)/$(scene).txt)
 	cat $^ > $(CORRELATION)/flow.txt
 	/usr/bin/python3 scripts/correlation_table.py $(CORRELATION)/flow.txt build/signoff/$(DESIGN)/report.json
 
-# POLARITY ECO
-# Release 2.1 is a functional ECO on release 2.0's repaired layout, which the stages above still
-# build. Its RTL and test changes are patches in eco/polarity/, applied to a copy of the project under
-# the ECO's build folder. Make runs in that copy for the patched sources' synthesis and own checks,
-# with the ECO's build folder as BUILD.
-
-.PHONY: polarity-src polarity-synth polarity polarity-gds polarity-checks
-
-POLARITY := build/polarity
-POLARITY_BUILD := $(abspath $(POLARITY))
-POLARITY_SRC := $(POLARITY)/src
-POLARITY_FINAL := 8_polarity
-POLARITY_PATCHES := $(wildcard eco/polarity/rtl.patch eco/polarity/model.patch eco/polarity/bench.patch eco/polarity/tests.patch)
-POLARITY_COPIED := Makefile design.json rtl tb model tests tools scripts flow constraints signoff doc/interface.rst
-
-polarity-src: $(POLARITY)/design.json
-
-$(POLARITY)/stamps/src.sha: FORCE
-	$(call stamp,$(POLARITY_PATCHES) $(shell find $(POLARITY_COPIED) -type f | sort),)
-
-# Sign-off reads the copy's design description from the project's root, so its paths are rewritten.
-$(POLARITY)/design.json: $(POLARITY)/stamps/src.sha
-	rm -rf $(POLARITY_SRC)
-	mkdir -p $(POLARITY_SRC)/doc
-	cp -r $(filter-out doc/%,$(POLARITY_COPIED)) $(POLARITY_SRC)/
-	cp $(filter doc/%,$(POLARITY_COPIED)) $(POLARITY_SRC)/doc/
-	for patch in $(POLARITY_PATCHES); do \
-	    patch -d $(POLARITY_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	sed -e 's#"\(rtl\|tb\|model\)/#"$(POLARITY_SRC)/\1/#' $(POLARITY_SRC)/design.json > $@
-
-polarity-synth: $(POLARITY)/1_synth.v
-
-# The change works on the repaired layout of release 2.0 and on sign-off's extraction of it. A repair
-# of the routed change on sign-off's extraction of it follows, as for release 2.0.
-polarity: $(POLARITY)/$(POLARITY_FINAL).odb
-
-$(POLARITY)/stamps/8_0_polarity.sha: $(BUILD)/$(FINAL).odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) flow/polarity.tcl flow/filler_sites.tcl flow/domains.tcl,)
-
-$(POLARITY)/8_0_polarity.odb: $(POLARITY)/stamps/8_0_polarity.sha $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef
-	mkdir -p $(POLARITY)/logs $(POLARITY)/reports
-	rm -f $@ $(@:.odb=.def)
-	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
-	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_SCRIPTS=flow/polarity.tcl FLOW_REPORTS=$(POLARITY)/reports/8_0_polarity \
-	FLOW_EXTRACTION=$(FINAL_EXTRACTION)/parasitics \
-	    $(call lay_out,$(POLARITY)/logs/8_0_polarity.log)
-	cat $(POLARITY)/reports/8_0_polarity.summary.txt
-
-$(POLARITY)/extraction/parasitics/slow_1p08V_125C.spef: $(POLARITY)/8_0_polarity.odb
-	signoff run signoff/$(DESIGN).toml -D build=$(POLARITY) -D stage=8_0_polarity --only parasitics --out $(POLARITY)/extraction \
-	    > $(POLARITY)/logs/8_0_extraction.log 2>&1 || { tail -n 20 $(POLARITY)/logs/8_0_extraction.log; exit 1; }
-
-$(POLARITY)/stamps/$(POLARITY_FINAL).sha: $(POLARITY)/8_0_polarity.odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) flow/polarity_repair.tcl flow/filler_sites.tcl flow/domains.tcl,)
-
-$(POLARITY)/$(POLARITY_FINAL).odb: $(POLARITY)/stamps/$(POLARITY_FINAL).sha $(POLARITY)/extraction/parasitics/slow_1p08V_125C.spef
-	rm -f $@ $(@:.odb=.def)
-	FLOW_INPUT=$(POLARITY)/8_0_polarity.odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
-	FLOW_CORNERS="slow fast slow_kit fast_kit" FLOW_SCRIPTS=flow/polarity_repair.tcl FLOW_REPORTS=$(POLARITY)/reports/$(POLARITY_FINAL) \
-	FLOW_EXTRACTION=$(POLARITY)/extraction/parasitics \
-	    $(call lay_out,$(POLARITY)/logs/$(POLARITY_FINAL).log)
-	cat $(POLARITY)/reports/$(POLARITY_FINAL).summary.txt
-
-polarity-gds: $(POLARITY)/$(POLARITY_FINAL).gds
-
-$(POLARITY)/$(POLARITY_FINAL).gds: $(POLARITY)/$(POLARITY_FINAL).odb flow/merge_gds.py
-	/usr/bin/python3 flow/merge_gds.py $(POLARITY)/$(POLARITY_FINAL).def $@ $(DESIGN) > $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log 2>&1 \
-	    || { tail -n 20 $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log; exit 1; }
-	tail -n 1 $(POLARITY)/logs/$(POLARITY_FINAL)_gds.log
-
-# doc/figures/layout_polarity.png is drawn by this rule from the ECO's last DEF, as for release 2.0.
-.PHONY: polarity-picture
-
-polarity-picture: $(POLARITY)/$(POLARITY_FINAL).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(POLARITY)/$(POLARITY_FINAL).def FLOW_PICTURE=doc/figures/layout_polarity.png \
-	    openroad -no_splash -exit flow/picture.tcl > $(POLARITY)/logs/picture.log 2>&1 || { tail -n 20 $(POLARITY)/logs/picture.log; exit 1; }
-
-# The own checks of the ECO layout run in the patched copy, on the ECO's build folder, with the
-# floorplan check on the final layout, since the ECO has no placement stage of its own.
-POLARITY_CHECKS := check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
-    scan-shift clamp-sim kit-timing
-
-# The sign-off configuration's list of removed cells must be the ECO stage's.
-polarity-checks: $(POLARITY)/$(POLARITY_FINAL).gds $(POLARITY)/design.json $(POLARITY)/1_synth.v
-	/usr/bin/python3 scripts/frozen_except.py $(POLARITY)/reports/8_0_polarity.changes.txt \
-	    $(POLARITY)/reports/$(POLARITY_FINAL).changes.txt signoff/$(DESIGN)_polarity.toml --check; listed=$$?; \
-	/usr/bin/python3 scripts/check_floorplan.py $(POLARITY)/$(POLARITY_FINAL).def $(POLARITY)/1_synth.v \
-	    > $(POLARITY)/logs/check_floorplan.log 2>&1; floorplan=$$?; tail -n 3 $(POLARITY)/logs/check_floorplan.log; \
-	$(MAKE) -C $(POLARITY_SRC) -k -j4 BUILD=$(POLARITY_BUILD) FINAL=$(POLARITY_FINAL) THREADS=$(THREADS) $(POLARITY_CHECKS) \
-	    && test $$listed -eq 0 && test $$floorplan -eq 0
-
-$(POLARITY)/1_synth.v: $(POLARITY)/design.json
-	$(MAKE) -C $(POLARITY_SRC) BUILD=$(POLARITY_BUILD) THREADS=$(THREADS) synth
-
 # SIGN-OFF
-# From a clean checkout: release 2.0's flow to GDS, its own checks and its whole sign-off run, then the
-# polarity ECO to GDS, its own checks and its whole sign-off run. An own check that fails does not stop
-# a sign-off run, but fails the target.
+# From a clean checkout: the flow to GDS, the own checks and the whole sign-off run. An own check that
+# fails does not stop the sign-off run, but fails the target.
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 RECORD ?=
@@ -515,11 +419,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) -k -j4 own-checks; echo $$? > $(BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=$(FINAL) $(RECORD); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) polarity-gds polarity-synth
-	$(MAKE) polarity-checks; echo $$? > $(POLARITY)/own_checks.status
-	signoff run signoff/$(DESIGN)_polarity.toml $(RECORD); echo $$? > $(POLARITY)/signoff.status
 	test "$$(cat $(BUILD)/own_checks.status)" = 0 && test "$$(cat $(BUILD)/signoff.status)" = 0
-	test "$$(cat $(POLARITY)/own_checks.status)" = 0 && test "$$(cat $(POLARITY)/signoff.status)" = 0
 
 clean:
 	rm -rf $(BUILD)

@@ -17,6 +17,69 @@ proc is_added {inst} {
     return [expr {![[$inst getMaster] isBlock] && ![regexp {^u_(core|aon)[./]} [plain_name $inst]]}]
 }
 
+# SPARES
+# A spare cell (flow/spares.tcl) takes the domain of the rows it stands in, as fill does, since an
+# unused spare's open output drives nothing by which its domain could be told. A spare AND2 on
+# always-on rows with an input from iso_n counts as a clamp, so that a fix may clamp a new switched
+# output with it.
+
+proc is_spare {inst} {
+    return [string match spare_* [plain_name $inst]]
+}
+
+# The net that NET leads back to through buffers that the flow added
+proc source_net {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![is_added $inst] || [is_spare $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+# iso_n is the enable that the clamps of the netlist share: the source net most of their inputs lead to.
+proc iso_source {} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_aon[./].*clamp} [plain_name $inst]] || ![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict incr counts [source_net [$iterm getNet]]
+            }
+        }
+    }
+    if {[dict size $counts] == 0} {
+        error "domains: no clamps in the design"
+    }
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+proc is_clamp_cell {inst} {
+    if {[regexp {clamp} [plain_name $inst]]} {
+        return 1
+    }
+    if {![is_spare $inst] || ![is_aon $inst] || ![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    if {![info exists ::iso_source_net]} {
+        set ::iso_source_net [iso_source]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_net [$iterm getNet]] eq $::iso_source_net} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc from_switched {net} {
     for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
@@ -41,17 +104,18 @@ proc join_domains {} {
     set aon_group [$block findGroup PD_AON]
     foreach group [$block getGroups] {
         foreach inst [$group getInsts] {
-            if {[is_added $inst]} {
+            if {[is_added $inst] && ![is_spare $inst]} {
                 $group removeInst $inst
             }
         }
     }
+    unset -nocomplain ::iso_source_net
     set pending {}
     foreach inst [$block getInsts] {
         if {![is_aon $inst]} {
             continue
         }
-        set clamp [regexp {clamp} [plain_name $inst]]
+        set clamp [is_clamp_cell $inst]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && !($clamp && [from_switched [$iterm getNet]])} {
                 lappend pending [$iterm getNet]
@@ -80,7 +144,7 @@ proc join_domains {} {
         if {[is_aon $inst] || [[$inst getMaster] isBlock]} {
             continue
         }
-        if {![is_added $inst]} {
+        if {![is_added $inst] || [is_spare $inst]} {
             if {!$crossings} {
                 set example "[plain_name $inst] drives [$net getName]"
             }
@@ -102,7 +166,8 @@ proc join_domains {} {
     join_by_rows
 }
 
-# Fillers and antenna diodes drive nothing. Each joins the domain of the rows it stands in.
+# Fillers and antenna diodes drive nothing, and spares take their rows' domain too. Each joins the
+# domain of the rows it stands in.
 proc join_by_rows {} {
     set block [ord::get_db_block]
     set aon_group [$block findGroup PD_AON]
@@ -119,7 +184,7 @@ proc join_by_rows {} {
                 break
             }
         }
-        if {$drives} {
+        if {$drives && ![is_spare $inst]} {
             continue
         }
         set bbox [$inst getBBox]

@@ -261,12 +261,16 @@ set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
 # run and picks that corner's own. On L29's flow rebuilt from a clean checkout, sign-off read the
 # hold of the object stream's inputs 0.06 ns worse at the fast corner than this session did
 # (-0.076 ns against +0.011 ns). The data inputs' early budgets are taken 0.1 ns earlier here, so that
-# their hold repair covers either reference pin. Clock, reset and test control inputs keep theirs.
+# their hold repair covers either reference pin. Clock, reset and test control inputs keep theirs,
+# but for rst_n in the shift session: in shift mode its paths into the first stages of both reset
+# synchronizers are timed for hold like a data input's, and release 2.0 missed them by up to 0.031 ns
+# with the kit's cell views in the read-back of its hand-off netlist. That session loads the kit's
+# views too, so that its hold repair covers both revisions.
 
 set data_inputs {}
 foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {$name in {clk reg_clk rst_n reg_rst_n scan_en test_mode}} {
+    if {$name in {clk reg_clk reg_rst_n scan_en test_mode} || ($name eq "rst_n" && !$shift_pass)} {
         continue
     }
     set reference [expr {[string match reg_* $name] || $name in {pwr_rail_good scan_in[17]}
@@ -293,9 +297,10 @@ puts "eco: [llength $data_outputs] outputs timed for hold with 0.1 ns of margin"
 # With four corners loaded, this session places the clk mean arrival at slow_kit about 0.2 ns earlier
 # than a session with slow_kit alone, as sign-off and the own check with the kit's views time it. On a
 # trial that hid an object input's setup there (-0.092 ns alone, +0.116 ns here), so the clk input
-# budgets are taken 0.25 ns tighter in this session. The budgets come from the constraints file.
+# budgets are taken 0.25 ns tighter in this session. The budgets come from the constraints file. The
+# shift session keeps the shift constraints' own budgets.
 
-if {"slow_kit" in $corners} {
+if {"slow_kit" in $corners && !$shift_pass} {
     set channel [open constraints/epidote_rip.sdc]
     set tightened 0
     foreach line [split [read $channel] "\n"] {

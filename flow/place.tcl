@@ -1,6 +1,7 @@
 source flow/scan.tcl
 source flow/domains.tcl
 source flow/reset_tree.tcl
+source flow/spares.tcl
 
 # SYNTHESIS BUFFERS
 # Synthesis buffered the nets before the cells had places. Repair buffers them again once they have.
@@ -72,6 +73,12 @@ dict for {tie net} $old_ties {
 }
 puts "place: $macro_ties tie cells beside the SRAMs, $removed_ties shared ones left without loads and removed"
 
+# SPARE CELLS
+# The clusters stand at their sites through global placement and are then legalized with the rest
+# and fixed (flow/spares.tcl). Their flops join the scan chains below like any flop.
+
+place_spare_clusters $::env(FLOW_REPORTS).spares.tsv
+
 # GLOBAL PLACEMENT
 # Timing-driven placement also buffers and sizes on the way. Without it the placed slack of the
 # expander's line-buffer read was 4 ns worse. Routability-driven placement swells the cells where
@@ -131,6 +138,7 @@ global_placement -incremental -density 0.65 -timing_driven -routability_driven
 foreach inst $read_registers {
     $inst setPlacementStatus PLACED
 }
+free_spares
 
 # SCAN CHAINS
 
@@ -194,6 +202,7 @@ join_domains
 gather_strays
 keep_bus_stages
 detailed_placement
+fix_spares
 
 # SECOND REPAIR
 # The domain upkeep moves repaired cells into their own domains, which lengthens some of the wires

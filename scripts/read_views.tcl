@@ -370,6 +370,29 @@ switch $view {
                 puts "read_views: $mode at $corner with cell views $revision: setup slack $setup ns, hold slack $hold ns"
             }
         }
+
+        # RST_N HOLD IN SHIFT
+        # The chip is asked for no more than rst_n's port budget, so its paths into both reset
+        # synchronizers' first stages must hold in shift mode on the netlist as handed off.
+        set_mode shift
+        foreach corner $corners {
+            set first_stages [get_pins -quiet {u_aon.u_clk_reset_sync.stage_first*/D u_aon.u_core_reset_sync.stage_first*/D}]
+            if {[llength $first_stages] != 2} {
+                fail "[llength $first_stages] reset synchronizer first stages found, not 2"
+            }
+            foreach pin $first_stages {
+                set path [find_timing_paths -from [get_ports rst_n] -through $pin -path_delay min -scenes shift_$corner]
+                if {[llength $path] == 0} {
+                    fail "no hold path from rst_n to [get_full_name $pin] in shift at $corner"
+                }
+                set slack [get_property [lindex $path 0] slack]
+                puts [format "read_views: rst_n to %s in shift at %s with cell views %s: hold slack %.3f ns" \
+                    [get_full_name $pin] $corner $revision $slack]
+                if {$slack < 0} {
+                    fail "rst_n misses hold into [get_full_name $pin] in shift at $corner by [expr {-$slack}] ns"
+                }
+            }
+        }
     }
 
     power {
