@@ -333,6 +333,30 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 check-domains: $(BUILD)/$(FINAL).odb
 	$(call layout_check,scripts/check_domains.tcl,$(CHECKS)/domains.log,check_domains,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BUILD)/1_synth.v)
 
+# DOMAIN CHECK CASES
+# Edited copies of a layout, all written in one session by tests/cases/domains/cases.tcl, then the
+# domain check on each, side by side under make -j. The layout as built and its always-on AND2 used
+# as a clamp must pass, and each bad input must fail with the lines that its case expects. Neither
+# the layout nor the netlist is a prerequisite that make would rebuild.
+
+.PHONY: check-domains-cases
+
+DOMAIN_CASES ?= $(CHECKS)/domain_cases
+DOMAIN_CASES_DEF ?= $(BUILD)/$(FINAL).def
+DOMAIN_CASE_NAMES := unused_aon_cluster aon_and2_clamp clamp_without_iso clamp_inverted_enable switched_spare_drives_aon
+DOMAIN_CASE_SCRIPTS := tests/cases/domains/cases.tcl $(DOMAIN_CASE_NAMES:%=tests/cases/domains/%.tcl)
+
+$(DOMAIN_CASES)/cases.done: $(DOMAIN_CASES_DEF) $(DOMAIN_CASE_SCRIPTS)
+	rm -f $@
+	$(call layout_check,tests/cases/domains/cases.tcl,$(DOMAIN_CASES)/cases.log,domain_cases,CASES_DEF=$(DOMAIN_CASES_DEF) CASES_OUTPUT=$(DOMAIN_CASES) CASES="$(DOMAIN_CASE_NAMES)")
+	touch $@
+
+$(DOMAIN_CASES)/%.log: $(DOMAIN_CASES)/cases.done scripts/check_domains.tcl
+	$(call layout_case,scripts/check_domains.tcl,$@,CHECK_DEF=$(DOMAIN_CASES)/$*.def CHECK_NETLIST=$(BUILD)/1_synth.v)
+
+check-domains-cases: $(DOMAIN_CASE_NAMES:%=$(DOMAIN_CASES)/%.log) tests/cases/domains/judge.py
+	/usr/bin/python3 tests/cases/domains/judge.py $(DOMAIN_CASES) $(DOMAIN_CASE_NAMES)
+
 # The clock check reads sign-off's extraction of the last stage, as the repair stage reads that of the
 # routed one.
 FINAL_EXTRACTION := $(BUILD)/extraction_final

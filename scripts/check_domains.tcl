@@ -90,7 +90,8 @@ if {[dict size $synthesized] == 0} {
 # Cells of u_core are switched and cells of u_aon always-on. Every other cell, whether the flow added
 # it or synthesis flattened it into the top, is always-on if it drives an always-on pin or an output
 # port, directly or through other such cells, and switched otherwise. A cell with no signal output
-# belongs to the area it stands in.
+# belongs to the area it stands in, and so does every spare cell (spare_*), whatever it drives: an
+# unused spare's open output tells nothing of its domain.
 
 # Repair may size a clamp up, so any AND cell under a clamp instance counts.
 proc is_clamp {inst} {
@@ -110,6 +111,7 @@ proc inside_aon {inst} {
 
 set domain [dict create]
 set undecided {}
+set spares {}
 set cells 0
 set physical 0
 foreach inst [$block getInsts] {
@@ -122,6 +124,9 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^scan_out_gate_\d+$} $name]} {
         # The gate that scan adds ahead of a switched chain's clamp is switched, like the chain.
         dict set domain $inst switched
+    } elseif {[string match spare_* $name]} {
+        dict set domain $inst [expr {[inside_aon $inst] ? "aon" : "switched"}]
+        lappend spares $inst
     } else {
         set drives 0
         foreach iterm [$inst getITerms] {
@@ -164,6 +169,84 @@ proc switched_source {net} {
     return 0
 }
 
+# ISOLATION ENABLE
+# iso_n is the net that every clamp of the netlist reaches on one input, back through buffers and
+# inverters, with the same count of inversions. Repair buffers the enable with pairs of inverters, so
+# each clamp hangs on a branch of its own and the inversions must be counted. The trace stops at cells
+# of u_core and u_aon and at spares, as the flow's domain upkeep does.
+
+proc signal_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master] || [regexp {^(u_core|u_aon)[./]|^spare_} [plain_name $inst]]} {
+            break
+        }
+        set inverted [expr {$inverted ^ [string match sg13g2_inv* $master]}]
+        set net [[$inst getFirstInput] getNet]
+    }
+    return [list $net $inverted]
+}
+
+set netlist_clamps 0
+set reached [dict create]
+foreach inst [$block getInsts] {
+    if {![is_clamp $inst]} {
+        continue
+    }
+    incr netlist_clamps
+    set sources {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend sources [signal_source [$iterm getNet]]
+        }
+    }
+    foreach source [lsort -unique $sources] {
+        dict incr reached $source
+    }
+}
+set iso_source {}
+dict for {source count} $reached {
+    if {$count == $netlist_clamps && [lindex $source 0] ne "NULL"} {
+        set iso_source $source
+    }
+}
+if {$iso_source eq ""} {
+    fail "the $netlist_clamps clamps of the netlist share no enable net"
+} else {
+    lassign $iso_source net inverted
+    puts "domains: the $netlist_clamps clamps of the netlist take their enable from [$net getName][expr {$inverted ? ", inverted" : ""}]"
+}
+
+# SPARE CLAMPS
+# A spare AND2 on always-on rows with an input from iso_n is a clamp, whose other input may then be
+# switched. Without that input it is a plain always-on gate.
+
+set spare_clamps [dict create]
+set spare_aon 0
+foreach inst $spares {
+    if {[dict get $domain $inst] ne "aon"} {
+        continue
+    }
+    incr spare_aon
+    if {$iso_source eq "" || ![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [signal_source [$iterm getNet]] eq $iso_source} {
+            dict set spare_clamps $inst [[$iterm getMTerm] getName]
+        }
+    }
+}
+puts "domains: [llength $spares] spare cells of the domain of the rows they stand in,\
+    $spare_aon always-on and [expr {[llength $spares] - $spare_aon}] switched"
+puts "domains: [dict size $spare_clamps] spare AND2 cells on always-on rows clamp with iso_n"
+
 # An antenna diode in an always-on row may sit on a switched net. It drives nothing, so it makes no
 # driver always-on.
 set clamp_data [dict create]
@@ -182,10 +265,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set data_pins {}
-    if {[is_clamp $inst]} {
+    if {[is_clamp $inst] || [dict exists $spare_clamps $inst]} {
         foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[dict exists $spare_clamps $inst] && [dict get $spare_clamps $inst] eq $pin} {
+                continue
+            }
             if {[$iterm isInputSignal] && [switched_source [$iterm getNet]]} {
-                lappend data_pins [[$iterm getMTerm] getName]
+                lappend data_pins $pin
             }
         }
         if {[llength $data_pins] == 1} {
@@ -246,7 +333,7 @@ foreach inst [dict keys $domain] {
     }
 }
 puts "domains: $cells instances, $aon_count always-on and [expr {$cells - $aon_count}] switched"
-puts "domains: [llength $undecided] cells outside u_core and u_aon, $added_aon of them always-on by their loads"
+puts "domains: [llength $undecided] other cells outside u_core and u_aon, $added_aon of them always-on by their loads"
 puts "domains: $physical cells without outputs, of the domain of the area they stand in"
 
 # CLAMPS
@@ -400,7 +487,7 @@ foreach row [$block getRows] {
 set faults {}
 set placed_clamps 0
 foreach inst [$block getInsts] {
-    if {![is_clamp $inst] || ![$inst isPlaced]} {
+    if {!([is_clamp $inst] || [dict exists $spare_clamps $inst]) || ![$inst isPlaced]} {
         continue
     }
     incr placed_clamps
