@@ -16,7 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # TARGETS
 
-UTILIZATION = 0.63              # synthesized cells and macros over the core
+UTILIZATION = 0.63              # synthesized cells, macros and spares over the core
 UTILIZATION_TOLERANCE = 0.02
 PLACED_UTILIZATION_MAX = 0.80   # after scan, repair and buffers
 ASPECT = 1.5
@@ -327,12 +327,22 @@ def check_outline(layout, masters, core, synthesized_counts, after_placement=Tru
         elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             placed += area(masters, master)
     synthesized = sum(area(masters, master) * count for master, count in synthesized_counts.items()) / core_area
+
+    # The spares are placed, not synthesized, but the outline was sized to hold them.
+    spares = [c["master"] for name, c in layout["components"].items() if name.startswith("spare_")]
+    spare_area = sum(area(masters, master) for master in spares)
+    with_spares = synthesized + spare_area / core_area
     placed_share = (placed + macros) / core_area
     notes.append(f"outline: core {width:.2f} x {height:.2f} um, {core_area / 1e6:.3f} mm2")
-    notes.append(f"utilization: {100 * synthesized:.1f}% as synthesized" +
-                 (f", {100 * placed_share:.1f}% as placed" if after_placement else ""))
-    check(abs(synthesized - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization: {100 * synthesized:.1f}% as synthesized, target {100 * UTILIZATION:.0f}%")
+    if after_placement:
+        notes.append(f"spares: {len(spares)} cells, {spare_area:.1f} um2")
+        notes.append(f"utilization: {100 * synthesized:.1f}% as synthesized, {100 * with_spares:.1f}% with the spares, "
+                     f"{100 * placed_share:.1f}% as placed")
+    else:
+        notes.append(f"utilization: {100 * synthesized:.1f}% as synthesized")
+    check(abs(with_spares - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization: {100 * with_spares:.1f}% as synthesized" + (" with the spares" if after_placement else "") +
+          f", target {100 * UTILIZATION:.0f}%")
     check(not after_placement or placed_share <= PLACED_UTILIZATION_MAX,
           f"utilization: {100 * placed_share:.1f}% as placed, over {100 * PLACED_UTILIZATION_MAX:.0f}%")
 
@@ -654,6 +664,8 @@ def check_domains(layout, masters, netlist):
                 if wrong_supply <= 3:
                     failures.append(f"domains: {name}/{pin} is on {actual}, not {expected}")
     notes.append(f"domains: {counts['always-on']} always-on and {counts['switched']} switched instances")
+    spares = [name for name in layout["components"] if name.startswith("spare_")]
+    notes.append(f"domains: {sum(1 for name in spares if name in members)} of {len(spares)} spares always-on")
     core = core_box(layout)
     third = (core[2] - core[0]) / 3
     stages = [c for name, c in layout["components"].items() if re.match(r"u_aon[./]u_bus_pipe[./]", name)]
@@ -671,10 +683,12 @@ def check_scan(layout, netlist):
     check(not plain_flops, f"scan: {len(plain_flops)} flops without scan, such as {plain_flops[:1]}")
     seen = set()
     lengths = []
+    spare_counts = []
     for index in range(CHAINS):
         start = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
         if not check(start is not None, f"scan: scan_in[{index}] drives nothing"):
             lengths.append(0)
+            spare_counts.append(0)
             continue
         chain = []
         net = start
@@ -690,6 +704,7 @@ def check_scan(layout, netlist):
             chain.append(flop)
             net = netlist.net_of.get((flop, "Q"))
         lengths.append(len(chain))
+        spare_counts.append(sum(1 for flop in chain if flop.startswith("spare_")))
         if not chain:
             continue
         domains = {flop in members for flop in chain}
@@ -721,6 +736,7 @@ def check_scan(layout, netlist):
         spread = (max(switched) - min(switched)) / max(switched)
         check(spread <= CHAIN_BALANCE, f"scan: switched chains differ by {100 * spread:.1f}%")
     notes.append("scan: chain lengths " + " ".join(str(n) for n in lengths))
+    notes.append("scan: spare flops per chain " + " ".join(str(n) for n in spare_counts))
     enable = netlist.net_of.get(("PIN", "scan_en"))
     reached = {i for i, p in netlist.through_buffers_forward(enable) if p == "SCE"} if enable else set()
     check(flops <= reached, f"scan: {len(flops - reached)} scan flops miss scan_en")
@@ -785,7 +801,7 @@ def main():
     check_wide_metal(layout)
     check_routing(layout)
     if arguments.floorplan:
-        notes.append("not checked before placement: placed utilization, cells per region, domains, scan chains")
+        notes.append("not checked before placement: placed utilization, the spares, cells per region, domains, scan chains")
     else:
         report_regions(layout, masters, boxes, lane_rectangles, core, parts)
         check_domains(layout, masters, netlist)
