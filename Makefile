@@ -384,7 +384,45 @@ $(CHECKS)/switched_cells.txt: $(BUILD)/$(FINAL).odb scripts/switched_cells.tcl
 	$(call layout_check,scripts/switched_cells.tcl,$(CHECKS)/switched_cells.log,switched_cells,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$@.new)
 	mv $@.new $@
 
-own-checks: check-floorplan check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
+# SPARE CELLS
+# The spare check reads the final layout and the plan of the spares that placement wrote. Each bad
+# input of tests/cases/spares damages a copy of the final database in one way, in a session of its own,
+# and the check must fail on it with the message that messages.txt gives for it.
+
+.PHONY: check-spares spare-table check-spares-cases
+
+SPARE_PLAN := $(REPORTS)/3_place.spares.tsv
+SPARE_CASES := $(CHECKS)/spare_cases
+SPARE_CASE_NAMES := $(shell cut -f 1 tests/cases/spares/messages.txt)
+
+check-spares: $(BUILD)/$(FINAL).odb scripts/check_spares.tcl
+	$(call layout_check,scripts/check_spares.tcl,$(CHECKS)/spares.log,check_spares,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_PLAN=$(SPARE_PLAN))
+
+spare-table: $(CHECKS)/spares.csv
+
+$(CHECKS)/spares.csv: $(BUILD)/$(FINAL).odb scripts/spare_table.tcl
+	$(call layout_check,scripts/spare_table.tcl,$(CHECKS)/spare_table.log,spare_table,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_OUTPUT=$@.new)
+	mv $@.new $@
+
+$(SPARE_CASES)/%.def: $(BUILD)/$(FINAL).odb tests/cases/spares/%.tcl tests/cases/spares/apply.tcl
+	$(call layout_check,tests/cases/spares/apply.tcl,$(SPARE_CASES)/$*.apply.log,spare_case,CASE_INPUT=$(BUILD)/$(FINAL).odb CASE_SCRIPT=tests/cases/spares/$*.tcl CASE_OUTPUT=$@.new)
+	mv $@.new $@
+
+# Every fault is listed in a case's log, so that the expected one shows whatever else fails.
+$(SPARE_CASES)/%.log: $(SPARE_CASES)/%.def scripts/check_spares.tcl tests/cases/spares/messages.txt
+	$(call layout_case,scripts/check_spares.tcl,$@.new,CHECK_DEF=$< CHECK_PLAN=$(SPARE_PLAN) CHECK_SHOW=50)
+	test "$$(cat $@.new.status)" -ne 0 && tail -n 1 $@.new | grep -qx 'check_spares: FAIL' \
+	    || { echo "spare case $*: the check did not fail"; exit 1; }
+	message="$$(sed -n 's/^$*\t//p' tests/cases/spares/messages.txt)"; test -n "$$message" && grep -qF "$$message" $@.new \
+	    || { echo "spare case $*: no line with '$$message'"; exit 1; }
+	grep -h 'FAIL' $@.new
+	mv $@.new $@
+	rm -f $@.new.status
+
+check-spares-cases: check-spares $(SPARE_CASE_NAMES:%=$(SPARE_CASES)/%.log)
+	@echo "check-spares-cases: $(words $(SPARE_CASE_NAMES)) bad inputs failed as expected, the final layout passed"
+
+own-checks: check-floorplan check-domains check-clocks check-tm2 check-bus-wires check-spares switched-cells gatesim equiv \
     scan-shift clamp-sim kit-timing
 
 # TIMING WITH BOTH REVISIONS OF THE CELL VIEWS
