@@ -27,23 +27,29 @@ proc is_spare {inst} {
     return [string match spare_* [plain_name $inst]]
 }
 
-# The net that NET leads back to through buffers that the flow added
+# The net that NET leads back to through buffers and inverters that the flow added, and the count of
+# inversions on the way: repair buffers the clamps' enable with inverter pairs.
 proc source_net {net} {
+    set inversions 0
     for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return $net
+            break
         }
         set inst [$driver getInst]
-        if {![is_added $inst] || [is_spare $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            return $net
+        set master [[$inst getMaster] getName]
+        if {![is_added $inst] || [is_spare $inst] || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+            break
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            incr inversions
         }
         set net [[$inst findITerm A] getNet]
     }
-    return $net
+    return [list $net [expr {$inversions % 2}]]
 }
 
-# iso_n is the enable that the clamps of the netlist share: the source net most of their inputs lead to.
+# iso_n is the enable that the clamps of the netlist share: the source most of their inputs lead to.
 proc iso_source {} {
     set counts [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

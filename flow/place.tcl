@@ -73,12 +73,6 @@ dict for {tie net} $old_ties {
 }
 puts "place: $macro_ties tie cells beside the SRAMs, $removed_ties shared ones left without loads and removed"
 
-# SPARE CELLS
-# The clusters stand at their sites through global placement and are then legalized with the rest
-# and fixed (flow/spares.tcl). Their flops join the scan chains below like any flop.
-
-place_spare_clusters $::env(FLOW_REPORTS).spares.tsv
-
 # GLOBAL PLACEMENT
 # Timing-driven placement also buffers and sizes on the way. Without it the placed slack of the
 # expander's line-buffer read was 4 ns worse. Routability-driven placement swells the cells where
@@ -119,6 +113,12 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $read_registers] SRAM read registers held beside their pins"
 
+# SPARE CELLS
+# The clusters take legal sites clear of the read registers and are held there (flow/spares.tcl).
+# Their flops join the scan chains below like any flop.
+
+place_spare_clusters $::env(FLOW_REPORTS).spares.tsv
+
 # The expander first settles in its region, east of the lanes, in a placement by wire length alone.
 # The region then goes, and timing-driven placement goes on from there. With the region kept, the
 # cells that timing-driven placement adds on the expander's nets were held outside its edge, and
@@ -138,7 +138,6 @@ global_placement -incremental -density 0.65 -timing_driven -routability_driven
 foreach inst $read_registers {
     $inst setPlacementStatus PLACED
 }
-free_spares
 
 # SCAN CHAINS
 
@@ -202,7 +201,6 @@ join_domains
 gather_strays
 keep_bus_stages
 detailed_placement
-fix_spares
 
 # SECOND REPAIR
 # The domain upkeep moves repaired cells into their own domains, which lengthens some of the wires

@@ -4,10 +4,12 @@
 # OR2, XOR2, XNOR2, MUX2, AOI21, OAI21, NAND3 and a delay cell, with two tie-low and two tie-high cells
 # for their 30 input pins, at most eight pins a tie. Every spare is named spare_<cluster>_<role>.
 #
-# Switched clusters stand on a staggered grid over the switched rows, always-on clusters only where
-# always-on registers are: over the bus stages' stretch of the channel, on the east strip and in the
-# north-east box, one there with its flops on clk and one on reg_clk. Each cluster is moved off macros,
-# halos and blockages to the nearest open rows of its domain. The sites come from the floorplan by query.
+# Switched clusters stand on a staggered grid over the switched rows, with a few more where open rows
+# lie beyond the grid's reach. Always-on clusters stand only where always-on registers are: over the
+# bus stages' stretch of the channel, on the east strip and in the north-east box, one there with its
+# flops on clk and one on reg_clk. Each cluster is moved off macros, halos, blockages and held cells to
+# the nearest open rows of its domain, on legal sites, and held there through every later stage. The
+# sites come from the floorplan by query.
 #
 # Gates and ties are held from removal and resizing, and the tie nets from repair. Flops take D from a
 # tie-low cell, their clock from the root net of their domain's tree (the tree builder hangs them on a
@@ -81,6 +83,12 @@ proc spare_row_segments {} {
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [$inst isFixed]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
     set segments [dict create aon [dict create] sw [dict create]]
     foreach row [$block getRows] {
@@ -284,6 +292,43 @@ proc spare_sites {} {
     return $sites
 }
 
+# Points of the open switched rows, every few rows and about 20 um along them: {x y} in database units
+proc spare_samples {segments} {
+    set step [spare_dbu 20]
+    set points {}
+    set index 0
+    foreach y [lsort -integer [dict keys [dict get $segments sw]]] {
+        if {[incr index] % 5} {
+            continue
+        }
+        foreach segment [dict get $segments sw $y] {
+            lassign $segment x0 x1
+            for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+                lappend points [list $x $y]
+            }
+        }
+    }
+    return $points
+}
+
+proc spare_uncovered {points centres reach} {
+    set uncovered {}
+    foreach point $points {
+        lassign $point x y
+        set covered 0
+        foreach centre $centres {
+            if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend uncovered $point
+        }
+    }
+    return $uncovered
+}
+
 # The net of each domain and clock: clock root and reset.
 proc spare_nets {} {
     set block [ord::get_db_block]
@@ -325,150 +370,177 @@ proc spare_nets {} {
 # eight to a tie-low, seven to the next, eight and seven to the two tie-highs.
 set ::spare_tie_shares {tielo0 8 tielo1 7 tiehi0 8 tiehi1 7}
 
+# Builds one cluster at the nearest room to x y, on legal sites, and holds it there (FIRM, which the
+# DEF writes as FIXED). Returns the centre of the cluster.
+proc spare_cluster {state_name cluster domain clock x y} {
+    upvar 1 $state_name state
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set fit [spare_fit $state(segments) $domain $x $y $state(width) $state(taken)]
+    if {$fit eq ""} {
+        error "spares: no room for cluster $cluster near ([spare_microns $x], [spare_microns $y]) um"
+    }
+    lassign $fit left bottom cost
+    set state(worst) [expr {max($state(worst), $cost)}]
+    lappend state(taken) [list $left $bottom [expr {$left + $state(width)}] [expr {$bottom + $::spare_rows * $row_height}]]
+    dict incr state(clusters) $domain
+
+    # Cells
+    set insts [dict create]
+    for {set row 0} {$row < $::spare_rows} {incr row} {
+        set row_y [expr {$bottom + $row * $row_height}]
+        set orient R0
+        foreach segment [dict get $state(segments) $domain $row_y] {
+            if {[lindex $segment 0] <= $left && [lindex $segment 1] >= $left + $state(width)} {
+                set orient [lindex $segment 2]
+            }
+        }
+        set cx [expr {$left + $site_width}]
+        foreach entry [lindex $state(layout) $row 1] {
+            lassign $entry role master
+            set name spare_${cluster}_$role
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient $orient
+            $inst setLocation $cx $row_y
+            $inst setPlacementStatus FIRM
+            if {$domain eq "aon"} {
+                [$block findGroup PD_AON] addInst $inst
+            }
+            dict set insts $role $inst
+            lappend state(lines) [format "%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f" $name [$master getName] $cluster $domain \
+                [expr {[string match dff* $role] ? $clock : "-"}] [spare_microns $cx] [spare_microns $row_y]]
+            set cx [expr {$cx + [$master getWidth]}]
+            incr state(cells)
+            set state(area) [expr {$state(area) + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+
+    # Ties
+    set tie_nets [dict create]
+    foreach {tie share} $::spare_tie_shares {
+        set net [odb::dbNet_create $block spare_${cluster}_${tie}_net]
+        [[dict get $insts $tie] findITerm [expr {[string match tielo* $tie] ? "L_LO" : "L_HI"}]] connect $net
+        dict set tie_nets $tie $net
+    }
+    set pins {}
+    foreach role {dff0 dff1} {
+        lappend pins [[dict get $insts $role] findITerm D]
+    }
+    foreach {role master} $::spare_mix {
+        if {[string match dff* $role] || [string match tie* $role]} {
+            continue
+        }
+        foreach iterm [[dict get $insts $role] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    set position 0
+    foreach {tie share} $::spare_tie_shares {
+        foreach iterm [lrange $pins $position [expr {$position + $share - 1}]] {
+            $iterm connect [dict get $tie_nets $tie]
+        }
+        incr position $share
+    }
+    if {$position != [llength $pins]} {
+        error "spares: cluster $cluster has [llength $pins] tied pins, the ties take $position"
+    }
+    dict for {tie net} $tie_nets {
+        $net setDoNotTouch 1
+    }
+
+    # Flops
+    foreach role {dff0 dff1} {
+        set inst [dict get $insts $role]
+        [$inst findITerm CLK] connect [dict get $state(nets) $domain,$clock,clock]
+        [$inst findITerm RESET_B] connect [dict get $state(nets) $domain,$clock,reset]
+    }
+    # Gates and ties are held; the flops stay free, since the tree builder stops on a held sink.
+    dict for {role inst} $insts {
+        if {![string match dff* $role]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    return [list [expr {$left + $state(width) / 2}] [expr {$bottom + $::spare_rows * $row_height / 2}]]
+}
+
+# Every point of the open switched rows lies within this reach of a switched cluster's centre, which
+# leaves 30 um of the 300 um rule for the distance from the centre to a flop and from a register's
+# centre to its row.
+set ::spare_reach_um 270
+
 proc place_spare_clusters {report} {
     set block [ord::get_db_block]
-    set segments [spare_row_segments]
-    set layout [spare_layout]
+    set state(segments) [spare_row_segments]
+    set state(layout) [spare_layout]
     set width 0
-    foreach row $layout {
+    foreach row $state(layout) {
         set width [expr {max($width, [lindex $row 0])}]
     }
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set width [expr {$width + 2 * $site_width}]
-    set nets [spare_nets]
-    set aon_group [$block findGroup PD_AON]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set state(width) [expr {$width + 2 * $site_width}]
+    set state(nets) [spare_nets]
+    set state(taken) {}
+    set state(lines) {}
+    set state(cells) 0
+    set state(area) 0
+    set state(clusters) [dict create sw 0 aon 0]
+    set state(worst) 0
 
-    set taken {}
-    set lines {}
-    set cells 0
-    set area 0
-    set clusters [dict create sw 0 aon 0]
-    set worst 0
+    set centres {}
+    set grid 0
     foreach site [spare_sites] {
         lassign $site cluster domain clock x y
-        set fit [spare_fit $segments $domain $x $y $width $taken]
-        if {$fit eq ""} {
-            error "spares: no room for cluster $cluster near ([spare_microns $x], [spare_microns $y]) um"
+        set centre [spare_cluster state $cluster $domain $clock $x $y]
+        if {$domain eq "sw"} {
+            lappend centres $centre
+            incr grid
         }
-        lassign $fit left bottom cost
-        set worst [expr {max($worst, $cost)}]
-        lappend taken [list $left $bottom [expr {$left + $width}] [expr {$bottom + $::spare_rows * $row_height}]]
-        dict incr clusters $domain
+    }
 
-        # Cells
-        set insts [dict create]
-        for {set row 0} {$row < $::spare_rows} {incr row} {
-            set row_y [expr {$bottom + $row * $row_height}]
-            set orient [lindex [lsearch -inline -index 0 [dict get $segments $domain $row_y] *] 2]
-            foreach segment [dict get $segments $domain $row_y] {
-                if {[lindex $segment 0] <= $left && [lindex $segment 1] >= $left + $width} {
-                    set orient [lindex $segment 2]
+    # Open rows that the grid leaves beyond the reach, most often where it was moved off a macro, get
+    # clusters of their own, each where it covers most of them.
+    set reach [spare_dbu $::spare_reach_um]
+    set uncovered [spare_uncovered [spare_samples $state(segments)] $centres $reach]
+    set added 0
+    while {[llength $uncovered]} {
+        set best {}
+        set most 0
+        foreach candidate $uncovered {
+            lassign $candidate cx cy
+            set count 0
+            foreach point $uncovered {
+                if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $reach} {
+                    incr count
                 }
             }
-            set cx [expr {$left + $site_width}]
-            foreach entry [lindex $layout $row 1] {
-                lassign $entry role master
-                set name spare_${cluster}_$role
-                set inst [odb::dbInst_create $block $master $name]
-                $inst setOrient $orient
-                $inst setLocation $cx $row_y
-                $inst setPlacementStatus FIRM
-                if {$domain eq "aon"} {
-                    $aon_group addInst $inst
-                }
-                dict set insts $role $inst
-                lappend lines [format "%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f" $name [$master getName] $cluster $domain \
-                    [expr {[string match dff* $role] ? $clock : "-"}] [spare_microns $cx] [spare_microns $row_y]]
-                set cx [expr {$cx + [$master getWidth]}]
-                incr cells
-                set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+            if {$count > $most} {
+                set most $count
+                set best $candidate
             }
         }
-
-        # Ties
-        set tie_nets [dict create]
-        foreach {tie share} $::spare_tie_shares {
-            set net [odb::dbNet_create $block spare_${cluster}_${tie}_net]
-            [[dict get $insts $tie] findITerm [expr {[string match tielo* $tie] ? "L_LO" : "L_HI"}]] connect $net
-            dict set tie_nets $tie $net
+        set centre [spare_cluster state [format sw%02d [expr {$grid + $added}]] sw clk {*}$best]
+        lappend centres $centre
+        set left [spare_uncovered $uncovered [list $centre] $reach]
+        if {[llength $left] == [llength $uncovered]} {
+            error "spares: a cluster near ([spare_microns [lindex $best 0]], [spare_microns [lindex $best 1]]) um covers no open row left"
         }
-        set pins {}
-        foreach role {dff0 dff1} {
-            lappend pins [[dict get $insts $role] findITerm D]
-        }
-        foreach {role master} $::spare_mix {
-            if {[string match dff* $role] || [string match tie* $role]} {
-                continue
-            }
-            foreach iterm [[dict get $insts $role] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend pins $iterm
-                }
-            }
-        }
-        set position 0
-        foreach {tie share} $::spare_tie_shares {
-            foreach iterm [lrange $pins $position [expr {$position + $share - 1}]] {
-                $iterm connect [dict get $tie_nets $tie]
-            }
-            incr position $share
-        }
-        if {$position != [llength $pins]} {
-            error "spares: cluster $cluster has [llength $pins] tied pins, the ties take $position"
-        }
-        dict for {tie net} $tie_nets {
-            $net setDoNotTouch 1
-        }
-
-        # Flops
-        foreach role {dff0 dff1} {
-            set inst [dict get $insts $role]
-            [$inst findITerm CLK] connect [dict get $nets $domain,$clock,clock]
-            [$inst findITerm RESET_B] connect [dict get $nets $domain,$clock,reset]
-        }
-        # Gates and ties are held; the flops stay free, since the tree builder stops on a held sink.
-        dict for {role inst} $insts {
-            if {![string match dff* $role]} {
-                $inst setDoNotTouch 1
-            }
+        set uncovered $left
+        if {[incr added] > 40} {
+            error "spares: the grid leaves too much of the open rows beyond [spare_microns $reach] um"
         }
     }
 
     set channel [open $report w]
-    puts $channel "# Spare cells as planned by flow/spares.tcl (generated): name, master, cluster, domain,"
-    puts $channel "# clock of a flop, and the lower left corner in um before legalization."
+    puts $channel "# Spare cells as placed by flow/spares.tcl (generated): name, master, cluster, domain, clock of a"
+    puts $channel "# flop, and the lower left corner in um. The cells are held there from the start."
     puts $channel "name\tmaster\tcluster\tdomain\tclock\tx_um\ty_um"
-    puts $channel [join $lines "\n"]
+    puts $channel [join $state(lines) "\n"]
     close $channel
-    puts [format "spares: %d switched and %d always-on clusters, %d cells, %.1f um2; farthest cluster %.1f um from its site" \
-        [dict get $clusters sw] [dict get $clusters aon] $cells [expr {$area / 1e6}] [spare_microns $worst]]
-    return $cells
-}
-
-proc spare_insts {} {
-    set spares {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]]} {
-            lappend spares $inst
-        }
-    }
-    return $spares
-}
-
-# After global placement the spares are legalized with the rest, and then fixed where they stand
-# (FIRM, written as FIXED in the DEF).
-proc free_spares {} {
-    foreach inst [spare_insts] {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-proc fix_spares {} {
-    set count 0
-    foreach inst [spare_insts] {
-        $inst setPlacementStatus FIRM
-        incr count
-    }
-    puts "spares: $count spare cells fixed where legalization put them"
+    puts [format "spares: %d switched clusters (%d on the grid, %d for open rows beyond %.0f um) and %d always-on, %d cells, %.1f um2; farthest cluster %.1f um from its site" \
+        [dict get $state(clusters) sw] $grid $added $::spare_reach_um [dict get $state(clusters) aon] $state(cells) \
+        [expr {$state(area) / 1e6}] [spare_microns $state(worst)]]
+    return $state(cells)
 }
