@@ -192,9 +192,10 @@ $(BUILD)/%.gds: $(BUILD)/%.odb flow/merge_gds.py
 
 
 # HAND-OFF VIEWS
-# The GDS, the abstract, both netlists, the UPF and each mode's constraints, then each corner's parasitics
-# and timing model from a session that loads that corner alone. The models are written from a copy of the
-# functional constraints without driving cells, which the model would otherwise count into every arc.
+# The GDS, the abstract, both netlists, the UPF, the spare table and each mode's constraints, then each
+# corner's parasitics and timing model from a session that loads that corner alone. The models are
+# written from a copy of the functional constraints without driving cells, which the model would
+# otherwise count into every arc.
 # Every view is then read back in a fresh session, and the views replace the last ones only if all read.
 
 .PHONY: views
@@ -219,10 +220,11 @@ views: $(VIEWS)/$(DESIGN).lef
 $(STAMPS)/views.sha: $(BUILD)/$(FINAL).odb FORCE
 	$(call stamp,$< $(LAYOUT_SETUP) flow/views.tcl scripts/read_views.tcl scripts/read_gds.py constraints/standby.sdc constraints/shift.sdc constraints/$(DESIGN).upf,$(FINAL))
 
-$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(BUILD)/$(FINAL).gds
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(BUILD)/$(FINAL).gds $(CHECKS)/spares.csv
 	mkdir -p $(LOGS)
 	rm -rf $(VIEWS).new
 	mkdir -p $(VIEWS).new
+	cp $(CHECKS)/spares.csv $(VIEWS).new/$(DESIGN)_spares.csv
 	sed -e '/^source constraints\/epidote_rip.sdc$$/{r constraints/epidote_rip.sdc' -e 'd;}' constraints/func.sdc \
 	    | grep -v '^set_driving_cell' > $(BUILD)/func_undriven.sdc
 	grep -q create_clock $(BUILD)/func_undriven.sdc
@@ -422,8 +424,8 @@ $(SPARE_CASES)/%.log: $(SPARE_CASES)/%.def scripts/check_spares.tcl tests/cases/
 check-spares-cases: check-spares $(SPARE_CASE_NAMES:%=$(SPARE_CASES)/%.log)
 	@echo "check-spares-cases: $(words $(SPARE_CASE_NAMES)) bad inputs failed as expected, the final layout passed"
 
-own-checks: check-floorplan check-domains check-clocks check-tm2 check-bus-wires check-spares switched-cells gatesim equiv \
-    scan-shift clamp-sim kit-timing
+own-checks: check-floorplan check-domains check-domains-cases check-clocks check-tm2 check-bus-wires check-spares \
+    check-spares-cases switched-cells gatesim equiv scan-shift clamp-sim kit-timing
 
 # TIMING WITH BOTH REVISIONS OF THE CELL VIEWS
 # Sign-off times the cells with the flow platform's copy of their views (0.1.3). A chip flow reads the
