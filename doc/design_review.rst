@@ -1,7 +1,7 @@
 Epidote-RIP design review
 =========================
 
-The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths. The ECO then found free sites for every new cell, but no clock leaf with room within 100 um of any new switched register's model (*Epidote-RIP specification*, Release 2.1).
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths. The ECO then found free sites for every new cell, but no clock leaf with room within 100 um of any new switched register's model (*Epidote-RIP specification*, Release 2.1). Rows DR-28 to DR-31 come from a reading of the release 3.0 change, the function of 2.1 in the RTL and spare cells in the layout, with the requirements, the plan and the released design. That reading also asked where a used spare flop's reset would come from, and found the cluster's area, the utilization, chain balance with the spares, the unknown state of a switched spare after power-up and equivalence with unmatched spares sound. It did not read the RTL, the testbenches, the grid and floorplan scripts or the routing stages, and it noted that two flops and one pair of XOR gates a cluster cannot carry a change of 2.1's size in metal.
 
 Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
@@ -149,3 +149,23 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - high
      - The complement is applied once, where the prefix hands the beat to the output stage, and feeds both registers. The seed stays on the uncomplemented beat, and the flag travels with the beat through the readout stages.
      - a negative frame with ``pix_tready`` low on alternate beats across a change of polarity, a blank negative line (64 beats of all ones) and a negative span over pixel 127 of the first beat, in the patched bench (``+test=backpressure``, ``+test=light``, ``+test=edges``), and two faulty variants of the change, each seen to fail the patched bench: the complement at the output register's input (``+test=power`` and ``+test=backpressure`` fail) and the flag without its pipeline (``+test=frames`` and ``+test=backpressure`` fail)
+   * - DR-28
+     - The flow's domain upkeep puts a cell in the always-on group only if it drives an always-on pin, and the domain check judges a cell by its loads the same way. A spare AND2 in the north-east box has an open output, so it falls out of the group: placed, it is moved to switched rows and tied to ``VDD_SW``, and fixed, its power pin goes to ``VDD_SW`` on a ``VDD_AON`` rail. Used later as a clamp, it is not named as one, and the upkeep stops on an unclamped crossing.
+     - high
+     - Every spare is named with the prefix ``spare_``. An unused spare takes the domain of its rows, as fill does, in the upkeep, in the domain and floorplan checks and in the UPF. A spare AND2 on always-on rows with an input from ``iso_n`` counts as a clamp.
+     - the domain check on the final layout, with a case of an unused always-on cluster and one of its AND2 used as a clamp, and bad inputs that fail (``make check-domains-cases``), sign-off's LVS
+   * - DR-29
+     - The two delay cells that mended the hold of ``rst_n`` in ``shift`` existed only in 2.1's ECO stage, which leaves the tree. The routed repair skipped ``rst_n`` by name and loaded only the platform's cell views, and in 2.1's ECO trials the read-back with the kit's views gave -0.032 ns at the core synchronizer and then -0.023 ns at the ``clk`` synchronizer, while the integration notes tell the chip that it needs only the port budget.
+     - medium
+     - The shift repair of the routed layout loads the kit's cell views as well and gives ``rst_n``'s paths into both first stages the data inputs' hold margin. The read-back of the hand-off netlist times those paths in ``shift`` and fails below 0 ns.
+     - read-back of the hand-off netlist with both revisions of the cell views, ``shift``, fast corner (``make views``)
+   * - DR-30
+     - The bus stages stand from about 1,143 to 1,980 um along the channel and across its 216 um of bit rows. Channel clusters every 500 um leave a stage flop about 250 um from the nearest along the channel and 108 um across it, 358 um in all, over the 300 um rule, and a cluster at the west end serves no register and stretches the always-on tree by 0.9 mm.
+     - medium
+     - Always-on clusters stand only where always-on registers are: three over the stages' stretch, at most about 380 um apart, one on the east strip and two in the box.
+     - the spare check's distance rule on the final layout (``make check-spares``)
+   * - DR-31
+     - A cluster has 30 tied input pins. Two ties would drive 15 or more each, over the fanout limit of 8 if their nets are held. If they are not held, repair gives pins ties of their own, about 2,400 cells that neither the plan nor the spare table describes, as it once did for the SRAMs' tied pins (4,319 ties).
+     - medium
+     - Four ties a cluster, two low and two high, at most eight pins each, with held nets like the SRAMs' ties. The spare check counts the tie loads.
+     - the spare check's tie loads and sign-off's fanout check on the final layout

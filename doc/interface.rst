@@ -1,11 +1,11 @@
 Epidote-RIP interface
 =====================
 
-Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream, as drawn or as its complement. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers of release 2.1, fully enough to verify the block from it.
+Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream, as drawn or as its complement. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers of releases 2.1 and 3.0, fully enough to verify the block from it. Release 3.0 has exactly the function of release 2.1: it is a new layout with spare cells, and nothing seen at the ports or registers changes.
 
 ``LANES`` is a parameter, 4 or 8. A band is ``4 * LANES`` lines, a frame is up to 256 bands, and every frame line is 8,192 pixels wide.
 
-This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8). Where release 2.0 differs, the text says so.
+This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8), and release 3.0, whose RTL (frozen at commit c3a02d2) is release 2.1's with the polarity patches applied. Where release 2.0 differs, the text says so.
 
 Ports
 -----
@@ -216,7 +216,7 @@ Registers
      - ``ID``
      - RO
      - 0x5249_02LL
-     - 31:16 0x5249, 15:8 version (2 for release 2.1, 1 for release 2.0), 7:0 ``LANES``
+     - 31:16 0x5249, 15:8 version (2 for releases 2.1 and 3.0, 1 for release 2.0), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -263,7 +263,7 @@ Registers
      - 0
      - 9:0 records stored for the frame being received or rendered
 
-At eight lanes ``ID`` reads 0x5249_0208. The version field lets software tell a block that has ``CTRL.NEGATIVE``. Release 2.0 has no such bit, reads ``CTRL`` bit 2 as 0 and sends every frame positive.
+At eight lanes ``ID`` reads 0x5249_0208 in releases 2.1 and 3.0. The version field lets software tell a block that has ``CTRL.NEGATIVE``, and it stays 2 in release 3.0, whose function is unchanged. Release 2.0 has no such bit, reads ``CTRL`` bit 2 as 0 and sends every frame positive.
 
 ``FRAME_BANDS`` and ``LANES`` fix the frame height. ``FRAME_BANDS`` and ``CTRL.NEGATIVE`` are frame settings, which the intake takes at the frame's first beat. A change of either takes effect at the next frame's first beat (see Order where requests meet), so a write in mid-frame changes only frames whose first beat comes later.
 
