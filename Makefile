@@ -220,11 +220,11 @@ views: $(VIEWS)/$(DESIGN).lef
 $(STAMPS)/views.sha: $(BUILD)/$(FINAL).odb FORCE
 	$(call stamp,$< $(LAYOUT_SETUP) flow/views.tcl scripts/read_views.tcl scripts/read_gds.py constraints/standby.sdc constraints/shift.sdc constraints/$(DESIGN).upf,$(FINAL))
 
-$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(BUILD)/$(FINAL).gds $(CHECKS)/spares.csv
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(BUILD)/$(FINAL).gds $(BUILD)/checks/spares.csv
 	mkdir -p $(LOGS)
 	rm -rf $(VIEWS).new
 	mkdir -p $(VIEWS).new
-	cp $(CHECKS)/spares.csv $(VIEWS).new/$(DESIGN)_spares.csv
+	cp $(BUILD)/checks/spares.csv $(VIEWS).new/$(DESIGN)_spares.csv
 	sed -e '/^source constraints\/epidote_rip.sdc$$/{r constraints/epidote_rip.sdc' -e 'd;}' constraints/func.sdc \
 	    | grep -v '^set_driving_cell' > $(BUILD)/func_undriven.sdc
 	grep -q create_clock $(BUILD)/func_undriven.sdc
