@@ -5,6 +5,33 @@ Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2,
 
 Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L40, the layout of release 2.0, which sign-off run S14 built from a clean checkout of commit 1112ab8, with the RTL frozen at commit 7c51b2b. Every own check of the block passed, and S14 and the release run R2 gave SIGNOFF PASS (record *Release 2.0*). L40 differs from L39, the last layout before the release, in the routed repair, which now also mends setup with the kit's own cell views, in repeaters spaced along the bus wires, and in fewer tie cells at the SRAM pins. The outline, SRAMs, always-on region, straps, taps and pins are those of L37 to L39, and the pins and supply taps stand where they stood in L35, the first eight-lane layout that sign-off ran on (run S7). Release 1.0 was built with ``LANES`` = 4 and 13 SRAMs (layout L32, sign-off run S5), and the few figures of that release that have not been measured again are named as such.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of release 2.1's function, with spare cells for a later fix in the metal and via masks alone. Ports, registers and behaviour are those of release 2.1, and ``ID`` still reads version 2 (*Epidote-RIP interface*, Registers). The RTL is release 2.1's with the polarity patches applied (commit c3a02d2), and the layout is built by the flow from synthesis up, in release 2.0's floorplan: the outline, SRAMs, always-on region, grid, taps, pins and chains stand where they stood in L40 and L41, so the rest of these notes hold for release 3.0 too. The figures of this section come from layout L43 (record *Spare cells in the layout of release 3.0*) and the sign-off run of the release (record *Release 3.0*).
+
+What the chip flow must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.0 against 2.1
+   * - GDS, netlists, SPEF of each corner, Liberty of each corner and revision
+     - replace: the layout is new, so every cell's place and every route differ
+   * - LEF
+     - the same outline, 868 pins with the same shapes and layers, and the same blockages. The antenna figures of 810 pins differ, since every net was routed anew. Replace it to keep them true
+   * - UPF
+     - replace: the list of ``PD_SW`` instances is the new layout's, with the 1,620 switched spares in it and the 120 always-on spares out of it
+   * - SDC of each mode
+     - the constraints are those of release 2.1, and each mode's file is written again from the new layout
+   * - spare table (``epidote_rip_spares.csv``)
+     - new: every spare with its type, domain, clock, place, tie nets and, for a flop, its reset and clock nets. The same table is ``doc/spares.csv``
+
+The spares are 87 clusters of 20 cells (1,740 cells, 0.026 mm2): 81 on the switched rows and 6 on the always-on rows, three over the bus stages, one on the east strip and two in the north-east box. Each holds two scan flops with reset, two inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, MUX2, AOI21, OAI21, NAND3, a delay cell and four ties. Every register of the block has a spare flop of its own domain and clock within 300 um along rows and columns. The spares add no port and change no budget, and the chip needs to do nothing about them. A metal-only fix of release 3.0 (release 3.1) will change the GDS's metal and via layers, the netlists, SPEF and Liberty, and keep the base layers and the LEF's shapes (*Epidote-RIP specification*, Release 3.0).
+
+``rst_n`` needs no more than its port budget in release 3.0, as in release 2.1. The flow now mends its hold in ``shift`` itself, and each reset synchronizer's first stage has a delay cell at its data pin. The read-back of L43's hand-off netlist reads at least +0.135 ns of hold from ``rst_n`` into the two first stages in ``shift`` at the fast corner with the kit's cell views (0.1.4), and +0.210 ns with the flow platform's (0.1.3).
+
 Release 2.1
 -----------
 

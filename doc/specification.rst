@@ -414,7 +414,7 @@ Release 2.1
 
 Release 2.1 adds the bitmap polarity (``CTRL.NEGATIVE``) to release 2.0. The imager exposes inner and outer layers in opposite polarities (print-and-etch and pattern plating on the same negative dry film), so the controller must be able to ask for the complement of a frame's bitmap. The host could draw the complement itself, with one dark record over the whole frame and the polarity of every record swapped. A line of 64 spans would then need 65, the lanes would drop one, and every band would pay for the extra record.
 
-The change is a functional ECO on release 2.0's routed database:
+The change is a functional ECO on release 2.0's routed database, and release 2.1 builds from its commit, fbe62a3. Release 3.0 carries the function in its RTL (see Release 3.0).
 
 - Release 2.0's RTL and scripts stay as they are, so make still builds release 2.0's database.
 - The RTL and test changes are patches in ``eco/polarity/``, which make applies to a copy of the sources under the build folder.
@@ -440,3 +440,84 @@ The cells added are bounded at 430, fillers aside as sign-off counts them:
 - Repair of the routed change: at most one buffer for each of the 128 bits of the output stage, whose paths the XOR lengthens.
 
 Layout L41 added 337 cells (286 in the change's stage, 51 in the repair), and sign-off's frozen check holds ports, pins, pin order, outline and placement to L40 (run S16).
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout. It carries release 2.1's function in the RTL and spare cells in the layout, so that the next functional fix can be made in the metal and via masks alone. Release 2.1's change took 419 filler sites in the base layers, so a fix of that kind after tapeout would cost a full mask set, and its 23 new switched registers stood 108 to 931 um from their logic for want of clock leaves with room.
+
+Sources
+~~~~~~~
+
+- The RTL, the model, the bench and the tests are release 2.1's: the released polarity patches are applied to them at commit c3a02d2, which is the RTL freeze of release 3.0. Its reason is the released 2.1 function. ``ID`` still reads version 2, since the function does not change.
+- The two faulty variants of the polarity (the complement at the output register's input, and the flag without its pipeline) are faults of the sign-off configuration, as patches on this RTL, and each fails the bench.
+- The ECO's patches, stages and configuration have left the tree. Release 2.1 builds from commit fbe62a3 and release 2.0 from commit 1112ab8.
+- Spare cells are added in the layout, like scan, and never in the RTL.
+- Release 2.1's ECO stage held the delay cells that mended ``rst_n``'s hold in ``shift``. The flow now does this itself. The shift repair of the routed layout loads the kit's cell views beside the platform's and gives ``rst_n``'s paths into both reset synchronizers' first stages the data inputs' hold margin of 0.1 ns, and the read-back of the hand-off netlist fails if either path misses hold in ``shift``.
+
+Cluster
+~~~~~~~
+
+A cluster is one fixed mix of kit cells, chosen from the changes that a block like this sees after tapeout. Release 2.1's change was of that kind: registers, XOR gates, read-data and enable gates, buffers and a hold delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register, the design's scan flop with reset
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, polarity of an enable
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater or a split load
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - enables, read-data gates, a clamp (AND2 on always-on rows)
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a conditional complement, a compare
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+     - 1 each
+     - small and-or logic
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold fix
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2 each
+     - the inputs of the other 16
+
+The cluster is 20 cells and 299 um2, 79 um of row in four rows. Its 30 tied input pins hang on its four ties, eight, seven, eight and seven pins, with both flops' ``D`` on a tie-low. The tie nets are held from repair like the SRAMs' ties, so repair neither gives each pin a tie of its own nor merges them, and no tie drives more than the fanout limit of eight (DR-31). Every spare is named ``spare_<cluster>_<role>``, for example ``spare_sw12_xor2``, and the gates and ties are held from removal and resizing by every repair.
+
+The spare flops are ordinary members of their domain:
+
+- Their clock pins are sinks of their domain's tree: the switched tree behind the core clock gate, the always-on ``clk`` tree, or the ``reg_clk`` tree. The tree builder hangs them on its leaves like any register.
+- Their reset pins are on the reset net of their domain and clock: the core reset (under the core reset tree, which hangs them on its leaves), the ``clk`` synchronizer's output, or the ``reg_clk`` synchronizer's output. A used spare flop is therefore known after reset, and a fix that uses one adds no clock or reset sink.
+- They stand in their domain's scan chains, which the flow draws after placement, so a fix that uses one keeps every chain whole and its length unchanged.
+
+Sites
+~~~~~
+
+Every register must have a cluster of its own domain whose flops are on its own clock within 300 um along rows and columns. The sites are found by query from the floorplan, and every cluster is moved to the nearest open rows of its domain that are free of macros, halos, blockages and the SRAM read registers, on legal sites, where it is held from the start.
+
+- Switched clusters stand on a staggered grid over each half of the die beside the always-on channel (3,113 um wide and 922 um high): 8 columns 389 um apart and 4 rows 231 um apart, every other row shifted by half a column, so neighbours stand about 300 um apart. On open rows the grid alone leaves the die's corners 310 um from its nearest site, and moving sites off the macros takes some clusters up to 99 um away. Every sampled point of the open switched rows must therefore lie within 270 um of a cluster's centre, which leaves 30 um for a flop's place in its cluster and a register's in its row, and the open rows beyond it get clusters of their own, each where it covers most of them. The grid gives 68 clusters and that rule 13 more.
+- Always-on registers stand only over the bus stages' stretch of the channel, in the north-east box and, in a fix, beside the output stage's clamps on the east strip (DR-30). The stages are held between 1,142.6 and 1,980.3 um from the die's west edge, so three clusters stand near 1,282, 1,561 and 1,841 um, 279 um apart, where no stage flop is more than 140 um along and 113 um across the channel from a cluster's site. The strip has one cluster at its middle. The box, 238 by 151 um, has two, with flops on ``clk`` in its west half and on ``reg_clk`` in its east half.
+
+That is 81 switched and 6 always-on clusters, 1,740 cells and 26,046 um2 (0.026 mm2).
+
+Domains
+~~~~~~~
+
+An unused spare's output drives nothing by which its domain could be told, so a spare takes the domain of the rows it stands in, as fill does, in the flow's domain upkeep, in the domain and floorplan checks and in the UPF that the flow writes (DR-28). A spare AND2 on always-on rows with an input from ``iso_n`` (the clamps' enable, on any branch of its buffer tree and of its sense) counts as a clamp, so that a fix can clamp a new switched output with it. A switched spare is unknown after each power-up like the rest of the switched domain, and is blocked there by the scan enable's mux and the scan outputs' gates.
+
+How a fix uses the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix works on the routed database of release 3.0. It picks spares near the change from the spare table, which the flow writes from the final layout (``doc/spares.csv``, with the hand-off views), moves their inputs from the ties to the new nets and their outputs onto the loads, removes the wires of every net whose pins changed, and routes them again incrementally. A spare flop keeps its clock, reset and chain, and takes ``D`` from the new logic. A freed tie input stays on its tie. A new output into the always-on domain passes a spare AND2 on always-on rows with ``iso_n`` as its other input. The spares hold fixes of tens of gates and a few registers in one region. A change of release 2.1's size (128 XOR gates at the output stage) remains a change of the base layers.

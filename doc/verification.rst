@@ -324,3 +324,18 @@ The project's own benches have patched copies in ``eco/polarity/tests.patch``:
 Each new check was seen to fail on release 2.0's RTL or netlists or on a copy broken on purpose. The always-on unit bench's default target stops at its lint step on four warnings in the expander's writer and store, which release 2.0 gives too, so its lint at eight lanes is not reached. Its run target passes. The gate-level bench takes its expected frame from its own rectangles, not from the model. The expander's unit bench shows each frame's polarity on every band, so a design that read lane 0's flag again at a later band of the same frame would pass it.
 
 The ECO's netlist is proved equal to the patched RTL by the equivalence checker and by sign-off's ``equiv`` and ``rtl`` checks, and every own check of the layout runs on the ECO layout within ``make polarity-checks`` (*Epidote-RIP runs*, The polarity ECO on the layout of release 2.0).
+
+Release 3.0
+-----------
+
+Release 3.0 has release 2.1's function in its own sources: the patches above are applied to ``rtl/``, ``model/``, ``tb/`` and ``tests/`` (commit c3a02d2), and the locked bench and model are release 2.1's. The two faulty variants of the polarity are patches on the RTL in ``tests/cases/faults`` and faults of the main sign-off configuration, and each still fails the bench. The expander unit bench's three polarity inputs run from ``tests/unit/expander`` itself.
+
+The spares are checked on the final layout:
+
+- ``make check-spares`` fails where a register has no spare flop of its own domain and clock within 300 um along rows and columns (DR-30), where a spare tie drives more than eight pins or a spare input is off its cluster's ties (DR-31), where a spare of placement's plan is missing, of another master, not fixed or more than 20 um from its planned corner, or where a spare flop is off its domain's clock tree, its reset net, its scan chain or ``scan_en``, and where a spare stands outside its domain's rows or supply. ``make check-spares-cases`` damages a copy of the final database in twelve ways, one at a time, and passes only where the check fails on each with its own message and passes on the layout.
+- ``make check-domains`` gives a spare the domain of its rows, and takes a spare AND2 on always-on rows with an input from ``iso_n`` as a clamp (DR-28). ``make check-domains-cases`` runs it on the layout with its unused always-on clusters and on a copy whose always-on AND2 clamps a switched register's output, which must pass, and on three bad inputs, which must each fail the crossing check alone: the same clamp with its ``iso_n`` input on a tie, the clamp on the enable's inverted branch, and a switched spare that drives an always-on pin.
+- ``make check-floorplan`` counts the spares into the synthesized utilization, which it judges against the floorplan's target of 63%, and notes the spare flops in each scan chain.
+- The scan shift simulation passes through all 18 chains with the spare flops in them, and the four-state run and the clamp simulation pass on the netlist with every spare in.
+- The read-back of the hand-off netlist times ``rst_n`` into both reset synchronizers' first stages in ``shift`` at every corner with both revisions of the cell views, and fails below 0 ns (DR-29).
+
+Equivalence needs no setting for the spares: the equivalence checker leaves registers unpaired and proves the outputs, and sign-off's register check pairs every register of the RTL and leaves the spare flops unpaired.
