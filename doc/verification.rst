@@ -338,4 +338,4 @@ The spares are checked on the final layout:
 - The scan shift simulation passes through all 18 chains with the spare flops in them, and the four-state run and the clamp simulation pass on the netlist with every spare in.
 - The read-back of the hand-off netlist times ``rst_n`` into both reset synchronizers' first stages in ``shift`` at every corner with both revisions of the cell views, and fails below 0 ns (DR-29).
 
-Equivalence needs no setting for the spares: the equivalence checker leaves registers unpaired and proves the outputs, and sign-off's register check pairs every register of the RTL and leaves the spare flops unpaired.
+Equivalence needs no setting for the spares: the equivalence checker proves the netlist with its registers free rather than paired one to one, and sign-off's equivalence and register checks pass with no entry for the spares.
