@@ -269,6 +269,17 @@ picture: $(BUILD)/$(FINAL).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(BUILD)/$(FINAL).def FLOW_PICTURE=doc/figures/layout.png \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 
+# doc/figures/spares.png is drawn by this rule from the last stage's DEF and the spare table: the
+# spare flops, the macros, the always-on region and where the reach of the switched spare flops ends.
+
+.PHONY: spare-map
+
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+
+spare-map: $(BUILD)/checks/spares.csv scripts/spare_map.py scripts/drop_map.py
+	/usr/bin/python3 scripts/spare_map.py $(BUILD)/$(FINAL).def $(BUILD)/checks/spares.csv doc/figures/spares.png \
+	    $(addprefix --lef ,$(SRAM_LEFS))
+
 # TIMING
 # Functional mode, with the scan flops and clock gates in
 
