@@ -217,3 +217,41 @@ With the polarity ECO of release 2.1
      - 8 pass
 
 The layout that CI built gave the figures of S16 on L40 (setup +0.19778 ns, 2.5754 mm2 of cells, 9.538 m of wire). The ECO steps ran beside the layout checks, and the run took 1.7 minutes longer than the last one without them (record above), with ``make signoff`` running on the same machine.
+
+Release 3.0
+-----------
+
+``bash .ci/run`` ran from a clean clone of d921e37 with an empty HOME, without a build link, from 07:16 to 07:45 on 2026-12-26, beside the release run R4 of the same commit. It ended with exit 0 after 1,735 s (28.9 minutes), within the aim of 30 minutes. CI now runs the faults on the RTL with the bench, coverage and mutants, the expander unit bench's three polarity bad inputs, and on the routed layout the spare check with its twelve bad inputs and the domain check's cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - packages and synthesis
+     - 07:16:44
+     - netlist written
+   * - placement to the routed layout
+     - 07:21:26
+     - routed
+   * - lock, design, bench, coverage, mutants and faults on the RTL, beside the flow
+     - 07:25:49
+     - 6 pass
+   * - the expander's unit bench and its seven bad inputs, beside the flow
+     - 07:29:39
+     - pass, and each bad input fails
+   * - extraction of the routed layout, routed repair and GDS
+     - 07:30:46
+     - GDS written
+   * - equivalence and early sign-off, side by side with the checks below
+     - 07:33:23
+     - pass
+   * - floorplan and bus wires, the spare check and its bad inputs, the domain check's cases
+     - 07:31:35
+     - pass; ``check-spares-cases: 12 bad inputs failed as expected, the final layout passed``
+   * - layout checks (constrained, sdc, macros, placement, grid, routing, antenna, slack)
+     - 07:45:11
+     - 8 pass
+
+The layout that CI built is byte for byte L43 (sha256 ``256fa558...``), with the figures of S17 (setup +0.266317 ns, hold +0.077792 ns, 2.6168 mm2 of cells, 9.706 m of wire).

@@ -438,8 +438,26 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - -
      - 0
      - 4.543
+   * - L42
+     - 2026-12-26, 11a643e
+     - GDS, release 3.0's first spares (68 and 6 clusters)
+     - +0.187 (sign-off, ``--only``)
+     - -
+     - +0.040 (sign-off, ``--only``)
+     - -
+     - 0
+     - -
+   * - L43
+     - 2026-12-26, 7b6f217 and d921e37, and clean clone of d921e37 (S17), byte for byte the same
+     - GDS, 81 and 6 clusters held on legal sites
+     - +0.2663 (sign-off), +0.155 (slow_kit, own check)
+     - 0
+     - +0.0778 (sign-off), +0.010 (fast_kit, own check)
+     - -
+     - 0
+     - 4.579
 
-E5, E6 and L41 are runs of the polarity ECO of release 2.1 on L40 (record *The polarity ECO on the layout of release 2.0*), where setup and hold come from the own timing check with both revisions of the cell views, the worst of each revision shown.
+E5, E6 and L41 are runs of the polarity ECO of release 2.1 on L40 (record *The polarity ECO on the layout of release 2.0*), where setup and hold come from the own timing check with both revisions of the cell views, the worst of each revision shown. L42 and L43 are the layouts of release 3.0 with spare cells, built by the whole flow from the RTL of c3a02d2 (record *Spare cells in the layout of release 3.0*).
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -477,7 +495,7 @@ The runs that decided something have records of their own: "Floorplan at four la
 Sign-off runs
 -------------
 
-Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, and from S15 on of ``signoff/epidote_rip_polarity.toml`` for release 2.1. Each has a record beside this file.
+Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, from S15 to R3 also of ``signoff/epidote_rip_polarity.toml`` for release 2.1. Each has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -582,5 +600,15 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, and f
      - PASS, release
      - none
      - +0.1993, +0.0753
+   * - S17
+     - L43, ``make signoff`` from a clean clone of d921e37
+     - PASS, own checks passed
+     - none
+     - +0.2663, +0.0778
+   * - R4
+     - L43, ``--release`` in the checkout of S17
+     - PASS, release
+     - none
+     - +0.2663, +0.0778
 
 Runs with ``--only drc`` and the kit's extra rules (``signoff/epidote_rip_extra.toml``), each with a folder of its own, are in record *The kit's extra DRC rules*: one on L39 and one on S13's GDS of L40, both without a marker.
