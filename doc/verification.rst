@@ -288,7 +288,7 @@ The draw once failed before any mutant was on, because a variable part-select wr
 Release 2.1
 -----------
 
-Release 2.1 is verified on the patched copy of the sources that ``make polarity-src`` writes under ``build/polarity/src``. The released bench and model in ``tb/`` and ``model/`` stay as they are, and the locked bench still passes on release 2.0. The patched bench keeps every check of the released one, expects ``ID`` 0x5249_0208 and adds the polarity to its existing twelve runs:
+Release 2.1, at its commit fbe62a3, is verified on the patched copy of the sources that ``make polarity-src`` writes under ``build/polarity/src``. Release 3.0 runs the same cases on its own sources (below). The released bench and model in ``tb/`` and ``model/`` stay as they are, and the locked bench still passes on release 2.0. The patched bench keeps every check of the released one, expects ``ID`` 0x5249_0208 and adds the polarity to its existing twelve runs:
 
 .. list-table::
    :header-rows: 1
