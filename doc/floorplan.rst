@@ -24,7 +24,7 @@ The outline was set at the RTL freeze from the frozen netlist, as synthesized be
    * - core for 63%
      - 3,107.52 by 2,071.44 um
    * - core
-     - 3,113.28 by 2,071.44 um, 6.449 mm2, 62.6% as synthesized
+     - 3,113.28 by 2,071.44 um, 6.449 mm2, 62.6% as synthesized (release 3.0: 62.7%, and 63.1% with the spares)
    * - die
      - 3,122.88 by 2,079.00 um, 6.492 mm2
 
@@ -383,7 +383,7 @@ Check
 
 ``check_floorplan.py PLACED.def SYNTHESIZED.v`` reads the placed DEF and the kit's LEFs and checks the following:
 
-- the outline (3:2) and the utilization as synthesized (63%, within two points) and as placed (at most 80%);
+- the outline (3:2) and the utilization as synthesized (63%, within two points, with the spare cells of release 3.0 counted in) and as placed (at most 80%);
 - the always-on channel across the core at mid-height and at least as high as the bus pins, the strip along the east edge and the box in the north-east corner;
 - macro orientation and spacing, the lanes' facing pairs and the 0.26 mm2 clear of macros, fences and blockages east of each pair;
 - lanes in columns of four from the west edge, two above and two below the channel, with each lane channel clear eastward to the end of the lanes' area;
