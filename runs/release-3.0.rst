@@ -3,6 +3,11 @@ Release 3.0
 
 Release 3.0 of ``epidote_rip`` is commit d921e37, layout L43: release 2.1's function in the RTL (frozen at c3a02d2) and 1,740 spare cells in 87 clusters, built by the flow from synthesis up in release 2.0's floorplan (record *Spare cells in the layout of release 3.0*). Its sign-off configuration is ``signoff/epidote_rip.toml`` over the same locked limits, with the two faulty variants of the polarity as faults. ``tb/pending`` is empty.
 
+Sources
+-------
+
+The lock was copied again, and its bench and model are now release 2.1's. The four released polarity patches applied to ``rtl/``, ``model/``, ``tb/`` and ``tests/`` without offset or fuzz, and ``diff -r`` of the result against the patched copy that ``make polarity-src`` had written for release 2.1 under ``build/polarity/src`` was empty for ``rtl/``, ``model/`` and ``tb/``. In ``tests/`` only one line of the expander unit bench's notes differed, on what CI ran, which a later commit of release 2.1 had changed in the patch's source. The patched bench and model equal the locked ones, and ``signoff lock`` passed (``LOCK PASS``). That is commit c3a02d2. With the faults moved to ``tests/cases/faults`` as patches on the RTL, ``signoff run ... --only lock,design,bench,faults`` passed, each faulty variant failing the bench (``PASS faults 2 of 2 items passed, 108 s``).
+
 Run S17
 -------
 
