@@ -24,7 +24,7 @@ Two changes followed (commit 7b6f217):
 L43: clusters held on legal sites
 ---------------------------------
 
-L43 (commit 7b6f217, and the same DEF again after d921e37, sha256 ``256fa558...``) has 81 switched and 6 always-on clusters, 1,740 cells and 26,046 um2. Every own check passed on it:
+L43 (commit 7b6f217, and the same DEF again after d921e37, sha256 ``256fa558...``) has 81 switched and 6 always-on clusters, 1,740 cells and 26,046 um2. At global route its stage read +0.269 ns of setup and +0.040 ns of hold, and 49 gcell edges exceeded the adjusted capacity by 60 tracks, all with free tracks left. Detailed routing ended with 0 violations. Every own check passed on it:
 
 .. code-block:: text
 
