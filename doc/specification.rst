@@ -512,6 +512,29 @@ Every register must have a cluster of its own domain whose flops are on its own 
 
 That is 81 switched and 6 always-on clusters, 1,740 cells and 26,046 um2 (0.026 mm2).
 
+What the spares cost
+~~~~~~~~~~~~~~~~~~~~
+
+Figures from sign-off run S17 on layout L43 and its own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cost
+   * - cells
+     - 1,740 of 149,391 placed cells (1.2%)
+   * - area
+     - 26,046 um2, 1.0% of the 2.617 mm2 of placed cells. The synthesized utilization in the frozen outline rises from 62.7% to 63.1% with the spares, within the floorplan's 63% and its tolerance, and the die-area goal stays
+   * - clock sinks
+     - 174 flops (162 on the switched tree, 10 on the always-on ``clk`` tree, 2 on ``reg_clk``) of 23,270 clock pins
+   * - reset sinks
+     - 162 of the 2,632 loads of the core reset tree, 10 on the ``clk`` synchronizer's output and 2 on the ``reg_clk`` one
+   * - scan chains
+     - 4 to 14 spare flops in each switched chain, whose lengths stay within 0.07% of each other (1,412 and 1,413 flops), 10 in the always-on ``clk`` chain (528 flops) and 2 in the ``reg_clk`` one (98)
+   * - clock power
+     - 59.5 mW of the 262.7 mW at the peak window, against 56.6 mW of 261.1 mW on release 2.1's L41. The trees were built anew, so the spares' own share is not separated from the rest of the change; their 174 clock pins are 0.75% of the sinks
+
 Domains
 ~~~~~~~
 
@@ -520,4 +543,4 @@ An unused spare's output drives nothing by which its domain could be told, so a 
 How a fix uses the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only fix works on the routed database of release 3.0. It picks spares near the change from the spare table, which the flow writes from the final layout (``doc/spares.csv``, with the hand-off views), moves their inputs from the ties to the new nets and their outputs onto the loads, removes the wires of every net whose pins changed, and routes them again incrementally. A spare flop keeps its clock, reset and chain, and takes ``D`` from the new logic. A freed tie input stays on its tie. A new output into the always-on domain passes a spare AND2 on always-on rows with ``iso_n`` as its other input. The spares hold fixes of tens of gates and a few registers in one region. A change of release 2.1's size (128 XOR gates at the output stage) remains a change of the base layers.
+A metal-only fix works on the routed database of release 3.0. It picks spares near the change from the spare table, which the flow writes from the final layout (``doc/spares.csv``, with the hand-off views), moves their inputs from the ties to the new nets and their outputs onto the loads, removes the wires of every net whose pins changed, and routes them again incrementally. A spare flop keeps its clock, reset and chain, and takes ``D`` from the new logic. A freed tie input stays on its tie. A new output into the always-on domain passes a spare AND2 on always-on rows with ``iso_n`` as its other input. The spares hold fixes of tens of gates and a few registers in one region. A change of release 2.1's size (128 XOR gates at the output stage) remains a change of the base layers. For such a change, ``flow/filler_sites.tcl`` from release 2.1's ECO stays in the tree: it places a new cell on the nearest run of fillers in its domain's rows without moving any other cell. make does not call it in release 3.0.

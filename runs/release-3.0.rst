@@ -62,6 +62,33 @@ Sign-off gave:
 
 Other figures of the run: 149,391 placed cells and 114,159 logic cells, 23,270 clock pins on the trees in ``func``, 59.5 mW of the 262.7 mW in the clock network, a worst clock slew of 72.4 ps, port skew 0.144 ns (``clk``) and 0.005 ns (``reg_clk``) in ``func`` and 0.150 ns in ``shift``, and a drop of 0.637% on ``VDD_AON``, 0.506% on ``VDD_SW`` and 0.723% on ``VSS``. The clock check's worst register pair across ``clk`` and ``reg_clk`` is 0.075 ns. Coverage is 99.5% of lines and 99.4% of branches, and sign-off's draw of mutants caught 27 of 30 and 18 of 20 in control logic.
 
+Releases 2.0 and 2.1 measured again
+-----------------------------------
+
+The records of S14 and S16 give no clock pins or clock power. A clean clone of fbe62a3 with an empty HOME rebuilt L40 (``make gds``, final DEF sha256 ``03e29155...``, S14's) and L41 (``make polarity-gds``, ``0218ac20...``, S16's) byte for byte, and sign-off's ``--only clocks,power`` and the floorplan check ran on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L40
+     - L41
+     - L43 (S17)
+   * - clock pins on the trees in ``func``
+     - 23,072
+     - 23,096
+     - 23,270
+   * - clock power, of the total at the peak window (mW)
+     - 56.5 of 260.6
+     - 56.6 of 261.1
+     - 59.5 of 262.7
+   * - utilization as synthesized, as placed
+     - 62.6%, 69.0%
+     - 62.7%, 70.4%
+     - 62.7% (63.1% with the spares), 69.4%
+
+The 174 spare flops are the difference in clock pins between L41 and L43. The clock power rose by 2.9 mW, but the trees of L43 were built anew, so that rise is not the spares' alone.
+
 Hand-off views
 --------------
 
