@@ -37,6 +37,8 @@ L43 (commit 7b6f217, and the same DEF again after d921e37, sha256 ``256fa558...`
    SCAN PASS 18 chains, 2890 shift cycles, at 115840.0 ns
    kit_timing: PASS
 
+Sampled every 2 um, every point of L43's core outside the macros and their halos, the placement blockages and the always-on region lies within 279 um of a switched spare flop, measured along rows and columns from the spare table's corners with the spare map's reading of the DEF (``scripts/spare_map.py``). The spare map draws the 300 um line, which falls only in those areas.
+
 The own timing check read +0.265 ns of setup and +0.078 ns of hold with the platform's cell views (0.1.3), and +0.155 and +0.010 ns with the kit's (0.1.4). Sign-off's ``--only rtl,equiv,crossings,gatesim`` passed on L43 with no entry for the spares.
 
 The read-back of L43's hand-off netlist times ``rst_n`` into both reset synchronizers' first stages in ``shift``:
