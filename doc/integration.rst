@@ -28,7 +28,7 @@ What the chip flow must replace:
    * - spare table (``epidote_rip_spares.csv``)
      - new: every spare with its type, domain, clock, place, tie nets and, for a flop, its reset and clock nets. The same table is ``doc/spares.csv``
 
-The spares are 87 clusters of 20 cells (1,740 cells, 0.026 mm2): 81 on the switched rows and 6 on the always-on rows, three over the bus stages, one on the east strip and two in the north-east box. Each holds two scan flops with reset, two inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, MUX2, AOI21, OAI21, NAND3, a delay cell and four ties. Every register of the block has a spare flop of its own domain and clock within 300 um along rows and columns. The spares add no port and change no budget, and the chip needs to do nothing about them. A metal-only fix of release 3.0 (release 3.1) will change the GDS's metal and via layers, the netlists, SPEF and Liberty, and keep the base layers and the LEF's shapes (*Epidote-RIP specification*, Release 3.0).
+The spares are 87 clusters of 20 cells (1,740 cells, 0.026 mm2): 81 on the switched rows and 6 on the always-on rows, three over the bus stages, one on the east strip and two in the north-east box. Each holds two scan flops with reset, two inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, MUX2, AOI21, OAI21, NAND3, a delay cell and four ties. Every register of the block has a spare flop of its own domain and clock within 300 um along rows and columns. The spares add no port and change no budget, and the chip needs to do nothing about them. Such a fix picks spares near the change from the table, moves their inputs from the ties onto the new nets and their outputs onto the loads, and routes the touched nets again. A spare flop keeps its clock, reset and place in its chain, and a spare AND2 on always-on rows with ``iso_n`` on one input clamps a new switched output. A metal-only fix of release 3.0 (release 3.1) will change the GDS's metal and via layers, the netlists, SPEF and Liberty, and keep the base layers and the LEF's shapes (*Epidote-RIP specification*, Release 3.0).
 
 ``rst_n`` needs no more than its port budget in release 3.0, as in release 2.1. The flow now mends its hold in ``shift`` itself, and each reset synchronizer's first stage has a delay cell at its data pin. The read-back of L43's hand-off netlist reads at least +0.135 ns of hold from ``rst_n`` into the two first stages in ``shift`` at the fast corner with the kit's cell views (0.1.4), and +0.210 ns with the flow platform's (0.1.3).
 
