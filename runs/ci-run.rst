@@ -255,3 +255,5 @@ Release 3.0
      - 8 pass
 
 The layout that CI built is byte for byte L43 (sha256 ``256fa558...``), with the figures of S17 (setup +0.266317 ns, hold +0.077792 ns, 2.6168 mm2 of cells, 9.706 m of wire).
+
+CI then ran again from a clean clone of c090e75, which adds the spare map, documents and records to d921e37, with nothing else on the machine: exit 0 after 1,241 s (20.7 minutes), on a layout byte for byte L43.
