@@ -85,6 +85,47 @@ if {[dict size $plan] == 0} {
     stop "the plan lists no spare cells"
 }
 
+# USED SPARES
+# After a metal-only change CHECK_USED lists the spare pins that it moved, each with its new net.
+
+set used [dict create]
+set checking_used [expr {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""}]
+if {$checking_used} {
+    if {![file readable $::env(CHECK_USED)]} {
+        stop "CHECK_USED must name a readable file"
+    }
+    set channel [open $::env(CHECK_USED)]
+    set header ""
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {$header eq ""} {
+            set header $fields
+            if {$header ne {spare pin net}} {
+                close $channel
+                stop "the used list's header is '$line'"
+            }
+            continue
+        }
+        if {[llength $fields] != 3} {
+            close $channel
+            stop "the used list has a line of [llength $fields] fields: '$line'"
+        }
+        lassign $fields name pin net
+        if {[dict exists $used $name $pin]} {
+            close $channel
+            stop "the used list names $name/$pin twice"
+        }
+        dict set used $name $pin $net
+    }
+    close $channel
+    if {[dict size $used] == 0} {
+        stop "the used list names no spare pins"
+    }
+}
+
 # LAYOUT
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -235,13 +276,84 @@ if {[llength $spare_flops] == 0} {
     fail "the layout has no spare flops"
 }
 
+# USED PINS
+# Every listed pin is on its listed net. The output of a spare gate that the list does not name must
+# be open, so that a use missing from the list shows.
+
+proc spare_role {name} {
+    regexp {^spare_(.+)_([^_]+)$} $name -> cluster role
+    return [list $cluster $role]
+}
+
+proc same_net {first second} {
+    return [expr {[string map {\\ {}} $first] eq [string map {\\ {}} $second]}]
+}
+
+set used_flops {}
+set unused_flops $spare_flops
+if {$checking_used} {
+    set faults {}
+    set total 0
+    dict for {name pins} $used {
+        dict for {pin expected} $pins {
+            incr total
+            if {![dict exists $spares $name]} {
+                lappend faults "$name/$pin of the used list: the layout has no $name"
+                continue
+            }
+            set iterm [[dict get $spares $name] findITerm $pin]
+            if {$iterm eq "NULL"} {
+                lappend faults "$name/$pin of the used list: [[[dict get $spares $name] getMaster] getName] has no pin $pin"
+                continue
+            }
+            set found [net_name [$iterm getNet]]
+            if {![same_net $found $expected]} {
+                lappend faults "$name/$pin is on $found, not on its listed net $expected"
+            }
+        }
+    }
+    report "used spare pins on their listed nets" $faults $total
+
+    set faults {}
+    set outputs 0
+    dict for {name inst} $spares {
+        lassign [spare_role $name] cluster role
+        if {[string match tie* $role] || [is_register $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isOutputSignal] || [dict exists $used $name $pin]} {
+                continue
+            }
+            incr outputs
+            if {[$iterm getNet] ne "NULL"} {
+                lappend faults "$name/$pin drives [[$iterm getNet] getName], which the used list does not name"
+            }
+        }
+    }
+    report "spare outputs open unless listed" $faults $outputs
+
+    set unused_flops {}
+    foreach inst $spare_flops {
+        if {[dict exists $used [plain_name $inst]]} {
+            lappend used_flops $inst
+        } else {
+            lappend unused_flops $inst
+        }
+    }
+    puts "spares: [dict size $used] spares used, [llength $used_flops] of them flops,\
+        [llength $unused_flops] unused spare flops of [llength $spare_flops]"
+}
+
 # REGISTERS NEAR SPARE FLOPS
 # Each register needs a spare flop of its own domain and clock within reach, measured along rows and
-# columns between cell centres.
+# columns between cell centres. After a change only the unused spare flops count, and a used spare
+# flop counts as a register. Registers out of reach are then listed, but do not fail the check.
 
 set reach_um 300
 set targets [dict create]
-foreach inst $spare_flops {
+foreach inst $unused_flops {
     set clock [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
     dict lappend targets "[domain_of $inst] $clock" [concat [centre $inst] [plain_name $inst]]
 }
@@ -250,12 +362,18 @@ set faults {}
 set worst -1
 set worst_name ""
 set counts [dict create]
-foreach inst $registers {
+set used_counts [dict create]
+set unreached [dict create]
+foreach inst [concat $registers $used_flops] {
     set clock [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
     set key "[domain_of $inst] $clock"
     dict incr counts $key
+    if {[string match spare_* [plain_name $inst]]} {
+        dict incr used_counts $key
+    }
     if {![dict exists $targets $key]} {
         lappend faults "[plain_name $inst] on $clock in domain [domain_of $inst] has no spare flop of its domain and clock"
+        dict lappend unreached $key "[plain_name $inst], no unused spare flop of its domain and clock"
         continue
     }
     lassign [centre $inst] x y
@@ -274,27 +392,47 @@ foreach inst $registers {
     if {[microns $nearest] > $reach_um} {
         lappend faults [format "%s on %s in domain %s is %.1f um from the nearest spare flop of its domain and clock (%s)" \
             [plain_name $inst] $clock [domain_of $inst] [microns $nearest] $nearest_name]
+        dict lappend unreached $key [format "%s, %.1f um from the nearest unused spare flop of its domain and clock (%s)" \
+            [plain_name $inst] [microns $nearest] $nearest_name]
     }
 }
-foreach key [lsort -unique [concat [dict keys $counts] [dict keys $targets]]] {
-    puts "spares: domain [lindex $key 0] on [lindex $key 1]:\
-        [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] registers,\
-        [expr {[dict exists $targets $key] ? [llength [dict get $targets $key]] : 0}] spare flops"
+if {!$checking_used} {
+    foreach key [lsort -unique [concat [dict keys $counts] [dict keys $targets]]] {
+        puts "spares: domain [lindex $key 0] on [lindex $key 1]:\
+            [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] registers,\
+            [expr {[dict exists $targets $key] ? [llength [dict get $targets $key]] : 0}] spare flops"
+    }
+    if {$worst >= 0} {
+        puts [format "spares: registers %d, farthest %.1f um from a spare flop of its domain and clock (%s), limit %d um" \
+            [llength $registers] [microns $worst] $worst_name $reach_um]
+    }
+    report "registers within $reach_um um of a spare flop of their domain and clock" $faults [llength $registers]
+} else {
+    set all [expr {[llength $registers] + [llength $used_flops]}]
+    foreach key [lsort -unique [concat [dict keys $counts] [dict keys $targets]]] {
+        set far [expr {[dict exists $unreached $key] ? [llength [dict get $unreached $key]] : 0}]
+        puts "spares: domain [lindex $key 0] on [lindex $key 1]:\
+            [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] registers\
+            ([expr {[dict exists $used_counts $key] ? [dict get $used_counts $key] : 0}] of them used spare flops),\
+            [expr {[dict exists $targets $key] ? [llength [dict get $targets $key]] : 0}] unused spare flops,\
+            $far beyond $reach_um um"
+    }
+    foreach key [lsort [dict keys $unreached]] {
+        foreach line [dict get $unreached $key] {
+            puts "spares:   beyond reach, [lindex $key 0] on [lindex $key 1]: $line"
+        }
+    }
+    if {$worst >= 0} {
+        puts [format "spares: registers %d, farthest %.1f um from an unused spare flop of its domain and clock (%s)" \
+            $all [microns $worst] $worst_name]
+    }
+    puts "spares: registers within $reach_um um of an unused spare flop of their domain and clock,\
+        [expr {$all - [llength $faults]}] of $all, reported only"
 }
-if {$worst >= 0} {
-    puts [format "spares: registers %d, farthest %.1f um from a spare flop of its domain and clock (%s), limit %d um" \
-        [llength $registers] [microns $worst] $worst_name $reach_um]
-}
-report "registers within $reach_um um of a spare flop of their domain and clock" $faults [llength $registers]
 
 # TIES
-# Every spare input, a flop's D included, hangs on a tie of its own cluster, and no tie drives more
-# than eight pins.
-
-proc spare_role {name} {
-    regexp {^spare_(.+)_([^_]+)$} $name -> cluster role
-    return [list $cluster $role]
-}
+# Every spare input, a flop's D included, hangs on a tie of its own cluster unless the used list
+# names it, and no tie drives more than eight pins.
 
 set tie_limit 8
 set faults {}
@@ -332,7 +470,7 @@ dict for {name inst} $spares {
     }
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || ([is_register $inst] && $pin ne "D")} {
+        if {![$iterm isInputSignal] || ([is_register $inst] && $pin ne "D") || [dict exists $used $name $pin]} {
             continue
         }
         incr pins
