@@ -1,11 +1,11 @@
 Epidote-RIP interface
 =====================
 
-Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream, as drawn or as its complement. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers of releases 2.1 and 3.0, fully enough to verify the block from it. Release 3.0 has exactly the function of release 2.1: it is a new layout with spare cells, and nothing seen at the ports or registers changes.
+Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream, as drawn or as its complement. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers of releases 2.1, 3.0 and 3.1, fully enough to verify the block from it. Release 3.0 has exactly the function of release 2.1: it is a new layout with spare cells, and nothing seen at the ports or registers changes. Release 3.1 changes only the metal and via masks of release 3.0. It adds the interrupt bit ``BAND_LATE``, which records a pause of the bitmap stream between two bands of a frame (see Band lateness), and ``ID`` reads version 3. Releases 2.1 and 3.0 have neither.
 
 ``LANES`` is a parameter, 4 or 8. A band is ``4 * LANES`` lines, a frame is up to 256 bands, and every frame line is 8,192 pixels wide.
 
-This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8), and release 3.0, whose RTL (frozen at commit c3a02d2) is release 2.1's with the polarity patches applied. Where release 2.0 differs, the text says so.
+This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8), release 3.0, whose RTL (frozen at commit c3a02d2) is release 2.1's with the polarity patches applied, and release 3.1, whose RTL is release 3.0's with the band lateness patches applied. Where release 2.0 differs, the text says so.
 
 Ports
 -----
@@ -183,7 +183,7 @@ Within a line, the stored list is kept sorted by start, with no two spans overla
 Throughput
 ~~~~~~~~~~
 
-With ``pix_tready`` held high, every line of every frame takes exactly 64 cycles from its first beat to its last, whatever its span list, and there is no idle cycle between the lines of a band. Between bands there is no idle cycle when every lane has finished building the next band, which holds for a light frame.
+With ``pix_tready`` held high, every line of every frame takes exactly 64 cycles from its first beat to its last, whatever its span list, and there is no idle cycle between the lines of a band. Between bands there is no idle cycle when every lane has finished building the next band well before the band ahead of it ends, which holds for a light frame.
 
 Building is the slower side on a dense frame. A record costs a lane ``n + 4`` cycles on each of its lines on which it has a non-empty span, where ``n`` is the number of spans stored on that line before the merge, and one cycle on each of its other lines. The band's closing marker costs two cycles. A lane builds its four lines of a band in the sum of those costs over the records active in the band. When that exceeds 2,048 cycles (32 lines of 64), the stream pauses between bands until the slowest lane is done. The bench reports ``line_cycles`` (the most cycles from the first to the last beat of any line with ``pix_tready`` high) and ``band_cycles`` (the mean cycles per band over the workload).
 
@@ -215,8 +215,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5249_02LL
-     - 31:16 0x5249, 15:8 version (2 for releases 2.1 and 3.0, 1 for release 2.0), 7:0 ``LANES``
+     - 0x5249_03LL
+     - 31:16 0x5249, 15:8 version (3 for release 3.1, 2 for releases 2.1 and 3.0, 1 for release 2.0), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -236,7 +236,7 @@ Registers
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - 0 ``FRAME_DONE``, 1 ``RECORD_OVERFLOW``, 2 ``SPAN_OVERFLOW``, 3 ``FRAME_ABORT``, 4 ``SUPPLY_FAULT``
+     - 0 ``FRAME_DONE``, 1 ``RECORD_OVERFLOW``, 2 ``SPAN_OVERFLOW``, 3 ``FRAME_ABORT``, 4 ``SUPPLY_FAULT``, 5 ``BAND_LATE`` (release 3.1)
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -263,11 +263,46 @@ Registers
      - 0
      - 9:0 records stored for the frame being received or rendered
 
-At eight lanes ``ID`` reads 0x5249_0208 in releases 2.1 and 3.0. The version field lets software tell a block that has ``CTRL.NEGATIVE``, and it stays 2 in release 3.0, whose function is unchanged. Release 2.0 has no such bit, reads ``CTRL`` bit 2 as 0 and sends every frame positive.
+At eight lanes ``ID`` reads 0x5249_0308 in release 3.1 and 0x5249_0208 in releases 2.1 and 3.0. The version field lets software tell which bits a block has. Version 2 has ``CTRL.NEGATIVE``, and version 3 has ``BAND_LATE`` as well. The version stays 2 in release 3.0, whose function is release 2.1's. Release 2.0 has no ``NEGATIVE`` bit, reads ``CTRL`` bit 2 as 0 and sends every frame positive. Releases 2.1 and 3.0 have no ``BAND_LATE``. They read bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` as 0 and ignore a write to it.
 
 ``FRAME_BANDS`` and ``LANES`` fix the frame height. ``FRAME_BANDS`` and ``CTRL.NEGATIVE`` are frame settings, which the intake takes at the frame's first beat. A change of either takes effect at the next frame's first beat (see Order where requests meet), so a write in mid-frame changes only frames whose first beat comes later.
 
-The read-only values that come from the switched domain (``STATUS`` bits 4 and 5, ``OVERFLOW_LINE``, ``DROPPED_BEATS``, ``FRAME_COUNT``, ``RECORD_COUNT``) read 0 while the domain is clamped or in reset. The core's flags are levels. Record overflow and frame abort hold until the next frame's first beat is accepted. Span overflow and ``OVERFLOW_LINE`` hold until the lanes start the next frame's first band. An ``IRQ_STATUS`` bit is set on a rising edge of the flag as seen by the register port, ``FRAME_DONE`` whenever ``FRAME_COUNT`` changes to a value other than 0, and ``SUPPLY_FAULT`` by the sequencer. Writing 1 clears a bit, and a set in the same cycle wins over the clear. ``reg_irq`` is 1 one cycle after ``IRQ_STATUS & IRQ_ENABLE`` is non-zero.
+The read-only values that come from the switched domain (``STATUS`` bits 4 and 5, ``OVERFLOW_LINE``, ``DROPPED_BEATS``, ``FRAME_COUNT``, ``RECORD_COUNT``) read 0 while the domain is clamped or in reset. The core's flags are levels. Record overflow and frame abort hold until the next frame's first beat is accepted. Span overflow and ``OVERFLOW_LINE`` hold until the lanes start the next frame's first band. An ``IRQ_STATUS`` bit is set on a rising edge of the flag as seen by the register port, ``FRAME_DONE`` whenever ``FRAME_COUNT`` changes to a value other than 0, ``SUPPLY_FAULT`` by the sequencer, and ``BAND_LATE`` at every ``reg_clk`` edge at which the stream waits between two bands (see Band lateness). Writing 1 clears a bit, and a set in the same cycle wins over the clear. ``reg_irq`` is 1 one cycle after ``IRQ_STATUS & IRQ_ENABLE`` is non-zero.
+
+Band lateness
+~~~~~~~~~~~~~
+
+``BAND_LATE`` (release 3.1) records that the stream waited for a band. It is set at every ``reg_clk`` edge at which the readout, which reads each line from the lanes and builds its beats a few cycles ahead of ``pix_tdata``, idles between two bands of one frame. That is when all three hold:
+
+- the readout is not reading a line,
+- no drain for power-down is requested,
+- the line that the readout last finished is not the last line of its frame.
+
+A wait of a single ``clk`` cycle sets the bit. With ``pix_tready`` held high, a frame therefore sets it if and only if its stream has an idle cycle (``pix_tvalid`` at 0) between two of its bands. The bit follows the readout and not the lanes, because a lane that finishes a band shortly before it is due still leaves the stream idle for some cycles (*Epidote-RIP design review*, DR-33).
+
+A dense frame whose lanes build a band more slowly than the band before it streams (see Throughput) pauses between those bands and sets the bit, and a light frame leaves it clear. Back-pressure alone, a drain, a power-down and the gap between frames never set it. Neither does the wait for a frame's first band, and after a reset of the core nothing sets it until a line has been read. Under back-pressure the bit still follows the readout, so a wait between bands sets it even where stalled beats keep ``pix_tvalid`` at 1.
+
+The set is a level, taken at each ``reg_clk`` edge, and it wins over a clear, so a clear written during a pause leaves the bit set. ``IRQ_ENABLE`` bit 5 takes the bit into ``reg_irq`` like the other bits. No set is taken while the switched domain is clamped, while the core is in reset, or at a ``reg_clk`` edge at which ``pwr_rail_good`` is low at the port, which covers the edge after a fall of ``pwr_rail_good`` before the clamps close.
+
+Bit 5 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is held in the always-on register file. Only ``reg_rst_n`` and a write of 1 clear ``IRQ_STATUS`` bit 5, and none of these events sets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``IRQ_STATUS`` bit 5
+     - ``IRQ_ENABLE`` bit 5
+   * - ``reg_rst_n``
+     - cleared to 0
+     - cleared to 0
+   * - ``rst_n`` alone, core reset, drain for power-down, supply fault, power cycle of the switched domain
+     - kept
+     - kept
+   * - write of 1 to ``IRQ_STATUS`` bit 5
+     - cleared, unless set at the same edge
+     - no effect
+
+One case goes beyond the rules above. If ``CTRL.POWER`` is written to 1 again while the sequencer is in DRAIN, and the drain has already stopped the readout after a line that is not its frame's last, the readout is idle for at least one ``clk`` cycle after the drain request falls. That cycle counts as a wait and sets the bit, also where the readout stopped inside a band. With ``pix_tready`` high such a frame can therefore set the bit without an idle cycle between two of its bands.
 
 Power sequencing
 ----------------
