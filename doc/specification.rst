@@ -544,3 +544,201 @@ How a fix uses the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only fix works on the routed database of release 3.0. It picks spares near the change from the spare table, which the flow writes from the final layout (``doc/spares.csv``, with the hand-off views), moves their inputs from the ties to the new nets and their outputs onto the loads, removes the wires of every net whose pins changed, and routes them again incrementally. A spare flop keeps its clock, reset and chain, and takes ``D`` from the new logic. A freed tie input stays on its tie. A new output into the always-on domain passes a spare AND2 on always-on rows with ``iso_n`` as its other input. The spares hold fixes of tens of gates and a few registers in one region. A change of release 2.1's size (128 XOR gates at the output stage) remains a change of the base layers. For such a change, ``flow/filler_sites.tcl`` from release 2.1's ECO stays in the tree: it places a new cell on the nearest run of fillers in its domain's rows without moving any other cell. make does not call it in release 3.0.
+
+Release 3.1
+-----------
+
+Release 3.1 adds the interrupt bit ``BAND_LATE``, which is set while the readout waits between two bands of a frame, and ``ID`` reads version 3. Its rules are given in *Epidote-RIP interface*, Band lateness. It is the first fix made with the spares of release 3.0, as a change of the metal and via masks of release 3.0's final layout (L43), with no cell added, removed, moved or resized.
+
+RTL change
+~~~~~~~~~~
+
+The expander derives the wait from its readout (see Expander). The readout drops ``read_active`` at the end of a line when the next line may not start yet or a drain is requested, and a band's first line may start only once every lane has held the band for 8 cycles. Two registers are added beside it:
+
+- ``read_in_frame`` takes ``!line_frame_end[read_line]`` at each line end, so it is 1 once the readout has finished a line that is not its frame's last. The core reset clears it.
+- ``band_wait_now`` is ``!read_active && !drain_req && read_in_frame``. ``band_wait_last`` is its copy one ``clk`` cycle late, and the wait that leaves the core, ``band_wait``, is the OR of the two.
+
+The stretch is needed because a wait can last a single ``clk`` cycle, when the band becomes ready at the edge where the last line of the band before ends, and ``reg_clk`` samples only every other ``clk`` edge. Without it a register edge can miss such a wait (DR-32). Stretched to two cycles, every wait spans a ``reg_clk`` edge. The stretch is made in the switched domain beside the readout, so the wait is already two cycles long where it crosses.
+
+``band_wait`` leaves ``u_core`` and passes a clamp of its own in ``u_aon``, one AND with ``iso_n``, which stands beside the register logic that reads it. Like the core's other status it is a level, and its path into ``reg_clk`` is an ordinary path of one ``clk`` period (see Clocks and resets). ``rip_regs`` masks it as it masks the core's other flags, with the core reset's release and ``pwr_rail_good`` at the port, and sets ``IRQ_STATUS`` bit 5 from that level at every ``reg_clk`` edge. Bit 5 joins the clear by writing 1, ``IRQ_ENABLE``, the OR into ``reg_irq`` and the read data, and the version field of ``ID`` becomes 3.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's notes planned an incremental route of the changed nets in the flow (see How a fix uses the spares). That route does not hold the other nets (DR-35), so the changed nets are routed in a session of their own.
+
+- Release 3.0's RTL and scripts stay as they are, so make still builds release 3.0's layout.
+- The RTL, model, bench and test changes are patches in ``eco/band_late/``, which make applies in that order to a copy of the sources under the build folder. The model changes only in the ``ID`` version, and the bench predicts the bit from the stream it watches.
+- The edit works on release 3.0's final database by query. Each tap on a net of release 3.0 is found from the register or port it belongs to, mostly by a walk from a register's ``D`` pin through named inputs of the cells that drive it, and the stage stops when a walk ends on a cell of another kind. Spare inputs move from their ties to the taps and to new nets, spare outputs get new nets, and the ``D`` pins of ``reg_irq``, ``reg_rdata[5]`` and ``reg_rdata[8]`` move to the new logic. No instance is added, removed, moved or resized. Every net whose pins changed loses its wire, and the stage lists these nets and the spare pins it used.
+- The route reads the edit's DEF in a session of its own. Every other net becomes special wiring, with its wires and vias as special shapes, so the router can neither move nor reroute it. Only the changed nets are routed, on Metal1 to Metal4. Antennas are cured by metal bridges alone, and no diode is inserted.
+- The routed nets' entries replace theirs in the edit's DEF, and the connections of each must agree. The same wiring is loaded into the edit's database, and the DEF that this database writes must equal the spliced DEF line for line, comments aside. make compares the two.
+- The DEF comparison with release 3.0's final DEF lists the cells added, removed, resized and moved, whether the power grid changed, and each net whose connections or wiring differ, with the layers that its wiring takes. It fails on any changed cell, on a change of the power grid, on a removed net, and on more changed nets than the change's own.
+
+The gate list
+~~~~~~~~~~~~~
+
+The change uses 28 spares of five clusters. Cluster sw40, on switched rows at about (2,524, 1,259) um beside the readout, forms the wait and its stretch. Its two flops stay on switched chain 13. The wait then runs about 1.2 mm to the north-east box in the switched domain, and the buffers of sw40, sw49 (2,719, 1,489) and sw58 (2,914, 1,720) repeat it, so that no leg is longer than about 430 um. It crosses through the AND2 of aon4 (2,930, 1,992) in the box, with ``iso_n`` from a leaf that also feeds the status clamps (DR-36). The register logic takes the rest of aon4 and aon5 (3,049, 1,992), whose two ``reg_clk`` flops are ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]`` and stay on the always-on ``reg_clk`` chain.
+
+A tap is named by its role and by where the edit finds it. The new nets are named ``band_late_*``, and only the end of each name is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 18 44 22
+
+   * - Cluster
+     - Spare
+     - Role
+     - Reads
+     - Drives
+   * - sw40
+     - ``inv0``
+     - frame end, inverted
+     - the frame-end flag of the line being read, two cells up from the ``D`` pin of ``select_frame_end``
+     - ``frame_end_n``
+   * - sw40
+     - ``mux2``
+     - next ``read_in_frame``
+     - the line end (S), found from the ``D`` pin of ``read_line[0]``, ``read_in_frame`` (A0) and ``frame_end_n`` (A1)
+     - ``in_frame_next``
+   * - sw40
+     - ``dff0``
+     - ``read_in_frame``
+     - ``in_frame_next``
+     - its ``Q`` net on chain 13
+   * - sw40
+     - ``nor2``
+     - readout stopped
+     - ``read_active``, the register's ``Q``, and the drain request, followed from the sequencer's ``drain_req`` register through its buffers to the net that reaches the readout
+     - ``readout_stopped``
+   * - sw40
+     - ``and2``
+     - wait
+     - ``readout_stopped`` and ``read_in_frame``
+     - ``wait_now``
+   * - sw40
+     - ``dff1``
+     - wait one cycle late
+     - ``wait_now``
+     - its ``Q`` net on chain 13
+   * - sw40
+     - ``or2``
+     - stretched wait
+     - ``wait_now`` and the wait one cycle late
+     - ``wait``
+   * - sw40
+     - ``buf``
+     - repeater
+     - ``wait``
+     - ``wait_leg0``
+   * - sw49
+     - ``buf``
+     - repeater
+     - ``wait_leg0``
+     - ``wait_leg1``
+   * - sw58
+     - ``buf``
+     - repeater
+     - ``wait_leg1``
+     - ``wait_leg2``
+   * - aon4
+     - ``and2``
+     - clamp
+     - ``wait_leg2`` (A) and ``iso_n`` (B), the leaf with room nearest the spare of those that feed the status clamps
+     - ``wait_clamped``
+   * - aon4
+     - ``nand2``
+     - clear of bit 5, inverted
+     - the write strobe of ``IRQ_STATUS``, found from the ``D`` pin of ``IRQ_STATUS[4]``, and ``reg_wdata[5]`` after its input cell
+     - ``clear_n``
+   * - aon4
+     - ``aoi21``
+     - next ``IRQ_STATUS[5]``, inverted
+     - ``IRQ_STATUS[5]`` (A1), ``clear_n`` (A2) and ``set`` (B1)
+     - ``status_next_n``
+   * - aon4
+     - ``inv0``
+     - next ``IRQ_STATUS[5]``
+     - ``status_next_n``
+     - ``status_next``
+   * - aon4
+     - ``nand3``
+     - read of ``IRQ_ENABLE[5]``, inverted
+     - the word decode of ``IRQ_ENABLE``, which the read gate of bit 4 pairs with ``IRQ_ENABLE[4]``, and ``IRQ_ENABLE[5]``. Input C stays on its tie-high.
+     - ``enable_read_n``
+   * - aon4
+     - ``mux2``
+     - next read data, bit 5
+     - the accepted read (S), the input of the inverter ahead of the ``D`` pin of ``reg_rdata[8]``, the old ``D`` net of ``reg_rdata[5]`` (A0) and ``read_5_any`` (A1)
+     - ``read_5_next``, to ``reg_rdata[5]``
+   * - aon4
+     - ``inv1``
+     - decode of ``ID``, inverted
+     - the word decode of ``ID``, two cells up from the ``D`` pin of ``reg_rdata[9]``
+     - ``decode_id_n``
+   * - aon4
+     - ``nor2``
+     - read of ``ID`` bit 8
+     - the accepted read's complement, the input of the inverter that drives the accepted read, and ``decode_id_n``
+     - ``id_read``
+   * - aon4
+     - ``or2``
+     - next read data, bit 8
+     - the old ``D`` net of ``reg_rdata[8]`` and ``id_read``
+     - ``read_8_next``, to ``reg_rdata[8]``
+   * - aon5
+     - ``and2``
+     - set
+     - ``wait_clamped`` and the core's valid level (core reset released and ``pwr_rail_good`` high at the port), the inverted copy with room nearest the spare of the NAND2 found from the ``D`` pin of ``IRQ_STATUS[1]``
+     - ``set``
+   * - aon5
+     - ``dff0``
+     - ``IRQ_STATUS[5]``
+     - ``status_next``
+     - its ``Q`` net on the ``reg_clk`` chain
+   * - aon5
+     - ``dff1``
+     - ``IRQ_ENABLE[5]``
+     - ``enable_next``
+     - its ``Q`` net on the ``reg_clk`` chain
+   * - aon5
+     - ``mux2``
+     - next ``IRQ_ENABLE[5]``
+     - the write enable of ``IRQ_ENABLE`` (S), low on a write and found from the ``D`` pin of ``IRQ_ENABLE[4]``, ``reg_wdata[5]`` (A0) and ``IRQ_ENABLE[5]`` (A1)
+     - ``enable_next``
+   * - aon5
+     - ``aoi21``
+     - next ``reg_irq``, inverted
+     - ``IRQ_STATUS[5]`` (A1), ``IRQ_ENABLE[5]`` (A2) and the old ``D`` net of ``reg_irq`` (B1)
+     - ``irq_next_n``
+   * - aon5
+     - ``inv0``
+     - next ``reg_irq``
+     - ``irq_next_n``
+     - ``irq_next``, to ``reg_irq``
+   * - aon5
+     - ``nand2``
+     - read of ``IRQ_STATUS[5]``, inverted
+     - the word decode of ``IRQ_STATUS``, which the read gate of bit 4 pairs with ``IRQ_STATUS[4]``, and ``IRQ_STATUS[5]``
+     - ``status_read_n``
+   * - aon5
+     - ``inv1``
+     - old read data, bit 5, inverted
+     - the old ``D`` net of ``reg_rdata[5]``
+     - ``read_5_old_n``
+   * - aon5
+     - ``nand3``
+     - OR of the three reads of bit 5
+     - ``status_read_n``, ``enable_read_n`` and ``read_5_old_n``
+     - ``read_5_any``
+
+The register file's read-data gates are not rebuilt. The new read data of bit 5 is the old next state with both new reads ORed in on an accepted read, and bit 8 is forced to 1 on an accepted read of ``ID``, which turns version 2 into 3. The OR2 of aon5 is left unused, because in the first route the clock wire held over its output pin left the router no way in. The OR of the old read value with both new reads is therefore aon5's NAND3 of their complements.
+
+The change's own nets are 58:
+
+- 24 new nets, the outputs of the 24 spares other than the flops,
+- 14 taps on nets of release 3.0, which gain a spare input: the frame-end flag, the line end, ``read_active``, the drain request, ``iso_n``, the core's valid level, the write strobe of ``IRQ_STATUS``, the write enable of ``IRQ_ENABLE``, ``reg_wdata[5]``, the decodes of ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ID``, and the accepted read and its complement,
+- the old ``D`` nets of ``reg_irq``, ``reg_rdata[5]`` and ``reg_rdata[8]``, which lose their register and feed the new logic,
+- the ``Q`` nets of the four used flops, which stay on their scan chains and gain logic loads,
+- 13 tie nets of the used clusters, which lose pins: four each of aon4 and aon5, three of sw40, whose second tie-high feeds no used pin, and one each of sw49 and sw58.
+
+The change may reroute no other net, so 58 is the bound on nets rerouted. The masks that it may alter are Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1, TopMetal2 and their vias, and every base layer, are held. The route has Metal1 to Metal4 alone, and every other net keeps its wiring on every layer. The DEF comparison of the change with release 3.0's final DEF finds 58 changed nets, 24 of them new, no cell added, removed, resized or moved, the power grid unchanged, and the changed wiring on Metal1 to Metal4 and Via1 to Via3 alone.
