@@ -1,7 +1,7 @@
 Epidote-RIP design review
 =========================
 
-The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths. The ECO then found free sites for every new cell, but no clock leaf with room within 100 um of any new switched register's model (*Epidote-RIP specification*, Release 2.1). Rows DR-28 to DR-31 come from a reading of the release 3.0 change, the function of 2.1 in the RTL and spare cells in the layout, with the requirements, the plan and the released design. That reading also asked where a used spare flop's reset would come from, and found the cluster's area, the utilization, chain balance with the spares, the unknown state of a switched spare after power-up and equivalence with unmatched spares sound. It did not read the RTL, the testbenches, the grid and floorplan scripts or the routing stages, and it noted that two flops and one pair of XOR gates a cluster cannot carry a change of 2.1's size in metal.
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths. The ECO then found free sites for every new cell, but no clock leaf with room within 100 um of any new switched register's model (*Epidote-RIP specification*, Release 2.1). Rows DR-28 to DR-31 come from a reading of the release 3.0 change, the function of 2.1 in the RTL and spare cells in the layout, with the requirements, the plan and the released design. That reading also asked where a used spare flop's reset would come from, and found the cluster's area, the utilization, chain balance with the spares, the unknown state of a switched spare after power-up and equivalence with unmatched spares sound. It did not read the RTL, the testbenches, the grid and floorplan scripts or the routing stages, and it noted that two flops and one pair of XOR gates a cluster cannot carry a change of 2.1's size in metal. Rows DR-32 to DR-36 come from a reading of the release 3.1 change, the interrupt bit ``BAND_LATE`` made in metal with release 3.0's spares, against the requirements, the plan and the released design, with the cases worked through the released readout, register file and layout.
 
 Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
@@ -169,3 +169,28 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - medium
      - Four ties a cluster, two low and two high, at most eight pins each, with held nets like the SRAMs' ties. The spare check counts the tie loads.
      - the spare check's tie loads and sign-off's fanout check on the final layout
+   * - DR-32
+     - A band wait can last one ``clk`` cycle. With the lanes' hold count at 7, the band's last line ends at ``clk`` edge E and the band becomes ready at the same edge, so the readout is idle only from E to E + 1, and the port shows one idle beat with ``pix_tready`` high. When E is a ``reg_clk`` edge, the register file samples the wait at E and at E + 2 and finds 0 both times. The bit stays 0, and the interface's "if and only if" fails.
+     - high
+     - The wait is stretched by one ``clk`` cycle in the switched domain before it crosses. It is ORed with its copy one cycle late, which a switched spare flop beside the readout holds.
+     - the expander's unit bench, directed one-cycle waits in which the stretched wait stays high for two ``clk`` cycles, and its bad input without the stretch
+   * - DR-33
+     - The plan gave the bit two definitions that disagree: not every lane has finished building the next band, and an idle cycle between two bands. The readout needs 8 more cycles after the last lane swaps before the band is ready, and the band's first line needs its spans written, so a lane that finishes two cycles before the band is due still leaves about 9 idle cycles at the port.
+     - medium
+     - The bit is defined only by the readout idling between two bands of one frame.
+     - the patched bench: the peak workload (``+test=workload``), whose frames set the bit, and light frames with ``pix_tready`` high and under back-pressure, one after the workload in the same run and others in ``+test=light`` and ``+test=backpressure``, which leave it clear
+   * - DR-34
+     - The wait is 0 in the core's reset state, and a clamped core is in reset, so the mask with ``pwr_rail_good`` at the port acts only at the ``reg_clk`` edge after ``pwr_rail_good`` falls, before the clamps close. The bench is two-state, and its only supply fault in a frame comes at line 3 of a light frame of two bands, where the wait is 0 at that edge. A faulty variant without the mask therefore passes the bench and would fail sign-off's faults check at release.
+     - high
+     - The faulty variants are ones the bench can catch: the bit set in the gap between frames, and the bit set when back-pressure stalls the readout. The mask is covered by the clamp simulation and its bad input.
+     - the two faulty variants as sign-off faults of the ECO's configuration, and the clamp simulation on the ECO netlist, which drives the crossing unknown while the domain is off and after a fall of ``pwr_rail_good`` and keeps ``IRQ_STATUS[5]`` and ``reg_irq`` known, with its bad input, a copy of that netlist without the mask
+   * - DR-35
+     - The plan held every other net, which the flow's routing does not do. With the change on L43, the routed repair stage rerouted 15 nets whose pins had not changed, three of them clock nets, and the shift repair rerouted 308 untouched nets, where its router also inserted a diode. Fixed wiring and ``dont_touch`` do not stop the router. With that route, both goals fail: 0 cells added, and no more nets rerouted than the change's own.
+     - medium
+     - The changed nets are routed in a session of their own from the edit's DEF, with every other net special and no diode insertion, and their wiring is spliced into the DEF. The nets rerouted are counted by comparing the DEF with release 3.0's.
+     - the route in its own session with every other net held, sign-off's frozen check against release 3.0 (base layers, clock tree, ports, pins, pin order, outline, top metals), and its figures of cells added (0) and nets rerouted
+   * - DR-36
+     - The readout's registers stand at about (2,360 to 2,475, 1,290 to 1,340) um. The east strip's cluster aon3, at (3,096, 1,538) um, is 277 um from the nearest leaf of ``iso_n`` and about 500 um from the register logic, with no always-on cluster between, and a switched buffer cannot repeat a clamped net. At the kit's antenna ratio and the gate area of a spare's input, about 190 um of unprotected wire is the limit, so both always-on legs of a crossing there would rest on jumpers alone.
+     - medium
+     - The long run stays switched, with switched spare buffers as repeaters, and the crossing is aon4's AND2 in the north-east box, beside the status clamps and a leaf of ``iso_n``.
+     - the domain check on the ECO layout, with aon4's AND2 taken as a clamp, sign-off's antenna, slew and timing checks, and the clamp simulation
