@@ -5,6 +5,7 @@
 # The routed nets are written to a DEF of their own for the splice into the DEF of the change.
 
 source flow/setup.tcl
+source tools/layout.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -62,7 +63,7 @@ puts "band_late: [llength $held] nets held with $shapes shapes, [dict size $chan
 
 set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
 global_route -guide_file $reports.guide -verbose
-detailed_route -output_drc $reports.drc.rpt -bridge_antennas -no_timing -verbose 1
+detailed_route -output_drc $reports.drc.rpt -verbose 1 {*}$metal_change_route_options
 check_antennas -report_file $reports.antenna.rpt
 
 # ROUTED NETS
