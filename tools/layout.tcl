@@ -16,9 +16,3 @@ set hold_repair_options {-hold_missed_only}
 proc forecast_extraction {} {
     set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 }
-
-# ROUTE OF A METAL-ONLY CHANGE
-# laypnr's detailed router cures antenna violations with repeaters where it times the design.
-# -bridge_antennas keeps it to metal bridges, and -no_timing to the guides, since the route of a
-# metal-only change adds no cell and the session reads no constraints.
-set metal_change_route_options {-bridge_antennas -no_timing}
