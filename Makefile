@@ -539,7 +539,10 @@ $(BAND_LATE)/8_0_band_late.odb: $(BAND_LATE)/stamps/8_0_band_late.sha
 	    $(call lay_out,$(BAND_LATE)/logs/8_0_band_late.log)
 	grep 'nets changed' $(BAND_LATE)/logs/8_0_band_late.log | tail -n 1
 
-$(BAND_LATE)/8_1_routed_nets: $(BAND_LATE)/8_0_band_late.odb flow/band_late_route.tcl
+$(BAND_LATE)/stamps/8_1_route.sha: $(BAND_LATE)/8_0_band_late.odb FORCE
+	$(call stamp,$(BAND_LATE)/8_0_band_late.def $(BAND_LATE)/reports/8_0_band_late.changed_nets.txt $(LAYOUT_SETUP) tools/metal_change.tcl flow/band_late_route.tcl,)
+
+$(BAND_LATE)/8_1_routed_nets: $(BAND_LATE)/stamps/8_1_route.sha
 	rm -f $@ $@.def
 	FLOW_INPUT=$(BAND_LATE)/8_0_band_late.def FLOW_REPORTS=$(BAND_LATE)/reports/8_1_route FLOW_CORNERS=slow \
 	ROUTE_NETS=$(BAND_LATE)/reports/8_0_band_late.changed_nets.txt ROUTE_OUTPUT=$@ \
@@ -548,12 +551,16 @@ $(BAND_LATE)/8_1_routed_nets: $(BAND_LATE)/8_0_band_late.odb flow/band_late_rout
 	    test -z "$$(grep -h 'violations are left\|Violations left' $(BAND_LATE)/logs/8_1_route.log)"
 	grep -h 'ANT-0002' $(BAND_LATE)/logs/8_1_route.log | tail -n 1
 
-$(BAND_LATE)/$(BAND_LATE_FINAL).odb: $(BAND_LATE)/8_1_routed_nets flow/splice_def.py flow/band_late_wires.tcl
+$(BAND_LATE)/stamps/$(BAND_LATE_FINAL).sha: $(BAND_LATE)/8_1_routed_nets FORCE
+	$(call stamp,$< $<.def $(LAYOUT_SETUP) flow/splice_def.py flow/band_late_wires.tcl,)
+
+$(BAND_LATE)/$(BAND_LATE_FINAL).odb: $(BAND_LATE)/stamps/$(BAND_LATE_FINAL).sha
 	rm -f $@ $(@:.odb=.def) $(BAND_LATE)/$(BAND_LATE_FINAL)_database.def
-	/usr/bin/python3 flow/splice_def.py $(BAND_LATE)/8_0_band_late.def $<.def $< $(@:.odb=.def).new
+	/usr/bin/python3 flow/splice_def.py $(BAND_LATE)/8_0_band_late.def $(BAND_LATE)/8_1_routed_nets.def \
+	    $(BAND_LATE)/8_1_routed_nets $(@:.odb=.def).new
 	FLOW_INPUT=$(BAND_LATE)/8_0_band_late.odb FLOW_OUTPUT=$(BAND_LATE)/$(BAND_LATE_FINAL)_database FLOW_SDC=constraints/func.sdc \
 	FLOW_TREE=1 FLOW_SCRIPTS=flow/band_late_wires.tcl FLOW_REPORTS=$(BAND_LATE)/reports/$(BAND_LATE_FINAL) \
-	ROUTE_NETS=$< ROUTE_OUTPUT=$< \
+	ROUTE_NETS=$(BAND_LATE)/8_1_routed_nets ROUTE_OUTPUT=$(BAND_LATE)/8_1_routed_nets \
 	    $(call lay_out,$(BAND_LATE)/logs/$(BAND_LATE_FINAL).log)
 	grep -v '^#' $(@:.odb=.def).new > $(BAND_LATE)/spliced.body
 	grep -v '^#' $(BAND_LATE)/$(BAND_LATE_FINAL)_database.def > $(BAND_LATE)/database.body

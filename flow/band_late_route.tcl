@@ -5,7 +5,7 @@
 # The routed nets are written to a DEF of their own for the splice into the DEF of the change.
 
 source flow/setup.tcl
-source tools/layout.tcl
+source tools/metal_change.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
