@@ -627,6 +627,20 @@ $(USED_SPARE_CASES)/%.log: $(USED_SPARE_CASES)/%.def scripts/check_spares.tcl te
 band-late-spare-cases: band-late-spares $(USED_SPARE_CASE_NAMES:%=$(USED_SPARE_CASES)/%.log)
 	@echo "band-late-spare-cases: $(words $(USED_SPARE_CASE_NAMES)) bad inputs failed as expected, the ECO's layout passed"
 
+# The domain check's bad input for the ECO: release 3.0's layout against the patched netlist, whose clamp
+# of the band wait no spare clamp stands for there.
+.PHONY: band-late-domains-case
+
+band-late-domains-case: $(BAND_LATE_CHECKS)/domains_case.log
+
+$(BAND_LATE_CHECKS)/domains_case.log: $(BUILD)/$(FINAL).odb $(BAND_LATE)/1_synth.v scripts/check_domains.tcl
+	$(call layout_case,scripts/check_domains.tcl,$@.new,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BAND_LATE)/1_synth.v)
+	test "$$(cat $@.new.status)" -ne 0 && grep -q 'u_clamp_band_wait.* is not in the layout' $@.new \
+	    || { echo "domain case: release 3.0's layout did not fail against the patched netlist"; exit 1; }
+	grep -h 'FAIL' $@.new
+	mv $@.new $@
+	rm -f $@.new.status
+
 # OWN CHECKS OF THE ECO LAYOUT
 # They run in the patched copy, on the ECO's build folder, with the floorplan check on the final layout,
 # since the ECO has no placement stage of its own. The spare check and its cases run here, against 3.0's
@@ -638,7 +652,7 @@ BAND_LATE_OWN_CHECKS := check-domains check-clocks check-tm2 check-bus-wires swi
 
 band-late-checks: $(BAND_LATE)/$(BAND_LATE_FINAL).gds $(BAND_LATE)/design.json $(BAND_LATE)/1_synth.v
 	$(MAKE) band-late-compare; compare=$$?; \
-	$(MAKE) band-late-spare-cases band-late-spare-table; spares=$$?; \
+	$(MAKE) band-late-spare-cases band-late-spare-table band-late-domains-case; spares=$$?; \
 	/usr/bin/python3 scripts/check_floorplan.py $(BAND_LATE)/$(BAND_LATE_FINAL).def $(BAND_LATE)/1_synth.v \
 	    > $(BAND_LATE)/logs/check_floorplan.log 2>&1; floorplan=$$?; tail -n 3 $(BAND_LATE)/logs/check_floorplan.log; \
 	$(MAKE) -C $(BAND_LATE_SRC) -k -j4 BUILD=$(BAND_LATE_BUILD) FINAL=$(BAND_LATE_FINAL) THREADS=$(THREADS) $(BAND_LATE_OWN_CHECKS) \

@@ -348,9 +348,30 @@ set placed_names [dict create]
 foreach inst [$block getInsts] {
     dict set placed_names [plain_name $inst] 1
 }
+# A metal-only change makes a new clamp of the netlist from a spare clamp whose other input carries a
+# signal, not a tie. Each netlist clamp that the layout lacks needs one such spare clamp of its own.
+set spare_clamps_used {}
+dict for {inst iso_pin} $spare_clamps {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $iso_pin || $net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            lappend spare_clamps_used [plain_name $inst]
+        }
+    }
+}
 set missing {}
 foreach name $clamps {
-    if {![dict exists $placed_names $name]} {
+    if {[dict exists $placed_names $name]} {
+        continue
+    }
+    if {[llength $spare_clamps_used] > 0} {
+        puts "domains: clamp $name of the netlist stands as [lindex $spare_clamps_used 0]"
+        set spare_clamps_used [lrange $spare_clamps_used 1 end]
+    } else {
         lappend missing "clamp $name of the netlist is not in the layout"
     }
 }
