@@ -461,6 +461,26 @@ kit-timing: $(foreach scene,$(KIT_SCENES),$(KIT_TIMING)/$(scene).txt) scripts/ki
 	cat $(filter %.txt,$^) > $(KIT_TIMING)/all.txt
 	/usr/bin/python3 scripts/kit_timing_table.py $(KIT_TIMING)/all.txt
 
+# SLACK OF THE BAND LATENESS CHANGE
+# Run in the patched copy on the ECO layout: the worst setup and hold slack at each register input that
+# the change drives, in the functional mode with both revisions of the cell views. Negative slack fails.
+
+.PHONY: band-late-paths
+
+BAND_LATE_PATHS := $(REPORTS)/band_late_paths
+BAND_LATE_PATH_CORNERS := slow fast slow_kit fast_kit
+
+$(BAND_LATE_PATHS)/%.paths.txt: $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/band_late_paths.tcl
+	mkdir -p $(@D) $(LOGS)
+	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_SDC=constraints/func.sdc FLOW_TREE=1 FLOW_MODE=func FLOW_CORNERS=$* \
+	FLOW_SCRIPTS=flow/band_late_paths.tcl FLOW_EXTRACTION=$(FINAL_EXTRACTION)/parasitics FLOW_REPORTS=$(BAND_LATE_PATHS)/$* \
+	    $(call lay_out,$(LOGS)/band_late_paths_$*.log)
+
+band-late-paths: $(foreach corner,$(BAND_LATE_PATH_CORNERS),$(BAND_LATE_PATHS)/$(corner).paths.txt)
+	cat $^ > $(BAND_LATE_PATHS)/all.txt
+	cat $(BAND_LATE_PATHS)/all.txt
+	awk '$$5 < 0 || $$7 < 0 { bad = 1 } END { exit bad }' $(BAND_LATE_PATHS)/all.txt
+
 # TIMER CORRELATION
 # The flow's timer on sign-off's extraction of the last stage, one mode and corner a session, beside
 # the slack of the last whole sign-off run. make -j runs the sessions side by side.
@@ -648,7 +668,7 @@ $(BAND_LATE_CHECKS)/domains_case.log: $(BUILD)/$(FINAL).odb $(BAND_LATE)/1_synth
 .PHONY: band-late-checks
 
 BAND_LATE_OWN_CHECKS := check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
-    scan-shift clamp-sim kit-timing
+    scan-shift clamp-sim kit-timing band-late-paths
 
 band-late-checks: $(BAND_LATE)/$(BAND_LATE_FINAL).gds $(BAND_LATE)/design.json $(BAND_LATE)/1_synth.v
 	$(MAKE) band-late-compare; compare=$$?; \
