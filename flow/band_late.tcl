@@ -6,6 +6,7 @@
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
 set changed_nets [dict create]
+set lost_pins [dict create]
 set used_pins {}
 
 proc instance {name} {
@@ -105,6 +106,12 @@ proc mark {net} {
     dict set ::changed_nets [$net getName] 1
 }
 
+# A net that loses a pin keeps a stub of wire to it, so it is routed anew. A net that only gains pins
+# keeps its wire, and the route adds the branches to the new pins.
+proc mark_lost {net} {
+    dict set ::lost_pins [$net getName] 1
+}
+
 # Moves a pin to a net. Spares and tie nets are dont_touch, which the database keeps from any change,
 # so the mark is lifted for the edit and set again after it.
 proc connect {inst_name pin net} {
@@ -119,6 +126,7 @@ proc connect {inst_name pin net} {
         $iterm disconnect
         $old setDoNotTouch $old_touch
         mark $old
+        mark_lost $old
     }
     $iterm connect $net
     $inst setDoNotTouch $touch
@@ -389,19 +397,22 @@ connect spare_aon4_or2 X $read_8_next
 connect {u_aon.u_regs.reg_rdata[8]$_DFFE_PN0P_} D $read_8_next
 
 # WIRES OF THE CHANGED NETS
-# Every net with a changed pin loses its wire, ties included.
+# Every net that lost a pin loses its wire, ties included.
 
 set listing [open $reports.changed_nets.txt w]
+set kept 0
 foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [dict exists $lost_pins $name]} {
         odb::dbWire_destroy $wire
+    } elseif {$wire ne "NULL"} {
+        incr kept
     }
     puts $listing $name
 }
 close $listing
-puts "band_late: [dict size $changed_nets] nets changed"
+puts "band_late: [dict size $changed_nets] nets changed, $kept of them keep their wire and gain branches"
 
 # The spares used, pin by pin, for the spare check and the spare table
 set listing [open $reports.used_spares.tsv w]

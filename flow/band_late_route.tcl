@@ -1,7 +1,8 @@
 # ROUTE OF THE CHANGED NETS
 # A session of its own from the DEF of the change. Every other net is made special, with its wires and
 # vias as special shapes, so that the router can neither move nor reroute it. Only the changed nets are
-# then routed, on Metal1 to Metal4, and antennas are cured by metal bridges alone, with no cell added.
+# then routed: the new nets and those that lost a pin whole, those that only gained a pin by branches
+# from their kept wire. Antennas are cured by metal bridges alone, with no cell added.
 # The routed nets are written to a DEF of their own for the splice into the DEF of the change.
 
 source flow/setup.tcl
@@ -61,7 +62,18 @@ puts "band_late: [llength $held] nets held with $shapes shapes, [dict size $chan
 
 # ROUTE
 
-set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
+# The changed nets keep to Metal1 to Metal4. The design's layers still reach Metal5, since the router
+# routes anew a net whose kept wire lies above its top layer, and four nets that only gain a branch
+# have wire on Metal5.
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set route_nets {}
+foreach name [dict keys $changed] {
+    lappend route_nets [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+}
+if {[llength [concat {*}$route_nets]] != [dict size $changed]} {
+    error "band_late: [llength [concat {*}$route_nets]] of [dict size $changed] changed nets found by name"
+}
+set_net_routing -layers Metal1-Metal4 [concat {*}$route_nets]
 global_route -guide_file $reports.guide -verbose
 detailed_route -output_drc $reports.drc.rpt -verbose 1 {*}$metal_change_route_options
 check_antennas -report_file $reports.antenna.rpt

@@ -1,7 +1,8 @@
 # WIRES OF THE ROUTED NETS
 # The database of the change takes the wiring of the changed nets from the DEF of the route session,
-# statement by statement, as the DEF reader would. The DEF that this stage writes must equal the spliced
-# DEF, which make compares.
+# statement by statement, as the DEF reader would. That wiring is each net's whole, the kept wire of a
+# net that gained a branch included, so it replaces what the net had. The DEF that this stage writes must
+# equal the spliced DEF, which make compares.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -70,7 +71,7 @@ set encoder [odb::dbWireEncoder]
 dict for {name statements} $routed {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
-        error "band_late: $name already has a wire"
+        odb::dbWire_destroy [$net getWire]
     }
     $encoder begin [odb::dbWire_create $net]
     set index 0

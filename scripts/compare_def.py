@@ -59,6 +59,75 @@ def wiring_words(text):
     return [word for word in words if word in LAYERS or word.startswith("Via") or word.startswith("TopVia")]
 
 
+def cut_layer(via):
+    """The cut layer of a via by its name (Via1_XY is on Via1)"""
+    return via.split("_", 1)[0]
+
+
+def geometry(text):
+    """Segments, patches and vias of a net's wiring: {layer: set of shapes}, in database units"""
+    shapes = {}
+    if "+ ROUTED" not in text:
+        return shapes
+    words = text.split("+ ROUTED", 1)[1].replace(";", " ").split()
+    index = 0
+    layer = None
+    last = None
+    while index < len(words):
+        word = words[index]
+        if word == "NEW":
+            layer = words[index + 1]
+            last = None
+            index += 2
+        elif layer is None:
+            layer = word
+            index += 1
+        elif word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if last is not None:
+                ends = tuple(sorted([last, (x, y)]))
+                shapes.setdefault(layer, set()).add(("segment",) + ends)
+            last = (x, y)
+            index = close + 1
+        elif word == "RECT":
+            x1, y1, x2, y2 = (int(value) for value in words[index + 2:index + 6])
+            shapes.setdefault(layer, set()).add(("rect", last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+            index += 7
+        else:
+            shapes.setdefault(cut_layer(word), set()).add(("via", word, last))
+            index += 1
+    return shapes
+
+
+def merged(shapes):
+    """Segments joined where they lie on one line and overlap or touch, so that a split wire reads as one"""
+    lines = {}
+    others = set()
+    for shape in shapes:
+        if shape[0] != "segment":
+            others.add(shape)
+            continue
+        (x1, y1), (x2, y2) = shape[1], shape[2]
+        key = ("h", y1) if y1 == y2 else ("v", x1)
+        span = (x1, x2) if y1 == y2 else (y1, y2)
+        lines.setdefault(key, []).append(span)
+    result = set(others)
+    for key, spans in lines.items():
+        spans.sort()
+        start, end = spans[0]
+        for low, high in spans[1:]:
+            if low <= end:
+                end = max(end, high)
+            else:
+                result.add(key + (start, end))
+                start, end = low, high
+        result.add(key + (start, end))
+    return result
+
+
 def main():
     if len(sys.argv) not in (3, 4):
         raise SystemExit(__doc__)
@@ -101,7 +170,26 @@ def main():
         words = wiring_words(changed["NETS"][name])
         masks.update(words)
         print(f"    {name}: {' '.join(sorted(set(words)))}")
-    print("masks of the changed wiring: " + " ".join(f"{word} {count}" for word, count in sorted(masks.items())))
+    print("layers and vias of the changed nets' new wiring: " + " ".join(f"{word} {count}" for word, count in sorted(masks.items())))
+
+    # A mask changes where the changed nets' shapes on it differ, with wires joined along their lines.
+    before = {}
+    after = {}
+    for name in nets:
+        for layer, shapes in geometry(start["NETS"].get(name, "")).items():
+            before.setdefault(layer, set()).update(shapes)
+        for layer, shapes in geometry(changed["NETS"][name]).items():
+            after.setdefault(layer, set()).update(shapes)
+    changed_masks = []
+    for layer in sorted(set(before) | set(after)):
+        old_shapes = merged(before.get(layer, set()))
+        new_shapes = merged(after.get(layer, set()))
+        if old_shapes != new_shapes:
+            changed_masks.append(layer)
+            print(f"mask {layer}: {len(old_shapes - new_shapes)} shapes removed, {len(new_shapes - old_shapes)} added")
+        else:
+            print(f"mask {layer}: unchanged")
+    print("masks changed: " + " ".join(changed_masks))
     failed |= bool(removed_nets)
     if max_nets is not None and len(nets) > max_nets:
         print(f"FAIL: {len(nets)} nets changed, more than {max_nets}")
