@@ -647,6 +647,25 @@ $(USED_SPARE_CASES)/%.log: $(USED_SPARE_CASES)/%.def scripts/check_spares.tcl te
 band-late-spare-cases: band-late-spares $(USED_SPARE_CASE_NAMES:%=$(USED_SPARE_CASES)/%.log)
 	@echo "band-late-spare-cases: $(words $(USED_SPARE_CASE_NAMES)) bad inputs failed as expected, the ECO's layout passed"
 
+# MAP OF THE BAND LATENESS CHANGE
+# doc/figures/band_late.png is drawn by this rule: the changed nets' wiring on the ECO layout, with the
+# used spares and the north-east box drawn larger.
+.PHONY: band-late-map
+
+KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+band-late-map: $(BAND_LATE)/$(BAND_LATE_FINAL).odb scripts/change_map.py scripts/spare_map.py scripts/drop_map.py
+	/usr/bin/python3 scripts/change_map.py $(BAND_LATE)/$(BAND_LATE_FINAL).def $(BAND_LATE)/8_1_routed_nets \
+	    $(BAND_LATE_USED) doc/figures/band_late.png $(addprefix --lef ,$(KIT_LEFS) $(SRAM_LEFS))
+
+# HAND-OFF VIEWS OF THE ECO
+# Written in the patched copy from the ECO layout, with the spare table that marks the used spares.
+.PHONY: band-late-views
+
+band-late-views: $(BAND_LATE_CHECKS)/spares.csv $(BAND_LATE)/$(BAND_LATE_FINAL).gds $(BAND_LATE)/design.json
+	$(MAKE) -C $(BAND_LATE_SRC) BUILD=$(BAND_LATE_BUILD) FINAL=$(BAND_LATE_FINAL) THREADS=$(THREADS) views
+
 # The domain check's bad input for the ECO: release 3.0's layout against the patched netlist, whose clamp
 # of the band wait no spare clamp stands for there.
 .PHONY: band-late-domains-case

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from drop_map import text, text_width, write_png  # noqa: E402
 from spare_map import macro_sizes, read_def  # noqa: E402
 
-DRAWN_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
+DRAWN_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 BOX = (2850.0, 1930.0, 3100.0, 2060.0)  # north-east box, um
 
 DIE_PIXEL_UM = 3.0
@@ -33,6 +33,7 @@ LAYER_COLOURS = {
     "Metal2": (0, 160, 110),
     "Metal3": (235, 150, 0),
     "Metal4": (170, 40, 170),
+    "Metal5": (120, 120, 120),
 }
 
 
