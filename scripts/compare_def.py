@@ -15,6 +15,8 @@ from collections import Counter
 ENTRY = re.compile(r"^\s*-\s+(\S+)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*)$")
 LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+VIA_METALS = {"Via1": ["Metal1", "Metal2"], "Via2": ["Metal2", "Metal3"], "Via3": ["Metal3", "Metal4"],
+              "Via4": ["Metal4", "Metal5"], "TopVia1": ["Metal5", "TopMetal1"], "TopVia2": ["TopMetal1", "TopMetal2"]}
 
 
 def sections(path):
@@ -97,7 +99,8 @@ def geometry(text):
             shapes.setdefault(layer, set()).add(("rect", last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
             index += 7
         else:
-            shapes.setdefault(cut_layer(word), set()).add(("via", word, last))
+            for via_layer in [cut_layer(word)] + VIA_METALS.get(cut_layer(word), []):
+                shapes.setdefault(via_layer, set()).add(("via", word, last))
             index += 1
     return shapes
 
@@ -172,7 +175,8 @@ def main():
         print(f"    {name}: {' '.join(sorted(set(words)))}")
     print("layers and vias of the changed nets' new wiring: " + " ".join(f"{word} {count}" for word, count in sorted(masks.items())))
 
-    # A mask changes where the changed nets' shapes on it differ, with wires joined along their lines.
+    # A mask changes where the changed nets' shapes on it differ, with wires joined along their lines. A
+    # via counts on its cut and on both metals, which hold its pads.
     before = {}
     after = {}
     for name in nets:

@@ -17,14 +17,14 @@ gds = "$build/$stage.gds"
 extra_rules = false
 
 # FROZEN
-# Only the metal and via masks up to Metal4 and Via3 may change. The base layers (every cell in its
-# place, fill included), the clock tree, the ports, pin shapes and order, the outline, Metal5 and Via4,
-# and the top metals, which carry only the power grid, are release 3.0's.
+# The change alters metal and via masks alone. The base layers (every cell in its place, fill included),
+# the clock tree, the ports, pin shapes and order, the outline, and the top metals and their vias, which
+# carry only the power grid, are release 3.0's.
 
 [frozen]
 start = "build/epidote_rip/7_eco.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # TARGETS
 # No cell is added, removed, resized or moved. The nets rerouted are at most the change's own nets as
