@@ -182,7 +182,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-34
      - The wait is 0 in the core's reset state, and a clamped core is in reset, so the mask with ``pwr_rail_good`` at the port acts only at the ``reg_clk`` edge after ``pwr_rail_good`` falls, before the clamps close. The bench is two-state, and its only supply fault in a frame comes at line 3 of a light frame of two bands, where the wait is 0 at that edge. A faulty variant without the mask therefore passes the bench and would fail sign-off's faults check at release.
      - high
-     - The faulty variants are ones the bench can catch: the bit set in the gap between frames, and the bit set when back-pressure stalls the readout. The mask is covered by the clamp simulation and its bad input.
+     - The faulty variants are ones the bench can catch: the bit set in the gap between frames, and the bit set when back-pressure stalls the readout. The mask is covered by the clamp simulation and its bad input. The patched bench's power run also takes a clear at the edge where ``pwr_rail_good`` is first seen low during a pause, and a copy of the RTL without the rail mask failed it in the simulator, a check by hand that is not a sign-off fault.
      - the two faulty variants as sign-off faults of the ECO's configuration, and the clamp simulation on the ECO netlist, which drives the crossing unknown while the domain is off and after a fall of ``pwr_rail_good`` and keeps ``IRQ_STATUS[5]`` and ``reg_irq`` known, with its bad input, a copy of that netlist without the mask
    * - DR-35
      - The plan held every other net, which the flow's routing does not do. With the change on L43, the routed repair stage rerouted 15 nets whose pins had not changed, three of them clock nets, and the shift repair rerouted 308 untouched nets, where its router also inserted a diode. Fixed wiring and ``dont_touch`` do not stop the router. With that route, both goals fail: 0 cells added, and no more nets rerouted than the change's own.

@@ -569,8 +569,8 @@ Release 3.0's notes planned an incremental route of the changed nets in the flow
 
 - Release 3.0's RTL and scripts stay as they are, so make still builds release 3.0's layout.
 - The RTL, model, bench and test changes are patches in ``eco/band_late/``, which make applies in that order to a copy of the sources under the build folder. The model changes only in the ``ID`` version, and the bench predicts the bit from the stream it watches.
-- The edit works on release 3.0's final database by query. Each tap on a net of release 3.0 is found from the register or port it belongs to, mostly by a walk from a register's ``D`` pin through named inputs of the cells that drive it, and the stage stops when a walk ends on a cell of another kind. Spare inputs move from their ties to the taps and to new nets, spare outputs get new nets, and the ``D`` pins of ``reg_irq``, ``reg_rdata[5]`` and ``reg_rdata[8]`` move to the new logic. No instance is added, removed, moved or resized. Every net whose pins changed loses its wire, and the stage lists these nets and the spare pins it used.
-- The route reads the edit's DEF in a session of its own. Every other net becomes special wiring, with its wires and vias as special shapes, so the router can neither move nor reroute it. Only the changed nets are routed, on Metal1 to Metal4. Antennas are cured by metal bridges alone, and no diode is inserted.
+- The edit works on release 3.0's final database by query. Each tap on a net of release 3.0 is found from the register or port it belongs to, mostly by a walk from a register's ``D`` pin through named inputs of the cells that drive it, and the stage stops when a walk ends on a cell of another kind. Spare inputs move from their ties to the taps and to new nets, spare outputs get new nets, and the ``D`` pins of ``reg_irq``, ``reg_rdata[5]`` and ``reg_rdata[8]`` move to the new logic. No instance is added, removed, moved or resized. Every net that lost a pin loses its wire, since a stub to the old pin would stay. A net that only gained a pin keeps its wire and gets branches in the route. The stage lists the changed nets and the spare pins it used.
+- The route reads the edit's DEF in a session of its own. Every other net becomes special wiring, with its wires and vias as special shapes, so the router can neither move nor reroute it. Only the changed nets are routed, held to Metal1 to Metal4 net by net. The design's layers still reach Metal5, since the router routes anew a net whose kept wire lies above the top layer, and four taps have Metal5 runs. Antennas are cured by metal bridges alone, and no diode is inserted.
 - The routed nets' entries replace theirs in the edit's DEF, and the connections of each must agree. The same wiring is loaded into the edit's database, and the DEF that this database writes must equal the spliced DEF line for line, comments aside. make compares the two.
 - The DEF comparison with release 3.0's final DEF lists the cells added, removed, resized and moved, whether the power grid changed, and each net whose connections or wiring differ, with the layers that its wiring takes. It fails on any changed cell, on a change of the power grid, on a removed net, and on more changed nets than the change's own.
 
@@ -741,4 +741,6 @@ The change's own nets are 58:
 - the ``Q`` nets of the four used flops, which stay on their scan chains and gain logic loads,
 - 13 tie nets of the used clusters, which lose pins: four each of aon4 and aon5, three of sw40, whose second tie-high feeds no used pin, and one each of sw49 and sw58.
 
-The change may reroute no other net, so 58 is the bound on nets rerouted. The masks that it may alter are Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1, TopMetal2 and their vias, and every base layer, are held. The route has Metal1 to Metal4 alone, and every other net keeps its wiring on every layer. The DEF comparison of the change with release 3.0's final DEF finds 58 changed nets, 24 of them new, no cell added, removed, resized or moved, the power grid unchanged, and the changed wiring on Metal1 to Metal4 and Via1 to Via3 alone.
+The change may reroute no other net, so 58 is the bound on nets rerouted. Of the 34 existing nets, the 18 that only gain a pin (the taps and the flops' ``Q`` nets) keep their wire and get branches, and the 16 that lose one (the ties and the old ``D`` nets) are routed anew.
+
+The masks that the change alters are Metal1 to Metal4 and Via1 to Via3, and Metal5 and Via4 at two points. The router taps the drain request and ``reg_wdata[5]`` from their kept Metal5 runs, with one Via4 each, and the via's pads count on Metal5. Holding those nets to Metal1 to Metal4 and taking the capacity off Metal5 in global routing left the two taps in place, and routing every changed net anew took four taps off Metal5 altogether (15 shapes and 10 cuts, layout L45 in record *Band lateness ECO on release 3.0's layout*). TopMetal1, TopMetal2 and their vias, which carry only the grid, and every base layer are held, and sign-off's frozen check holds them. The DEF comparison of the change (layout L46) with release 3.0's final DEF finds 58 changed nets, 24 of them new, no cell added, removed, resized or moved, the power grid unchanged, and the changed masks above, with wires joined along their lines and each via counted on its cut and both pads.

@@ -1,0 +1,93 @@
+Band lateness ECO on release 3.0's layout
+=========================================
+
+Release 3.1 adds ``BAND_LATE`` (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5) and ``ID`` version 3 as a change of the metal and via masks of L43, release 3.0's final layout, made from its spare cells (*Epidote-RIP specification*, Release 3.1). These are the runs that decided how the change is made. Each started from the working tree's L43 (final DEF sha256 ``256fa558...``), which ``make gds`` had rebuilt byte for byte from a clean clone of 7d79189 (run B31, 7 minutes) and again in the working tree after the layout make include changed.
+
+The change as connections
+-------------------------
+
+The edit stage (``flow/band_late.tcl``) finds every tap from the register or port it belongs to and moves spare pins from their ties to those nets. Its first netlist, written from the unrouted edit, was proved equal to the patched RTL's synthesis at once (mode replace, registers free, ``scan_en`` held at 0), with the spare flops standing for ``read_in_frame``, ``band_wait_last``, ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]``. The taps it found on L43:
+
+.. code-block:: text
+
+   band_late: tap frame_end       u_core.u_expander._14854_      fanout 1
+   band_late: tap line_end        u_core.u_expander._10776_      fanout 5
+   band_late: tap drain           net30786                       fanout 2
+   band_late: tap clear_write     _0585_                         fanout 5
+   band_late: tap enable_write_n  _0602_                         fanout 6
+   band_late: tap core_valid      net21803                       fanout 7
+   band_late: tap write_data_5    net25230                       fanout 1
+   band_late: tap decode_status   _0284_                         fanout 5
+   band_late: tap decode_enable   _0286_                         fanout 5
+   band_late: tap iso_n           net13843                       fanout 6
+
+L44: the first route
+--------------------
+
+The route session (``flow/band_late_route.tcl``) read the edit's DEF, made the other 149,862 nets special with their 2,564,195 wire and via shapes, and routed the 58 changed nets on Metal1 to Metal4. Global routing took under a second. Detailed routing ended after 23 rounds with one violation left:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:band_late_read_5_any net:clknet_leaf_8_reg_clk
+     bbox = (3061.3400, 2004.1400) - (3061.5400, 2004.3850) on Layer Metal2
+
+The short lies on the output pin of ``spare_aon5_or2``, which a held Metal2 wire of the ``reg_clk`` tree crosses, so the router had no way into the pin. The OR of the old read value of bit 5 with the two new reads is now one NAND3 of their complements (``spare_aon5_inv1`` and ``spare_aon5_nand3``, whose third input had been tied high), and ``spare_aon5_or2`` stays unused.
+
+L45: every changed net routed anew
+----------------------------------
+
+With that gate list the route ended with 0 violations and 0 antenna violations, on Metal1 to Metal4 (6,623 um of wire, DEF sha256 ``30db79fc...``). Sign-off's ``--only slack,electrical`` on L45 passed (setup +0.266 ns, hold +0.079 ns, 28 of 28 electrical items), and its netlist was proved equal to the patched RTL. The DEF comparison with L43 found no cell added, removed, resized or moved, the power grid unchanged and 58 nets changed. But every changed net had lost its whole wire in the edit, so four nets that only gained a load (the drain request, ``read_active``, the line end and write data bit 5) lost their Metal5 runs as well:
+
+.. code-block:: text
+
+   mask Metal5: 15 shapes removed, 0 added
+   mask Via4: 10 shapes removed, 0 added
+
+L46: branches on kept wires
+---------------------------
+
+Only the nets that lose a pin (the ties, and the old ``D`` nets of ``reg_irq`` and ``reg_rdata[5]`` and ``[8]``) now lose their wire. The 18 nets that only gain a pin keep theirs, and the router adds branches. The design's routing layers reach Metal5 in the route session, since the router routes anew a net whose kept wire lies above its top layer, and the changed nets are held to Metal1 to Metal4 by net. The route ended with 0 violations and 0 antenna violations (DEF sha256 ``ded94ab5...``). The comparison with L43, with wires joined along their lines and each via counted on its cut and both pads:
+
+.. code-block:: text
+
+   cells added: 0
+   cells removed: 0
+   cells resized: 0
+   cells moved: 0
+   special nets unchanged: yes
+   nets changed: 58 (24 new), nets removed: 0
+   mask Metal5: 0 shapes removed, 2 added
+   mask Via4: 0 shapes removed, 2 added
+   masks changed: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+Metal5 and Via4 change only where the router tapped two kept nets (the drain request and write data bit 5) from their Metal5 runs, by one Via4 each, whose pads sign-off's frozen check counts on Metal5:
+
+.. code-block:: text
+
+   fail layer/Via4: 2 changes: net25230 (Via4_YX new at 2945.76 2047.08), net30786 (Via4_YX new at 2541.6 1332.66)
+   fail layer/Metal5: 2 changes: net25230 (Via4_YX new at 2945.76 2047.08), net30786 (Via4_YX new at 2541.6 1332.66)
+
+Holding the nets to Metal1 to Metal4 by net, and taking all capacity off Metal5 in global routing, left the two taps where they were. The ECO's frozen table therefore holds the top metals and their vias, as the plan asks, and the specification lists Metal5 and Via4 among the masks that change. L46 is the layout of release 3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Route
+     - Masks changed
+     - Metal5 and Via4
+   * - L44
+     - 1 short on Metal2
+     - -
+     - -
+   * - L45
+     - 0 violations, 0 antennas
+     - Metal1 to Metal5, Via1 to Via4
+     - 15 Metal5 shapes and 10 Via4 cuts removed
+   * - L46
+     - 0 violations, 0 antennas
+     - Metal1 to Metal5, Via1 to Via4
+     - 2 Via4 cuts and their pads added
+
+Not checked here: the kit's stricter antenna deck on the ECO's GDS.
