@@ -2,8 +2,9 @@
 # make scan-shift traces the scan chains of the routed netlist and shifts a pattern through all of them
 # in test mode. make clamp-sim powers the switched domain down, up and through a supply fault with its
 # cells unknown while the rail is down, and watches the ports, the always-on registers and the bitmap.
-# make clamp-sim-bad runs the same on a copy with one clamp bypassed and passes only if that fails. A
-# run passes only on a zero exit code with SCAN PASS or CLAMP PASS on the last line of its log.
+# make clamp-sim-bad runs the same on a copy with one clamp bypassed and passes only if that fails, and
+# make clamp-sim-mask-bad on a copy without the mask of BAND_LATE's set. A run passes only on a zero
+# exit code with SCAN PASS or CLAMP PASS on the last line of its log.
 
 SCANSIM_STAGE ?= $(or $(FINAL),6_final)
 SCANSIM_DIR ?= $(BUILD)/scansim
@@ -21,7 +22,7 @@ SCANSIM_MODELS = -v $(SCANSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(SCANSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SCANSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-shift clamp-sim clamp-sim-bad
+.PHONY: scan-shift clamp-sim clamp-sim-bad clamp-sim-mask-bad
 
 # NETLIST AND SWITCHED CELLS
 # Both come from the routed database, the netlist without power pins and the list from the DEF beside it.
@@ -100,3 +101,32 @@ clamp-sim-bad: $(CLAMP_BAD_DIR)/clamp_probes_pkg.sv
 	        || { echo 'CLAMP FAIL the run did not find the unknown pix_tvalid'; exit 1; }; \
 	    echo 'CLAMP PASS the run failed on the unknown pix_tvalid behind the bypassed clamp'
 
+# The AND2 that masks BAND_LATE's set with the core-valid level has that input tied high in a copy of
+# the netlist, so the unknown band wait of the fault window reaches the status bit. The run must fail
+# on an unknown BAND_LATE after the supply fault, and nowhere else.
+
+CLAMP_MASK_DIR := $(SCANSIM_DIR)/clamp_mask_bad
+CLAMP_MASK ?= spare_aon5_and2
+
+$(CLAMP_MASK_DIR)/netlist.v: $(SCANSIM_NETLIST) scripts/clamp_probes.py
+	mkdir -p $(@D)
+	/usr/bin/python3 scripts/clamp_probes.py --bypass $(SCANSIM_NETLIST) '$(CLAMP_MASK)' $@ > $(@D)/bypass.log 2>&1 \
+	    || { cat $(@D)/bypass.log; exit 1; }
+	tail -n 1 $(@D)/bypass.log
+
+$(CLAMP_MASK_DIR)/clamp_probes_pkg.sv: $(CLAMP_MASK_DIR)/netlist.v $(SCANSIM_SWITCHED) scripts/clamp_probes.py $(SCANSIM_READER)
+	/usr/bin/python3 scripts/clamp_probes.py $< $(SCANSIM_SWITCHED) $(@D) > $(@D)/probes.log 2>&1 \
+	    || { cat $(@D)/probes.log; exit 1; }
+	tail -n 1 $(@D)/probes.log
+
+clamp-sim-mask-bad: $(CLAMP_MASK_DIR)/clamp_probes_pkg.sv
+	printf '%s\n' $(CLAMP_PACKAGES) $< $(<D)/netlist.v $(SCANSIM_MODELS) tests/scan/clamp_sim_tb.sv > $(<D)/files.f
+	poppy sim -f $(<D)/files.f -I $(<D) --top clamp_sim_tb $(SCANSIM_OPTIONS) > $(<D)/sim.log 2>&1; status=$$?; \
+	    grep -m 5 'CLAMP FAIL' $(<D)/sim.log; \
+	    if test $$status -eq 0 && tail -n 1 $(<D)/sim.log | grep -q '^CLAMP PASS'; then \
+	        echo 'CLAMP FAIL the run passed without the mask'; exit 1; fi; \
+	    grep -q 'CLAMP FAIL supply fault .*with BAND_LATE x' $(<D)/sim.log \
+	        || { echo 'CLAMP FAIL the run did not find an unknown BAND_LATE after the supply fault'; exit 1; }; \
+	    if grep '^ERROR.*CLAMP FAIL' $(<D)/sim.log | grep -v -q 'CLAMP FAIL supply fault at'; then \
+	        echo 'CLAMP FAIL the run failed outside the supply fault'; exit 1; fi; \
+	    echo 'CLAMP PASS the run failed on an unknown BAND_LATE without the mask'
