@@ -687,7 +687,7 @@ $(BAND_LATE_CHECKS)/domains_case.log: $(BUILD)/$(FINAL).odb $(BAND_LATE)/1_synth
 .PHONY: band-late-checks
 
 BAND_LATE_OWN_CHECKS := check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
-    scan-shift clamp-sim kit-timing band-late-paths
+    scan-shift clamp-sim clamp-sim-mask-bad kit-timing band-late-paths
 
 band-late-checks: $(BAND_LATE)/$(BAND_LATE_FINAL).gds $(BAND_LATE)/design.json $(BAND_LATE)/1_synth.v
 	$(MAKE) band-late-compare; compare=$$?; \

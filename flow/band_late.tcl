@@ -255,11 +255,22 @@ set frame_end_n [new_net band_late_frame_end_n]
 connect spare_sw40_inv0 A $frame_end
 connect spare_sw40_inv0 Y $frame_end_n
 
-set in_frame_next [new_net band_late_in_frame_next]
+set in_frame_held [new_net band_late_in_frame_held]
 connect spare_sw40_mux2 S $line_end
 connect spare_sw40_mux2 A0 $in_frame
 connect spare_sw40_mux2 A1 $frame_end_n
-connect spare_sw40_mux2 X $in_frame_next
+connect spare_sw40_mux2 X $in_frame_held
+
+# A drain clears read_in_frame: next = held & !drain, an AOI21 of the complement with the drain, whose
+# A2 stays on its tie-high.
+set in_frame_held_n [new_net band_late_in_frame_held_n]
+connect spare_sw40_inv1 A $in_frame_held
+connect spare_sw40_inv1 Y $in_frame_held_n
+
+set in_frame_next [new_net band_late_in_frame_next]
+connect spare_sw40_aoi21 A1 $in_frame_held_n
+connect spare_sw40_aoi21 B1 $drain
+connect spare_sw40_aoi21 Y $in_frame_next
 connect spare_sw40_dff0 D $in_frame_next
 
 set readout_stopped [new_net band_late_readout_stopped]

@@ -8,6 +8,8 @@ from netlist_reader import Netlist, NetlistError, read_switched, reference
 FLOP = re.compile(r"^sg13g2_s?df(rbp|rbpq|bbp)_\d+$")
 STATE = re.compile(r"^sg13g2_(s?df(rbp|rbpq|bbp)|dl(hq|hr|hrq|lr|lrq)|s?lgcp)_\d+$")
 CLAMP = re.compile(r"(^|\.)u_clamp_\w+\.")
+SPARE_AND2 = re.compile(r"^spare_\w+_and2$")
+AND2 = re.compile(r"^sg13g2_and2_\d+$")
 NO_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna)")
 FIRST_LIMIT = 5
 
@@ -103,6 +105,19 @@ def main():
             faults.append(f"both inputs of the clamp {clamp} come from the switched domain")
         else:
             unfed.append(clamp)
+
+    # A spare AND2 of the always-on domain clamps a switched net when its other input is a net that
+    # already enables a clamp of the netlist.
+    enables = {netlist.pin_net(clamp, "B" if pin == "A" else "A") for clamp, pin in clamp_pins}
+    spare_clamps = []
+    for spare in sorted(name for name in netlist.cells if SPARE_AND2.match(name) and name not in switched):
+        if not AND2.match(netlist.master(spare)):
+            continue
+        pins = [pin for pin in ("A", "B") if netlist.pin_net(spare, pin) in forced_set]
+        if len(pins) == 1 and netlist.pin_net(spare, "B" if pins[0] == "A" else "A") in enables:
+            clamp_inputs.append(netlist.pin_net(spare, pins[0]))
+            clamp_pins.add((spare, pins[0]))
+            spare_clamps.append(spare)
     crossings = []
     for net in forced:
         for instance, pin in netlist.loads.get(net, []):
@@ -138,6 +153,9 @@ def main():
     print(f"clamp_probes: {len(forced)} switched nets to force, {len(clamps)} clamps, "
           f"{len(aon_registers)} always-on registers, {len(state_cells)} switched flops and latches, "
           f"{len(memories)} switched SRAMs")
+    if spare_clamps:
+        print(f"clamp_probes: {len(spare_clamps)} spare AND2 cells clamp with a clamp enable "
+              f"({', '.join(spare_clamps[:FIRST_LIMIT])})")
     if unfed:
         print(f"clamp_probes: {len(unfed)} clamps have no input from the switched domain "
               f"(first {', '.join(unfed[:FIRST_LIMIT])})")

@@ -113,13 +113,15 @@ diff --git a/rtl/rip_expander.sv b/rtl/rip_expander.sv
  );
  
    // FETCH
-@@ -203,6 +204,28 @@
+@@ -203,6 +204,32 @@
      end
    end
  
 +  // BAND WAIT
 +  // The readout idles inside a frame only between bands. The wait is stretched by one cycle, since
-+  // reg_clk samples every other clk edge and a wait can last a single cycle.
++  // reg_clk samples every other clk edge and a wait can last a single cycle. A drain clears
++  // read_in_frame, so that the idle cycle in which the readout restarts after a drain that ends
++  // without a core reset is not taken for a wait.
 +  logic read_in_frame;                                  // last finished line not its frame's last
 +  logic band_wait_now;
 +  logic band_wait_last;
@@ -132,7 +134,9 @@ diff --git a/rtl/rip_expander.sv b/rtl/rip_expander.sv
 +      read_in_frame <= 1'b0;
 +      band_wait_last <= 1'b0;
 +    end else begin
-+      if (line_end) begin
++      if (drain_req) begin
++        read_in_frame <= 1'b0;
++      end else if (line_end) begin
 +        read_in_frame <= !line_frame_end[read_line];
 +      end
 +      band_wait_last <= band_wait_now;

@@ -4,10 +4,10 @@ so the readout idling in the gap between frames, and before the next frame's fir
 diff -u a/build/band_late/src/rtl/rip_expander.sv b/build/band_late/src/rtl/rip_expander.sv
 --- a/build/band_late/src/rtl/rip_expander.sv
 +++ b/build/band_late/src/rtl/rip_expander.sv
-@@ -220,7 +220,7 @@
-       band_wait_last <= 1'b0;
-     end else begin
-       if (line_end) begin
+@@ -224,7 +224,7 @@
+       if (drain_req) begin
+         read_in_frame <= 1'b0;
+       end else if (line_end) begin
 -        read_in_frame <= !line_frame_end[read_line];
 +        read_in_frame <= 1'b1;
        end

@@ -4,7 +4,7 @@ back-pressure that stalls the readout inside a frame sets BAND_LATE.
 diff -u a/build/band_late/src/rtl/rip_expander.sv b/build/band_late/src/rtl/rip_expander.sv
 --- a/build/band_late/src/rtl/rip_expander.sv
 +++ b/build/band_late/src/rtl/rip_expander.sv
-@@ -211,7 +211,7 @@
+@@ -213,7 +213,7 @@
    logic band_wait_now;
    logic band_wait_last;
  
