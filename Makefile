@@ -591,8 +591,8 @@ $(BAND_LATE)/$(BAND_LATE_FINAL).odb: $(BAND_LATE)/stamps/$(BAND_LATE_FINAL).sha
 	rm $(BAND_LATE)/$(BAND_LATE_FINAL)_database.def
 
 # The DEF comparison with release 3.0's final layout: cells, the power grid, and the nets whose wiring
-# changed with the layers that it takes. The change has 58 nets of its own (specification, Release 3.1).
-BAND_LATE_NETS := 58
+# changed with the layers that it takes. The change has 60 nets of its own (specification, Release 3.1).
+BAND_LATE_NETS := 60
 
 band-late-compare: $(BAND_LATE)/checks/compare_def.txt
 

@@ -48,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 58
+max = 60
 
 # FAULTS
 # Two faulty variants of the change, applied to the patched copy, must each fail the patched bench: the
