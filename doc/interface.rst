@@ -276,7 +276,7 @@ Band lateness
 
 - the readout is not reading a line,
 - no drain for power-down is requested,
-- the line that the readout last finished is not the last line of its frame.
+- the line that the readout last finished is not the last line of its frame, and no drain was requested since it finished.
 
 A wait of a single ``clk`` cycle sets the bit. With ``pix_tready`` held high, a frame therefore sets it if and only if its stream has an idle cycle (``pix_tvalid`` at 0) between two of its bands. The bit follows the readout and not the lanes, because a lane that finishes a band shortly before it is due still leaves the stream idle for some cycles (*Epidote-RIP design review*, DR-33).
 
@@ -302,7 +302,7 @@ Bit 5 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is held in the always-on register 
      - cleared, unless set at the same edge
      - no effect
 
-One case goes beyond the rules above. If ``CTRL.POWER`` is written to 1 again while the sequencer is in DRAIN, and the drain has already stopped the readout after a line that is not its frame's last, the readout is idle for at least one ``clk`` cycle after the drain request falls. That cycle counts as a wait and sets the bit, also where the readout stopped inside a band. With ``pix_tready`` high such a frame can therefore set the bit without an idle cycle between two of its bands.
+If ``CTRL.POWER`` is written to 1 again while the sequencer is in DRAIN, the drain ends without a core reset and the readout goes on with the frame after at least one idle ``clk`` cycle. That cycle never sets the bit, since the drain request cleared the readout's record of the line it last finished. If the drain stopped the readout at the end of a band and the next band is not ready when the drain ends, that wait is not recorded either. The next wait of the frame, after the readout has finished another line, is.
 
 Power sequencing
 ----------------

@@ -555,7 +555,7 @@ RTL change
 
 The expander derives the wait from its readout (see Expander). The readout drops ``read_active`` at the end of a line when the next line may not start yet or a drain is requested, and a band's first line may start only once every lane has held the band for 8 cycles. Two registers are added beside it:
 
-- ``read_in_frame`` takes ``!line_frame_end[read_line]`` at each line end, so it is 1 once the readout has finished a line that is not its frame's last. The core reset clears it.
+- ``read_in_frame`` takes ``!line_frame_end[read_line]`` at each line end, so it is 1 once the readout has finished a line that is not its frame's last. The core reset and a drain request clear it. A drain that ends without a core reset (``CTRL.POWER`` set again during DRAIN) lets the readout restart after an idle cycle, which would otherwise be taken for a wait.
 - ``band_wait_now`` is ``!read_active && !drain_req && read_in_frame``. ``band_wait_last`` is its copy one ``clk`` cycle late, and the wait that leaves the core, ``band_wait``, is the OR of the two.
 
 The stretch is needed because a wait can last a single ``clk`` cycle, when the band becomes ready at the edge where the last line of the band before ends, and ``reg_clk`` samples only every other ``clk`` edge. Without it a register edge can miss such a wait (DR-32). Stretched to two cycles, every wait spans a ``reg_clk`` edge. The stretch is made in the switched domain beside the readout, so the wait is already two cycles long where it crosses.
@@ -577,7 +577,7 @@ Release 3.0's notes planned an incremental route of the changed nets in the flow
 The gate list
 ~~~~~~~~~~~~~
 
-The change uses 28 spares of five clusters. Cluster sw40, on switched rows at about (2,524, 1,259) um beside the readout, forms the wait and its stretch. Its two flops stay on switched chain 13. The wait then runs about 1.2 mm to the north-east box in the switched domain, and the buffers of sw40, sw49 (2,719, 1,489) and sw58 (2,914, 1,720) repeat it, so that no leg is longer than about 430 um. It crosses through the AND2 of aon4 (2,930, 1,992) in the box, with ``iso_n`` from a leaf that also feeds the status clamps (DR-36). The register logic takes the rest of aon4 and aon5 (3,049, 1,992), whose two ``reg_clk`` flops are ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]`` and stay on the always-on ``reg_clk`` chain.
+The change uses 30 spares of five clusters. Cluster sw40, on switched rows at about (2,524, 1,259) um beside the readout, forms the wait and its stretch. Its two flops stay on switched chain 13. The wait then runs about 1.2 mm to the north-east box in the switched domain, and the buffers of sw40, sw49 (2,719, 1,489) and sw58 (2,914, 1,720) repeat it, so that no leg is longer than about 430 um. It crosses through the AND2 of aon4 (2,930, 1,992) in the box, with ``iso_n`` from a leaf that also feeds the status clamps (DR-36). The register logic takes the rest of aon4 and aon5 (3,049, 1,992), whose two ``reg_clk`` flops are ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]`` and stay on the always-on ``reg_clk`` chain.
 
 A tap is named by its role and by where the edit finds it. The new nets are named ``band_late_*``, and only the end of each name is given.
 
@@ -597,8 +597,18 @@ A tap is named by its role and by where the edit finds it. The new nets are name
      - ``frame_end_n``
    * - sw40
      - ``mux2``
-     - next ``read_in_frame``
+     - ``read_in_frame`` held or taken at a line end
      - the line end (S), found from the ``D`` pin of ``read_line[0]``, ``read_in_frame`` (A0) and ``frame_end_n`` (A1)
+     - ``in_frame_held``
+   * - sw40
+     - ``inv1``
+     - the same, inverted
+     - ``in_frame_held``
+     - ``in_frame_held_n``
+   * - sw40
+     - ``aoi21``
+     - next ``read_in_frame``, cleared by a drain
+     - ``in_frame_held_n`` (A1) and the drain request (B1). Input A2 stays on its tie-high.
      - ``in_frame_next``
    * - sw40
      - ``dff0``
@@ -733,14 +743,14 @@ A tap is named by its role and by where the edit finds it. The new nets are name
 
 The register file's read-data gates are not rebuilt. The new read data of bit 5 is the old next state with both new reads ORed in on an accepted read, and bit 8 is forced to 1 on an accepted read of ``ID``, which turns version 2 into 3. The OR2 of aon5 is left unused, because in the first route the clock wire held over its output pin left the router no way in. The OR of the old read value with both new reads is therefore aon5's NAND3 of their complements.
 
-The change's own nets are 58:
+The change's own nets are 60:
 
-- 24 new nets, the outputs of the 24 spares other than the flops,
+- 26 new nets, the outputs of the 26 spares other than the flops,
 - 14 taps on nets of release 3.0, which gain a spare input: the frame-end flag, the line end, ``read_active``, the drain request, ``iso_n``, the core's valid level, the write strobe of ``IRQ_STATUS``, the write enable of ``IRQ_ENABLE``, ``reg_wdata[5]``, the decodes of ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ID``, and the accepted read and its complement,
 - the old ``D`` nets of ``reg_irq``, ``reg_rdata[5]`` and ``reg_rdata[8]``, which lose their register and feed the new logic,
 - the ``Q`` nets of the four used flops, which stay on their scan chains and gain logic loads,
 - 13 tie nets of the used clusters, which lose pins: four each of aon4 and aon5, three of sw40, whose second tie-high feeds no used pin, and one each of sw49 and sw58.
 
-The change may reroute no other net, so 58 is the bound on nets rerouted. Of the 34 existing nets, the 18 that only gain a pin (the taps and the flops' ``Q`` nets) keep their wire and get branches, and the 16 that lose one (the ties and the old ``D`` nets) are routed anew.
+The change may reroute no other net, so 60 is the bound on nets rerouted. Of the 34 existing nets, the 18 that only gain a pin (the taps and the flops' ``Q`` nets) keep their wire and get branches, and the 16 that lose one (the ties and the old ``D`` nets) are routed anew.
 
-The masks that the change alters are Metal1 to Metal4 and Via1 to Via3, and Metal5 and Via4 at two points. The router taps the drain request and ``reg_wdata[5]`` from their kept Metal5 runs, with one Via4 each, and the via's pads count on Metal5. Holding those nets to Metal1 to Metal4 and taking the capacity off Metal5 in global routing left the two taps in place, and routing every changed net anew took four taps off Metal5 altogether (15 shapes and 10 cuts, layout L45 in record *Band lateness ECO on release 3.0's layout*). TopMetal1, TopMetal2 and their vias, which carry only the grid, and every base layer are held, and sign-off's frozen check holds them. The DEF comparison of the change (layout L46) with release 3.0's final DEF finds 58 changed nets, 24 of them new, no cell added, removed, resized or moved, the power grid unchanged, and the changed masks above, with wires joined along their lines and each via counted on its cut and both pads.
+The masks that the change alters are Metal1 to Metal4 and Via1 to Via3, and Metal5 and Via4 at two points. The router taps the drain request and ``reg_wdata[5]`` from their kept Metal5 runs, with one Via4 each, and the via's pads count on Metal5. Holding those nets to Metal1 to Metal4 and taking the capacity off Metal5 in global routing left the two taps in place, and routing every changed net anew took four taps off Metal5 altogether (15 shapes and 10 cuts, layout L45 in record *Band lateness ECO on release 3.0's layout*). TopMetal1, TopMetal2 and their vias, which carry only the grid, and every base layer are held, and sign-off's frozen check holds them. The DEF comparison of the change (layout L47) with release 3.0's final DEF finds 60 changed nets, 26 of them new, no cell added, removed, resized or moved, the power grid unchanged, and the changed masks above, with wires joined along their lines and each via counted on its cut and both pads.

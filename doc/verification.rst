@@ -339,3 +339,16 @@ The spares are checked on the final layout:
 - The read-back of the hand-off netlist times ``rst_n`` into both reset synchronizers' first stages in ``shift`` at every corner with both revisions of the cell views, and fails below 0 ns (DR-29).
 
 Equivalence needs no setting for the spares: the equivalence checker proves the netlist with its registers free rather than paired one to one, and sign-off's equivalence and register checks pass with no entry for the spares.
+
+Release 3.1
+-----------
+
+Release 3.1 is verified on the patched copy of the sources that ``make band-late-src`` writes under ``build/band_late/src``: ``eco/band_late`` holds the RTL, model, bench and test patches, applied in that order. The committed ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay as released in 3.0, and make still builds release 3.0's layout from them.
+
+- The patched bench keeps every check of the locked one, expects ``ID`` 0x5249_0308 and six interrupt bits, and stays within its twelve runs. A monitor at the ports expects ``BAND_LATE`` wherever the stream idles between two bands of one frame with ``pix_tready`` high. The workload reads ``IRQ_STATUS`` after each frame and finds the bit exactly where its stream paused. Light frames with and without back-pressure, a drain in mid-frame, a power cycle and a supply fault leave it clear. A clear during a pause leaves it set, the enable drives ``reg_irq``, and pauses of one ``clk`` cycle at both ``clk`` phases set it.
+- The two faulty variants of the change, the bit set in the gap between frames and the bit set when back-pressure stalls the readout, are patches on the patched RTL in ``eco/band_late/faults`` and faults of the ECO's sign-off configuration. Each fails the patched bench (DR-34).
+- The expander unit bench drives one-cycle band waits, in which ``band_wait`` must stay high for two ``clk`` cycles at both phases, and checks it low after reset, between frames, before a frame's first band, during a drain, as the readout restarts after a drain, and under back-pressure with every lane on time. ``make bad-band-wait`` builds the expander without the stretch and passes only where the bench fails (DR-32).
+- The always-on unit bench, the four-state run and the clamp simulation expect version 3 and six interrupt bits. The clamp simulation drives the band wait unknown with every other switched net while the domain is off and after a fall of ``pwr_rail_good``, and ``IRQ_STATUS[5]`` and ``reg_irq`` must stay known. ``make clamp-sim-mask-bad`` runs it on a copy of the ECO netlist whose AND2 that masks the set has that input tied high, and passes only where the run fails on an unknown ``BAND_LATE`` after the supply fault and nowhere else.
+- Equivalence proves the ECO netlist against the patched RTL's synthesis, and sign-off's register check proves every next state against the patched RTL, with no entry for the spares that now hold ``read_in_frame``, the delayed wait and the two register bits.
+- On the ECO layout, the spare check takes the list of spare pins that the change moved (``CHECK_USED``): each listed pin must be on its net, every other spare keeps release 3.0's rules, and the reach of 300 um is reported for the unused spare flops alone. ``make band-late-spare-cases`` damages copies of the ECO database three ways and passes only where the check fails on each. The domain check takes the band wait's clamp of the netlist as standing for aon4's AND2, and fails on release 3.0's layout against the patched netlist (``make band-late-domains-case``).
+- ``make band-late-compare`` compares the ECO's DEF with release 3.0's and fails on any changed cell, a change of the power grid, a removed net or more changed nets than the change's own. ``make band-late-paths`` gives the slack at each register input that the change drives, in ``func`` at the slow and fast corners with both revisions of the cell views.

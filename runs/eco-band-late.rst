@@ -68,7 +68,35 @@ Metal5 and Via4 change only where the router tapped two kept nets (the drain req
    fail layer/Via4: 2 changes: net25230 (Via4_YX new at 2945.76 2047.08), net30786 (Via4_YX new at 2541.6 1332.66)
    fail layer/Metal5: 2 changes: net25230 (Via4_YX new at 2945.76 2047.08), net30786 (Via4_YX new at 2541.6 1332.66)
 
-Holding the nets to Metal1 to Metal4 by net, and taking all capacity off Metal5 in global routing, left the two taps where they were. The ECO's frozen table therefore holds the top metals and their vias, as the plan asks, and the specification lists Metal5 and Via4 among the masks that change. L46 is the layout of release 3.1.
+Holding the nets to Metal1 to Metal4 by net, and taking all capacity off Metal5 in global routing, left the two taps where they were. The ECO's frozen table therefore holds the top metals and their vias, as the plan asks, and the specification lists Metal5 and Via4 among the masks that change.
+
+S18: a whole sign-off of the ECO's configuration on L46
+-------------------------------------------------------
+
+S18 ran ``signoff run signoff/epidote_rip_band_late.toml`` in the working tree on L46. 30 checks passed, the frozen check against L43 and the goals among them (cells added, removed, resized and moved 0, nets rerouted 58), with setup +0.266 ns and hold +0.079 ns, DRC and LVS clean. Two failed, neither on the layout:
+
+.. code-block:: text
+
+   ERROR faults       1 of 2 items passed, 119 s
+           error set_between_frames: patch exited with 1: 1 out of 1 hunk FAILED
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for epidote_rip_band_late: run once with --record, and commit it
+
+The first faulty variant was rewritten against the drain's clear of ``read_in_frame`` (below) while S18 ran, and no longer applied to the copy that S18 had made. The record needs a run with ``--record``, which ``make signoff RECORD=--record`` gives.
+
+L47: a drain clears ``read_in_frame``
+-------------------------------------
+
+Both benches of the change found that a drain which ends without a core reset (``CTRL.POWER`` set again during DRAIN) set ``BAND_LATE``: the drain stops the readout at the end of a line inside a frame, and when ``drain_req`` falls the readout idles for one cycle before the next line, which the wait took for a band wait. The expander unit bench saw it after 612 of 638 drains at seed 1 and ``LANES`` = 8. The function says that a drain never sets the bit, so a drain request now clears ``read_in_frame``. In the layout that takes two more spares of sw40, its second inverter and its AOI21 (next state = held value and not drain), and two more nets. L47 (DEF sha256 ``2e96b530...``) routed with 0 violations and 0 antenna violations, in a clean clone of c0ef637 that built L43 byte for byte first:
+
+.. code-block:: text
+
+   nets changed: 60 (26 new), nets removed: 0
+   mask Metal5: 0 shapes removed, 2 added
+   mask Via4: 0 shapes removed, 2 added
+   masks changed: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+The two Via4 taps are L46's. L47 is the layout of release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +114,10 @@ Holding the nets to Metal1 to Metal4 by net, and taking all capacity off Metal5 
      - Metal1 to Metal5, Via1 to Via4
      - 15 Metal5 shapes and 10 Via4 cuts removed
    * - L46
+     - 0 violations, 0 antennas
+     - Metal1 to Metal5, Via1 to Via4
+     - 2 Via4 cuts and their pads added
+   * - L47
      - 0 violations, 0 antennas
      - Metal1 to Metal5, Via1 to Via4
      - 2 Via4 cuts and their pads added
