@@ -456,8 +456,44 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - -
      - 0
      - 4.579
+   * - L44
+     - 2026-12-26, working tree on 7d79189
+     - metal-only ECO on L43, route of its nets
+     - -
+     - -
+     - -
+     - -
+     - 1 short (Metal2)
+     - 4.579
+   * - L45
+     - 2026-12-26, 99d0c76
+     - metal-only ECO on L43, GDS
+     - +0.2663 (sign-off)
+     - 0
+     - +0.0790 (sign-off)
+     - -
+     - 0
+     - 4.579
+   * - L46
+     - 2026-12-26, 1029aa3 (S18)
+     - metal-only ECO on L43, GDS
+     - +0.2663 (sign-off), +0.155 (slow_kit, own check)
+     - 0
+     - +0.0778 (sign-off), +0.010 (fast_kit, own check)
+     - -
+     - 0
+     - 4.579
+   * - L47
+     - 2026-12-26, c0ef637 in a clean clone
+     - metal-only ECO on L43, GDS
+     - see S19
+     - 0
+     - see S19
+     - -
+     - 0
+     - 4.579
 
-E5, E6 and L41 are runs of the polarity ECO of release 2.1 on L40 (record *The polarity ECO on the layout of release 2.0*), where setup and hold come from the own timing check with both revisions of the cell views, the worst of each revision shown. L42 and L43 are the layouts of release 3.0 with spare cells, built by the whole flow from the RTL of c3a02d2 (record *Spare cells in the layout of release 3.0*).
+E5, E6 and L41 are runs of the polarity ECO of release 2.1 on L40 (record *The polarity ECO on the layout of release 2.0*), where setup and hold come from the own timing check with both revisions of the cell views, the worst of each revision shown. L42 and L43 are the layouts of release 3.0 with spare cells, built by the whole flow from the RTL of c3a02d2 (record *Spare cells in the layout of release 3.0*). L44 to L47 are the metal-only ECO of release 3.1 on L43, whose cell area is L43's, with setup and hold from sign-off's runs on them (record *Band lateness ECO on release 3.0's layout*).
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
