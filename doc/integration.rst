@@ -5,6 +5,37 @@ Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2,
 
 Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L40, the layout of release 2.0, which sign-off run S14 built from a clean checkout of commit 1112ab8, with the RTL frozen at commit 7c51b2b. Every own check of the block passed, and S14 and the release run R2 gave SIGNOFF PASS (record *Release 2.0*). L40 differs from L39, the last layout before the release, in the routed repair, which now also mends setup with the kit's own cell views, in repeaters spaced along the bus wires, and in fewer tie cells at the SRAM pins. The outline, SRAMs, always-on region, straps, taps and pins are those of L37 to L39, and the pins and supply taps stand where they stood in L35, the first eight-lane layout that sign-off ran on (run S7). Release 1.0 was built with ``LANES`` = 4 and 13 SRAMs (layout L32, sign-off run S5), and the few figures of that release that have not been measured again are named as such.
 
+Release 3.1
+-----------
+
+Release 3.1 adds ``BAND_LATE`` (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5), which records the readout waiting between two bands of a frame, and reads version 3 in ``ID`` (*Epidote-RIP interface*, Band lateness). It is a change of the metal and via masks of release 3.0's layout L43, made from its spares (*Epidote-RIP specification*, Release 3.1): no cell was added, removed, resized or moved, and the ports, pins, pin order, outline, clock tree and power grid are L43's. The layout is L47, and the rest of these notes hold for release 3.1 except where this section says otherwise.
+
+Software sees one new interrupt. ``BAND_LATE`` is set while the readout idles between two bands of one frame, which with ``pix_tready`` held high is exactly an idle cycle of the stream between two bands, and it is cleared by writing 1 or by ``reg_rst_n``. It stays 0 until ``IRQ_ENABLE`` bit 5 is set, so software written for release 3.0 sees no change but the version in ``ID``.
+
+What the chip flow must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.1 against 3.0
+   * - GDS
+     - replace: Metal1 to Metal4 and Via1 to Via3 change, and Metal5 and Via4 at two points, where two existing nets are tapped from their Metal5 runs. The base layers, TopMetal1, TopMetal2 and their vias are L43's
+   * - netlists, SPEF of each corner
+     - replace: 30 spares are connected and 60 nets are new or routed again
+   * - Liberty of each corner and revision
+     - replace: the same arcs, and the setup arcs of the register port's inputs move (below)
+   * - LEF
+     - the same as release 3.0's, antenna figures included
+   * - UPF, SDC of each mode
+     - written again from L47, line for line release 3.0's
+   * - spare table (``epidote_rip_spares.csv``)
+     - replace: a column ``used`` marks the 30 spares of the change, with their new connections
+
+The timing models keep every arc, and those of the register port's inputs move, since the new read and write logic of bit 5 takes the accepted read and the write strobes through two or three more gates. At the slow corner with the cell views 0.1.3 the setup arc of ``reg_arvalid`` rises by 1.48 ns (from 0.94 to 2.42 ns), those of ``reg_araddr`` by up to 0.80 ns, those of the write strobes and address, ``reg_wvalid``, ``reg_awvalid``, ``reg_wstrb[0]`` and ``reg_awaddr``, by up to 0.61 ns, that of ``reg_wdata[5]`` by 0.58 ns and that of ``pwr_rail_good`` by 0.21 ns. The hold arcs of ``reg_wdata[5]``, ``reg_arvalid`` and ``reg_araddr`` fall by up to 0.19 ns, and ``reg_clk``'s minimum period in the model rises from 4.25 to 4.94 ns. The cell views 0.1.4 move the same arcs by as much, within 0.03 ns, and the fast models by at most 0.50 ns. No other arc moves by more than 0.05 ns. The setup arcs stay within the port budget of 6.4 ns of input delay in a ``reg_clk`` period of 12.902 ns, which sign-off times. These figures compare the views of L47, written by ``make band-late-views`` in a clean clone of c0ef637 and read back, with release 3.0's views of L43 (``scripts/compare_liberty.py``).
+
+The spares left after the change serve the next fix, except on ``reg_clk``: both ``reg_clk`` spare flops are now ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]``, so a fix that needs a new register on ``reg_clk`` is a change of the base layers. Cluster sw40 beside the readout keeps no flop either, and 43 switched registers of the expander now lie 300 to 343 um from the nearest unused switched spare flop.
+
 Release 3.0
 -----------
 
