@@ -98,6 +98,108 @@ Both benches of the change found that a drain which ends without a core reset (`
 
 The two Via4 taps are L46's. L47 is the layout of release 3.1.
 
+The spares used on L47 and their new connections, from the edit stage's list (``reports/8_0_band_late.used_spares.tsv``), 30 spares and 78 pins:
+
+.. code-block:: text
+
+   spare_aon4_and2    A=band_late_wait_leg2 B=net13843 X=band_late_wait_clamped
+   spare_aon4_aoi21   A1=scan_17_41 A2=band_late_clear_n B1=band_late_set Y=band_late_status_next_n
+   spare_aon4_inv0    A=band_late_status_next_n Y=band_late_status_next
+   spare_aon4_inv1    A=_0297_ Y=band_late_decode_id_n
+   spare_aon4_mux2    S=net10752 A0=_0431_ A1=band_late_read_5_any X=band_late_read_5_next
+   spare_aon4_nand2   A=_0585_ B=net25230 Y=band_late_clear_n
+   spare_aon4_nand3   A=_0286_ B=scan_17_51 Y=band_late_enable_read_n
+   spare_aon4_nor2    A=_0321_ B=band_late_decode_id_n Y=band_late_id_read
+   spare_aon4_or2     A=_0460_ B=band_late_id_read X=band_late_read_8_next
+   spare_aon5_and2    A=band_late_wait_clamped B=net21803 X=band_late_set
+   spare_aon5_aoi21   A1=scan_17_41 A2=scan_17_51 B1=_0626_ Y=band_late_irq_next_n
+   spare_aon5_dff0    D=band_late_status_next
+   spare_aon5_dff1    D=band_late_enable_next
+   spare_aon5_inv0    A=band_late_irq_next_n Y=band_late_irq_next
+   spare_aon5_inv1    A=_0431_ Y=band_late_read_5_old_n
+   spare_aon5_mux2    S=_0602_ A0=net25230 A1=scan_17_51 X=band_late_enable_next
+   spare_aon5_nand2   A=_0284_ B=scan_17_41 Y=band_late_status_read_n
+   spare_aon5_nand3   A=band_late_status_read_n B=band_late_enable_read_n C=band_late_read_5_old_n Y=band_late_read_5_any
+   spare_sw40_and2    A=band_late_readout_stopped B=scan_13_1168 X=band_late_wait_now
+   spare_sw40_aoi21   A1=band_late_in_frame_held_n B1=net30786 Y=band_late_in_frame_next
+   spare_sw40_buf     A=band_late_wait X=band_late_wait_leg0
+   spare_sw40_dff0    D=band_late_in_frame_next
+   spare_sw40_dff1    D=band_late_wait_now
+   spare_sw40_inv0    A=u_core.u_expander._14854_ Y=band_late_frame_end_n
+   spare_sw40_inv1    A=band_late_in_frame_held Y=band_late_in_frame_held_n
+   spare_sw40_mux2    S=u_core.u_expander._10776_ A0=scan_13_1168 A1=band_late_frame_end_n X=band_late_in_frame_held
+   spare_sw40_nor2    A=u_core.u_expander.read_active B=net30786 Y=band_late_readout_stopped
+   spare_sw40_or2     A=band_late_wait_now B=scan_13_1169 X=band_late_wait
+   spare_sw49_buf     A=band_late_wait_leg0 X=band_late_wait_leg1
+   spare_sw58_buf     A=band_late_wait_leg1 X=band_late_wait_leg2
+
+The nets rerouted on L47, from the DEF comparison (``make band-late-compare``), with the layers and vias of each net's wiring:
+
+.. code-block:: text
+
+   _0284_: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   _0286_: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   _0297_: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   _0321_: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   _0431_: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   _0460_: Metal1 Metal2 Metal3 Metal4 Via1_XY Via2_YX Via3_XY
+   _0585_: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   _0602_: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   _0626_: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   band_late_clear_n: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_decode_id_n: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   band_late_enable_next: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   band_late_enable_read_n: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_frame_end_n: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   band_late_id_read: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_in_frame_held: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_in_frame_held_n: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   band_late_in_frame_next: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   band_late_irq_next: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_irq_next_n: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_read_5_any: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   band_late_read_5_next: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_read_5_old_n: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_read_8_next: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_readout_stopped: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_set: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_status_next: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_status_next_n: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_status_read_n: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_wait: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   band_late_wait_clamped: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_wait_leg0: Metal1 Metal2 Metal3 Metal4 Via1_XY Via2_YX Via3_XY
+   band_late_wait_leg1: Metal1 Metal2 Metal3 Metal4 Via1_XY Via2_YX Via3_XY
+   band_late_wait_leg2: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   band_late_wait_now: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   net10752: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   net13843: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   net21803: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   net25230: Metal1 Metal2 Metal3 Metal4 Metal5 Via1_XY Via1_YY Via2_YX Via3_XY Via4_YX
+   net30786: Metal1 Metal2 Metal3 Metal4 Metal5 Via1_YY Via2_YX Via3_XY Via4_YX
+   scan_13_1168: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   scan_13_1169: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   scan_17_41: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   scan_17_51: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   spare_aon4_tiehi0_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_aon4_tiehi1_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_aon4_tielo0_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_aon4_tielo1_net: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   spare_aon5_tiehi0_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_aon5_tiehi1_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_aon5_tielo0_net: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   spare_aon5_tielo1_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_sw40_tiehi0_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_sw40_tielo0_net: Metal1 Metal2 Via1_XY Via1_YY
+   spare_sw40_tielo1_net: Metal1 Metal2 Metal3 Via1_XY Via2_YX
+   spare_sw49_tielo0_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   spare_sw58_tielo0_net: Metal1 Metal2 Metal3 Via1_XY Via1_YY Via2_YX
+   u_core.u_expander._10776_: Metal1 Metal2 Metal3 Metal4 Metal5 Via1_XY Via1_YY Via2_YX Via3_XY Via4_YX
+   u_core.u_expander._14854_: Metal1 Metal2 Metal3 Metal4 Via1_XY Via1_YY Via2_YX Via3_XY
+   u_core.u_expander.read_active: Metal1 Metal2 Metal3 Metal4 Metal5 Via1_XY Via1_YY Via2_YX Via3_XY Via4_YX
+
+A listed net's wiring is its whole wiring on L47, kept and new, so the 18 nets that only gained a branch show the layers of their kept wire as well. The masks that changed, counted by the same comparison with wires joined along their lines, are those of L47's comparison above.
+
 .. list-table::
    :header-rows: 1
 
