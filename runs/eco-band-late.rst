@@ -98,7 +98,7 @@ Both benches of the change found that a drain which ends without a core reset (`
 
 The two Via4 taps are L46's. L47 is the layout of release 3.1.
 
-The spares used on L47 and their new connections, from the edit stage's list (``reports/8_0_band_late.used_spares.tsv``), 30 spares and 78 pins:
+The spares used on L47 and their new connections, from the edit stage's list (``reports/8_0_band_late.used_spares.tsv``), 30 spares and 79 pins:
 
 .. code-block:: text
 
