@@ -663,8 +663,11 @@ band-late-map: $(BAND_LATE)/$(BAND_LATE_FINAL).odb scripts/change_map.py scripts
 # Written in the patched copy from the ECO layout, with the spare table that marks the used spares.
 .PHONY: band-late-views
 
+# The copy's make must not write the table again without the used spares, so it takes it as it is (-o).
 band-late-views: $(BAND_LATE_CHECKS)/spares.csv $(BAND_LATE)/$(BAND_LATE_FINAL).gds $(BAND_LATE)/design.json
-	$(MAKE) -C $(BAND_LATE_SRC) BUILD=$(BAND_LATE_BUILD) FINAL=$(BAND_LATE_FINAL) THREADS=$(THREADS) views
+	$(MAKE) -C $(BAND_LATE_SRC) BUILD=$(BAND_LATE_BUILD) FINAL=$(BAND_LATE_FINAL) THREADS=$(THREADS) \
+	    -o $(BAND_LATE_BUILD)/checks/spares.csv views
+	grep -q ',used$$' $(BAND_LATE_BUILD)/views/$(DESIGN)_spares.csv
 
 # The domain check's bad input for the ECO: release 3.0's layout against the patched netlist, whose clamp
 # of the band wait no spare clamp stands for there.
