@@ -16,6 +16,23 @@ epidote_rip,setup_slack_ns,0.266317
 epidote_rip,synth_cells,126143
 epidote_rip,timed_endpoints,103614
 epidote_rip,wire_length_um,9.70594e+06
+epidote_rip_band_late,bench_band_cycles,3290
+epidote_rip_band_late,bench_line_cycles,64
+epidote_rip_band_late,bench_peak_from_ns,169122
+epidote_rip_band_late,bench_peak_to_ns,182335
+epidote_rip_band_late,cell_area_um2,2.61678e+06
+epidote_rip_band_late,core_area_um2,6.44897e+06
+epidote_rip_band_late,die_area_um2,6.49247e+06
+epidote_rip_band_late,excepted_endpoints,16
+epidote_rip_band_late,exceptions,11
+epidote_rip_band_late,hold_slack_ns,0.077807
+epidote_rip_band_late,max_delays_ns,6.451
+epidote_rip_band_late,period_ns,6.451
+epidote_rip_band_late,power_mw,262.692
+epidote_rip_band_late,setup_slack_ns,0.266311
+epidote_rip_band_late,synth_cells,125669
+epidote_rip_band_late,timed_endpoints,103624
+epidote_rip_band_late,wire_length_um,9.70992e+06
 epidote_rip_polarity,bench_band_cycles,3290
 epidote_rip_polarity,bench_line_cycles,64
 epidote_rip_polarity,bench_peak_from_ns,169122
