@@ -257,3 +257,22 @@ Release 3.0
 The layout that CI built is byte for byte L43 (sha256 ``256fa558...``), with the figures of S17 (setup +0.266317 ns, hold +0.077792 ns, 2.6168 mm2 of cells, 9.706 m of wire).
 
 CI then ran again from a clean clone of c090e75, which adds the spare map, documents and records to d921e37, with nothing else on the machine: exit 0 after 1,241 s (20.7 minutes), on a layout byte for byte L43.
+
+Release 3.1
+-----------
+
+CI gained the band lateness ECO: beside the flow, the patched copy's bench with the ECO's two faulty variants (``signoff run signoff/epidote_rip_band_late.toml --only design,bench,faults``), the patched expander unit bench and its bad input without the stretch (``bad-band-wait``) and the patched synthesis; after the flow, the ECO stage on the final layout (``make band-late band-late-compare``) and equivalence of its netlist with the patched RTL.
+
+``bash .ci/run`` from a clean clone of 8bec690 with an empty HOME ended with exit 0 after 1,793 s (29.9 minutes), on 2026-12-26. For its first 21 minutes a ``--release`` run of the ECO's configuration (R5) ran beside it, until the machine ran out of memory and killed R5. The layout CI built is byte for byte L43 (``256fa558...``) and its ECO byte for byte L47 (``2e96b530...``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 88 s
+   PASS  faults       2 of 2 items passed, 119 s
+   PASS bad-band-wait: the bench fails on one-cycle pauses without the stretch
+   nets changed: 60 (26 new), nets removed: 0
+   masks changed: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+   [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The first three lines are the ECO's function, the fourth the patched expander unit bench's bad input after it passed at both lane counts, then the ECO's DEF comparison and its equivalence. Release 3.0's jobs of CI passed as before. With R5 beside it, CI came within 7 s of its aim of 30 minutes. It has not been timed alone at this commit.
