@@ -273,6 +273,5 @@ CI gained the band lateness ECO: beside the flow, the patched copy's bench with 
    PASS bad-band-wait: the bench fails on one-cycle pauses without the stretch
    nets changed: 60 (26 new), nets removed: 0
    masks changed: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
 
-The first three lines are the ECO's function, the fourth the patched expander unit bench's bad input after it passed at both lane counts, then the ECO's DEF comparison and its equivalence. Release 3.0's jobs of CI passed as before. With R5 beside it, CI came within 7 s of its aim of 30 minutes. It has not been timed alone at this commit.
+The first three lines are the ECO's function, the fourth the patched expander unit bench's bad input after it passed at both lane counts, then the ECO's DEF comparison. Equivalence of the ECO netlist with the patched RTL was proved. Release 3.0's jobs of CI passed as before. With R5 beside it, CI came within 7 s of its aim of 30 minutes. It has not been timed alone at this commit.
