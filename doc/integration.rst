@@ -8,7 +8,7 @@ Port behaviour and registers are specified in *Epidote-RIP interface*, and the s
 Release 3.1
 -----------
 
-Release 3.1 adds ``BAND_LATE`` (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5), which records the readout waiting between two bands of a frame, and reads version 3 in ``ID`` (*Epidote-RIP interface*, Band lateness). It is a change of the metal and via masks of release 3.0's layout L43, made from its spares (*Epidote-RIP specification*, Release 3.1): no cell was added, removed, resized or moved, and the ports, pins, pin order, outline, clock tree and power grid are L43's. The layout is L47, and the rest of these notes hold for release 3.1 except where this section says otherwise.
+Release 3.1 adds ``BAND_LATE`` (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5), which records the readout waiting between two bands of a frame, and reads version 3 in ``ID`` (*Epidote-RIP interface*, Band lateness). It is a change of the metal and via masks of release 3.0's layout L43, made from its spares (*Epidote-RIP specification*, Release 3.1): no cell was added, removed, resized or moved, and the ports, pins, pin order, outline, clock tree and power grid are L43's. Release 3.1 is commit f09d2d1 and its layout L47, which run S19 built and signed off (record *Release 3.1*). The rest of these notes hold for release 3.1 except where this section says otherwise.
 
 Software sees one new interrupt. ``BAND_LATE`` is set while the readout idles between two bands of one frame, which with ``pix_tready`` held high is exactly an idle cycle of the stream between two bands, and it is cleared by writing 1 or by ``reg_rst_n``. It stays 0 until ``IRQ_ENABLE`` bit 5 is set, so software written for release 3.0 sees no change but the version in ``ID``.
 

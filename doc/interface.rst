@@ -5,7 +5,7 @@ Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bit
 
 ``LANES`` is a parameter, 4 or 8. A band is ``4 * LANES`` lines, a frame is up to 256 bands, and every frame line is 8,192 pixels wide.
 
-This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8), release 3.0, whose RTL (frozen at commit c3a02d2) is release 2.1's with the polarity patches applied, and release 3.1, whose RTL is release 3.0's with the band lateness patches applied. Where release 2.0 differs, the text says so.
+This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8), release 3.0, whose RTL (frozen at commit c3a02d2) is release 2.1's with the polarity patches applied, and release 3.1 (commit f09d2d1, signed off by run S19), whose RTL is release 3.0's with the band lateness patches applied. Where release 2.0 differs, the text says so.
 
 Ports
 -----

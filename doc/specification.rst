@@ -548,7 +548,7 @@ A metal-only fix works on the routed database of release 3.0. It picks spares ne
 Release 3.1
 -----------
 
-Release 3.1 adds the interrupt bit ``BAND_LATE``, which is set while the readout waits between two bands of a frame, and ``ID`` reads version 3. Its rules are given in *Epidote-RIP interface*, Band lateness. It is the first fix made with the spares of release 3.0, as a change of the metal and via masks of release 3.0's final layout (L43), with no cell added, removed, moved or resized.
+Release 3.1 (commit f09d2d1, layout L47, signed off by run S19, record *Release 3.1*) adds the interrupt bit ``BAND_LATE``, which is set while the readout waits between two bands of a frame, and ``ID`` reads version 3. Its rules are given in *Epidote-RIP interface*, Band lateness. It is the first fix made with the spares of release 3.0, as a change of the metal and via masks of release 3.0's final layout (L43), with no cell added, removed, moved or resized.
 
 RTL change
 ~~~~~~~~~~
