@@ -484,11 +484,11 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - 0
      - 4.579
    * - L47
-     - 2026-12-26, c0ef637 in a clean clone
+     - 2026-12-26, c0ef637 in a clean clone, and clean clone of f09d2d1 (S19), byte for byte the same
      - metal-only ECO on L43, GDS
-     - see S19
+     - +0.2663 (sign-off), +0.155 (slow_kit, own check)
      - 0
-     - see S19
+     - +0.0778 (sign-off), +0.010 (fast_kit, own check)
      - -
      - 0
      - 4.579
@@ -531,7 +531,7 @@ The runs that decided something have records of their own: "Floorplan at four la
 Sign-off runs
 -------------
 
-Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, from S15 to R3 also of ``signoff/epidote_rip_polarity.toml`` for release 2.1. Each has a record beside this file.
+Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, from S15 to R3 also of ``signoff/epidote_rip_polarity.toml`` for release 2.1, and from S18 on of ``signoff/epidote_rip_band_late.toml`` for release 3.1. Each has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +643,26 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, from 
      - +0.2663, +0.0778
    * - R4
      - L43, ``--release`` in the checkout of S17
+     - PASS, release
+     - none
+     - +0.2663, +0.0778
+   * - S18
+     - L46, the ECO's configuration in the working tree
+     - FAIL
+     - faults (a fault patch rewritten during the run), record (no row yet)
+     - +0.2663, +0.0778
+   * - S19
+     - L43 and L47, ``make signoff`` from a clean clone of f09d2d1, both configurations
+     - PASS and PASS, own checks passed on both layouts
+     - none
+     - +0.2663, +0.0778 (L43); +0.2663, +0.0778 (L47)
+   * - R5
+     - L47, ``--release`` of the ECO's configuration in the checkout of S19, beside CI
+     - none (killed when the machine ran out of memory, 21 min in)
+     - none of the 21 checks that finished
+     - not written
+   * - R6
+     - L47, the same, alone
      - PASS, release
      - none
      - +0.2663, +0.0778
