@@ -19,6 +19,36 @@ SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 UNITS := rip_core rip_intake rip_store rip_dispatch rip_lane rip_expander
 SDC_FILES := constraints/flow.sdc constraints/func.sdc constraints/epidote_rip.sdc
 
+# THE BENCH
+# The bench and the reference model in tb/ and model/ are the released ones and are not edited. The
+# project's bench is those files with the patches in tests/bench/ applied, written under build/bench/,
+# which design.json names.
+
+BENCH := build/bench
+BENCH_PATCHES := tests/bench/tb.patch tests/bench/model.patch
+BENCH_MODEL := $(BENCH)/model/rip_model_pkg.sv
+BENCH_PACKAGE := $(BENCH)/tb/rip_bench_pkg.sv
+BENCH_TOP := $(BENCH)/tb/epidote_rip_tb.sv
+
+.PHONY: bench-src
+
+bench-src: $(BENCH)/done
+
+$(BENCH)/stamps/src.sha: FORCE
+	$(call stamp,$(sort $(wildcard tb/*.sv model/*.sv)) $(BENCH_PATCHES),)
+
+$(BENCH)/done: $(BENCH)/stamps/src.sha
+	rm -rf $(BENCH)/tb $(BENCH)/model $@
+	mkdir -p $(BENCH)/tb $(BENCH)/model
+	cp tb/*.sv $(BENCH)/tb/
+	cp model/*.sv $(BENCH)/model/
+	for patch in $(BENCH_PATCHES); do \
+	    patch -d $(BENCH) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+$(BENCH_MODEL) $(BENCH_PACKAGE) $(BENCH_TOP): $(BENCH)/done
+
 # A trial synthesis may set the lane count (make synth LANES=8) without changing the RTL's default.
 LANES ?=
 
@@ -436,7 +466,7 @@ check-spares-cases: check-spares $(SPARE_CASE_NAMES:%=$(SPARE_CASES)/%.log)
 	@echo "check-spares-cases: $(words $(SPARE_CASE_NAMES)) bad inputs failed as expected, the final layout passed"
 
 own-checks: check-floorplan check-domains check-domains-cases check-clocks check-tm2 check-bus-wires check-spares \
-    check-spares-cases switched-cells gatesim equiv scan-shift clamp-sim kit-timing
+    check-spares-cases switched-cells gatesim equiv scan-shift clamp-sim clamp-sim-mask-bad kit-timing
 
 # TIMING WITH BOTH REVISIONS OF THE CELL VIEWS
 # Sign-off times the cells with the flow platform's copy of their views (0.1.3). A chip flow reads the
@@ -461,26 +491,6 @@ kit-timing: $(foreach scene,$(KIT_SCENES),$(KIT_TIMING)/$(scene).txt) scripts/ki
 	cat $(filter %.txt,$^) > $(KIT_TIMING)/all.txt
 	/usr/bin/python3 scripts/kit_timing_table.py $(KIT_TIMING)/all.txt
 
-# SLACK OF THE BAND LATENESS CHANGE
-# Run in the patched copy on the ECO layout: the worst setup and hold slack at each register input that
-# the change drives, in the functional mode with both revisions of the cell views. Negative slack fails.
-
-.PHONY: band-late-paths
-
-BAND_LATE_PATHS := $(REPORTS)/band_late_paths
-BAND_LATE_PATH_CORNERS := slow fast slow_kit fast_kit
-
-$(BAND_LATE_PATHS)/%.paths.txt: $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/band_late_paths.tcl
-	mkdir -p $(@D) $(LOGS)
-	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_SDC=constraints/func.sdc FLOW_TREE=1 FLOW_MODE=func FLOW_CORNERS=$* \
-	FLOW_SCRIPTS=flow/band_late_paths.tcl FLOW_EXTRACTION=$(FINAL_EXTRACTION)/parasitics FLOW_REPORTS=$(BAND_LATE_PATHS)/$* \
-	    $(call lay_out,$(LOGS)/band_late_paths_$*.log)
-
-band-late-paths: $(foreach corner,$(BAND_LATE_PATH_CORNERS),$(BAND_LATE_PATHS)/$(corner).paths.txt)
-	cat $^ > $(BAND_LATE_PATHS)/all.txt
-	cat $(BAND_LATE_PATHS)/all.txt
-	awk '$$5 < 0 || $$7 < 0 { bad = 1 } END { exit bad }' $(BAND_LATE_PATHS)/all.txt
-
 # TIMER CORRELATION
 # The flow's timer on sign-off's extraction of the last stage, one mode and corner a session, beside
 # the slack of the last whole sign-off run. make -j runs the sessions side by side.
@@ -503,220 +513,18 @@ correlate: $(foreach scene,$(CORRELATION_SCENES),$(CORRELATION)/$(scene).txt)
 	cat $^ > $(CORRELATION)/flow.txt
 	/usr/bin/python3 scripts/correlation_table.py $(CORRELATION)/flow.txt build/signoff/$(DESIGN)/report.json
 
-# BAND LATENESS ECO
-# Release 3.1 is a metal-only ECO on release 3.0's final layout, which the stages above still build.
-# Its RTL and test changes are patches in eco/band_late/, applied to a copy of the project under the
-# ECO's build folder. Make runs in that copy for the patched sources' synthesis, simulations and own
-# checks, with the ECO's build folder as BUILD.
-
-.PHONY: band-late-src band-late-synth
-
-BAND_LATE := build/band_late
-BAND_LATE_BUILD := $(abspath $(BAND_LATE))
-BAND_LATE_SRC := $(BAND_LATE)/src
-BAND_LATE_PATCHES := $(wildcard eco/band_late/rtl.patch eco/band_late/model.patch eco/band_late/bench.patch eco/band_late/tests.patch)
-BAND_LATE_COPIED := Makefile design.json rtl tb model tests tools scripts flow constraints signoff eco doc/interface.rst
-
-band-late-src: $(BAND_LATE)/design.json
-
-$(BAND_LATE)/stamps/src.sha: FORCE
-	$(call stamp,$(BAND_LATE_PATCHES) $(shell find $(BAND_LATE_COPIED) -type f | sort),)
-
-# Sign-off reads the copy's design description from the project's root, so its paths are rewritten.
-$(BAND_LATE)/design.json: $(BAND_LATE)/stamps/src.sha
-	rm -rf $(BAND_LATE_SRC)
-	mkdir -p $(BAND_LATE_SRC)/doc
-	cp -r $(filter-out doc/%,$(BAND_LATE_COPIED)) $(BAND_LATE_SRC)/
-	cp $(filter doc/%,$(BAND_LATE_COPIED)) $(BAND_LATE_SRC)/doc/
-	for patch in $(BAND_LATE_PATCHES); do \
-	    patch -d $(BAND_LATE_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	sed -e 's#"\(rtl\|tb\|model\)/#"$(BAND_LATE_SRC)/\1/#' $(BAND_LATE_SRC)/design.json > $@
-
-band-late-synth: $(BAND_LATE)/1_synth.v
-
-$(BAND_LATE)/1_synth.v: $(BAND_LATE)/design.json
-	$(MAKE) -C $(BAND_LATE_SRC) BUILD=$(BAND_LATE_BUILD) THREADS=$(THREADS) synth
-
-# The change works on release 3.0's final layout. The edit of the connections comes first, then the
-# route of the changed nets in a session of its own from the edit's DEF, then the splice of their wiring
-# into that DEF, and the same wiring loaded into the edit's database. The DEF that the database writes
-# must equal the spliced one.
-.PHONY: band-late band-late-gds band-late-compare
-
-BAND_LATE_FINAL := 8_band_late
-
-band-late: $(BAND_LATE)/$(BAND_LATE_FINAL).odb
-
-$(BAND_LATE)/stamps/8_0_band_late.sha: $(BUILD)/$(FINAL).odb FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) flow/band_late.tcl,)
-
-$(BAND_LATE)/8_0_band_late.odb: $(BAND_LATE)/stamps/8_0_band_late.sha
-	mkdir -p $(BAND_LATE)/logs $(BAND_LATE)/reports
-	rm -f $@ $(@:.odb=.def)
-	FLOW_INPUT=$(BUILD)/$(FINAL).odb FLOW_OUTPUT=$(basename $@) FLOW_SDC=constraints/func.sdc FLOW_TREE=1 \
-	FLOW_SCRIPTS=flow/band_late.tcl FLOW_REPORTS=$(BAND_LATE)/reports/8_0_band_late \
-	    $(call lay_out,$(BAND_LATE)/logs/8_0_band_late.log)
-	grep 'nets changed' $(BAND_LATE)/logs/8_0_band_late.log | tail -n 1
-
-$(BAND_LATE)/stamps/8_1_route.sha: $(BAND_LATE)/8_0_band_late.odb FORCE
-	$(call stamp,$(BAND_LATE)/8_0_band_late.def $(BAND_LATE)/reports/8_0_band_late.changed_nets.txt $(LAYOUT_SETUP) tools/metal_change.tcl flow/band_late_route.tcl,)
-
-$(BAND_LATE)/8_1_routed_nets: $(BAND_LATE)/stamps/8_1_route.sha
-	rm -f $@ $@.def
-	FLOW_INPUT=$(BAND_LATE)/8_0_band_late.def FLOW_REPORTS=$(BAND_LATE)/reports/8_1_route FLOW_CORNERS=slow \
-	ROUTE_NETS=$(BAND_LATE)/reports/8_0_band_late.changed_nets.txt ROUTE_OUTPUT=$@ \
-	    $(call lay_out_script,flow/band_late_route.tcl,$(BAND_LATE)/logs/8_1_route.log)
-	grep -h 'violations are left\|Violations left' $(BAND_LATE)/logs/8_1_route.log; \
-	    test -z "$$(grep -h 'violations are left\|Violations left' $(BAND_LATE)/logs/8_1_route.log)"
-	grep -h 'ANT-0002' $(BAND_LATE)/logs/8_1_route.log | tail -n 1
-
-$(BAND_LATE)/stamps/$(BAND_LATE_FINAL).sha: $(BAND_LATE)/8_1_routed_nets FORCE
-	$(call stamp,$< $<.def $(LAYOUT_SETUP) flow/splice_def.py flow/band_late_wires.tcl,)
-
-$(BAND_LATE)/$(BAND_LATE_FINAL).odb: $(BAND_LATE)/stamps/$(BAND_LATE_FINAL).sha
-	rm -f $@ $(@:.odb=.def) $(BAND_LATE)/$(BAND_LATE_FINAL)_database.def
-	/usr/bin/python3 flow/splice_def.py $(BAND_LATE)/8_0_band_late.def $(BAND_LATE)/8_1_routed_nets.def \
-	    $(BAND_LATE)/8_1_routed_nets $(@:.odb=.def).new
-	FLOW_INPUT=$(BAND_LATE)/8_0_band_late.odb FLOW_OUTPUT=$(BAND_LATE)/$(BAND_LATE_FINAL)_database FLOW_SDC=constraints/func.sdc \
-	FLOW_TREE=1 FLOW_SCRIPTS=flow/band_late_wires.tcl FLOW_REPORTS=$(BAND_LATE)/reports/$(BAND_LATE_FINAL) \
-	ROUTE_NETS=$(BAND_LATE)/8_1_routed_nets ROUTE_OUTPUT=$(BAND_LATE)/8_1_routed_nets \
-	    $(call lay_out,$(BAND_LATE)/logs/$(BAND_LATE_FINAL).log)
-	grep -v '^#' $(@:.odb=.def).new > $(BAND_LATE)/spliced.body
-	grep -v '^#' $(BAND_LATE)/$(BAND_LATE_FINAL)_database.def > $(BAND_LATE)/database.body
-	cmp $(BAND_LATE)/spliced.body $(BAND_LATE)/database.body
-	rm $(BAND_LATE)/spliced.body $(BAND_LATE)/database.body
-	mv $(@:.odb=.def).new $(@:.odb=.def)
-	mv $(BAND_LATE)/$(BAND_LATE_FINAL)_database.odb $@
-	rm $(BAND_LATE)/$(BAND_LATE_FINAL)_database.def
-
-# The DEF comparison with release 3.0's final layout: cells, the power grid, and the nets whose wiring
-# changed with the layers that it takes. The change has 60 nets of its own (specification, Release 3.1).
-BAND_LATE_NETS := 60
-
-band-late-compare: $(BAND_LATE)/checks/compare_def.txt
-
-$(BAND_LATE)/checks/compare_def.txt: $(BAND_LATE)/$(BAND_LATE_FINAL).odb scripts/compare_def.py
-	mkdir -p $(@D)
-	/usr/bin/python3 scripts/compare_def.py $(BUILD)/$(FINAL).def $(BAND_LATE)/$(BAND_LATE_FINAL).def \
-	    $(BAND_LATE_NETS) > $@.new; status=$$?; grep -v '^    ' $@.new; test $$status -eq 0
-	mv $@.new $@
-
-band-late-gds: $(BAND_LATE)/$(BAND_LATE_FINAL).gds
-
-$(BAND_LATE)/$(BAND_LATE_FINAL).gds: $(BAND_LATE)/$(BAND_LATE_FINAL).odb flow/merge_gds.py
-	/usr/bin/python3 flow/merge_gds.py $(BAND_LATE)/$(BAND_LATE_FINAL).def $@ $(DESIGN) > $(BAND_LATE)/logs/$(BAND_LATE_FINAL)_gds.log 2>&1 \
-	    || { tail -n 20 $(BAND_LATE)/logs/$(BAND_LATE_FINAL)_gds.log; exit 1; }
-	tail -n 1 $(BAND_LATE)/logs/$(BAND_LATE_FINAL)_gds.log
-
-# SPARES AFTER THE BAND LATENESS ECO
-# The spare check on the ECO's layout with the list of the spare pins it moved, its bad inputs, and the
-# spare table with the column used. Registers beyond reach of an unused spare flop are listed only.
-
-.PHONY: band-late-spares band-late-spare-table band-late-spare-cases
-
-BAND_LATE_USED := $(BAND_LATE)/reports/8_0_band_late.used_spares.tsv
-BAND_LATE_CHECKS := $(BAND_LATE)/checks
-USED_SPARE_CASES := $(BAND_LATE_CHECKS)/spare_cases
-USED_SPARE_CASE_NAMES := $(shell cut -f 1 tests/cases/spares/used_messages.txt)
-
-band-late-spares: $(BAND_LATE)/$(BAND_LATE_FINAL).odb scripts/check_spares.tcl
-	$(call layout_check,scripts/check_spares.tcl,$(BAND_LATE_CHECKS)/spares.log,check_spares,CHECK_DEF=$(BAND_LATE)/$(BAND_LATE_FINAL).def CHECK_PLAN=$(SPARE_PLAN) CHECK_USED=$(BAND_LATE_USED))
-	grep -h '^spares: domain\|reported only' $(BAND_LATE_CHECKS)/spares.log
-
-band-late-spare-table: $(BAND_LATE_CHECKS)/spares.csv
-
-$(BAND_LATE_CHECKS)/spares.csv: $(BAND_LATE)/$(BAND_LATE_FINAL).odb scripts/spare_table.tcl
-	$(call layout_check,scripts/spare_table.tcl,$(BAND_LATE_CHECKS)/spare_table.log,spare_table,CHECK_DEF=$(BAND_LATE)/$(BAND_LATE_FINAL).def CHECK_OUTPUT=$@.new SPARE_USED=$(BAND_LATE_USED))
-	mv $@.new $@
-
-$(USED_SPARE_CASES)/%.def: $(BAND_LATE)/$(BAND_LATE_FINAL).odb tests/cases/spares/%.tcl tests/cases/spares/apply.tcl
-	$(call layout_check,tests/cases/spares/apply.tcl,$(USED_SPARE_CASES)/$*.apply.log,spare_case,CASE_INPUT=$(BAND_LATE)/$(BAND_LATE_FINAL).odb CASE_SCRIPT=tests/cases/spares/$*.tcl CASE_OUTPUT=$@.new)
-	mv $@.new $@
-
-$(USED_SPARE_CASES)/%.log: $(USED_SPARE_CASES)/%.def scripts/check_spares.tcl tests/cases/spares/used_messages.txt
-	$(call layout_case,scripts/check_spares.tcl,$@.new,CHECK_DEF=$< CHECK_PLAN=$(SPARE_PLAN) CHECK_USED=$(BAND_LATE_USED) CHECK_SHOW=50)
-	test "$$(cat $@.new.status)" -ne 0 && tail -n 1 $@.new | grep -qx 'check_spares: FAIL' \
-	    || { echo "used spare case $*: the check did not fail"; exit 1; }
-	message="$$(sed -n 's/^$*\t//p' tests/cases/spares/used_messages.txt)"; test -n "$$message" && grep -qF "$$message" $@.new \
-	    || { echo "used spare case $*: no line with '$$message'"; exit 1; }
-	grep -h 'FAIL' $@.new
-	mv $@.new $@
-	rm -f $@.new.status
-
-band-late-spare-cases: band-late-spares $(USED_SPARE_CASE_NAMES:%=$(USED_SPARE_CASES)/%.log)
-	@echo "band-late-spare-cases: $(words $(USED_SPARE_CASE_NAMES)) bad inputs failed as expected, the ECO's layout passed"
-
-# MAP OF THE BAND LATENESS CHANGE
-# doc/figures/band_late.png is drawn by this rule: the changed nets' wiring on the ECO layout, with the
-# used spares and the north-east box drawn larger.
-.PHONY: band-late-map
-
-KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-
-band-late-map: $(BAND_LATE)/$(BAND_LATE_FINAL).odb scripts/change_map.py scripts/spare_map.py scripts/drop_map.py
-	/usr/bin/python3 scripts/change_map.py $(BAND_LATE)/$(BAND_LATE_FINAL).def $(BAND_LATE)/8_1_routed_nets \
-	    $(BAND_LATE_USED) doc/figures/band_late.png $(addprefix --lef ,$(KIT_LEFS) $(SRAM_LEFS))
-
-# HAND-OFF VIEWS OF THE ECO
-# Written in the patched copy from the ECO layout, with the spare table that marks the used spares.
-.PHONY: band-late-views
-
-# The copy's make must not write the table again without the used spares, so it takes it as it is (-o).
-band-late-views: $(BAND_LATE_CHECKS)/spares.csv $(BAND_LATE)/$(BAND_LATE_FINAL).gds $(BAND_LATE)/design.json
-	$(MAKE) -C $(BAND_LATE_SRC) BUILD=$(BAND_LATE_BUILD) FINAL=$(BAND_LATE_FINAL) THREADS=$(THREADS) \
-	    -o $(BAND_LATE_BUILD)/checks/spares.csv views
-	grep -q ',used$$' $(BAND_LATE_BUILD)/views/$(DESIGN)_spares.csv
-
-# The domain check's bad input for the ECO: release 3.0's layout against the patched netlist, whose clamp
-# of the band wait no spare clamp stands for there.
-.PHONY: band-late-domains-case
-
-band-late-domains-case: $(BAND_LATE_CHECKS)/domains_case.log
-
-$(BAND_LATE_CHECKS)/domains_case.log: $(BUILD)/$(FINAL).odb $(BAND_LATE)/1_synth.v scripts/check_domains.tcl
-	$(call layout_case,scripts/check_domains.tcl,$@.new,CHECK_DEF=$(BUILD)/$(FINAL).def CHECK_NETLIST=$(BAND_LATE)/1_synth.v)
-	test "$$(cat $@.new.status)" -ne 0 && grep -q 'u_clamp_band_wait.* is not in the layout' $@.new \
-	    || { echo "domain case: release 3.0's layout did not fail against the patched netlist"; exit 1; }
-	grep -h 'FAIL' $@.new
-	mv $@.new $@
-	rm -f $@.new.status
-
-# OWN CHECKS OF THE ECO LAYOUT
-# They run in the patched copy, on the ECO's build folder, with the floorplan check on the final layout,
-# since the ECO has no placement stage of its own. The spare check and its cases run here, against 3.0's
-# spare plan and the ECO's list of used spare pins.
-.PHONY: band-late-checks
-
-BAND_LATE_OWN_CHECKS := check-domains check-clocks check-tm2 check-bus-wires switched-cells gatesim equiv \
-    scan-shift clamp-sim clamp-sim-mask-bad kit-timing band-late-paths
-
-band-late-checks: $(BAND_LATE)/$(BAND_LATE_FINAL).gds $(BAND_LATE)/design.json $(BAND_LATE)/1_synth.v
-	$(MAKE) band-late-compare; compare=$$?; \
-	$(MAKE) band-late-spare-cases band-late-spare-table band-late-domains-case; spares=$$?; \
-	/usr/bin/python3 scripts/check_floorplan.py $(BAND_LATE)/$(BAND_LATE_FINAL).def $(BAND_LATE)/1_synth.v \
-	    > $(BAND_LATE)/logs/check_floorplan.log 2>&1; floorplan=$$?; tail -n 3 $(BAND_LATE)/logs/check_floorplan.log; \
-	$(MAKE) -C $(BAND_LATE_SRC) -k -j4 BUILD=$(BAND_LATE_BUILD) FINAL=$(BAND_LATE_FINAL) THREADS=$(THREADS) $(BAND_LATE_OWN_CHECKS) \
-	    && test $$compare -eq 0 && test $$spares -eq 0 && test $$floorplan -eq 0
-
 # SIGN-OFF
-# From a clean checkout: release 3.0's flow to GDS, its own checks and its whole sign-off run, then the
-# band lateness ECO to GDS, its own checks and its whole sign-off run. An own check that fails does not
-# stop a sign-off run, but fails the target.
+# From a clean checkout: the flow to GDS, the own checks and the whole sign-off run. An own check that
+# fails does not stop the sign-off run, but fails the target.
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 RECORD ?=
 
-signoff:
+signoff: bench-src
 	$(MAKE) gds
 	$(MAKE) -k -j4 own-checks; echo $$? > $(BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D stage=$(FINAL) $(RECORD); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) band-late-gds band-late-synth
-	$(MAKE) band-late-checks; echo $$? > $(BAND_LATE)/own_checks.status
-	signoff run signoff/$(DESIGN)_band_late.toml $(RECORD); echo $$? > $(BAND_LATE)/signoff.status
 	test "$$(cat $(BUILD)/own_checks.status)" = 0 && test "$$(cat $(BUILD)/signoff.status)" = 0
-	test "$$(cat $(BAND_LATE)/own_checks.status)" = 0 && test "$$(cat $(BAND_LATE)/signoff.status)" = 0
 
 clean:
 	rm -rf $(BUILD)

@@ -58,9 +58,9 @@
   "bench": {
     "top": "epidote_rip_tb",
     "files": [
-      "model/rip_model_pkg.sv",
-      "tb/rip_bench_pkg.sv",
-      "tb/epidote_rip_tb.sv"
+      "build/bench/model/rip_model_pkg.sv",
+      "build/bench/tb/rip_bench_pkg.sv",
+      "build/bench/tb/epidote_rip_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/rip_model_pkg.sv",
+  "model": "build/bench/model/rip_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

@@ -79,6 +79,7 @@ module epidote_rip #(
   logic [15:0]  core_dropped_beats;
   logic [15:0]  core_frame_count;
   logic [9:0]   core_record_count;
+  logic         core_band_wait;
 
   // ALWAYS-ON DOMAIN
   rip_aon #(
@@ -139,7 +140,8 @@ module epidote_rip #(
     .core_overflow_line   (core_overflow_line),
     .core_dropped_beats   (core_dropped_beats),
     .core_frame_count     (core_frame_count),
-    .core_record_count    (core_record_count)
+    .core_record_count    (core_record_count),
+    .core_band_wait       (core_band_wait)
   );
 
   // SWITCHED DOMAIN
@@ -171,7 +173,8 @@ module epidote_rip #(
     .overflow_line   (core_overflow_line),
     .dropped_beats   (core_dropped_beats),
     .frame_count     (core_frame_count),
-    .record_count    (core_record_count)
+    .record_count    (core_record_count),
+    .band_wait       (core_band_wait)
   );
 
 endmodule

@@ -69,7 +69,8 @@ module rip_aon #(
   input  logic [12:0]  core_overflow_line,
   input  logic [15:0]  core_dropped_beats,
   input  logic [15:0]  core_frame_count,
-  input  logic [9:0]   core_record_count
+  input  logic [9:0]   core_record_count,
+  input  logic         core_band_wait
 );
 
   localparam int STATUS_WIDTH = 60;
@@ -96,6 +97,7 @@ module rip_aon #(
   logic [15:0]             dropped_beats_clamped;
   logic [15:0]             frame_count_clamped;
   logic [9:0]              record_count_clamped;
+  logic                    band_wait_clamped;
 
   // RESET SYNCHRONIZERS
   rip_reset_sync u_clk_reset_sync (
@@ -193,7 +195,8 @@ module rip_aon #(
     .overflow_line   (overflow_line_clamped),
     .dropped_beats   (dropped_beats_clamped),
     .frame_count     (frame_count_clamped),
-    .record_count    (record_count_clamped)
+    .record_count    (record_count_clamped),
+    .band_wait       (band_wait_clamped)
   );
 
   // NEIGHBOR BUS STAGES
@@ -236,6 +239,16 @@ module rip_aon #(
 
   // The always-on chains end on ports directly once stitched.
   assign scan_out[17:16] = 2'd0;
+
+  // BAND WAIT CLAMP
+  // The band wait has a clamp of its own, beside the register logic that reads it.
+  rip_clamp #(
+    .WIDTH (1)
+  ) u_clamp_band_wait (
+    .signal_in  (core_band_wait),
+    .iso_n      (iso_n),
+    .signal_out (band_wait_clamped)
+  );
 
   // STATUS CLAMPS
   assign status_raw = {core_idle,

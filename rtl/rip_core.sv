@@ -35,7 +35,8 @@ module rip_core #(
   output logic [12:0]  overflow_line,
   output logic [15:0]  dropped_beats,
   output logic [15:0]  frame_count,
-  output logic [9:0]   record_count
+  output logic [9:0]   record_count,
+  output logic         band_wait
 );
 
   // INTAKE TO DISPATCH
@@ -257,7 +258,8 @@ module rip_core #(
     .drain_req       (drain_req),
     .idle            (expander_idle),
     .frame_count     (frame_count),
-    .streaming       (expander_streaming)
+    .streaming       (expander_streaming),
+    .band_wait       (band_wait)
   );
 
   // SPAN OVERFLOW TREE

@@ -28,7 +28,8 @@ module rip_expander #(
   input  logic                   drain_req,
   output logic                   idle,
   output logic [15:0]            frame_count,
-  output logic                   streaming
+  output logic                   streaming,
+  output logic                   band_wait
 );
 
   // FETCH
@@ -200,6 +201,32 @@ module rip_expander #(
       if (advance) begin
         read_word <= read_word + 6'd1;
       end
+    end
+  end
+
+  // BAND WAIT
+  // The readout idles inside a frame only between bands. The wait is stretched by one cycle, since
+  // reg_clk samples every other clk edge and a wait can last a single cycle. A drain clears
+  // read_in_frame, so that the idle cycle in which the readout restarts after a drain that ends
+  // without a core reset is not taken for a wait.
+  logic read_in_frame;                                  // last finished line not its frame's last
+  logic band_wait_now;
+  logic band_wait_last;
+
+  assign band_wait_now = !read_active && !drain_req && read_in_frame;
+  assign band_wait = band_wait_now || band_wait_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_in_frame <= 1'b0;
+      band_wait_last <= 1'b0;
+    end else begin
+      if (drain_req) begin
+        read_in_frame <= 1'b0;
+      end else if (line_end) begin
+        read_in_frame <= !line_frame_end[read_line];
+      end
+      band_wait_last <= band_wait_now;
     end
   end
 

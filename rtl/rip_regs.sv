@@ -47,7 +47,8 @@ module rip_regs #(
   input  logic [12:0] overflow_line,
   input  logic [15:0] dropped_beats,
   input  logic [15:0] frame_count,
-  input  logic [9:0]  record_count
+  input  logic [9:0]  record_count,
+  input  logic        band_wait
 );
 
   // WORD ADDRESSES
@@ -65,7 +66,7 @@ module rip_regs #(
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h02, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h03, 8'(LANES)};
 
   // INTERRUPT BITS
   localparam int IRQ_FRAME_DONE = 0;
@@ -73,11 +74,12 @@ module rip_regs #(
   localparam int IRQ_SPAN_OVERFLOW = 2;
   localparam int IRQ_FRAME_ABORT = 3;
   localparam int IRQ_SUPPLY_FAULT = 4;
+  localparam int IRQ_BAND_LATE = 5;
 
-  logic [4:0]  irq_status;
-  logic [4:0]  irq_enable;
-  logic [4:0]  irq_set;
-  logic [4:0]  irq_clear;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_set;
+  logic [5:0]  irq_clear;
 
   logic        write_accept;
   logic [9:0]  write_index;
@@ -92,6 +94,7 @@ module rip_regs #(
   logic        live_record_overflow;
   logic        live_span_overflow;
   logic        live_frame_abort;
+  logic        live_band_wait;
   logic [12:0] live_overflow_line;
   logic [15:0] live_dropped_beats;
   logic [15:0] live_frame_count;
@@ -115,6 +118,7 @@ module rip_regs #(
   assign live_record_overflow = record_overflow & core_valid;
   assign live_span_overflow = span_overflow & core_valid;
   assign live_frame_abort = frame_abort & core_valid;
+  assign live_band_wait = band_wait & core_valid;
   assign live_overflow_line = overflow_line & {13{core_valid}};
   assign live_dropped_beats = dropped_beats & {16{core_valid}};
   assign live_frame_count = frame_count & {16{core_valid}};
@@ -149,7 +153,7 @@ module rip_regs #(
       ctrl_enable <= 1'b0;
       ctrl_negative <= 1'b0;
       frame_bands_m1 <= 8'hFF;
-      irq_enable <= 5'd0;
+      irq_enable <= 6'd0;
     end else if (write_accept && reg_wstrb[0]) begin
       if (write_index == ADDR_CTRL) begin
         ctrl_power <= reg_wdata[0];
@@ -160,7 +164,7 @@ module rip_regs #(
         frame_bands_m1 <= reg_wdata[7:0];
       end
       if (write_index == ADDR_IRQ_ENABLE) begin
-        irq_enable <= reg_wdata[4:0];
+        irq_enable <= reg_wdata[5:0];
       end
     end
   end
@@ -191,14 +195,15 @@ module rip_regs #(
   assign irq_set[IRQ_SPAN_OVERFLOW] = live_span_overflow & ~previous_span_overflow;
   assign irq_set[IRQ_FRAME_ABORT] = live_frame_abort & ~previous_frame_abort;
   assign irq_set[IRQ_SUPPLY_FAULT] = supply_fault;
+  assign irq_set[IRQ_BAND_LATE] = live_band_wait;
 
   // INTERRUPT STATUS
   // A set and a clear in the same cycle leave the bit set.
-  assign irq_clear = (write_accept && reg_wstrb[0] && write_index == ADDR_IRQ_STATUS) ? reg_wdata[4:0] : 5'd0;
+  assign irq_clear = (write_accept && reg_wstrb[0] && write_index == ADDR_IRQ_STATUS) ? reg_wdata[5:0] : 6'd0;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      irq_status <= 5'd0;
+      irq_status <= 6'd0;
       reg_irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
@@ -232,10 +237,10 @@ module rip_regs #(
         read_value[6] = rail_good;
       end
       ADDR_IRQ_STATUS: begin
-        read_value[4:0] = irq_status;
+        read_value[5:0] = irq_status;
       end
       ADDR_IRQ_ENABLE: begin
-        read_value[4:0] = irq_enable;
+        read_value[5:0] = irq_enable;
       end
       ADDR_OVERFLOW_LINE: begin
         read_value[12:0] = live_overflow_line;

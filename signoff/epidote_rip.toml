@@ -1,4 +1,4 @@
-# The sign-off configuration of release 3.0. What it shares with the configuration of the kit's extra
+# The sign-off configuration of the design. What it shares with the configuration of the kit's extra
 # DRC rules (epidote_rip_extra.toml) is in epidote_rip_setup.toml.
 include = "signoff/epidote_rip_setup.toml"
 design = "design.json"
@@ -34,4 +34,15 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/flag_without_pipeline.patch"
+fails = "bench"
+
+# Two faulty variants of the band lateness flag (specification, Release 3.1): the bit set in the gap
+# between frames, and the bit set when back-pressure stalls the readout.
+
+[[fault]]
+patch = "tests/cases/faults/band_late_set_between_frames.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/band_late_set_on_backpressure.patch"
 fails = "bench"

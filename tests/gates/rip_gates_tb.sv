@@ -8,6 +8,8 @@ module rip_gates_tb;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_FRAME_BANDS = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00c;
+  localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h014;
   localparam logic [11:0] ADDRESS_OVERFLOW_LINE = 12'h018;
   localparam logic [11:0] ADDRESS_DROPPED_BEATS = 12'h01c;
   localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h020;
@@ -243,9 +245,9 @@ module rip_gates_tb;
     end
   endtask
 
-  // The status words that come from the switched domain must be known.
-  localparam logic [11:0] CORE_STATUS[5] = '{ADDRESS_STATUS, ADDRESS_OVERFLOW_LINE, ADDRESS_DROPPED_BEATS,
-                                             ADDRESS_FRAME_COUNT, ADDRESS_RECORD_COUNT};
+  // The status words that come from the switched domain, and the interrupt bits set from it, must be known.
+  localparam logic [11:0] CORE_STATUS[6] = '{ADDRESS_STATUS, ADDRESS_IRQ_STATUS, ADDRESS_OVERFLOW_LINE,
+                                             ADDRESS_DROPPED_BEATS, ADDRESS_FRAME_COUNT, ADDRESS_RECORD_COUNT};
 
   task automatic check_core_status();
     logic [31:0] data;
@@ -354,10 +356,15 @@ module rip_gates_tb;
     if (id[7:0] !== 8'd4 && id[7:0] !== 8'd8) begin
       $fatal(1, "GATES FAIL ID reads %h", id);
     end
-    if (id[31:8] !== 24'h5249_02) begin
-      fail($sformatf("ID reads %h, expected version 2", id));
+    if (id[31:8] !== 24'h5249_03) begin
+      fail($sformatf("ID reads %h, expected version 3", id));
     end
     expect_register(ADDRESS_CTRL, 32'h0);
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0);
+
+    // Every interrupt bit drives reg_irq, which is checked for unknowns with the other control outputs.
+    write_register(ADDRESS_IRQ_ENABLE, 32'h3f);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h3f);
     lanes = int'(id[7:0]);
     band_lines = 4 * lanes;
     frame_beats = FRAME_BAND_COUNT * band_lines * BEATS_PER_LINE;
@@ -410,6 +417,9 @@ module rip_gates_tb;
     reg_rst_n = 1'b1;
     wait_state(STATE_OFF);
     expect_register(ADDRESS_CTRL, 32'h0);
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h3f);
     repeat (4 * RAIL_DELAY) @(negedge clk);
 
     // SECOND POWER-UP

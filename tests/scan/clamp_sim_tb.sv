@@ -28,6 +28,7 @@ module clamp_sim_tb;
   localparam logic [31:0] CTRL_DOWN = 32'h2;      // ENABLE alone
   localparam logic [31:0] CTRL_NEGATIVE = 32'h4;
   localparam int SUPPLY_FAULT = 4;
+  localparam int BAND_LATE = 5;
 
   localparam real CLK_PERIOD = 6.451;
   localparam real REG_PERIOD = 2.0 * CLK_PERIOD;
@@ -643,8 +644,8 @@ module clamp_sim_tb;
     armed = 1'b1;
     reg_cycles(3);
     read_register(ADDRESS_ID, data);
-    if (data[31:8] !== 24'h5249_02) begin
-      fail($sformatf("ID reads %h, expected version 2", data));
+    if (data[31:8] !== 24'h5249_03) begin
+      fail($sformatf("ID reads %h, expected version 3", data));
     end
     if (data[7:0] === 8'd4 || data[7:0] === 8'd8) begin
       lanes = int'(data[7:0]);
@@ -654,7 +655,7 @@ module clamp_sim_tb;
     frame_lines = FRAME_BAND_COUNT * 4 * lanes;
     expect_register(ADDRESS_CTRL, 32'hffff_ffff, 32'h0);
     write_register(ADDRESS_FRAME_BANDS, 32'(FRAME_BAND_COUNT - 1));
-    write_register(ADDRESS_IRQ_ENABLE, 32'h1f);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h3f);
     write_register(ADDRESS_CTRL, CTRL_RUN);
     wait_state(STATE_RUN);
 
@@ -698,8 +699,9 @@ module clamp_sim_tb;
     standby = 1'b1;
     standby_start = $realtime;
     while ($realtime - standby_start < STANDBY_CYCLES * REG_PERIOD) begin
-      automatic logic [31:0] enables = 32'($urandom_range(31));
-      expect_register(ADDRESS_ID, 32'hffff_ff00, 32'h5249_0200);
+      automatic logic [31:0] enables = 32'($urandom_range(63));
+      expect_register(ADDRESS_ID, 32'hffff_ff00, 32'h5249_0300);
+      expect_register(ADDRESS_IRQ_STATUS, 32'(1) << BAND_LATE, 32'h0);
       expect_register(ADDRESS_CTRL, 32'hffff_ffff, CTRL_NEGATIVE | CTRL_DOWN);
       expect_register(ADDRESS_FRAME_BANDS, 32'hffff_ffff, 32'(FRAME_BAND_COUNT - 1));
       expect_register(ADDRESS_STATUS, 32'hffff_ffbf, 32'(STATE_OFF));
@@ -710,8 +712,8 @@ module clamp_sim_tb;
       write_register(ADDRESS_IRQ_ENABLE, enables);
       expect_register(ADDRESS_IRQ_ENABLE, 32'hffff_ffff, enables);
     end
-    write_register(ADDRESS_IRQ_ENABLE, 32'h1f);
-    write_register(ADDRESS_IRQ_STATUS, 32'h1f);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h3f);
+    write_register(ADDRESS_IRQ_STATUS, 32'h3f);
     standby = 1'b0;
 
     // POWER-UP WITH A HELD BEAT (DR-2)
@@ -736,7 +738,7 @@ module clamp_sim_tb;
     expect_register(ADDRESS_DROPPED_BEATS, 32'hffff_ffff, 32'(intake.dropped_beats));
     $display("CLAMP %0d frames compared after power-up %0d, %0d bitmap beats in all, at %0.1f ns",
              frames_checked, power_ups, beats_checked, $realtime);
-    write_register(ADDRESS_IRQ_STATUS, 32'h1f);
+    write_register(ADDRESS_IRQ_STATUS, 32'h3f);
 
     // SUPPLY FAULT (DR-5)
     // pwr_rail_good falls just after a rising reg_clk edge, the latest the sequencer can see it, so
@@ -776,6 +778,9 @@ module clamp_sim_tb;
     if (data[SUPPLY_FAULT] !== 1'b1) begin
       fail($sformatf("IRQ_STATUS reads %h after the supply fault", data));
     end
+    if (data[BAND_LATE] !== 1'b0) begin
+      fail($sformatf("IRQ_STATUS reads %h after the supply fault, with BAND_LATE %b", data, data[BAND_LATE]));
+    end
     read_register(ADDRESS_STATUS, data);
     if (data[2:0] > STATE_RAIL_UP) begin
       fail($sformatf("power state %0d after the supply fault", data[2:0]));
@@ -787,7 +792,7 @@ module clamp_sim_tb;
     // FRAME AFTER THE FAULT
     phase = "power-up after the fault";
     wait_state(STATE_RUN);
-    write_register(ADDRESS_IRQ_STATUS, 32'h1f);
+    write_register(ADDRESS_IRQ_STATUS, 32'h3f);
     expect_register(ADDRESS_IRQ_STATUS, 32'hffff_ffff, 32'h0);
     phase = "frame after the fault";
     expect_register(ADDRESS_CTRL, 32'hffff_ffff, CTRL_NEGATIVE | CTRL_RUN);

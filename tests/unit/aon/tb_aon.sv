@@ -15,7 +15,7 @@ module tb_aon;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h020;
   localparam logic [11:0] ADDR_RECORD_COUNT = 12'h024;
 
-  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h02, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h03, 8'(LANES)};
   localparam logic [31:0] NEGATIVE = 32'h4;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -105,6 +105,7 @@ module tb_aon;
   logic [15:0]  core_dropped_beats = 16'h0042;
   logic [15:0]  core_frame_count = 16'h0000;
   logic [9:0]   core_record_count = 10'h155;
+  logic         core_band_wait = 1'b0;
   logic [17:0]  scan_out;
 
   rip_aon #(
@@ -323,7 +324,7 @@ module tb_aon;
     write_expect(ADDR_FRAME_BANDS, 32'h0000_0077, 4'b0000, OKAY);
     read_expect(ADDR_FRAME_BANDS, 32'h12, OKAY);
     write_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b0001, OKAY);
-    read_expect(ADDR_IRQ_ENABLE, 32'h1F, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h3F, OKAY);
     write_expect(ADDR_IRQ_ENABLE, 32'h0, 4'hF, OKAY);
     write_expect(ADDR_CTRL | 12'h2, 32'h2, 4'hF, OKAY);
     read_expect(ADDR_CTRL, 32'h2, OKAY);
@@ -422,10 +423,10 @@ module tb_aon;
     read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
     write_expect(ADDR_IRQ_STATUS, 32'h1, 4'hF, OKAY);
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
-    write_expect(ADDR_IRQ_ENABLE, 32'h1F, 4'hF, OKAY);
+    write_expect(ADDR_IRQ_ENABLE, 32'h3F, 4'hF, OKAY);
     core_record_overflow = 1'b1;
     reg_cycle();
-    check(u_dut.u_regs.irq_status == 5'b00010, "RECORD_OVERFLOW set on the rising edge");
+    check(u_dut.u_regs.irq_status == 6'b000010, "RECORD_OVERFLOW set on the rising edge");
     check(!reg_irq, "interrupt one cycle after the status bit");
     reg_cycle();
     check(reg_irq, "interrupt raised");
@@ -475,11 +476,45 @@ module tb_aon;
     core_frame_count = 16'h0001;
     reg_cycles(2);
     read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
-    write_expect(ADDR_IRQ_STATUS, 32'h1F, 4'hF, OKAY);
+    write_expect(ADDR_IRQ_STATUS, 32'h3F, 4'hF, OKAY);
     reg_cycle();
     check(!reg_irq, "interrupt cleared");
     core_span_overflow = 1'b0;
     core_frame_abort = 1'b0;
+
+    // BAND_LATE
+    // The wait is taken as a level at every reg_clk edge, so one edge is enough, and a set in the
+    // clear's cycle wins.
+    $display("band late");
+    core_band_wait = 1'b1;
+    reg_cycle();
+    core_band_wait = 1'b0;
+    check(u_dut.u_regs.irq_status == 6'b100000, "BAND_LATE set by a wait seen at one edge");
+    check(!reg_irq, "interrupt one cycle after BAND_LATE");
+    reg_cycle();
+    check(reg_irq, "BAND_LATE interrupt raised");
+    read_expect(ADDR_IRQ_STATUS, 32'h20, OKAY);
+    write_expect(ADDR_IRQ_STATUS, 32'h20, 4'hF, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    check(!reg_irq, "BAND_LATE interrupt cleared");
+    reg_cycles(2);
+    reg_awaddr = ADDR_IRQ_STATUS;
+    reg_wdata = 32'h20;
+    reg_wstrb = 4'hF;
+    reg_awvalid = 1'b1;
+    reg_wvalid = 1'b1;
+    core_band_wait = 1'b1;
+    reg_cycle();
+    core_band_wait = 1'b0;
+    reg_awvalid = 1'b0;
+    reg_wvalid = 1'b0;
+    check(reg_bvalid, "clear accepted");
+    reg_cycle();
+    read_expect(ADDR_IRQ_STATUS, 32'h20, OKAY);
+    write_expect(ADDR_IRQ_ENABLE, 32'h1F, 4'hF, OKAY);
+    reg_cycles(2);
+    check(!reg_irq, "BAND_LATE interrupt off with its enable clear");
+    write_expect(ADDR_IRQ_ENABLE, 32'h3F, 4'hF, OKAY);
 
     // RESET OF CLK ALONE
     // The fall is placed just after a clk edge that is not a reg_clk edge.
@@ -503,6 +538,12 @@ module tb_aon;
       check(!bus_out_valid && !core_rst_n, "clk domain held in reset");
     end
     check(state() == RUN, "power state kept through rst_n");
+    read_expect(ADDR_IRQ_STATUS, 32'h20, OKAY);
+    write_expect(ADDR_IRQ_STATUS, 32'h20, 4'hF, OKAY);
+    core_band_wait = 1'b1;
+    reg_cycles(2);
+    check(u_dut.u_regs.irq_status[5] == 1'b0, "BAND_LATE masked while the core is held in reset");
+    core_band_wait = 1'b0;
     read_expect(ADDR_FRAME_COUNT, 32'h0, OKAY);
     read_expect(ADDR_STATUS, {25'd0, 1'b1, 1'b0, 1'b0, 1'b0, RUN}, OKAY);
     read_expect(ADDR_FRAME_BANDS, 32'h34, OKAY);
@@ -531,6 +572,11 @@ module tb_aon;
     read_expect(ADDR_IRQ_STATUS, 32'h1, OKAY);
     write_expect(ADDR_IRQ_STATUS, 32'h1, 4'hF, OKAY);
     core_frame_count = 16'h0000;
+
+    core_band_wait = 1'b1;
+    reg_cycle();
+    core_band_wait = 1'b0;
+    check(u_dut.u_regs.irq_status[5] && u_dut.u_regs.irq_enable[5], "BAND_LATE and its enable set before reg_rst_n");
 
     // RESET OF REG_CLK ALONE
     $display("reg_rst_n alone");
@@ -562,6 +608,7 @@ module tb_aon;
     read_expect(ADDR_CTRL, 32'h0, OKAY);
     check(!core_negative, "NEGATIVE cleared by reg_rst_n");
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY);
     check(core_rst_n == 1'b0, "core held in reset after reg reset");
     pwr_rail_good = 1'b0;
     reg_cycles(2);
@@ -569,7 +616,10 @@ module tb_aon;
     // DRAIN AND POWER-DOWN
     $display("drain");
     power_up();
-    write_expect(ADDR_IRQ_ENABLE, 32'h1F, 4'hF, OKAY);
+    write_expect(ADDR_IRQ_ENABLE, 32'h3F, 4'hF, OKAY);
+    core_band_wait = 1'b1;
+    reg_cycle();
+    core_band_wait = 1'b0;
     core_idle = 1'b0;
     write_expect(ADDR_CTRL, 32'h2, 4'hF, OKAY);
     wait_state(DRAIN, 4);
@@ -593,6 +643,12 @@ module tb_aon;
     core_idle = 1'b0;
     read_expect(ADDR_CTRL, NEGATIVE | 32'h2, OKAY);
     check(core_negative, "NEGATIVE kept through the power-down");
+    read_expect(ADDR_IRQ_STATUS, 32'h20, OKAY);
+    write_expect(ADDR_IRQ_STATUS, 32'h20, 4'hF, OKAY);
+    core_band_wait = 1'b1;
+    reg_cycles(2);
+    check(u_dut.u_regs.irq_status[5] == 1'b0, "BAND_LATE masked while clamped");
+    core_band_wait = 1'b0;
 
     // QUICK POWER CYCLE
     $display("quick power cycle");
@@ -611,10 +667,13 @@ module tb_aon;
     @(posedge reg_clk);
     #4;
     pwr_rail_good = 1'b0;
+    core_band_wait = 1'b1;
     #1;
     check(pix_tvalid, "clamps still open before the next edge");
     reg_cycle();
     check(!pix_tvalid && !obj_tready, "clamps closed at the first edge after the fall");
+    check(u_dut.u_regs.irq_status[5] == 1'b0, "BAND_LATE masked at the edge after a fall of pwr_rail_good");
+    core_band_wait = 1'b0;
     check(state() == OFF && !pwr_rail_on, "fault returns to OFF");
     pwr_rail_good = 1'b1;
     reg_cycle();
@@ -658,7 +717,7 @@ module tb_aon;
     write_expect(ADDR_CTRL, NEGATIVE | 32'h3, 4'hF, OKAY);
     core_record_overflow = 1'b1;
     reg_cycles(2);
-    write_expect(ADDR_IRQ_STATUS, 32'h1F, 4'hF, OKAY);
+    write_expect(ADDR_IRQ_STATUS, 32'h3F, 4'hF, OKAY);
     @(posedge clk);
     #2;
     rst_n = 1'b0;
@@ -701,7 +760,7 @@ module tb_aon;
     // A reset of the register domain alone raises no interrupt from held flags.
     reg_rst_n = 1'b1;
     reg_cycles(2);
-    check(u_dut.u_regs.irq_status == 5'd0, "no interrupt bit after reg reset with flags held high");
+    check(u_dut.u_regs.irq_status == 6'd0, "no interrupt bit after reg reset with flags held high");
     test_mode = 1'b0;
     core_record_overflow = 1'b0;
     reg_cycles(4);

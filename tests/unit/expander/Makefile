@@ -21,7 +21,7 @@ LANE_COUNTS := 8 4
 RUNS := $(addprefix run_,$(LANE_COUNTS))
 RANDOM_RUNS := $(addprefix random_,$(LANE_COUNTS))
 
-.PHONY: all bad bad-drain bad-drain-late bad-unknown bad-polarity bad-polarity-ahead bad-polarity-skid clean \
+.PHONY: all bad bad-drain bad-drain-late bad-unknown bad-polarity bad-polarity-ahead bad-polarity-skid bad-band-wait clean \
     $(RUNS) $(RANDOM_RUNS)
 all: $(RUNS) $(RANDOM_RUNS)
 
@@ -167,9 +167,9 @@ bad-unknown: $(LIST)
 	tail -n 1 $(UNKNOWN)/random.log; \
 	echo "PASS bad-unknown: only the four-state run fails with the shifted decode"
 
-# POLARITY
-# Each copy breaks the complement of negative frames in one way. The testbench runs the powerup phase
-# and the polarity phases alone, which takes a few seconds.
+# COPIES OF THE RTL
+# Each copy changes one line of the expander, and the testbench runs a few phases on it. The polarity
+# copies run the powerup phase and the polarity phases alone, which takes a few seconds.
 POLARITY_RUN := +start=unknown +scale=$(SCALE) +polarity_only
 COMPLEMENT := output_pixels = prefix_pixels ^ {128{prefix_negative}};
 COMPLEMENT_NONE := output_pixels = prefix_pixels;
@@ -177,8 +177,8 @@ COMPLEMENT_AHEAD := output_pixels = prefix_pixels ^ {128{select_negative}};
 OUTPUT_INPUT := .in_pixels    (output_pixels),
 OUTPUT_INPUT_SKID := .in_pixels    ((pix_tvalid && !pix_tready) ? prefix_pixels : output_pixels),
 
-# $(call polarity_copy,TARGET,FOLDER,TEXT,REPLACEMENT)
-define polarity_copy
+# $(call rtl_copy,TARGET,FOLDER,TEXT,REPLACEMENT,PLUSARGS)
+define rtl_copy
 	rm -rf $(2) && mkdir -p $(2)/rtl
 	cp $(RTL) $(2)/rtl/
 	@found=$$(cat $(2)/rtl/rip_expander*.sv | grep -F -c '$(3)'); \
@@ -190,7 +190,7 @@ define polarity_copy
 	@changed=$$(cat $(2)/rtl/rip_expander*.sv | grep -F -c '$(4)'); \
 	if [ "$$changed" != 1 ]; then echo "FAIL $(1): the line was not changed"; exit 1; fi
 	@$(call unit_list,$(2)/files.f,$(addprefix $(2)/rtl/,$(notdir $(RTL))) $(BENCH),$(KIT))
-	@if $(call unit_sim,$(2)/files.f,tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),$(POLARITY_RUN),$(2)/run.log); then \
+	@if $(call unit_sim,$(2)/files.f,tb_expander,LANES=$(BAD_LANES),$(BAD_SEED),$(5),$(2)/run.log); then \
 	  tail -n 5 $(2)/run.log; echo "FAIL $(1): the bench passed on the copy"; exit 1; \
 	fi; \
 	if ! grep -q '^FAIL LANES' $(2)/run.log; then \
@@ -202,7 +202,7 @@ endef
 
 # Without the complement, as in release 2.0, an empty beat of a negative frame comes out as zeros.
 bad-polarity: $(RTL) $(BENCH)
-	$(call polarity_copy,bad-polarity,$(BUILD)/bad-polarity,$(COMPLEMENT),$(COMPLEMENT_NONE))
+	$(call rtl_copy,bad-polarity,$(BUILD)/bad-polarity,$(COMPLEMENT),$(COMPLEMENT_NONE),$(POLARITY_RUN))
 	@if ! grep -q -E '^ERROR .*, negative\) beat [0-9]+: got 0{32} expected f{32}' $(BUILD)/bad-polarity/run.log; then \
 	  echo "FAIL bad-polarity: no empty beat of a negative frame was reported"; exit 1; \
 	fi
@@ -211,7 +211,7 @@ bad-polarity: $(RTL) $(BENCH)
 # Taking the flag from the select stage, three beats ahead of the beat it complements, changes the
 # polarity on the last three beats of a frame.
 bad-polarity-ahead: $(RTL) $(BENCH)
-	$(call polarity_copy,bad-polarity-ahead,$(BUILD)/bad-polarity-ahead,$(COMPLEMENT),$(COMPLEMENT_AHEAD))
+	$(call rtl_copy,bad-polarity-ahead,$(BUILD)/bad-polarity-ahead,$(COMPLEMENT),$(COMPLEMENT_AHEAD),$(POLARITY_RUN))
 	@if ! grep -q -E '^ERROR .* beat 6[1-3]: got' $(BUILD)/bad-polarity-ahead/run.log \
 	    || grep -q -E '^ERROR .* beat ([0-9]|[1-5][0-9]|60): ' $(BUILD)/bad-polarity-ahead/run.log; then \
 	  echo "FAIL bad-polarity-ahead: the errors shown are not confined to beats 61 to 63"; exit 1; \
@@ -221,13 +221,35 @@ bad-polarity-ahead: $(RTL) $(BENCH)
 # A beat that the skid register takes while pix_tready is low is loaded without the complement. At
 # full rate the skid is never used and the phase must pass.
 bad-polarity-skid: $(RTL) $(BENCH)
-	$(call polarity_copy,bad-polarity-skid,$(BUILD)/bad-polarity-skid,$(OUTPUT_INPUT),$(OUTPUT_INPUT_SKID))
+	$(call rtl_copy,bad-polarity-skid,$(BUILD)/bad-polarity-skid,$(OUTPUT_INPUT),$(OUTPUT_INPUT_SKID),$(POLARITY_RUN))
 	@grep -E '^polarity/' $(BUILD)/bad-polarity-skid/run.log; \
 	if ! grep -q -E '^polarity/full .*, 0 errors$$' $(BUILD)/bad-polarity-skid/run.log \
 	    || ! grep -q -E '^polarity/alternate .*, [1-9][0-9]* errors$$' $(BUILD)/bad-polarity-skid/run.log; then \
 	  echo "FAIL bad-polarity-skid: expected errors in the phase with pix_tready low in alternate cycles alone"; exit 1; \
 	fi
 	@echo "PASS bad-polarity-skid: the bench fails on beats that pass the skid register"
+
+# BAND WAIT
+# Without the stretch a pause of one cycle between two bands keeps band_wait high for one cycle, which
+# a reg_clk edge in one of its two phases misses. The testbench runs the powerup phase and the wait
+# phase alone, and every error shown must be one of the two that the pauses give.
+WAIT_RUN := +start=unknown +scale=$(SCALE) +wait_only
+STRETCHED := assign band_wait = band_wait_now || band_wait_last;
+UNSTRETCHED := assign band_wait = band_wait_now;
+WAIT_ERRORS := ^ERROR [0-9]+: band [0-9]+( \(inside a frame\): band_wait high for [0-9]+ cycles in 1 runs over a pause of [0-9]+ cycles, expected [0-9]+|: a reg_clk edge at (even|odd) clk edges misses the pause of 1 cycles before it)$$
+
+bad-band-wait: $(RTL) $(BENCH)
+	$(call rtl_copy,bad-band-wait,$(BUILD)/bad-band-wait,$(STRETCHED),$(UNSTRETCHED),$(WAIT_RUN))
+	@log=$(BUILD)/bad-band-wait/run.log; \
+	if grep '^ERROR' $$log | grep -q -v -E '$(WAIT_ERRORS)'; then \
+	  grep '^ERROR' $$log | grep -v -E '$(WAIT_ERRORS)' | head -n 3; echo "FAIL bad-band-wait: an error other than the pauses' was reported"; exit 1; \
+	fi; \
+	if ! grep -q -E '^ERROR .*band_wait high for 1 cycles in 1 runs over a pause of 1 cycles, expected 2$$' $$log \
+	    || ! grep -q -E '^ERROR .*a reg_clk edge at even clk edges misses' $$log \
+	    || ! grep -q -E '^ERROR .*a reg_clk edge at odd clk edges misses' $$log; then \
+	  echo "FAIL bad-band-wait: no one-cycle pause missed at even and at odd reg_clk edges was reported"; exit 1; \
+	fi
+	@echo "PASS bad-band-wait: the bench fails on one-cycle pauses without the stretch"
 
 clean:
 	rm -rf $(BUILD)

@@ -104,6 +104,7 @@ module tb_expander;
   logic                   idle;
   logic [15:0]            frame_count;
   logic                   streaming;
+  logic                   band_wait;
 
   // With +drain_delay=n the design sees drain_req n cycles late, which
   // stands in for a design that lets a line start after the request.
@@ -139,7 +140,8 @@ module tb_expander;
     .drain_req       (dut_drain_req),
     .idle            (idle),
     .frame_count     (frame_count),
-    .streaming       (streaming)
+    .streaming       (streaming),
+    .band_wait       (band_wait)
   );
 
   initial clk = 1'b0;
@@ -525,6 +527,7 @@ module tb_expander;
   localparam int GATE_SWEEP = 8;                        // as GATE_SHORT, one lane late at swept times
   localparam int POWERUP = 9;                           // light lines, then the release set
   localparam int POLARITY = 10;                         // blank, full and dense lines at the ends of each band
+  localparam int WAIT_ONE = 11;                         // as GATE_SHORT with line 0 empty, frames of five bands
 
   int dense_set[$];
   int boundary_set[$];
@@ -632,6 +635,9 @@ module tb_expander;
         end
         return random_below(KINDS);
       end
+      WAIT_ONE: begin
+        return (line % BAND_LINES == 0) ? EMPTY : heavy_kinds[random_below(5)];
+      end
       GATE_SHORT, GATE_HEAVY, GATE_SWEEP: begin
         if (line % BAND_LINES == 0 && set != GATE_HEAVY) begin
           return (random_below(2) == 0) ? EMPTY : LIGHT;
@@ -670,7 +676,39 @@ module tb_expander;
   int  gate_swept [SWEEP_LANES][GATE_DELAYS][SWEEP_STEPS] = '{default: '{default: '{default: 0}}};
   int  sweep_index = 0;                                 // late lane of this sweep phase
 
+  // ONE-CYCLE WAITS
+  // Each frame has five bands and takes one late lane and lateness. Its bands 1 to 4 are timed from
+  // the last beat of the band before, as in a sweep, so that the band becomes ready one cycle before,
+  // at, at and one cycle after the edge where the readout ends the band before. The two waits of one
+  // cycle start at clk edges of either parity, since a band and a pause take 2,049 cycles. The first
+  // band of a frame is shown 200 to 300 cycles after the release, so the readout waits for it.
+  localparam int WAIT_FRAME_BANDS = 5;
+  localparam int WAIT_DELAYS = 3;
+  localparam int WAIT_LATENESS[WAIT_DELAYS] = '{2, 5, 13};
+  localparam int WAIT_COMBINATIONS = GATE_LANES * WAIT_DELAYS;
+  localparam int WAIT_ARRIVAL = -13;                    // late lane shown this many cycles before the last beat
+  localparam int WAIT_OFFSETS[WAIT_FRAME_BANDS - 1] = '{-1, 0, 0, 1};
+
+  function automatic void plan_wait();
+    int frame = -1;
+    for (int band = 0; band < PLAN_BANDS; band++) begin
+      int combination;
+      frame += int'(band_number[band] == 8'd0);
+      combination = frame % WAIT_COMBINATIONS;
+      gate_aligned[band] = band_number[band] != 8'd0;
+      gate_combination[band] = combination;
+      gate_lane[band] = GATE_LATE_LANES[combination % GATE_LANES];
+      gate_lateness[band] = WAIT_LATENESS[combination / GATE_LANES];
+      gate_arrival[band] = gate_aligned[band] ? WAIT_ARRIVAL + WAIT_OFFSETS[band_number[band] - 1] : 0;
+      gate_wait[band] = gate_aligned[band] ? 0 : 200 + random_below(100);
+    end
+  endfunction
+
   function automatic void plan_gate(int set);
+    if (set == WAIT_ONE) begin
+      plan_wait();
+      return;
+    end
     for (int band = 0; band < PLAN_BANDS; band++) begin
       int combination = band % GATE_COMBINATIONS;
       int wait_class = combination % GATE_WAITS;
@@ -712,7 +750,7 @@ module tb_expander;
         band_negative[plan_bands] = step == 1 || step == 2;
         plan_bands++;
         band++;
-      end while (band < max_bands && random_below(3) != 0);
+      end while (band < max_bands && (set == WAIT_ONE || random_below(3) != 0));
       band_frame_last[plan_bands - 1] = 1'b1;
       plan_frames++;
     end
@@ -730,6 +768,7 @@ module tb_expander;
   int  lane_delay;                                      // most cycles before a lane shows its next band
   bit  drain_mode;
   bit  band_gate;                                       // lanes show each band together, one lane late
+  bit  wait_phase;                                      // one-cycle waits between the bands of a frame
   bit  alternate_ready;                                 // pix_tready low in every other cycle
 
   // LANE STAND-INS
@@ -1088,7 +1127,12 @@ module tb_expander;
             if (band_gate && band_rule() && out_line % BAND_LINES == BAND_LINES - 1) begin
               int band;
               band = out_line / BAND_LINES;
-              if (!gate_aligned[band]) begin
+              if (wait_phase) begin
+                if (gate_aligned[band] && gate_opened[band] + gate_lateness[band] + 1 - band_last_beat != longint'(gate_arrival[band])) begin
+                  fail($sformatf("band %0d: lane %0d showed %0d cycles from the last beat before, planned %0d", band, gate_lane[band],
+                                 gate_opened[band] + gate_lateness[band] + 1 - band_last_beat, gate_arrival[band]));
+                end
+              end else if (!gate_aligned[band]) begin
                 gate_checked[heavy_kind(line_kind[out_line - BAND_LINES + 1])][gate_combination[band]]++;
               end else if (gate_opened[band] + gate_lateness[band] + 1 - band_last_beat == longint'(gate_arrival[band])) begin
                 gate_swept[sweep_index][(band - 1) % SWEEP_BANDS % GATE_DELAYS][gate_arrival[band] - SWEEP_FIRST] = band_gapped[band] ? SWEPT_GAP : SWEPT;
@@ -1285,6 +1329,158 @@ module tb_expander;
     end
   end
 
+  // BAND WAIT
+  // band_wait may be high only while the readout idles between two bands of one frame, that is within
+  // the readout's lead of the first beat of a band other than a frame's first. It must stay low while
+  // a drain is held, and in phases whose lanes are never late, where only back-pressure holds the
+  // readout. At full rate without drains, a pause of n cycles between two bands of a frame must show
+  // as exactly n + 1 cycles of band_wait in one run, seen by reg_clk edges at even and odd clk edges.
+  //
+  // The readout restarts one cycle after a drain ends. A drain clears read_in_frame, so band_wait must
+  // stay low in that cycle too.
+  localparam int WAIT_LEAD_BEATS = DRAIN_BEATS;
+
+  int  wait_cycles;                                     // band_wait high since the last band started
+  int  wait_runs;
+  bit  wait_seen [2];                                   // at even and odd clk edges
+  int  wait_parity;                                     // of the edge that first saw the run
+  bit  wait_before;
+  bit  drain_before;
+  int  since_drain;                                     // edges since drain_req fell
+  bit  ending;                                          // the readout ended a band's last line at the last edge
+  bit  ending_ready;
+  bit  ready_at_end;                                    // band_ready rose at that edge
+
+  int  pauses_checked = 0;                              // between bands of a frame, at full rate
+  int  pauses_one = 0;
+  int  bands_without_pause = 0;
+  int  frame_pauses = 0;                                // before a frame's first band, at full rate
+  int  one_cycle [WAIT_COMBINATIONS][2] = '{default: '{default: 0}};    // band_ready rose as the line ended, by parity
+  int  wait_gap [WAIT_COMBINATIONS][WAIT_FRAME_BANDS - 1] = '{default: '{default: -1}};
+  longint reset_idle_cycles = 0;                        // after a reset, before the first beat
+  longint drain_cycles = 0;
+  longint drain_boundary_cycles = 0;                    // of those, at a band boundary inside a frame
+  longint stalled_boundary_cycles = 0;                  // lanes on time, beat held at such a boundary
+  int  drain_restarts = 0;                              // band_wait high as the readout restarted after a drain
+  int  drains_ended = 0;
+
+  function automatic bit inside_frame_boundary();
+    longint position;
+    longint band_beats;
+    longint band;
+    position = longint'(out_line) * LINE_BEATS + out_beat;
+    band_beats = BAND_LINES * LINE_BEATS;
+    band = (position + band_beats - 1) / band_beats;
+    return band > 0 && band < longint'(plan_bands) && band_number[band] != 8'd0
+           && band * band_beats - position <= WAIT_LEAD_BEATS;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (band_wait !== 1'b0) begin
+        fail($sformatf("band_wait %b during reset", band_wait));
+      end
+      wait_cycles = 0;
+      wait_runs = 0;
+      wait_seen = '{default: 1'b0};
+      wait_before = 1'b0;
+      drain_before = 1'b0;
+      since_drain = 1 << 20;
+      ending = 1'b0;
+      ready_at_end = 1'b0;
+    end else if (reset_seen) begin
+      if (drain_before && !dut_drain_req) begin
+        since_drain = 1;
+        drains_ended++;
+      end else if (since_drain < (1 << 20)) begin
+        since_drain++;
+      end
+      if ($isunknown(band_wait)) begin
+        fail($sformatf("band_wait %b at line %0d beat %0d", band_wait, out_line, out_beat));
+      end else if (band_wait) begin
+        if (dut_drain_req && drain_before) begin
+          fail($sformatf("band_wait high during a drain, line %0d beat %0d", out_line, out_beat));
+        end else if (!inside_frame_boundary() && since_drain <= 2) begin
+          drain_restarts += int'(!wait_before);
+          fail($sformatf("band_wait high as the readout restarts after a drain, line %0d beat %0d", out_line, out_beat));
+        end else if (!inside_frame_boundary()) begin
+          fail($sformatf("band_wait high at line %0d beat %0d, not between two bands of a frame", out_line, out_beat));
+        end else if (bubble_rule()) begin
+          fail($sformatf("band_wait high at line %0d beat %0d with every lane on time, pix_tready %b", out_line, out_beat,
+                         pix_tready));
+        end
+        if (!wait_before) begin
+          wait_runs++;
+          wait_parity = int'(cycle % 2);
+        end
+        wait_cycles++;
+        wait_seen[cycle % 2] = 1'b1;
+      end
+      wait_before = band_wait === 1'b1;
+
+      // cases of a low band_wait
+      if (first_transfer < 0) begin
+        reset_idle_cycles++;
+      end
+      if (dut_drain_req && drain_before) begin
+        drain_cycles++;
+        drain_boundary_cycles += longint'(inside_frame_boundary());
+      end
+      if (bubble_rule() && pix_tvalid && !pix_tready && inside_frame_boundary()) begin
+        stalled_boundary_cycles++;
+      end
+      drain_before = dut_drain_req;
+
+      // band_ready at the edge where the readout ends a band's last line
+      if (ending) begin
+        ready_at_end = !ending_ready && u_dut.band_ready;
+      end
+      ending = u_dut.line_end && out_line % BAND_LINES == BAND_LINES - 1;
+      ending_ready = u_dut.band_ready;
+
+      // the pause before each band
+      if (pix_tvalid && pix_tready && out_beat == 0 && out_line % BAND_LINES == 0 && out_line < plan_lines) begin
+        if (out_line > 0 && band_rule()) begin
+          int  band;
+          int  gap;
+          int  expected;
+          bit  in_frame;
+          band = out_line / BAND_LINES;
+          gap = int'(cycle - last_transfer - 1);
+          in_frame = band_number[band] != 8'd0;
+          expected = (in_frame && gap > 0) ? gap + 1 : 0;
+          if (wait_cycles != expected || (expected > 0 && wait_runs != 1)) begin
+            fail($sformatf("band %0d (%s): band_wait high for %0d cycles in %0d runs over a pause of %0d cycles, expected %0d",
+                           band, in_frame ? "inside a frame" : "first of a frame", wait_cycles, wait_runs, gap, expected));
+          end
+          for (int half = 0; half < 2; half++) begin
+            if (expected > 0 && !wait_seen[half]) begin
+              fail($sformatf("band %0d: a reg_clk edge at %s clk edges misses the pause of %0d cycles before it",
+                             band, (half == 0) ? "even" : "odd", gap));
+            end
+          end
+          if (in_frame) begin
+            pauses_checked++;
+            pauses_one += int'(gap == 1);
+            bands_without_pause += int'(gap == 0);
+          end else begin
+            frame_pauses += int'(gap > 0);
+          end
+          if (wait_phase && in_frame) begin
+            wait_gap[gate_combination[band]][band_number[band] - 1] = gap;
+            if (gap == 1 && ready_at_end) begin
+              one_cycle[gate_combination[band]][wait_parity]++;
+            end
+          end
+        end
+        wait_cycles = 0;
+        wait_runs = 0;
+        wait_seen = '{default: 1'b0};
+        ready_at_end = 1'b0;
+      end
+    end
+  end
+
   // POWER-UP STATE
   // A four-state run (+start=unknown) must begin the powerup phase with every
   // slot of the line store unknown, and read windows that hold such slots. A
@@ -1294,6 +1490,7 @@ module tb_expander;
   string start_state = "";
   bit    powerup_only = 1'b0;
   bit    polarity_only = 1'b0;                          // the powerup phase and the polarity phases
+  bit    wait_only = 1'b0;                              // the powerup phase and the wait phase
   int    phase_index = -1;
   int    unknown_slot_bits = -1;
   int    unknown_windows = 0;                           // powerup beats with an unknown slot in the window
@@ -1473,6 +1670,10 @@ module tb_expander;
     // frames of one band, back to back, then through the skid register on every beat
     add_phase("polarity/full", POLARITY, 16, 1, 100, 1'b0, 0, 1'b0, 0);
     add_phase("polarity/alternate", POLARITY, 16, 1, 50, 1'b0, 0, 1'b0, 0, 0, 1'b0, 0, 1'b1);
+
+    // one-cycle waits between the bands of a frame
+    add_phase("wait/one", WAIT_ONE, 1, WAIT_FRAME_BANDS, 100, 1'b0, 0, 1'b0, 0,
+              WAIT_COMBINATIONS * WAIT_FRAME_BANDS * BAND_LINES, 1'b1);
   endfunction
 
   initial begin
@@ -1486,6 +1687,7 @@ module tb_expander;
     void'($value$plusargs("start=%s", start_state));
     powerup_only = $test$plusargs("powerup_only");
     polarity_only = $test$plusargs("polarity_only");
+    wait_only = $test$plusargs("wait_only");
     if (start_state != "unknown" && start_state != "random") begin
       $fatal(1, "+start=unknown or +start=random is required");
     end
@@ -1501,6 +1703,14 @@ module tb_expander;
         end
       end
       phases = kept;
+    end else if (wait_only) begin
+      phase_t kept[$];
+      foreach (phases[i]) begin
+        if (i == 0 || phases[i].set == WAIT_ONE) begin
+          kept.push_back(phases[i]);
+        end
+      end
+      phases = kept;
     end
 
     foreach (phases[i]) begin
@@ -1510,6 +1720,7 @@ module tb_expander;
       end
       phase_index = i;
       sweep_index = phases[i].sweep;
+      wait_phase = phases[i].set == WAIT_ONE;
       set_traffic(phases[i].percent, phases[i].stalls, phases[i].delay, phases[i].drains, phases[i].gate,
                   phases[i].alternate);
       make_plan(phases[i].frames, phases[i].max_bands, phases[i].set, phases[i].min_lines, i);
@@ -1528,6 +1739,46 @@ module tb_expander;
     if (powerup_only) begin
       if (errors == 0) begin
         $display("PASS LANES=%0d: powerup phase only, %0d lines checked", LANES, total_lines);
+        $finish;
+      end
+      $display("FAIL LANES=%0d: %0d errors", LANES, errors);
+      $fatal(1, "expander unit test failed");
+    end
+
+    // band waits
+    if (!polarity_only) begin
+      for (int combination = 0; combination < WAIT_COMBINATIONS; combination++) begin
+        $display("wait, lane %0d %2d cycles late, shown %0d, %0d, %0d and %0d cycles before the last beat: pauses of %0d, %0d, %0d and %0d cycles",
+                 GATE_LATE_LANES[combination % GATE_LANES], WAIT_LATENESS[combination / GATE_LANES],
+                 -WAIT_ARRIVAL - WAIT_OFFSETS[0], -WAIT_ARRIVAL - WAIT_OFFSETS[1], -WAIT_ARRIVAL - WAIT_OFFSETS[2],
+                 -WAIT_ARRIVAL - WAIT_OFFSETS[3], wait_gap[combination][0], wait_gap[combination][1],
+                 wait_gap[combination][2], wait_gap[combination][3]);
+        for (int half = 0; half < 2; half++) begin
+          if (one_cycle[combination][half] == 0) begin
+            fail($sformatf("no one-cycle pause from an %s clk edge, with band_ready rising as the band's last line ended, was checked with lane %0d %0d cycles late",
+                           (half == 0) ? "even" : "odd", GATE_LATE_LANES[combination % GATE_LANES],
+                           WAIT_LATENESS[combination / GATE_LANES]));
+          end
+        end
+      end
+      if (frame_pauses == 0 || reset_idle_cycles == 0) begin
+        fail($sformatf("band_wait was checked in %0d pauses before a frame's first band and %0d cycles after a reset",
+                       frame_pauses, reset_idle_cycles));
+      end
+      if (!wait_only && (drain_boundary_cycles == 0 || stalled_boundary_cycles == 0)) begin
+        fail($sformatf("band_wait was checked in %0d drain cycles between two bands of a frame and %0d cycles of a beat held there with every lane on time",
+                       drain_boundary_cycles, stalled_boundary_cycles));
+      end
+      $display("band waits at full rate: %0d bands inside frames, %0d without a pause, %0d after a pause of one cycle",
+               pauses_checked, bands_without_pause, pauses_one);
+      $display("band_wait low in %0d pauses before a frame's first band at full rate, %0d cycles after resets, %0d drain cycles (%0d between two bands of a frame), %0d cycles of a beat held between two bands with every lane on time",
+               frame_pauses, reset_idle_cycles, drain_cycles, drain_boundary_cycles, stalled_boundary_cycles);
+      $display("band_wait low as the readout restarted after %0d drains, high after %0d", drains_ended - drain_restarts,
+               drain_restarts);
+    end
+    if (wait_only) begin
+      if (errors == 0) begin
+        $display("PASS LANES=%0d: powerup and wait phases only, %0d lines checked", LANES, total_lines);
         $finish;
       end
       $display("FAIL LANES=%0d: %0d errors", LANES, errors);
