@@ -62,7 +62,7 @@ scan-shift: $(SCANSIM_DIR)/chains/scan_chains_pkg.sv
 
 # CLAMP SIMULATION
 
-CLAMP_PACKAGES := rtl/rip_pkg.sv model/rip_model_pkg.sv tb/rip_bench_pkg.sv
+CLAMP_PACKAGES := rtl/rip_pkg.sv $(BENCH_MODEL) $(BENCH_PACKAGE)
 
 $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv: $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED) scripts/clamp_probes.py $(SCANSIM_READER)
 	mkdir -p $(@D)
@@ -70,7 +70,7 @@ $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv: $(SCANSIM_NETLIST) $(SCANSIM_SWITCHED)
 	    || { cat $(@D)/probes.log; exit 1; }
 	tail -n 1 $(@D)/probes.log
 
-clamp-sim: $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv
+clamp-sim: $(SCANSIM_DIR)/clamp/clamp_probes_pkg.sv $(BENCH)/done
 	$(call scansim_run,$(<D),clamp_sim_tb,$(CLAMP_PACKAGES) $<,tests/scan/clamp_sim_tb.sv,CLAMP)
 
 # BAD INPUT
@@ -91,7 +91,7 @@ $(CLAMP_BAD_DIR)/clamp_probes_pkg.sv: $(CLAMP_BAD_DIR)/netlist.v $(SCANSIM_SWITC
 	    || { cat $(@D)/probes.log; exit 1; }
 	tail -n 1 $(@D)/probes.log
 
-clamp-sim-bad: $(CLAMP_BAD_DIR)/clamp_probes_pkg.sv
+clamp-sim-bad: $(CLAMP_BAD_DIR)/clamp_probes_pkg.sv $(BENCH)/done
 	printf '%s\n' $(CLAMP_PACKAGES) $< $(<D)/netlist.v $(SCANSIM_MODELS) tests/scan/clamp_sim_tb.sv > $(<D)/files.f
 	poppy sim -f $(<D)/files.f -I $(<D) --top clamp_sim_tb $(SCANSIM_OPTIONS) > $(<D)/sim.log 2>&1; status=$$?; \
 	    grep -m 5 'CLAMP FAIL' $(<D)/sim.log; \
@@ -119,7 +119,7 @@ $(CLAMP_MASK_DIR)/clamp_probes_pkg.sv: $(CLAMP_MASK_DIR)/netlist.v $(SCANSIM_SWI
 	    || { cat $(@D)/probes.log; exit 1; }
 	tail -n 1 $(@D)/probes.log
 
-clamp-sim-mask-bad: $(CLAMP_MASK_DIR)/clamp_probes_pkg.sv
+clamp-sim-mask-bad: $(CLAMP_MASK_DIR)/clamp_probes_pkg.sv $(BENCH)/done
 	printf '%s\n' $(CLAMP_PACKAGES) $< $(<D)/netlist.v $(SCANSIM_MODELS) tests/scan/clamp_sim_tb.sv > $(<D)/files.f
 	poppy sim -f $(<D)/files.f -I $(<D) --top clamp_sim_tb $(SCANSIM_OPTIONS) > $(<D)/sim.log 2>&1; status=$$?; \
 	    grep -m 5 'CLAMP FAIL' $(<D)/sim.log; \

@@ -6,7 +6,7 @@ TEST ?= workload
 SIM_TESTS := workload reset_core reset_reg reset_min power backpressure overflow edges frames commands light registers
 
 SIM_RTL := rtl/rip_pkg.sv $(filter-out rtl/rip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_BENCH := model/rip_model_pkg.sv tb/rip_bench_pkg.sv tb/epidote_rip_tb.sv
+SIM_BENCH := $(BENCH_MODEL) $(BENCH_PACKAGE) $(BENCH_TOP)
 SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_SRAM_MODELS := $(addprefix $(SIM_SRAMS)/,RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -42,8 +42,8 @@ sim-all: $(SIM_DIR)/files.f
 
 # REFERENCE MODEL
 
-model-check:
+model-check: $(BENCH)/done
 	mkdir -p $(SIM_DIR)
-	poppy sim rtl/rip_pkg.sv model/rip_model_pkg.sv tests/unit/model/rip_model_check.sv --top rip_model_check \
+	poppy sim rtl/rip_pkg.sv $(BENCH_MODEL) tests/unit/model/rip_model_check.sv --top rip_model_check \
 	    > $(SIM_DIR)/model_check.log 2>&1; \
 	status=$$?; cat $(SIM_DIR)/model_check.log; test $$status -eq 0
