@@ -72,9 +72,10 @@ module epidote_rip #(
   logic         core_pix_tuser;
   logic         core_idle;
   logic         core_rendering;
-  logic         core_record_overflow;
+  logic         core_record_overflow_event;
   logic         core_span_overflow;
-  logic         core_frame_abort;
+  logic         core_span_overflow_event;
+  logic         core_frame_abort_event;
   logic [12:0]  core_overflow_line;
   logic [15:0]  core_dropped_beats;
   logic [15:0]  core_frame_count;
@@ -134,9 +135,10 @@ module epidote_rip #(
     .core_pix_tuser       (core_pix_tuser),
     .core_idle            (core_idle),
     .core_rendering       (core_rendering),
-    .core_record_overflow (core_record_overflow),
+    .core_record_overflow_event (core_record_overflow_event),
     .core_span_overflow   (core_span_overflow),
-    .core_frame_abort     (core_frame_abort),
+    .core_span_overflow_event (core_span_overflow_event),
+    .core_frame_abort_event (core_frame_abort_event),
     .core_overflow_line   (core_overflow_line),
     .core_dropped_beats   (core_dropped_beats),
     .core_frame_count     (core_frame_count),
@@ -167,9 +169,10 @@ module epidote_rip #(
     .drain_req       (core_drain_req),
     .core_idle       (core_idle),
     .rendering       (core_rendering),
-    .record_overflow (core_record_overflow),
+    .record_overflow_event (core_record_overflow_event),
     .span_overflow   (core_span_overflow),
-    .frame_abort     (core_frame_abort),
+    .span_overflow_event (core_span_overflow_event),
+    .frame_abort_event (core_frame_abort_event),
     .overflow_line   (core_overflow_line),
     .dropped_beats   (core_dropped_beats),
     .frame_count     (core_frame_count),

@@ -63,9 +63,10 @@ module rip_aon #(
   input  logic         core_pix_tuser,
   input  logic         core_idle,
   input  logic         core_rendering,
-  input  logic         core_record_overflow,
+  input  logic         core_record_overflow_event,
   input  logic         core_span_overflow,
-  input  logic         core_frame_abort,
+  input  logic         core_span_overflow_event,
+  input  logic         core_frame_abort_event,
   input  logic [12:0]  core_overflow_line,
   input  logic [15:0]  core_dropped_beats,
   input  logic [15:0]  core_frame_count,
@@ -73,7 +74,7 @@ module rip_aon #(
   input  logic         core_band_wait
 );
 
-  localparam int STATUS_WIDTH = 60;
+  localparam int STATUS_WIDTH = 61;
 
   logic                    clk_rst_n;               // clk domain, synchronized
   logic                    reg_domain_rst_n;        // reg_clk domain, synchronized
@@ -90,9 +91,10 @@ module rip_aon #(
 
   logic                    idle_clamped;
   logic                    rendering_clamped;
-  logic                    record_overflow_clamped;
+  logic                    record_overflow_event_clamped;
   logic                    span_overflow_clamped;
-  logic                    frame_abort_clamped;
+  logic                    span_overflow_event_clamped;
+  logic                    frame_abort_event_clamped;
   logic [12:0]             overflow_line_clamped;
   logic [15:0]             dropped_beats_clamped;
   logic [15:0]             frame_count_clamped;
@@ -189,9 +191,10 @@ module rip_aon #(
     .core_running    (core_rst_n),
     .core_idle       (idle_clamped),
     .rendering       (rendering_clamped),
-    .record_overflow (record_overflow_clamped),
+    .record_overflow_event (record_overflow_event_clamped),
     .span_overflow   (span_overflow_clamped),
-    .frame_abort     (frame_abort_clamped),
+    .span_overflow_event (span_overflow_event_clamped),
+    .frame_abort_event (frame_abort_event_clamped),
     .overflow_line   (overflow_line_clamped),
     .dropped_beats   (dropped_beats_clamped),
     .frame_count     (frame_count_clamped),
@@ -253,9 +256,10 @@ module rip_aon #(
   // STATUS CLAMPS
   assign status_raw = {core_idle,
                        core_rendering,
-                       core_record_overflow,
+                       core_record_overflow_event,
                        core_span_overflow,
-                       core_frame_abort,
+                       core_span_overflow_event,
+                       core_frame_abort_event,
                        core_overflow_line,
                        core_dropped_beats,
                        core_frame_count,
@@ -271,9 +275,10 @@ module rip_aon #(
 
   assign {idle_clamped,
           rendering_clamped,
-          record_overflow_clamped,
+          record_overflow_event_clamped,
           span_overflow_clamped,
-          frame_abort_clamped,
+          span_overflow_event_clamped,
+          frame_abort_event_clamped,
           overflow_line_clamped,
           dropped_beats_clamped,
           frame_count_clamped,

@@ -29,9 +29,10 @@ module rip_core #(
   // STATUS
   output logic         core_idle,
   output logic         rendering,
-  output logic         record_overflow,
+  output logic         record_overflow_event,     // pulses of two cycles, which reg_clk sees once
   output logic         span_overflow,
-  output logic         frame_abort,
+  output logic         span_overflow_event,
+  output logic         frame_abort_event,
   output logic [12:0]  overflow_line,
   output logic [15:0]  dropped_beats,
   output logic [15:0]  frame_count,
@@ -81,7 +82,6 @@ module rip_core #(
   rip_pkg::lane_msg_t      msg;
   logic                    msg_negative;
   logic [LANES-1:0]        msg_ready;
-  logic                    dispatch_busy;
 
   // LANES TO EXPANDER
   logic [LANES-1:0]        lane_ready;
@@ -98,11 +98,17 @@ module rip_core #(
   logic [LANES-1:0]        lane_release;
   logic [LANES-1:0]        lane_overflow;
   logic [LANES-1:0][12:0]  lane_overflow_line;
-  logic [LANES-1:0]        lane_busy;
 
   // EXPANDER STATUS
   logic                    expander_idle;
   logic                    expander_streaming;
+  logic                    expander_frame_sent;
+
+  // EVENTS
+  logic                    intake_frame_end;
+  logic                    intake_record_overflow;
+  logic                    intake_frame_abort;
+  logic [LANES-1:0]        lane_overflow_event;
 
   // INTAKE
   rip_intake #(
@@ -140,8 +146,9 @@ module rip_core #(
     .band_valid_clear       (band_valid_clear),
     .band_valid_set         (band_valid_set),
     .intake_band_valid      (intake_band_valid),
-    .record_overflow        (record_overflow),
-    .frame_abort            (frame_abort),
+    .record_overflow_event  (intake_record_overflow),
+    .frame_abort_event      (intake_frame_abort),
+    .frame_end              (intake_frame_end),
     .dropped_beats          (dropped_beats),
     .record_count           (record_count)
   );
@@ -204,7 +211,7 @@ module rip_core #(
     .msg                     (msg),
     .msg_negative            (msg_negative),
     .msg_ready               (msg_ready),
-    .busy                    (dispatch_busy)
+    .busy                    ()
   );
 
   // LANES
@@ -229,8 +236,9 @@ module rip_core #(
       .exp_rdata      (lane_rdata[i]),
       .exp_release    (lane_release[i]),
       .overflow       (lane_overflow[i]),
+      .overflow_event (lane_overflow_event[i]),
       .overflow_line  (lane_overflow_line[i]),
-      .busy           (lane_busy[i])
+      .busy           ()
     );
   end
 
@@ -259,7 +267,8 @@ module rip_core #(
     .idle            (expander_idle),
     .frame_count     (frame_count),
     .streaming       (expander_streaming),
-    .band_wait       (band_wait)
+    .band_wait       (band_wait),
+    .frame_sent      (expander_frame_sent)
   );
 
   // SPAN OVERFLOW TREE
@@ -269,10 +278,12 @@ module rip_core #(
   localparam int NODES = 2 * LANES - 1;
 
   logic        node_flag [NODES];
+  logic        node_event [NODES];
   logic [12:0] node_line [NODES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_leaf
     assign node_flag[LANES - 1 + i] = lane_overflow[i];
+    assign node_event[LANES - 1 + i] = lane_overflow_event[i];
     assign node_line[LANES - 1 + i] = lane_overflow_line[i];
   end
 
@@ -292,9 +303,11 @@ module rip_core #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         node_flag[node] <= 1'b0;
+        node_event[node] <= 1'b0;
         node_line[node] <= 13'd0;
       end else begin
         node_flag[node] <= flag_left | flag_right;
+        node_event[node] <= node_event[2 * node + 1] | node_event[2 * node + 2];
         if (take_left) begin
           node_line[node] <= line_left;
         end else if (flag_right) begin
@@ -309,14 +322,49 @@ module rip_core #(
   assign span_overflow = node_flag[0];
   assign overflow_line = node_line[0];
 
+  // EVENTS TO THE REGISTER PORT
+  // Each event is a pulse of one cycle, stretched by one cycle before it crosses, since reg_clk
+  // samples every other clk edge.
+  logic record_overflow_last;
+  logic span_overflow_last;
+  logic frame_abort_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_overflow_last <= 1'b0;
+      span_overflow_last <= 1'b0;
+      frame_abort_last <= 1'b0;
+    end else begin
+      record_overflow_last <= intake_record_overflow;
+      span_overflow_last <= node_event[0];
+      frame_abort_last <= intake_frame_abort;
+    end
+  end
+
+  assign record_overflow_event = intake_record_overflow | record_overflow_last;
+  assign span_overflow_event = node_event[0] | span_overflow_last;
+  assign frame_abort_event = intake_frame_abort | frame_abort_last;
+
   // ACTIVITY
+  // A frame renders from the cycle after its last beat is taken until the cycle after its last beat
+  // is sent. Frames in flight are counted, since the next frame may end before this one is sent.
+  logic       frame_sent;
+  logic [3:0] frames_rendering;
+  logic [3:0] frames_rendering_next;
+
+  assign frames_rendering_next = frames_rendering + 4'(intake_frame_end) - 4'(frame_sent);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_idle <= 1'b0;
       rendering <= 1'b0;
+      frame_sent <= 1'b0;
+      frames_rendering <= 4'd0;
     end else begin
       core_idle <= expander_idle;
-      rendering <= dispatch_busy | (|lane_busy) | expander_streaming;
+      frame_sent <= expander_frame_sent;
+      frames_rendering <= frames_rendering_next;
+      rendering <= (frames_rendering_next != 4'd0);
     end
   end
 

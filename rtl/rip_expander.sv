@@ -29,7 +29,8 @@ module rip_expander #(
   output logic                   idle,
   output logic [15:0]            frame_count,
   output logic                   streaming,
-  output logic                   band_wait
+  output logic                   band_wait,
+  output logic                   frame_sent                 // a frame's last beat accepted
 );
 
   // FETCH
@@ -394,6 +395,7 @@ module rip_expander #(
   logic [15:0] frame_count_next;                        // frame_count + 1
 
   assign streaming = (frames_open != 2'd0);
+  assign frame_sent = frame_done;
   assign idle = !read_active && !select_valid && !window_valid && !beat_valid && !prefix_valid && !output_busy;
 
   // The count loads an increment made a cycle ahead, so that pix_tready, which arrives late in the

@@ -32,8 +32,9 @@ module rip_intake #(parameter int LANES = 8) (
   output logic        band_valid_clear,
   output logic        band_valid_set,              // marks intake_table_band
   input  logic        intake_band_valid,           // flag of intake_table_band
-  output logic        record_overflow,
-  output logic        frame_abort,
+  output logic        record_overflow_event,       // pulse: the frame's first record dropped for a full store
+  output logic        frame_abort_event,           // pulse: a frame dropped or ended with a half record
+  output logic        frame_end,                   // pulse: a frame's last beat has been taken
   output logic [15:0] dropped_beats,
   output logic [9:0]  record_count
 );
@@ -145,6 +146,7 @@ module rip_intake #(parameter int LANES = 8) (
   logic [12:0] clipped_last_line;
   logic [12:0] height;
   logic        links_idle;
+  logic        record_overflow;                    // the frame has dropped a record for a full store
 
   assign frame_last_line = 13'({frame_bands_m1_latched, {BAND_SHIFT{1'b1}}});
 
@@ -164,7 +166,8 @@ module rip_intake #(parameter int LANES = 8) (
       dropped_beats <= '0;
       record_count <= '0;
       record_overflow <= 1'b0;
-      frame_abort <= 1'b0;
+      record_overflow_event <= 1'b0;
+      frame_abort_event <= 1'b0;
       closing <= 1'b0;
       frame_ready <= 1'b0;
     end else begin
@@ -172,19 +175,20 @@ module rip_intake #(parameter int LANES = 8) (
         dropped_beats <= dropped_beats + 16'd1;
       end
 
+      // Each abort is an event of its own, so that an abort that follows an abort is reported.
+      frame_abort_event <= in_abort;
+      record_overflow_event <= 1'b0;
+
       if (in_start) begin
         record_count <= '0;
         record_overflow <= 1'b0;
-        frame_abort <= in_abort;
       end else begin
-        if (in_abort) begin
-          frame_abort <= 1'b1;
-        end
         if (in_second && record_keep) begin
           record_count <= record_count + 10'd1;
         end
         if (in_second && record_storable && !record_keep) begin
           record_overflow <= 1'b1;
+          record_overflow_event <= !record_overflow;
         end
       end
 
@@ -203,6 +207,7 @@ module rip_intake #(parameter int LANES = 8) (
   end
 
   assign frame_records = record_count;
+  assign frame_end = in_end;
 
   // RECORD CHECKS
   logic [12:0] first_line;

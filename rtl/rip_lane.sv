@@ -22,6 +22,7 @@ module rip_lane #(
   input  logic        exp_release,                  // one-cycle pulse
   // STATUS
   output logic        overflow,                     // a span was dropped in the current frame
+  output logic        overflow_event,               // pulse: the first such span
   output logic [12:0] overflow_line,                // lowest such line
   output logic        busy                          // a message is queued or being merged
 );
@@ -152,6 +153,7 @@ module rip_lane #(
     .write_addr      (merge_write_addr),
     .write_data      (merge_write_data),
     .overflow        (overflow),
+    .overflow_event  (overflow_event),
     .overflow_line   (overflow_line),
     .busy            (merge_busy)
   );

@@ -31,6 +31,7 @@ module rip_lane_merge #(
   output rip_pkg::span_t write_data,
   // STATUS
   output logic        overflow,
+  output logic        overflow_event,                 // pulse: the frame's first span dropped here
   output logic [12:0] overflow_line,
   output logic        busy
 );
@@ -267,17 +268,24 @@ module rip_lane_merge #(
   assign count_value = write_index[6] ? 7'd64 : write_index + 7'(out_valid);
 
   // OVERFLOW
+  // The level holds for the frame. The event marks its rise, so that a frame that overflows after
+  // one that did is reported although the level of the lanes together may never fall between them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
       overflow_line <= 13'd0;
-    end else if (job_take && job_frame_start) begin
-      overflow <= 1'b0;
-      overflow_line <= 13'd0;
-    end else if (out_valid && write_index[6]) begin
-      overflow <= 1'b1;
-      if (!overflow || line_number < overflow_line) begin
-        overflow_line <= line_number;
+      overflow_event <= 1'b0;
+    end else begin
+      overflow_event <= 1'b0;
+      if (job_take && job_frame_start) begin
+        overflow <= 1'b0;
+        overflow_line <= 13'd0;
+      end else if (out_valid && write_index[6]) begin
+        overflow <= 1'b1;
+        overflow_event <= !overflow;
+        if (!overflow || line_number < overflow_line) begin
+          overflow_line <= line_number;
+        end
       end
     end
   end

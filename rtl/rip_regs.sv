@@ -41,9 +41,10 @@ module rip_regs #(
   input  logic        core_running,                 // synchronized core reset, high when released
   input  logic        core_idle,
   input  logic        rendering,
-  input  logic        record_overflow,
+  input  logic        record_overflow_event,        // pulses of two clk cycles
   input  logic        span_overflow,
-  input  logic        frame_abort,
+  input  logic        span_overflow_event,
+  input  logic        frame_abort_event,
   input  logic [12:0] overflow_line,
   input  logic [15:0] dropped_beats,
   input  logic [15:0] frame_count,
@@ -81,8 +82,17 @@ module rip_regs #(
   logic [5:0]  irq_set;
   logic [5:0]  irq_clear;
 
+  logic        aw_take;
+  logic        w_take;
+  logic        aw_held;                               // an address taken alone, waiting for its data
+  logic        w_held;                                // data taken alone, waiting for its address
+  logic [9:0]  aw_index_held;
+  logic [7:0]  w_data_held;
+  logic        w_strobe_held;
   logic        write_accept;
   logic [9:0]  write_index;
+  logic [7:0]  write_data;
+  logic        write_strobe;
   logic        write_mapped;
   logic        read_accept;
   logic [31:0] read_value;
@@ -91,18 +101,16 @@ module rip_regs #(
   logic        core_valid;
   logic        live_idle;
   logic        live_rendering;
-  logic        live_record_overflow;
+  logic        live_record_overflow_event;
   logic        live_span_overflow;
-  logic        live_frame_abort;
+  logic        live_span_overflow_event;
+  logic        live_frame_abort_event;
   logic        live_band_wait;
   logic [12:0] live_overflow_line;
   logic [15:0] live_dropped_beats;
   logic [15:0] live_frame_count;
   logic [9:0]  live_record_count;
 
-  logic        previous_record_overflow;
-  logic        previous_span_overflow;
-  logic        previous_frame_abort;
   logic [15:0] previous_frame_count;
   logic        frame_count_primed;
 
@@ -115,9 +123,10 @@ module rip_regs #(
   assign core_valid = core_running & rail_present;
   assign live_idle = core_idle & core_valid;
   assign live_rendering = rendering & core_valid;
-  assign live_record_overflow = record_overflow & core_valid;
+  assign live_record_overflow_event = record_overflow_event & core_valid;
   assign live_span_overflow = span_overflow & core_valid;
-  assign live_frame_abort = frame_abort & core_valid;
+  assign live_span_overflow_event = span_overflow_event & core_valid;
+  assign live_frame_abort_event = frame_abort_event & core_valid;
   assign live_band_wait = band_wait & core_valid;
   assign live_overflow_line = overflow_line & {13{core_valid}};
   assign live_dropped_beats = dropped_beats & {16{core_valid}};
@@ -125,10 +134,39 @@ module rip_regs #(
   assign live_record_count = record_count & {10{core_valid}};
 
   // WRITE CHANNEL
-  assign reg_awready = reg_rst_n & ~reg_bvalid;
-  assign reg_wready = reg_rst_n & ~reg_bvalid;
-  assign write_accept = reg_awvalid & reg_wvalid & reg_awready;
-  assign write_index = reg_awaddr[11:2];
+  // Each channel is taken when it is offered. One that comes alone is held, and its ready stays low,
+  // until the other arrives; the write is then accepted. The readies come from registers alone.
+  assign reg_awready = reg_rst_n & ~reg_bvalid & ~aw_held;
+  assign reg_wready = reg_rst_n & ~reg_bvalid & ~w_held;
+  assign aw_take = reg_awvalid & reg_awready;
+  assign w_take = reg_wvalid & reg_wready;
+  assign write_accept = (aw_take | aw_held) & (w_take | w_held);
+  assign write_index = aw_held ? aw_index_held : reg_awaddr[11:2];
+  assign write_data = w_held ? w_data_held : reg_wdata[7:0];
+  assign write_strobe = w_held ? w_strobe_held : reg_wstrb[0];
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      aw_held <= 1'b0;
+      w_held <= 1'b0;
+      aw_index_held <= 10'd0;
+      w_data_held <= 8'd0;
+      w_strobe_held <= 1'b0;
+    end else if (write_accept) begin
+      aw_held <= 1'b0;
+      w_held <= 1'b0;
+    end else begin
+      if (aw_take) begin
+        aw_held <= 1'b1;
+        aw_index_held <= reg_awaddr[11:2];
+      end
+      if (w_take) begin
+        w_held <= 1'b1;
+        w_data_held <= reg_wdata[7:0];
+        w_strobe_held <= reg_wstrb[0];
+      end
+    end
+  end
   assign write_mapped = (write_index == ADDR_CTRL)
                       | (write_index == ADDR_FRAME_BANDS)
                       | (write_index == ADDR_IRQ_STATUS)
@@ -154,35 +192,27 @@ module rip_regs #(
       ctrl_negative <= 1'b0;
       frame_bands_m1 <= 8'hFF;
       irq_enable <= 6'd0;
-    end else if (write_accept && reg_wstrb[0]) begin
+    end else if (write_accept && write_strobe) begin
       if (write_index == ADDR_CTRL) begin
-        ctrl_power <= reg_wdata[0];
-        ctrl_enable <= reg_wdata[1];
-        ctrl_negative <= reg_wdata[2];
+        ctrl_power <= write_data[0];
+        ctrl_enable <= write_data[1];
+        ctrl_negative <= write_data[2];
       end
       if (write_index == ADDR_FRAME_BANDS) begin
-        frame_bands_m1 <= reg_wdata[7:0];
+        frame_bands_m1 <= write_data[7:0];
       end
       if (write_index == ADDR_IRQ_ENABLE) begin
-        irq_enable <= reg_wdata[5:0];
+        irq_enable <= write_data[5:0];
       end
     end
   end
 
-  // EDGE DETECTION
-  // The previous samples reset to 1, so that a flag still high across a
-  // reset of the register domain alone does not look like a new rising edge.
+  // FRAME COUNT CHANGE
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      previous_record_overflow <= 1'b1;
-      previous_span_overflow <= 1'b1;
-      previous_frame_abort <= 1'b1;
       previous_frame_count <= 16'd0;
       frame_count_primed <= 1'b0;
     end else begin
-      previous_record_overflow <= live_record_overflow;
-      previous_span_overflow <= live_span_overflow;
-      previous_frame_abort <= live_frame_abort;
       previous_frame_count <= live_frame_count;
       frame_count_primed <= 1'b1;
     end
@@ -191,15 +221,16 @@ module rip_regs #(
   assign irq_set[IRQ_FRAME_DONE] = frame_count_primed
                                  & (live_frame_count != previous_frame_count)
                                  & (live_frame_count != 16'd0);
-  assign irq_set[IRQ_RECORD_OVERFLOW] = live_record_overflow & ~previous_record_overflow;
-  assign irq_set[IRQ_SPAN_OVERFLOW] = live_span_overflow & ~previous_span_overflow;
-  assign irq_set[IRQ_FRAME_ABORT] = live_frame_abort & ~previous_frame_abort;
+  // The core's events are pulses of two clk cycles, so each is sampled at one reg_clk edge.
+  assign irq_set[IRQ_RECORD_OVERFLOW] = live_record_overflow_event;
+  assign irq_set[IRQ_SPAN_OVERFLOW] = live_span_overflow_event;
+  assign irq_set[IRQ_FRAME_ABORT] = live_frame_abort_event;
   assign irq_set[IRQ_SUPPLY_FAULT] = supply_fault;
   assign irq_set[IRQ_BAND_LATE] = live_band_wait;
 
   // INTERRUPT STATUS
   // A set and a clear in the same cycle leave the bit set.
-  assign irq_clear = (write_accept && reg_wstrb[0] && write_index == ADDR_IRQ_STATUS) ? reg_wdata[5:0] : 6'd0;
+  assign irq_clear = (write_accept && write_strobe && write_index == ADDR_IRQ_STATUS) ? write_data[5:0] : 6'd0;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin

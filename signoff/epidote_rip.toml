@@ -46,3 +46,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/band_late_set_on_backpressure.patch"
 fails = "bench"
+
+# Three faulty variants that give release 3.1's behaviour at the ports back, each of which the bench
+# must catch: a write channel offered alone and dropped, an abort after an abort left unreported, and
+# rendering that falls between a band's build and its first line.
+
+[[fault]]
+patch = "tests/cases/faults/write_channel_alone_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/abort_after_abort_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/rendering_gap.patch"
+fails = "bench"
