@@ -466,12 +466,13 @@ check-spares-cases: check-spares $(SPARE_CASE_NAMES:%=$(SPARE_CASES)/%.log)
 	@echo "check-spares-cases: $(words $(SPARE_CASE_NAMES)) bad inputs failed as expected, the final layout passed"
 
 own-checks: check-floorplan check-domains check-domains-cases check-clocks check-tm2 check-bus-wires check-spares \
-    check-spares-cases switched-cells gatesim equiv scan-shift clamp-sim clamp-sim-mask-bad kit-timing
+    check-spares-cases switched-cells gatesim equiv scan-shift clamp-sim clamp-sim-mask-bad kit-timing kit-timing-case
 
 # TIMING WITH BOTH REVISIONS OF THE CELL VIEWS
 # Sign-off times the cells with the flow platform's copy of their views (0.1.3). A chip flow reads the
 # kit's own, a newer revision (0.1.4), so every mode is timed with both at the slow and fast corners, on
-# sign-off's extraction, one mode and corner a session as sign-off does. Any negative slack fails.
+# sign-off's extraction, one mode and corner a session as sign-off does. Setup is judged at the slow
+# corner and hold at both, and any negative slack fails.
 
 .PHONY: kit-timing
 
@@ -490,6 +491,13 @@ $(KIT_TIMING)/%.txt: $(FINAL_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/co
 kit-timing: $(foreach scene,$(KIT_SCENES),$(KIT_TIMING)/$(scene).txt) scripts/kit_timing_table.py
 	cat $(filter %.txt,$^) > $(KIT_TIMING)/all.txt
 	/usr/bin/python3 scripts/kit_timing_table.py $(KIT_TIMING)/all.txt
+
+# The table's bad input: hand-written slacks with one hold miss at the slow corner with the kit's views.
+.PHONY: kit-timing-case
+
+kit-timing-case: scripts/kit_timing_table.py tests/cases/kit_timing/slow_kit_hold_miss.txt
+	! /usr/bin/python3 scripts/kit_timing_table.py tests/cases/kit_timing/slow_kit_hold_miss.txt > $(BUILD)/kit_timing_case.log 2>&1
+	tail -n 1 $(BUILD)/kit_timing_case.log | grep -x 'kit_timing: FAIL, func hold -0.012 ns at slow_kit'
 
 # TIMER CORRELATION
 # The flow's timer on sign-off's extraction of the last stage, one mode and corner a session, beside

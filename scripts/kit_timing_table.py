@@ -4,8 +4,9 @@ import sys
 
 MODES = ("func", "standby", "shift")
 CORNERS = ("slow", "fast", "slow_kit", "fast_kit")
-SETUP = ("slow", "slow_kit")
-HOLD = ("fast", "fast_kit")
+# Setup binds at the slow corner, hold at both
+COLUMNS = (("setup", "slow"), ("hold", "slow"), ("hold", "fast"),
+           ("setup", "slow_kit"), ("hold", "slow_kit"), ("hold", "fast_kit"))
 
 
 def main():
@@ -25,16 +26,14 @@ def main():
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    print("   * - Mode\n     - Setup, slow\n     - Hold, fast\n     - Setup, slow_kit\n     - Hold, fast_kit")
+    print("   * - Mode" + "".join(f"\n     - {check.capitalize()}, {corner}" for check, corner in COLUMNS))
     misses = []
     for mode in MODES:
         row = []
-        for setup_corner, hold_corner in zip(SETUP, HOLD):
-            setup = slacks[(mode, setup_corner)][0]
-            hold = slacks[(mode, hold_corner)][1]
-            row += [setup, hold]
-            misses += [f"{mode} setup {setup:+.3f} ns at {setup_corner}"] * (setup < 0)
-            misses += [f"{mode} hold {hold:+.3f} ns at {hold_corner}"] * (hold < 0)
+        for check, corner in COLUMNS:
+            slack = slacks[(mode, corner)][0 if check == "setup" else 1]
+            row.append(slack)
+            misses += [f"{mode} {check} {slack:+.3f} ns at {corner}"] * (slack < 0)
         print(f"   * - {mode}" + "".join(f"\n     - {slack:+.3f}" for slack in row))
     print()
     if misses:
