@@ -32,7 +32,7 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
    * - DR-4
      - A toggle command flop in ``rip_regs`` and its copy in the core are cleared by different resets. After either reset alone, or a power cycle, the two disagree and the core runs a command that was not written, in the first cycle after the reset.
      - high
-     - Control from the register port to the core is a level. No toggle or pulse crosses between the clocks.
+     - Control from the register port to the core is a level. No toggle crosses between the clocks, and no pulse crosses towards the core.
      - ``+test=commands``
    * - DR-5
      - Closing the clamps combinationally on a fall of ``pwr_rail_good`` needs a path from a ``reg_clk`` input with 6.4 ns of external delay to ``clk`` outputs with 2.6 ns, which misses by 2.75 ns. A registered clamp lets undefined values out for up to one ``reg_clk`` period.

@@ -352,7 +352,7 @@ The repair times the new chain nets without their wires, so once extracted ``reg
 Routing and GDS
 ---------------
 
-Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. Setup is repaired on the global routes with a margin of 0.5 ns, because extraction read up to 0.8 ns worse than the global routes. Antenna diodes are placed next, then the design is legalized, routed again in full and repaired once more, and the nets that this repair changed are routed again. Fill cells alone fill the rows, since the kit's decap cells break its Metal1 rule M1.b. Detailed routing uses Metal1 to Metal5 and also cures the antenna faults of its own wires. The GDS merges the routed DEF with the kit's drawn cells and SRAMs in KLayout (``flow/merge_gds.py``). The pins land on datatype 2, the pin purpose of the kit's layer map.
+Global routing holds back 50% of Metal2, 30% of Metal3 and 15% of Metal4 and Metal5. Setup is repaired on the global routes with a margin of 0.5 ns, because extraction read up to 0.8 ns worse than the global routes. Antenna diodes are placed next, then the design is legalized, routed again in full and repaired once more, and the nets that this repair changed are routed again. Fill cells alone fill the rows, since the kit's decap cells break its Metal1 rule M1.b. Detailed routing uses Metal1 to Metal5 and also cures the antenna faults of its own wires. The GDS merges the routed DEF with the kit's drawn cells and SRAMs in KLayout (``flow/merge_gds.py``). The pins land on datatype 2, the pin purpose of the kit's layer map.
 
 .. list-table:: Routing of L19
    :header-rows: 1

@@ -129,7 +129,7 @@ Limits at the streams
 Some limits of the design reach past the block's ports, and the host or the modulator must allow for them:
 
 - A line holds 64 spans and a frame 512 records. Beyond that, spans or records are dropped and flagged in ``IRQ_STATUS`` (``SPAN_OVERFLOW``, ``RECORD_OVERFLOW``).
-- A dense pour builds slower than it streams. At eight lanes a band of 32 lines streams in 2,048 cycles, and beyond about 27 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). On the testbench's workload a band took 3,290 cycles on average (run S14). The modulator must buffer or accept the pauses, or the host must keep below that density.
+- A dense pour builds slower than it streams. At eight lanes a band of 32 lines streams in 2,048 cycles, and beyond about 27 clear cutouts per line ``pix_tvalid`` drops between bands until the lanes have finished (*Epidote-RIP specification*, Build time). That limit holds for cutouts that run across the band's lines. The lanes build at most four records apart, so cutouts one line high sent line after line fit only up to 7 per line, and up to 12 when the host sends the lines' records in turn. On the testbench's workload a band took 3,290 cycles on average (run S14). The modulator must buffer or accept the pauses. The host must keep below that density, and it should send the records of different lines in turn rather than line after line, since records that share no line may come in any order.
 - ``FRAME_DONE`` is set when ``FRAME_COUNT`` changes to a value other than 0, so no interrupt is raised for the frame that wraps the count to 0 (one in 65,536).
 
 Pins
@@ -512,7 +512,7 @@ The block asks for the switched rail with ``pwr_rail_on`` and watches it through
      - Board and chip
      - Time
    * - OFF
-     - Leaves for RAIL_UP and raises ``pwr_rail_on`` once ``CTRL.POWER`` is 1 and ``pwr_rail_good`` has been seen at 0 since the rail was last on.
+     - Leaves for RAIL_UP and raises ``pwr_rail_on`` once ``CTRL.POWER`` is 1 and ``pwr_rail_good`` was sampled 0 at a ``reg_clk`` edge after the one at which ``pwr_rail_on`` fell.
      - Rail off, ``pwr_rail_good`` at 0.
      -
    * - RAIL_UP
@@ -532,7 +532,7 @@ The block asks for the switched rail with ``pwr_rail_on`` and watches it through
      -
      - about 10 after the sampling edge (129 ns)
    * - DRAIN
-     - Entered when ``CTRL.POWER`` is cleared. Intake stops, and the expander finishes every line whose readout has begun. That is the line it is sending, and the next line as well when the request arrives in the last six beats of the current one.
+     - Entered when ``CTRL.POWER`` is cleared. Intake stops, and the expander finishes every line whose readout has begun. That is the line it is sending, and the next line as well when the request arrives in the last five beats (59 to 63) of the current one.
      - Keep the rail on. ``pix_tready`` decides how long the drain takes.
      - at most about 35 (70 ``clk`` cycles) with ``pix_tready`` high
    * - DOWN
@@ -575,7 +575,7 @@ Neighbor bus
 
 - ``bus_out_data`` and ``bus_out_valid`` equal ``bus_in_data`` and ``bus_in_valid`` two ``clk`` cycles earlier. The two stages of 257 bits are always-on and run on ``clk``.
 - Power-down, power-up, a supply fault and ``reg_rst_n`` don't disturb them. In standby the bus keeps passing words as long as ``VDD_AON`` and ``clk`` run, which the clamp simulation checks on L40 (run S14) over 400 ``reg_clk`` cycles with the switched domain unknown (*Epidote-RIP verification*, Clamp simulation).
-- ``rst_n`` clears the two valid bits and leaves the data bits unchanged. ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls until the fourth rising edge after it rises.
+- ``rst_n`` clears the two valid bits, and the data bits keep passing. ``bus_out_valid`` is 0 from the second rising ``clk`` edge after ``rst_n`` falls until the fourth rising edge after it rises.
 - Each side has a budget of 2.6 ns, and ``bus_out`` drives 20 fF. The pins stand on the same Metal3 tracks on both edges (see Pins).
 - The repeaters on the ``bus_in`` wires are always-on cells in the channel, as the stages are. On L40 the worst bus input path, ``bus_in_data[132]`` into its first stage, has +0.340 ns of setup in ``standby`` at the slow corner (run S14).
 - The bus stages are flops of scan chain 16, so the bus does not pass words while the block is under scan test.

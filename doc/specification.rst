@@ -76,7 +76,7 @@ A record is 113 bits (1 + 2 x 13 + 2 x 21 + 2 x 22). It is stored as two 64-bit 
 
 The band table is one 256x32 SRAM with a head and a tail pointer (9 bits each) for each of the 256 bands. Because the macro holds unknown data after power-up and stale entries after a frame, 256 band-valid flags in registers mark the current entries. They are cleared at reset and at each frame start.
 
-Records are not freed one by one. The next frame is taken only once the dispatcher has read the last band of the current one, and its addresses start again at 0. The intake spends up to two cycles after each record linking it, so a record takes two to four cycles. With the host streaming at full rate, a full store of 512 records is taken in at most 2,048 cycles (13.2 us).
+Records are not freed one by one. The next frame is taken only once the dispatcher has read the last band of the current one, and its addresses start again at 0. The intake holds ``obj_tready`` low for one cycle after each record while it links it, so a record takes three cycles at full rate, and a full store of 512 records is taken in 1,536 cycles (9.9 us).
 
 Dispatch
 ~~~~~~~~
@@ -123,7 +123,9 @@ Build time
 
 A record costs a lane ``n + 4`` cycles on each of its lines on which it has a non-empty span, where ``n`` is the number of spans stored on that line before the merge, and one cycle on each of its other lines. The band's closing marker costs two cycles more. The lane's unit testbench checks this cost for every band it builds.
 
-A band of 32 lines streams in 2,048 cycles at ``LANES`` = 8, and each lane builds its four lines in that time, so it has 512 cycles per line. A dark pour followed by ``c`` clear cutouts on a line costs ``4 + c(c + 1)/2 + 4c`` cycles, since the ``j``-th cutout finds ``j`` spans. That fits 512 cycles up to ``c`` = 27 (490 cycles). A pour with more than about 27 cutouts per line therefore builds slower than it streams, and the stream pauses between bands until the slowest lane is done. At ``LANES`` = 4 a band streams in 1,024 cycles, and the limit is 18 cutouts.
+The lanes do not build independently. The dispatcher sends each record to every lane's queue at once and waits while any queue is full. A queue holds four records, so no lane runs more than four records ahead of the slowest, and a band takes between the largest of the lanes' own sums and the sum over its records of each record's largest lane cost (*Epidote-RIP interface*, Throughput). The two bounds agree for records that cover every lane.
+
+A band of 32 lines streams in 2,048 cycles at ``LANES`` = 8. For records that cover every lane, each lane builds its four lines in that time, so it has 512 cycles per line. A dark pour followed by ``c`` clear cutouts on a line costs ``4 + c(c + 1)/2 + 4c`` cycles, since the ``j``-th cutout finds ``j`` spans. That fits 512 cycles up to ``c`` = 27 (490 cycles). A pour with more than about 27 cutouts per line therefore builds slower than it streams, and the stream pauses between bands until the slowest lane is done. At ``LANES`` = 4 a band streams in 1,024 cycles, and the limit is 18 cutouts. These limits hold for a pour and cutouts that each run across the band's lines, and in our runs 28 and 19 such cutouts pause the stream. Cutouts one line high load one lane each. Sent line after line they fit only up to 7 per line at either lane count, and sent with the lines in turn up to 12 per line at eight lanes and 10 at four, since each of them still costs every lane a cycle on each of its four lines.
 
 The merge rate of one stored span per cycle is required, so we keep it and accept the pause. ``line_cycles`` stays at 64, and the workload run records ``band_cycles``. On the peak workload (about 62 cutouts per line) a lane needs about 8,800 cycles per band.
 
@@ -198,7 +200,7 @@ Clocks and resets
 
 ``clk`` and ``reg_clk`` are created on their ports and timed together, with no clock groups. Every ``reg_clk`` edge coincides with a ``clk`` edge, so a path from ``clk`` to ``reg_clk`` is launched at most one ``clk`` period before its capture, and a path from ``reg_clk`` to ``clk`` is captured at the next ``clk`` edge. Both directions are ordinary paths of one ``clk`` period (6.451 ns), and hold is checked at the shared edge. The path from ``CTRL.NEGATIVE`` to the intake's latch is one of them, as the path from ``FRAME_BANDS`` is.
 
-Control from the register port to the core is a level (``ENABLE``, ``NEGATIVE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), and status returns as levels that ``reg_clk`` samples. No toggle or pulse crosses, so a reset of either side alone cannot make the other act on a command twice.
+Control from the register port to the core is a level (``ENABLE``, ``NEGATIVE``, ``FRAME_BANDS``, the drain request, the clock enable and the core reset), and status returns as levels that ``reg_clk`` samples. The core's events (an abort, a record overflow, a span overflow) return as pulses stretched to two ``clk`` cycles, which ``reg_clk`` samples exactly once. No toggle crosses, and no pulse crosses towards the core, so a reset of either side alone cannot make the other act on a command twice.
 
 The switched clock is gated by ``sg13g2_slgcp_1`` behind ``rip_clock_gate``. Its enable is the sequencer's register or ``test_mode``, and its test enable is ``scan_en``.
 
@@ -270,7 +272,7 @@ The sequencer runs on ``reg_clk`` with the states of the interface (Power sequen
 - Power-up opens the clamps one cycle before it releases the core reset (UNCLAMP before RUN), so the ports first show the core's reset values.
 - A commanded power-down drains. In DRAIN the sequencer holds a drain request (a level), the intake stops, and the expander finishes the line it is sending through ``pix_tlast`` and then reports idle. Only then are the clamps closed (RUN, DRAIN, DOWN, OFF). DOWN keeps the clock running with the core in reset for four cycles before OFF stops the clock and drops ``pwr_rail_on``.
 - A supply fault or ``reg_rst_n`` closes the clamps at once, without a drain.
-- OFF is left only after ``pwr_rail_good`` has been seen low since the rail was last on, so a quick power cycle cannot start from a stale good.
+- OFF is left only after ``pwr_rail_good`` was sampled low at a ``reg_clk`` edge after the one at which ``pwr_rail_on`` fell, so a quick power cycle cannot start from a stale good.
 - No combinational path runs from ``pwr_rail_good`` to a port.
 - In ``test_mode``, which is taken from the port and not from a scanned register, ``pwr_rail_on`` is forced to 1 after its register, the clamps are held open, the clock gate passes the clock and the core reset follows the ``rst_n`` bypass.
 
