@@ -255,6 +255,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
 
+# INTAKE HOLD MARGIN
+# The intake's clock branch arrives late at the fast corner, and the route of this stage's hold cells
+# moves its leaf wires. On L48 and L49 the intake's stage-1 registers read 0.035 and 0.058 ns worse
+# after the route than estimated here, and missed hold with the kit's cell views. Their clock pins
+# carry the SRAMs' hold uncertainty too.
+
+set intake_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_core.u_intake.stage1_*$_DFF*} [$inst getName]]} {
+        lappend intake_clock_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+    }
+}
+set_clock_uncertainty -hold 0.15 [get_pins $intake_clock_pins]
+puts "eco: [llength $intake_clock_pins] intake registers timed for hold with 0.1 ns of margin"
+
 # INPUT HOLD MARGIN
 # The port budgets count from the register clock pin that lies nearest the mean arrival. This session
 # loads the slow and fast corners together and so picks one pin for both; sign-off loads one corner a
@@ -367,8 +382,8 @@ if {!$shift_pass} {
 
 # TIMING REPAIR
 # Setup keeps a margin for the detailed routes of the nets it changes. Hold keeps that setup slack,
-# and its margin covers the routes of the delay cells it adds. Only ends under the hold margin are
-# repaired.
+# and its margin covers the routes of the delay cells it adds and the clock wires that the router
+# moves around them. Only ends under the hold margin are repaired.
 
 if {!$shift_pass} {
     repair_timing -setup -setup_margin 0.1
@@ -376,7 +391,7 @@ if {!$shift_pass} {
         repair_timing -setup -setup_margin 0.1
     }
 }
-repair_timing -hold -hold_margin 0.01 -setup_margin 0.1 {*}$hold_repair_options
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 {*}$hold_repair_options
 
 timing_summary "repaired, changed nets estimated"
 report_timing_files repaired
