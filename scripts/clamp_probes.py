@@ -10,6 +10,9 @@ STATE = re.compile(r"^sg13g2_(s?df(rbp|rbpq|bbp)|dl(hq|hr|hrq|lr|lrq)|s?lgcp)_\d
 CLAMP = re.compile(r"(^|\.)u_clamp_\w+\.")
 SPARE_AND2 = re.compile(r"^spare_\w+_and2$")
 AND2 = re.compile(r"^sg13g2_and2_\d+$")
+AND_CELL = re.compile(r"^sg13g2_n?and[234]_\d+$")
+AND_OR_CELL = re.compile(r"^sg13g2_a\d+oi?_\d+$")
+BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 NO_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna)")
 FIRST_LIMIT = 5
 
@@ -42,29 +45,71 @@ def write_names(output, function, nets):
 # BAD INPUT
 # Copy of the netlist with the enable of one clamp tied high, for the check that the simulation fails.
 
-def bypass(netlist_path, clamp, output_path):
+def tie_high(netlist_path, instance, master, pins, output_path):
     with open(netlist_path) as source:
         text = source.read()
-    head = re.compile(r"\n\s*sg13g2_and2_\d+\s+" + re.escape(reference(clamp, set())) + r"\s*\(")
+    head = re.compile(r"\n\s*" + master + r"\s+" + re.escape(reference(instance, set())) + r"\s*\(")
     starts = [match.end() for match in head.finditer(text)]
     if len(starts) != 1:
-        stop(f"{len(starts)} clamps named {clamp} in {netlist_path}")
+        stop(f"{len(starts)} cells named {instance} in {netlist_path}")
     end = text.index(";", starts[0])
-    connections, count = re.subn(r"\.B\(\s*[^)]*\)", ".B(1'b1)", text[starts[0]:end])
-    if count != 1:
-        stop(f"cannot find the enable pin of {clamp}")
+    connections = text[starts[0]:end]
+    for pin in pins:
+        connections, count = re.subn(r"\." + pin + r"\(\s*[^)]*\)", f".{pin}(1'b1)", connections)
+        if count != 1:
+            stop(f"cannot find the pin {pin} of {instance}")
     with open(output_path, "w") as output:
         output.write(text[:starts[0]] + connections + text[end:])
+
+
+def bypass(netlist_path, clamp, output_path):
+    tie_high(netlist_path, clamp, r"sg13g2_and2_\d+", ["B"], output_path)
     print(f"clamp_probes: PASS, {output_path} has the enable of {clamp} tied high")
+
+
+# The gate that masks a clamped status bit is found from the clamp, whose output it takes, through
+# buffers. The inputs that share the clamp output's AND term are tied high.
+def bypass_mask(netlist_path, clamp, output_path):
+    try:
+        netlist = Netlist(netlist_path)
+    except (OSError, NetlistError) as error:
+        stop(str(error))
+    if clamp not in netlist.cells:
+        stop(f"no clamp {clamp} in {netlist_path}")
+    net = netlist.pin_net(clamp, "X")
+    loads = netlist.loads.get(net, [])
+    while len(loads) == 1 and BUFFER.match(netlist.master(loads[0][0])):
+        net = netlist.pin_net(loads[0][0], "X")
+        loads = netlist.loads.get(net, [])
+    if len(loads) != 1:
+        stop(f"the output of {clamp} has {len(loads)} loads, expected the mask alone")
+    mask, pin = loads[0]
+    master = netlist.master(mask)
+    inputs = [name for name, direction in netlist.directions[master].items() if direction == "input"]
+    if AND_CELL.match(master):
+        partners = [name for name in inputs if name != pin]
+    elif AND_OR_CELL.match(master):
+        partners = [name for name in inputs if name != pin and name[0] == pin[0]]
+    else:
+        partners = []
+    if not partners:
+        stop(f"the output of {clamp} reaches {pin} of {mask} ({master}), which is not in an AND term")
+    tie_high(netlist_path, mask, re.escape(master), partners, output_path)
+    print(f"clamp_probes: PASS, {output_path} has {', '.join(partners)} of the mask {mask} ({master}) tied high, "
+          f"beside {pin} from {clamp}")
 
 
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "--bypass":
         bypass(*sys.argv[2:])
         return
+    if len(sys.argv) == 5 and sys.argv[1] == "--bypass-mask":
+        bypass_mask(*sys.argv[2:])
+        return
     if len(sys.argv) != 4:
         stop("usage: clamp_probes.py NETLIST SWITCHED_CELLS OUTPUT_FOLDER, "
-             "or clamp_probes.py --bypass NETLIST CLAMP OUTPUT_NETLIST")
+             "or clamp_probes.py --bypass NETLIST CLAMP OUTPUT_NETLIST, "
+             "or clamp_probes.py --bypass-mask NETLIST CLAMP OUTPUT_NETLIST")
     netlist_path, switched_path, folder = sys.argv[1:]
     try:
         netlist = Netlist(netlist_path)

@@ -21,6 +21,10 @@ module tb_aon;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  localparam int IRQ_RECORD_OVERFLOW = 1;
+  localparam int IRQ_SPAN_OVERFLOW = 2;
+  localparam int IRQ_FRAME_ABORT = 3;
+
   localparam logic [2:0] OFF = 3'd0;
   localparam logic [2:0] RAIL_UP = 3'd1;
   localparam logic [2:0] RESET = 3'd2;
@@ -98,9 +102,10 @@ module tb_aon;
   logic         core_pix_tuser = 1'b1;
   logic         core_idle = 1'b0;
   logic         core_rendering = 1'b1;
-  logic         core_record_overflow = 1'b0;
+  logic         core_record_overflow_event = 1'b0;
   logic         core_span_overflow = 1'b0;
-  logic         core_frame_abort = 1'b0;
+  logic         core_span_overflow_event = 1'b0;
+  logic         core_frame_abort_event = 1'b0;
   logic [12:0]  core_overflow_line = 13'h0123;
   logic [15:0]  core_dropped_beats = 16'h0042;
   logic [15:0]  core_frame_count = 16'h0000;
@@ -116,9 +121,11 @@ module tb_aon;
 
   // CHECKS
   int errors = 0;
+  int checks = 0;
 
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    checks++;
+    if (condition !== 1'b1) begin
       errors++;
       $display("FAIL %0t: %s", $time, message);
     end
@@ -207,6 +214,201 @@ module tb_aon;
       reg_cycle();
     end
     check(state() != expected, $sformatf("state %0d lasts longer than %0d cycles", expected, cycles));
+  endtask
+
+  // SPLIT WRITE CHANNELS
+  task automatic expect_readies(input logic aw, input logic w, input string where);
+    check(reg_awready === aw && reg_wready === w,
+          $sformatf("%s: awready %b wready %b, expected %b %b", where, reg_awready, reg_wready, aw, w));
+  endtask
+
+  // Every combination of the three valids is tried inside the cycle, and no ready may follow it.
+  task automatic check_readies_steady(input string where);
+    logic       awready;
+    logic       wready;
+    logic       arready;
+    logic [2:0] valids;
+
+    awready = reg_awready;
+    wready = reg_wready;
+    arready = reg_arready;
+    valids = {reg_awvalid, reg_wvalid, reg_arvalid};
+    for (int combination = 0; combination < 8; combination++) begin
+      {reg_awvalid, reg_wvalid, reg_arvalid} = 3'(combination);
+      #0.1;
+      check(reg_awready === awready && reg_wready === wready && reg_arready === arready,
+            $sformatf("%s: readies %b%b%b follow the valids %03b", where, reg_awready, reg_wready, reg_arready,
+                      combination));
+    end
+    {reg_awvalid, reg_wvalid, reg_arvalid} = valids;
+    #0.1;
+  endtask
+
+  // The first channel is offered alone and taken, a further transfer is then offered on it and must
+  // wait, and the other channel follows after the gap. The further transfer is withdrawn at the end.
+  task automatic split_write(input bit data_first, input int gap, input logic [11:0] addr, input logic [31:0] data,
+                             input logic [3:0] strb, input logic [1:0] expected_resp);
+    string name;
+    string channel;
+
+    channel = data_first ? "W" : "AW";
+    name = $sformatf("%s first, gap %0d, 0x%03h", channel, gap, addr);
+    if (data_first) begin
+      reg_wdata = data;
+      reg_wstrb = strb;
+      reg_wvalid = 1'b1;
+    end else begin
+      reg_awaddr = addr;
+      reg_awvalid = 1'b1;
+    end
+    expect_readies(1'b1, 1'b1, {name, ", idle port"});
+    check_readies_steady({name, ", idle port"});
+    reg_cycle();
+    if (data_first) begin
+      reg_wdata = ~data;
+      reg_wstrb = ~strb;
+    end else begin
+      reg_awaddr = ADDR_CTRL;
+    end
+    for (int i = 0; i <= gap; i++) begin
+      expect_readies(data_first, !data_first, $sformatf("%s, cycle %0d with one channel held", name, i));
+      check(!reg_bvalid, $sformatf("%s: no response before the other channel", name));
+      check_readies_steady($sformatf("%s, cycle %0d with one channel held", name, i));
+      if (i < gap) begin
+        reg_cycle();
+      end
+    end
+    if (data_first) begin
+      reg_awaddr = addr;
+      reg_awvalid = 1'b1;
+    end else begin
+      reg_wdata = data;
+      reg_wstrb = strb;
+      reg_wvalid = 1'b1;
+    end
+    reg_cycle();
+    reg_awvalid = 1'b0;
+    reg_wvalid = 1'b0;
+    check(reg_bvalid && reg_bresp === expected_resp,
+          $sformatf("%s: response %b %b, expected 1 %b", name, reg_bvalid, reg_bresp, expected_resp));
+    expect_readies(1'b0, 1'b0, {name, ", response waiting"});
+    check_readies_steady({name, ", response waiting"});
+    reg_cycle();
+    check(!reg_bvalid, $sformatf("%s: response taken", name));
+    expect_readies(1'b1, 1'b1, {name, ", after the response"});
+  endtask
+
+  // EVENTS
+  // The core drives each event as a pulse of two clk cycles. The pulse starts at a clk edge that is a
+  // reg_clk edge, or at the one between (odd), and either way the next reg_clk edge is the only one
+  // that samples it. Called just after a reg_clk edge, the task returns before the edge after that.
+  int sets [6];
+
+  always @(posedge reg_clk) begin
+    for (int i = 0; i < 6; i++) begin
+      sets[i] += int'(u_dut.u_regs.irq_set[i] === 1'b1);
+    end
+  end
+
+  function automatic void drive_event(input int index, input logic value);
+    case (index)
+      IRQ_RECORD_OVERFLOW: core_record_overflow_event = value;
+      IRQ_SPAN_OVERFLOW: core_span_overflow_event = value;
+      IRQ_FRAME_ABORT: core_frame_abort_event = value;
+      default: $fatal(1, "no event for bit %0d", index);
+    endcase
+  endfunction
+
+  task automatic pulse_event(input int index, input bit odd);
+    if (odd) begin
+      clk_cycle();
+    end
+    drive_event(index, 1'b1);
+    clk_cycle();
+    clk_cycle();
+    drive_event(index, 1'b0);
+  endtask
+
+  task automatic pulse_all_events(input bit odd);
+    if (odd) begin
+      clk_cycle();
+    end
+    for (int index = IRQ_RECORD_OVERFLOW; index <= IRQ_FRAME_ABORT; index++) begin
+      drive_event(index, 1'b1);
+    end
+    clk_cycle();
+    clk_cycle();
+    for (int index = IRQ_RECORD_OVERFLOW; index <= IRQ_FRAME_ABORT; index++) begin
+      drive_event(index, 1'b0);
+    end
+  endtask
+
+  task automatic start_clear(input int index);
+    reg_awaddr = ADDR_IRQ_STATUS;
+    reg_wdata = 32'(1) << index;
+    reg_wstrb = 4'hF;
+    reg_awvalid = 1'b1;
+    reg_wvalid = 1'b1;
+  endtask
+
+  task automatic end_clear(input string name);
+    reg_awvalid = 1'b0;
+    reg_wvalid = 1'b0;
+    check(reg_bvalid, $sformatf("%s: clear accepted", name));
+  endtask
+
+  task automatic event_cases(input int index, input bit odd);
+    string name;
+    string phase;
+    int    sets_before;
+
+    phase = odd ? "odd" : "even";
+    name = $sformatf("bit %0d, %s phase", index, phase);
+
+    // one set per pulse, and a clear at the next edge clears it
+    sets_before = sets[index];
+    pulse_event(index, odd);
+    check(u_dut.u_regs.irq_status == 6'(1 << index), $sformatf("%s: set by the pulse alone", name));
+    write_expect(ADDR_IRQ_STATUS, 32'(1) << index, 4'hF, OKAY);
+    check(u_dut.u_regs.irq_status == 6'd0, $sformatf("%s: cleared at the edge after the set", name));
+    check(sets[index] - sets_before == 1, $sformatf("%s: %0d sets for one pulse", name, sets[index] - sets_before));
+
+    // a second event after the clear
+    pulse_event(index, odd);
+    reg_cycle();
+    read_expect(ADDR_IRQ_STATUS, 32'(1) << index, OKAY);
+    write_expect(ADDR_IRQ_STATUS, 32'(1) << index, 4'hF, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
+
+    // set and clear at one edge
+    start_clear(index);
+    pulse_event(index, odd);
+    end_clear(name);
+    reg_cycle();
+    check(u_dut.u_regs.irq_status == 6'(1 << index), $sformatf("%s: a set wins over a clear at its edge", name));
+    write_expect(ADDR_IRQ_STATUS, 32'(1) << index, 4'hF, OKAY);
+
+    // Two events two clk cycles apart keep the line high across two reg_clk edges. The second must
+    // set the bit again although a clear is taken at its edge.
+    sets_before = sets[index];
+    if (odd) begin
+      clk_cycle();
+    end
+    drive_event(index, 1'b1);
+    clk_cycle();
+    clk_cycle();
+    check(u_dut.u_regs.irq_status == 6'(1 << index), $sformatf("%s: first of two events set", name));
+    start_clear(index);
+    clk_cycle();
+    clk_cycle();
+    drive_event(index, 1'b0);
+    end_clear(name);
+    check(u_dut.u_regs.irq_status == 6'(1 << index),
+          $sformatf("%s: an event at the edge of a clear after an earlier event leaves the bit set", name));
+    reg_cycle();
+    check(sets[index] - sets_before == 2, $sformatf("%s: %0d sets for two events", name, sets[index] - sets_before));
+    write_expect(ADDR_IRQ_STATUS, 32'(1) << index, 4'hF, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
   endtask
 
   // Powers up from OFF with the rail already seen low and POWER about to be written.
@@ -388,6 +590,61 @@ module tb_aon;
     read_expect(ADDR_IRQ_ENABLE, 32'h3, OKAY);
     write_expect(ADDR_IRQ_ENABLE, 32'h0, 4'hF, OKAY);
 
+    // SPLIT WRITE CHANNELS
+    $display("split write channels");
+    split_write(1'b1, 0, ADDR_FRAME_BANDS, 32'h0000_0051, 4'hF, OKAY);
+    read_expect(ADDR_FRAME_BANDS, 32'h51, OKAY);
+    split_write(1'b0, 0, ADDR_FRAME_BANDS, 32'h0000_0052, 4'hF, OKAY);
+    read_expect(ADDR_FRAME_BANDS, 32'h52, OKAY);
+    split_write(1'b1, 3, ADDR_FRAME_BANDS, 32'h0000_0053, 4'hF, OKAY);
+    read_expect(ADDR_FRAME_BANDS, 32'h53, OKAY);
+    split_write(1'b0, 5, ADDR_FRAME_BANDS, 32'h0000_0054, 4'hF, OKAY);
+    read_expect(ADDR_FRAME_BANDS, 32'h54, OKAY);
+    split_write(1'b1, 2, ADDR_FRAME_BANDS, 32'h0000_0099, 4'b1110, OKAY);
+    split_write(1'b0, 1, ADDR_FRAME_BANDS, 32'h0000_0099, 4'b0000, OKAY);
+    read_expect(ADDR_FRAME_BANDS, 32'h54, OKAY);
+    split_write(1'b1, 1, 12'h028, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    split_write(1'b0, 2, ADDR_ID, 32'h0, 4'hF, SLVERR);
+    split_write(1'b1, 0, ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    split_write(1'b0, 0, 12'hFFC, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    read_expect(ADDR_FRAME_BANDS, 32'h54, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY);
+    read_expect(ADDR_CTRL, 32'h0, OKAY);
+
+    // A master may offer its next data as soon as the last is taken. The next data waits while the
+    // data before it is held, and is taken alone once that write is answered.
+    reg_wdata = 32'h61;
+    reg_wstrb = 4'hF;
+    reg_wvalid = 1'b1;
+    reg_cycle();
+    reg_wdata = 32'h2A;
+    expect_readies(1'b1, 1'b0, "next data offered behind held data");
+    reg_cycle();
+    expect_readies(1'b1, 1'b0, "next data offered behind held data");
+    reg_awaddr = ADDR_FRAME_BANDS;
+    reg_awvalid = 1'b1;
+    reg_cycle();
+    reg_awvalid = 1'b0;
+    check(reg_bvalid && reg_bresp == OKAY, "first write of a pipelined pair answered");
+    expect_readies(1'b0, 1'b0, "first write of a pipelined pair answered");
+    reg_cycle();
+    expect_readies(1'b1, 1'b1, "port free with the next data offered");
+    reg_cycle();
+    reg_wvalid = 1'b0;
+    expect_readies(1'b1, 1'b0, "next data taken alone");
+    check(!reg_bvalid, "next data waits for its address");
+    reg_cycles(2);
+    reg_awaddr = ADDR_IRQ_ENABLE;
+    reg_awvalid = 1'b1;
+    reg_cycle();
+    reg_awvalid = 1'b0;
+    check(reg_bvalid && reg_bresp == OKAY, "second write of a pipelined pair answered");
+    reg_cycle();
+    read_expect(ADDR_FRAME_BANDS, 32'h61, OKAY);
+    read_expect(ADDR_IRQ_ENABLE, 32'h2A, OKAY);
+    write_expect(ADDR_IRQ_ENABLE, 32'h0, 4'hF, OKAY);
+    write_expect(ADDR_FRAME_BANDS, 32'h34, 4'hF, OKAY);
+
     // STALE GOOD AFTER RESET
     $display("stale good after reset");
     write_expect(ADDR_CTRL, 32'h3, 4'hF, OKAY);
@@ -424,9 +681,8 @@ module tb_aon;
     write_expect(ADDR_IRQ_STATUS, 32'h1, 4'hF, OKAY);
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
     write_expect(ADDR_IRQ_ENABLE, 32'h3F, 4'hF, OKAY);
-    core_record_overflow = 1'b1;
-    reg_cycle();
-    check(u_dut.u_regs.irq_status == 6'b000010, "RECORD_OVERFLOW set on the rising edge");
+    pulse_event(IRQ_RECORD_OVERFLOW, 1'b0);
+    check(u_dut.u_regs.irq_status == 6'b000010, "RECORD_OVERFLOW set by its event");
     check(!reg_irq, "interrupt one cycle after the status bit");
     reg_cycle();
     check(reg_irq, "interrupt raised");
@@ -436,34 +692,58 @@ module tb_aon;
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
     reg_cycles(3);
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
-    write_expect(ADDR_IRQ_STATUS, 32'h0, 4'hF, OKAY);
-    core_record_overflow = 1'b0;
+
+    // The span overflow level feeds OVERFLOW_LINE alone, and its event the interrupt bit alone.
     core_span_overflow = 1'b1;
-    core_frame_abort = 1'b1;
-    reg_cycle();
-    read_expect(ADDR_IRQ_STATUS, 32'hC, OKAY);
+    reg_cycles(3);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
     read_expect(ADDR_OVERFLOW_LINE, 32'h8000_0123, OKAY);
+    core_span_overflow = 1'b0;
+    pulse_event(IRQ_SPAN_OVERFLOW, 1'b1);
+    reg_cycle();
+    read_expect(ADDR_IRQ_STATUS, 32'h4, OKAY);
+    read_expect(ADDR_OVERFLOW_LINE, 32'h0000_0123, OKAY);
+    pulse_all_events(1'b0);
+    reg_cycle();
+    read_expect(ADDR_IRQ_STATUS, 32'hE, OKAY);
     write_expect(ADDR_IRQ_STATUS, 32'h4, 4'b0010, OKAY);
-    read_expect(ADDR_IRQ_STATUS, 32'hC, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'hE, OKAY);
     write_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
     read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
 
-    // A set in the clear's cycle wins.
-    core_frame_abort = 1'b0;
-    reg_cycles(2);
-    reg_awaddr = ADDR_IRQ_STATUS;
+    // Each event at both phases of clk against reg_clk
+    $display("events");
+    for (int index = IRQ_RECORD_OVERFLOW; index <= IRQ_FRAME_ABORT; index++) begin
+      event_cases(index, 1'b0);
+      event_cases(index, 1'b1);
+    end
+
+    // A clear whose data comes first is held, and takes effect when its address is taken. An event in
+    // the wait sets the bit, and one at the address's edge wins.
     reg_wdata = 32'h8;
     reg_wstrb = 4'hF;
-    reg_awvalid = 1'b1;
     reg_wvalid = 1'b1;
-    core_frame_abort = 1'b1;
+    reg_cycle();
+    reg_wvalid = 1'b0;
+    pulse_event(IRQ_FRAME_ABORT, 1'b0);
+    check(u_dut.u_regs.irq_status == 6'b001000, "FRAME_ABORT set while its clear waits for the address");
+    reg_awaddr = ADDR_IRQ_STATUS;
+    reg_awvalid = 1'b1;
     reg_cycle();
     reg_awvalid = 1'b0;
-    reg_wvalid = 1'b0;
-    check(reg_bvalid, "clear accepted");
+    check(reg_bvalid && u_dut.u_regs.irq_status == 6'd0, "held clear takes effect with its address");
     reg_cycle();
-    read_expect(ADDR_IRQ_STATUS, 32'h8, OKAY);
+    reg_wvalid = 1'b1;
+    reg_cycle();
+    reg_wvalid = 1'b0;
+    reg_awvalid = 1'b1;
+    pulse_event(IRQ_FRAME_ABORT, 1'b1);
+    reg_awvalid = 1'b0;
+    check(reg_bvalid, "held clear accepted with its address");
+    reg_cycle();
+    check(u_dut.u_regs.irq_status == 6'b001000, "an event at the edge of a held clear wins");
     write_expect(ADDR_IRQ_STATUS, 32'h8, 4'hF, OKAY);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, OKAY);
 
     // FRAME_DONE on a change to a non-zero count
     core_frame_count = 16'h0008;
@@ -479,8 +759,6 @@ module tb_aon;
     write_expect(ADDR_IRQ_STATUS, 32'h3F, 4'hF, OKAY);
     reg_cycle();
     check(!reg_irq, "interrupt cleared");
-    core_span_overflow = 1'b0;
-    core_frame_abort = 1'b0;
 
     // BAND_LATE
     // The wait is taken as a level at every reg_clk edge, so one edge is enough, and a set in the
@@ -544,6 +822,10 @@ module tb_aon;
     reg_cycles(2);
     check(u_dut.u_regs.irq_status[5] == 1'b0, "BAND_LATE masked while the core is held in reset");
     core_band_wait = 1'b0;
+    pulse_all_events(1'b0);
+    pulse_all_events(1'b1);
+    reg_cycle();
+    check(u_dut.u_regs.irq_status[3:1] == 3'd0, "events masked while the core is held in reset");
     read_expect(ADDR_FRAME_COUNT, 32'h0, OKAY);
     read_expect(ADDR_STATUS, {25'd0, 1'b1, 1'b0, 1'b0, 1'b0, RUN}, OKAY);
     read_expect(ADDR_FRAME_BANDS, 32'h34, OKAY);
@@ -649,6 +931,10 @@ module tb_aon;
     reg_cycles(2);
     check(u_dut.u_regs.irq_status[5] == 1'b0, "BAND_LATE masked while clamped");
     core_band_wait = 1'b0;
+    pulse_all_events(1'b0);
+    pulse_all_events(1'b1);
+    reg_cycle();
+    check(u_dut.u_regs.irq_status[3:1] == 3'd0, "events masked while clamped");
 
     // QUICK POWER CYCLE
     $display("quick power cycle");
@@ -668,12 +954,19 @@ module tb_aon;
     #4;
     pwr_rail_good = 1'b0;
     core_band_wait = 1'b1;
+    for (int index = IRQ_RECORD_OVERFLOW; index <= IRQ_FRAME_ABORT; index++) begin
+      drive_event(index, 1'b1);
+    end
     #1;
     check(pix_tvalid, "clamps still open before the next edge");
     reg_cycle();
     check(!pix_tvalid && !obj_tready, "clamps closed at the first edge after the fall");
     check(u_dut.u_regs.irq_status[5] == 1'b0, "BAND_LATE masked at the edge after a fall of pwr_rail_good");
+    check(u_dut.u_regs.irq_status[3:1] == 3'd0, "events masked at the edge after a fall of pwr_rail_good");
     core_band_wait = 1'b0;
+    for (int index = IRQ_RECORD_OVERFLOW; index <= IRQ_FRAME_ABORT; index++) begin
+      drive_event(index, 1'b0);
+    end
     check(state() == OFF && !pwr_rail_on, "fault returns to OFF");
     pwr_rail_good = 1'b1;
     reg_cycle();
@@ -715,9 +1008,10 @@ module tb_aon;
     $display("both resets");
     power_up();
     write_expect(ADDR_CTRL, NEGATIVE | 32'h3, 4'hF, OKAY);
-    core_record_overflow = 1'b1;
-    reg_cycles(2);
-    write_expect(ADDR_IRQ_STATUS, 32'h3F, 4'hF, OKAY);
+    pulse_all_events(1'b0);
+    reg_cycle();
+    check(u_dut.u_regs.irq_status[3:1] == 3'b111, "events set before both resets");
+    core_span_overflow = 1'b1;
     @(posedge clk);
     #2;
     rst_n = 1'b0;
@@ -757,18 +1051,18 @@ module tb_aon;
     check(core_rst_n, "core reset follows rst_n in test mode");
     check(!u_dut.reg_domain_rst_n, "reg reset follows reg_rst_n in test mode");
 
-    // A reset of the register domain alone raises no interrupt from held flags.
+    // A reset of the register domain alone raises no interrupt from the span overflow level held high.
     reg_rst_n = 1'b1;
     reg_cycles(2);
-    check(u_dut.u_regs.irq_status == 6'd0, "no interrupt bit after reg reset with flags held high");
+    check(u_dut.u_regs.irq_status == 6'd0, "no interrupt bit after reg reset with the span overflow level high");
     test_mode = 1'b0;
-    core_record_overflow = 1'b0;
+    core_span_overflow = 1'b0;
     reg_cycles(4);
 
     if (errors != 0) begin
       $fatal(1, "tb_aon: %0d checks failed", errors);
     end
-    $display("tb_aon: PASS");
+    $display("tb_aon: PASS, %0d checks", checks);
     $finish;
   end
 

@@ -21,7 +21,8 @@ LANE_COUNTS := 8 4
 RUNS := $(addprefix run_,$(LANE_COUNTS))
 RANDOM_RUNS := $(addprefix random_,$(LANE_COUNTS))
 
-.PHONY: all bad bad-drain bad-drain-late bad-unknown bad-polarity bad-polarity-ahead bad-polarity-skid bad-band-wait clean \
+.PHONY: all bad bad-drain bad-drain-late bad-unknown bad-polarity bad-polarity-ahead bad-polarity-skid bad-band-wait \
+    bad-frame-sent clean \
     $(RUNS) $(RANDOM_RUNS)
 all: $(RUNS) $(RANDOM_RUNS)
 
@@ -250,6 +251,18 @@ bad-band-wait: $(RTL) $(BENCH)
 	  echo "FAIL bad-band-wait: no one-cycle pause missed at even and at odd reg_clk edges was reported"; exit 1; \
 	fi
 	@echo "PASS bad-band-wait: the bench fails on one-cycle pauses without the stretch"
+
+# FRAME SENT
+# Taken from every line's last beat, the pulse comes at each line end and not only at the frame's.
+FRAME_SENT := assign frame_sent = frame_done;
+FRAME_SENT_LINE := assign frame_sent = pix_tvalid && pix_tready && pix_tlast;
+
+bad-frame-sent: $(RTL) $(BENCH)
+	$(call rtl_copy,bad-frame-sent,$(BUILD)/bad-frame-sent,$(FRAME_SENT),$(FRAME_SENT_LINE),$(POLARITY_RUN))
+	@if ! grep -q -E '^ERROR [0-9]+: frame_sent 1 at line [0-9]+ beat 63' $(BUILD)/bad-frame-sent/run.log; then \
+	  echo "FAIL bad-frame-sent: no frame_sent pulse at a line end inside a frame was reported"; exit 1; \
+	fi
+	@echo "PASS bad-frame-sent: the bench fails on a frame_sent pulse at every line end"
 
 clean:
 	rm -rf $(BUILD)

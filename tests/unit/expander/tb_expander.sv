@@ -105,6 +105,7 @@ module tb_expander;
   logic [15:0]            frame_count;
   logic                   streaming;
   logic                   band_wait;
+  logic                   frame_sent;
 
   // With +drain_delay=n the design sees drain_req n cycles late, which
   // stands in for a design that lets a line start after the request.
@@ -141,7 +142,8 @@ module tb_expander;
     .idle            (idle),
     .frame_count     (frame_count),
     .streaming       (streaming),
-    .band_wait       (band_wait)
+    .band_wait       (band_wait),
+    .frame_sent      (frame_sent)
   );
 
   initial clk = 1'b0;
@@ -889,6 +891,7 @@ module tb_expander;
   int unsigned  out_line;
   int           out_beat;
   int unsigned  frames_done;
+  int unsigned  frames_sent;                      // frame_sent pulses checked
   longint       frames_changed;
   longint       line_start;
   bit           line_ready_run;
@@ -1039,8 +1042,19 @@ module tb_expander;
         fail($sformatf("unknown value on the bitmap stream at line %0d beat %0d: pix_tvalid %b pix_tlast %b pix_tuser %b pix_tdata %h",
                        out_line, out_beat, pix_tvalid, pix_tlast, pix_tuser, pix_tdata));
       end
-      if ($isunknown({idle, streaming, frame_count})) begin
-        fail($sformatf("unknown value on the status: idle %b streaming %b frame_count %h", idle, streaming, frame_count));
+      if ($isunknown({idle, streaming, frame_count, frame_sent})) begin
+        fail($sformatf("unknown value on the status: idle %b streaming %b frame_count %h frame_sent %b", idle, streaming,
+                       frame_count, frame_sent));
+      end
+
+      // frame_sent marks the handshake of a frame's last beat, in its own cycle
+      if (frame_sent !== (pix_tvalid && pix_tready && out_beat == LINE_BEATS - 1 && out_line < plan_lines
+                          && out_line % BAND_LINES == BAND_LINES - 1 && band_frame_last[out_line / BAND_LINES])) begin
+        fail($sformatf("frame_sent %b at line %0d beat %0d, pix_tvalid %b pix_tready %b", frame_sent, out_line, out_beat,
+                       pix_tvalid, pix_tready));
+      end
+      if (frame_sent === 1'b1) begin
+        frames_sent <= frames_sent + 1;
       end
       if ($isunknown({lane_ren, lane_addr, lane_release})) begin
         fail($sformatf("unknown value on the lane ports: lane_ren %b lane_addr %h lane_release %b", lane_ren, lane_addr, lane_release));
@@ -1887,6 +1901,11 @@ module tb_expander;
       if (kind_margin[kind] < (1 << 30)) begin
         $display("least fetch margin %-14s %4d cycles", kind_name(kind), kind_margin[kind]);
       end
+    end
+
+    $display("frame ends checked on frame_sent: %0d", frames_sent);
+    if (frames_sent == 0) begin
+      fail("no frame_sent pulse was checked");
     end
 
     if (errors == 0) begin

@@ -11,6 +11,7 @@ module tb_intake;
     logic        user;
     logic        last;
     logic [7:0]  bands_m1;                         // FRAME_BANDS shown with this beat
+    logic        negative;                         // CTRL.NEGATIVE shown with this beat
   } beat_t;
 
   typedef struct {
@@ -25,9 +26,10 @@ module tb_intake;
 
   typedef struct {
     int          records;
-    bit          overflow;
-    bit          abort;
+    int          overflows;                        // record overflow events since the last frame handed over
+    int          aborts;                           // abort events since the last frame handed over
     int          bands_m1;
+    bit          negative;
   } frame_info_t;
 
   // DUT
@@ -41,16 +43,20 @@ module tb_intake;
   logic               enable = 1'b1;
   logic               drain = 1'b0;
   logic [7:0]         frame_bands_m1 = 8'hFF;
+  logic               negative = 1'b0;
   logic               frame_ready;
   logic [7:0]         frame_bands_m1_latched;
+  logic               frame_negative_latched;
   logic [9:0]         frame_records;
   logic               store_free;
-  logic               record_overflow;
-  logic               frame_abort;
+  logic               record_overflow_event;
+  logic               frame_abort_event;
+  logic               frame_end;
   logic [15:0]        dropped_beats;
   logic [9:0]         record_count;
   logic               msg_push;
   rip_pkg::lane_msg_t msg;
+  logic               msg_negative;
   logic [LANES-1:0]   msg_ready = '0;
   logic               busy;
 
@@ -90,9 +96,11 @@ module tb_intake;
   // BENCH STATE
   beat_t              beats [$];
   rip_pkg::lane_msg_t expected [$];
+  bit                 expected_negative [$];
   frame_info_t        frames [$];
   int                 junk_beats;
-  bit                 abort_pending;
+  int                 aborts_pending;              // frames left open, each aborted by the next frame
+  int                 overflows_pending;
   int                 errors;
   int                 cycle;
   int                 messages_checked;
@@ -127,7 +135,7 @@ module tb_intake;
     return product[35:0];
   endfunction
 
-  function automatic void expect_frame(input int bands_m1, input record_in_t stored [$]);
+  function automatic void expect_frame(input int bands_m1, input bit negative, input record_in_t stored [$]);
     int frame_last_line;
     int last_line;
     rip_pkg::lane_msg_t message;
@@ -150,6 +158,7 @@ module tb_intake;
           message.base_left = base_of(stored[index].slope_left, band * BAND_LINES - stored[index].first_line);
           message.base_right = base_of(stored[index].slope_right, band * BAND_LINES - stored[index].first_line);
           expected.push_back(message);
+          expected_negative.push_back(negative);
         end
       end
       message = '0;
@@ -157,6 +166,7 @@ module tb_intake;
       message.frame_last = (band == bands_m1);
       message.band = 8'(band);
       expected.push_back(message);
+      expected_negative.push_back(negative);
     end
   endfunction
 
@@ -226,6 +236,7 @@ module tb_intake;
       beat.user = 1'b0;
       beat.last = 1'($urandom);
       beat.bands_m1 = 8'($urandom);
+      beat.negative = 1'($urandom);
       beats.push_back(beat);
     end
     junk_beats += count;
@@ -242,12 +253,15 @@ module tb_intake;
     int         sent;
     bit         closed;
     bit         overflow;
+    bit         frame_negative;
     frame_info_t info;
 
     sent = (cut < 0) ? records.size() : cut;
     closed = (cut < 0) | half_last;
     frame_last_line = (bands_m1 + 1) * BAND_LINES - 1;
     overflow = 1'b0;
+    frame_negative = 1'($urandom);
+    beat.negative = frame_negative;
 
     for (int index = 0; index < sent; index++) begin
       beat.bands_m1 = 8'(bands_m1);
@@ -277,16 +291,26 @@ module tb_intake;
       beats.push_back(beat);
     end
 
-    if (closed) begin
-      info.records = stored.size();
-      info.overflow = overflow;
-      info.abort = abort_pending | half;
-      info.bands_m1 = bands_m1;
-      frames.push_back(info);
-      expect_frame(bands_m1, stored);
-      abort_pending = 1'b0;
-    end else begin
-      abort_pending = 1'b1;
+    // A first beat that also ends the frame drops the open frame and a half record at once, and
+    // gives one event for both.
+    if (sent == 0 && half && half_last && aborts_pending > 0) begin
+      aborts_pending--;
+    end
+    if (sent > 0 || half) begin
+      overflows_pending += int'(overflow);
+      if (closed) begin
+        info.records = stored.size();
+        info.overflows = overflows_pending;
+        info.aborts = aborts_pending + int'(half);
+        info.bands_m1 = bands_m1;
+        info.negative = frame_negative;
+        frames.push_back(info);
+        expect_frame(bands_m1, frame_negative, stored);
+        aborts_pending = 0;
+        overflows_pending = 0;
+      end else begin
+        aborts_pending++;
+      end
     end
   endfunction
 
@@ -317,6 +341,7 @@ module tb_intake;
       obj_tlast = beat.last;
       if (beat.user) begin
         frame_bands_m1 = beat.bands_m1;
+        negative = beat.negative;
       end
       while (!obj_tready) begin
         @(negedge clk);
@@ -374,12 +399,124 @@ module tb_intake;
     end
   end
 
+  // EVENT MODEL
+  // The intake's frame state is rebuilt from the beats taken, and each event is expected at an exact
+  // edge: frame_end one edge after the frame's last beat, an abort or the first overflow two edges
+  // after the beat that causes it.
+  bit   event_open;
+  bit   event_second;
+  bit   event_storable;
+  bit   event_overflowed;
+  int   event_stored;
+  int   event_last_line;
+  int   end_due [$];
+  int   abort_due [$];
+  int   overflow_due [$];
+  int   ends_seen;                                 // events since the last frame handed over
+  int   aborts_seen;
+  int   overflows_seen;
+  int   ends_checked;
+  int   aborts_checked;
+  int   overflows_checked;
+  int   adjacent_aborts;                           // aborts in the cycle after another
+  bit   abort_last;
+
+  function automatic bit due_now(ref int due [$]);
+    if (due.size() > 0 && due[0] == cycle) begin
+      void'(due.pop_front());
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_events();
+    event_open = 1'b0;
+    event_second = 1'b0;
+    event_overflowed = 1'b0;
+    event_stored = 0;
+    end_due.delete();
+    abort_due.delete();
+    overflow_due.delete();
+    ends_seen = 0;
+    aborts_seen = 0;
+    overflows_seen = 0;
+    abort_last = 1'b0;
+  endfunction
+
+  function automatic void check_events();
+    bit end_expected;
+    bit abort_expected;
+    bit overflow_expected;
+
+    end_expected = due_now(end_due);
+    abort_expected = due_now(abort_due);
+    overflow_expected = due_now(overflow_due);
+    if (frame_end !== end_expected) begin
+      fail($sformatf("frame_end %b, expected %b", frame_end, end_expected));
+    end
+    if (frame_abort_event !== abort_expected) begin
+      fail($sformatf("frame_abort_event %b, expected %b", frame_abort_event, abort_expected));
+    end
+    if (record_overflow_event !== overflow_expected) begin
+      fail($sformatf("record_overflow_event %b, expected %b", record_overflow_event, overflow_expected));
+    end
+    ends_seen += int'(frame_end === 1'b1);
+    aborts_seen += int'(frame_abort_event === 1'b1);
+    overflows_seen += int'(record_overflow_event === 1'b1);
+    adjacent_aborts += int'(abort_expected && abort_last);
+    abort_last = abort_expected;
+    ends_checked += int'(end_expected);
+    aborts_checked += int'(abort_expected);
+    overflows_checked += int'(overflow_expected);
+  endfunction
+
+  function automatic void take_event_beat();
+    bit abort;
+    bit ends;
+
+    abort = 1'b0;
+    ends = 1'b0;
+    if (obj_tuser) begin
+      abort = event_open | obj_tlast;
+      ends = obj_tlast;
+      event_open = !obj_tlast;
+      event_second = 1'b1;
+      event_stored = 0;
+      event_overflowed = 1'b0;
+      event_last_line = (int'(frame_bands_m1) + 1) * BAND_LINES - 1;
+      event_storable = int'(obj_tdata[12:0]) <= event_last_line && obj_tdata[25:13] >= obj_tdata[12:0];
+    end else if (event_open && !event_second) begin
+      abort = obj_tlast;
+      ends = obj_tlast;
+      event_open = !obj_tlast;
+      event_second = 1'b1;
+      event_storable = int'(obj_tdata[12:0]) <= event_last_line && obj_tdata[25:13] >= obj_tdata[12:0];
+    end else if (event_open) begin
+      ends = obj_tlast;
+      event_open = !obj_tlast;
+      event_second = 1'b0;
+      if (event_storable && event_stored < 512) begin
+        event_stored++;
+      end else if (event_storable && !event_overflowed) begin
+        event_overflowed = 1'b1;
+        overflow_due.push_back(cycle + 2);
+      end
+    end
+    if (ends) begin
+      end_due.push_back(cycle + 1);
+    end
+    if (abort) begin
+      abort_due.push_back(cycle + 2);
+    end
+  endfunction
+
   // MONITOR
   bit   in_frame;
   bit   store_owed;
   bit   frame_ready_seen;
   int   tready_low;
   bit   allowed;                                   // enable and no drain at the previous edge
+  bit   lanes_ready;                               // every lane ready at the previous edge
   rip_pkg::lane_msg_t want;
 
   always @(posedge clk) begin
@@ -389,25 +526,37 @@ module tb_intake;
       store_owed = 1'b0;
       frame_ready_seen = 1'b0;
       tready_low = 0;
+      clear_events();
     end else begin
       // Known control outputs
-      if ($isunknown({obj_tready, msg_push, busy, frame_ready, frame_records, frame_bands_m1_latched, store_free,
-                      record_overflow, frame_abort, dropped_beats, record_count})) begin
+      if ($isunknown({obj_tready, msg_push, busy, frame_ready, frame_records, frame_bands_m1_latched,
+                      frame_negative_latched, store_free,
+                      record_overflow_event, frame_abort_event, frame_end, dropped_beats, record_count})) begin
         fail("control output unknown");
       end
-      if (msg_push && $isunknown(msg)) begin
+
+      // Events
+      check_events();
+      if (obj_tvalid && obj_tready) begin
+        take_event_beat();
+      end
+      if (msg_push && $isunknown({msg, msg_negative})) begin
         fail("message with unknown bits");
       end
 
       // Message order and contents
+      // The push is registered on its way to the lanes, so it follows a cycle in which all were ready.
       if (msg_push) begin
-        if (!(&msg_ready)) begin
-          fail("msg_push while a lane is not ready");
+        if (!lanes_ready) begin
+          fail("msg_push without every lane ready in the cycle before");
         end
         if (expected.size() == 0) begin
           fail($sformatf("unexpected message band %0d band_end %0d first_line %0d", msg.band, msg.band_end, msg.record.first_line));
         end else begin
           want = expected.pop_front();
+          if (msg_negative !== expected_negative.pop_front()) begin
+            fail($sformatf("message in band %0d with msg_negative %b", msg.band, msg_negative));
+          end
           if (want.band_end != msg.band_end || want.band != msg.band || want.frame_last != msg.frame_last) begin
             fail($sformatf("message kind: band %0d end %0d last %0d, expected band %0d end %0d last %0d",
                            msg.band, msg.band_end, msg.frame_last, want.band, want.band_end, want.frame_last));
@@ -430,14 +579,23 @@ module tb_intake;
           if (frame_records != 10'(info.records) || record_count != 10'(info.records)) begin
             fail($sformatf("frame_records %0d, expected %0d", frame_records, info.records));
           end
-          if (record_overflow != info.overflow) begin
-            fail($sformatf("record_overflow %0d, expected %0d", record_overflow, info.overflow));
+          if (ends_seen != 1) begin
+            fail($sformatf("%0d frame_end pulses for the frame, expected 1", ends_seen));
           end
-          if (frame_abort != info.abort) begin
-            fail($sformatf("frame_abort %0d, expected %0d", frame_abort, info.abort));
+          if (overflows_seen != info.overflows) begin
+            fail($sformatf("%0d record_overflow_event pulses for the frame, expected %0d", overflows_seen, info.overflows));
           end
+          if (aborts_seen != info.aborts) begin
+            fail($sformatf("%0d frame_abort_event pulses for the frame, expected %0d", aborts_seen, info.aborts));
+          end
+          ends_seen = 0;
+          overflows_seen = 0;
+          aborts_seen = 0;
           if (frame_bands_m1_latched != 8'(info.bands_m1)) begin
             fail($sformatf("frame_bands_m1_latched %0d, expected %0d", frame_bands_m1_latched, info.bands_m1));
+          end
+          if (frame_negative_latched !== info.negative) begin
+            fail($sformatf("frame_negative_latched %b, expected %b", frame_negative_latched, info.negative));
           end
           frames_checked++;
         end
@@ -480,6 +638,7 @@ module tb_intake;
     end
 
     allowed = enable && !drain;
+    lanes_ready = &msg_ready;
   end
 
   // THROUGHPUT
@@ -513,14 +672,17 @@ module tb_intake;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (length) @(negedge clk);
-    if (obj_tready || msg_push || busy || frame_ready || store_free || record_overflow || frame_abort || dropped_beats != 0 || record_count != 0) begin
+    if (obj_tready || msg_push || busy || frame_ready || store_free || record_overflow_event || frame_abort_event || frame_end
+        || dropped_beats != 0 || record_count != 0) begin
       fail("outputs not at their reset values during reset");
     end
     expected.delete();
+    expected_negative.delete();
     frames.delete();
     beats.delete();
     junk_beats = 0;
-    abort_pending = 1'b0;
+    aborts_pending = 0;
+    overflows_pending = 0;
     rst_n = 1'b1;
     @(negedge clk);
   endtask
@@ -571,6 +733,27 @@ module tb_intake;
     add_frame(3, records, -1, 1'b0, 1'b0);
     run_phase("directed");
 
+    // Aborts
+    // Without gaps the first beats below are taken in consecutive cycles, so their aborts are too.
+    gap_percent = 0;
+    records.delete();
+    for (int index = 0; index < 8; index++) begin
+      records.push_back(random_record(2));
+    end
+    add_frame(2, records, 0, 1'b1, 1'b0);
+    add_frame(1, records, 0, 1'b1, 1'b0);
+    add_frame(3, records, 0, 1'b1, 1'b0);
+    add_random_frame(2, 6);
+    add_frame(2, records, 3, 1'b0, 1'b0);
+    add_frame(1, records, 0, 1'b1, 1'b1);
+    add_frame(2, records, 3, 1'b1, 1'b0);
+    add_frame(2, records, 4, 1'b1, 1'b1);
+    add_frame(2, records, 5, 1'b1, 1'b1);
+    add_frame(0, records, 2, 1'b1, 1'b1);
+    add_random_frame(1, 4);
+    run_phase("aborts");
+    gap_percent = 20;
+
     // Random frames
     for (int index = 0; index < 40; index++) begin
       if ($urandom_range(3) == 0) begin
@@ -596,6 +779,9 @@ module tb_intake;
       record.last_line = record.first_line + $urandom_range(3 * BAND_LINES);
       records.push_back(record);
     end
+    add_frame(7, records, -1, 1'b0, 1'b0);
+    add_frame(7, records, -1, 1'b0, 1'b0);
+    add_frame(7, records, 560, 1'b0, 1'b0);
     add_frame(7, records, -1, 1'b0, 1'b0);
     add_random_frame(2, 5);
     run_phase("overflow");
@@ -639,6 +825,11 @@ module tb_intake;
     if (errors != 0) begin
       $fatal(1, "FAIL with %0d errors", errors);
     end
+    if (ends_checked == 0 || aborts_checked == 0 || overflows_checked == 0 || adjacent_aborts == 0) begin
+      $fatal(1, "FAIL: an event was never expected");
+    end
+    $display("events: %0d frame ends, %0d aborts (%0d in the cycle after another) and %0d record overflows checked",
+             ends_checked, aborts_checked, adjacent_aborts, overflows_checked);
     $display("PASS: %0d messages and %0d frames checked in %0d cycles", messages_checked, frames_checked, cycle);
     $finish;
   end

@@ -25,6 +25,7 @@ module tb_rip_lane;
   logic [31:0] exp_rdata;
   logic        exp_release = 1'b0;
   logic        overflow;
+  logic        overflow_event;
   logic [12:0] overflow_line;
   logic        busy;
 
@@ -48,6 +49,7 @@ module tb_rip_lane;
     .exp_rdata      (exp_rdata),
     .exp_release    (exp_release),
     .overflow       (overflow),
+    .overflow_event (overflow_event),
     .overflow_line  (overflow_line),
     .busy           (busy)
   );
@@ -62,6 +64,8 @@ module tb_rip_lane;
   int spans_checked = 0;
   int costs_checked = 0;
   int flag_checks = 0;
+  int event_checks = 0;
+  int events_seen = 0;
   int resets_done = 0;
 
   task automatic fail(input string text);
@@ -535,8 +539,48 @@ module tb_rip_lane;
       if (exp_release && exp_ren) begin
         late_releases++;
       end
-      if ($isunknown({msg_ready, exp_ready, exp_band, exp_frame_last, exp_count, overflow, overflow_line, busy})) begin
+      if ($isunknown({msg_ready, exp_ready, exp_band, exp_frame_last, exp_count, overflow, overflow_event, overflow_line,
+                      busy})) begin
         fail("unknown value on a control output");
+      end
+    end
+  end
+
+  // OVERFLOW EVENT
+  // The event must pulse in the cycle in which the level rises and in no other, so a frame gives
+  // one at most. Each frame's count is compared with the model when the lane starts the next frame.
+  bit overflow_seen = 1'b0;                         // the level at the edge before
+  bit frame_open = 1'b0;                            // the lane has started a frame since reset
+  int frame_events = 0;
+  int expected_events;
+  bit expected_overflows [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_seen = 1'b0;
+      frame_open = 1'b0;
+      frame_events = 0;
+      expected_overflows.delete();
+    end else begin
+      if (overflow_event !== (overflow && !overflow_seen)) begin
+        fail($sformatf("overflow_event %b, expected %b with the level at %b after %b", overflow_event,
+                       overflow && !overflow_seen, overflow, overflow_seen));
+      end
+      overflow_seen = overflow;
+      frame_events += int'(overflow_event === 1'b1);
+      events_seen += int'(overflow_event === 1'b1);
+      if (dut.job_take && dut.job_frame_start) begin
+        if (frame_open && expected_overflows.size() == 0) begin
+          fail("frame started with no frame expected before it");
+        end else if (frame_open) begin
+          expected_events = int'(expected_overflows.pop_front());
+          if (frame_events != expected_events) begin
+            fail($sformatf("%0d overflow events in a frame, expected %0d", frame_events, expected_events));
+          end
+          event_checks++;
+        end
+        frame_open = 1'b1;
+        frame_events = 0;
       end
     end
   end
@@ -562,6 +606,9 @@ module tb_rip_lane;
     end else if (frame_overflow && int'(overflow_line) != frame_overflow_line) begin
       fail($sformatf("overflow line %0d, expected %0d", overflow_line, frame_overflow_line));
     end
+    if (frame_events != int'(frame_overflow)) begin
+      fail($sformatf("%0d overflow events in the frame, expected %0d", frame_events, frame_overflow));
+    end
   endtask
 
   task automatic reset_lane();
@@ -571,7 +618,7 @@ module tb_rip_lane;
     clear_model();
     rst_n = 1'b1;
     @(negedge clk);
-    if (busy || exp_ready || overflow || msg_ready !== 1'b1) begin
+    if (busy || exp_ready || overflow || overflow_event || msg_ready !== 1'b1) begin
       fail("lane not idle after reset");
     end
     resets_done++;
@@ -609,6 +656,7 @@ module tb_rip_lane;
       end
       send_band(band, band == bands - 1, records, style);
     end
+    expected_overflows.push_back(frame_overflow);
   endtask
 
   // RUN
@@ -639,15 +687,17 @@ module tb_rip_lane;
       end
     end
     quiesce();
-    $display("records %0d, merged lines %0d, dropped spans %0d, bands %0d, spans read %0d, flag checks %0d, resets %0d",
-             records_sent, lines_merged, spans_dropped, bands_checked, spans_checked, flag_checks, resets_done);
+    $display("records %0d, merged lines %0d, dropped spans %0d, bands %0d, spans read %0d, flag checks %0d, event checks %0d with %0d events, resets %0d",
+             records_sent, lines_merged, spans_dropped, bands_checked, spans_checked, flag_checks, event_checks, events_seen,
+             resets_done);
     $display("band costs %0d, band closes %0d, first-message latencies %0d", costs_checked, close_checks, latency_checks);
     $display("union inserts %0d, union joins %0d, splits %0d, inserts at flush %0d, releases with the last read %0d",
              union_inserts, union_joins, splits, flush_inserts, late_releases);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end
-    if (bands_checked == 0 || spans_checked == 0 || costs_checked == 0 || close_checks == 0 || latency_checks == 0 || flag_checks == 0 || spans_dropped == 0) begin
+    if (bands_checked == 0 || spans_checked == 0 || costs_checked == 0 || close_checks == 0 || latency_checks == 0 || flag_checks == 0 || spans_dropped == 0
+        || event_checks == 0 || events_seen == 0) begin
       $fatal(1, "FAIL: a check never ran");
     end
     if (union_inserts == 0 || union_joins == 0 || splits == 0 || flush_inserts == 0 || late_releases == 0 || resets_done == 0) begin
