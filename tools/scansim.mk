@@ -101,16 +101,18 @@ clamp-sim-bad: $(CLAMP_BAD_DIR)/clamp_probes_pkg.sv $(BENCH)/done
 	        || { echo 'CLAMP FAIL the run did not find the unknown pix_tvalid'; exit 1; }; \
 	    echo 'CLAMP PASS the run failed on the unknown pix_tvalid behind the bypassed clamp'
 
-# The AND2 that masks BAND_LATE's set with the core-valid level has that input tied high in a copy of
-# the netlist, so the unknown band wait of the fault window reaches the status bit. The run must fail
-# on an unknown BAND_LATE after the supply fault, and nowhere else.
+# The gate that masks BAND_LATE's set with the core-valid level is found as the one load of the band
+# wait's clamp, and the core-valid input of that AND term is tied high in a copy of the netlist, so the
+# unknown band wait of the fault window reaches the status bit. Synthesis folds the mask into a larger
+# gate and names it anew at each run, so the clamp names it here. The run must fail on an unknown
+# BAND_LATE after the supply fault, and nowhere else.
 
 CLAMP_MASK_DIR := $(SCANSIM_DIR)/clamp_mask_bad
-CLAMP_MASK ?= spare_aon5_and2
+CLAMP_MASKED ?= u_aon.u_clamp_band_wait.g_bit[0].u_and
 
 $(CLAMP_MASK_DIR)/netlist.v: $(SCANSIM_NETLIST) scripts/clamp_probes.py
 	mkdir -p $(@D)
-	/usr/bin/python3 scripts/clamp_probes.py --bypass $(SCANSIM_NETLIST) '$(CLAMP_MASK)' $@ > $(@D)/bypass.log 2>&1 \
+	/usr/bin/python3 scripts/clamp_probes.py --bypass-mask $(SCANSIM_NETLIST) '$(CLAMP_MASKED)' $@ > $(@D)/bypass.log 2>&1 \
 	    || { cat $(@D)/bypass.log; exit 1; }
 	tail -n 1 $(@D)/bypass.log
 
