@@ -1,7 +1,7 @@
 Epidote-RIP design review
 =========================
 
-The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths. The ECO then found free sites for every new cell, but no clock leaf with room within 100 um of any new switched register's model (*Epidote-RIP specification*, Release 2.1). Rows DR-28 to DR-31 come from a reading of the release 3.0 change, the function of 2.1 in the RTL and spare cells in the layout, with the requirements, the plan and the released design. That reading also asked where a used spare flop's reset would come from, and found the cluster's area, the utilization, chain balance with the spares, the unknown state of a switched spare after power-up and equivalence with unmatched spares sound. It did not read the RTL, the testbenches, the grid and floorplan scripts or the routing stages, and it noted that two flops and one pair of XOR gates a cluster cannot carry a change of 2.1's size in metal. Rows DR-32 to DR-36 come from a reading of the release 3.1 change, the interrupt bit ``BAND_LATE`` made in metal with release 3.0's spares, against the requirements, the plan and the released design, with the cases worked through the released readout, register file and layout.
+The design was reviewed against the requirements before design work began. Each finding was shown with a concrete case worked through the design, and the specification now carries the fix. Rows DR-12 to DR-17 come from a second pass over the same design, after the first fixes. Rows DR-18 and DR-19 come from a review of the change to eight lanes and a smaller expander for release 2.0, made by reading that change with the requirements and the design as released. Rows DR-20 to DR-24 come from a reading of the rebuilt expander alone, its specification and RTL with the requirements, before its layout, made apart from the work that wrote them. DR-20 and DR-21 were confirmed by simulation. Rows DR-25 to DR-27 come from a reading of the release 2.1 change, the bitmap polarity, against the requirements, the plan and the released design. That reading left out the lanes, the record store, the timing constraints, the scan and power-domain scripts and the UPF, and it could not show from the documents whether free sites and leaf clock buffers with spare load stand near the new loads, nor the slack of the new paths. The ECO then found free sites for every new cell, but no clock leaf with room within 100 um of any new switched register's model (*Epidote-RIP specification*, Release 2.1). Rows DR-28 to DR-31 come from a reading of the release 3.0 change, the function of 2.1 in the RTL and spare cells in the layout, with the requirements, the plan and the released design. That reading also asked where a used spare flop's reset would come from, and found the cluster's area, the utilization, chain balance with the spares, the unknown state of a switched spare after power-up and equivalence with unmatched spares sound. It did not read the RTL, the testbenches, the grid and floorplan scripts or the routing stages, and it noted that two flops and one pair of XOR gates a cluster cannot carry a change of 2.1's size in metal. Rows DR-32 to DR-36 come from a reading of the release 3.1 change, the interrupt bit ``BAND_LATE`` made in metal with release 3.0's spares, against the requirements, the plan and the released design, with the cases worked through the released readout, register file and layout. Rows DR-37 to DR-41 are faults found in release 3.1 after its sign-off, three at its ports and two in its checks, each shown with a case run on the released RTL or read from the released scripts. They are mended in release 3.2.
 
 Severity is high where the case gives a wrong bitmap, a protocol violation or a failed sign-off, medium where it costs margin that a later stage must recover, and low where only the text was wrong. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
@@ -194,3 +194,28 @@ Severity is high where the case gives a wrong bitmap, a protocol violation or a 
      - medium
      - The long run stays switched, with switched spare buffers as repeaters, and the crossing is aon4's AND2 in the north-east box, beside the status clamps and a leaf of ``iso_n``.
      - the domain check on the ECO layout, with aon4's AND2 taken as a clamp, sign-off's antenna, slew and timing checks, and the clamp simulation
+   * - DR-37
+     - A master sends ``reg_wvalid`` with ``FRAME_BANDS`` data two cycles before ``reg_awvalid``. Both readies are 1, so W transfers alone and then AW, but the write is accepted only when both valids are 1 in one cycle. The data is dropped, B never comes and the master waits for ever.
+     - high
+     - A channel taken alone is held, with its ready at 0, until the other channel is taken. The write is accepted at that edge and answered on B. The readies still come from registers, so no path runs from a valid to a ready.
+     - ``+test=commands`` (split channels in both orders with gaps of 0 to 3 cycles, and background traffic with split channels in every run), the always-on unit bench, and the faulty variant with the channel dropped
+   * - DR-38
+     - A frame is dropped by ``obj_tuser`` while the previous frame's abort still holds the abort level at 1, and software has cleared ``FRAME_ABORT``. The level stays 1, the register file sets the bit only on a rising edge, and the second drop is never reported. A single beat with ``obj_tuser`` and ``obj_tlast`` after a half-record end is lost the same way.
+     - high
+     - Aborts, each frame's first record overflow and each lane's first span overflow of a frame cross as pulses stretched to two ``clk`` cycles, which ``reg_clk`` samples once, and set their bits as levels. The two overflows were not seen to fail, since their levels fall for hundreds of cycles between frames, and use the same rule.
+     - ``+test=frames`` (repeated aborts, a one-beat frame after a half record, 64 back-to-back first beats, two record and two span overflows in a row with clears between), the intake and always-on unit benches, and the faulty variant with the abort taken from the level's rise
+   * - DR-39
+     - ``STATUS`` bit 5 was formed from the dispatcher's and the lanes' busy and the expander's open frames. It rose 8 to 10 ``clk`` cycles after the frame's last object beat, and a gap of about three cycles between the band's build and the expander's first line was reported at one timing of a one-record frame.
+     - medium
+     - The core counts the frames that have taken their last object beat and not yet sent their last bitmap beat, and bit 5 is 1 while the count is not 0.
+     - ``+test=light`` (``STATUS`` polled back to back over the whole frame for nine frame shapes), and the faulty variant with the busy terms
+   * - DR-40
+     - The timing check with the kit's cell views paired hold only with the fast corners, so the hold at ``slow_kit`` that every run writes was never judged, while the README called hold with both revisions closed.
+     - medium
+     - The table judges hold at ``slow``, ``fast``, ``slow_kit`` and ``fast_kit``, and setup at ``slow`` and ``slow_kit``.
+     - ``make kit-timing`` and its bad input (``make kit-timing-case``)
+   * - DR-41
+     - CI ran the layout items (constraints, macros, placement, grid, routing, antennas, slack) only on release 3.0's layout and ran release 3.1's configuration without coverage and mutants, so the layout that shipped and its RTL were held to fewer checks than release 3.0.
+     - medium
+     - Release 3.2 is a new layout of the RTL that ships, so the one configuration that CI runs covers both. The ECO's stages leave the build and CI.
+     - CI (``.ci/run``)

@@ -1,11 +1,9 @@
 Epidote-RIP interface
 =====================
 
-Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream, as drawn or as its complement. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers of releases 2.1, 3.0 and 3.1, fully enough to verify the block from it. Release 3.0 has exactly the function of release 2.1: it is a new layout with spare cells, and nothing seen at the ports or registers changes. Release 3.1 changes only the metal and via masks of release 3.0. It adds the interrupt bit ``BAND_LATE``, which records a pause of the bitmap stream between two bands of a frame (see Band lateness), and ``ID`` reads version 3. Releases 2.1 and 3.0 have neither.
+Epidote-RIP takes trapezoid records on an AXI4-Stream and sends the rendered bitmap, one 8,192-pixel line at a time, on a second AXI4-Stream, as drawn or as its complement. A register port on AXI4-Lite sets it up, reports its status and sequences the switched supply. A neighbor's 256-bit bus passes through two always-on pipeline stages. This page gives what can be seen at the ports and registers of release 3.2, fully enough to verify the block from it. The register bits of earlier releases, and how software tells them apart, are given under Registers.
 
 ``LANES`` is a parameter, 4 or 8. A band is ``4 * LANES`` lines, a frame is up to 256 bands, and every frame line is 8,192 pixels wide.
-
-This document describes release 2.1 (commit fbe62a3), which adds ``CTRL.NEGATIVE`` to release 2.0 (commit 1112ab8), release 3.0, whose RTL (frozen at commit c3a02d2) is release 2.1's with the polarity patches applied, and release 3.1 (commit f09d2d1, signed off by run S19), whose RTL is release 3.0's with the band lateness patches applied. Where release 2.0 differs, the text says so.
 
 Ports
 -----
@@ -249,7 +247,7 @@ Registers
      - ``ID``
      - RO
      - 0x5249_03LL
-     - 31:16 0x5249, 15:8 version (3 for release 3.1, 2 for releases 2.1 and 3.0, 1 for release 2.0), 7:0 ``LANES``
+     - 31:16 0x5249, 15:8 version (3 for releases 3.1 and 3.2, 2 for releases 2.1 and 3.0, 1 for release 2.0), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -269,7 +267,7 @@ Registers
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - 0 ``FRAME_DONE``, 1 ``RECORD_OVERFLOW``, 2 ``SPAN_OVERFLOW``, 3 ``FRAME_ABORT``, 4 ``SUPPLY_FAULT``, 5 ``BAND_LATE`` (release 3.1)
+     - 0 ``FRAME_DONE``, 1 ``RECORD_OVERFLOW``, 2 ``SPAN_OVERFLOW``, 3 ``FRAME_ABORT``, 4 ``SUPPLY_FAULT``, 5 ``BAND_LATE``
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -298,7 +296,7 @@ Registers
 
 Bits that the table does not name read 0 and ignore writes.
 
-At eight lanes ``ID`` reads 0x5249_0308 in release 3.1 and 0x5249_0208 in releases 2.1 and 3.0. The version field lets software tell which bits a block has. Version 2 has ``CTRL.NEGATIVE``, and version 3 has ``BAND_LATE`` as well. The version stays 2 in release 3.0, whose function is release 2.1's. Release 2.0 has no ``NEGATIVE`` bit, reads ``CTRL`` bit 2 as 0 and sends every frame positive. Releases 2.1 and 3.0 have no ``BAND_LATE``. They read bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` as 0 and ignore a write to it.
+At eight lanes ``ID`` reads 0x5249_0308 in releases 3.1 and 3.2 and 0x5249_0208 in releases 2.1 and 3.0. The version field lets software tell which bits a block has. Version 2 has ``CTRL.NEGATIVE``, and version 3 has ``BAND_LATE`` as well. The version stays 2 in release 3.0, whose function is release 2.1's, and 3 in release 3.2, whose bits are release 3.1's. Release 2.0 has no ``NEGATIVE`` bit, reads ``CTRL`` bit 2 as 0 and sends every frame positive. Releases 2.1 and 3.0 have no ``BAND_LATE``. They read bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` as 0 and ignore a write to it.
 
 ``FRAME_BANDS`` and ``LANES`` fix the frame height. ``FRAME_BANDS`` and ``CTRL.NEGATIVE`` are frame settings, which the intake takes at the frame's first beat. A change of either takes effect at the next frame's first beat (see Order where requests meet), so a write in mid-frame changes only frames whose first beat comes later.
 
@@ -345,7 +343,7 @@ The table gives when a port event reaches the registers. It counts from the ``cl
 Band lateness
 ~~~~~~~~~~~~~
 
-``BAND_LATE`` (release 3.1) records that the stream waited for a band. It is set at every ``reg_clk`` edge at which the readout idles between two bands of one frame. The readout reads each line from the lanes and builds its beats five cycles ahead of ``pix_tdata`` with ``pix_tready`` high, so it finishes a line at the ``clk`` edge that takes the line's beat 58. Under back-pressure it finishes the line in the first cycle in which beat 58 is on ``pix_tdata``, and it reads at most six beats beyond the last beat taken. The bit is set when all three hold:
+``BAND_LATE`` records that the stream waited for a band. It is set at every ``reg_clk`` edge at which the readout idles between two bands of one frame. The readout reads each line from the lanes and builds its beats five cycles ahead of ``pix_tdata`` with ``pix_tready`` high, so it finishes a line at the ``clk`` edge that takes the line's beat 58. Under back-pressure it finishes the line in the first cycle in which beat 58 is on ``pix_tdata``, and it reads at most six beats beyond the last beat taken. The bit is set when all three hold:
 
 - the readout is not reading a line,
 - no drain for power-down is requested,
