@@ -5,6 +5,19 @@ Epidote-RIP is delivered as one flat hard block, ``epidote_rip``, in IHP SG13G2,
 
 Port behaviour and registers are specified in *Epidote-RIP interface*, and the structure and the derivation of the budgets in *Epidote-RIP specification*. These notes give what the chip and the board must provide. Positions and sizes are those of layout L40, the layout of release 2.0, which sign-off run S14 built from a clean checkout of commit 1112ab8, with the RTL frozen at commit 7c51b2b. Every own check of the block passed, and S14 and the release run R2 gave SIGNOFF PASS (record *Release 2.0*). L40 differs from L39, the last layout before the release, in the routed repair, which now also mends setup with the kit's own cell views, in repeaters spaced along the bus wires, and in fewer tie cells at the SRAM pins. The outline, SRAMs, always-on region, straps, taps and pins are those of L37 to L39, and the pins and supply taps stand where they stood in L35, the first eight-lane layout that sign-off ran on (run S7). Release 1.0 was built with ``LANES`` = 4 and 13 SRAMs (layout L32, sign-off run S5), and the few figures of that release that have not been measured again are named as such.
 
+Release 3.2
+-----------
+
+Release 3.2 mends three faults of release 3.1 that a chip could see at the ports, and is a new layout (L50) of its RTL, built by the flow in release 3.0's floorplan (*Epidote-RIP specification*, Release 3.2). The register bits and ``ID`` (version 3) are release 3.1's. Release 3.2's commit and sign-off runs are named in the README and the record *Release 3.2*. The rest of these notes hold for release 3.2 except where this section says otherwise.
+
+What software and the interconnect see:
+
+- A write whose address and data arrive in different cycles is accepted once both have been taken and answered on B. Release 3.1 dropped it and never answered, so an interconnect that sends the channels apart must not be used with release 3.1.
+- ``FRAME_ABORT``, ``RECORD_OVERFLOW`` and ``SPAN_OVERFLOW`` are set by every event, also after a clear that followed an earlier one. Release 3.1 lost an abort that followed an abort.
+- ``STATUS`` bit 5 is 1 from a frame's last object beat to its last bitmap beat, within three ``clk`` cycles at either end.
+
+What the chip flow must replace: every view (GDS, LEF, netlists, SPEF and Liberty of each corner and revision, UPF, SDC of each mode, spare table), since the cells are placed and routed anew. The outline, the pins with their shapes and order, and the SRAMs' places are L43's (the DEF's die area, pin and SRAM sections match L43's), and the spare clusters follow release 3.0's rules, all 1,740 unused. Both ``reg_clk`` spare flops are free again.
+
 Release 3.1
 -----------
 

@@ -756,3 +756,16 @@ The change's own nets are 60:
 The change may reroute no other net, so 60 is the bound on nets rerouted. Of the 34 existing nets, the 18 that only gain a pin (the taps and the flops' ``Q`` nets) keep their wire and get branches, and the 16 that lose one (the ties and the old ``D`` nets) are routed anew.
 
 The masks that the change alters are Metal1 to Metal4 and Via1 to Via3, and Metal5 and Via4 at two points. The router taps the drain request and ``reg_wdata[5]`` from their kept Metal5 runs, with one Via4 each, and the via's pads count on Metal5. Holding those nets to Metal1 to Metal4 and taking the capacity off Metal5 in global routing left the two taps in place, and routing every changed net anew took four taps off Metal5 altogether (15 shapes and 10 cuts, layout L45 in record *Band lateness ECO on release 3.0's layout*). TopMetal1, TopMetal2 and their vias, which carry only the grid, and every base layer are held, and sign-off's frozen check holds them. The DEF comparison of the change (layout L47) with release 3.0's final DEF finds 60 changed nets, 26 of them new, no cell added, removed, resized or moved, the power grid unchanged, and the changed masks above, with wires joined along their lines and each via counted on its cut and both pads.
+
+Release 3.2
+-----------
+
+Release 3.2 mends three faults of release 3.1 at the ports and is a new layout, built by the flow from synthesis up in release 3.0's floorplan, with the band lateness of release 3.1 in the RTL. The register bits and ``ID`` are release 3.1's, and *Epidote-RIP interface* gives the behaviour. The faults are DR-37 to DR-39 of *Epidote-RIP design review*.
+
+- Write channels. ``rip_regs`` takes each write channel when its valid and ready are 1 and holds a channel that comes alone, the address in ``aw_index_held`` (10 bits) or the data in ``w_data_held`` (bits 7:0, the only bits any register stores) and ``w_strobe_held``, with its ready at 0, until the other channel is taken. The write is accepted at that edge. The readies are ``reg_rst_n``, ``reg_bvalid`` and the held flags, all registers or the reset port, so no path runs from a valid to a ready and the port budgets stay as they were. The holding registers are 21 flops on ``reg_clk`` in the always-on register file, and the three edge detectors of the old flags are gone.
+- Events. An abort (``in_abort``), a frame's first record dropped for a full store and a lane's first dropped span of a frame are one-cycle pulses from registers. The lanes' pulses are ORed through one register at each level of the span overflow tree. ``rip_core`` stretches each of the three by one ``clk`` cycle, as it does the band wait, and ``rip_regs`` sets the bit at every ``reg_clk`` edge at which the pulse is 1. Since ``reg_clk`` samples every other ``clk`` edge, a two-cycle pulse is seen at exactly one edge, and no level has to fall between two events. The span overflow level stays for ``OVERFLOW_LINE``.
+- Rendering. ``rip_core`` counts the frames between the intake's ``frame_end`` (the frame's last beat taken) and the expander's ``frame_sent`` (its last bitmap beat accepted, registered once), in four bits, and ``STATUS`` bit 5 is 1 while the count is not 0. A frame in flight holds the record store, a lane buffer or one of the expander's open frames, at most six frames in all, so the count cannot wrap.
+
+The layout is made by the same scripts as release 3.0's (L50, record *Release 3.2*). The outline, the pins and their shapes and the SRAMs' places are L43's, and the spare clusters are placed anew by the same rules, so the full set of 1,740 spares is unused again. The routed repair keeps a hold margin of 0.05 ns, and 0.1 ns more at the clock pins of the intake's stage-1 registers, whose clock branch arrives late at the fast corner and which missed hold by 0.024 ns with the kit's cell views when the repair kept 0.01 ns (L48).
+
+Release 3.1's metal-only change stays in ``eco/band_late`` and ``flow/band_late*.tcl``, with its checks, and runs at commit f09d2d1. Release 3.2 needs none of it.

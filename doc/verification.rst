@@ -352,3 +352,20 @@ Release 3.1 is verified on the patched copy of the sources that ``make band-late
 - Equivalence proves the ECO netlist against the patched RTL's synthesis, and sign-off's register check proves every next state against the patched RTL, with no entry for the spares that now hold ``read_in_frame``, the delayed wait and the two register bits.
 - On the ECO layout, the spare check takes the list of spare pins that the change moved (``CHECK_USED``): each listed pin must be on its net, every other spare keeps release 3.0's rules, and the reach of 300 um is reported for the unused spare flops alone. ``make band-late-spare-cases`` damages copies of the ECO database three ways and passes only where the check fails on each. The domain check takes the band wait's clamp of the netlist as standing for aon4's AND2, and fails on release 3.0's layout against the patched netlist (``make band-late-domains-case``).
 - ``make band-late-compare`` compares the ECO's DEF with release 3.0's and fails on any changed cell, a change of the power grid, a removed net or more changed nets than the change's own. ``make band-late-paths`` gives the slack at each register input that the change drives, in ``func`` at the slow and fast corners with both revisions of the cell views.
+
+Release 3.2
+-----------
+
+Release 3.2 has the band lateness in ``rtl/`` and ``tests/``, and the project's bench is the released bench and model with the patches in ``tests/bench`` applied, which ``make bench-src`` writes under ``build/bench`` and ``design.json`` names. The bench keeps its twelve runs, since sign-off allows no more, and three checks run at the end of existing runs:
+
+- ``split_writes`` (``+test=commands``): data before the address and the address before the data with gaps of 0 to 3 cycles, both at once, strobes, unmapped and read-only addresses, reads beside a held channel and at the edge that completes the write, a second write's data behind held data and behind a held response, and ``IRQ_STATUS`` cleared by split channels. The register monitor models the held channel and fails on a held channel's ready, on a ready while a response waits, and on a ready that changes right after a valid rises. The background traffic of every run sends the channels apart in half its writes.
+- ``repeated_aborts`` (``+test=frames``): a drop by ``obj_tuser`` after a drop with a clear between, a one-beat frame after a half-record end and after another one-beat frame, 64 back-to-back first beats with a clear in the middle, and two record overflows and two span overflows in a row with clears between. The model counts every abort and each frame's first store overflow.
+- ``rendering_status`` (``+test=light``): ``STATUS`` polled back to back, bit 5 at 1 in every read from three ``reg_clk`` cycles after a frame's last object beat to its last bitmap beat, and 0 once idle, for one record at four ``clk`` offsets, 60 records, overlapping frames, half-record and one-beat frames, back-pressure, three bands and a band that pauses.
+
+Each of the three fails on release 3.1's RTL and passes on release 3.2's at ``LANES`` 8 and 4 (the four-lane runs through a parameter file outside the project, since sign-off's bench sets no parameter). On release 3.1 the monitor's first messages are ``reg_wready while write data is held``, ``second frame dropped after the clear: IRQ_STATUS 0x00000000, expected 0x08`` and ``STATUS reads 0x00000054 7 clk edges after the frame's last object beat``. Release 3.1's bit 5 rose 8 to 10 ``clk`` cycles after the last object beat. The gap of about three cycles before a frame's first line was not seen in our runs at any of the four clock offsets. The two record overflows and two span overflows in a row pass on release 3.1 too, since their levels fall for hundreds of cycles between frames.
+
+Three faulty variants give release 3.1's behaviour back, as faults of the sign-off configuration (``tests/cases/faults``): a channel taken alone and not held (caught by ``+test=workload``'s traffic), the abort taken from the rise of a per-frame level (``+test=frames``) and rendering from the units' busy terms (``+test=light``). The two faults of the band lateness join them there.
+
+The unit benches check the same rules at their units, each with bad inputs that must fail: the intake (every ``frame_end``, ``frame_abort_event`` and ``record_overflow_event`` at its edge; ``bad-abort``, ``bad-overflow``, ``bad-frame-end``), the lane (``overflow_event`` where the level rises; ``bad``), the always-on register file (events as two-cycle pulses at both ``clk`` phases, masking, split channels and held readies; five bad inputs in ``tests/unit/aon/bad``) and the expander (``frame_sent``; ``bad-frame-sent``). The always-on bench's lint step still stops on the four expander warnings of release 2.0.
+
+The timing check with the kit's cell views judges hold at the slow corners as well as the fast ones (``make kit-timing``), and fails on a hand-written table with a hold miss at ``slow_kit`` (``make kit-timing-case``). Release 3.1's L47, built again from a clean clone of f09d2d1 (run B32), has +0.222 ns of hold at ``slow_kit`` in ``func`` and ``shift`` and +0.353 ns in ``standby``, so that check would have passed there.
