@@ -275,3 +275,22 @@ CI gained the band lateness ECO: beside the flow, the patched copy's bench with 
    masks changed: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
 The first three lines are the ECO's function, the fourth the patched expander unit bench's bad input after it passed at both lane counts, then the ECO's DEF comparison. Equivalence of the ECO netlist with the patched RTL was proved. Release 3.0's jobs of CI passed as before. With R5 beside it, CI came within 7 s of its aim of 30 minutes. It has not been timed alone at this commit.
+
+Release 3.2
+-----------
+
+CI runs one configuration again, release 3.2's, whose layout is the one that ships. The band lateness ECO's jobs are gone. The function job runs the project's bench (``make bench-src`` first) with coverage, mutants and the seven faulty variants, and the unit job adds the expander's bad input without ``frame_sent`` and the intake, lane and always-on unit benches with their bad inputs. The layout items (constraints, SDC, macros, placement, grid, routing, antennas, slack) and the own checks of CI run on that layout.
+
+``bash .ci/run`` from a clean clone of bd04425 with an empty HOME ended with exit 0 after 2,407 s (40.1 minutes), on 2026-12-27, beside run S20, whose flow and own checks (two clamp simulations among them) shared the machine throughout. The layout it built is byte for byte L50 (``6c69db3b...``):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 160 s
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  mutants      2 of 2 items passed, 520 s
+   PASS  faults       7 of 7 items passed, 281 s
+   PASS bad-write-alone: the bench fails on write_channel_alone_dropped.patch
+   PASS  slack        63 of 63 items passed, 531 s
+   PASS  routing      6 of 6 items passed, 1324 s
+
+Every target of the unit job passed, each bad input by failing as expected. Early sign-off, equivalence (proved), the floorplan, bus-wire, spare and domain checks and their cases passed. Shared with S20, CI ran 10 minutes over its aim of 30 minutes, and it has not been timed alone.

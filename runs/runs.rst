@@ -492,8 +492,35 @@ One line for each layout run. Slacks are in ns, in mode ``func`` at the slow cor
      - -
      - 0
      - 4.579
+   * - L48
+     - 2026-12-27, 00aaaf9
+     - GDS, release 3.2's RTL, routed repair with a hold margin of 0.01 ns
+     - +0.178 (sign-off, ``--only``), +0.081 (slow_kit, own check)
+     - 0
+     - +0.013 (sign-off, ``--only``), -0.024 (fast_kit, own check)
+     - -
+     - 0
+     - -
+   * - L49
+     - 2026-12-27, working tree on de999b7
+     - GDS, hold margin 0.05 ns
+     - +0.178 (sign-off, ``--only``), +0.081 (slow_kit, own check)
+     - 0
+     - +0.030 (own check), -0.008 (fast_kit, own check)
+     - -
+     - 0
+     - -
+   * - L50
+     - 2026-12-27, d1bbfb1
+     - GDS, 0.1 ns more hold margin at the intake's stage-1 registers
+     - +0.179 (sign-off, ``--only``), +0.081 (slow_kit, own check)
+     - 0
+     - +0.083 (sign-off, ``--only``), +0.050 (fast_kit, own check)
+     - -
+     - 0
+     - 4.577
 
-E5, E6 and L41 are runs of the polarity ECO of release 2.1 on L40 (record *The polarity ECO on the layout of release 2.0*), where setup and hold come from the own timing check with both revisions of the cell views, the worst of each revision shown. L42 and L43 are the layouts of release 3.0 with spare cells, built by the whole flow from the RTL of c3a02d2 (record *Spare cells in the layout of release 3.0*). L44 to L47 are the metal-only ECO of release 3.1 on L43, whose cell area is L43's, with setup and hold from sign-off's runs on them (record *Band lateness ECO on release 3.0's layout*).
+E5, E6 and L41 are runs of the polarity ECO of release 2.1 on L40 (record *The polarity ECO on the layout of release 2.0*), where setup and hold come from the own timing check with both revisions of the cell views, the worst of each revision shown. L42 and L43 are the layouts of release 3.0 with spare cells, built by the whole flow from the RTL of c3a02d2 (record *Spare cells in the layout of release 3.0*). L44 to L47 are the metal-only ECO of release 3.1 on L43, whose cell area is L43's, with setup and hold from sign-off's runs on them (record *Band lateness ECO on release 3.0's layout*). L48 to L50 are layouts of release 3.2's RTL by the whole flow, which differ only in the routed repair's hold margins (record *Release 3.2*). On 2026-12-27 a clean clone of f09d2d1 built L43 and L47 byte for byte again (run B32).
 
 L19 was the last layout with the one-stage bitmap read. It routed the trees of L18 again, with the last repair on the global routes followed by an incremental route of the nets it changed. Its stages, from the same session reports:
 
@@ -531,7 +558,7 @@ The runs that decided something have records of their own: "Floorplan at four la
 Sign-off runs
 -------------
 
-Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, from S15 to R3 also of ``signoff/epidote_rip_polarity.toml`` for release 2.1, and from S18 on of ``signoff/epidote_rip_band_late.toml`` for release 3.1. Each has a record beside this file.
+Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, from S15 to R3 also of ``signoff/epidote_rip_polarity.toml`` for release 2.1, and from S18 to R6 of ``signoff/epidote_rip_band_late.toml`` for release 3.1. Each has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -666,5 +693,15 @@ Whole runs of ``signoff run signoff/epidote_rip.toml`` in all three modes, from 
      - PASS, release
      - none
      - +0.2663, +0.0778
+   * - S20
+     - L50, ``make signoff`` from a clean clone of 63b1741
+     - PASS, own checks passed
+     - none
+     - +0.1789, +0.0832
+   * - R7
+     - L50, ``--release`` in the checkout of S20, alone
+     - PASS, release
+     - none
+     - +0.1789, +0.0832
 
 Runs with ``--only drc`` and the kit's extra rules (``signoff/epidote_rip_extra.toml``), each with a folder of its own, are in record *The kit's extra DRC rules*: one on L39 and one on S13's GDS of L40, both without a marker.

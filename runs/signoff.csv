@@ -3,19 +3,19 @@ epidote_rip,bench_band_cycles,3290
 epidote_rip,bench_line_cycles,64
 epidote_rip,bench_peak_from_ns,169122
 epidote_rip,bench_peak_to_ns,182335
-epidote_rip,cell_area_um2,2.61678e+06
+epidote_rip,cell_area_um2,2.61427e+06
 epidote_rip,core_area_um2,6.44897e+06
 epidote_rip,die_area_um2,6.49247e+06
 epidote_rip,excepted_endpoints,16
 epidote_rip,exceptions,11
-epidote_rip,hold_slack_ns,0.077792
+epidote_rip,hold_slack_ns,0.083189
 epidote_rip,max_delays_ns,6.451
 epidote_rip,period_ns,6.451
-epidote_rip,power_mw,262.686
-epidote_rip,setup_slack_ns,0.266317
-epidote_rip,synth_cells,126143
-epidote_rip,timed_endpoints,103614
-epidote_rip,wire_length_um,9.70594e+06
+epidote_rip,power_mw,250.456
+epidote_rip,setup_slack_ns,0.178923
+epidote_rip,synth_cells,126443
+epidote_rip,timed_endpoints,103941
+epidote_rip,wire_length_um,9.65488e+06
 epidote_rip_band_late,bench_band_cycles,3290
 epidote_rip_band_late,bench_line_cycles,64
 epidote_rip_band_late,bench_peak_from_ns,169122
