@@ -762,7 +762,7 @@ Release 3.2
 
 Release 3.2 mends three faults of release 3.1 at the ports and is a new layout, built by the flow from synthesis up in release 3.0's floorplan, with the band lateness of release 3.1 in the RTL. The register bits and ``ID`` are release 3.1's, and *Epidote-RIP interface* gives the behaviour. The faults are DR-37 to DR-39 of *Epidote-RIP design review*.
 
-- Write channels. ``rip_regs`` takes each write channel when its valid and ready are 1 and holds a channel that comes alone, the address in ``aw_index_held`` (10 bits) or the data in ``w_data_held`` (bits 7:0, the only bits any register stores) and ``w_strobe_held``, with its ready at 0, until the other channel is taken. The write is accepted at that edge. The readies are ``reg_rst_n``, ``reg_bvalid`` and the held flags, all registers or the reset port, so no path runs from a valid to a ready and the port budgets stay as they were. The holding registers are 21 flops on ``reg_clk`` in the always-on register file, and the three edge detectors of the old flags are gone.
+- Write channels. ``rip_regs`` takes each write channel when its valid and ready are 1 and holds a channel that comes alone, the address in ``aw_index_held`` (10 bits) or the data in ``w_data_held`` (bits 7:0, the only bits any register stores) and ``w_strobe_held``, with its ready at 0, until the other channel is taken. The write is accepted at that edge. The readies are ``reg_rst_n``, ``reg_bvalid`` and the held flags, all registers or the reset port, so no path runs from a valid to a ready. The holding registers are 21 flops on ``reg_clk`` in the always-on register file, and the three edge detectors of the old flags are gone.
 - Events. An abort (``in_abort``), a frame's first record dropped for a full store and a lane's first dropped span of a frame are one-cycle pulses from registers. The lanes' pulses are ORed through one register at each level of the span overflow tree. ``rip_core`` stretches each of the three by one ``clk`` cycle, as it does the band wait, and ``rip_regs`` sets the bit at every ``reg_clk`` edge at which the pulse is 1. Since ``reg_clk`` samples every other ``clk`` edge, a two-cycle pulse is seen at exactly one edge, and no level has to fall between two events. The span overflow level stays for ``OVERFLOW_LINE``.
 - Rendering. ``rip_core`` counts the frames between the intake's ``frame_end`` (the frame's last beat taken) and the expander's ``frame_sent`` (its last bitmap beat accepted, registered once), in four bits, and ``STATUS`` bit 5 is 1 while the count is not 0. A frame in flight holds the record store, a lane buffer or one of the expander's open frames, at most six frames in all, so the count cannot wrap.
 
