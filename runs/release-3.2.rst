@@ -136,3 +136,8 @@ CI
 --
 
 ``bash .ci/run`` from a clean clone of bd04425 with an empty HOME passed in 40.1 minutes beside S20 and built L50 byte for byte (record *CI run from a clean checkout*, Release 3.2).
+
+The stricter antenna deck
+-------------------------
+
+The stricter copy of the kit's antenna deck that sign-off's notes give, which counts a driver joined only by a higher metal as no protection, ran on S20's GDS of L50 under a time-out of 50 minutes. It evaluated every layer's ratio, from Metal1 to TopMetal2, in 47 minutes, and was stopped by the time-out while it combined them, so its report holds nothing and gives no result. Sign-off's antenna check passed on L50.
